@@ -1,0 +1,383 @@
+Interface of the partial-update engine
+======================================
+
+The engine ``epd_engine`` drives a 400 x 300 four-gray panel. You load a new
+image over the host stream, program up to 16 dirty rectangles, the waveform
+table and the update settings over APB, and start an update. The engine then
+drives the panel on every line strobe until every armed pixel has run through
+its waveform. This document gives every port and register, and the outcome
+wherever two requests meet on one address or resource. All times are in cycles
+of ``clk`` unless a ``pclk`` cycle is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 
+     - Main clock, 100 MHz in ``func``, 25 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - async
+     - Reset of the ``clk`` domain, active low
+   * - ``apb_pclk``
+     - in
+     - 
+     - APB clock (``pclk``), 25 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - async
+     - Reset of the ``pclk`` domain, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``pclk``
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - Read data, valid in the cycle in which ``apb_pready`` is 1
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``pclk``
+     - Transfer end and error
+   * - ``irq``
+     - out
+     - ``pclk``
+     - Interrupt, active high, level
+   * - ``host_data[31:0]``
+     - in
+     - ``clk``
+     - Host pixel word
+   * - ``host_valid``, ``host_ready``
+     - in, out
+     - ``clk``
+     - Handshake; a word moves in a cycle in which both are 1
+   * - ``host_last``
+     - in
+     - ``clk``
+     - Last word of a row of the layer given by ``host_layer``
+   * - ``host_layer``
+     - in
+     - ``clk``
+     - 0 for a background word, 1 for an overlay word
+   * - ``panel_line_start``
+     - in
+     - ``clk``
+     - Line strobe, one cycle high for each row
+   * - ``panel_frame_start``
+     - in
+     - ``clk``
+     - Frame strobe, one cycle high for each frame
+   * - ``panel_drive[79:0]``
+     - out
+     - ``clk``
+     - Drive codes; bits 20p+19 to 20p belong to slice p (columns 100p to 100p+99)
+   * - ``panel_valid[3:0]``
+     - out
+     - ``clk``
+     - Bit p is 1 in each cycle in which slice p's codes are valid
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 in ``shift`` mode and scan capture; 0 in ``func``
+   * - ``scan_en``
+     - in
+     - ``clk``, ``pclk``
+     - Scan shift enable
+   * - ``scan_in[10:0]``, ``scan_out[10:0]``
+     - in, out
+     - ``clk``, ``pclk``
+     - Scan chains: bits 2p+1 and 2p for slice p, bits 9 and 8 for the top's
+       ``clk`` registers, bit 10 for its ``pclk`` registers
+
+Every input is sampled on the rising edge of its clock, and every output is
+driven from a register. ``scan_mode`` must be 0 in functional operation.
+
+Data formats
+------------
+
+A pixel has one of four grays, 0 (black) to 3 (white). The panel is split
+into four slices of 100 columns. Within a slice, a group is 10 pixels of one
+row, columns 10k to 10k+9 of the slice for k = 0 to 9.
+
+Host words carry 8-bit gray levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Words per row
+     - Word n holds
+   * - background (``host_layer`` = 0)
+     - 100
+     - pixel 4n+m in bits 8m+7 to 8m, m = 0 to 3
+   * - overlay (``host_layer`` = 1)
+     - 200
+     - pixel 2n+m in bits 16m+15 to 16m, as alpha (upper byte) and gray
+       (lower byte), m = 0 and 1
+
+Each output pixel is blended as (a o + (255 - a) b + 127) / 255 with integer
+division, where b is the background gray, o the overlay gray and a the alpha.
+With the overlay disabled, a is taken as 0. The upper 2 bits of the result are
+the pixel's target gray.
+
+A waveform entry is 32 bits. The 2-bit drive code for a pixel that goes from
+gray f to gray t is in bits 2(4f+t)+1 to 2(4f+t). Code 00 means no drive.
+Entry {band, phase - 1} of the table holds phase ``phase`` of temperature band
+``band``. Active phases run from 1 to the programmed length L (1 to 15).
+
+On ``panel_drive``, the 20 bits of slice p in one valid cycle are the codes of
+one group, pixel j of the group in bits 20p+2j+1 to 20p+2j.
+
+Host stream
+-----------
+
+The host stream is accepted only while a load is open (``CMD.LOAD``) and no
+update or frame fill runs. ``host_ready`` is 0 otherwise, and also while the
+``clk`` domain is in reset. A load covers rows ``LOAD.FIRST`` to
+``LOAD.LAST``, in order.
+
+For each row, the overlay row comes first when ``CTRL.OVERLAY`` is 1, then the
+background row. The engine counts words of each layer: a background row ends
+with its 100th word and an overlay row with its 200th, and ``host_last`` must
+be 1 on exactly those words. A ``host_last`` on any other word, or missing on
+the last word, sets ``IRQ_STATUS.STREAM`` and changes nothing else. Overlay
+words are stored whether or not the overlay is enabled. With the overlay
+enabled, a background row blends with the overlay row last stored for a row of
+the same parity, so every background row must follow its own overlay row.
+
+After the background row of ``LOAD.LAST`` the load closes, and
+``STATUS.LOAD`` returns to 0. Each target written by a load gets phase 0.
+
+Panel strobes
+-------------
+
+A frame is a frame strobe followed by 300 line strobes for rows 0 to 299. The
+engine counts rows itself: a frame strobe sets the row count to 0, and each
+line strobe takes the row of the count and advances it.
+
+The minimum line period P is 100 / LANES cycles (10 cycles with 10 lanes). A
+line strobe is on time when it comes at least P cycles after the previous line
+strobe and at least P cycles after the previous frame strobe. A frame strobe is
+on time when it comes at least P cycles after the previous line strobe and
+after at least 300 line strobes since the previous frame strobe. A line strobe
+and a frame strobe in the same cycle count as the line strobe first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strobe
+     - Outcome during an update
+   * - line strobe on time, row 0 to 299
+     - The row is read, and its codes go out (below)
+   * - line strobe too early, row 0 to 299
+     - An overrun. The row is not read, its pixels keep their phase, no codes
+       go out for it, ``COUNTS.OVERRUN`` counts it and ``IRQ_STATUS.OVERRUN``
+       is set
+   * - line strobe for row 300 or later
+     - A frame error. Nothing is read, ``COUNTS.FRAME_ERR`` counts it and
+       ``IRQ_STATUS.FRAME_ERR`` is set
+   * - frame strobe early, or after fewer than 300 line strobes
+     - A frame error, counted and flagged as above; the row count still
+       returns to 0
+
+Outside an update the strobes are counted but nothing is read and nothing is
+counted as an error.
+
+For a row that is read, slice p drives its 10 groups in column order, one group
+in each valid cycle. With 10 lanes the 10 groups come in 10 or 11 cycles, and
+with 5 lanes one group in every second cycle. The first group is launched 4 cycles
+after the edge at which the engine samples the line strobe, or 5 when the row
+waits for a write-back, so that a panel that launches the strobe on one edge
+captures the first codes no more than 7 edges later. ``panel_valid[p]`` is 0 and the codes are 0 in
+every other cycle.
+
+Update
+------
+
+``CMD.START`` takes a snapshot of the enabled rectangles, ``CTRL.BAND``,
+``CTRL.LENGTH`` and ``CTRL.FORCE``, and copies the 16 entries of the band into
+the slices. This preparation ends within 400 cycles of the end of the
+``CMD.START`` transfer, and the update begins at the first frame strobe after
+it. A frame strobe within those 400 cycles may or may not begin the update, so
+give the engine that time.
+
+A row is armed by its first read in the update. In that read every pixel of
+the row is written: a pixel is armed when it lies inside an enabled rectangle
+and either its target differs from its displayed gray or ``CTRL.FORCE`` is 1.
+An armed pixel is driven with phase 1 and every other pixel is set to phase 0.
+In each later read of the row, a pixel at phase p of 1 or more is driven with
+phase p and moves to phase p+1, or to 0 after phase L. When its phase L has
+been driven, its displayed gray becomes its target. A pixel at phase 0 gets
+code 00.
+
+The drive code of a pixel at phase p is the code from its displayed gray to its
+target in entry {band, p - 1}.
+
+A frame is clean when all 300 rows were read, no overrun or frame error
+occurred, and no pixel was driven. The update ends at the frame strobe that
+follows a clean frame: from that strobe on, no row is read, ``STATUS.UPDATE``
+returns to 0 and ``IRQ_STATUS.DONE`` is set. An update whose panel stops
+strobing never ends; a ``clk`` reset stops it.
+
+Frame fill
+----------
+
+``CMD.FILL`` sets the displayed gray of every pixel to ``CTRL.FILL_GRAY``. It
+writes the 938 frame-bank words of each slice and takes about 1,000 cycles,
+after which ``STATUS.FILL`` returns to 0 and ``IRQ_STATUS.FILL`` is set. The
+displayed gray is unknown at power-up and after a ``clk`` reset during an
+update, until the next fill.
+
+Registers
+---------
+
+Registers are 32 bits wide. Fields not listed read 0 and ignore writes.
+Addresses not listed, and a write to a read-only register, end with
+``apb_pslverr``. Every transfer to the APB registers ends in its second cycle
+(no wait states), except the transfers that need the ``clk`` domain, which wait
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - Offset
+     - Register
+     - Access
+     - Fields (reset value 0 unless noted)
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - [0] ``OVERLAY``, [1] ``FORCE``, [7:4] ``BAND``, [11:8] ``LENGTH``,
+       [13:12] ``FILL_GRAY``
+   * - 0x004
+     - ``CMD``
+     - WO
+     - [0] ``START``, [1] ``FILL``, [2] ``LOAD``; exactly one bit must be 1
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - [0] ``UPDATE``, [1] ``FILL``, [2] ``LOAD``, [3] ``CLK_RESET`` (the
+       ``clk`` domain is in reset), [12:8] ``RECTS`` (rectangles left after
+       the merge of the last start)
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - [0] ``DONE``, [1] ``OVERRUN``, [2] ``FRAME_ERR``, [3] ``FILL``,
+       [4] ``STREAM``
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - The same bits; ``irq`` is 1 while any enabled status bit is 1
+   * - 0x014
+     - ``COUNTS``
+     - RO
+     - [7:0] ``OVERRUN``, [15:8] ``FRAME_ERR``; each counts modulo 256 from
+       the last ``CMD.START``
+   * - 0x018
+     - ``LOAD``
+     - RW
+     - [8:0] ``FIRST``, [24:16] ``LAST`` (reset 299)
+   * - 0x01C
+     - ``RECT_EN``
+     - RW
+     - [15:0] one enable for each rectangle
+   * - 0x040 + 8n
+     - ``RECT_X`` n
+     - RW
+     - [8:0] ``X0``, [24:16] ``X1``; no reset
+   * - 0x044 + 8n
+     - ``RECT_Y`` n
+     - RW
+     - [8:0] ``Y0``, [24:16] ``Y1``; no reset
+   * - 0x400 + 4e
+     - ``WAVE`` e
+     - RW
+     - Waveform entry e, e = 16 band + phase - 1 (window on the table)
+
+A rectangle covers columns ``X0`` to ``X1`` and rows ``Y0`` to ``Y1``,
+inclusive. One with ``X0`` > ``X1`` or ``Y0`` > ``Y1`` covers nothing, and
+columns and rows beyond the panel are ignored. The rectangle registers have no
+reset, so you must program every rectangle that you enable.
+
+Commands and the waveform window
+--------------------------------
+
+A write to ``CMD`` or an access to ``WAVE`` is carried to the ``clk`` domain,
+decided there, and ends when the answer returns, some 5 to 8 ``pclk`` cycles
+later. The ``clk`` domain refuses the request, with ``apb_pslverr`` and no
+effect, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Refused while
+   * - ``CMD.START``
+     - an update or fill runs, a load is open, or ``CTRL.LENGTH`` is 0
+   * - ``CMD.FILL``
+     - an update or fill runs, or a load is open
+   * - ``CMD.LOAD``
+     - an update or fill runs; during an open load it opens the load again at
+       ``LOAD.FIRST``
+   * - ``WAVE`` read or write
+     - an update or fill runs
+   * - any of these
+     - the ``clk`` domain is in reset, or ``CMD`` has no bit or more than one
+       bit set
+
+A refused request ends at once when the ``clk`` domain is in reset. A
+``STATUS`` or ``COUNTS`` read never waits. Rectangle and ``CTRL`` writes during
+an update take effect at the next ``CMD.START``.
+
+Resets
+------
+
+Each domain has its own reset. Hold ``rst_n`` low for at least 4 ``clk``
+cycles and 4 ``pclk`` cycles, and ``apb_presetn`` low for at least 4 ``pclk``
+cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Stops any update, fill or load; the slices read nothing more and drive
+       nothing. The memories keep their contents, so the waveform table and
+       the targets survive, but after a reset during an update the phases are
+       stale and the displayed gray is unknown until the next fill. The
+       counters clear. APB registers keep their values; ``CMD`` and ``WAVE``
+       accesses end at once with ``apb_pslverr`` while the ``pclk`` domain
+       sees the reset, which ends 2 to 4 ``pclk`` cycles after ``rst_n``
+       rises; an access that starts in that window may be refused.
+   * - ``apb_presetn`` alone
+     - Clears the APB registers that have a reset value, ``irq`` and any
+       request in flight. A request in flight is carried out in full or not at
+       all. The ``clk`` domain goes on: an update, fill or load that runs
+       continues, and events that occur during the reset are not recorded in
+       ``IRQ_STATUS``.
+   * - both
+     - Both of the above.
+
+The first access after a reset ends behaves as any other: in the first
+``pclk`` cycle after ``apb_presetn`` rises, and in the first ``clk`` cycle after
+the ``clk`` domain leaves reset, the ports accept transfers under the rules
+above.
