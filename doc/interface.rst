@@ -107,7 +107,9 @@ Ports
        ``clk`` registers, bit 10 for its ``pclk`` registers
 
 Every input is sampled on the rising edge of its clock, and every output is
-driven from a register. ``scan_mode`` must be 0 in functional operation.
+driven from a register. ``scan_mode`` must be 0 in functional operation. In ``scan_mode`` both
+reset pins reach the registers directly, so hold ``rst_n`` and
+``apb_presetn`` at 1 during a shift.
 
 Data formats
 ------------

@@ -20,7 +20,9 @@ slice's port register samples a line strobe.
    * - ``clk``, ``rst_n``
      - in
      - Clock, and the registered ``clk`` reset from the top (asserted and
-       released on clock edges; held at 1 in ``scan_mode``)
+       released on clock edges); in ``scan_mode`` the top passes the
+       engine's ``rst_n`` pin instead, which the tester holds at 1 during a
+       shift
    * - ``scan_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - Scan; ``scan_out`` is tied low in the RTL and the chains are stitched

@@ -1,0 +1,867 @@
+Specification of the partial-update engine
+==========================================
+
+Design
+------
+
+The engine ``epd_engine`` drives a 400 x 300 four-gray e-paper panel. It is
+built in IHP SG13G2 and runs at 100 MHz. You stream a new image into the
+engine, which blends it with an optional overlay and stores the result as the
+target gray of each pixel. You then start an update with up to 16 dirty
+rectangles. On each waveform frame the engine reads each state word once,
+advances the phase of each active pixel, looks up the drive code in the
+current waveform and sends the codes to the panel on each line strobe. A pixel
+inside a dirty rectangle whose target differs from its displayed gray is armed
+in the first frame of the update. When its last phase has been driven, its
+displayed gray becomes its target.
+
+What is seen at the ports and registers, including the outcome of requests
+that meet, is specified in :doc:`interface`. The signals between the top and
+the slices are specified in :doc:`slice_boundary`. Where this document is less
+precise than those two, they govern.
+
+The design has two levels. The top level ``epd_engine`` holds the host path,
+the rectangle unit, the waveform table, the sequencer and the APB slave. The
+hardened partition ``epd_slice`` is placed four times (``u_slice0`` to
+``u_slice3``). Slice p serves columns 100p to 100p+99 of the panel.
+
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Macros
+   * - ``epd_slice``
+     - 16,000
+     - 4 x 1024x64
+   * - ``epd_engine`` without the slices
+     - 14,000
+     - 2 x 512x32, 1 x 256x32
+   * - Unique logic
+     - 30,000
+     -
+   * - Placed in the block
+     - 78,000
+     - 19
+
+The cell counts are planning estimates. They are replaced by the counts of the
+synthesized netlists before RTL freeze.
+
+Data flow
+~~~~~~~~~
+
+The host stream enters the compositor at the west end of the top. Overlay
+rows are written to the two overlay line buffers. Each background row is
+blended with the stored overlay row, reduced to 2 bits per pixel and packed
+into groups of 10 pixels. The groups go east to the slices as target loads,
+which write whole state words with every phase 0. A full image with the
+overlay takes about 90,000 cycles (300 rows of 200 overlay and 100 background
+words).
+
+A start command takes a snapshot of the rectangles and settings, merges and
+sorts the rectangles, and copies the 16 waveform entries of the selected band
+into each slice. From then on the sequencer follows the panel strobes. For
+each row it sends the slices a descriptor (read or not, arming read or not,
+column mask), and on the line strobe each slice reads the 10 state words of
+the row, runs them through its lanes, drives the codes and writes the state
+back. The displayed gray comes from the frame bank and is fetched before the
+strobe. Pixels that finish are written back to the frame bank with the bit
+mask.
+
+With ``LANES`` = 10 a slice retires one state word per cycle, so a frame of
+300 rows of 10 words takes about 3,000 cycles. The RTL also accepts
+``LANES`` = 5, which halves the rate. Only ``LANES`` = 10 is built and signed
+off, because the hardened slice is instantiated with no parameter override.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Contents
+   * - ``clk``
+     - ``clk``
+     - 10 ns
+     - 40 ns
+     - Everything except the APB slave, both levels
+   * - ``pclk``
+     - ``apb_pclk``
+     - 40 ns
+     - 40 ns
+     - APB slave, register file, interrupt, the ``pclk`` half of each
+       handshake
+
+The two clocks are asynchronous. Signals cross only through ``epd_sync``
+synchronizers, Gray-coded event counters (``cdc_gray_count``) and
+request/acknowledge handshakes (``cdc_handshake``).
+
+Each domain has its own reset port. The ``clk`` reset runs through the reset
+synchronizer (``epd_reset_sync``), then through one plain register, and then
+through the ``scan_mode`` bypass, which passes the ``rst_n`` pin in scan mode.
+The register makes the internal ``clk`` reset both assert and release on a clock
+edge. Everything that feeds an SRAM pin register therefore changes only after a
+clock edge and is timed like any other data path. A reset edge just before a
+clock edge cannot clear part of an address while a write enable is still
+captured. The same internal reset drives the top's ``clk`` registers and the
+slices' ``rst_n``, so all ``clk`` registers of the design leave reset in the
+same cycle. The bypass sits after the register, so the register can sit in a
+chain and a scan shift cannot pulse a slice reset while the tester holds
+``rst_n`` at 1. The ``pclk`` reset runs through a reset synchronizer
+only, which also passes its pin in scan mode.
+
+Registers that drive SRAM pins have no reset. Each reset is also synchronized
+into the other domain, and while either domain is in reset both halves of
+each handshake are held clear. A reset of one side alone therefore neither
+repeats nor loses a command. The minimum reset lengths and the effect of each
+reset are given in the section Resets of :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 100 MHz, ``pclk`` 25 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz
+
+Scan is full scan with mux-D flops (``sg13g2_sdfrbp_1``). Clock gates are
+``sg13g2_slgcp_1`` behind ``epd_clock_gate``, with the test enable on
+``scan_en``. Chains never mix ``clk`` and ``pclk``. Each slice has two chains,
+the top has two ``clk`` chains and one ``pclk`` chain.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Contents
+   * - ``u_frame``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 1 per slice
+     - Displayed gray, 32 pixels of 2 bits per word
+   * - ``u_state0`` to ``u_state2``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 3 per slice
+     - Target gray (2 bits) and phase (4 bits) of 10 pixels per word, bits
+       63:60 unused
+   * - ``u_overlay0``, ``u_overlay1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2 at the top
+     - Overlay line buffers, even overlay words in ``u_overlay0`` and odd
+       words in ``u_overlay1``
+   * - ``u_wave``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1 at the top
+     - Waveform table
+
+That is 16 macros in the slices and 3 at the top. Every macro is instantiated
+through its wrapper (``epd_sram_1024x64``, ``epd_sram_512x32``,
+``epd_sram_256x32``).
+
+The slow-corner read access is 7.3 ns for the 1024x64 macro, 6.4 ns for the
+512x32 and 5.2 ns for the 256x32. Each read is captured in a register placed
+at the macro's pin edge, with no logic in front of it. The 1024x64 macro needs
+1.05 to 1.11 ns of input hold on ``A_DIN`` and ``A_BM`` and 0.85 to 1.02 ns on
+address and control at the slow corner, and 0.41 ns and 0.34 ns at the fast
+corner. ``A_BM`` is driven only on the frame bank. The state banks, the
+overlay buffers and the waveform table always write whole words, so their
+``A_BM`` is tied to all ones. ``A_DLY`` is tied to 1 and the BIST inputs are
+tied inactive in the wrappers.
+
+Pixel mapping
+~~~~~~~~~~~~~
+
+State word w (0 to 2,999) of a slice holds columns 10k to 10k+9 of row r of
+that slice, where w = 10r + k. It lives in bank w mod 3 at address w div 3.
+Because 3,000 is a multiple of 3, the bank rotation runs on unbroken from one
+frame to the next. Pixel j of the word has its target in bits 6j+1 to 6j and
+its phase in bits 6j+5 to 6j+2.
+
+The frame bank is packed linearly. Pixel i = 100r + c of the slice is in word
+i div 32, bits 2(i mod 32)+1 to 2(i mod 32). The 30,000 pixels of a slice fill
+938 words. A row can share its first and last word with the neighbouring
+rows, and the bit mask keeps a write for one row from changing the pixels of
+the other.
+
+Successive overlay rows use the lower and upper halves of each overlay
+buffer. Both overlay words that one background word needs are read in the same
+cycle, one from each buffer.
+
+The waveform table is addressed by {band[3:0], phase - 1}. The entry format is
+given in the section Data formats of :doc:`interface`.
+
+Contents after power-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs power up with random contents. The frame fill writes all 938
+frame-bank words of each slice from a register in about 1,000 cycles, and the
+displayed gray is known only after it. The target load writes whole state
+words with every phase 0. The arm frame of an update writes each pixel of a
+row (phase 1 when armed, otherwise 0), so stale phases left by a reset cannot
+run on into a new update.
+
+Units
+-----
+
+.. list-table:: Top level (``epd_engine``)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``apb_regs``
+     - APB slave on ``pclk`` with control, status, interrupt, 16 rectangles,
+       band, waveform length and the window on the waveform table
+   * - ``cdc_*``
+     - Synchronizers, reset synchronizers and request/acknowledge handshakes
+       between ``pclk`` and ``clk``
+   * - ``compositor``
+     - Accepts the host stream, writes overlay rows into the line buffers,
+       blends each background row with its overlay row, quantizes to 2 bits
+       and packs 10-pixel target groups for each slice
+   * - ``rect_unit``
+     - Takes the rectangle snapshot at start, merges rectangles whose union is
+       itself a rectangle (one inside another, or equal spans that touch),
+       sorts them by top row and delivers each slice the column mask of the
+       next row. A row mask is the OR of the rectangles that cover the row
+   * - ``wave_table``
+     - Holds ``u_wave``, serves APB accesses while idle and copies the 16
+       entries of the selected band into the slices at start
+   * - ``sequencer``
+     - Update state machine (idle, arm frame, run frames, done), strobe
+       handling, the armed bit of each row, overrun and frame-error
+       detection, completion interrupt
+
+.. list-table:: Slice (``epd_slice``)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``state_rmw``
+     - Three-bank rotation, read issue, read capture, write-back slot and
+       target load while idle
+   * - ``frame_port``
+     - Reads the displayed gray ahead of use, aligns it to 10-pixel groups,
+       writes finished pixels with the bit mask and runs the frame fill
+   * - ``wave_copy``
+     - Flop copy of the current waveform, 16 entries of 32 bits
+   * - ``pixel_lane`` (x ``LANES``)
+     - Diff of target against displayed gray, arming under the mask, phase
+       state machine and waveform lookup. The force bit arms each pixel inside
+       the rectangles whatever the diff gives
+   * - ``drive_out``
+     - Drive-code and valid registers at the slice's south edge
+
+Update sequence
+~~~~~~~~~~~~~~~
+
+An accepted start clears the armed bit of each of the 300 rows and takes a
+snapshot of the rectangles, band, length and force bit. The waveform copy
+follows (16 writes, one per cycle). The update begins at the next frame
+strobe.
+
+The sequencer marks a row armed at its first accepted read, which the slices
+report with ``line_taken``. Until then the row's descriptor asks for an arming
+read. A row that is skipped by an overrun or lost to an early frame strobe
+keeps its armed bit clear and is armed in a later frame. The update ends only
+after a clean frame, in which all 300 rows were read, no overrun or frame
+error occurred and no pixel was driven. A clean frame implies that every row
+has been armed and that no armed pixel is still running.
+
+Requests between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``CMD`` and an access to ``WAVE`` are decided in the ``clk``
+domain. The ``pclk`` side loads the request fields (command, waveform
+address and data, the ``CTRL`` fields, the load rows and the rectangle
+enables) into holding registers that have no reset, raises the request and
+keeps the fields steady until the answer returns. The rectangle registers
+have no reset either. A ``pclk`` reset therefore cannot change data that the
+``clk`` side is still reading. The ``clk`` side accepts or refuses the request and returns the
+answer with any read data. A refusal ends the APB transfer with
+``apb_pslverr`` and has no effect. The cases are listed in the section
+Commands and the waveform window of :doc:`interface`. At an accepted start
+the ``clk`` side takes a copy of the rectangles, band, length and force
+bit, so later APB writes take effect only at the next start.
+
+Critical paths
+--------------
+
+Line strobe to drive codes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit of seven cycles is counted in the strictest way, from the ``clk``
+edge that launches the strobe outside the block to the edge at which the panel
+captures the first codes. The top buffers ``panel_line_start`` straight into a
+port register in each slice, with no top register in between. The sequencer
+samples the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Action
+   * - -1
+     - Outside
+     - Strobe launched
+   * - 0
+     - Slice port register
+     - Strobe sampled and classified
+   * - 1
+     - State bank
+     - First state word read (the macro samples the address)
+   * - 2
+     - Capture register at the macro
+     - Read data captured
+   * - 3
+     - Lane register
+     - Phase update and waveform lookup
+   * - 4
+     - ``drive_out``
+     - Codes launched to ``panel_drive``
+   * - 5
+     - Outside
+     - Panel captures the first codes
+
+The count is 6 cycles, or 7 when the row's first read is held for a
+write-back. The displayed gray and the row mask are fetched before the strobe,
+so nothing on this path waits for them. The full row pipeline is in the
+section Row pipeline in the slice of :doc:`slice_boundary`.
+
+State read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A state word read at edge t is written back at edge t+4, inside the limit of
+five cycles. Within a row the reads are issued in consecutive cycles, so the
+write-back of word w meets the read of word w+4, which lies in bank
+(w+1) mod 3.
+
+In general, let the read at edge e be word x and the write-back at edge e be
+word y, read at edge e-4. Then x - y is the number of reads issued at edges
+e-3 to e, and the two accesses share a bank when that number is 3. Because the
+10 reads of a row are consecutive, this happens only when a single idle edge
+separates two rows. The row start rule removes the case. A row's first read is
+issued at the later of the edge after its strobe and the edge after the
+previous row's last read, and it is held one more edge when its bank is being
+written back at that edge. The hold turns the gap into two idle edges, the
+difference becomes 2, and the later reads of the row cannot meet a write-back
+either. One edge of hold is therefore always enough. The rule covers a gap of
+one idle cycle, a row that follows a held row at the minimum period and a
+frame strobe out of step.
+
+``state_rmw`` carries an assertion that no bank is read and written in the
+same cycle.
+
+Frame bank port
+~~~~~~~~~~~~~~~
+
+The frame bank is single-port, so it offers 10 accesses in the 10-cycle
+minimum line period. The budget per row is at most 5 reads and 5 writes. A row
+starts at pixel 100r, which is bit offset 2(4r mod 32) in its first word
+because 100 mod 32 = 4. The start lies at pixel 28 of a word at the latest, and
+28 + 99 < 128, so each row spans exactly 4 words. ``frame_port`` reads those 4
+words ahead of the row and writes each of them at most once, with the bit mask
+on the pixels that finished. A row thus needs 4 reads and at most 4 writes,
+and 2 of the 10 cycles stay free.
+
+SRAM reads
+~~~~~~~~~~
+
+With the capture register at the macro pins, the read path of the 1024x64
+macro keeps about 1.4 ns of setup slack at the slow corner (estimate before
+extraction). The capture registers need no early clock. The SRAM input hold is
+met mainly with delay cells (see the hold-buffer budget below).
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice port other than ``clk``, ``rst_n``, ``line_start`` and the scan
+ports is driven by a register on one side and received into a register on the
+other, so each side of the boundary gets most of a cycle. The line strobe is
+the one input that a slice registers straight from a top-level port. The port
+budgets are given in :doc:`integration`.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The four slices sit side by side along
+the south edge, with the panel ports below them in column order. A strip along
+the north edge holds the top's logic and macros, and a thin strip along the
+south edge holds the port buffers. The sizes below are derived from the macro
+sizes in the kit's LEF, the planned cell counts and the margins in the table.
+The floorplan scripts snap each figure to the placement site (0.48 x 3.78 um).
+
+.. list-table:: Margins
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Slice core margin, east and west
+     - 9.60 um
+   * - Slice core margin, north and south
+     - 11.34 um
+   * - SRAM halo in the slice, pin side and east side
+     - 10 um
+   * - SRAM halo in the slice, back side
+     - 2.5 um
+   * - Gap between back-to-back SRAMs
+     - 5 um
+   * - Slice south and north channels
+     - 60 um and 80 um
+   * - SRAM halo at the top, horizontal and vertical
+     - 4.8 um and 2.4 um
+   * - Channel between slices
+     - 50 um at most
+   * - Top edge margin beside the slice row
+     - 20 um
+   * - South strip of the top
+     - 30 um
+   * - Pin channel under the overlay buffers
+     - 34.02 um
+   * - Top core margin
+     - 3.84 um east and west, 3.78 um north and south
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline follows from its synthesized area at 52% utilization.
+Utilization is placed standard-cell area (without fill, decap or taps) over
+the core area less the macros with their halos and less the routing channels.
+
+#. The standard-cell area is 16,000 cells at an estimated 22 um2 each, or
+   352,000 um2. The average assumes about one scan flop (``sg13g2_sdfrbp_1``,
+   68.9 um2) in ten cells, with the rest at about 17 um2.
+#. At 52% this needs 352,000 / 0.52 = 676,920 um2 of free area.
+#. The four 784.48 x 336.46 um macros stand in one column. With the pin-side
+   halos, the east halo and the two gaps, the column keeps out
+   (784.48 + 10) x (4 x (336.46 + 10) + 2 x 5) = 794.48 x 1,395.84 um, or
+   1,108,970 um2.
+#. The core area is 676,920 + 1,108,970 = 1,785,890 um2.
+#. The core height is the column, 4 x 336.46 + 2 x 5 = 1,355.84 um, plus the
+   three channels (60 um, central, 80 um). The central channel is the free
+   figure. It is set so that the top comes out at 2:1 (below), which gives
+   310 um and a core height of 1,818.18 um after each macro is snapped to a
+   row.
+#. The core width is 1,785,890 / 1,818.18 = 982.24 um, or 982.56 um on the
+   site grid (2,047 sites).
+#. With the margins the slice outline is 1,001.76 x 1,840.86 um. Its free
+   area is 677,500 um2, or 52.0% at the estimated cell area.
+
+The outline is fixed at RTL freeze. Before freeze, you must repeat this
+derivation with the synthesized area in place of the 22 um2 estimate. The
+slice flow derives the core width from the synthesized area in the same way.
+
+Macro column
+~~~~~~~~~~~~
+
+Each slice keeps its four macros in one column on its west side. Only R0 and
+MX are used. The pins of a 1024x64 macro are all on one long edge, at the
+south in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order from south
+     - Macro
+     - Orientation
+     - Pins face
+   * - 1
+     - ``u_state2``
+     - R0
+     - south channel
+   * - 2
+     - ``u_state0``
+     - MX
+     - central channel
+   * - 3
+     - ``u_state1``
+     - R0
+     - central channel
+   * - 4
+     - ``u_frame``
+     - MX
+     - north channel
+
+Macros that stand back to back share no channel. The central channel is the
+widest because it holds the pin registers of two banks, the lanes and the
+512 flops of the waveform copy. The east column beside the macros is
+982.56 - 794.48 = 188.08 um wide.
+
+``drive_out`` and the ``line_start`` port register are placed in the south
+channel by the slice's south pins. The lanes and the waveform copy sit in the
+central channel and the east column beside it. The capture and write
+registers of each bank sit in that bank's channel. The other top interface
+pins are on the slice's north edge, with ``clk`` at its centre. Only Metal5
+and TopMetal1 pass over the macros, so vertical traffic between channels runs
+in the east column on Metal2 and Metal4.
+
+Top outline
+~~~~~~~~~~~
+
+The top width is the row of four slices with three channels between them and
+a 20 um margin at each end. The slice pitch is kept on the site grid without
+widening a channel, which gives a pitch of 1,051.68 um and channels of
+49.92 um. The width is 2 x 20 + 3 x 1,051.68 + 1,001.76 = 4,196.80 um, or
+4,197.12 um on the site grid. The channels hold only repeaters.
+
+The north strip is the least that holds the 512x32 overlay buffers
+(191.34 um tall) with the pin channel below them. The top height is the south
+strip, the slice, the pin channel, the overlay buffer and the north core
+margin, 30 + 1,840.86 + 34.02 + 191.34 + 3.78 = 2,100.00 um, which becomes
+2,101.68 um in whole rows. The ratio is 4,197.12 / 2,101.68 = 1.997.
+
+The 2:1 condition reads 4W + 190 = 2(H + 259.14) for a slice of W x H, or
+W = H/2 + 82.07. Together with the core area above, it fixes the central
+channel. With the central channel at 200 um instead, the same area would give
+a slice of 1,067.04 x 1,727.46 um and a top of 4,458.24 x 1,988.28 um, a
+ratio of 2.24.
+
+Top utilization
+~~~~~~~~~~~~~~~
+
+The top's 14,000 cells at 22 um2 take 308,000 um2. The rows above and below
+the slice row cover 4,189.44 x 253.26 = 1,061,020 um2 of core. Less the three
+top macros with their halos (two of 426.24 x 196.14 um and one of
+426.24 x 123.58 um, 216,810 um2 together), 844,210 um2 is free. The top's
+utilization is therefore about 36.5% by this estimate. At 52% the top would
+need only 592,310 um2, but the strip cannot be lower than the overlay macro.
+The measured figure is reported against 52%, and the shortfall is listed with
+this cause.
+
+Pins and placement at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - South
+     - ``panel_drive[79:0]`` in column order (slice p drives bits 20p+19 to
+       20p, west to east), ``panel_valid[3:0]``, and ``panel_line_start`` and
+       ``panel_frame_start`` at the centre channel
+   * - West
+     - ``host_data[31:0]``, ``host_valid``, ``host_last``, ``host_layer``,
+       ``host_ready``, in the north strip
+   * - North
+     - ``apb_*``, ``irq``, ``clk``, ``rst_n``, ``scan_*``
+   * - East and west
+     - TopMetal2 supply straps (see Power)
+
+In the north strip the compositor and both overlay buffers are placed at the
+west end by the host ports. The waveform table, the rectangle unit and the
+sequencer are at the centre, and the APB slave is below the APB pins. The top
+macros are placed R0 with their pins facing south. Target data travels east
+to the slices through a register stage at each slice's north edge.
+
+Clock tree
+----------
+
+The ``clk`` port enters at the centre of the north edge. A designed trunk in
+the north strip reaches the four slices' ``clk`` pins with equal delay. The
+slice pins sit at the middle of each slice's north edge, 1,051.68 um apart, so
+a two-level H branch of 1,051.68 + 525.84 um reaches each of them. The top's
+registers hang on the trunk at the point that makes them arrive with the
+slices' registers. Inside a slice, the SRAM clock pins are fed from an earlier
+branch and arrive at most 0.2 ns ahead of the earliest flop.
+
+.. list-table:: Skew budget, all corners
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - SRAM clock pins ahead of the earliest flop
+     - 0.20 ns
+   * - Flop spread inside a slice
+     - 0.25 ns
+   * - Mismatch of the four slice clock pins
+     - 0.05 ns
+   * - Top registers against the slices' flop window
+     - 0.10 ns
+   * - Total spread, SRAM pins included
+     - 0.60 ns
+
+The flops of both levels stay within 0.4 ns, and the total of 0.6 ns keeps
+0.1 ns inside the 0.7 ns limit. Skew is the spread of clock arrivals at the
+sink pins per corner, as ``scripts/clock_report.py`` measures it, not the
+figure of ``report_clock_skew``.
+
+.. list-table:: Insertion budget, slow corner
+   :header-rows: 1
+
+   * - Segment
+     - Aim
+   * - ``clk`` port to the four slice clock pins
+     - 1.1 ns
+   * - Slice clock pin to its flops
+     - 1.9 ns
+   * - Port to any flop
+     - 3.0 ns
+   * - Limit, port to any flop or SRAM clock pin
+     - 5.1 ns
+
+The ``pclk`` tree is small and stays in the north strip. The two trees share
+no buffer.
+
+Hold-buffer budget
+~~~~~~~~~~~~~~~~~~
+
+Each driven SRAM input needs about one delay cell (``sg13g2_dlygate4sd3_1``,
+4.32 x 3.78 um = 16.33 um2 in the kit's LEF). In the kit's slow Liberty one
+such cell gives about 0.55 to 0.8 ns at small loads, which together with the
+launching register covers the SRAM input hold in most cases. Tied inputs need
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Driven inputs
+   * - State bank
+     - 77 (``A_ADDR`` 10, ``A_DIN`` 64, ``A_MEN``, ``A_WEN``, ``A_REN``)
+   * - Frame bank
+     - 141 (the above and ``A_BM`` 64)
+   * - Overlay buffer
+     - 44 (``A_ADDR`` 9, ``A_DIN`` 32, three controls)
+   * - Waveform table
+     - 43 (``A_ADDR`` 8, ``A_DIN`` 32, three controls)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Driven inputs
+     - Delay-cell area
+     - 10% of cell area
+     - Share of the limit
+   * - ``epd_slice``
+     - 372
+     - 6,075 um2
+     - 35,200 um2
+     - 17%
+   * - Top without the slices
+     - 131
+     - 2,139 um2
+     - 30,800 um2
+     - 7%
+   * - Whole block
+     - 1,619
+     - 26,440 um2
+     - 171,600 um2
+     - 15%
+
+If all ``A_BM`` inputs were driven, the count would be 2,483 inputs and
+40,550 um2, still under a quarter of the limit. Hold buffers are counted by
+``scripts/hold_buffers.py`` against 10% of the standard-cell area.
+
+Power
+-----
+
+A slice has Metal1 rails, horizontal Metal5 straps that cross the SRAM supply
+pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4), and vertical TopMetal1
+straps that are its supply pins. ``VDD!`` and ``VDDARRAY!`` both connect to
+``VDD``. The top uses the same layers in its strips and adds horizontal
+TopMetal2 straps over the whole die, joined to the slices' TopMetal1 pins. The
+chip grid feeds the block at both ends of each TopMetal2 strap, on the east
+and west edges. Signal routing uses Metal1 to TopMetal1 at both levels, and
+TopMetal2 carries only power.
+
+IR split
+~~~~~~~~
+
+The static drop limit of 2.5% per rail is shared between the levels, because
+their drops add. A slice may drop 1.0% from its TopMetal1 pins to any cell or
+macro pin, and the top may drop 1.5% from the strap ends to the slice pins and
+its own cells. The top gets the larger share because its straps are fed only
+from the ends and run the whole width of the die. ``scripts/ir_split.py``
+checks the sum of both levels.
+
+TopMetal2 straps
+~~~~~~~~~~~~~~~~
+
+The SRAMs draw about 24 mW per slice (typical energies, one state read, one
+state write and 0.4 frame reads per cycle), so the whole block draws 100 mA or
+more at 1.2 V. Take a strap of length L and width w that carries a current I_s
+drawn evenly along it and is fed at both ends. Its largest drop, at the
+middle, is I_s R / 8 with R = R_sq L / w. With straps at pitch p per net over
+a die of height H, each carries I_s = I p / H, so
+
+    dV = I R_sq L p / (8 H w)
+
+The kit's technology LEF gives TopMetal2 a sheet resistance R_sq of
+0.0145 ohm per square. With I = 100 mA, L = 4,197 um and H = 2,102 um, the
+drop on TopMetal2 alone is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Pitch per net
+     - Coverage
+     - Drop
+     - Share of 1.2 V
+   * - 2.2 um (stock)
+     - 75.6 um
+     - 5.8%
+     - 12.4 mV
+     - 1.04%
+   * - 5 um (chosen)
+     - 100 um
+     - 10%
+     - 7.2 mV
+     - 0.60%
+   * - 10 um
+     - 100 um
+     - 20%
+     - 3.6 mV
+     - 0.30%
+
+The stock straps alone would use two thirds of the top's 1.5%. The chosen
+straps are 5 um wide at 100 um pitch per net, with ``VSS`` 50 um from
+``VDD``, which gives 21 straps per net. They take 0.6% and leave 0.9% for the
+TopVia2 stacks, the lower top grid and the uneven load, because each slice
+draws most of its current at its west macro column. The drop scales with
+current, so the straps alone would reach the top's share at about 250 mA.
+Wider straps are the remedy if the measured drop exceeds the limit.
+
+Neighbouring straps are 45 um apart, and a 5 um strap is not wider than 5 um.
+Where a TopMetal2 line wider than 5 um runs beside another for more than
+50 um, the two must be 5 um apart (the kit's TM2.bR), in straps, rings and pins
+alike. ``scripts/tm2_spacing.py`` measures this on the final layout.
+
+The straps cover 10% of the die, below the kit's global TopMetal2 minimum
+density of 25% (TM2.c). TopMetal2 fill must make up the difference at chip
+level, and :doc:`integration` says so.
+
+Verification and sign-off
+-------------------------
+
+A Python reference model in ``model/`` gives the drive codes for any sequence
+of loads, fills, updates and strobes. The self-checking testbench in ``tb/``
+is written from this specification and :doc:`interface` by someone other than
+the RTL author. It replays scenario files that the model writes, and checks
+the panel ports and register reads against the model's prediction (see
+:doc:`vectors`).
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Fill, full image load, forced update to completion with strobes at
+       the minimum line period. It prints ``FIGURE pass_cycles N`` for one
+       frame (first strobe to last drive code), which must not exceed 3,100,
+       and gives the activity for power
+   * - ``+test=strobes``
+     - Early, late and extra line and frame strobes, periods 11 then 10,
+       random periods of 10 to 14, frame strobes out of step, overruns and
+       frame errors in the arm frame
+   * - ``+test=rects``
+     - Overlapping, nested, adjacent and edge rectangles
+   * - ``+test=apb``
+     - Registers, refusals and ``apb_pslverr``
+   * - ``+test=resets``
+     - Each reset alone in mid-traffic, an access in the first cycle after
+       each reset, a reset in mid-update followed by a smaller update, and a
+       reset in each cycle of a waveform write
+   * - ``+test=cdc_reset``
+     - Each reset, alone and together, in each cycle of a transfer between
+       the clocks, from random start states, with seeds
+
+The bench also asserts the strobe-to-code latency of each row by the count
+above. ``state_rmw`` asserts that no bank is read and written in one cycle.
+
+Sign-off is the installed ``signoff`` command, run on the slice first and then
+on the top. Project scripts cover what ``signoff`` does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Script
+     - Measures
+   * - ``scripts/scan_shift.py``
+     - Scan shift through each chain, with a pattern that holds zeros in the
+       reset register
+   * - ``scripts/xcheck_reset.py``
+     - Four-state simulation in which no control output is unknown after
+       reset
+   * - ``scripts/flat_timing.tcl``
+     - Flat timing across both levels with extracted parasitics
+   * - ``scripts/clock_report.py``
+     - Insertion delay and skew per slice and per macro group, per corner
+   * - ``scripts/hold_buffers.py``
+     - Hold-buffer area against 10% of the standard-cell area
+   * - ``scripts/utilization.py``
+     - Utilization of each level against 52%
+   * - ``scripts/tm2_spacing.py``
+     - TopMetal2 spacing under TM2.bR
+   * - ``scripts/ir_split.py``
+     - Drop of each level against its share and their sum against 2.5%
+   * - ``flow/check_floorplan.py``
+     - Placed design and flow settings against the floorplan and scan
+       targets, in CI
+
+The findings of the design review and the test that covers each are listed
+in :doc:`design_review`. This document records no result. Run results are
+kept in ``runs/``.
+
+Estimates
+---------
+
+The following figures are estimates and are replaced by the measured ones as
+the flow reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Replaced by
+   * - Cells per slice and at the top
+     - 16,000 and 14,000
+     - Synthesized netlists
+   * - Average cell area
+     - 22 um2
+     - Synthesized area
+   * - Slice and top outlines
+     - 1,001.76 x 1,840.86 um, 4,197.12 x 2,101.68 um
+     - The derivation above with the synthesized area, before RTL freeze
+   * - Top utilization
+     - 36.5%
+     - ``scripts/utilization.py`` on the placed top
+   * - Clock insertion and spread
+     - 3.0 ns and 0.6 ns
+     - ``scripts/clock_report.py``
+   * - Hold-buffer area
+     - 26,440 um2
+     - ``scripts/hold_buffers.py``
+   * - Read capture slack
+     - about 1.4 ns
+     - ``signoff`` slack after extraction
+   * - Block current
+     - 100 mA or more, from typical SRAM energies
+     - ``signoff`` power on the workload run
+   * - TopMetal2 drop
+     - 0.2%
+     - ``signoff`` ir and ``scripts/ir_split.py``
