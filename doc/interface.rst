@@ -153,7 +153,8 @@ Host stream
 The host stream is accepted only while a load is open (``CMD.LOAD``) and no
 update or frame fill runs. ``host_ready`` is 0 otherwise, and also while the
 ``clk`` domain is in reset. A load covers rows ``LOAD.FIRST`` to
-``LOAD.LAST``, in order.
+``LOAD.LAST``, in order. ``LOAD`` and ``CTRL.OVERLAY`` are taken when the
+``CMD.LOAD`` request is accepted.
 
 For each row, the overlay row comes first when ``CTRL.OVERLAY`` is 1, then the
 background row. The engine counts words of each layer: a background row ends
@@ -164,8 +165,10 @@ words are stored whether or not the overlay is enabled. With the overlay
 enabled, a background row blends with the overlay row last stored for a row of
 the same parity, so every background row must follow its own overlay row.
 
-After the background row of ``LOAD.LAST`` the load closes, and
-``STATUS.LOAD`` returns to 0. Each target written by a load gets phase 0.
+After the background row of ``LOAD.LAST`` the load closes (after one row when
+``LOAD.FIRST`` is above ``LOAD.LAST``), and ``STATUS.LOAD`` returns to 0 once
+its last targets are written. Rows above 299 are taken from the stream and not
+written. Each target written by a load gets phase 0.
 
 Panel strobes
 -------------
@@ -272,7 +275,8 @@ for it.
    * - 0x004
      - ``CMD``
      - WO
-     - [0] ``START``, [1] ``FILL``, [2] ``LOAD``; exactly one bit must be 1
+     - [0] ``START``, [1] ``FILL``, [2] ``LOAD``; exactly one bit must be 1;
+       reads 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -315,8 +319,9 @@ for it.
      - Waveform entry e, e = 16 band + phase - 1 (window on the table)
 
 A rectangle covers columns ``X0`` to ``X1`` and rows ``Y0`` to ``Y1``,
-inclusive. One with ``X0`` > ``X1`` or ``Y0`` > ``Y1`` covers nothing, and
-columns and rows beyond the panel are ignored. The rectangle registers have no
+inclusive. At the start it is clipped to the panel (columns 0 to 399, rows 0
+to 299). One that then covers nothing, because ``X0`` > ``X1`` or ``Y0`` >
+``Y1``, is dropped and does not count in ``STATUS.RECTS``. The rectangle registers have no
 reset, so you must program every rectangle that you enable.
 
 Commands and the waveform window
@@ -379,7 +384,11 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
    * - both
      - Both of the above.
 
-The first access after a reset ends behaves as any other: in the first
-``pclk`` cycle after ``apb_presetn`` rises, and in the first ``clk`` cycle after
-the ``clk`` domain leaves reset, the ports accept transfers under the rules
-above.
+The ``clk`` domain leaves reset on the third rising edge of ``clk`` after
+``rst_n`` rises, and the ``pclk`` domain on the second rising edge of ``pclk``
+after ``apb_presetn`` rises. The first access after a reset ends behaves as
+any other: a host word offered in the first ``clk`` cycle after the ``clk``
+domain leaves reset is taken under the rules above, and an APB transfer that
+starts in the first ``pclk`` cycle after ``apb_presetn`` rises waits
+(``apb_pready`` low) until the ``pclk`` domain leaves reset and then ends as
+usual.

@@ -1,0 +1,254 @@
+// Update sequencer
+
+module sequencer (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       panel_line_start,
+  input  logic       panel_frame_start,
+
+  input  logic       start_accept,
+  input  logic       prepare_ready,
+  output logic       update_busy,
+
+  input  logic       line_taken,
+  input  logic       line_early,
+  input  logic       frame_early,
+  input  logic       active,
+
+  output logic       mask_begin,
+  output logic [8:0] mask_row,
+  output logic       descriptor_load,
+  output logic       row_read_next,
+  output logic       row_arm_next,
+
+  output logic [2:0] overrun_increment,
+  output logic [2:0] frame_error_increment
+);
+
+  localparam logic [8:0] ROWS = 9'd300;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_PREPARE,
+    STATE_WAIT_FRAME,
+    STATE_RUN
+  } state_t;
+
+  state_t state;
+  logic   running;
+
+  assign running     = state == STATE_RUN;
+  assign update_busy = state != STATE_IDLE;
+
+  // Sample the strobes and count rows; a line strobe in the same cycle as
+  // a frame strobe takes its row first
+  logic       line_sample;
+  logic       frame_sample;
+  logic [8:0] row_count;
+  logic [8:0] row_count_next;
+
+  always_comb begin
+    row_count_next = row_count;
+    if (line_sample && row_count != ROWS) begin
+      row_count_next = row_count + 9'd1;
+    end
+    if (frame_sample) begin
+      row_count_next = 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_sample  <= 1'b0;
+      frame_sample <= 1'b0;
+      row_count    <= 9'd0;
+    end else begin
+      line_sample  <= panel_line_start;
+      frame_sample <= panel_frame_start;
+      row_count    <= row_count_next;
+    end
+  end
+
+  // Time the descriptor of the next row
+  logic [3:0] descriptor_timer;
+  logic [299:0] armed;
+
+  assign mask_begin      = line_sample | frame_sample;
+  assign mask_row        = row_count_next;
+  assign descriptor_load = descriptor_timer == 4'd8;
+  assign row_read_next   = running && row_count < ROWS;
+  assign row_arm_next    = row_count < ROWS && !armed[row_count];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_timer <= 4'd0;
+    end else if (mask_begin) begin
+      descriptor_timer <= 4'd1;
+    end else if (descriptor_timer == 4'd8) begin
+      descriptor_timer <= 4'd0;
+    end else if (descriptor_timer != 4'd0) begin
+      descriptor_timer <= descriptor_timer + 4'd1;
+    end
+  end
+
+  // Line strobes wait two edges for the slice reports. A strobe that comes
+  // between a frame strobe and the clean-frame decision is provisional,
+  // because the update may have ended at that frame strobe.
+  logic       window_open;
+  logic [1:0] line_stage;
+  logic [1:0] line_running;
+  logic [1:0] line_provisional;
+  logic [8:0] line_row [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_stage       <= 2'd0;
+      line_running     <= 2'd0;
+      line_provisional <= 2'd0;
+      line_row[0]      <= 9'd0;
+      line_row[1]      <= 9'd0;
+    end else begin
+      line_stage       <= {line_stage[0], line_sample};
+      line_running     <= {line_running[0], running};
+      line_provisional <= {line_provisional[0], window_open};
+      line_row[0]      <= row_count;
+      line_row[1]      <= line_row[0];
+    end
+  end
+
+  // Frame strobes wait for the early report and the last active pulse
+  logic [6:1] frame_stage;
+  logic [6:1] frame_running;
+  logic [3:1] frame_short;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_stage   <= 6'd0;
+      frame_running <= 6'd0;
+      frame_short   <= 3'd0;
+    end else begin
+      frame_stage   <= {frame_stage[5:1], frame_sample};
+      frame_running <= {frame_running[5:1], frame_sample & running};
+      frame_short   <= {frame_short[2:1], row_count < 9'd299 || row_count == 9'd299 && !line_sample};
+    end
+  end
+
+  // Classify the reports
+  logic line_reported;
+  logic line_overrun;
+  logic line_frame_error;
+  logic frame_error;
+  logic decide;
+  logic clean;
+  logic overrun_now;
+  logic overrun_held;
+
+  assign line_reported    = line_stage[1] & line_running[1];
+  assign line_overrun     = line_reported && line_row[1] < ROWS && line_early;
+  assign line_frame_error = line_reported && line_row[1] >= ROWS;
+  assign frame_error      = frame_stage[3] && frame_running[3] && (frame_short[3] || frame_early);
+  assign decide           = frame_stage[6] & frame_running[6];
+  assign overrun_held     = line_overrun & line_provisional[1] & window_open;
+  assign overrun_now      = line_overrun & ~overrun_held & (~line_provisional[1] | running);
+
+  // Keep the record of the current and the last frame
+  logic [8:0] taken_count;
+  logic       frame_bad;
+  logic       frame_driven;
+  logic [8:0] last_taken_count;
+  logic       last_frame_bad;
+  logic [2:0] overrun_pending;
+
+  assign clean = last_taken_count == ROWS && !last_frame_bad && !frame_driven && !active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state                 <= STATE_IDLE;
+      armed                 <= '0;
+      window_open           <= 1'b0;
+      taken_count           <= 9'd0;
+      frame_bad             <= 1'b0;
+      frame_driven          <= 1'b0;
+      last_taken_count      <= 9'd0;
+      last_frame_bad        <= 1'b0;
+      overrun_pending       <= 3'd0;
+      overrun_increment     <= 3'd0;
+      frame_error_increment <= 3'd0;
+    end else begin
+      overrun_increment     <= 3'(overrun_now);
+      frame_error_increment <= 3'(line_frame_error) + 3'(frame_error);
+
+      // Record the rows read and the errors of this frame
+      if (line_taken && line_row[1] < ROWS) begin
+        armed[line_row[1]] <= 1'b1;
+      end
+      if (line_taken) begin
+        taken_count <= taken_count + 9'd1;
+      end
+      if (line_overrun || line_frame_error) begin
+        frame_bad <= 1'b1;
+      end
+      if (active) begin
+        frame_driven <= 1'b1;
+      end
+      if (overrun_held) begin
+        overrun_pending <= overrun_pending + 3'd1;
+      end
+
+      // Close the frame two edges after its strobe, with the reports of
+      // the strobes up to and including it
+      if (frame_stage[2]) begin
+        last_taken_count <= taken_count + 9'(line_taken);
+        last_frame_bad   <= frame_bad | line_overrun | line_frame_error;
+        taken_count      <= 9'd0;
+        frame_bad        <= 1'b0;
+      end
+      if (frame_error) begin
+        last_frame_bad <= 1'b1;
+      end
+
+      if (frame_sample && running) begin
+        window_open <= 1'b1;
+      end
+
+      // Decide whether the frame just ended was clean
+      if (frame_stage[6]) begin
+        frame_driven    <= 1'b0;
+        window_open     <= 1'b0;
+        overrun_pending <= 3'd0;
+      end
+      if (decide && !clean) begin
+        overrun_increment <= overrun_pending + 3'(overrun_held) + 3'(overrun_now);
+      end
+
+      case (state)
+        STATE_IDLE: begin
+        end
+        STATE_PREPARE: begin
+          if (prepare_ready) begin
+            state <= STATE_WAIT_FRAME;
+          end
+        end
+        STATE_WAIT_FRAME: begin
+          if (frame_sample) begin
+            state <= STATE_RUN;
+          end
+        end
+        default: begin
+          if (decide && clean) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+
+      if (start_accept) begin
+        state           <= STATE_PREPARE;
+        armed           <= '0;
+        window_open     <= 1'b0;
+        overrun_pending <= 3'd0;
+      end
+    end
+  end
+
+endmodule
