@@ -1,0 +1,108 @@
+# epd_slice targets
+
+SLICE_CONFIG := $(FLOW)/epd_slice
+SLICE_WORK := $(BUILD)/flow/epd_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/$(PLATFORM)/epd_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/$(PLATFORM)/epd_slice/base
+SLICE_LOGS := $(SLICE_WORK)/logs/$(PLATFORM)/epd_slice/base
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_ABSTRACT := $(SLICE_WORK)/abstract
+SLICE_OUTLINE := $(SLICE_WORK)/epd_slice.outline.mk
+SLICE_JSON := $(ROOT)/designs/epd_slice.json
+SLICE_SDC := $(ROOT)/constraints/epd_slice.func.sdc
+SLICE_TARGETS := $(SLICE_CONFIG)/floorplan_targets.json
+SLICE_RTL = $(addprefix $(ROOT)/,$(shell $(PYTHON) $(COMMON)/design_files.py $(SLICE_JSON)))
+
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLICE_SRAM := $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
+SLICE_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_SRAM)_slow_1p08V_125C.lib
+SLICE_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_SRAM)_typ_1p20V_25C.lib
+SLICE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_SRAM)_fast_1p32V_m55C.lib
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-abstract slice-check slice-early slice-runtimes
+slice-synth: $(SLICE_OUTLINE)
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.odb
+slice-place: $(SLICE_REPORTS)/3_timing_slow.rpt
+slice-timing: $(SLICE_REPORTS)/3_timing_slow.rpt
+slice-abstract: $(SLICE_ABSTRACT)/epd_slice.lef $(foreach corner,slow typ fast,$(SLICE_ABSTRACT)/epd_slice_$(corner).lib)
+
+# CI runs global placement on two threads
+slice-gpl: NUM_CORES = 2
+
+# Stage stamps, each holding the one before it
+$(SLICE_STAMPS)/synth.sha256: FORCE
+	$(PYTHON) $(COMMON)/stamp.py $@ $(TOOL_VERSIONS) $(SLICE_RTL) $(SLICE_JSON) $(SLICE_SDC) \
+	  $(SLICE_CONFIG)/config.mk $(COMMON)/design_files.py
+
+$(SLICE_STAMPS)/floorplan.sha256: $(SLICE_STAMPS)/synth.sha256 FORCE
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_TARGETS) $(COMMON)/targets.py $(COMMON)/tracks.tcl \
+	  $(COMMON)/fastroute.tcl $(addprefix $(SLICE_CONFIG)/,outline.tcl geometry.tcl floorplan.tcl scan.tcl pdn.tcl)
+
+$(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 FORCE
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/pins.tcl
+
+$(SLICE_STAMPS)/timing.sha256: $(SLICE_STAMPS)/place.sha256 FORCE
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(COMMON)/report_timing.tcl
+
+$(SLICE_STAMPS)/abstract.sha256: $(SLICE_STAMPS)/place.sha256 FORCE
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(COMMON)/abstract.tcl
+
+# Synthesis
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth.sha256
+	rm -f $(SLICE_RESULTS)/1_* $(SLICE_RESULTS)/clock_period.txt
+	$(call orfs,epd_slice,do-yosys-canonicalize do-yosys do-1_synth)
+
+# Outline from the synthesized area
+$(SLICE_OUTLINE): $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/floorplan.sha256
+	EPD_SYNTH_ODB=$< EPD_OUTLINE=$@ EPD_TARGETS=$(SLICE_TARGETS) EPD_COMMON_DIR=$(COMMON) \
+	  EPD_BLOCK_DIR=$(SLICE_CONFIG) PLACE_SITE=CoreSite \
+	  openroad -no_init -no_splash -exit $(SLICE_CONFIG)/outline.tcl 2>&1 | tee $(SLICE_WORK)/outline.log
+	test -s $@
+
+# Floorplan, banks, scan flops and grid
+# The banks are placed by floorplan.tcl, so the macro placer step is only a copy.
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_OUTLINE)
+	rm -f $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
+	$(call orfs,epd_slice,do-2_1_floorplan)
+	cp $(SLICE_RESULTS)/2_1_floorplan.odb $(SLICE_RESULTS)/2_2_floorplan_macro.odb
+	$(call orfs,epd_slice,do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# Global placement, pins, and the placement with pins
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place.sha256
+	rm -f $(SLICE_RESULTS)/3_*
+	$(call orfs,epd_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# Repair and detailed placement
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(call orfs,epd_slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Slow-corner timing of the placed slice, against the committed SDC
+$(SLICE_REPORTS)/3_timing_slow.rpt: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/timing.sha256
+	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_slow)" EPD_SDC=$(SLICE_SDC) EPD_REPORT=$@ \
+	  openroad -no_init -no_splash -exit $(COMMON)/report_timing.tcl 2>&1 | tee $(SLICE_LOGS)/3_timing_slow.log
+	test -s $@
+
+# Abstract views, one corner in each session
+$(SLICE_ABSTRACT)/epd_slice_%.lib: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/abstract.sha256
+	mkdir -p $(SLICE_ABSTRACT)
+	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_$*)" EPD_SDC=$(SLICE_SDC) EPD_CORNER=$* EPD_LIB=$@ \
+	  openroad -no_init -no_splash -exit $(COMMON)/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)/epd_slice_$*.log
+	test -s $@
+
+$(SLICE_ABSTRACT)/epd_slice.lef: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/abstract.sha256
+	mkdir -p $(SLICE_ABSTRACT)
+	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_typ)" EPD_LEF=$@ \
+	  openroad -no_init -no_splash -exit $(COMMON)/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)/epd_slice_lef.log
+	test -s $@
+
+# Floorplan check of the placed slice
+slice-check: $(SLICE_RESULTS)/3_place.odb
+	$(PYTHON) $(FLOW)/check_floorplan.py --odb $< --targets $(SLICE_TARGETS) --settings $(SLICE_CONFIG)/config.mk
+
+# Early sign-off of the placed slice
+slice-early: $(SLICE_RESULTS)/3_place.odb
+	cd $(ROOT) && signoff run signoff/epd_slice.toml --early $<
+
+slice-runtimes:
+	$(PYTHON) $(COMMON)/runtimes.py $(SLICE_LOGS)

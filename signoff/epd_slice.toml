@@ -1,0 +1,61 @@
+# epd_slice, the hardened update partition
+include = "signoff/epd_slice.limits.toml"
+design = "designs/epd_slice.json"
+
+[files]
+synth = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/1_2_yosys.v"
+odb = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.odb"
+gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epd_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epd_slice.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Chains are stitched after placement, so scan_out is tied low in the RTL.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement"
+
+# Ports registered on both sides leave the top about 3 ns of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The reset register and its scan bypass mux at the top, and the route to four slices
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# Panel strobe in and drive codes out: 6.5 ns at the panel plus 1.2 ns at the top
+[[timing.port]]
+name = ["line_start"]
+modes = ["func"]
+input_ns = [0.0, 7.7]
+
+[[timing.port]]
+name = ["drive*"]
+modes = ["func"]
+output_ns = [0.0, 7.7]
+
+# Shift runs at 40 ns, a quarter of it at the top
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
