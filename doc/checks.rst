@@ -1,0 +1,178 @@
+Project checks
+==============
+
+The ``signoff`` command judges each level on its own. The scripts in
+``scripts/`` measure the targets that it leaves out: timing and clock arrival
+across both levels, the hold-buffer share, utilization, TopMetal2 spacing, the
+split of the IR drop between the levels, a four-state reset simulation and a
+scan shift through every chain. Each script prints its progress, ends with
+``PASS name`` or ``FAIL name: reason`` and exits non-zero on a failure. A
+missing input, an unreadable line, an empty report, a tool crash or a time-out
+is a failure.
+
+Running the checks
+------------------
+
+Run every check from the project root with::
+
+    make -f scripts/checks.mk checks
+
+or one of them by its name, for example ``make -f scripts/checks.mk
+clock_report``. Work files and logs go to ``build/scripts/``. The timing
+scripts use 2 threads in each session.
+
+By default each script reads the final views: the sign-off netlists and
+parasitics under ``build/signoff/<level>/`` and the flow databases
+``6_final.odb``. To check an earlier stage, you name the flow database with
+``STAGE``. The netlists are then the synthesized ones, and timing runs without
+parasitics::
+
+    make -f scripts/checks.mk checks STAGE=3_place
+
+You can also set any input on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Input
+   * - ``SLICE_NETLIST``, ``TOP_NETLIST``
+     - Netlists for flat timing, the clock report and the scan shift
+   * - ``PARASITICS``
+     - 1 to read ``build/signoff/<level>/parasitics/<corner>.spef``, 0 for
+       none
+   * - ``SLICE_ODB``, ``TOP_ODB``
+     - Databases for the hold-buffer and utilization scripts
+   * - ``TOP_LAYOUT``
+     - Top database or GDS for the TopMetal2 check
+   * - ``SLICE_REPORT``, ``TOP_REPORT``
+     - Sign-off ``report.json`` of each level for the IR split
+   * - ``SLICE_SYNTH_NETLIST``, ``TOP_SYNTH_NETLIST``
+     - Netlists for the reset simulation (default ``1_2_yosys.v``)
+
+Limits
+------
+
+Each limit comes from the specification and is checked exactly as written
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Script
+     - Measures
+     - Fails when
+   * - ``flat_timing``
+     - Setup and hold WNS and TNS of the flat design in ``func`` and
+       ``shift`` at the slow and fast corners, and the worst paths into and
+       out of the slices
+     - any WNS is negative
+   * - ``clock_report``
+     - Clock arrival at every register clock pin and SRAM ``A_CLK`` pin,
+       per slice, per macro group and over both levels
+     - the flops of one clock spread by more than 0.4 ns, all sinks with
+       the SRAM pins by more than 0.7 ns, a slice's SRAM pins lead its
+       earliest flop by more than 0.2 ns, or any arrival exceeds 5.1 ns
+   * - ``hold_buffers``
+     - Area of hold repair cells (instances named ``hold*`` and every
+       ``sg13g2_dlygate*``) over the standard-cell area of each level and of
+       the whole design with four slices
+     - a share reaches 10%
+   * - ``utilization``
+     - Standard-cell area over the free area of each level
+     - the value lies outside the band in ``flow/<block>/floorplan_targets.json``;
+       a level without that file is reported against 52% only
+   * - ``tm2_spacing``
+     - TopMetal2 lines of the top wider than 5 um and their neighbours
+     - two lines run side by side for more than 50 um less than 5 um apart
+       (TM2.bR)
+   * - ``ir_split``
+     - Static drop of each supply net from both sign-off reports
+     - the slice exceeds 1.0%, the top 1.5%, or their sum 2.5%
+   * - ``xcheck_reset``
+     - Control outputs after both resets, from an unknown start
+     - any bit of ``apb_pready``, ``apb_pslverr``, ``irq``, ``host_ready``,
+       ``panel_valid``, ``panel_drive`` or ``apb_prdata`` is X or Z
+   * - ``scan_shift``
+     - Every chain of both levels, traced in the netlist and then shifted
+     - a chain is missing or broken, the pattern does not appear at
+       ``scan_out`` after exactly as many cycles as the chain has flops, or
+       a slice ``rst_n`` leaves 1 during the shift
+
+Flat timing
+-----------
+
+The top netlist is linked with the slice netlist for each of ``u_slice0`` to
+``u_slice3``, so every path inside a slice is timed, not an abstract. The
+macros are timed by the kit Liberty (``fast_1p32V_m55C`` for the SRAMs at the
+fast corner). Each mode and corner gets its own ``sta`` session, as in
+sign-off, with the top SDC of that mode. With parasitics, the top SPEF is read
+at the top and the slice SPEF once for each instance with ``-path``, the
+clocks are propagated, and any driven net without parasitics fails the run.
+Without parasitics the clocks are ideal, so the figures are only estimates.
+The full path reports are written to ``build/scripts/flat_timing/``.
+
+Clock report
+------------
+
+The clock report reads the flat design in the same way and always propagates
+the clocks. The insertion delay of a sink is its late arrival of the rising
+edge, measured from the clock port. Skew is the spread of these arrivals
+(latest minus earliest) over a group, per mode and corner, and not the output
+of ``report_clock_skew``. The groups are the flops and the SRAM pins of each
+slice, the flops and the SRAM pins of the top, all flops, and all sinks of
+the clock. Clock gates are not sinks. Every ``A_CLK`` pin is taken as a sink of
+``clk``. ``pclk`` reaches only top flops and is held to the flop spread and
+the insertion limit. The arrival of every sink is written to
+``build/scripts/clock_report/<mode>_<corner>.csv``.
+
+Layout scripts
+--------------
+
+``hold_buffers`` and ``utilization`` run in ``openroad -python`` on the
+databases. Fill, decap and tap cells are left out of the standard-cell area.
+In ``utilization`` the free area is the row area of the core less what the
+macros, the slices, hard placement blockages and the routing channels still
+cover. Rows are cut around every macro halo, so the halos are already out. A
+gap of at most 50 um between two facing macros or slices is taken as a routing
+channel. Cells that are not placed yet still count, and the script then says
+that the figure is an estimate.
+
+``tm2_spacing`` reads the TopMetal2 wires, special wires and pins of the
+database, or the merged TopMetal2 shapes (134/0) of a GDS. A line is wider
+than 5 um when both of its sides are. The vias of the power grid lie inside
+their straps and are not read.
+
+``ir_split`` reads the ``drop/<net>`` items of the ``ir`` check in each
+``report.json`` and compares their worst value with the figure
+``ir_drop_pct``. A net that is analysed at one level only fails the sum.
+
+Simulations
+-----------
+
+Both simulations use Icarus with the kit cell and SRAM models. Icarus updates
+a register behind a zero-delay clock buffer or gate after the registers that
+feed it, so those registers lose bits. The scripts therefore write a copy of
+the cell models under ``build/scripts/`` in which every register output
+switches 0.1 ns after its clock.
+
+``xcheck_reset`` simulates the synthesized netlists with ``clk`` at 10 ns and
+``pclk`` at 40 ns. Every input starts unknown. Both resets are asserted after
+2 ns and held for 4 ``pclk`` cycles, the minimum length of the interface for
+each of them, while the control inputs are 0 and the data inputs stay
+unknown. The scan inputs are 0 throughout. After both domains leave reset,
+the outputs are sampled in 64 ``clk`` cycles.
+
+``scan_shift`` traces each chain from ``scan_in[k]`` through the ``SCD`` pin
+of each scan flop to ``scan_out[k]``. Buffers, inverters, delay cells and
+lockup latches may stand between two flops. At the top, the chains pass
+through the slices. The script then writes a testbench for each level, resets
+every flop with ``scan_mode`` at 1, and shifts 48 zeros, 16 ones and a random
+pattern through every chain at once, with both clocks at 40 ns. Each bit must
+appear at ``scan_out`` exactly as many cycles later as the chain has flops.
+At the top, the bench also counts the shift cycles in which the register
+``clk_rst_held_n`` holds 0 and fails if there are none, and fails when any
+slice ``rst_n`` leaves 1. Until the flow stitches the chains, the script finds
+no chain and fails.

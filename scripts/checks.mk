@@ -1,0 +1,76 @@
+# Project checks beside signoff
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+CHECKS_OUT := $(CHECKS_ROOT)/build/scripts
+FLOW_RESULTS = $(CHECKS_ROOT)/build/flow/$(1)/results/ihp-sg13g2/$(1)/base
+PYTHON ?= python3
+
+# Stage preset for a run before sign-off, for instance STAGE=3_place
+ifneq ($(STAGE),)
+SLICE_ODB ?= $(call FLOW_RESULTS,epd_slice)/$(STAGE).odb
+TOP_ODB ?= $(call FLOW_RESULTS,epd_engine)/$(STAGE).odb
+TOP_LAYOUT ?= $(TOP_ODB)
+SLICE_NETLIST ?= $(call FLOW_RESULTS,epd_slice)/1_2_yosys.v
+TOP_NETLIST ?= $(call FLOW_RESULTS,epd_engine)/1_2_yosys.v
+PARASITICS ?= 0
+endif
+
+# Inputs, empty for the final views of each script
+SLICE_ODB ?=
+TOP_ODB ?=
+TOP_LAYOUT ?=
+SLICE_NETLIST ?=
+TOP_NETLIST ?=
+SLICE_SYNTH_NETLIST ?=
+TOP_SYNTH_NETLIST ?=
+SLICE_REPORT ?=
+TOP_REPORT ?=
+PARASITICS ?= 1
+
+option = $(if $(2),$(1) $(2))
+
+# Run a check and make sure that it ends with its own verdict.
+# A crash or a kill leaves no verdict line, so the guard prints the failure instead.
+guard = mkdir -p $(CHECKS_OUT); \
+  { $(1); echo $$? > $(CHECKS_OUT)/$@.status; } 2>&1 | tee $(CHECKS_OUT)/$@.log; \
+  status=$$(cat $(CHECKS_OUT)/$@.status); \
+  if ! tail -n 1 $(CHECKS_OUT)/$@.log | grep -q "^PASS $@$$\|^FAIL $@: "; then \
+    echo "FAIL $@: stopped with status $$status before its verdict"; status=1; \
+  elif tail -n 1 $(CHECKS_OUT)/$@.log | grep -q "^PASS" && [ $$status -ne 0 ]; then \
+    echo "FAIL $@: passed but exited with status $$status"; \
+  fi; \
+  exit $$status
+
+CHECKS := flat_timing clock_report hold_buffers utilization tm2_spacing ir_split xcheck_reset scan_shift
+.PHONY: checks $(CHECKS)
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks:$$failed"; exit 1; fi; \
+	echo "PASS checks"
+
+# Flat timing and clocks, one sta session per mode and corner
+flat_timing clock_report:
+	@$(call guard,cd $(CHECKS_ROOT) && FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
+	  FLAT_PARASITICS=$(PARASITICS) sta -no_init -no_splash -exit scripts/$@.tcl)
+
+# Layout figures from the databases
+hold_buffers utilization:
+	@$(call guard,cd $(CHECKS_ROOT) && openroad -python -exit scripts/$@.py $(call option,--slice,$(SLICE_ODB)) $(call option,--top,$(TOP_ODB)))
+
+tm2_spacing:
+	@$(call guard,cd $(CHECKS_ROOT) && $(if $(filter %.gds %.gds.gz,$(TOP_LAYOUT)),$(PYTHON),openroad -python -exit) scripts/tm2_spacing.py $(TOP_LAYOUT))
+
+ir_split:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/ir_split.py $(call option,--slice,$(SLICE_REPORT)) $(call option,--top,$(TOP_REPORT)))
+
+# Gate-level simulations
+xcheck_reset:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/xcheck_reset.py $(call option,--slice,$(SLICE_SYNTH_NETLIST)) $(call option,--top,$(TOP_SYNTH_NETLIST)))
+
+scan_shift:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py $(call option,--slice,$(SLICE_NETLIST)) $(call option,--top,$(TOP_NETLIST)))

@@ -1,0 +1,67 @@
+# Flat timing across both levels
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# Drive one session per mode and corner
+if {![info exists ::env(FLAT_MODE)]} {
+    puts "flat_timing: modes $flat_modes, corners $flat_corners"
+    lassign [flat_sessions [file normalize [info script]] flat_timing] results failures
+
+    puts [format "flat_timing: %-6s %-5s %-6s %10s %12s" mode corner check "WNS (ns)" "TNS (ns)"]
+    set counted 0
+    foreach result $results {
+        lassign $result kind mode corner check first second third
+        if {$kind eq "slack"} {
+            incr counted
+            puts [format "flat_timing: %-6s %-5s %-6s %10.3f %12.3f" $mode $corner $check $first $second]
+            if {$first < 0} {
+                lappend failures "$check $mode $corner WNS [format %.3f $first] ns"
+            }
+        } elseif {$kind eq "boundary"} {
+            puts [format "flat_timing: %-6s %-5s %-6s boundary %-4s worst %8.3f ns, %s" $mode $corner $check $first $second $third]
+        }
+    }
+    if {$counted != 2 * [llength $flat_modes] * [llength $flat_corners]} {
+        lappend failures "expected setup and hold figures of every mode and corner, found $counted"
+    }
+    flat_finish flat_timing $failures
+}
+
+# Time one mode and corner
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+flat_read flat_timing $mode $corner
+set report $flat_root/build/scripts/flat_timing/${mode}_$corner.rpt
+file delete $report
+
+set slice_inputs [get_pins -of_objects [get_cells $flat_slices] -filter "direction == input"]
+set slice_outputs [get_pins -of_objects [get_cells $flat_slices] -filter "direction == output"]
+puts "flat_timing: [llength $slice_inputs] slice input pins, [llength $slice_outputs] slice output pins"
+
+foreach {check delay} {setup max hold min} {
+    set wns [worst_slack -$delay]
+    set tns [total_negative_slack -$delay]
+    if {![string is double -strict $wns] || abs($wns) > 1e6} {
+        error "no constrained $check path"
+    }
+    puts "RESULT slack $mode $corner $check $wns $tns"
+
+    # Report the worst paths into and out of the slices
+    foreach {direction pins} [list in $slice_inputs out $slice_outputs] {
+        set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            puts "RESULT boundary $mode $corner $check $direction inf {no path}"
+            continue
+        }
+        set worst [lindex $paths 0]
+        set from [get_full_name [get_property $worst startpoint]]
+        set to [get_full_name [get_property $worst endpoint]]
+        puts "RESULT boundary $mode $corner $check $direction [get_property $worst slack] {$from -> $to}"
+        report_checks -through $pins -path_delay $delay -group_path_count 10 -format end >> $report
+        report_checks -through $pins -path_delay $delay -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
+    }
+}
+report_tns >> $report
+report_wns >> $report
+puts "flat_timing: paths in $report"
+puts DONE
