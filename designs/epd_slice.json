@@ -31,13 +31,37 @@
       "rtl/epd_reset_sync.sv",
       "rtl/epd_sram_512x32.sv",
       "rtl/epd_sram_256x32.sv",
+      "rtl/cdc_reset.sv",
+      "rtl/cdc_handshake.sv",
+      "rtl/cdc_gray_count.sv",
+      "rtl/apb_regs.sv",
+      "rtl/request_unit.sv",
+      "rtl/compositor.sv",
+      "rtl/wave_table.sv",
+      "rtl/rect_unit.sv",
+      "rtl/sequencer.sv",
       "rtl/epd_engine.sv",
+      "tb/models/sg13g2_slgcp_1.sv",
       "tb/epd_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +pclk_ns=40",
+      "+test=strobes +pclk_ns=40",
+      "+test=rects +pclk_ns=40",
+      "+test=apb +pclk_ns=40",
+      "+test=resets +pclk_ns=40",
+      "+test=registers +pclk_ns=40",
+      "+test=update +pclk_ns=37.3",
+      "+test=reset_traffic +pclk_ns=37.3",
+      "+test=cdc_reset +seed=1 +pclk_ns=37.3",
+      "+test=cdc_reset +seed=2 +pclk_ns=40",
+      "+test=cdc_reset +seed=3 +pclk_ns=41.7",
+      "+test=cdc_reset +seed=4 +pclk_ns=38.9"
+    ],
+    "data": [
+      "tb/vectors"
     ]
   },
   "spec": "doc/slice_boundary.rst",

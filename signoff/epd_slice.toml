@@ -18,6 +18,13 @@ sdc = ["constraints/epd_slice.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The top's memories, which the top-level bench needs around the slice
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # Chains are stitched after placement, so scan_out is tied low in the RTL.
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
