@@ -351,6 +351,10 @@ effect, in these cases:
        bit set
 
 A refused request ends at once when the ``clk`` domain is in reset. A
+request that the ``clk`` domain answered just before a ``clk`` reset keeps its
+answer: a ``WAVE`` read cut by ``rst_n`` ends either with ``apb_pslverr`` or
+with the entry, and a ``CMD.START`` or ``WAVE`` write may end without error
+although the reset that follows stops the update. A
 ``STATUS`` or ``COUNTS`` read never waits. Rectangle and ``CTRL`` writes during
 an update take effect at the next ``CMD.START``.
 

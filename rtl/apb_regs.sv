@@ -152,6 +152,13 @@ module apb_regs (
     end
   end
 
+  // Raise the request, on the transfer or once the previous answer has gone
+  logic request_access;
+  logic request_raise;
+
+  assign request_access = is_cmd & pwrite | is_wave;
+  assign request_raise  = rst_n & ~clk_reset & ~acknowledge & (transfer & request_access | pending & ~request);
+
   // Respond to the bus
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,7 +176,7 @@ module apb_regs (
       end
 
       if (transfer) begin
-        if (is_cmd && pwrite || is_wave) begin
+        if (request_access) begin
           if (clk_reset) begin
             pready  <= 1'b1;
             pslverr <= 1'b1;
@@ -206,8 +213,11 @@ module apb_regs (
 
   // Hold the request fields until the answer. No reset, so that an
   // apb_presetn in mid-handshake cannot change what the clk side takes.
+  // Load them only as the request rises and never in reset, because psel can
+  // stay high through apb_presetn and would load the reset values of CTRL
+  // while the clk side may still take the fields of an accepted start.
   always_ff @(posedge pclk) begin
-    if (transfer) begin
+    if (request_raise) begin
       request_wave        <= is_wave;
       request_write       <= pwrite;
       request_command     <= pwdata[2:0];
@@ -262,7 +272,9 @@ module apb_regs (
     logic rect_write;
     logic rect_clk;
 
-    assign rect_write = transfer & pwrite & is_rect & rect_slot == n[4:0];
+    // Write only out of reset, since these registers have no reset of their
+    // own and psel can stay high through apb_presetn
+    assign rect_write = rst_n & transfer & pwrite & is_rect & rect_slot == n[4:0];
 
     epd_clock_gate u_gate (
       .clk         (pclk),

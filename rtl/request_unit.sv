@@ -61,8 +61,6 @@ module request_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge  <= 1'b0;
-      answer_error <= 1'b0;
-      answer_data  <= 32'd0;
       waiting      <= 1'b0;
       start_accept <= 1'b0;
       fill_accept  <= 1'b0;
@@ -75,8 +73,6 @@ module request_unit (
       wave_access  <= 1'b0;
 
       if (decide) begin
-        answer_error <= refused;
-        answer_data  <= 32'd0;
         if (refused) begin
           acknowledge <= 1'b1;
         end else if (request_wave) begin
@@ -88,19 +84,35 @@ module request_unit (
           start_accept <= command_start;
           fill_accept  <= command_fill;
           load_accept  <= command_load;
-          answer_data  <= {16'd0, frame_error_total, overrun_total};
         end
       end
 
       if (waiting && wave_read_valid) begin
         waiting     <= 1'b0;
         acknowledge <= request & ~pclk_reset;
-        answer_data <= wave_read_data;
       end
 
       if (acknowledge && (!request || pclk_reset)) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Keep the answer out of reset. An acknowledge already in the pclk
+  // synchronizer when rst_n arrives is still taken there, and must find the
+  // answer that it was raised with.
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      answer_error <= refused;
+      if (refused || request_wave) begin
+        answer_data <= 32'd0;
+      end else begin
+        answer_data <= {16'd0, frame_error_total, overrun_total};
+      end
+    end
+
+    if (waiting && wave_read_valid) begin
+      answer_data <= wave_read_data;
     end
   end
 
