@@ -1,0 +1,89 @@
+# epd_engine scan shift mode
+
+# Clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports apb_pclk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port groups
+set clk_inputs [get_ports {panel_line_start panel_frame_start host_data[*] host_valid host_last host_layer}]
+set clk_outputs [get_ports {panel_drive[*] panel_valid[*] host_ready}]
+set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set resets [get_ports {rst_n apb_presetn}]
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+
+# Test controls
+# scan_mode is 1 throughout scan, which bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is 1 while the chains shift, so only the scan inputs of the flops are timed.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {panel_line_start panel_frame_start}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {host_data[*] host_valid host_last host_layer}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {apb_pclk apb_presetn}]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $pclk_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+set_load 0.050 [get_ports {panel_drive[*] panel_valid[*]}]
+set_load 0.020 [get_ports host_ready]
+set_load 0.020 $pclk_outputs
+set_load 0.020 [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# clk: scan chains of the slices and of the top's clk registers
+set_input_delay {*}$clk_outside -max 16.0 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 16.0 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+
+# clk: functional ports, held by the tester during shift
+set_input_delay {*}$clk_outside -max 16.0 $clk_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
+set_output_delay {*}$clk_outside -max 16.0 $clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
+
+# pclk: scan chain of the top's pclk registers
+set_input_delay {*}$pclk_outside -max 16.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$pclk_outside -max 16.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[10]}]
+
+# pclk: APB ports, held by the tester during shift
+set_input_delay {*}$pclk_outside -max 16.0 $pclk_inputs
+set_input_delay {*}$pclk_outside -min 0.0 $pclk_inputs
+set_output_delay {*}$pclk_outside -max 16.0 $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
+
+# Asynchronous resets
+# Each reset gets a zero delay on its own clock only so that every path from it has a start clock. The bounds below replace the budget.
+set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
+set_input_delay {*}$pclk_outside 0.0 [get_ports apb_presetn]
+# The tester drives rst_n and apb_presetn straight to the flops through the scan_mode bypass, at any time between shifts.
+set_max_delay 10.0 -ignore_clock_latency -from $resets
+# Release is not timed against either clock, since the clocks stop around a reset change.
+set_false_path -hold -from $resets
+
+# Crossings between clk and pclk
+# Chains never mix clk and pclk, and the functional crossings keep the bound of func mode.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The same bound holds from pclk to clk.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Likewise from pclk to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

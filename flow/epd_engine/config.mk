@@ -1,0 +1,103 @@
+# epd_engine flow settings
+
+EPD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+EPD_FLOW_DIR := $(EPD_ROOT)/flow/epd_engine
+
+export DESIGN_NAME = epd_engine
+export DESIGN_NICKNAME = epd_engine
+export PLATFORM = ihp-sg13g2
+
+# Slice abstract
+# block.mk passes the folder, which TOP_SLICE_ABSTRACT can point at a draft
+# view. Figures from such a run are not reported.
+EPD_SLICE_ABSTRACT ?= $(EPD_ROOT)/build/flow/epd_slice/abstract
+export EPD_SLICE_LEF = $(EPD_SLICE_ABSTRACT)/epd_slice.lef
+
+# Top SRAMs
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(m).lef) $(EPD_SLICE_LEF)
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(EPD_SLICE_ABSTRACT)/epd_slice_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(EPD_SLICE_ABSTRACT)/epd_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(EPD_SLICE_ABSTRACT)/epd_slice_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Corners for repair and reports
+export CORNERS = slow fast
+
+# Synthesis
+# The slice's own units are left out, so that epd_slice stays a black box
+# taken from its Liberty view.
+SLICE_RTL = epd_slice.sv state_rmw.sv frame_port.sv pixel_lane.sv wave_copy.sv drive_out.sv slice_%.sv
+DESIGN_RTL := $(shell python3 $(EPD_ROOT)/flow/common/design_files.py $(EPD_ROOT)/designs/epd_engine.json)
+export VERILOG_FILES = $(addprefix $(EPD_ROOT)/,$(filter-out $(addprefix rtl/,$(SLICE_RTL)),$(DESIGN_RTL)))
+export SDC_FILE = $(EPD_ROOT)/constraints/epd_engine.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+
+# Keep flops on the Q/QN masters, so that scan_replace finds sg13g2_sdfrbp_1.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+
+# ABC maps with the typical Liberty. A 6 ns target leaves room for the slow
+# corner, which is about 1.6 times slower.
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+
+# Floorplan
+# The outline follows from the slice abstract, see doc/floorplan_top.rst.
+export EPD_EDGE_UM = 20
+export EPD_CHANNEL_UM = 50
+export EPD_SOUTH_STRIP_UM = 30
+export EPD_PIN_CHANNEL_UM = 64.26
+EPD_OUTLINE := $(shell python3 $(EPD_FLOW_DIR)/outline.py $(EPD_SLICE_LEF) \
+                 $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
+export DIE_AREA = $(wordlist 1,4,$(EPD_OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(EPD_OUTLINE))
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(EPD_ROOT)/flow/common/tracks.tcl
+
+# Macros, rows, regions and scan
+# Rows are cut within the halo of every macro. The overlay buffers stand two
+# halos apart, so no row is left between them. Row pieces under 30 um, such as
+# the edge strips beside slice 0 and slice 3, are removed because a scan flop
+# (18.24 um) cannot be legalized in them.
+export EPD_HALO_X_UM = 4.8
+export EPD_HALO_Y_UM = 2.4
+export EPD_ROW_MIN_UM = 30
+
+# Each slice's boundary registers are fenced into 8 rows over its north edge,
+# about three times the 2.5 rows that its 138 scan flops fill.
+export EPD_EDGE_ROWS = 8
+export MACRO_PLACEMENT_TCL = $(EPD_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(EPD_FLOW_DIR)/rows.tcl
+export POST_TAPCELL_TCL = $(EPD_FLOW_DIR)/scan_replace.tcl
+export PRE_PDN_TCL = $(EPD_FLOW_DIR)/regions.tcl
+
+# Power grid
+export PDN_TCL = $(EPD_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(EPD_FLOW_DIR)/pdn_check.tcl
+
+# Pins
+# Every port is placed by pins.tcl ahead of global placement, which then
+# skips its pass without pins.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(EPD_FLOW_DIR)/pins.tcl
+
+# Placement
+# Routability mode is off: the slices block Metal2 to TopMetal1 over most of
+# the die, and its inflation then drove cells onto the slices. Timing mode is
+# off too, because its buffering stopped global placement with RSZ-2008 (wire
+# step options empty); repair_design still runs after it.
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
