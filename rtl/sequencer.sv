@@ -117,10 +117,16 @@ module sequencer (
     end
   end
 
-  // Frame strobes wait for the early report and the last active pulse
+  // Frame strobes wait for the early report and the last active pulse. Each
+  // strobe carries its own record of the frame it ends, so that a second
+  // strobe inside the pipeline never changes the first one's decision.
   logic [6:1] frame_stage;
   logic [6:1] frame_running;
   logic [3:1] frame_short;
+  logic [6:3] frame_record;
+  logic       update_ended;
+
+  assign window_open = |frame_running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,14 +137,22 @@ module sequencer (
       frame_stage   <= {frame_stage[5:1], frame_sample};
       frame_running <= {frame_running[5:1], frame_sample & running};
       frame_short   <= {frame_short[2:1], row_count < 9'd299 || row_count == 9'd299 && !line_sample};
+
+      // Strobes behind the one that ended the update came after its end
+      if (update_ended || start_accept) begin
+        frame_running <= 6'd0;
+      end
     end
   end
 
-  // Classify the reports
+  // Classify the reports. An error reported while an earlier frame strobe
+  // awaits its decision is held, because the update may have ended there.
   logic line_reported;
   logic line_overrun;
   logic line_frame_error;
   logic frame_error;
+  logic frame_error_held;
+  logic frame_error_now;
   logic decide;
   logic clean;
   logic overrun_now;
@@ -148,36 +162,37 @@ module sequencer (
   assign line_overrun     = line_reported && line_row[1] < ROWS && line_early;
   assign line_frame_error = line_reported && line_row[1] >= ROWS;
   assign frame_error      = frame_stage[3] && frame_running[3] && (frame_short[3] || frame_early);
+  assign frame_error_held = frame_error & |frame_running[6:4];
+  assign frame_error_now  = frame_error & ~frame_error_held;
   assign decide           = frame_stage[6] & frame_running[6];
   assign overrun_held     = line_overrun & line_provisional[1] & window_open;
   assign overrun_now      = line_overrun & ~overrun_held & (~line_provisional[1] | running);
+  assign update_ended     = decide & clean;
 
-  // Keep the record of the current and the last frame
+  // Keep the record of the current frame
   logic [8:0] taken_count;
   logic       frame_bad;
   logic       frame_driven;
-  logic [8:0] last_taken_count;
-  logic       last_frame_bad;
   logic [2:0] overrun_pending;
+  logic [2:0] frame_error_pending;
 
-  assign clean = last_taken_count == ROWS && !last_frame_bad && !frame_driven && !active;
+  assign clean = frame_record[6] && !frame_driven && !active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state                 <= STATE_IDLE;
       armed                 <= '0;
-      window_open           <= 1'b0;
       taken_count           <= 9'd0;
       frame_bad             <= 1'b0;
       frame_driven          <= 1'b0;
-      last_taken_count      <= 9'd0;
-      last_frame_bad        <= 1'b0;
+      frame_record          <= 4'd0;
       overrun_pending       <= 3'd0;
+      frame_error_pending   <= 3'd0;
       overrun_increment     <= 3'd0;
       frame_error_increment <= 3'd0;
     end else begin
       overrun_increment     <= 3'(overrun_now);
-      frame_error_increment <= 3'(line_frame_error) + 3'(frame_error);
+      frame_error_increment <= 3'(line_frame_error) + 3'(frame_error_now);
 
       // Record the rows read and the errors of this frame
       if (line_taken && line_row[1] < ROWS) begin
@@ -195,31 +210,34 @@ module sequencer (
       if (overrun_held) begin
         overrun_pending <= overrun_pending + 3'd1;
       end
+      if (frame_error_held) begin
+        frame_error_pending <= frame_error_pending + 3'd1;
+      end
 
       // Close the frame two edges after its strobe, with the reports of
-      // the strobes up to and including it
+      // the strobes up to and including it, and add the strobe's own
+      // frame error one edge later
+      frame_record[3] <= taken_count + 9'(line_taken) == ROWS && !frame_bad && !line_overrun && !line_frame_error;
+      frame_record[4] <= frame_record[3] && !frame_short[3] && !frame_early;
+      frame_record[5] <= frame_record[4];
+      frame_record[6] <= frame_record[5];
       if (frame_stage[2]) begin
-        last_taken_count <= taken_count + 9'(line_taken);
-        last_frame_bad   <= frame_bad | line_overrun | line_frame_error;
-        taken_count      <= 9'd0;
-        frame_bad        <= 1'b0;
-      end
-      if (frame_error) begin
-        last_frame_bad <= 1'b1;
+        taken_count <= 9'd0;
+        frame_bad   <= 1'b0;
       end
 
-      if (frame_sample && running) begin
-        window_open <= 1'b1;
-      end
-
-      // Decide whether the frame just ended was clean
+      // Decide whether the frame just ended was clean, and settle the
+      // errors held for this decision
       if (frame_stage[6]) begin
-        frame_driven    <= 1'b0;
-        window_open     <= 1'b0;
-        overrun_pending <= 3'd0;
+        frame_driven <= 1'b0;
+      end
+      if (decide) begin
+        overrun_pending     <= 3'd0;
+        frame_error_pending <= 3'd0;
       end
       if (decide && !clean) begin
-        overrun_increment <= overrun_pending + 3'(overrun_held) + 3'(overrun_now);
+        overrun_increment     <= overrun_pending + 3'(overrun_held) + 3'(overrun_now);
+        frame_error_increment <= frame_error_pending + 3'(frame_error_held) + 3'(line_frame_error) + 3'(frame_error_now);
       end
 
       case (state)
@@ -243,10 +261,10 @@ module sequencer (
       endcase
 
       if (start_accept) begin
-        state           <= STATE_PREPARE;
-        armed           <= '0;
-        window_open     <= 1'b0;
-        overrun_pending <= 3'd0;
+        state               <= STATE_PREPARE;
+        armed               <= '0;
+        overrun_pending     <= 3'd0;
+        frame_error_pending <= 3'd0;
       end
     end
   end
