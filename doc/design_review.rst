@@ -28,7 +28,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - serious
      - The bypass is placed after that register, at the driver of the slices'
        ``rst_n``.
-     - Full pass. ``scripts/scan_shift.py`` through each chain, with zeros
+     - After routing: ``scripts/scan_shift.py`` through each chain, with zeros
        held in that register.
    * - 2
      - ``apb_presetn`` alone cleared a start request that the ``clk`` side had
@@ -41,7 +41,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        ``CMD`` and ``WAVE`` accesses end at once with ``apb_pslverr`` while
        the ``clk`` domain is in reset. Minimum reset lengths are stated in
        cycles of both clocks.
-     - This round. ``+test=resets`` and ``+test=cdc_reset`` with seeds.
+     - Now: ``+test=resets`` and ``+test=cdc_reset`` with seeds.
    * - 3
      - Strobes 11 and then 10 cycles apart held the second row one cycle, so
        the third row's first read fell on the second row's last read. A word
@@ -52,7 +52,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - A row's first read is issued at the later of the edge after its
        strobe and the edge after the previous row's last read. It is held one
        more edge when its bank is being written back.
-     - This round. Assertion in ``state_rmw`` that no bank is read and
+     - Now: Assertion in ``state_rmw`` that no bank is read and
        written in one cycle, and ``+test=strobes`` with periods 11 then 10,
        random periods 10 to 14 and an out-of-step frame strobe.
    * - 4
@@ -62,7 +62,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - An early strobe still advances the row count. Its row is not read, its
        codes go out as 00 with valid low, and an overrun is counted. An update
        ends only after a clean frame.
-     - This round. ``+test=strobes`` with early, late and extra strobes and
+     - Now: ``+test=strobes`` with early, late and extra strobes and
        frame strobes out of step.
    * - 5
      - After a ``clk`` reset in mid-update, or at power-up, the state banks
@@ -71,8 +71,8 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - serious
      - The target load writes whole words with phase 0. The arm frame writes
        each pixel, with phase 1 when armed and 0 otherwise.
-     - This round. ``+test=resets`` (reset in mid-update, then a smaller
-       rectangle). Full pass. ``signoff`` gatesim from random memory
+     - Now: ``+test=resets`` (reset in mid-update, then a smaller
+       rectangle). After routing: ``signoff`` gatesim from random memory
        contents.
    * - 6
      - Nothing initialized the frame bank. A pixel whose random displayed gray
@@ -81,7 +81,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - serious
      - The frame fill writes the frame bank from a register, and the force
        bit arms each pixel inside the rectangles whatever the diff gives.
-     - This round. ``+test=workload`` (fill, full load and forced update
+     - Now: ``+test=workload`` (fill, full load and forced update
        against the model).
    * - 7
      - Counted from the edge that launches the strobe to the edge at which the
@@ -90,7 +90,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - serious
      - The strobe is buffered from the top port straight into each slice's
        port register. The count is 6, or 7 with a held row.
-     - This round. Bench assertion of the strobe-to-code latency in each row
+     - Now: Bench assertion of the strobe-to-code latency in each row
        by the strict count, in ``+test=workload`` and ``+test=strobes``.
    * - 8
      - SRAM clocks 0.45 ns early plus a flop window of 0.25 ns gave 0.70 ns
@@ -100,7 +100,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - SRAM clock pins lead the earliest flop by at most 0.2 ns, the flops of
        both levels stay within 0.4 ns, and skew is measured as the spread of
        sink arrivals.
-     - Full pass. ``scripts/clock_report.py`` per slice and macro group and
+     - After routing: ``scripts/clock_report.tcl`` per slice and macro group and
        ``scripts/flat_timing.tcl``, at each corner and mode, and ``signoff``
        clocks.
    * - 9
@@ -111,7 +111,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - Figures corrected. About one delay cell per driven SRAM input is
        budgeted against the 10% hold-buffer limit, and ``A_BM`` is tied where
        whole words are written.
-     - Full pass. ``scripts/hold_buffers.py`` on the routed design and
+     - After routing: ``scripts/hold_buffers.py`` on the routed design and
        ``signoff`` slack.
    * - 10
      - With the slices at 52%, the 2:1 outline and the 191 um tall 512x32
@@ -121,7 +121,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        is the least that holds the overlay buffers. The top's measured
        utilization is reported against 52%, and the shortfall is listed with
        its cause.
-     - This round. ``flow/check_floorplan.py`` in CI. Full pass.
+     - Now: ``flow/check_floorplan.py`` in CI. After routing:
        ``scripts/utilization.py`` on the placed top.
    * - 11
      - Straps fed only at the east and west ends drop about 1% on stock
@@ -129,29 +129,31 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - minor
      - The split is 1.0% in a slice and 1.5% at the top, and the TopMetal2
        straps are sized for the edge feed (15 um at 100 um pitch, 0.2%).
-     - Full pass. ``signoff`` ir at both levels, ``scripts/ir_split.py`` and
+     - After routing: ``signoff`` ir at both levels, ``scripts/ir_split.py`` and
        ``scripts/tm2_spacing.py``.
    * - 12
      - A reset edge 0.2 ns before a write edge changed a macro's address
        inside its hold window.
      - minor
      - Registers that drive SRAM pins have no reset (see also row 16).
-     - This round. ``+test=resets`` with a reset in each cycle of a write.
-       Full pass. ``scripts/xcheck_reset.py`` and ``signoff`` gatesim.
+     - ``+test=cdc_reset`` (each reset in each cycle of a ``WAVE`` write, on
+       the RTL and, through ``signoff`` gatesim, on both netlists), and
+       ``signoff`` slack, which times the registered reset into the SRAM pin
+       registers' inputs like any data path.
    * - 13
      - One single-port overlay buffer cannot give the two words that a
        background word needs in one cycle, so a load took 120,000 cycles.
      - minor
      - Even overlay words go to ``u_overlay0`` and odd ones to
        ``u_overlay1``.
-     - This round. Load time in ``+test=workload``.
+     - Now: Load time in ``+test=workload``.
    * - 14
      - Merging two overlapping rectangles into their bounding box armed
        pixels inside neither.
      - minor
      - The row mask is the OR of the rectangles, and only unions that are
        rectangles themselves are merged.
-     - This round. ``+test=rects`` with overlapping, nested, adjacent and
+     - Now: ``+test=rects`` with overlapping, nested, adjacent and
        edge rectangles against the model.
    * - 15
      - A row skipped in the arm frame was never updated while the update
@@ -163,7 +165,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - Each row has an armed bit, cleared at start and set by the row's first
        accepted read. The update ends only after a clean frame, with all 300
        rows read, no overrun or frame error and no pixel driven.
-     - This round. ``+test=strobes`` with an overrun and an early frame
+     - Now: ``+test=strobes`` with an overrun and an early frame
        strobe in the arm frame and a skipped row in a later frame.
    * - 16
      - An asynchronous reset assertion could write a wrong SRAM address
@@ -175,9 +177,9 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        synchronizer, then one register, then the scan bypass). Everything that
        feeds an SRAM pin register changes only after a clock edge and is
        timed like any data path.
-     - This round. ``+test=resets`` with a reset in each cycle of a waveform
-       write. Full pass. ``scripts/xcheck_reset.py`` and ``signoff`` slack
-       (recovery and removal).
+     - ``+test=cdc_reset`` with each reset in each cycle of a ``WAVE``
+       write, ``scripts/xcheck_reset.py``, and ``signoff`` slack (setup, hold,
+       recovery and removal of the registered reset).
    * - 17
      - An APB reset cleared command data that the ``clk`` domain was still
        using (rectangles, waveform-window address and data, the waveform
@@ -187,8 +189,8 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        when the request is raised and steady until acknowledged. The
        rectangle registers have no reset. The ``clk`` side takes a snapshot
        of rectangles, band, length and force at the accepted start.
-     - This round. ``+test=cdc_reset`` with ``apb_presetn`` in each cycle of
-       a transfer, with seeds. Full pass. ``signoff`` crossings.
+     - Now: ``+test=cdc_reset`` with ``apb_presetn`` in each cycle of
+       a transfer, with seeds. After routing: ``signoff`` crossings.
    * - 18
      - Waveform accesses, starts and fills during an update had no defined
        outcome and could hang APB.
@@ -197,4 +199,4 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        handshake. A request is refused with ``apb_pslverr`` and no effect
        while an update or fill runs, as listed in the refusal table of
        :doc:`interface`.
-     - This round. ``+test=apb``.
+     - Now: ``+test=apb``.

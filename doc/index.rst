@@ -13,5 +13,9 @@ IHP SG13G2 at 100 MHz, with four placements of the hardened slice
    interface
    slice_boundary
    integration
+   floorplan_top
+   flow
+   verification
    vectors
+   checks
    design_review

@@ -1,0 +1,49 @@
+# Partial-update engine
+
+PYTHON_TEST ?= python3
+SIGNOFF_OUT := build/signoff_ci
+LEVELS := epd_slice epd_engine
+
+.PHONY: ci model-tests bench mutants flow-placed early checks signoff views help
+
+help:
+	@echo "ci            the checks that CI runs on every landing"
+	@echo "model-tests   tests of the reference model"
+	@echo "bench         signoff lock, design and bench at both levels"
+	@echo "mutants       signoff mutants at both levels"
+	@echo "flow-placed   both levels through placement, with the floorplan checks"
+	@echo "early         signoff --early on both placed levels"
+	@echo "checks        the project's own checks on the latest databases"
+
+ci: model-tests bench mutants flow-placed early
+
+# Reference model
+model-tests:
+	@echo "make: model tests"
+	$(PYTHON_TEST) -m pytest -q tests
+
+# Testbench and mutants through the sign-off command, one output folder each
+bench:
+	@for level in $(LEVELS); do \
+	  echo "make: signoff lock, design and bench of $$level"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	done
+
+mutants:
+	@for level in $(LEVELS); do \
+	  echo "make: signoff mutants of $$level"; \
+	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
+	done
+
+# Both levels through placement, held to the floorplan and scan targets
+flow-placed:
+	$(MAKE) -C flow slice-place slice-check slice-abstract
+	$(MAKE) -C flow top-place top-check
+
+# Constraints of the placed levels against the limits
+early:
+	$(MAKE) -C flow slice-early top-early
+
+# The project's own checks
+checks:
+	$(MAKE) -f scripts/checks.mk checks
