@@ -305,22 +305,26 @@ module epd_engine (
   logic         rect_ready;
   logic         mask_begin;
   logic [8:0]   mask_row;
+  logic         mask_restart;
+  logic         mask_advance;
   logic [399:0] mask;
 
   rect_unit u_rect_unit (
-    .clk         (clk),
-    .rst_n       (clk_rst_n),
-    .start       (start_accept),
-    .rect_enable (request_rect_enable),
-    .rect_x0     (rect_x0),
-    .rect_x1     (rect_x1),
-    .rect_y0     (rect_y0),
-    .rect_y1     (rect_y1),
-    .ready       (rect_ready),
-    .rect_count  (rect_count),
-    .mask_begin  (mask_begin),
-    .mask_row    (mask_row),
-    .mask        (mask)
+    .clk          (clk),
+    .rst_n        (clk_rst_n),
+    .start        (start_accept),
+    .rect_enable  (request_rect_enable),
+    .rect_x0      (rect_x0),
+    .rect_x1      (rect_x1),
+    .rect_y0      (rect_y0),
+    .rect_y1      (rect_y1),
+    .ready        (rect_ready),
+    .rect_count   (rect_count),
+    .mask_begin   (mask_begin),
+    .mask_row     (mask_row),
+    .mask_restart (mask_restart),
+    .mask_advance (mask_advance),
+    .mask         (mask)
   );
 
   // Sequencer
@@ -347,6 +351,8 @@ module epd_engine (
     .active                (|active_received),
     .mask_begin            (mask_begin),
     .mask_row              (mask_row),
+    .mask_restart          (mask_restart),
+    .mask_advance          (mask_advance),
     .descriptor_load       (descriptor_load),
     .row_read_next         (row_read_next),
     .row_arm_next          (row_arm_next),

@@ -60,13 +60,20 @@ module frame_port #(
   logic [2:0]   row_offset_q;
   logic [127:0] acc_data_q;
   logic [63:0]  acc_mask_q;
-  logic [4:0]   acc_rel_q;
-  logic [9:0]   acc_word_q;
-  logic [4:0]   base_rel;
-  logic [9:0]   base_word;
+  logic         acc_low_any_q;
+  logic         acc_high_any_q;
+  logic [4:0]   base_rel_q;
+  logic [9:0]   base_word_q;
+  logic         cross_q;
+  logic         spill_q;
+  logic [LANES-1:0] low_lanes_q;
+  logic [4:0]   rel_next;
+  logic [9:0]   word_next;
+  logic [9:0]   base_word_plus;
   logic [127:0] sum_data;
   logic [63:0]  sum_mask;
-  logic [5:0]   end_rel;
+  logic         low_any;
+  logic         high_any;
   logic         low_done;
   logic         high_done;
   logic         emit_low;
@@ -135,31 +142,48 @@ module frame_port #(
     end
   end
 
+  // Track the first pixel position and word of the next step a cycle ahead, so that
+  // the shifts and the word-end tests start from registers. The position wraps at 32.
+  assign rel_next = step_first ? {(taken_now ? row_offset : row_offset_q), 2'b00} :
+                    lane_valid_q ? 5'(base_rel_q + 5'(LANES)) : base_rel_q;
+  assign word_next = step_first ? (taken_now ? row_word : row_word_q) :
+                     low_done ? base_word_plus : base_word_q;
+
+  always_ff @(posedge clk) begin
+    base_rel_q <= rel_next;
+    base_word_q <= word_next;
+    cross_q <= rel_next >= 5'(32 - LANES);
+    spill_q <= rel_next > 5'(32 - LANES);
+    for (int lane = 0; lane < LANES; lane++)
+      low_lanes_q[lane] <= rel_next <= 5'(31 - lane);
+  end
+
+  assign base_word_plus = base_word_q + 10'd1;
+
   // Place finished pixels in the two words under assembly
-  assign base_rel = lane_first_q ? {row_offset_q, 2'b00} : acc_rel_q;
-  assign base_word = lane_first_q ? row_word_q : acc_word_q;
-  assign sum_data = (lane_first_q ? 128'd0 : acc_data_q) | ({{(128 - 2*LANES){1'b0}}, target} << (2*base_rel));
-  assign sum_mask = (lane_first_q ? 64'd0 : acc_mask_q) | ({{(64 - LANES){1'b0}}, finished} << base_rel);
-  assign end_rel = {1'b0, base_rel} + 6'(LANES);
+  assign sum_data = (lane_first_q ? 128'd0 : acc_data_q) | ({{(128 - 2*LANES){1'b0}}, target} << (2*base_rel_q));
+  assign sum_mask = (lane_first_q ? 64'd0 : acc_mask_q) | ({{(64 - LANES){1'b0}}, finished} << base_rel_q);
+  assign low_any = (!lane_first_q && acc_low_any_q) || ((finished & low_lanes_q) != '0);
+  assign high_any = (!lane_first_q && acc_high_any_q) || ((finished & ~low_lanes_q) != '0);
 
   // Close the low word when the step crosses into the next one or the row ends
-  assign low_done = lane_valid_q && ((end_rel >= 6'd32) || lane_last_q);
-  assign high_done = lane_valid_q && lane_last_q && (end_rel > 6'd32);
-  assign emit_low = low_done && (sum_mask[31:0] != 32'd0);
-  assign emit_high = high_done && (sum_mask[63:32] != 32'd0);
+  assign low_done = lane_valid_q && (cross_q || lane_last_q);
+  assign high_done = lane_valid_q && lane_last_q && spill_q;
+  assign emit_low = low_done && low_any;
+  assign emit_high = high_done && high_any;
 
   always_ff @(posedge clk) begin
     if (lane_valid_q) begin
       if (low_done) begin
         acc_data_q <= {64'd0, sum_data[127:64]};
         acc_mask_q <= {32'd0, sum_mask[63:32]};
-        acc_rel_q <= 5'(end_rel - 6'd32);
-        acc_word_q <= base_word + 10'd1;
+        acc_low_any_q <= high_any;
+        acc_high_any_q <= 1'b0;
       end else begin
         acc_data_q <= sum_data;
         acc_mask_q <= sum_mask;
-        acc_rel_q <= end_rel[4:0];
-        acc_word_q <= base_word;
+        acc_low_any_q <= low_any;
+        acc_high_any_q <= high_any;
       end
     end
   end
@@ -171,7 +195,7 @@ module frame_port #(
     write_data = pend_data_q;
     write_mask = pend_mask_q;
     pend_next = 1'b0;
-    pend_addr_next = base_word + 10'd1;
+    pend_addr_next = base_word_plus;
     pend_data_next = sum_data[127:64];
     pend_mask_next = sum_mask[63:32];
 
@@ -179,19 +203,19 @@ module frame_port #(
       write_now = 1'b1;
       pend_next = emit_low || emit_high;
       if (emit_low) begin
-        pend_addr_next = base_word;
+        pend_addr_next = base_word_q;
         pend_data_next = sum_data[63:0];
         pend_mask_next = sum_mask[31:0];
       end
     end else if (emit_low) begin
       write_now = 1'b1;
-      write_addr = base_word;
+      write_addr = base_word_q;
       write_data = sum_data[63:0];
       write_mask = sum_mask[31:0];
       pend_next = emit_high;
     end else if (emit_high) begin
       write_now = 1'b1;
-      write_addr = base_word + 10'd1;
+      write_addr = base_word_plus;
       write_data = sum_data[127:64];
       write_mask = sum_mask[63:32];
     end

@@ -25,9 +25,9 @@ module pixel_lane (
   logic [3:0]  phase;
   logic        armed;
   logic [3:0]  drive_phase;
-  logic [3:0]  entry_index;
-  logic [31:0] entry;
-  logic [3:0]  code_index;
+  logic [1:0]  gray_column [15][4];
+  logic [1:0]  entry_code [15];
+  logic [1:0]  phase_code [16];
   logic        finished_next;
   logic [3:0]  phase_next;
 
@@ -41,11 +41,25 @@ module pixel_lane (
   assign drive_phase = arm ? {3'd0, armed} : phase;
   assign driven_next = drive_phase != 4'd0;
 
-  // Look up the drive code
-  assign entry_index = drive_phase - 4'd1;
-  assign entry = wave_table[32*entry_index +: 32];
-  assign code_index = {gray, target};
-  assign code_next = driven_next ? entry[2*code_index +: 2] : 2'b00;
+  // Select each entry's code by gray first, because gray comes straight from a
+  // register and target only after the bank select. Entry 15 is never driven.
+  always_comb begin
+    for (int entry = 0; entry < 15; entry++) begin
+      for (int to = 0; to < 4; to++)
+        gray_column[entry][to] = wave_table[32*entry + 2*(4*gray + to) +: 2];
+      entry_code[entry] = gray_column[entry][target];
+    end
+  end
+
+  // Index by the stored phase, with phase 0 giving code 00
+  always_comb begin
+    phase_code[0] = 2'b00;
+    for (int stored = 1; stored < 16; stored++)
+      phase_code[stored] = entry_code[stored - 1];
+  end
+
+  // Take the arming code from entry 0 at the end, where arm and armed settle
+  assign code_next = arm ? (armed ? entry_code[0] : 2'b00) : phase_code[phase];
 
   // Advance the phase, back to 0 after the last one
   assign finished_next = driven_next && (drive_phase == wave_length);

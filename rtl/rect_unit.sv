@@ -15,6 +15,8 @@ module rect_unit (
 
   input  logic             mask_begin,
   input  logic [8:0]       mask_row,
+  input  logic             mask_restart,
+  input  logic             mask_advance,
   output logic [399:0]     mask
 );
 
@@ -346,10 +348,38 @@ module rect_unit (
     logic [24:0] between_covered;
     logic [15:0] first_covered;
     logic [15:0] last_covered;
+    logic [8:0]  next_y0;
+    logic [8:0]  next_y1;
+    logic [9:0]  row_after;
+    logic        same_hit;
+    logic        after_hit;
+    logic        zero_hit;
+    logic        row_hit;
 
     assign next_x0   = slot_next[SLOT].x0;
     assign next_x1   = slot_next[SLOT].x1;
     assign one_group = next_x0[8:4] == next_x1[8:4];
+
+    // Test the rectangle against the three rows the next cycle can ask for. The
+    // row a cycle asks for is the one the sequencer counts to at that cycle's edge,
+    // which is too late to compare against and then spread over 400 columns.
+    assign next_y0   = slot_next[SLOT].y0;
+    assign next_y1   = slot_next[SLOT].y1;
+    assign row_after = {1'b0, mask_row} + 10'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        same_hit  <= 1'b1;
+        after_hit <= 1'b0;
+        zero_hit  <= 1'b1;
+      end else begin
+        same_hit  <= next_y0 <= mask_row && mask_row <= next_y1;
+        after_hit <= {1'b0, next_y0} <= row_after && row_after <= {1'b0, next_y1};
+        zero_hit  <= next_y0 == 9'd0;
+      end
+    end
+
+    assign row_hit = mask_restart ? zero_hit : mask_advance ? after_hit : same_hit;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -371,7 +401,7 @@ module rect_unit (
       end
     end
 
-    assign covered         = phase == PHASE_READY && mask_cycle && slot_valid[SLOT] && slot[SLOT].y0 <= mask_row && mask_row <= slot[SLOT].y1;
+    assign covered         = phase == PHASE_READY && mask_cycle && slot_valid[SLOT] && row_hit;
     assign between_covered = between & {25{covered}};
     assign first_covered   = first_pattern & {16{covered}};
     assign last_covered    = last_pattern & {16{covered}};

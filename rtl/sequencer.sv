@@ -18,6 +18,8 @@ module sequencer (
 
   output logic       mask_begin,
   output logic [8:0] mask_row,
+  output logic       mask_restart,
+  output logic       mask_advance,
   output logic       descriptor_load,
   output logic       row_read_next,
   output logic       row_arm_next,
@@ -50,7 +52,7 @@ module sequencer (
 
   always_comb begin
     row_count_next = row_count;
-    if (line_sample && row_count != ROWS) begin
+    if (mask_advance) begin
       row_count_next = row_count + 9'd1;
     end
     if (frame_sample) begin
@@ -76,6 +78,8 @@ module sequencer (
 
   assign mask_begin      = line_sample | frame_sample;
   assign mask_row        = row_count_next;
+  assign mask_restart    = frame_sample;
+  assign mask_advance    = line_sample && row_count != ROWS;
   assign descriptor_load = descriptor_timer == 4'd8;
   assign row_read_next   = running && row_count < ROWS;
   assign row_arm_next    = row_count < ROWS && !armed[row_count];
