@@ -91,7 +91,8 @@ Runs
        of every kind, an update of length 3, then a forced update with
        periods 11 then 10, random periods of 10 to 14, an early line strobe,
        a frame strobe after 150 rows and an extra line strobe, with
-       ``COUNTS`` and ``IRQ_STATUS`` checked
+       ``COUNTS`` and ``IRQ_STATUS`` checked. Then the update corners
+       listed below
    * - ``test=reset_traffic``
      - 37.3 ns
      - Directed: ``rst_n`` in an update and in a load, ``apb_presetn`` in an
@@ -178,6 +179,53 @@ of that frame is driven. With 300 rows at the minimum period and a first group
 6 edges after each strobe, an engine that meets the interface gives
 N = 2,990 + 5 + 9 = 3,004.
 
+Update corners
+~~~~~~~~~~~~~~
+
+The second half of ``test=update`` runs these steps in order. Each targets
+behaviour that the earlier runs left unused, and each is checked through the
+drive codes, ``COUNTS`` and ``IRQ_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Step
+     - Stimulus and check
+   * - Stream corners
+     - A load of rows 12 to 15 with ``CTRL.OVERLAY`` = 1, after which
+       ``CTRL.OVERLAY`` is cleared and band 11 is written over ``WAVE`` while
+       the load is open. The rows must still blend with the overlay. The
+       overlay row of row 13 carries ``host_last`` on word 99 and not on word
+       199, which must set ``IRQ_STATUS.STREAM`` and change no target. A
+       second load of rows 16 to 19 puts one overlay word between the last
+       two background words, which must neither end the load nor set
+       ``IRQ_STATUS.STREAM``
+   * - Rectangle edges
+     - Sixteen rectangles of two rows each on rows 0 to 16, with ``X1`` at
+       every offset 0 to 15 within its 16-column group and ``X0`` at every
+       offset in another group. None may merge (``STATUS.RECTS`` = 16).
+       Length 1 with ``FORCE``, so every covered pixel is driven once
+   * - Every gray pair
+     - New targets for rows 0 to 19 and one update of length 15 with
+       ``FORCE`` over those rows, from the displayed grays that the masked
+       write-backs of the earlier updates left. The bench fails the run if
+       any of the 16 (displayed, target) pairs is missing in a slice, so every
+       code of entries 0 to 14 is used. Rows 10 to 19 come at period 23, so
+       the frame-bank prefetch idles between them. Frame 1 ends with six
+       line strobes 1 cycle apart (frame errors) and frame 2 has eight rows
+       1 cycle apart (overruns)
+   * - One driven lane
+     - Ten updates of length 1 with ``FORCE``, each over the single pixel in
+       lane j of group j of slice 0 on row j. The arm frame is then the only
+       one that drives, so an update that ends after it loses the next
+       frame. A second frame strobe 1 to 6 cycles after the strobe that ends
+       the update must count no frame error
+   * - Frame strobe behind held rows
+     - Rows 0 to 29 at period 11 and 30 to 39 at period 10, a frame strobe in
+       the same cycle as the line strobe of row 39, then row 0 at the
+       minimum period. Row 0 must meet the latency limit of 7 edges
+
 Resets between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -231,8 +279,9 @@ Results
 -------
 
 The table gives the last run of ``make -f tb/bench.mk bench`` on the RTL
-as it stands, in Verilator 5 on RTL only. The twelve runs take about 8 s
-together. No gate-level or four-state run of the bench has been made.
+as it stands, in Verilator 5 on RTL only. The twelve runs take about 13 s
+together, ``test=update`` about 3 s of it. No gate-level or four-state run of
+the bench has been made.
 
 .. list-table::
    :header-rows: 1
@@ -247,30 +296,110 @@ together. No gate-level or four-state run of the bench has been made.
    * - ``test=strobes``, ``rects``, ``apb``, ``resets``
      - pass
      -
-   * - ``test=registers``, ``update``
+   * - ``test=registers``, ``reset_traffic``
      - pass
      -
-   * - ``test=reset_traffic``
+   * - ``test=update``
      - fail
-     - First CTRL write after ``apb_presetn`` took 2 wait states
-   * - ``test=cdc_reset +seed=1``, ``2``
-     - fail
-     - A ``WAVE`` read cut by ``rst_n`` ends without error and returns
-       00000000 (trials 46 and 48 of seed 1, trial 26 of seed 2)
-   * - ``test=cdc_reset +seed=3``
+     - In the last step (frame strobe behind held rows), row 0 comes 8 edges
+       after its line strobe: ``BENCH FAIL at 1820395.0 ns: slice 0: first
+       group 828be comes 8 edges after its line strobe, over the limit of 7``
+   * - ``test=cdc_reset +seed=1`` to ``4``
      - pass
      -
-   * - ``test=cdc_reset +seed=4``
-     - fail
-     - A ``CMD.START`` with ``FORCE`` = 1, cut by ``apb_presetn`` in slot 1,
-       runs an update that arms no pixel whose target equals its displayed
-       gray (slice 1 group 15 is 00000, not e0000)
 
-The failing runs stay in the set and are listed in ``tb/pending``. To show
-that the checker catches a wrong value, one expected group of a copy of
-``workload.vec`` was changed outside the repository (``expect 0 18150`` to
-``18151``). The run ended with ``BENCH FAIL at 974235.0 ns: slice 0: group
-18150, expected 18151``.
+The ``test=update`` failure is a fault of the RTL against the interface
+document, and the step stays in the run. Every earlier step of the run
+passes. The slice starts row 0 at edge 3 when the frame strobe that came
+with the line strobe of a held row is followed by a line strobe at the
+minimum period, and the first group then misses the limit of 7 edges by one.
+The step is the last of the run, so that the failure does not hide the
+others.
+
+To show that the checker catches a wrong value, one expected group of a copy
+of ``workload.vec`` was changed outside the repository (``expect 0 18150``
+to ``18151``). The run ended with ``BENCH FAIL at 974235.0 ns: slice 0:
+group 18150, expected 18151``. The gray pair check of the update of length
+15 was run once outside the repository on 8 pixels of row 0 instead of rows
+0 to 19, and ended with ``BENCH FAIL at 584675.0 ns: update: 56 slice and gray
+pair combinations are not driven``.
+
+Mutant check
+------------
+
+The mutant check of the sign-off command was run at both levels with the
+bench as it stands, except that the last step of ``test=update`` was left
+out, because with it the run fails without any mutant. The RTL was that of
+the commit that shortens the lane lookup, frame-port and row-mask paths, so
+the draw differs in part from the one before the new steps. The slice level
+runs the same bench with the mutants in ``u_slice0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - ``epd_engine``
+     - 24 of 30
+     - 24 of 30
+     - 17 of 20
+     - 20 of 20
+   * - ``epd_slice``
+     - 23 of 30
+     - 27 of 30
+     - 18 of 20
+     - 19 of 20
+
+At the top level the proofs were cut off (Yosys ended with signal 9), so
+three mutants that the earlier run had set aside or proved equivalent now
+count as survivors. The new steps catch every survivor of the earlier draw
+that the ports can show. The survivors that remain are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no test catches it
+   * - ``cdc_gray_count`` pace, bit 2 of ``pace + 1`` inverted
+     - Equivalent. The pace counter then runs 0, 5, 2, 7, 4, 1, 6, 3, so it
+       still returns to 0 every 8 cycles from reset, and only ``pace == 0``
+       is used
+   * - ``epd_reset_sync`` ``stage1`` never reset (``clk`` domain)
+     - The ``clk`` domain leaves reset one edge early. Outside a load no host
+       word is taken, strobes outside an update change nothing that a later
+       update reads, and ``CMD`` or ``WAVE`` requests reach the ``clk``
+       domain only after the ``pclk`` side sees the end of the reset, 2 to 4
+       ``pclk`` cycles later. No port shows the edge
+   * - ``wave_table`` ``wave_men`` stuck at 1, overlay buffer address bit 4
+       inverted, ``line_provisional`` never reset (top)
+     - Set aside or proved equivalent in the earlier run; not tried this
+       time because the proof was cut off
+   * - ``pixel_lane`` bit 6 of the table index stuck at 0 (slice 3, lane 7)
+     - Bit 6 is bit 1 of the entry number. The update of length 15 drives
+       every entry over every gray pair in that lane, so the mutated cell is
+       most likely one whose entry has bit 1 clear, where the fault changes
+       nothing. Not proved
+   * - ``frame_port`` ``acc_high_any_q`` inverted (slice)
+     - It can only add a write of the high word with an empty bit mask. The
+       bank is unchanged, and the extra bank cycle falls where a full-row
+       write-back also writes, which the prefetch already absorbs
+   * - ``frame_port`` ``pend_data_next[48]`` inverted (slice)
+     - With 10 lanes only the high word of a row's last step is ever held,
+       and it holds pixels 0 to 9 at most, so the bit of pixel 24 is never
+       written
+   * - ``frame_port`` ``low_lanes_q[6]`` inverted in ``high_any`` (slice)
+     - Visible only when pixel 96 of a slice row with row mod 8 = 0 is the
+       one pixel to finish in the high word of the row's last step, and a
+       later update reads its displayed gray. No step does this yet
+   * - ``state_rmw`` ``pending_addr_q`` loaded when no row is taken (slice,
+       control)
+     - Visible only for a row held two edges. The last step of
+       ``test=update`` makes one, but that step fails without a mutant
 
 Decisions
 ---------
@@ -286,6 +415,12 @@ The bench takes these rules where the interface leaves room:
 - The frame strobe that begins an update is not counted as a frame error.
   The directed runs also close every update with a whole frame, so they do
   not depend on this rule except after a reset.
+- The engine counts host words of each layer separately. An overlay word
+  that comes between two background words of a row is counted and stored as
+  an overlay word. It does not end the background row or the load, and with
+  ``host_last`` = 0 it is no stream error.
+- A frame strobe that comes after the strobe that ended an update, however
+  soon, is outside the update and counts no frame error.
 
 Not covered
 -----------

@@ -884,23 +884,30 @@ module epd_tb;
   end
 
   // Stream rows of the generator and, in directed runs, record their targets
-  task automatic host_image(input logic [31:0] image_seed, input int first, input int last, input bit overlay);
+  // A row at misplaced_last gets host_last on overlay word 99 and not on 199. With stray_overlay, an
+  // overlay word goes between the last two background words of the load, where it must not end the load.
+  task automatic host_image(input logic [31:0] image_seed, input int first, input int last, input bit overlay,
+                            input int misplaced_last = -1, input bit stray_overlay = 1'b0);
     logic [31:0] state;
     logic [31:0] overlay_words [200];
     int alpha;
     int over_gray;
     int column;
+    int overlay_last;
     state = image_seed;
     for (int row = first; row <= last; row++) begin
+      overlay_last = (row == misplaced_last) ? 99 : 199;
       if (overlay) begin
         for (int n = 0; n < 200; n++) begin
           state = xorshift32(state);
           overlay_words[n] = state;
-          host_send(1'b1, n == 199, state);
+          host_send(1'b1, n == overlay_last, state);
         end
       end
       for (int n = 0; n < 100; n++) begin
         state = xorshift32(state);
+        if (stray_overlay && row == last && n == 99)
+          host_send(1'b1, 1'b0, ~state);
         host_send(1'b0, n == 99, state);
         for (int m = 0; m < 4; m++) begin
           column = 4 * n + m;
@@ -1538,6 +1545,172 @@ module epd_tb;
     apb_check(REG_COUNTS, {16'd0, 8'(model.frame_error_count), 8'(model.overrun_count)}, 32'hFFFF, "counts");
     apb_check(REG_IRQ_STATUS, IRQ_OVERRUN | IRQ_FRAME_ERR, IRQ_OVERRUN | IRQ_FRAME_ERR, "error flags");
     run_to_done(6, "forced");
+
+    load_stream_corners();
+    update_rect_edges();
+    update_every_pair();
+    update_single_lanes();
+    update_frame_behind_held_row();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed steps: stream corners, rectangle edges, long waveforms and done detection
+
+  task automatic load_stream_corners();
+    $display("update: loads with stream corners");
+
+    // CTRL.OVERLAY belongs to the accepted CMD.LOAD. The WAVE writes during the load carry the new
+    // CTRL value to the clk domain, and the open load must still blend with the overlay.
+    ctrl_overlay = 1'b1;
+    write_ctrl();
+    apb_write(REG_LOAD, {7'd0, 9'd15, 7'd0, 9'd12});
+    apb_write(REG_CMD, CMD_LOAD);
+    ctrl_overlay = 1'b0;
+    write_ctrl();
+    program_band(11);
+    host_image(32'h51DE_0C0D, 12, 15, 1'b1, 13);
+    apb_poll(REG_STATUS, 32'h4, 1'b0, 100, "load close");
+    settle();
+    apb_check(REG_IRQ_STATUS, IRQ_STREAM, IRQ_STREAM, "host_last misplaced in an overlay row");
+    apb_write(REG_IRQ_STATUS, IRQ_STREAM);
+
+    // Overlay word between the last two background words of the load
+    apb_write(REG_LOAD, {7'd0, 9'd19, 7'd0, 9'd16});
+    apb_write(REG_CMD, CMD_LOAD);
+    host_image(32'h0517_A7ED, 16, 19, 1'b0, -1, 1'b1);
+    apb_poll(REG_STATUS, 32'h4, 1'b0, 100, "load close");
+    settle();
+    apb_check(REG_IRQ_STATUS, 32'h0, IRQ_STREAM, "overlay word inside a background row");
+    $display("  load: rows 12 to 19 with stream corners");
+  endtask
+
+  // Sixteen rectangles of two rows, so that each meets both decoders of the rectangle unit
+  task automatic update_rect_edges();
+    int x0;
+    int x1;
+    $display("update: rectangle edges at every column offset");
+    for (int k = 0; k < 16; k++) begin
+      if (k % 2 == 0) begin
+        x0 = 16 + (7 * k) % 16;
+        x1 = 16 * (4 + k % 4) + k;
+      end else begin
+        x0 = 224 + (7 * k) % 16;
+        x1 = 16 * (16 + k % 4) + k;
+      end
+      write_rect(k, x0, x1, k, k + 1);
+    end
+    write_rect_enable(16'hFFFF);
+    ctrl_band = 4'd11;
+    ctrl_length = 4'd1;
+    ctrl_force = 1'b1;
+    write_ctrl();
+    start_update();
+    apb_check(REG_STATUS, {19'd0, 5'd16, 8'h01}, 32'h1F01, "sixteen rectangles, none merged");
+    run_to_done(3, "edges");
+  endtask
+
+  // Every phase of a band over every (displayed, target) pair, from displayed grays that the
+  // masked write-backs of the earlier updates left behind
+  task automatic update_every_pair();
+    bit seen [SLICES][16];
+    int missing;
+    int period;
+
+    $display("update: length 15 over every gray pair");
+    load_image(32'h0DD5_EED5, 0, 19, 1'b0);
+    write_rect(0, 0, 399, 0, 19);
+    write_rect_enable(16'h0001);
+    ctrl_band = 4'd11;
+    ctrl_length = 4'd15;
+    ctrl_force = 1'b1;
+    write_ctrl();
+    start_update();
+
+    // Check that the stimulus reaches every code of the band in every slice
+    seen = '{default: '{default: 1'b0}};
+    for (int r = 0; r < 20; r++)
+      for (int c = 0; c < 400; c++)
+        seen[c / 100][4 * model.displayed[r][c] + model.target[r][c]] = 1'b1;
+    missing = 0;
+    for (int p = 0; p < SLICES; p++)
+      for (int pair = 0; pair < 16; pair++)
+        if (!seen[p][pair])
+          missing++;
+    if (missing != 0)
+      fail($sformatf("update: %0d slice and gray pair combinations are not driven", missing));
+
+    // Rows 10 to 19 come slowly, so the prefetch idles between them. Frame 1 ends with a burst of
+    // frame errors and frame 2 has a burst of overruns.
+    for (int f = 0; f < 15; f++) begin
+      strobe(1'b1, LINE_PERIOD);
+      for (int r = 0; r < ROWS; r++) begin
+        if (f == 2 && r >= 100 && r < 108)
+          period = 1;
+        else if (r >= 10 && r < 20)
+          period = 23;
+        else
+          period = LINE_PERIOD;
+        strobe(1'b0, period);
+      end
+      if (f == 1)
+        for (int n = 0; n < 6; n++)
+          strobe(1'b0, 1);
+    end
+    run_to_done(4, "every pair");
+  endtask
+
+  // Rows held at period 11, then a line and an early frame strobe in one cycle. The row 0 that
+  // follows at the minimum period must still meet the latency limit of 7 edges.
+  task automatic update_frame_behind_held_row();
+    $display("update: early frame strobe behind held rows");
+    write_rect(0, 0, 399, 0, 2);
+    write_rect_enable(16'h0001);
+    ctrl_band = 4'd11;
+    ctrl_length = 4'd2;
+    ctrl_force = 1'b1;
+    write_ctrl();
+    start_update();
+    strobe(1'b1, LINE_PERIOD);
+    for (int r = 0; r < 40; r++)
+      strobe(1'b0, (r < 30) ? 11 : LINE_PERIOD);
+    strobe(1'b1, 0);
+    for (int r = 0; r < ROWS; r++)
+      strobe(1'b0, LINE_PERIOD);
+    run_to_done(4, "behind held rows");
+  endtask
+
+  // One driven pixel per update, in each lane of slice 0 in turn
+  task automatic update_single_lanes();
+    int echo;
+    $display("update: one driven pixel in each lane");
+    ctrl_band = 4'd11;
+    ctrl_length = 4'd1;
+    ctrl_force = 1'b1;
+    write_ctrl();
+    write_rect_enable(16'h0001);
+    for (int lane = 0; lane < GROUPS; lane++) begin
+      write_rect(0, 11 * lane, 11 * lane, lane, lane);
+      start_update();
+      run_frame();
+      run_frame();
+      strobe(1'b1, LINE_PERIOD);
+      if (model.state != UPDATE_IDLE)
+        fail($sformatf("lane %0d: reference update still running", lane));
+
+      // A second frame strobe 1 to 6 cycles later comes after the end, so it is no frame error
+      echo = 1 + lane % 6;
+      strobe(1'b1, echo);
+      for (int r = 0; r < 3; r++)
+        strobe(1'b0, LINE_PERIOD);
+      drain(40);
+      apb_poll(REG_STATUS, 32'h1, 1'b0, 40, $sformatf("lane %0d: end of update", lane));
+      settle();
+      apb_check(REG_IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_OVERRUN | IRQ_FRAME_ERR,
+                $sformatf("lane %0d: done, second frame strobe after %0d cycles", lane, echo));
+      apb_check(REG_COUNTS, 32'h0, 32'hFFFF, $sformatf("lane %0d: no errors counted", lane));
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      $display("  update: lane %0d done, second frame strobe after %0d cycles", lane, echo);
+    end
   endtask
 
   // ------------------------------------------------------------------
