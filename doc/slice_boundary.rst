@@ -121,7 +121,15 @@ Row pipeline in the slice (10 lanes)
    * - 5
      - the bank samples the write-back; the panel captures the first codes
 
-Word k of the row is read at edge 1+k. A row's first read waits for the edge
-after the previous row's last read, and one more edge when its bank is being
-written back at that edge. The displayed gray of the row and its mask are in
-place before edge 3.
+Word k of the row is read at edge 1+k, and its write-back reaches the bank 4
+cycles after the read. The first read of a row is held to edge 2 when the
+previous row's last read falls on edge 1 or its bank is written back at edge 1.
+A held row is read at edge 2 whatever the write-backs, so the first read of
+every on-time row comes by edge 2. A write-back that would meet a read of its
+bank, or a deferred write-back to the same bank, is deferred by one cycle to 5
+cycles after its read, and is never deferred twice. A run of such deferrals
+occurs when row 0 follows a held row, because the jump in the word sequence
+puts each read on the bank being written back. With 5 lanes the words are read
+every second edge, and a row also waits until two edges after the previous
+row's last read. The displayed gray of the row and its mask are in place before
+edge 3.

@@ -4,7 +4,10 @@ module state_rmw #(
   parameter int LANES = 10
 ) (
   input  logic                 clk,
+  // The assertions sample rst_n through disable iff
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                 rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic                 taken_now,
   input  logic [1:0]           row_bank,
@@ -35,7 +38,10 @@ module state_rmw #(
   output logic                 group_valid,
 
   input  logic [6*LANES-1:0]   lane_state,
+  // Used only with 5 lanes
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [6*LANES-1:0]   lane_state_next
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int STEPS = 10 / LANES;
@@ -48,6 +54,9 @@ module state_rmw #(
   logic       start_ok;
   logic       start_now;
   logic       start_pending_next;
+  logic       seq_free;
+  logic       seq_free_next;
+  logic       launch_next;
   logic [9:0] preload_addr;
   logic [9:0] start_pin_addr;
 
@@ -88,6 +97,16 @@ module state_rmw #(
   logic [1:0]  post_bank_q;
   logic [9:0]  post_addr_q;
 
+  logic [2:0]  read_next;
+  logic        defer_now;
+  logic        held_valid_q;
+  logic [1:0]  held_bank_q;
+  logic [9:0]  held_addr_q;
+  logic [59:0] held_data_q;
+  logic [2:0]  write_post;
+  logic [2:0]  write_held;
+  logic [2:0]  write_load;
+
   logic [2:0]  men_q;
   logic [2:0]  wen_q;
   logic [2:0]  ren_q;
@@ -108,12 +127,17 @@ module state_rmw #(
   assign start_bank = start_pending_q ? pending_bank_q : row_bank;
   assign start_addr = start_pending_q ? pending_addr_q : row_addr;
 
-  // Wait for the previous row's last read, then skip an edge that writes back the start bank.
-  // One skip is enough except after an early frame strobe in the same cycle as a line strobe
-  // behind a held row, where row 0 can start at edge 3 and launch one cycle late.
-  assign start_ok = (seq_left_q == 4'd0) && !sched_q && ((STEPS == 1) || !read_prev_q) && !wen_q[start_bank];
+  // Wait for the previous row's last read
+  assign seq_free = (seq_left_q == 4'd0) && !sched_q && ((STEPS == 1) || !read_prev_q);
+  assign seq_free_next = !start_now && (seq_left_q == 4'd0) && ((STEPS == 1) || !sched_q);
+
+  // A fresh row skips an edge that writes back its bank. A held row starts as soon as the
+  // sequencer is free, and the write-back it would meet is deferred instead, because a
+  // second skip can put the first read at edge 3 (row 0 right after a held row 39).
+  assign start_ok = seq_free && (start_pending_q || !wen_q[start_bank]);
   assign start_now = (taken_now || start_pending_q) && start_ok;
   assign start_pending_next = (taken_now || start_pending_q) && !start_ok;
+  assign launch_next = start_pending_next && seq_free_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -322,23 +346,62 @@ module state_rmw #(
 
   assign write_word = load_valid ? load_word : back_word;
 
+  // Find the banks read at the edge the pin registers serve
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++)
+      read_next[bank] = (sched_next && sched_bank_next == 2'(bank)) || (launch_next && start_bank == 2'(bank));
+  end
+
+  // Defer a write-back that meets a read or a held write in its bank. It then goes out
+  // 5 cycles after its read, and a_held_write_clear checks that it never meets a read there.
+  // A deferred word is never read again before it is written. Its row comes back at the
+  // earliest one line period later, which puts its next read at least P-1 edges after this one.
+  assign defer_now = post_valid_q && (read_next[post_bank_q] || (held_valid_q && held_bank_q == post_bank_q));
+
+  // Hold a deferred write-back for one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      held_valid_q <= 1'b0;
+    else
+      held_valid_q <= defer_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer_now) begin
+      held_bank_q <= post_bank_q;
+      held_addr_q <= post_addr_q;
+      held_data_q <= back_word;
+    end
+  end
+
+  // Sort the writes by bank
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      write_post[bank] = post_valid_q && !defer_now && post_bank_q == 2'(bank);
+      write_held[bank] = held_valid_q && held_bank_q == 2'(bank);
+      write_load[bank] = load_valid && load_bank == 2'(bank);
+    end
+  end
+
   // Bank pin registers
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 3; bank++) begin
-      wen_q[bank] <= (post_valid_q && post_bank_q == 2'(bank)) || (load_valid && load_bank == 2'(bank));
+      wen_q[bank] <= write_held[bank] || write_post[bank] || write_load[bank];
       ren_q[bank] <= sched_next && sched_bank_next == 2'(bank);
-      men_q[bank] <= (post_valid_q && post_bank_q == 2'(bank)) || (load_valid && load_bank == 2'(bank)) || (sched_next && sched_bank_next == 2'(bank));
+      men_q[bank] <= write_held[bank] || write_post[bank] || write_load[bank] || (sched_next && sched_bank_next == 2'(bank));
 
-      if (post_valid_q && post_bank_q == 2'(bank))
+      if (write_held[bank])
+        addr_q[bank] <= held_addr_q;
+      else if (write_post[bank])
         addr_q[bank] <= post_addr_q;
       else if (sched_next && sched_bank_next == 2'(bank))
         addr_q[bank] <= sched_addr_next;
-      else if (load_valid && load_bank == 2'(bank))
+      else if (write_load[bank])
         addr_q[bank] <= load_addr;
       else
         addr_q[bank] <= preload_addr;
 
-      din_q[bank] <= write_word;
+      din_q[bank] <= write_held[bank] ? held_data_q : write_word;
     end
   end
 
@@ -361,6 +424,12 @@ module state_rmw #(
   end
 
   a_preloaded: assert property (@(posedge clk) disable iff (!rst_n) !start_now || (start_pin_addr == start_addr));
-  a_load_idle: assert property (@(posedge clk) disable iff (!rst_n) !(load_valid && (post_valid_q || sched_next || start_now || start_pending_q)));
+  a_load_idle: assert property (@(posedge clk) disable iff (!rst_n) !(load_valid && (post_valid_q || held_valid_q || sched_next || start_now || start_pending_q)));
+
+  // Check the first read by edge 2 and the write-back by 5 cycles
+  a_held_row_starts: assert property (@(posedge clk) disable iff (!rst_n) !start_pending_q || start_now);
+  a_held_row_clear: assert property (@(posedge clk) disable iff (!rst_n) !(start_now && start_pending_q && wen_q[start_bank]));
+  a_held_write_clear: assert property (@(posedge clk) disable iff (!rst_n) !(held_valid_q && read_next[held_bank_q]));
+  a_single_pending: assert property (@(posedge clk) disable iff (!rst_n) !(taken_now && start_pending_q));
 
 endmodule
