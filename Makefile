@@ -4,23 +4,29 @@ PYTHON_TEST ?= python3
 SIGNOFF_OUT := build/signoff_ci
 LEVELS := epd_slice epd_engine
 
-.PHONY: ci model-tests bench mutants flow-placed early checks signoff views help
+.PHONY: ci model-tests assertions bench mutants flow-placed early checks signoff views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
 	@echo "model-tests   tests of the reference model"
+	@echo "assertions    the bench runs in Verilator with the RTL's assertions on"
 	@echo "bench         signoff lock, design and bench at both levels"
 	@echo "mutants       signoff mutants at both levels"
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
 	@echo "early         signoff --early on both placed levels"
 	@echo "checks        the project's own checks on the latest databases"
 
-ci: model-tests bench mutants flow-placed early
+ci: model-tests assertions bench mutants flow-placed early
 
 # Reference model
 model-tests:
 	@echo "make: model tests"
 	$(PYTHON_TEST) -m pytest -q tests
+
+# Testbench with the RTL's own assertions on, which the sign-off build leaves out
+assertions:
+	@echo "make: bench runs with RTL assertions"
+	$(MAKE) -f tb/bench.mk bench BENCH_DIR=build/bench_assert
 
 # Testbench and mutants through the sign-off command, one output folder each
 bench:

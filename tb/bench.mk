@@ -36,7 +36,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --top-module epd_tb --Mdir $(BENCH_DIR)/obj -o Vepd_tb \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 	@echo "bench: built $(BENCH_BINARY)"
