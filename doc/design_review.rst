@@ -200,3 +200,16 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        while an update or fill runs, as listed in the refusal table of
        :doc:`interface`.
      - Now: ``+test=apb``.
+   * - 19
+     - After a period of 11 and rows at the minimum period, every row is held
+       one cycle. A frame strobe in the same cycle as a line strobe then sends
+       row 0 onto the bank being written back, so its first read waited a
+       second cycle and its codes reached the panel 8 edges after the strobe.
+       The plan's claim that one cycle of hold is always enough failed here.
+     - serious
+     - A held row takes the first free edge and is never held again. A
+       write-back that meets it is deferred by one cycle into a one-entry
+       buffer, so it lands 5 cycles after its read, inside the limit of five.
+       An exhaustive check of the rule over every strobe pattern passed.
+     - Now: ``+test=update`` (the strobe pattern above) and the RTL
+       assertions of ``state_rmw`` in the bench runs with assertions on.

@@ -37,10 +37,8 @@ vectors, the RTL of both levels at full size, the testbench, constraints of
 both levels and modes, and both levels through placement with the floorplan
 and early sign-off checks.
 
-Open: one bench step (row 0 after an out-of-step frame strobe behind a held
-row launches one edge late, listed in tb/pending), the top's mutant score, and
-everything after placement: scan stitching, clock trees, routing, GDS and the
-whole sign-off at both levels.
+Open: everything after placement, which is being built: scan stitching,
+clock trees, routing, GDS and the whole sign-off at both levels.
 
 ## Using the repository
 
