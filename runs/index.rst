@@ -59,6 +59,47 @@ area. A dash means the stage does not give the figure.
      - 
      - 
      - 
+   * - :doc:`r3_top_backend`
+     - epd_engine
+     - after ``8d1109b``
+     - clock trees and repair, quarter trees
+     - -0.048
+     - -0.061
+     - 0.079 after repair
+     - 
+     - 
+     - 511,042
+   * - :doc:`r3_top_backend`
+     - epd_engine
+     - after ``8d1109b``
+     - global route, failed (GRT-0116)
+     - 
+     - 
+     - 
+     - 49,162
+     - 
+     - 
+
+   * - :doc:`r3_placement`
+     - epd_slice
+     - ``7e94c6d``
+     - detailed placement (CI's flow, clean clone)
+     - +0.241
+     - 0
+     - -0.738
+     - 
+     - 
+     - 360,160
+   * - :doc:`r3_placement`
+     - epd_engine
+     - ``7e94c6d``
+     - placement and setup repair (CI's flow)
+     - -0.091
+     - -0.203
+     - -0.596
+     - 
+     - 
+     - 447,366
 
 .. toctree::
    :hidden:
@@ -66,3 +107,5 @@ area. A dash means the stage does not give the figure.
    lanes
    r1_slice_place
    r2_top_place
+   r3_placement
+   r3_top_backend
