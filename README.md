@@ -12,23 +12,24 @@ quarter of the panel's columns. Each slice holds a 1024x64 frame bank, three
 1024x64 state banks, a copy of the current waveform and ten pixel lanes. That
 makes 19 SRAM macros in all.
 
-<img src="runs/top_place_r3.png" width="600" alt="Placed top level: four slices along the south edge, the overlay buffers and waveform table in the north strip">
+<img src="runs/top_place_r5.png" width="600" alt="Placed top level: four slices along the south edge, the overlay buffers and waveform table in the north strip">
 
 The design is not signed off. The table gives each target against the latest
 measured figure, with the run and commit that produced it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | bench `+test=workload`, `8a87bc3` |
-| Setup at slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty (placed, ideal clocks) | WNS 0 at sign-off; -0.5 ns at placement | slice -0.452 ns, top -0.058 ns | runs/r1_slice_place, `bbf9e32`; runs/r2_top_place, `8d1109b` |
+| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | bench `+test=workload`, `fa3447e` |
+| Setup at slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty (placed, ideal clocks) | 0 at sign-off; -0.5 ns at placement | slice +0.241 ns, top -0.091 ns | runs/r3_placement, `7e94c6d` |
 | Hold at fast corner | 0 | not measured yet | |
 | Skew across both levels, SRAM clock pins included | 0.7 ns | not measured yet | |
 | Insertion delay to any flop or SRAM clock pin | 5.1 ns | not measured yet | |
 | Hold buffers | under 10% of standard-cell area | not measured yet | |
-| Utilization (placed standard cells over free core area) | 52% starting figure | slice 61.7%, top 48.2% | runs/r1_slice_place; runs/r2_top_place |
+| Utilization (placed standard cells over free core area) | 52% starting figure | slice 59.5%, top 46.6% | runs/r3_placement, `7e94c6d` |
 | Static IR drop | 1.0% slice, 1.5% top | not measured yet | |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 (1.5 x planned) | slice 19,758, top 19,687 | runs/lanes, `bbf9e32`; top flow, `8d1109b` |
-| Mutants caught | 26 of 30 and 14 of 20 in control | slice 27 and 19, top 24 and 20 | `signoff --only mutants`, `8a87bc3` with one bench step left out |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 (1.5 x planned) | slice 19,760, top 19,099 | runs/r3_placement, `7e94c6d` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 19, top 28 and 20 | `signoff --only mutants`, `7e94c6d` |
+| Lines and branches covered | 90% each | passes at the top | `signoff --only coverage`, `fa3447e` |
 
 ## Closed and open
 
