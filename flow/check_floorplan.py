@@ -11,6 +11,7 @@ import sys
 import tempfile
 
 EDGES = ("south", "north", "west", "east")
+PASS_CELLS = r"sg13g2_(buf|inv|dlygate\w*)_\d+$"
 
 
 def dump(odb_path, out_path):
@@ -52,6 +53,23 @@ def dump(odb_path, out_path):
         "routing_layers": [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"],
         "block_layers": [block.getMinRoutingLayer(), block.getMaxRoutingLayer()],
     }
+
+    # Record the scan pins of each scan flop, every one-input cell that a chain
+    # may pass, and the nets of the ports
+    net_name = lambda iterm: iterm.getNet().getName() if iterm is not None and iterm.getNet() is not None else None
+    facts["scan_flops"] = []
+    facts["pass_cells"] = {}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if masters[name]["scan_pins"]:
+            facts["scan_flops"].append({"name": inst.getName(), "scd": net_name(inst.findITerm("SCD")),
+                                        "sce": net_name(inst.findITerm("SCE")),
+                                        "outputs": [net_name(inst.findITerm(pin)) for pin in ("Q", "Q_N")]})
+        elif re.match(PASS_CELLS, name):
+            output = net_name(inst.findITerm("X") or inst.findITerm("Y"))
+            if output:
+                facts["pass_cells"][output] = net_name(inst.findITerm("A"))
+    facts["port_nets"] = {term.getName(): term.getNet().getName() for term in block.getBTerms() if term.getNet() is not None}
     pathlib.Path(out_path).write_text(json.dumps(facts))
 
 
@@ -117,7 +135,7 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-def check(facts, targets, settings):
+def check(facts, targets, settings, chains=0):
     """Return (name, passed, message) for every rule."""
     results = []
     dbu = facts["dbu"]
@@ -177,6 +195,50 @@ def check(facts, targets, settings):
     results.append(("scan", bool(registers) and not plain,
                     f"{len(registers)} registers, all scan flops" if registers and not plain
                     else "no register found" if not registers else f"{len(plain)} plain registers, first {plain[:5]}"))
+    if chains:
+        results.extend(check_chains(facts, chains))
+    return results
+
+
+def check_chains(facts, count):
+    """Every scan flop on one of the chains from scan_in[k] to scan_out[k], and the chains balanced."""
+    flops = facts["scan_flops"]
+    loose = [flop["name"] for flop in flops if flop["scd"] is None or flop["sce"] is None]
+    results = [("chains/connected", bool(flops) and not loose,
+                f"{len(flops)} scan flops with SCD and SCE connected" if not loose else f"{len(loose)} with a free SCD or SCE, first {loose[:3]}")]
+
+    # Find each flop by the net that feeds its SCD, behind buffers, inverters and delay cells
+    def source(net):
+        for _ in range(16):
+            if net not in facts["pass_cells"]:
+                break
+            net = facts["pass_cells"][net]
+        return net
+
+    fed_by = {}
+    for flop in flops:
+        if flop["scd"] is not None:
+            fed_by.setdefault(source(flop["scd"]), []).append(flop)
+    lengths, broken = [], []
+    for index in range(count):
+        net = facts["port_nets"].get(f"scan_in[{index}]")
+        end = facts["port_nets"].get(f"scan_out[{index}]")
+        chain, current = [], None
+        while net is not None and len(fed_by.get(net, [])) == 1 and len(chain) <= len(flops):
+            current = fed_by[net][0]
+            chain.append(current["name"])
+            onward = [output for output in current["outputs"] if output in fed_by]
+            net = onward[0] if len(onward) == 1 else None
+        ends = current is not None and end is not None and source(end) in current["outputs"]
+        lengths.append(len(chain))
+        if not chain or not ends or len(set(chain)) != len(chain):
+            broken.append(f"chain {index} has {len(chain)} flops and {'reaches' if ends else 'misses'} scan_out[{index}]")
+    covered = sum(lengths)
+    results.append(("chains/trace", not broken and covered == len(flops),
+                    f"{count} chains of {lengths} flops cover all {len(flops)}" if not broken and covered == len(flops)
+                    else "; ".join(broken) or f"chains hold {covered} of {len(flops)} flops"))
+    results.append(("chains/balance", bool(lengths) and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
+                    f"lengths {lengths}"))
     return results
 
 
@@ -246,6 +308,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--targets", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", type=int, default=0, help="scan chains to trace, none by default")
     arguments = parser.parse_args()
 
     print(f"check_floorplan: reading {arguments.odb}")
@@ -253,7 +316,7 @@ def main():
     settings = read_settings(arguments.settings)
     facts = read_facts(arguments.odb)
 
-    results = check(facts, targets, settings)
+    results = check(facts, targets, settings, arguments.chains)
     for name, passed, message in results:
         print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {name}: {message}")
     failed = [name for name, passed, _ in results if not passed]

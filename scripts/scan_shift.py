@@ -26,7 +26,7 @@ def signoff_netlist(level):
 
 def pass_rule(cell):
     for prefix, rule in PASS_CELLS.items():
-        if cell.startswith(prefix + "_"):
+        if cell.startswith(prefix):
             return rule
     return None
 

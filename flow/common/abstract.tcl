@@ -1,10 +1,11 @@
-# Abstract view of a placed block
+# Abstract views of a block
 
-# Write the LEF alone when asked, from the layout only
 foreach lib $::env(EPD_LIBS) {
   read_liberty $lib
 }
 read_db $::env(EPD_ODB)
+
+# Write the LEF alone when asked, from the layout only
 if {[info exists ::env(EPD_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(EPD_LEF)
   puts "abstract: wrote $::env(EPD_LEF)"
@@ -14,8 +15,20 @@ if {[info exists ::env(EPD_LEF)]} {
 # Read the SDC without driving cells, which write_timing_model would fold into every arc
 set ::env(EPD_ABSTRACT) 1
 read_sdc $::env(EPD_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extract a routed block at this corner's RC, or estimate a placed one
+if {[info exists ::env(EPD_SPEF)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(EPD_RCX_RULES)
+  adjust_rc -res_factor $::env(EPD_RC_FACTOR) -cc_factor $::env(EPD_RC_FACTOR) -gndc_factor $::env(EPD_RC_FACTOR)
+  write_spef $::env(EPD_SPEF)
+  read_spef $::env(EPD_SPEF)
+  set_propagated_clock [all_clocks]
+  puts "abstract: wrote $::env(EPD_SPEF) at $::env(EPD_RC_FACTOR) times the nominal RC"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 # Write one corner, the only one loaded in this session

@@ -7,8 +7,9 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/epd_engine/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/epd_engine/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 
-# The machine is shared, so the top never takes more than 6 threads.
-TOP_CORES := 6
+# The machine is shared, so the top never takes more than 6 threads. Pass
+# TOP_CORES=4 while the slice's own back end runs.
+TOP_CORES ?= 6
 
 TOP_SLICE_ABSTRACT ?= $(TOP_ROOT)/build/flow/epd_slice/abstract
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_DIR)/config.mk \
@@ -37,7 +38,8 @@ TOP_LIBS_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
                 $(TOP_SRAM_LIB)512x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_SRAM_LIB)256x32_c2_bm_bist_slow_1p08V_125C.lib \
                 $(TOP_SLICE_ABSTRACT)/epd_slice_slow.lib
 
-.PHONY: top-synth top-floorplan top-place top-repair top-report top-check top-early top-clean FORCE_TOP
+.PHONY: top-synth top-floorplan top-place top-repair top-report top-check top-early top-clean FORCE_TOP \
+  top-scan top-clock top-grt top-route top-final top-views top-backend top-signoff
 
 FORCE_TOP:
 
@@ -122,3 +124,102 @@ top-early: $(TOP_STAMPS)/repair.done
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# Back end after placement
+# Each stage starts from the database of the one before it, and its stamp
+# holds that database, so a new placement or slice abstract reruns them all.
+TOP_SLICE_GDS ?= $(TOP_ROOT)/build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds
+TOP_VIEWS := $(TOP_WORK)/views
+TOP_SCAN_INPUTS = $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/scan_chains.tcl
+TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_SDC) $(TOP_DIR)/config.mk \
+                   $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/antennas.tcl $(TOP_DIR)/fastroute.tcl
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_DIR)/views.tcl
+
+top-scan: $(TOP_STAMPS)/scan.done
+top-clock: $(TOP_STAMPS)/clock.done
+top-grt: $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
+top-views: $(TOP_STAMPS)/views.done
+top-backend: top-final top-views
+
+$(TOP_STAMPS)/scan.sum: FORCE_TOP | $(TOP_STAMPS)/repair.done
+	@$(call top_digest,$(TOP_SCAN_INPUTS))
+
+$(TOP_STAMPS)/clock.sum: FORCE_TOP | $(TOP_STAMPS)/scan.done
+	@$(call top_digest,$(TOP_CLOCK_INPUTS))
+
+$(TOP_STAMPS)/grt.sum: FORCE_TOP | $(TOP_STAMPS)/clock.done
+	@$(call top_digest,$(TOP_GRT_INPUTS))
+
+$(TOP_STAMPS)/route.sum: FORCE_TOP | $(TOP_STAMPS)/grt.done
+	@$(call top_digest,$(TOP_ROUTE_INPUTS))
+
+$(TOP_STAMPS)/final.sum: FORCE_TOP | $(TOP_STAMPS)/route.done
+	@$(call top_digest,$(TOP_FINAL_INPUTS))
+
+$(TOP_STAMPS)/views.sum: FORCE_TOP | $(TOP_STAMPS)/final.done
+	@$(call top_digest,$(TOP_VIEW_INPUTS))
+
+# Scan chains by location and the scan_en tree
+$(TOP_STAMPS)/scan.done: $(TOP_STAMPS)/scan.sum
+	@echo "top: scan chains"
+	rm -f $(TOP_RESULTS)/3_7_scan.odb
+	$(call TOP_TIME,scan chains) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/scan_chains.tcl RUN_LOG_NAME_STEM=3_7_scan
+	test -s $(TOP_RESULTS)/3_7_scan.odb
+	touch $@
+
+# Clock trunk, trees, and setup and hold repair against the built tree
+$(TOP_STAMPS)/clock.done: $(TOP_STAMPS)/clock.sum
+	@echo "top: clock trees"
+	rm -f $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	$(call TOP_TIME,clock trees) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/clock.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -s $(TOP_RESULTS)/4_1_cts.odb
+	cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb
+	touch $@
+
+# Antenna cells at the slice pins, global route and its repairs
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
+	@echo "top: global route"
+	$(call TOP_TIME,global route) $(TOP_ORFS) do-5_1_grt
+	test -s $(TOP_RESULTS)/5_1_grt.odb
+	touch $@
+
+# Detailed route and fill cells
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
+	@echo "top: detailed route"
+	$(call TOP_TIME,detailed route) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -s $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+# Final database and GDS with the slice and SRAM layouts merged
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum
+	@echo "top: final database and GDS"
+	$(call TOP_TIME,final report) $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call TOP_TIME,GDS merge) $(TOP_ORFS) do-gds
+	test -s $(TOP_RESULTS)/6_final.gds
+	touch $@
+
+# Hand-off views, one corner in each session
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.sum
+	@echo "top: hand-off views"
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/epd_engine.v
+	cp $(TOP_ROOT)/constraints/epd_engine.func.sdc $(TOP_ROOT)/constraints/epd_engine.shift.sdc $(TOP_VIEWS)/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/epd_engine.gds
+	for corner in slow typ fast; do \
+	  EPD_CORNER=$$corner EPD_VIEWS=$(TOP_VIEWS) EPD_SDC=$(TOP_SDC) \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	  test -s $(TOP_VIEWS)/epd_engine_$$corner.lib || exit 1; \
+	  test -s $(TOP_VIEWS)/epd_engine_$$corner.spef || exit 1; \
+	done
+	test -s $(TOP_VIEWS)/epd_engine.lef
+	touch $@
+
+# Whole sign-off run of the top. The check 'levels' needs the slice's own
+# run, so start this only after it has completed.
+top-signoff: $(TOP_STAMPS)/final.done
+	cd $(TOP_ROOT) && signoff run signoff/epd_engine.toml --out build/signoff/epd_engine

@@ -101,3 +101,21 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Clock tree
+# Leaves take 8 sinks at most, the fanout limit of the cell library.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export EPD_TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export FASTROUTE_TCL = $(EPD_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/antennas.tcl
+
+# Finishing
+# Plain fill cells only, since decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_REPORT_METRICS = 1
+export ADDITIONAL_GDS += $(EPD_ROOT)/build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds

@@ -51,6 +51,11 @@ export PRE_PDN_TCL = $(EPD_BLOCK_DIR)/scan.tcl
 export PDN_TCL = $(EPD_BLOCK_DIR)/pdn.tcl
 
 # Placement
+# Chains are stitched by place after the first global placement, and the
+# scan enable tree is built before repair, since global placement removes
+# every buffer.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EPD_BLOCK_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(EPD_BLOCK_DIR)/scan_enable.tcl
 export PRE_IO_PLACEMENT_TCL = $(EPD_BLOCK_DIR)/pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
@@ -60,12 +65,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
-# Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(EPD_BLOCK_DIR)/clock.tcl
-
-# Finishing
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Reports
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and finishing, which only the later stages read
+include $(EPD_BLOCK_DIR)/backend.mk
