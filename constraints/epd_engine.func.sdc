@@ -32,12 +32,16 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $panel_inputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $host_inputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {apb_pclk apb_presetn}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $apb_inputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+# The hand-off views are written without driving cells, because write_timing_model
+# would fold the driver into every arc of the top.
+if {![info exists ::env(EPD_ABSTRACT)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $panel_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $host_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {apb_pclk apb_presetn}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $apb_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+}
 set_load 0.050 $panel_outputs
 set_load 0.020 $host_outputs
 set_load 0.020 $apb_outputs

@@ -30,12 +30,16 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {panel_line_start panel_frame_start}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {host_data[*] host_valid host_last host_layer}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {apb_pclk apb_presetn}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $pclk_inputs
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+# The hand-off views are written without driving cells, because write_timing_model
+# would fold the driver into every arc of the top.
+if {![info exists ::env(EPD_ABSTRACT)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {panel_line_start panel_frame_start}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {host_data[*] host_valid host_last host_layer}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {apb_pclk apb_presetn}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $pclk_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+}
 set_load 0.050 [get_ports {panel_drive[*] panel_valid[*]}]
 set_load 0.020 [get_ports host_ready]
 set_load 0.020 $pclk_outputs

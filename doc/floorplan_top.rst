@@ -151,24 +151,132 @@ south edges are on Metal2, and pins on the west edge on Metal3.
      - ``apb_*``, ``irq``
      - from 60 um east of the waveform table, 4.8 um apart, above the APB slave
 
-Clock trunk
+Scan chains
 -----------
 
-The clock tree is built in a later stage. This section gives the plan that the
-tree scripts will follow. The ``clk`` pin of each slice is on its north edge,
-511.2 um from its west side, so the four pins lie at x = 531.36, 1,595.04,
-2,658.72 and 3,722.40 um. A trunk runs from the ``clk`` port at x = 2,122.56 um
-down to the channel above the slices and then splits once each way, one slice
-pitch (1,063.68 um) from the centre, at x = 1,058.88 and 3,186.24 um. Each of
-these two points splits again towards its two slices, 527.52 um and 536.16 um
-away. Every slice pin is then about 1,600 um of trunk from the port, and the
-longest and shortest paths differ by 8.6 um of wire, which is below 5 ps.
+Every top register is a scan flop from the floorplan on, and
+``scan_chains.tcl`` stitches the chains after placement, by location. Each
+flop is traced from its clock pin back through buffers and clock gates to a
+port, so that no chain mixes ``clk`` and ``pclk``.
 
-The top registers hang on the branches of this trunk, so that they are clocked
-together with the slice registers. The insertion target of 3 ns at the slow
-corner covers the trunk, the top's leaf buffers and the slice's own tree. The
-present slice abstract is written from a placed slice with ideal clocks, so the
-slice's share is not known yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flops
+   * - 0 to 7
+     - ``scan_in[2p+1:2p]`` to ``scan_out[2p+1:2p]`` through ``u_slice<p>``
+     - the slice's own two chains, connected in the RTL
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - the west half of the top's ``clk`` flops
+   * - 9
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - the east half of the top's ``clk`` flops
+   * - 10
+     - ``scan_in[10]`` to ``scan_out[10]``
+     - every ``pclk`` flop
+
+Each chain runs out along the upper half of its flops in 60 um wide strips,
+snaking down and up, and comes back along the lower half, so that it ends near
+the scan pins at the centre of the north edge. Both ports of a chain get a
+``sg13g2_buf_2``, and the tie cell that the RTL left on ``scan_out`` is
+removed. The register ``clk_rst_held_n`` is a ``clk`` flop and lies on chain 8
+or 9 like any other, behind the ``scan_mode`` bypass of the slices' ``rst_n``.
+
+The first stage of every synchronizer is followed in its chain by the flop
+that it feeds, and that flop shifts from its own D net. A first stage
+therefore never ends a chain and still feeds one flop only, which the crossing
+check requires. The chain order is written to ``scan_chains.txt`` in the
+results folder, one flop per line. ``scripts/scan_shift.py`` traces the chains
+in the netlist itself, so that file is for reading only.
+
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so
+neither port buffering nor ``repair_design`` buffers them. ``scan_chains.tcl``
+builds a tree for each. The 3,927 enable pins (every ``SCE`` pin and the
+slices' ``scan_en``) are taken in the same strip order, in groups of 8, each
+group gets a buffer at its centre (``sg13g2_buf_2`` at the leaves,
+``sg13g2_buf_8`` above), and the levels repeat until one ``sg13g2_buf_16`` at
+the port drives the last 8. ``scan_mode`` reaches 9 pins, one over the fanout
+limit, and gets the same treatment.
+
+Clock trunk and trees
+---------------------
+
+The ``clk`` pin of each slice is on its north edge, 511.2 um from its west
+side, so the four pins lie at x = 531.36, 1,595.04, 2,658.72 and 3,722.40 um.
+``clock.tcl`` builds an H of ``sg13g2_buf_16`` from these positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Position
+     - Drives
+   * - ``clk_trunk_root``
+     - under the ``clk`` port, one row below the core top
+     - ``clk_trunk_split``
+   * - ``clk_trunk_split``
+     - centre of the four pins, 4 um above the slice edge regions
+     - both ``*_repeat`` buffers
+   * - ``clk_trunk_west_repeat``, ``clk_trunk_east_repeat``
+     - half way to each arm
+     - ``clk_trunk_west``, ``clk_trunk_east``
+   * - ``clk_trunk_west``, ``clk_trunk_east``
+     - centre of each pair of slice pins
+     - two ``clk_trunk_slice<p>`` and two ``clk_top<p>``
+   * - ``clk_trunk_slice<p>``
+     - above the ``clk`` pin of ``u_slice<p>``
+     - that pin
+   * - ``clk_top<p>``
+     - above the ``clk`` pin of ``u_slice<p>``, in the middle of the strip
+     - the tree of the top registers in the quarter of the strip above
+       ``u_slice<p>``
+
+Each buffer drives the net of the name above and is itself named with the
+suffix ``_buffer`` (``clk_trunk_root_buffer``), since a netlist cannot give an
+instance and a net one name. The four branches to the slice pins are mirror
+images, and their arrivals differ by 56 ps. The top registers are split at the midpoints between the
+slice pins into four quarters, and ``clock_tree_synthesis -clk_nets`` builds a
+tree below each ``clk_top<p>`` with at most 8 sinks per leaf. One tree across
+the whole strip was 19 to 20 buffers deep and spread its registers over
+1.27 ns. The trunk buffers are legalized once and then fixed, and repair may
+not touch them.
+
+Each quarter is then padded to arrive with the registers of the slice below it.
+Their arrival is the slice pin's arrival plus the slice's own clock latency,
+which ``clock.tcl`` reads from ``max_clock_tree_path`` on the ``clk`` pin of
+the slice's slow Liberty view. ``sg13g2_buf_4`` pads are put ahead of
+``clk_top<p>`` (or ahead of ``clk_trunk_slice<p>`` when the quarter is late)
+until the mean arrivals agree within 50 ps. The number of pads follows the
+slice view, so the tree is rebuilt with every new slice abstract.
+
+The three top SRAMs are taken off the clock before the tree is built, because
+the tree builder gives macros their own, earlier branch. Each ``A_CLK`` pin is
+then driven by a copy of the nearest leaf buffer, fed from the same net as that
+leaf, so that the SRAM is clocked with the registers at its pins.
+
+``pclk`` gets its own trees: one below ``apb_pclk`` and one below each of the 32
+clock gates of ``u_apb_regs``. The free ``pclk`` registers are padded in the
+same way to arrive with the gated ones.
+
+After the trees, ``clock.tcl`` sets ``::clock_tree_built``, reads the
+functional SDC again so that the port budgets count from the built tree, and
+repairs setup and hold at the slow and fast corners with a hold margin of
+80 ps. The arrivals are written to ``4_clock.rpt`` in the reports folder.
+
+Routing
+-------
+
+Signals are routed on Metal2 to TopMetal1, and TopMetal2 carries power only.
+Global routing reserves 65% of Metal2, 50% of Metal3 and 15% of the layers
+above (``flow/common/fastroute.tcl``). The slice abstract has no antenna
+values, so ``antennas.tcl`` puts a ``sg13g2_antennanp`` beside every slice
+input pin and beside every gate that a slice output drives, before global
+routing. A diode that lands in a slice edge region joins that region. Fill
+uses ``sg13g2_fill_*`` only, since decap cells break M1.b, and the GDS merges
+the slice GDS (which holds its own SRAMs) and the top SRAM GDS.
 
 Power grid
 ----------
@@ -255,8 +363,25 @@ Settings by stage
      - ``repair_place.tcl``: ``repair_timing -setup``
      - setup is repaired after detailed placement, and hold waits for the
        clock tree
+   * - scan
+     - ``scan_chains.tcl`` on ``3_6_place_repair_timing.odb``
+     - chains by location and the ``scan_en`` tree, after placement
+   * - clock
+     - ``clock.tcl``, ``CTS_CLUSTER_SIZE`` = 8, ``CTS_BUF_DISTANCE`` = 100
+     - designed trunk and quarter trees, within the fanout limit of 8
+   * - clock
+     - ``HOLD_SLACK_MARGIN`` = 0.08, ``SETUP_SLACK_MARGIN`` = 0
+     - a 30 ps hold margin left nothing at sign-off on this kit
+   * - global route
+     - ``FASTROUTE_TCL`` = ``fastroute.tcl``, ``PRE_GLOBAL_ROUTE_TCL`` =
+       ``antennas.tcl``
+     - layer reserve of the top strip, and diodes at the slice boundary
+   * - finishing
+     - ``FILL_CELLS`` = ``sg13g2_fill_*``, ``SKIP_REPORT_METRICS`` = 1
+     - no decap cells, and no ``report_checks -from`` through the clock gates
    * - all
-     - ``CORNERS`` = slow fast, ``NUM_CORES`` = 6
+     - ``CORNERS`` = slow fast, ``TOP_CORES`` = 6 (4 while the slice's back
+       end runs)
      - repair sees both corners, and the top keeps to its share of the machine
 
 Running the flow
@@ -287,6 +412,23 @@ of every step are in ``build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base`
      - ``flow/check_floorplan.py`` against ``floorplan_targets.json``
    * - ``top-early``
      - ``signoff run signoff/epd_engine.toml --early`` on ``3_place.odb``
+   * - ``top-scan``
+     - ``3_7_scan.odb`` and ``scan_chains.txt``
+   * - ``top-clock``
+     - ``4_1_cts.odb``, ``4_cts.odb`` and ``4_cts.sdc``, and ``4_clock.rpt`` in
+       the reports folder
+   * - ``top-grt``
+     - ``5_1_grt.odb``, with the antenna diodes and the repairs at global route
+   * - ``top-route``
+     - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``
+   * - ``top-final``
+     - ``6_final.odb``, ``6_final.v``, ``6_final.def`` and ``6_final.gds`` with
+       the slice and SRAM layouts merged
+   * - ``top-views``
+     - ``build/flow/epd_engine/views``: netlist, SDC, GDS, LEF, and Liberty and
+       SPEF for slow, typ and fast, each corner in its own session
+   * - ``top-signoff``
+     - ``signoff run signoff/epd_engine.toml`` into ``build/signoff/epd_engine``
 
 The slice views are read from ``build/flow/epd_slice/abstract``. To try a draft
 view, you can give ``TOP_SLICE_ABSTRACT=FOLDER`` on the make command line.
@@ -391,8 +533,73 @@ The top logic has 21,179 cells after synthesis, 10,160 of them in
 the estimate. The strip still holds it at 47.8%, below the planned 52%,
 because the overlay buffers and their pin channel set the strip height.
 
-What is not done yet: the clock trunk and tree, hold repair, scan stitching
-and the ``scan_en`` buffer tree, routing, and a timing run with a slice
-abstract written after the slice's own clock tree. The crossing names in
-``signoff/epd_engine.toml`` are checked only by a full run, which needs the
-routed layout.
+Back-end results
+----------------
+
+The stages after placement have run through the clock trees on the placed
+slice abstract, so every figure below is an estimate: that abstract has ideal
+clocks inside the slice, a ``clk`` pin of 5.08 pF and 0.50 ns of clock
+latency. Arrivals are at the slow corner with placement parasitics, from
+``4_clock.rpt``. The run records are in ``runs/r3_top_backend.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - Insertion delay, top ``clk`` flops (min, mean, max)
+     - 3.09, 3.36, 3.65 ns
+     - at most 5.1 ns, about 3 ns
+   * - Spread of the top ``clk`` flops
+     - 0.56 ns
+     - 0.4 ns for every flop of both levels
+   * - Slice registers (pin arrival plus 0.50 ns)
+     - 3.36 to 3.41 ns
+     - with the top flops
+   * - Spread of the four slice ``clk`` pins
+     - 0.056 ns
+     -
+   * - Top SRAM ``A_CLK`` pins
+     - 3.09 to 3.39 ns
+     - within 0.7 ns of every flop
+   * - Spread of the ``pclk`` flops
+     - 0.67 ns (1.40 to 2.08 ns)
+     - 0.4 ns
+   * - Setup WNS and TNS after the tree
+     - -0.048 ns, -0.061 ns
+     - 0
+   * - Hold WNS after repair (80 ps margin)
+     - 0.079 ns
+     - 0
+   * - Hold cells, ``scripts/hold_buffers.py``
+     - 309, 0.99% of the top's standard-cell area
+     - under 10%
+   * - Standard-cell area, ``scripts/utilization.py``
+     - 511,042 um2, 54.0%
+     - 52%
+   * - Scan shift of all 11 chains, clock-stage netlists
+     - fails in ``scripts/scan_shift.py`` at the first hold delay cell; passes
+       with that cell let through (``clk_rst_held_n`` at 0 in 976 cycles,
+       no slice ``rst_n`` change)
+     - every chain passes
+
+The top flops and the ``pclk`` flops miss the 0.4 ns spread. The quarter
+trees spread their own registers by about 0.5 ns, and the 32 gated ``pclk``
+trees differ in depth (2 to 4 levels). Neither has been closed yet.
+
+The figures above come from the RTL before the latest changes to
+``compositor``, ``rect_unit`` and ``sequencer``. With that RTL, detailed
+placement stops with DPL-0017 on a cell inside the edge region over
+``u_slice1``, and the cause is still open.
+
+Global routing fails. With the slice's reserve (65% of Metal2, 50% of Metal3)
+it overflowed by 49,162, and with the top's own 35% and 30% by 28,014, both
+times with GRT-0116. The cause is the floorplan: the slices obstruct Metal1 to
+TopMetal1, so every horizontal wire of the top runs in the 257 um strip above
+them, which has about 1,200 tracks on Metal3 and Metal5 together, and up to
+1,329 nets cross a vertical line through it (``runs/r3_top_backend.rst``).
+You will need more horizontal tracks (a taller strip, or a slice abstract that
+leaves Metal5 or TopMetal1 open) or a placement that keeps the talking units
+together before the top can route. The top therefore has no routed database,
+GDS or hand-off views yet, and no whole sign-off run has been made.

@@ -59,27 +59,6 @@ area. A dash means the stage does not give the figure.
      - 
      - 
      - 
-   * - :doc:`r3_top_backend`
-     - epd_engine
-     - after ``8d1109b``
-     - clock trees and repair, quarter trees
-     - -0.048
-     - -0.061
-     - 0.079 after repair
-     - 
-     - 
-     - 511,042
-   * - :doc:`r3_top_backend`
-     - epd_engine
-     - after ``8d1109b``
-     - global route, failed (GRT-0116)
-     - 
-     - 
-     - 
-     - 49,162
-     - 
-     - 
-
    * - :doc:`r3_placement`
      - epd_slice
      - ``7e94c6d``
@@ -100,6 +79,56 @@ area. A dash means the stage does not give the figure.
      - 
      - 
      - 447,366
+   * - :doc:`r4_top_backend`
+     - epd_engine
+     - after ``8d1109b``
+     - clock trees and repair, quarter trees
+     - -0.048
+     - -0.061
+     - 0.079 after repair
+     - 
+     - 
+     - 511,042
+   * - :doc:`r4_top_backend`
+     - epd_engine
+     - after ``8d1109b``
+     - global route, failed (GRT-0116)
+     - 
+     - 
+     - 
+     - 49,162
+     - 
+     - 
+   * - :doc:`r4_top_backend` (again)
+     - epd_engine
+     - after ``8d1109b``
+     - global route, top's own reserve, failed (GRT-0116)
+     - 
+     - 
+     - 
+     - 28,014
+     - 
+     -
+   * - :doc:`r5_slice_backend`
+     - epd_slice
+     - ``fa3447e`` (RTL before it)
+     - clock tree and repair
+     - +0.253
+     - 0
+     - +0.050 slow, +0.012 fast, after repair
+     - 
+     - 
+     - 373,540
+   * - :doc:`r5_slice_backend`
+     - epd_slice
+     - ``fa3447e`` (RTL before it)
+     - global route with repair, failed (GRT-0232)
+     - +0.078
+     - 
+     - +0.050 after repair
+     - 83
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -108,4 +137,5 @@ area. A dash means the stage does not give the figure.
    r1_slice_place
    r2_top_place
    r3_placement
-   r3_top_backend
+   r4_top_backend
+   r5_slice_backend

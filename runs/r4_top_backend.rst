@@ -20,21 +20,43 @@ stage of ``u_cdc_reset`` feeds its second stage through an inverter from
 ``Q_N``, so the search for the follower now goes through buffers and
 inverters from both outputs.
 
-A trace of the chains in the netlist of the clock stage (``write_verilog``,
-with the slices' own netlists) found all 11 chains, every one not inverting,
-but only after ``sg13g2_dlygate4sd3_1`` was let through as a buffer:
+``scripts/scan_shift.py`` on the netlist of the clock stage (``write_verilog``
+of ``4_1_cts.odb``, with the slice's own clock-stage netlist) stops at once:
 
 .. code-block:: text
 
    scan_shift: epd_engine: no chain starts at scan_in[8], since it reaches no scan flop
-   scan_shift: epd_engine chain 8: 1506 flops, not inverting
-   scan_shift: epd_engine chain 10: 877 flops, not inverting
 
 Hold repair puts delay cells on ``scan_in`` and on flop-to-``SCD`` links,
 because the ``SCD`` hold check stays in the Liberty with ``SCE`` held at 0.
-``scripts/scan_shift.py`` lists the delay cell as ``sg13g2_dlygate`` and
-matches it as ``sg13g2_dlygate_*``, so it stops at the first delay cell. That
-rule belongs to the script, and the committed check still fails on it.
+The script lists the delay cell as ``sg13g2_dlygate`` and matches it as
+``sg13g2_dlygate_*``, so it stops at the first ``sg13g2_dlygate4sd3_1``. That
+rule belongs to the script, and the committed check still fails on it. A copy
+of the script under ``build/`` with the pattern ``sg13g2_dlygate4sd3`` traced
+and shifted every chain of the top:
+
+.. code-block:: text
+
+   scan_shift: epd_engine chain 8: 162 bits came out after exactly 1506 cycles
+   scan_shift: epd_engine chain 9: 160 bits came out after exactly 1508 cycles
+   scan_shift: epd_engine chain 10: 791 bits came out after exactly 877 cycles
+   scan_shift: epd_engine reset register held 0 in 976 shift cycles, slice resets left 1 0 times
+   PASS scan_shift
+
+The slices' chains 0 to 7 (1,139 and 1,140 flops) passed in the same run. The
+first netlist of the clock stage did not compile in Icarus, because the new
+trunk buffers had the names of the nets that they drive
+(``'clk_delay_region0_1' has already been declared``). Every new instance now
+carries the suffix ``_buffer``, and no name in the database is both an
+instance and a net.
+
+After the clock stage, ``scan_mode`` drove 9 pins straight from its port,
+one over the fanout limit of 8, and some functional nets reached 9 loads with
+the added ``SCD`` pin. ``scan_mode`` now gets the same tree as ``scan_en``,
+which a run of the scan stage alone on the last placed database showed (two
+``sg13g2_buf_2`` and a root). The functional nets are left to
+``repair_design`` at global route, which has not completed, so neither fix
+has been seen in a later stage.
 
 Clock trunk and trees
 ---------------------
@@ -114,8 +136,38 @@ abstract leaves no track: the router pushed nets through them because the
 strip's own Metal2 and Metal3 ran out. The top now reserves 35% of Metal2 and
 30% of Metal3 (``flow/epd_engine/fastroute.tcl``).
 
-The second global route, with the lower reserve, is recorded below. The strip
-cannot carry the top's horizontal traffic in any case. Counted by bounding
+The second global route, with the lower reserve, ran in 15:24 and failed
+again, with less overflow:
+
+.. code-block:: text
+
+   Metal2          219038        126433           57.72%             1 /  4 / 8662
+   Metal3          288312        185378           64.30%             5 /  1 / 14159
+   Metal4          293572         95507           32.53%             2 /  5 / 1841
+   Metal5          384089        149800           39.00%            10 /  1 / 3242
+   Total          1240318        563368           45.42%            19 / 13 / 28014
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Metal2 / Metal3 reserve
+     - Overflow
+     - Wire length
+     - Time
+   * - first
+     - 65% / 50%
+     - 49,162
+     - 5.28 m
+     - 17:25
+   * - second
+     - 35% / 30%
+     - 28,014
+     - 5.17 m
+     - 15:24
+
+The strip cannot carry the top's horizontal traffic in any case. Counted by bounding
 box on the clock-stage database, these nets cross a vertical line through the
 strip:
 
@@ -151,3 +203,22 @@ strip. No setting of the global router closes this. It needs more
 horizontal tracks (a taller north strip, or a slice abstract that leaves
 Metal5 or TopMetal1 open for the top to cross), or a placement that keeps the
 units that talk to each other together.
+
+Detailed routing, fill, the GDS, the hand-off views and the whole sign-off
+run were not started, since global routing never ended without overflow. The
+slice's own back end was still in its global route during these runs, so no
+routed slice abstract or slice GDS existed either.
+
+Later RTL (``compositor``, ``rect_unit`` and ``sequencer`` in the working
+tree) made detailed placement stop on a fenced flop:
+
+.. code-block:: text
+
+   [ERROR DPL-0017] cannot place instance fill_busy_received\[1\]$_DFF_PN0_.
+
+Its region held 138 members (9,515 um2 of 33,089 um2) and 172 repair buffers
+that join no group (2,270 um2). A hook that added every cell lying inside a
+region to it before detailed placement (566 cells) only moved the error to
+another cell, ``_1812_`` (``sg13g2_o21ai_1`` inside the region over
+``u_slice1``), and was withdrawn. The top does not place on this RTL yet,
+and the cause is still open.
