@@ -15,6 +15,8 @@ help:
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
 	@echo "early         signoff --early on both placed levels"
 	@echo "checks        the project's own checks on the latest databases"
+	@echo "views         both levels to GDS, with the hand-off views of each"
+	@echo "signoff       both levels to GDS, then signoff at each level and the project's checks"
 
 ci: model-tests assertions bench mutants flow-placed early
 
@@ -52,4 +54,17 @@ early:
 
 # The project's own checks
 checks:
+	$(MAKE) -f scripts/checks.mk checks
+
+# Both levels to GDS with their hand-off views (GDS, LEF, Liberty per corner,
+# netlist, SPEF per corner, SDC)
+views:
+	$(MAKE) -C flow slice-final slice-views
+	$(MAKE) -C flow top-final top-views
+
+# The whole sign-off: the slice first, since the top's check of its levels
+# needs the slice's own passing run
+signoff: views
+	signoff run signoff/epd_slice.toml --out build/signoff/epd_slice
+	signoff run signoff/epd_engine.toml --out build/signoff/epd_engine
 	$(MAKE) -f scripts/checks.mk checks
