@@ -225,6 +225,22 @@ drive codes, ``COUNTS`` and ``IRQ_STATUS``.
      - Rows 0 to 29 at period 11 and 30 to 39 at period 10, a frame strobe in
        the same cycle as the line strobe of row 39, then row 0 at the
        minimum period. Row 0 must meet the latency limit of 7 edges
+   * - Deferred write-backs
+     - Rows 0 to 57 with ``FORCE`` and length 15, so that their pixels pass
+       through every phase. Each of 15 frames is cut by a frame strobe in
+       the same cycle as the line strobe of row 57, 58 or 59 in turn, and row
+       0 follows at the minimum period. Random periods of 10 to 13 come
+       first, then periods 13, 11 and 12 and a run at the minimum period, so
+       the cut row and row 0 are both held to edge 2. Row 0 then meets the
+       write-backs of the cut row with each of the three bank offsets, and
+       behind row 57 the write-backs of words 6 to 9 are deferred. A whole
+       frame follows, and the update must end at the next frame strobe
+   * - Last pixel of a high word
+     - Row 8 gets a new target, and an update of length 2 without ``FORCE``
+       drives the single pixel at column 96. It is the only pixel that
+       finishes in the high frame word of the last step of that row. A
+       second update over the same pixel must arm nothing and end after the
+       arm frame
 
 Resets between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,7 +295,7 @@ Results
 -------
 
 The table gives the last run of ``make -f tb/bench.mk bench`` on the RTL
-as it stands, in Verilator 5 on RTL only. The twelve runs take about 13 s
+as it stands, in Verilator 5 on RTL only. The twelve runs take about 12 s
 together, ``test=update`` about 3 s of it. No gate-level or four-state run of
 the bench has been made.
 
@@ -289,7 +305,7 @@ the bench has been made.
 
    * - Run
      - Verdict
-     - First failure
+     - Note
    * - ``test=workload``
      - pass
      - ``FIGURE pass_cycles 3004``
@@ -300,21 +316,11 @@ the bench has been made.
      - pass
      -
    * - ``test=update``
-     - fail
-     - In the last step (frame strobe behind held rows), row 0 comes 8 edges
-       after its line strobe: ``BENCH FAIL at 1820395.0 ns: slice 0: first
-       group 828be comes 8 edges after its line strobe, over the limit of 7``
+     - pass
+     - 3.1 s
    * - ``test=cdc_reset +seed=1`` to ``4``
      - pass
      -
-
-The ``test=update`` failure is a fault of the RTL against the interface
-document, and the step stays in the run. Every earlier step of the run
-passes. The slice starts row 0 at edge 3 when the frame strobe that came
-with the line strobe of a held row is followed by a line strobe at the
-minimum period, and the first group then misses the limit of 7 edges by one.
-The step is the last of the run, so that the failure does not hide the
-others.
 
 To show that the checker catches a wrong value, one expected group of a copy
 of ``workload.vec`` was changed outside the repository (``expect 0 18150``
@@ -327,12 +333,13 @@ pair combinations are not driven``.
 Mutant check
 ------------
 
-The mutant check of the sign-off command was run at both levels with the
-bench as it stands, except that the last step of ``test=update`` was left
-out, because with it the run fails without any mutant. The RTL was that of
-the commit that shortens the lane lookup, frame-port and row-mask paths, so
-the draw differs in part from the one before the new steps. The slice level
-runs the same bench with the mutants in ``u_slice0``.
+The mutant check of the sign-off command runs the same bench at both levels.
+The slice level puts its mutants in ``u_slice0``. The slice was run before
+and after the steps *Deferred write-backs* and *Last pixel of a high word*
+were added, on the RTL that defers a write-back by one cycle instead of
+holding a row's first read past edge 2. The top level was not run again, so
+its row is that of the run before, which left out the step *Frame strobe
+behind held rows*.
 
 .. list-table::
    :header-rows: 1
@@ -345,19 +352,42 @@ runs the same bench with the mutants in ``u_slice0``.
      - Control, after
    * - ``epd_engine``
      - 24 of 30
-     - 24 of 30
-     - 17 of 20
+     - not run
      - 20 of 20
+     - not run
    * - ``epd_slice``
-     - 23 of 30
-     - 27 of 30
-     - 18 of 20
+     - 26 of 30
+     - 29 of 30
      - 19 of 20
+     - 20 of 20
 
-At the top level the proofs were cut off (Yosys ended with signal 9), so
-three mutants that the earlier run had set aside or proved equivalent now
-count as survivors. The new steps catch every survivor of the earlier draw
-that the ports can show. The survivors that remain are these:
+The two new steps catch these slice mutants, which survived before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Caught by
+   * - ``state_rmw`` ``held_data_q[15]`` stuck at 0
+     - Deferred write-backs. Bit 15 is phase bit 1 of pixel 2 of the
+       deferred word
+   * - ``state_rmw`` ``read_next[post_bank_q]`` stuck at 1 in ``defer_now``
+     - Deferred write-backs, when row 0 follows row 58 (every write-back
+       is then late and meets the first reads of row 0)
+   * - ``state_rmw`` ``held_bank_q == bank`` stuck at 0 in ``write_held``
+       (control)
+     - Deferred write-backs, behind row 57
+   * - ``frame_port`` ``low_lanes_q[6]`` inverted in ``high_any``
+     - Last pixel of a high word
+
+Each of these was also tried outside the sign-off command in a copy of the
+RTL with the fault in all four slices and the RTL assertions removed. The
+run ``test=update`` then failed with a wrong drive code in the new steps
+(for example ``slice 0: group 00000, expected 08214`` for the late
+write-backs).
+
+The survivors that remain are these:
 
 .. list-table::
    :header-rows: 1
@@ -365,11 +395,18 @@ that the ports can show. The survivors that remain are these:
 
    * - Mutant
      - Why no test catches it
-   * - ``cdc_gray_count`` pace, bit 2 of ``pace + 1`` inverted
+   * - ``frame_port`` ``acc_high_any_q`` inverted (slice)
+     - The register is 0 in every cycle, because a step that does not close
+       the low word has all its lanes in the low word. The mutant therefore
+       acts as a constant 1, which adds a write of the high word with an
+       empty bit mask at the last step of a row. The bank is unchanged, and
+       the extra bank cycle falls where a row whose pixels all finish also
+       writes, which the prefetch already absorbs. Not proved
+   * - ``cdc_gray_count`` pace, bit 2 of ``pace + 1`` inverted (top)
      - Equivalent. The pace counter then runs 0, 5, 2, 7, 4, 1, 6, 3, so it
        still returns to 0 every 8 cycles from reset, and only ``pace == 0``
        is used
-   * - ``epd_reset_sync`` ``stage1`` never reset (``clk`` domain)
+   * - ``epd_reset_sync`` ``stage1`` never reset (top, ``clk`` domain)
      - The ``clk`` domain leaves reset one edge early. Outside a load no host
        word is taken, strobes outside an update change nothing that a later
        update reads, and ``CMD`` or ``WAVE`` requests reach the ``clk``
@@ -377,29 +414,14 @@ that the ports can show. The survivors that remain are these:
        ``pclk`` cycles later. No port shows the edge
    * - ``wave_table`` ``wave_men`` stuck at 1, overlay buffer address bit 4
        inverted, ``line_provisional`` never reset (top)
-     - Set aside or proved equivalent in the earlier run; not tried this
-       time because the proof was cut off
-   * - ``pixel_lane`` bit 6 of the table index stuck at 0 (slice 3, lane 7)
+     - Set aside or proved equivalent in an earlier run. In the last top
+       level run the proofs were cut off (Yosys ended with signal 9)
+   * - ``pixel_lane`` bit 6 of the table index stuck at 0 (top, slice 3,
+       lane 7)
      - Bit 6 is bit 1 of the entry number. The update of length 15 drives
        every entry over every gray pair in that lane, so the mutated cell is
        most likely one whose entry has bit 1 clear, where the fault changes
        nothing. Not proved
-   * - ``frame_port`` ``acc_high_any_q`` inverted (slice)
-     - It can only add a write of the high word with an empty bit mask. The
-       bank is unchanged, and the extra bank cycle falls where a full-row
-       write-back also writes, which the prefetch already absorbs
-   * - ``frame_port`` ``pend_data_next[48]`` inverted (slice)
-     - With 10 lanes only the high word of a row's last step is ever held,
-       and it holds pixels 0 to 9 at most, so the bit of pixel 24 is never
-       written
-   * - ``frame_port`` ``low_lanes_q[6]`` inverted in ``high_any`` (slice)
-     - Visible only when pixel 96 of a slice row with row mod 8 = 0 is the
-       one pixel to finish in the high word of the row's last step, and a
-       later update reads its displayed gray. No step does this yet
-   * - ``state_rmw`` ``pending_addr_q`` loaded when no row is taken (slice,
-       control)
-     - Visible only for a row held two edges. The last step of
-       ``test=update`` makes one, but that step fails without a mutant
 
 Decisions
 ---------

@@ -1551,6 +1551,8 @@ module epd_tb;
     update_every_pair();
     update_single_lanes();
     update_frame_behind_held_row();
+    update_deferred_writes();
+    update_last_high_pixel();
   endtask
 
   // ------------------------------------------------------------------
@@ -1677,6 +1679,81 @@ module epd_tb;
     for (int r = 0; r < ROWS; r++)
       strobe(1'b0, LINE_PERIOD);
     run_to_done(4, "behind held rows");
+  endtask
+
+  // Cut each frame with the line strobe of row 57, 58 or 59 in turn, behind a chain of held rows.
+  // Row 0 then starts at edge 2 on the write-backs of the cut row, once for each bank offset that
+  // the jump in the word sequence can give, and every pixel of those words is in some phase.
+  task automatic update_deferred_writes();
+    int last_row;
+    int period;
+
+    // Arm rows 0 to 57 for all 15 phases
+    $display("update: write-backs deferred behind held rows");
+    load_image(32'h0DEF_E44D, 20, 59, 1'b0);
+    write_rect(0, 0, 399, 0, 57);
+    write_rect_enable(16'h0001);
+    ctrl_band = 4'd11;
+    ctrl_length = 4'd15;
+    ctrl_force = 1'b1;
+    write_ctrl();
+    start_update();
+
+    // Run the cut frames. Rows 58 and 59 stay outside the rectangle, because most frames skip them.
+    strobe(1'b1, LINE_PERIOD);
+    for (int f = 0; f < 15; f++) begin
+      last_row = 57 + f % 3;
+      for (int r = 0; r <= last_row; r++) begin
+        // Periods 13, 11 and 12 put the row before the chain at edge 2 whether a write-back
+        // lands 4 or 5 cycles after its read, so the chain forms even if the deferral misfires.
+        if (r == 0)
+          period = LINE_PERIOD;
+        else if (r < last_row - 13)
+          period = 10 + $urandom_range(0, 3);
+        else if (r == last_row - 13)
+          period = 13;
+        else if (r == last_row - 12)
+          period = 11;
+        else if (r == last_row - 11)
+          period = 12;
+        else
+          period = LINE_PERIOD;
+        strobe(1'b0, period);
+      end
+      strobe(1'b1, 0);
+    end
+    $display("  update: 15 frames cut after rows 57 to 59");
+
+    // Close with a whole frame, so that the next frame strobe can end the update
+    for (int r = 0; r < ROWS; r++)
+      strobe(1'b0, LINE_PERIOD);
+    run_to_done(3, "deferred");
+  endtask
+
+  // A pixel that finishes alone in the high frame word of a last step (row 8, column 96). The
+  // second update must find it at its target and arm nothing.
+  task automatic update_last_high_pixel();
+    // Give the pixel a new target
+    $display("update: one pixel finishing in the high word of a row");
+    load_image(32'h0096_0008, 8, 8, 1'b0);
+    if (model.target[8][96] == model.displayed[8][96])
+      fail("update: pixel 8,96 is already at its new target");
+
+    // Drive it to the target
+    write_rect(0, 96, 96, 8, 8);
+    write_rect_enable(16'h0001);
+    ctrl_band = 4'd11;
+    ctrl_length = 4'd2;
+    ctrl_force = 1'b0;
+    write_ctrl();
+    start_update();
+    run_to_done(4, "pixel 96");
+
+    // Start again without force
+    ctrl_length = 4'd15;
+    write_ctrl();
+    start_update();
+    run_to_done(2, "pixel 96 at target");
   endtask
 
   // One driven pixel per update, in each lane of slice 0 in turn
