@@ -28,7 +28,7 @@ measured figure, with the run and commit that produced it.
 | Utilization (placed standard cells over free core area) | 52% starting figure | slice 59.5%, top 46.6% | runs/r3_placement, `7e94c6d` |
 | Static IR drop | 1.0% slice, 1.5% top | not measured yet | |
 | Cells at synthesis, buffers excluded | slice 48,000, top 42,000 (1.5 x planned) | slice 19,760, top 19,099 | runs/r3_placement, `7e94c6d` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 26 and 19, top 28 and 20 | `signoff --only mutants`, `7e94c6d` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20, top 28 and 20 | `signoff --only mutants`, `97e67f8` |
 | Lines and branches covered | 90% each | passes at the top | `signoff --only coverage`, `fa3447e` |
 
 ## Closed and open
