@@ -3,6 +3,8 @@
 PYTHON_TEST ?= python3
 SIGNOFF_OUT := build/signoff_ci
 LEVELS := epd_slice epd_engine
+SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
+TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
 .PHONY: ci model-tests assertions bench mutants flow-placed early checks signoff views help
 
@@ -46,7 +48,9 @@ mutants:
 # Both levels through placement, held to the floorplan and scan targets
 flow-placed:
 	$(MAKE) -C flow slice-place slice-check slice-abstract
+	EPD_ODB=$(SLICE_PLACED) openroad -no_init -no_splash -exit flow/common/check_supply.tcl
 	$(MAKE) -C flow top-place top-check
+	EPD_ODB=$(TOP_PLACED) openroad -no_init -no_splash -exit flow/common/check_supply.tcl
 
 # Constraints of the placed levels against the limits
 early:

@@ -34,8 +34,9 @@ uses 6 threads unless you set ``NUM_CORES``.
      - Clock tree, setup and hold repair (``4_cts.odb``) and the clock
        reports ``reports/.../clock_4_cts_{slow,fast}.rpt``
    * - ``slice-grt``
-     - Input diodes, global route, repair and antenna repair
-       (``5_1_grt.odb``) with ``reports/.../5_1_grt_timing.rpt``
+     - Input diodes, global route, antenna repair, then timing repair with
+       one incremental reroute (``5_1_grt.odb``) and
+       ``reports/.../5_1_grt_timing.rpt``
    * - ``slice-route``
      - Detailed route and fill (``5_route.odb``)
    * - ``slice-final``
@@ -120,8 +121,18 @@ south pins.
 The channel heights are set by what sits in them: 60 um in the south
 (``state_rmw`` registers of ``u_state2``, ``drive_out`` and the strobe
 register), 200 um in the centre (lanes, waveform copy and the registers of two
-banks) and 80 um in the north (frame bank registers and the north port
-registers). The east column takes the rest of the area.
+banks) and 120 um in the north (frame bank registers, ``frame_port`` logic
+next to them and the north port registers). The east column takes the rest of
+the area.
+
+The north channel was first planned at 80 um. After the clock tree and its
+hold repair it held 48,136 um2 of cells, which is 83% of the 58,090 um2 of
+rows below its 10 um halo (73.12 x 794.48 um), and global routing then kept
+38 horizontal overflows there. At 120 um the channel has 110.92 um of rows
+(88,124 um2), so the same cells fill 55% of it, close to the rest of the slice.
+Note that the placer fills the taller channel to about the same density as
+before. It moves about twice as many ``frame_port`` cells next to the frame
+bank pins (2,636 instead of 1,311), which shortens their wires to the bank.
 
 Outline
 ~~~~~~~
@@ -129,17 +140,26 @@ Outline
 Utilization is the placed standard-cell area (without fill, decap or taps)
 over the core area less the macros with their halos and less any routing
 channel that is blocked for placement. The outline is computed from the
-synthesized netlist at 52% by ``outline.tcl`` and written to
+synthesized netlist at 49% by ``outline.tcl`` and written to
 ``build/flow/epd_slice/epd_slice.outline.mk``:
 
 #. The design area is the cell area without ABC buffers plus the growth of
    each flop into ``sg13g2_sdfrbp_1``.
 #. The core height is the stack of channels, macros and gaps, each edge
    rounded up to a whole row (3.78 um).
-#. The core width is (design area / 0.52 + keep-out area) / core height,
+#. The core width is (design area / 0.49 + keep-out area) / core height,
    rounded up to a whole site (0.48 um). The keep-out is
    (784.48 + 10) x (4 x (336.46 + 10) + 2 x 5) = 1,108,968 um2.
 #. The die adds 9.6 um on each side and 11.34 um at the top and bottom.
+
+The target is 49% rather than the 52% starting figure because the taller north
+channel must not be paid for by the east column, which holds most of the
+logic and carries every vertical detour around the banks. At 52% the east
+column shrank from 211 to 189 um, the placer pushed 532 ``frame_port`` cells
+into the south channel, and the placed setup slack was -2.553 ns, against
++0.507 ns for the same netlist with the 80 um channel. At 49% the east column keeps its width. The placed utilization is
+57.0%, inside the band of 47% to 62% in ``floorplan_targets.json``, which is
+unchanged.
 
 For the synthesis of this round the numbers are:
 
@@ -149,22 +169,22 @@ For the synthesis of this round the numbers are:
    * - Quantity
      - Value
    * - Cells without ABC buffers
-     - 19,824 (267,473 um2)
+     - 19,756 (273,557 um2)
    * - ABC buffers
-     - 1,876 (17,081 um2)
+     - 1,597 (19,496 um2)
    * - Flops, scan growth
-     - 2,298, 37,525 um2
+     - 2,504, 40,889 um2
    * - Design area
-     - 304,999 um2
+     - 314,446 um2
    * - Core height
-     - 60.48 + 336.46 + 7.52 + 336.46 + 200.30 + 336.46 + 7.52 + 336.46 + 83.12
-       = 1,704.78 um
+     - 60.48 + 336.46 + 7.52 + 336.46 + 200.30 + 336.46 + 7.52 + 336.46 + 120.92
+       = 1,742.58 um
    * - Core width
-     - (586,536 + 1,108,968) / 1,704.78 = 994.56 um
+     - (641,727 + 1,108,968) / 1,742.58 = 1,004.65 um, rounded up to 1,005.12 um
    * - East column
-     - 994.56 - 794.48 = 200.08 um
+     - 1,005.12 - 794.48 = 210.64 um
    * - Die
-     - 1,013.76 x 1,727.46 um
+     - 1,024.32 x 1,765.26 um
 
 Pins
 ~~~~
@@ -265,7 +285,7 @@ Flow settings
      - Repair sees setup and hold; the SRAM views are in both lists
    * - ``PLACE_DENSITY``
      - 0.60
-     - A little above the 52% target, to leave room for repair
+     - Above the 49% target, to leave room for repair
    * - ``HOLD_SLACK_MARGIN``
      - 0.05 ns
      - A block reads 4 to 6 ps worse in flat timing than alone
@@ -284,8 +304,12 @@ Flow settings
        the buffer removal of global placement
    * - ``PRE_GLOBAL_ROUTE_TCL``, ``POST_GLOBAL_ROUTE_TCL``
      - ``route_layers.tcl``, ``route_timing.tcl``
-     - Vertical capacity and input diodes, then the timing report at global
-       route
+     - Vertical capacity and input diodes, then timing repair and the timing
+       report at global route
+   * - ``SKIP_INCREMENTAL_REPAIR``
+     - 1
+     - The stock repair at global route reroutes twice and runs
+       ``repair_design``, which took 65 of its 91 minutes
    * - ``SKIP_REPORT_METRICS``
      - 1
      - Saves time at every stage
@@ -364,6 +388,14 @@ balances it against the register tree with delay buffers.
    so a few nets reach sinks up to 700 um away. Buffering every long clock
    wire instead (``repair_clock_nets``) widened the flop spread from 0.86 to
    1.44 ns, so it is not used.
+#. Each SRAM ``A_CLK`` pin is moved ahead of the earliest flop. The builder
+   balances the SRAM pins with chains of ``sg13g2_buf_16`` delay buffers
+   (up to 13 on ``u_state2``), which left them 0.22 to 0.36 ns after the
+   earliest flop at the slow corner. The last buffer before each pin is
+   reconnected to the net further up its chain whose arrival gives the pin a
+   lead of about 0.1 ns, and the buffers that then drive nothing are deleted.
+   Two passes are made, because a moved buffer also loads the net that it
+   joins.
 #. Setup and hold are repaired at the slow and fast corner together. Most
    hold cells go to the SRAM inputs, which need about 1.05 ns of hold at the
    slow corner. They gather at the bank pins, so the detailed placement after
@@ -371,9 +403,10 @@ balances it against the register tree with delay buffers.
 
 The clock reports (``make -C flow slice-cts`` or ``slice-clock``) give, at
 one corner per OpenROAD session, the first and last arrival and the worst
-slew at the flops and at the SRAM ``A_CLK`` pins, the lead of the SRAM pins
-over the earliest flop, the insertion delay and the widest clock fanout. The
-targets for the slice are:
+slew at the flops and at the SRAM ``A_CLK`` pins, the lead of the latest and
+the earliest SRAM pin over the earliest flop, the insertion delay and the
+widest clock fanout. The SRAM pins count only in their own group. The targets
+for the slice are:
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +423,53 @@ targets for the slice are:
      - 150 ps at the typical corner
    * - Clock fanout
      - 8
+
+The tree of this round, from ``4_cts.odb`` with placement parasitics, gives
+the figures below (ns). The lead is given for the latest and the earliest SRAM
+pin. The SRAM pins meet their target at the slow corner. At the fast corner
+the frame bank pin still lags by 0.066 ns, because its buffer in the north
+channel is fed over about 700 um from the branch in the central channel. The
+flop spread and the insertion delay are not met. Both come from the stock
+H-tree, and a trunk of our own down the east column has not been built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow, stock tree
+     - Slow, SRAM pins moved
+     - Fast, stock tree
+     - Fast, SRAM pins moved
+   * - Flop arrivals
+     - 2.374 to 3.101
+     - 2.374 to 3.101
+     - 1.248 to 1.825
+     - 1.248 to 1.825
+   * - Flop spread
+     - 0.727
+     - 0.727
+     - 0.577
+     - 0.577
+   * - SRAM arrivals
+     - 2.596 to 2.736
+     - 2.257 to 2.360
+     - 1.345 to 1.473
+     - 1.205 to 1.314
+   * - SRAM lead
+     - -0.362 to -0.222
+     - +0.014 to +0.117
+     - -0.225 to -0.097
+     - -0.066 to +0.043
+   * - Insertion delay
+     - 3.101
+     - 3.101
+     - 1.825
+     - 1.825
+   * - Worst flop clock slew
+     - 0.231
+     - 0.231
+     - 0.183
+     - 0.183
 
 Routing
 -------
@@ -428,27 +508,150 @@ The remaining overflow at the bank pin edges is only cured by a detour
 through the east column, which the lower reserve on Metal2 and Metal3 makes
 possible. Detailed routing is slower with these settings.
 
-With these settings the first route of the slice reached no overflow, but
-the incremental route after the timing repair of this stage stopped with
-GRT-0232 and 83 overflows: 38 horizontal in the north channel and 45 over the
-banks at their pin edges. The stage took 91 minutes (repair_design 16, the two incremental
-routes 22 and 27, repair_timing 18). The north channel (80 um) holds
-the frame bank registers, their hold cells and the north port registers, and
-it is the open problem of the slice floorplan. Detailed routing has not been
-run yet.
+With the 80 um north channel the first route of the slice reached no
+overflow, but the incremental route after the stock timing repair of this
+stage stopped with GRT-0232 and 83 overflows: 38 horizontal in the north
+channel and 45 over the banks at their pin edges. The stage took 91 minutes
+(``repair_design`` 16, the two incremental routes 22 and 27,
+``repair_timing`` 18).
 
-Global routing is followed by the stock repair at global-route parasitics and
-up to 5 rounds of antenna repair. Every legalization in this stage may move a
-cell up to 1000 um across and 400 um up or down, like the one after the tree,
-because the north channel is 65% to 95% full. ``route_timing.tcl`` then
-writes ``reports/.../5_1_grt_timing.rpt`` with
-setup and hold at both corners, before detailed routing starts. Start
-detailed routing only when global routing shows no overflow and the slack
-there is close to met.
+With the 120 um north channel the global route has no overflow on any layer
+after 26 extra iterations, with 3,150,676 um of wire. The north channel then
+holds 62,109 um2 of cells after the tree, which is 70% of its rows against
+83% before. Usage by layer is 59% on Metal2, 56% on Metal3, 41% on Metal4,
+16% on Metal5 and 37% on TopMetal1.
+
+The stock repair of this stage is skipped (``SKIP_INCREMENTAL_REPAIR = 1``).
+Up to 5 rounds of antenna repair follow the route, and ``route_timing.tcl``
+then writes ``reports/.../5_1_grt_timing.rpt`` with setup and hold at both
+corners and the worst paths, before detailed routing starts. Start detailed
+routing only when global routing shows no overflow and the slack there is
+close to met.
+
+The slack at global route is not met yet. Some nets that the placement
+estimate sees as short get long routes. The worst setup path (-2.064 ns at
+the slow corner) runs from ``u_state_rmw`` in the central channel to lane 8
+in the east column through an ``sg13g2_inv_1`` that drives 0.368 pF with a
+2.3 ns edge, which is a case for ``repair_design``. Hold misses by up to
+0.375 ns at the slow corner. The worst endpoints are the data inputs of the
+frame bank (``u_frame_port/bank_din`` to ``u_frame/u_macro``), whose clock
+pin arrives at 2.534 ns with the routed wire from the central channel, 0.17 ns
+later than the tree estimate. A ``repair_timing`` run from ``route_timing.tcl`` after the
+antenna repair stopped with EST-0104 (inconsistent parasitics state), both
+before and after ``global_route -start_incremental``, so that repair is
+removed again. The repair must run before the antenna repair, as in the
+stock step, or on the routed database.
+
+The global route database also breaks the electrical limits: 22 pins exceed
+the slew limit (up to 3.41 ns against 2.51 ns) and 24 exceed the load limit
+(up to 0.38 pF against 0.30 pF), mostly in ``u_state_rmw``. Sixteen drivers
+exceed the fanout of 8, because each antenna diode counts as a load (9 of
+the 17 loads of ``scan_en_buffer1_33`` are diodes). The antenna repair found
+228 violations on the first pass (115 with the stock tree) and inserted 280
+diodes on the second.
+
+The runs of the 120 um floorplan gave these figures. Setup is at the slow
+corner, hold at the worse of the two corners, both before any repair at global
+route. The tree stage figures are from placement parasitics after its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Time
+   * - 52% target, east column 189 um
+     - placement
+     - -2.553
+     - -146.733
+     - -0.702
+     -
+     -
+     - 366,850
+     - 3 min
+   * - 49% target, east column 210.64 um
+     - placement
+     - +0.130
+     - 0
+     - -0.686
+     -
+     -
+     - 366,124
+     - 2 min
+   * - stock tree
+     - tree and repair
+     - +0.203
+     - 0
+     - +0.050
+     -
+     -
+     -
+     - 0.6 min
+   * - stock tree, global route without repair
+     - global route
+     - +0.428
+     - 0
+     - -0.253
+     - 0
+     -
+     -
+     - 1.7 min
+   * - SRAM pins moved ahead
+     - tree and repair
+     - +0.203
+     - 0
+     - +0.050
+     -
+     -
+     - 410,674
+     - 0.7 min
+   * - same, ``repair_timing`` after antenna repair
+     - global route, repair stopped (EST-0104)
+     - -2.064
+     -
+     - -0.375
+     - 0
+     -
+     -
+     - 7.8 min
+   * - same, global route without repair
+     - global route
+     - -2.064
+     - -8.125
+     - -0.375
+     - 0
+     -
+     -
+     - 7.4 min
+   * - same, detailed route
+     - detailed route, stopped in iteration 2
+     -
+     -
+     -
+     -
+     - 42,381 after iteration 0, 30,776 after iteration 1
+     -
+     - 17.6 and 12.9 min for iterations 0 and 1
 
 Detailed routing uses Metal2 to TopMetal1 for signals, with antenna repair
-after it. The fill is ``sg13g2_fill_{8,4,2,1}`` only, since the kit's decap
-cells can break M1.b. The final step writes ``6_final.odb``, the DEF, the
+after it. On the global route above, its first pass (iteration 0, 17.6
+minutes on 6 threads) left 42,381 violations, most of them on Metal2 (16,079
+shorts and 5,516 spacing violations) and 4,956 shorts on Metal5. Iteration 1
+(12.9 minutes) brought them to 30,776. The run was stopped in iteration 2 at
+the end of the time set for it, so no routed
+database, final database or GDS exists for this floorplan. Metal2 carries 59%
+of its capacity at the 20% reserve of ``route_layers.tcl``, and a higher
+reserve on Metal2 is the first change to judge at global route before the
+next detailed route.
+
+The fill is ``sg13g2_fill_{8,4,2,1}`` only, since the kit's decap cells can
+break M1.b. The final step writes ``6_final.odb``, the DEF, the
 netlist and a nominal SPEF, and ``do-gds`` merges the SRAM layout into
 ``6_final.gds``.
 

@@ -19,7 +19,8 @@ set_propagated_clock [all_clocks]
 # Sort the sinks of clk into flops and SRAM clock pins
 set flops {}
 foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
-  if {![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match *lgcp* $master] && ![string match RM_IHPSG13_* $master]} {
     lappend flops $pin
   }
 }
@@ -66,7 +67,8 @@ puts $report "Corner $::env(EPD_CORNER), parasitics $parasitics, arrivals from t
 puts $report [format "%-10s %6s %8s %8s %8s %10s" group sinks first last spread "slew ns"]
 puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %10.3f" flops [llength $flops] $flop_low $flop_high [expr {$flop_high - $flop_low}] $flop_slew]
 puts $report [format "%-10s %6d %8.3f %8.3f %8.3f %10.3f" sram [llength $srams] $sram_low $sram_high [expr {$sram_high - $sram_low}] $sram_slew]
-puts $report [format "SRAM pins lead the earliest flop by %.3f ns" [expr {$flop_low - $sram_low}]]
+puts $report [format "SRAM pins lead the earliest flop by %.3f ns (latest pin) to %.3f ns (earliest pin)" \
+  [expr {$flop_low - $sram_high}] [expr {$flop_low - $sram_low}]]
 puts $report [format "insertion delay %.3f ns, spread of all sinks %.3f ns" [expr {max($flop_high, $sram_high)}] \
   [expr {max($flop_high, $sram_high) - min($flop_low, $sram_low)}]]
 puts $report "$clock_nets clock nets, widest fanout $widest"

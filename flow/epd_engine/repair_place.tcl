@@ -7,9 +7,10 @@ estimate_parasitics -placement
 # Repair setup only; hold waits for the clock tree, since clocks are ideal here
 repair_timing -setup -repair_tns 100 -verbose
 
-# Legalize the resized and new cells
+# Legalize the resized and new cells, and tie their supplies
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -8,6 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EPD_BLOCK_DIR)/clock.tcl
 
 # Global route
+# Repair is left out of the global route step. Its incremental reroutes took
+# 49 of the 91 minutes there and stopped with GRT-0232 on the cells it added.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(EPD_BLOCK_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(EPD_BLOCK_DIR)/route_timing.tcl
 

@@ -55,7 +55,7 @@ $(SLICE_STAMPS)/floorplan.sha256: $(SLICE_STAMPS)/synth.sha256 FORCE
 	  $(COMMON)/fastroute.tcl $(addprefix $(SLICE_CONFIG)/,outline.tcl geometry.tcl floorplan.tcl scan.tcl pdn.tcl)
 
 $(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 FORCE
-	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/pins.tcl $(SLICE_CONFIG)/scan_stitch.tcl \
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/pins.tcl $(COMMON)/connect_supplies.tcl $(SLICE_CONFIG)/scan_stitch.tcl \
 	  $(SLICE_CONFIG)/scan_enable.tcl $(COMMON)/serpentine.tcl
 
 $(SLICE_STAMPS)/timing.sha256: $(SLICE_STAMPS)/place.sha256 FORCE
