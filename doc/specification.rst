@@ -425,7 +425,7 @@ The floorplan scripts snap each figure to the placement site (0.48 x 3.78 um).
    * - Gap between back-to-back SRAMs
      - 5 um
    * - Slice south and north channels
-     - 60 um and 80 um
+     - 60 um and 120 um (80 um at first)
    * - SRAM halo at the top, horizontal and vertical
      - 4.8 um and 2.4 um
    * - Channel between slices
@@ -468,6 +468,13 @@ the core area less the macros with their halos and less the routing channels.
 The outline is fixed at RTL freeze. Before freeze, you must repeat this
 derivation with the synthesized area in place of the 22 um2 estimate. The
 slice flow derives the core width from the synthesized area in the same way.
+
+The first global routes of the slice changed two of these figures. The north
+channel held 83% cells after the clock tree and overflowed at 80 um, so it is
+now 120 um. Taking those 40 um out of the east column at 52% cost 2.5 ns of
+setup, so the flow now derives the outline at 49%, which keeps the east
+column at about 210 um. The placed utilization is then 57.0%. The physical
+flow document gives the current numbers.
 
 Macro column
 ~~~~~~~~~~~~

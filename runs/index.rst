@@ -130,6 +130,27 @@ area. A dash means the stage does not give the figure.
      - 
      - 
 
+   * - :doc:`r6_slice_channel`
+     - epd_slice
+     - ``98480f2``
+     - placement, north channel 120 um, 49%
+     - +0.130
+     - 0
+     - -0.686
+     - 
+     - 
+     - 366,124
+   * - :doc:`r6_slice_channel`
+     - epd_slice
+     - ``98480f2``
+     - global route (0 overflow), detailed route stopped
+     - -2.064
+     - -8.125
+     - -0.375
+     - 0
+     - 30,776 after 2 iterations
+     - 410,674
+
 .. toctree::
    :hidden:
 
@@ -139,3 +160,4 @@ area. A dash means the stage does not give the figure.
    r3_placement
    r4_top_backend
    r5_slice_backend
+   r6_slice_channel
