@@ -222,3 +222,11 @@ region to it before detailed placement (566 cells) only moved the error to
 another cell, ``_1812_`` (``sg13g2_o21ai_1`` inside the region over
 ``u_slice1``), and was withdrawn. The top does not place on this RTL yet,
 and the cause is still open.
+
+That RTL (a pipelined column decode, a registered copy of the start's load
+enable and a split blend in the compositor) was therefore not committed. It
+is the next step for the top, once the fence holds the new cells.
+
+The project's hold-buffer check on the clock-tree databases gave 0.99% of the
+top's standard-cell area and 2.11% for the whole design with four slices,
+against 10%.

@@ -20,12 +20,14 @@ measured figure, with the run and commit that produced it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | bench `+test=workload`, `fa3447e` |
-| Setup at slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty (placed, ideal clocks) | 0 at sign-off; -0.5 ns at placement | slice +0.241 ns, top -0.091 ns | runs/r3_placement, `7e94c6d` |
-| Hold at fast corner | 0 | not measured yet | |
-| Skew across both levels, SRAM clock pins included | 0.7 ns | not measured yet | |
-| Insertion delay to any flop or SRAM clock pin | 5.1 ns | not measured yet | |
-| Hold buffers | under 10% of standard-cell area | not measured yet | |
-| Utilization (placed standard cells over free core area) | 52% starting figure | slice 59.5%, top 46.6% | runs/r3_placement, `7e94c6d` |
+| Setup at slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty (placed, ideal clocks) | 0 at sign-off; -0.5 ns at placement | slice +0.130 ns, top -0.049 ns | CI's flow in a clean clone, `98480f2` |
+| Setup at slow corner after global route (slice) | 0 at sign-off | -2.064 ns, 0 overflow | runs/r6_slice_channel, `98480f2` |
+| Hold after the clock tree and repair (slice) | 0 at slow and fast | +0.050 ns slow, +0.012 ns fast | runs/r5_slice_backend, `6e963b8` |
+| Flop spread (skew) | 0.4 ns for flops, 0.7 ns with SRAM pins | slice 0.727 ns, top's own flops 0.56 ns (missed) | runs/r6_slice_channel; runs/r4_top_backend |
+| SRAM clock pins against the earliest flop (slice) | at most 0.2 ns ahead | 0.01 to 0.12 ns ahead | runs/r6_slice_channel |
+| Insertion delay to any flop or SRAM clock pin | 5.1 ns | slice 3.10 ns, top 3.09 to 3.65 ns on the placed slice abstract | runs/r6_slice_channel; runs/r4_top_backend |
+| Hold buffers | under 10% of standard-cell area | top 0.99%, whole design 2.11% (clock-tree databases) | runs/r4_top_backend |
+| Utilization (placed standard cells over free core area) | 52% starting figure | slice 57.0% (outline now derived at 49%), top 46.7% | CI's flow, `98480f2` |
 | Static IR drop | 1.0% slice, 1.5% top | not measured yet | |
 | Cells at synthesis, buffers excluded | slice 48,000, top 42,000 (1.5 x planned) | slice 19,760, top 19,099 | runs/r3_placement, `7e94c6d` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20, top 28 and 20 | `signoff --only mutants`, `97e67f8` |
@@ -38,8 +40,13 @@ vectors, the RTL of both levels at full size, the testbench, constraints of
 both levels and modes, and both levels through placement with the floorplan
 and early sign-off checks.
 
-Open: everything after placement, which is being built: scan stitching,
-clock trees, routing, GDS and the whole sign-off at both levels.
+Open: the back end. Scan chains are stitched and clock trees built at both
+levels, and the slice routes globally with no overflow, but neither level is
+routed in detail, so there is no GDS and no whole sign-off run yet. The clock
+trees miss the 0.4 ns flop spread, the top's north strip has fewer horizontal
+tracks than the nets that cross it, and the rectangle unit's merge and the
+compositor's blend are still about 26 cells deep. The RTL is not frozen, so
+the outlines are not fixed yet. runs/ records each run.
 
 ## Using the repository
 
