@@ -688,3 +688,23 @@ Before the slice is routed, ``slice-abstract`` writes the LEF and Liberty
 files from the placed slice with estimated parasitics and ideal clocks, so
 that CI can take the top through placement. Figures of the top that rest on
 those views are estimates.
+
+Supply check
+------------
+
+``flow/common/check_supply.tcl`` holds a placed database to its supplies.
+Every supply pin of every instance must be on a supply net of its kind, and
+``check_power_grid`` must find each supply net in one piece. CI runs it on
+both placed levels after ``make flow-placed``:
+
+.. code-block:: text
+
+   EPD_ODB=build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb \
+     openroad -no_init -exit flow/common/check_supply.tcl
+
+It found the buffers that placement repair adds after the grid's global
+connection with no supply (8 pins in the slice, 6,674 at the top), which the
+flow now ties with ``global_connect``. Set ``EPD_BREAK`` to an instance name
+to see it fail: with ``EPD_BREAK=_1914_`` on the placed top it ends with
+``FAIL check_supply: 2 supply pins unconnected, first _1914_/VDD`` and exit
+code 1.
