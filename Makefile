@@ -6,14 +6,15 @@ LEVELS := epd_slice epd_engine
 SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
 TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
-.PHONY: ci model-tests assertions bench mutants flow-placed early checks signoff views help
+.PHONY: ci model-tests assertions bench mutants mutants-top flow-placed early checks signoff views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
 	@echo "model-tests   tests of the reference model"
 	@echo "assertions    the bench runs in Verilator with the RTL's assertions on"
 	@echo "bench         signoff lock, design and bench at both levels"
-	@echo "mutants       signoff mutants at both levels"
+	@echo "mutants       signoff mutants of the slice"
+	@echo "mutants-top   signoff mutants of the top, outside CI (needs the whole machine)"
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
 	@echo "early         signoff --early on both placed levels"
 	@echo "checks        the project's own checks on the latest databases"
@@ -40,10 +41,15 @@ bench:
 	done
 
 mutants:
-	@for level in $(LEVELS); do \
-	  echo "make: signoff mutants of $$level"; \
-	  signoff run signoff/$$level.toml --only mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
-	done
+	@echo "make: signoff mutants of epd_slice"
+	signoff run signoff/epd_slice.toml --only mutants --out $(SIGNOFF_OUT)/epd_slice.mutants
+
+# The top's mutant check stays out of CI. The tool's two equivalence steps on
+# the flat top need more than the machine's 48 GB together, and the kernel
+# kills one of them at random, so the verdict changes from run to run.
+mutants-top:
+	@echo "make: signoff mutants of epd_engine"
+	signoff run signoff/epd_engine.toml --only mutants --out $(SIGNOFF_OUT)/epd_engine.mutants
 
 # Both levels through placement, held to the floorplan and scan targets
 flow-placed:

@@ -30,7 +30,7 @@ measured figure, with the run and commit that produced it.
 | Utilization (placed standard cells over free core area) | 52% starting figure | slice 57.0% (outline now derived at 49%), top 46.7% | CI's flow, `98480f2` |
 | Static IR drop | 1.0% slice, 1.5% top | not measured yet | |
 | Cells at synthesis, buffers excluded | slice 48,000, top 42,000 (1.5 x planned) | slice 19,760, top 19,099 | runs/r3_placement, `7e94c6d` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20, top 28 and 20 | `signoff --only mutants`, `97e67f8` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top 28 and 20 in two runs, 24 and 20 in a third (see below) | `signoff --only mutants`, `97e67f8` and `eb6ba1f` |
 | Lines and branches covered | 90% each | passes at the top | `signoff --only coverage`, `fa3447e` |
 
 ## Closed and open
@@ -59,11 +59,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench` and
-`--only mutants` at both levels, both levels through placement with the
+It runs the model tests, the bench with the RTL's assertions on,
+`signoff run --only lock,design,bench` at both levels, `--only mutants` at the
+slice, both levels through placement with the
 floorplan checks, and `signoff run --early` on both placed levels. `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
 doc/verification.rst and doc/checks.rst describe them.
+
+The top's mutant check (`make mutants-top`) runs outside CI. The tool's two
+equivalence steps on the flat top need more memory together than the
+machine's 48 GB, and the kernel kills one of them. When it kills the proof,
+the survivors that only touch a RAM's idle pins are still set aside and the
+check passes (28 of 30 twice); when it kills the other, they count as
+survivors and the check fails (24 of 30 once, at `eb6ba1f`). This is a limit
+of the tool on this machine, not of the tests, and it stays open.
 
 The lane count is a parameter of `epd_slice` (`LANES`, 5 or 10). It stays at
 10, because 5 lanes would double the pass time past the 3,100-cycle goal,
