@@ -6,13 +6,14 @@ LEVELS := epd_slice epd_engine
 SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
 TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
-.PHONY: ci model-tests assertions bench mutants mutants-top flow-placed early checks signoff views help
+.PHONY: ci model-tests assertions bench coverage mutants mutants-top flow-placed early checks signoff views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
 	@echo "model-tests   tests of the reference model"
 	@echo "assertions    the bench runs in Verilator with the RTL's assertions on"
 	@echo "bench         signoff lock, design and bench at both levels"
+	@echo "coverage      signoff line and branch coverage at both levels"
 	@echo "mutants       signoff mutants of the slice"
 	@echo "mutants-top   signoff mutants of the top, outside CI (needs the whole machine)"
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
@@ -21,7 +22,7 @@ help:
 	@echo "views         both levels to GDS, with the hand-off views of each"
 	@echo "signoff       both levels to GDS, then signoff at each level and the project's checks"
 
-ci: model-tests assertions bench mutants flow-placed early
+ci: model-tests assertions bench coverage mutants flow-placed early
 
 # Reference model
 model-tests:
@@ -38,6 +39,12 @@ bench:
 	@for level in $(LEVELS); do \
 	  echo "make: signoff lock, design and bench of $$level"; \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	done
+
+coverage:
+	@for level in $(LEVELS); do \
+	  echo "make: signoff coverage of $$level"; \
+	  signoff run signoff/$$level.toml --only coverage --out $(SIGNOFF_OUT)/$$level.coverage || exit 1; \
 	done
 
 mutants:

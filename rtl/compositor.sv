@@ -136,16 +136,23 @@ module compositor (
   end
 
   // Carry the background word alongside the overlay read
-  logic        stage_valid [5];
-  logic        stage_final [5];
+  //
+  // A new load drops the words behind the last stage. The word about to
+  // enter the last stage is still packed, and the packer restarts one edge
+  // after load_accept (pack_restart), so that a load opened again during a
+  // load writes the same targets as with one blend stage fewer.
+  logic        stage_valid [6];
+  logic        stage_final [6];
+  logic        pack_restart;
   logic [31:0] background [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < 6; s++) begin
         stage_valid[s] <= 1'b0;
         stage_final[s] <= 1'b0;
       end
+      pack_restart <= 1'b0;
     end else begin
       stage_valid[0] <= accept & ~host_layer & ~load_accept;
       stage_final[0] <= final_word & ~load_accept;
@@ -153,6 +160,9 @@ module compositor (
         stage_valid[s] <= stage_valid[s-1] & ~load_accept;
         stage_final[s] <= stage_final[s-1] & ~load_accept;
       end
+      stage_valid[5] <= stage_valid[4];
+      stage_final[5] <= stage_final[4];
+      pack_restart   <= load_accept;
     end
   end
 
@@ -166,6 +176,9 @@ module compositor (
   logic [7:0]         alpha [4];
   logic signed [8:0]  difference [4];
   logic [7:0]         base [4];
+  logic signed [12:0] product_high [4];
+  logic signed [12:0] product_low [4];
+  logic [16:0]        base_scaled [4];
   logic [16:0]        blended [4];
   logic [1:0]         target [4];
 
@@ -177,9 +190,19 @@ module compositor (
     end
   end
 
+  // Split the product at alpha bit 4 and add the parts one stage later. The
+  // sum is exact in 17 bits, because a o + (255 - a) b lies between 0 and 65025.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      blended[m] <= 17'($signed({1'b0, alpha[m]}) * difference[m] + $signed({1'b0, base[m], 8'd0}) - $signed({1'b0, base[m]}));
+      product_high[m] <= $signed({1'b0, alpha[m][7:4]}) * difference[m];
+      product_low[m]  <= $signed({1'b0, alpha[m][3:0]}) * difference[m];
+      base_scaled[m]  <= {1'b0, base[m], 8'd0} - {9'd0, base[m]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      blended[m] <= 17'((19'(product_high[m]) <<< 4) + 19'(product_low[m]) + $signed({2'd0, base_scaled[m]}));
     end
   end
 
@@ -211,18 +234,19 @@ module compositor (
   logic [1:0]  row_bank;
   logic [9:0]  row_address;
   logic [8:0]  first_third;
+  logic [9:0]  row_triple;
 
   assign pixels     = {target[3], target[2], target[1], target[0]};
-  assign pack_emit  = stage_valid[4] && (pack_phase == 3'd2 || pack_phase == 3'd4);
+  assign pack_emit  = stage_valid[5] && (pack_phase == 3'd2 || pack_phase == 3'd4);
   assign pack_group = pack_phase == 3'd2 ? {pixels[3:0], pack_buffer[15:0]} : {pixels, pack_buffer[11:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_phase  <= 3'd0;
       pack_buffer <= 16'd0;
-    end else if (load_accept) begin
+    end else if (pack_restart) begin
       pack_phase <= 3'd0;
-    end else if (stage_valid[4]) begin
+    end else if (stage_valid[5]) begin
       pack_phase <= pack_phase == 3'd4 ? 3'd0 : pack_phase + 3'd1;
       case (pack_phase)
         3'd0:    pack_buffer[7:0]  <= pixels;
@@ -236,10 +260,24 @@ module compositor (
 
   // Keep the state word w = 10 row + column as bank w mod 3 and address
   // w div 3. The first row's base is 3 F + F div 3, with F div 3 taken as
-  // (683 F) >> 11, which is exact for F below 512.
+  // (683 F) >> 11, which is exact for F below 512. The base is summed in the
+  // two cycles after the restart, before the first word can reach the packer.
+  // The load registers hold still there, because the CMD.LOAD transfer
+  // waits for its answer.
+  logic base_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_due <= 1'b0;
+    end else begin
+      base_due <= setup == 2'd2 && !load_accept;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_third  <= 9'd0;
+      row_triple   <= 10'd0;
       pack_row     <= 9'd0;
       pack_column  <= 4'd0;
       pack_slice   <= 2'd0;
@@ -247,16 +285,18 @@ module compositor (
       pack_address <= 10'd0;
       row_bank     <= 2'd0;
       row_address  <= 10'd0;
-    end else if (load_accept) begin
+    end else if (pack_restart) begin
       first_third <= 9'((20'(load_first) * 20'd683) >> 11);
       pack_row    <= load_first;
       pack_column <= 4'd0;
       pack_slice  <= 2'd0;
-    end else if (setup == 2'd1) begin
-      row_bank     <= 2'(pack_row - 9'd3 * first_third);
-      row_address  <= 10'(10'd3 * pack_row + first_third);
-      pack_bank    <= 2'(pack_row - 9'd3 * first_third);
-      pack_address <= 10'(10'd3 * pack_row + first_third);
+    end else if (setup == 2'd2) begin
+      row_triple <= 10'(10'd3 * pack_row);
+      row_bank   <= 2'(pack_row - 9'd3 * first_third);
+      pack_bank  <= 2'(pack_row - 9'd3 * first_third);
+    end else if (base_due) begin
+      row_address  <= row_triple + 10'(first_third);
+      pack_address <= row_triple + 10'(first_third);
     end else if (pack_emit) begin
       if (pack_column != 4'd9) begin
         pack_column  <= pack_column + 4'd1;
@@ -296,7 +336,7 @@ module compositor (
       group_data    <= pack_group;
       if (load_accept) begin
         load_open <= 1'b1;
-      end else if (stage_final[4]) begin
+      end else if (stage_final[5] && !pack_restart) begin
         load_open <= 1'b0;
       end
     end

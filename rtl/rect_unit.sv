@@ -23,10 +23,12 @@ module rect_unit (
   localparam int HEAD   = 15;
   localparam int MIDDLE = 7;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PHASE_READY,
+    PHASE_LOAD,
     PHASE_MERGE,
-    PHASE_SORT
+    PHASE_SORT,
+    PHASE_SETTLE
   } phase_t;
 
   typedef struct packed {
@@ -130,8 +132,9 @@ module rect_unit (
   // Decide the merge step. A pull or a merge starts a lap of 8 cycles, and a
   // free current rectangle waits at most 7 cycles for a pending one. With at
   // most 16 pulls and 15 merges the merge ends within 16 x 7 + 31 x 8 + 1 =
-  // 361 cycles and the sort takes 16 more, so ready rises at the latest 378
-  // cycles after start, and the sequencer leaves preparation one edge later.
+  // 361 cycles. The load cycle comes before it, and the sort (16 cycles) and
+  // the settle cycle after it, so ready rises at the latest 1 + 361 + 16 + 1 =
+  // 379 cycles after start and the sequencer leaves preparation at 380.
   logic       any_pending;
   logic       lap_done;
   logic       put_back;
@@ -209,10 +212,26 @@ module rect_unit (
         slot_shift   = above;
         slot_insert  = above & ~{above[14:0], 1'b0};
       end
-      default: begin
+      PHASE_READY: begin
         slot_shift = {16{mask_cycle}};
       end
+      default: begin
+      end
     endcase
+  end
+
+  // Load the coordinates one cycle after start, from a register of their
+  // own, to keep the start fanout off the slot inputs. The rectangle
+  // registers cannot change in that cycle, because the CMD.START transfer
+  // still waits for its answer, and they have no reset.
+  logic start_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_load <= 1'b0;
+    end else begin
+      start_load <= start;
+    end
   end
 
   rect_t       slot_next [16];
@@ -224,16 +243,22 @@ module rect_unit (
       slot_next[k]       = slot[k];
       slot_valid_next[k] = slot_valid[k];
       slot_done_next[k]  = slot_done[k];
+
+      if (start_load) begin
+        slot_next[k] = '{x0: rect_x0[k], x1: rect_x1[k], y0: rect_y0[k], y1: rect_y1[k]};
+      end else if (slot_insert[k]) begin
+        slot_next[k] = insert_rect;
+      end else if (slot_shift[k]) begin
+        slot_next[k] = slot[(k + 15) % 16];
+      end
+
       if (start) begin
-        slot_next[k]       = '{x0: rect_x0[k], x1: rect_x1[k], y0: rect_y0[k], y1: rect_y1[k]};
         slot_valid_next[k] = rect_enable[k];
         slot_done_next[k]  = 1'b0;
       end else if (slot_insert[k]) begin
-        slot_next[k]       = insert_rect;
         slot_valid_next[k] = insert_valid;
         slot_done_next[k]  = 1'b1;
       end else if (slot_shift[k]) begin
-        slot_next[k]       = slot[(k + 15) % 16];
         slot_valid_next[k] = slot_valid[(k + 15) % 16] & ~slot_kill[k];
         slot_done_next[k]  = slot_done[(k + 15) % 16];
       end
@@ -268,13 +293,16 @@ module rect_unit (
       survivors     <= 5'd0;
       rect_count    <= 5'd0;
     end else if (start) begin
-      phase         <= PHASE_MERGE;
+      phase         <= PHASE_LOAD;
       current_valid <= 1'b0;
       lap           <= 3'd0;
       sorted        <= 5'd0;
       survivors     <= 5'd0;
     end else begin
       case (phase)
+        PHASE_LOAD: begin
+          phase <= PHASE_MERGE;
+        end
         PHASE_MERGE: begin
           if (|absorb) begin
             current     <= absorb[0] ? union_rect[0] : union_rect[1];
@@ -298,8 +326,11 @@ module rect_unit (
         PHASE_SORT: begin
           sorted <= sorted + 5'd1;
           if (sorted == 5'd15) begin
-            phase <= PHASE_READY;
+            phase <= PHASE_SETTLE;
           end
+        end
+        PHASE_SETTLE: begin
+          phase <= PHASE_READY;
         end
         default: begin
         end
@@ -331,11 +362,21 @@ module rect_unit (
   // Decode the columns of the rectangles that reach the read points at the
   // next edge. Registering the decode leaves two multiplexers and the row
   // test for each column in the mask cycle itself.
+  //
+  // The decode is only used in PHASE_READY, where the ring either holds or
+  // moves one place, so it takes the arriving rectangle from the slot
+  // registers instead of slot_next and keeps the merge and sort logic out of
+  // its path. The settle cycle holds the ring, so the first ready cycle is
+  // decoded right too.
+  logic         ring_moves;
   logic [399:0] pair_mask [2];
+
+  assign ring_moves = phase == PHASE_READY && mask_cycle;
 
   for (genvar p = 0; p < 2; p++) begin : g_decode
     localparam int SLOT = p == 0 ? HEAD : MIDDLE;
 
+    rect_t       arriving;
     logic [8:0]  next_x0;
     logic [8:0]  next_x1;
     logic        one_group;
@@ -356,15 +397,16 @@ module rect_unit (
     logic        zero_hit;
     logic        row_hit;
 
-    assign next_x0   = slot_next[SLOT].x0;
-    assign next_x1   = slot_next[SLOT].x1;
+    assign arriving  = ring_moves ? slot[SLOT - 1] : slot[SLOT];
+    assign next_x0   = arriving.x0;
+    assign next_x1   = arriving.x1;
     assign one_group = next_x0[8:4] == next_x1[8:4];
 
     // Test the rectangle against the three rows the next cycle can ask for. The
     // row a cycle asks for is the one the sequencer counts to at that cycle's edge,
     // which is too late to compare against and then spread over 400 columns.
-    assign next_y0   = slot_next[SLOT].y0;
-    assign next_y1   = slot_next[SLOT].y1;
+    assign next_y0   = arriving.y0;
+    assign next_y1   = arriving.y1;
     assign row_after = {1'b0, mask_row} + 10'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -49,6 +49,7 @@ module sequencer (
   logic       frame_sample;
   logic [8:0] row_count;
   logic [8:0] row_count_next;
+  logic       row_at_end;
 
   always_comb begin
     row_count_next = row_count;
@@ -65,10 +66,12 @@ module sequencer (
       line_sample  <= 1'b0;
       frame_sample <= 1'b0;
       row_count    <= 9'd0;
+      row_at_end   <= 1'b0;
     end else begin
       line_sample  <= panel_line_start;
       frame_sample <= panel_frame_start;
       row_count    <= row_count_next;
+      row_at_end   <= row_count_next == ROWS;
     end
   end
 
@@ -79,7 +82,7 @@ module sequencer (
   assign mask_begin      = line_sample | frame_sample;
   assign mask_row        = row_count_next;
   assign mask_restart    = frame_sample;
-  assign mask_advance    = line_sample && row_count != ROWS;
+  assign mask_advance    = line_sample && !row_at_end;
   assign descriptor_load = descriptor_timer == 4'd8;
   assign row_read_next   = running && row_count < ROWS;
   assign row_arm_next    = row_count < ROWS && !armed[row_count];
