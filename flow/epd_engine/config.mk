@@ -56,6 +56,11 @@ export EPD_EDGE_UM = 20
 export EPD_CHANNEL_UM = 50
 export EPD_SOUTH_STRIP_UM = 30
 export EPD_PIN_CHANNEL_UM = 64.26
+# The north strip carries every horizontal net of the top, since the slices
+# block all routing layers below it. At 257 um its Metal3 and Metal5 gave
+# about 950 tracks after the routing reserve, against 1,329 nets at the
+# busiest cut, so it is sized for that traffic at 80% track use.
+export EPD_NORTH_STRIP_UM ?= 450
 EPD_OUTLINE := $(shell python3 $(EPD_FLOW_DIR)/outline.py $(EPD_SLICE_LEF) \
                  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
 export DIE_AREA = $(wordlist 1,4,$(EPD_OUTLINE))
@@ -94,7 +99,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(EPD_FLOW_DIR)/pins.tcl
 # the die, and its inflation then drove cells onto the slices. Timing mode is
 # off too, because its buffering stopped global placement with RSZ-2008 (wire
 # step options empty); repair_design still runs after it.
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY ?= 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 

@@ -34,13 +34,16 @@ edge = float(os.environ["EPD_EDGE_UM"])
 channel = float(os.environ["EPD_CHANNEL_UM"])
 south = float(os.environ["EPD_SOUTH_STRIP_UM"])
 pin_channel = float(os.environ["EPD_PIN_CHANNEL_UM"])
+north = float(os.environ["EPD_NORTH_STRIP_UM"])
 
 # Keep the slice pitch on the site grid without widening a channel
 pitch = math.floor(round((slice_width + channel) / SITE_X, 6)) * SITE_X
 width = up(2 * edge + 3 * pitch + slice_width, SITE_X)
 
-# Stack the south strip, the slices, the pin channel and the overlay buffers
-core_height = up(south + slice_height + pin_channel + overlay_height - MARGIN_Y, ROW_Y)
+# Stack the south strip, the slices and the north strip, which must hold the
+# overlay buffers above their pin channel
+north = max(north, pin_channel + overlay_height)
+core_height = up(south + slice_height + north - MARGIN_Y, ROW_Y)
 height = core_height + 2 * MARGIN_Y
 
 print(f"0 0 {width:.2f} {height:.2f} {MARGIN_X:.2f} {MARGIN_Y:.2f} "

@@ -65,8 +65,8 @@ $(SLICE_STAMPS)/cts.sha256: $(SLICE_STAMPS)/place.sha256 FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/backend.mk $(SLICE_CONFIG)/clock.tcl
 
 $(SLICE_STAMPS)/route.sha256: $(SLICE_STAMPS)/cts.sha256 FORCE
-	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/route_layers.tcl $(SLICE_CONFIG)/antennas.tcl \
-	  $(SLICE_CONFIG)/route_timing.tcl
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/route.mk $(SLICE_CONFIG)/route_layers.tcl \
+	  $(SLICE_CONFIG)/antennas.tcl $(SLICE_CONFIG)/route_timing.tcl
 
 $(SLICE_STAMPS)/clock.sha256: FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $(COMMON)/clock_arrivals.tcl $(SLICE_SDC)

@@ -59,7 +59,7 @@ export PRE_RESIZE_TCL = $(EPD_BLOCK_DIR)/scan_enable.tcl
 export PRE_IO_PLACEMENT_TCL = $(EPD_BLOCK_DIR)/pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY ?= 0.60
 # Repair adds buffers after the grid's global connection, so tie their supplies
 export POST_DETAIL_PLACE_TCL = $(EPD_COMMON_DIR)/connect_supplies.tcl
 export GPL_TIMING_DRIVEN = 1
