@@ -60,7 +60,7 @@ mutants-top:
 
 # Both levels through placement, held to the floorplan and scan targets
 flow-placed:
-	$(MAKE) -C flow slice-place slice-check slice-abstract
+	$(MAKE) -C flow slice-place slice-check slice-abstract slice-cts slice-abstract-cts
 	EPD_ODB=$(SLICE_PLACED) openroad -no_init -no_splash -exit flow/common/check_supply.tcl
 	$(MAKE) -C flow top-place top-check
 	EPD_ODB=$(TOP_PLACED) openroad -no_init -no_splash -exit flow/common/check_supply.tcl

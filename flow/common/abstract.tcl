@@ -14,6 +14,9 @@ if {[info exists ::env(EPD_LEF)]} {
 
 # Read the SDC without driving cells, which write_timing_model would fold into every arc
 set ::env(EPD_ABSTRACT) 1
+if {[info exists ::env(EPD_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(EPD_SDC)
 
 # Extract a routed block at this corner's RC, or estimate a placed one
@@ -28,6 +31,9 @@ if {[info exists ::env(EPD_SPEF)]} {
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
+  if {[info exists ::env(EPD_CLOCK_TREE)]} {
+    set_propagated_clock [all_clocks]
+  }
 }
 set_clock_latency -source 0 [all_clocks]
 

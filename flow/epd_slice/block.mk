@@ -19,7 +19,7 @@ SLICE_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLIC
 SLICE_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_SRAM)_typ_1p20V_25C.lib
 SLICE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_SRAM)_fast_1p32V_m55C.lib
 
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-abstract slice-check slice-early slice-runtimes \
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-abstract slice-abstract-cts slice-check slice-early slice-runtimes \
   slice-cts slice-grt slice-route slice-final slice-views slice-clock
 slice-synth: $(SLICE_OUTLINE)
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
@@ -39,6 +39,12 @@ SLICE_VIEWS := $(SLICE_ABSTRACT)/epd_slice.lef $(foreach corner,slow typ fast,$(
 SLICE_ROUTED_VIEWS := $(SLICE_VIEWS) $(foreach corner,slow typ fast,$(SLICE_ABSTRACT)/epd_slice_$(corner).spef) \
   $(SLICE_ABSTRACT)/epd_slice.v $(SLICE_ABSTRACT)/epd_slice.sdc
 slice-abstract: $(SLICE_VIEWS)
+
+# Views of the slice with its clock tree built, from which the top is
+# implemented, so that the top can start before the slice is routed
+SLICE_CTS_ABSTRACT := $(SLICE_WORK)/abstract_cts
+SLICE_CTS_VIEWS := $(SLICE_CTS_ABSTRACT)/epd_slice.lef $(foreach corner,slow typ fast,$(SLICE_CTS_ABSTRACT)/epd_slice_$(corner).lib)
+slice-abstract-cts: $(SLICE_CTS_VIEWS)
 slice-views: $(SLICE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -f $(FLOW)/Makefile $(SLICE_ROUTED_VIEWS)
 
@@ -164,6 +170,18 @@ $(SLICE_ABSTRACT)/epd_slice.lef: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb $(SLIC
 	mkdir -p $(SLICE_ABSTRACT)
 	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_typ)" EPD_LEF=$@ \
 	  openroad -no_init -no_splash -exit $(COMMON)/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)/epd_slice_lef.log
+	test -s $@
+
+$(SLICE_CTS_ABSTRACT)/epd_slice_%.lib: $(SLICE_RESULTS)/4_cts.odb $(COMMON)/abstract.tcl
+	mkdir -p $(SLICE_CTS_ABSTRACT)
+	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_$*)" EPD_SDC=$(SLICE_SDC) EPD_CORNER=$* EPD_LIB=$@ EPD_CLOCK_TREE=1 \
+	  openroad -no_init -no_splash -exit $(COMMON)/abstract.tcl 2>&1 | tee $(SLICE_CTS_ABSTRACT)/epd_slice_$*.log
+	test -s $@
+
+$(SLICE_CTS_ABSTRACT)/epd_slice.lef: $(SLICE_RESULTS)/4_cts.odb $(COMMON)/abstract.tcl
+	mkdir -p $(SLICE_CTS_ABSTRACT)
+	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_typ)" EPD_LEF=$@ \
+	  openroad -no_init -no_splash -exit $(COMMON)/abstract.tcl 2>&1 | tee $(SLICE_CTS_ABSTRACT)/epd_slice_lef.log
 	test -s $@
 
 $(SLICE_ABSTRACT)/epd_slice.v: $(SLICE_RESULTS)/6_final.odb
