@@ -9,9 +9,11 @@ the two overlay buffers at the west end by the host ports, the waveform table
 just east of the centre, and the rest of the top logic around them. A strip of
 rows along the south edge holds the panel port buffers.
 
-Every size below follows from the slice abstract and the 512x32 macro. The
-flow reads both LEF files and recomputes the outline, so a new slice size moves
-the outline with it.
+Every size below follows from the slice abstract, the 512x32 macro and the
+height set for the north strip. The flow reads both LEF files and recomputes
+the outline, so a new slice size moves the outline with it. The top is
+implemented on the views of the slice with its clock tree built, which
+``make -C flow slice-abstract-cts`` writes to ``build/flow/epd_slice/abstract_cts``.
 
 Outline
 -------
@@ -25,8 +27,8 @@ The outline is built from these inputs.
      - Value
      - Source
    * - Slice width and height
-     - 1,013.76 x 1,727.46 um
-     - slice abstract (the plan estimated 990 x 1,820)
+     - 1,063.68 x 1,837.08 um
+     - slice abstract
    * - Overlay buffer height
      - 191.34 um
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
@@ -42,26 +44,43 @@ The outline is built from these inputs.
    * - Pin channel under the overlay buffers
      - 64.26 um (17 rows)
      - ``EPD_PIN_CHANNEL_UM``, derived below
+   * - North strip above the slices
+     - 450 um
+     - ``EPD_NORTH_STRIP_UM``, derived below
    * - Core margin
      - 3.84 um (8 sites) across, 3.78 um (1 row) up
      - ``outline.py``
 
 The slice pitch is the slice width plus the channel, rounded down to the 0.48 um
-site grid, which gives 1,063.68 um and a channel of 49.92 um. The die width is
-2 x 20 + 3 x 1,063.68 + 1,013.76 = 4,244.80 um, rounded up to the site grid as
-4,245.12 um. The core top must clear 30 + 1,727.46 + 64.26 + 191.34 =
-2,013.06 um, so the core holds 532 rows and ends at 2,014.74 um, and the die is
-2,018.52 um tall. The outline is 4,245.12 x 2,018.52 um, a ratio of 2.10.
+site grid, which gives 1,113.60 um and a channel of 49.92 um. The die width is
+2 x 20 + 3 x 1,113.60 + 1,063.68 = 4,444.48 um, rounded up to the site grid as
+4,444.80 um. ``outline.py`` takes the north strip as the larger of
+``EPD_NORTH_STRIP_UM`` and the pin channel plus the overlay buffer
+(64.26 + 191.34 = 255.60 um), which is 450 um. The core height is
+30 + 1,837.08 + 450 - 3.78 = 2,313.30 um rounded up to 612 rows, or
+2,313.36 um, and the die is 2,320.92 um tall. The outline is
+4,444.80 x 2,320.92 um (10.32 mm2), a ratio of 1.92.
 
-The north strip is the least that holds the overlay buffers with a channel at
-their pins. Under the two overlay buffers (872 um wide) that channel must hold
-the boundary registers of ``u_slice0`` (138 flops with their logic, about
-20,000 um2) and the capture registers, tie cells and delay cells of both
-buffers (about 15,000 um2). At 60% density that takes 67 um, so the channel is
-set to 17 rows. A first run with 9 rows (34.02 um) failed detailed placement on
-217 cells, mostly the overlay buffers' tie cells and pin buffers. The strip
-height is thus set by the 191.34 um macro and its pin channel, not by the top
-logic, and the strip has a fixed area whatever the logic needs (see Results).
+The strip height is set by routing. The slices block Metal1 to TopMetal1, so
+every horizontal net of the top runs in the strip on Metal3 and Metal5. With
+the strip at its least height of about 257 um, each of these layers had 612
+tracks across it, about 950 together after the routing reserve, while 1,329
+nets crossed its busiest vertical cut. Global routing then overflowed by
+28,014. A 450 um strip gives about 1,660 tracks after the reserve, which
+carries that traffic at 80% use. On the previous slice size
+(1,024.32 x 1,765.26 um) the 450 um strip routed globally with no overflow in
+3 minutes, at place densities of 0.65 and 0.50 alike. The flow keeps 0.65,
+which gave the shorter wire. The placed top logic then lay in about 1,600 um
+of the strip's length, so the strip has room left.
+
+The pin channel and the overlay buffers above it set the least height of the
+strip. Under the two overlay buffers
+(872 um wide) that channel must hold the boundary registers of ``u_slice0``
+(138 flops with their logic, about 20,000 um2) and the capture registers, tie
+cells and delay cells of both buffers (about 15,000 um2). At 60% density that
+takes 67 um, so the channel is set to 17 rows. A first run with 9 rows
+(34.02 um) failed detailed placement on 217 cells, mostly the overlay
+buffers' tie cells and pin buffers.
 
 Macros
 ------
@@ -79,19 +98,19 @@ with the top edge of the core with their pins facing down.
      - Orientation
    * - ``u_slice0`` to ``u_slice3``
      - ``epd_slice``
-     - (20.16 + 1,063.68 p, 30.24)
+     - (20.16 + 1,113.60 p, 30.24)
      - R0
    * - ``u_compositor/u_overlay0/u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - (20.16, 1,823.40)
+     - (20.16, 2,125.80)
      - R0
    * - ``u_compositor/u_overlay1/u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - (446.40, 1,823.40)
+     - (446.40, 2,125.80)
      - R0
    * - ``u_wave_table/u_wave/u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - (2,162.40, 1,895.96)
+     - (2,262.24, 2,198.36)
      - R0
 
 The waveform table stands 40 um east of the centre line, so that the ``clk``
@@ -204,8 +223,8 @@ limit, and gets the same treatment.
 Clock trunk and trees
 ---------------------
 
-The ``clk`` pin of each slice is on its north edge, 511.2 um from its west
-side, so the four pins lie at x = 531.36, 1,595.04, 2,658.72 and 3,722.40 um.
+The ``clk`` pin of each slice is on its north edge, 536.16 um from its west
+side, so the four pins lie at x = 556.32, 1,669.92, 2,783.52 and 3,897.12 um.
 ``clock.tcl`` builds an H of ``sg13g2_buf_16`` from these positions:
 
 .. list-table::
@@ -237,20 +256,36 @@ side, so the four pins lie at x = 531.36, 1,595.04, 2,658.72 and 3,722.40 um.
 Each buffer drives the net of the name above and is itself named with the
 suffix ``_buffer`` (``clk_trunk_root_buffer``), since a netlist cannot give an
 instance and a net one name. The four branches to the slice pins are mirror
-images, and their arrivals differ by 56 ps. The top registers are split at the midpoints between the
-slice pins into four quarters, and ``clock_tree_synthesis -clk_nets`` builds a
+images, and their arrivals differed by 56 ps on the placed slice abstract. The
+top registers are split at the midpoints between the slice pins into four
+quarters, and ``clock_tree_synthesis -clk_nets`` builds a
 tree below each ``clk_top<p>`` with at most 8 sinks per leaf. One tree across
 the whole strip was 19 to 20 buffers deep and spread its registers over
 1.27 ns. The trunk buffers are legalized once and then fixed, and repair may
 not touch them.
 
 Each quarter is then padded to arrive with the registers of the slice below it.
-Their arrival is the slice pin's arrival plus the slice's own clock latency,
-which ``clock.tcl`` reads from ``max_clock_tree_path`` on the ``clk`` pin of
-the slice's slow Liberty view. ``sg13g2_buf_4`` pads are put ahead of
+Their arrival is the slice pin's arrival plus the slice's clock latency, which
+``clock.tcl`` reads from ``max_clock_tree_path`` on the ``clk`` pin of the
+slice's slow Liberty view. ``sg13g2_buf_4`` pads are put ahead of
 ``clk_top<p>`` (or ahead of ``clk_trunk_slice<p>`` when the quarter is late)
 until the mean arrivals agree within 50 ps. The number of pads follows the
 slice view, so the tree is rebuilt with every new slice abstract.
+
+The views in ``abstract_cts`` are written from the slice's clock-tree database
+with the tree propagated, so their latency is the built tree's (2.86 ns at the
+slow corner) and not the ideal 0.50 ns of a placed slice. On these views
+(commit ``11ddc82``) the trunk brings the four slice clock pins in at about
+1.19 ns, and the top registers are padded to the slice pin plus the slice
+latency. On the previous slice size (1,024.32 x 1,765.26 um) their mean was
+about 3.96 ns and their spread 0.247 ns at the slow corner.
+
+Note the hold risk in this. Sign-off and flat timing read the routed slice's
+views (``make -C flow slice-views``), not the clock-tree ones. If the routed
+latency differs from 2.86 ns, the slice registers move against the top's by
+that difference. A larger routed latency takes hold slack from the paths into
+the slices, and a smaller one from the paths out of them. Flat timing will
+show it.
 
 The three top SRAMs are taken off the clock before the tree is built, because
 the tree builder gives macros their own, earlier branch. Each ``A_CLK`` pin is
@@ -270,8 +305,12 @@ Routing
 -------
 
 Signals are routed on Metal2 to TopMetal1, and TopMetal2 carries power only.
-Global routing reserves 65% of Metal2, 50% of Metal3 and 15% of the layers
-above (``flow/common/fastroute.tcl``). The slice abstract has no antenna
+The top's global routing reserves 35% of Metal2, 30% of Metal3 and 15% of the
+layers above (``flow/epd_engine/fastroute.tcl``), less than a slice does,
+because the strip's Metal2 and Metal3 overflowed at the slice's 65% and 50%.
+TopMetal1 tracks are 3.28 um apart at an offset of 1.64 um, which is its width
+plus its spacing (``flow/common/tracks.tcl``). The technology LEF's pitch of
+2.28 um let wires on neighbouring tracks short. The slice abstract has no antenna
 values, so ``antennas.tcl`` puts a ``sg13g2_antennanp`` beside every slice
 input pin and beside every gate that a slice output drives, before global
 routing. A diode that lands in a slice edge region joins that region. Fill
@@ -309,10 +348,10 @@ obstructions, and ``pdn_check.tcl`` stops the flow if a core strap still
 crosses a slice on TopMetal1.
 
 The chip grid feeds the block at both ends of the TopMetal2 straps. A strap of
-5 um over 4,245 um is 849 squares of 0.0145 ohm, or 12.3 ohm. With 100 mA per
-net spread over 20 straps and fed from both ends, the drop at the middle of a
-strap is 5 mA x 12.3 ohm / 8 = 7.7 mV, 0.64% of 1.2 V, against the top's share
-of 1.5%. The stock straps of 2.2 um every 75.6 um would drop about 1%. The
+5 um over 4,445 um is 889 squares of 0.0145 ohm, or 12.9 ohm. With 100 mA per
+net spread over the 23 straps of each net and fed from both ends, the drop at
+the middle of a strap is 4.3 mA x 12.9 ohm / 8 = 7.0 mV, 0.58% of 1.2 V,
+against the top's share of 1.5%. The stock straps of 2.2 um every 75.6 um would drop about 1%. The
 TopMetal2 straps are not wider than 5 um, so the 5 um spacing rule for wide
 parallel lines does not bind them, and neighbouring straps are 45 um apart in
 any case.
@@ -336,8 +375,12 @@ Settings by stage
      - ``DONT_USE_CELLS`` adds the Q-only flops
      - every flop maps to ``sg13g2_dfrbp_1``, which has a scan twin
    * - floorplan
-     - ``DIE_AREA``, ``CORE_AREA`` from ``outline.py``
-     - outline derived above
+     - ``DIE_AREA``, ``CORE_AREA`` from ``outline.py``,
+       ``EPD_NORTH_STRIP_UM`` = 450
+     - outline derived above, with a strip sized for its horizontal nets
+   * - floorplan
+     - ``MAKE_TRACKS`` = ``flow/common/tracks.tcl``
+     - Metal1 to Metal5 on the cell grid, TopMetal1 at 3.28 um pitch
    * - floorplan
      - ``MACRO_PLACEMENT_TCL`` = ``macros.tcl``, ``TAPCELL_TCL`` = ``rows.tcl``
      - designed macro placement and row cutting
@@ -354,7 +397,8 @@ Settings by stage
    * - placement
      - ``PLACE_DENSITY`` = 0.65, ``GPL_ROUTABILITY_DRIVEN`` = 0
      - the slices block Metal2 to TopMetal1 over most of the die, and the
-       routability mode then inflated cells onto them
+       routability mode then inflated cells onto them. A density of 0.50
+       routed as well, with longer wire
    * - placement
      - ``GPL_TIMING_DRIVEN`` = 0
      - the timing mode's buffering stopped global placement with RSZ-2008;
@@ -430,9 +474,10 @@ of every step are in ``build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base`
    * - ``top-signoff``
      - ``signoff run signoff/epd_engine.toml`` into ``build/signoff/epd_engine``
 
-The slice views are read from ``build/flow/epd_slice/abstract``. To try a draft
-view, you can give ``TOP_SLICE_ABSTRACT=FOLDER`` on the make command line.
-Figures from such a run are not reported.
+The slice views are read from ``build/flow/epd_slice/abstract_cts``, which
+``make -C flow slice-abstract-cts`` writes from the slice's ``4_cts.odb``. To
+try a draft view, you can give ``TOP_SLICE_ABSTRACT=FOLDER`` on the make
+command line. Figures from such a run are not reported.
 
 Utilization
 -----------
@@ -441,19 +486,29 @@ Utilization is the placed standard-cell area, without fill and decap, over the
 core less the macros, their halos, the slices and the channels between slices.
 ``utilization.tcl`` measures the free area as the area of the rows that remain
 after row cutting, less the rows inside the channels between slices. The
-planned figure is 52%. ``flow/check_floorplan.py`` counts the channels, the
-halos and the removed row pieces as free area. Its figure is therefore 0.72
-times this one for the present outline, and its band in
-``floorplan_targets.json`` (29% to 45%) is this document's 40% to 62%.
+planned figure is 52%, but the strip height is now set by its routing tracks
+and not by the cells, so the top will stay below it. The figure for the
+present outline is measured by ``flow/epd_engine/utilization.tcl`` and
+follows in the run records. With the 450 um strip on the previous slice size
+it was 48.2%.
+
+``flow/check_floorplan.py`` counts the channels, the halos and the removed
+row pieces as free area, so its figure is lower than this one. The ratio was
+0.72 on the outline with the 257 um strip, for which its band in
+``floorplan_targets.json`` (29% to 45%) was set as this document's 40% to
+62%. The ratio changes with the outline and has not been measured on the
+present one.
 
 Results
 -------
 
 The figures below come from a run of ``make -C flow top-place`` in which every
-stage ran, with the top RTL as it stood when the run started and the slice
-abstract in ``build/flow/epd_slice/abstract``. That abstract was written from a
-placed slice with ideal clocks, so every timing figure here is an estimate.
-Clocks are ideal and parasitics are estimated from placement.
+stage ran, on the earlier outline with the 257 um strip
+(4,245.12 x 2,018.52 um), with the top RTL as it stood when the run started
+and the slice abstract in ``build/flow/epd_slice/abstract``. That abstract was
+written from a placed slice with ideal clocks, so every timing figure here is
+an estimate. Clocks are ideal and parasitics are estimated from placement.
+Placement on the present outline follows in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -530,17 +585,19 @@ detailed placement.
 
 The top logic has 21,179 cells after synthesis, 10,160 of them in
 ``u_rect_unit``, and 24,250 after placement and repair, against the 14,000 of
-the estimate. The strip still holds it at 47.8%, below the planned 52%,
-because the overlay buffers and their pin channel set the strip height.
+the estimate. That strip held it at 47.8%, below the planned 52%, because the
+overlay buffers and their pin channel set the strip height then.
 
 Back-end results
 ----------------
 
-The stages after placement have run through the clock trees on the placed
-slice abstract, so every figure below is an estimate: that abstract has ideal
-clocks inside the slice, a ``clk`` pin of 5.08 pF and 0.50 ns of clock
-latency. Arrivals are at the slow corner with placement parasitics, from
-``4_clock.rpt``. The run records are in ``runs/r3_top_backend.rst``.
+The stages after placement have run through the clock trees on the earlier
+outline and the placed slice abstract, so every figure below is an estimate.
+That abstract has ideal clocks inside the slice, a ``clk`` pin of 5.08 pF and
+0.50 ns of clock latency. Arrivals are at the slow corner with placement
+parasitics, from ``4_clock.rpt``. The run records are in
+``runs/r4_top_backend.rst``. The top is now built on the clock-tree views
+instead (see Clock trunk and trees).
 
 .. list-table::
    :header-rows: 1
@@ -593,13 +650,11 @@ The figures above come from the RTL before the latest changes to
 placement stops with DPL-0017 on a cell inside the edge region over
 ``u_slice1``, and the cause is still open.
 
-Global routing fails. With the slice's reserve (65% of Metal2, 50% of Metal3)
-it overflowed by 49,162, and with the top's own 35% and 30% by 28,014, both
-times with GRT-0116. The cause is the floorplan: the slices obstruct Metal1 to
-TopMetal1, so every horizontal wire of the top runs in the 257 um strip above
-them, which has about 1,200 tracks on Metal3 and Metal5 together, and up to
-1,329 nets cross a vertical line through it (``runs/r3_top_backend.rst``).
-You will need more horizontal tracks (a taller strip, or a slice abstract that
-leaves Metal5 or TopMetal1 open) or a placement that keeps the talking units
-together before the top can route. The top therefore has no routed database,
-GDS or hand-off views yet, and no whole sign-off run has been made.
+On that outline global routing failed with GRT-0116. With the slice's reserve
+(65% of Metal2, 50% of Metal3) it overflowed by 49,162, and with the top's own
+35% and 30% by 28,014, because the 257 um strip had fewer horizontal tracks
+than nets crossing it (``runs/r4_top_backend.rst``). The strip is now 450 um
+(commit ``8c3bb68``), and on the previous slice size the top's global route
+ended with no overflow in 3 minutes (see Outline). Detailed routing of the
+top, its GDS and hand-off views and a whole sign-off run have not been made on
+the present outline. Their results follow in the run records.

@@ -34,8 +34,8 @@ uses 6 threads unless you set ``NUM_CORES``.
      - Clock tree, setup and hold repair (``4_cts.odb``) and the clock
        reports ``reports/.../clock_4_cts_{slow,fast}.rpt``
    * - ``slice-grt``
-     - Input diodes, global route, antenna repair, then timing repair with
-       one incremental reroute (``5_1_grt.odb``) and
+     - Input diodes, global route, timing repair with incremental reroutes,
+       then antenna repair (``5_1_grt.odb``) and
        ``reports/.../5_1_grt_timing.rpt``
    * - ``slice-route``
      - Detailed route and fill (``5_route.odb``)
@@ -49,6 +49,10 @@ uses 6 threads unless you set ``NUM_CORES``.
    * - ``slice-abstract``
      - ``abstract/epd_slice.lef`` and ``abstract/epd_slice_{slow,typ,fast}.lib``
        from the routed slice once it exists, else from the placed one
+   * - ``slice-abstract-cts``
+     - ``abstract_cts/epd_slice.lef`` and
+       ``abstract_cts/epd_slice_{slow,typ,fast}.lib`` from ``4_cts.odb`` with
+       the clock tree propagated, on which the top is implemented
    * - ``slice-check``
      - ``flow/check_floorplan.py`` on the placed slice
    * - ``slice-early``
@@ -118,21 +122,19 @@ waveform copy are expected in the central channel and the east column, and
 ``drive_out`` and the ``line_start`` register in the south channel by the
 south pins.
 
-The channel heights are set by what sits in them: 60 um in the south
+The channels hold what sits at the bank pins: 60 um in the south
 (``state_rmw`` registers of ``u_state2``, ``drive_out`` and the strobe
-register), 200 um in the centre (lanes, waveform copy and the registers of two
-banks) and 120 um in the north (frame bank registers, ``frame_port`` logic
+register), 240 um in the centre (lanes, waveform copy and the registers of two
+banks) and 150 um in the north (frame bank registers, ``frame_port`` logic
 next to them and the north port registers). The east column takes the rest of
-the area.
+the area. The bank origins in die coordinates are (9.6, 71.82) for
+``u_state2``, (9.6, 415.80) for ``u_state0``, (9.6, 994.14) for ``u_state1``
+and (9.6, 1,338.12) for ``u_frame``.
 
-The north channel was first planned at 80 um. After the clock tree and its
-hold repair it held 48,136 um2 of cells, which is 83% of the 58,090 um2 of
-rows below its 10 um halo (73.12 x 794.48 um), and global routing then kept
-38 horizontal overflows there. At 120 um the channel has 110.92 um of rows
-(88,124 um2), so the same cells fill 55% of it, close to the rest of the slice.
-Note that the placer fills the taller channel to about the same density as
-before. It moves about twice as many ``frame_port`` cells next to the frame
-bank pins (2,636 instead of 1,311), which shortens their wires to the bank.
+The north channel was first planned at 80 um. It held 83% cells after the
+clock tree and kept 38 horizontal overflows at global routing, so it went to
+120 um. The channels were widened again to 240 and 150 um with the 40%
+outline below, because the rows were still too full to route.
 
 Outline
 ~~~~~~~
@@ -140,28 +142,37 @@ Outline
 Utilization is the placed standard-cell area (without fill, decap or taps)
 over the core area less the macros with their halos and less any routing
 channel that is blocked for placement. The outline is computed from the
-synthesized netlist at 49% by ``outline.tcl`` and written to
+synthesized netlist at 40% by ``outline.tcl`` and written to
 ``build/flow/epd_slice/epd_slice.outline.mk``:
 
 #. The design area is the cell area without ABC buffers plus the growth of
    each flop into ``sg13g2_sdfrbp_1``.
 #. The core height is the stack of channels, macros and gaps, each edge
    rounded up to a whole row (3.78 um).
-#. The core width is (design area / 0.49 + keep-out area) / core height,
+#. The core width is (design area / 0.40 + keep-out area) / core height,
    rounded up to a whole site (0.48 um). The keep-out is
-   (784.48 + 10) x (4 x (336.46 + 10) + 2 x 5) = 1,108,968 um2.
+   (784.48 + 10) x (4 x (336.46 + 10) + 2 x 5) = 1,108,967 um2.
 #. The die adds 9.6 um on each side and 11.34 um at the top and bottom.
 
-The target is 49% rather than the 52% starting figure because the taller north
-channel must not be paid for by the east column, which holds most of the
-logic and carries every vertical detour around the banks. At 52% the east
-column shrank from 211 to 189 um, the placer pushed 532 ``frame_port`` cells
-into the south channel, and the placed setup slack was -2.553 ns, against
-+0.507 ns for the same netlist with the 80 um channel. At 49% the east column keeps its width. The placed utilization is
-57.0%, inside the band of 47% to 62% in ``floorplan_targets.json``, which is
-unchanged.
+The target is 40% rather than the 52% starting figure because the slice did
+not route at 49%. On that outline (north channel 120 um, central channel
+200 um, east column 210.64 um) a detailed route ended its first two passes
+with 41,898 and 30,197 violations. Among them were 14,859 Metal2
+shorts and 5,658 Metal2 spacing faults that did not fall between the passes.
+After the clock tree, the rows in 40 um bins were 80 to 90% full in the north
+and central channels and in the upper east column. Global placement at a
+lower density (0.50 and 0.45) gave the same placement, because the rows were
+fuller than either target. On the 40% outline the same bins are 50 to 70%
+full after global routing. The band in ``floorplan_targets.json`` is now 38%
+to 62%.
 
-For the synthesis of this round the numbers are:
+For the synthesis of this round (commit ``8c3bb68``) ``outline.tcl`` prints:
+
+.. code-block:: text
+
+   outline: 19756 cells (273557.0879999784 um2) without 1597 ABC buffers (19495.72800000068 um2)
+   outline: 2504 flops, scan adds 40889.31839999998 um2
+   outline: core 1044.48 x 1814.40 um, east column 250.00 um, free 786138 um2, planned utilization 40.0%
 
 .. list-table::
    :header-rows: 1
@@ -177,14 +188,16 @@ For the synthesis of this round the numbers are:
    * - Design area
      - 314,446 um2
    * - Core height
-     - 60.48 + 336.46 + 7.52 + 336.46 + 200.30 + 336.46 + 7.52 + 336.46 + 120.92
-       = 1,742.58 um
+     - 60.48 + 336.46 + 7.52 + 336.46 + 241.88 + 336.46 + 7.52 + 336.46 + 151.16
+       = 1,814.40 um
    * - Core width
-     - (641,727 + 1,108,968) / 1,742.58 = 1,004.65 um, rounded up to 1,005.12 um
+     - (786,116 + 1,108,967) / 1,814.40 = 1,044.47 um, rounded up to 1,044.48 um
    * - East column
-     - 1,005.12 - 794.48 = 210.64 um
+     - 1,044.48 - 794.48 = 250.00 um
+   * - Free area, planned utilization
+     - 786,138 um2, 40.0%
    * - Die
-     - 1,024.32 x 1,765.26 um
+     - 1,063.68 x 1,837.08 um
 
 Pins
 ~~~~
@@ -212,8 +225,16 @@ Routing layers and tracks
 
 Signals are routed on Metal2 to TopMetal1, and Metal1 carries the cell pins and
 rails. The tracks of Metal1 to Metal5 are put on the cell grid (0.48 um across,
-0.42 um up), since the platform pitches miss it. The global router reserves
-65% of Metal2, 50% of Metal3 and 15% of the layers above.
+0.42 um up), since the platform pitches miss it. TopMetal1 tracks are 3.28 um
+apart at an offset of 1.64 um in both directions, which is its width plus its
+spacing (1.64 + 1.64 um), instead of the technology LEF's pitch of 2.28 um.
+On the old tracks the first routing pass of the slice left 2,388 TopMetal1
+shorts, 1,281 spacing faults and 275 minimum-width faults. A global route with
+the legal pitch ended with 5 overflows where the one on the old tracks had
+none, and the global route of the 40% outline has none. Both levels use
+``flow/common/tracks.tcl``. The shared global-route adjustments reserve 65% of
+Metal2, 50% of Metal3 and 15% of the layers above, and the slice sets its own
+before global routing (see Routing).
 
 Port budgets
 ------------
@@ -285,7 +306,7 @@ Flow settings
      - Repair sees setup and hold; the SRAM views are in both lists
    * - ``PLACE_DENSITY``
      - 0.60
-     - Above the 49% target, to leave room for repair
+     - Above the 40% target, to leave room for repair
    * - ``HOLD_SLACK_MARGIN``
      - 0.05 ns
      - A block reads 4 to 6 ps worse in flat timing than alone
@@ -306,18 +327,23 @@ Flow settings
      - ``route_layers.tcl``, ``route_timing.tcl``
      - Vertical capacity and input diodes, then timing repair and the timing
        report at global route
-   * - ``SKIP_INCREMENTAL_REPAIR``
+   * - ``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``
+     - 1, 1
+     - ``route_timing.tcl`` repairs timing first and antennas after it. The
+       stock order, timing after the diodes, stopped with EST-0104
+   * - ``MAX_REPAIR_ANTENNAS_ITER_DRT``
      - 1
-     - The stock repair at global route reroutes twice and runs
-       ``repair_design``, which took 65 of its 91 minutes
+     - Each antenna round after detailed routing routes the whole slice again
    * - ``SKIP_REPORT_METRICS``
      - 1
      - Saves time at every stage
 
-The settings of the clock tree, routing and fill are in
-``flow/epd_slice/backend.mk``, which ``config.mk`` includes. Only the stages
-from the clock tree on are stamped with it, so that an edit there does not
-rerun synthesis and placement.
+The settings of the clock tree are in ``flow/epd_slice/backend.mk``, which
+``config.mk`` includes, and those of routing and fill are in
+``flow/epd_slice/route.mk``, which ``backend.mk`` includes. The clock stage is
+stamped with ``backend.mk`` and the route stage with ``route.mk``, so an edit
+to routing leaves the clock tree in place, and neither reruns synthesis and
+placement.
 
 Checks
 ------
@@ -325,7 +351,7 @@ Checks
 ``flow/check_floorplan.py`` reads a placed database through ``openroad
 -python``, the block's targets (``flow/<block>/floorplan_targets.json``) and
 its settings file. It fails with a non-zero exit unless the utilization lies in
-the band of the targets (47% to 62% for the slice), every macro is R0 or MX
+the band of the targets (38% to 62% for the slice), every macro is R0 or MX
 and fixed, each bank has its planned place, orientation and blocked halo with
 no cell inside, every signal pin is on its planned edge and the ``drive`` bits
 are in order, the signal layers lie between Metal1 and TopMetal1 with
@@ -382,31 +408,37 @@ balances it against the register tree with delay buffers.
 
 #. The SDC is read again with ``::clock_tree_built`` set, so that the port
    budgets count from the mean arrival of the built tree.
-#. Every clock sink whose edge is slower than 0.15 ns at the slow corner gets
-   a ``sg13g2_buf_8`` of its own. The H-tree places some branch points over
-   the macro column, and legalization moves those buffers into the channels,
-   so a few nets reach sinks up to 700 um away. Buffering every long clock
-   wire instead (``repair_clock_nets``) widened the flop spread from 0.86 to
-   1.44 ns, so it is not used.
-#. Each SRAM ``A_CLK`` pin is moved ahead of the earliest flop. The builder
-   balances the SRAM pins with chains of ``sg13g2_buf_16`` delay buffers
-   (up to 13 on ``u_state2``), which left them 0.22 to 0.36 ns after the
-   earliest flop at the slow corner. The last buffer before each pin is
-   reconnected to the net further up its chain whose arrival gives the pin a
-   lead of about 0.1 ns, and the buffers that then drive nothing are deleted.
-   Two passes are made, because a moved buffer also loads the net that it
-   joins.
+#. Every tree pin whose slew is over 0.15 ns at the slow corner gets a
+   ``sg13g2_buf_16`` repeater. Slow pins within 200 um of each other share
+   one, placed halfway along the route from the driver on a leg clear of the
+   banks. Up to three passes are made.
+#. Early subtrees are padded. The flops must all fit a window of 0.28 ns
+   that ends at the latest flop. A delay cell (``sg13g2_buf_4`` to
+   ``sg13g2_dlygate4sd3_1``) goes in front of the highest buffer or gate
+   whose flops are all early and still fit the window after the delay.
+   Subtrees with an SRAM clock pin are left out. Two passes are made.
+#. Each SRAM ``A_CLK`` pin is moved up its buffer chain. The last buffer
+   before the pin is tried on each net up the chain, and it is kept on the
+   one that gives the pin a lead over the earliest flop closest to 0.1 ns at
+   both corners. Every try is timed, because estimates from the chain alone
+   missed by up to 0.1 ns. A pin that still leads by more than 0.2 ns gets one
+   more ``sg13g2_buf_8``.
 #. Setup and hold are repaired at the slow and fast corner together. Most
    hold cells go to the SRAM inputs, which need about 1.05 ns of hold at the
    slow corner. They gather at the bank pins, so the detailed placement after
    repair may move a cell up to 1000 um across and 400 um up or down.
 
-The clock reports (``make -C flow slice-cts`` or ``slice-clock``) give, at
-one corner per OpenROAD session, the first and last arrival and the worst
-slew at the flops and at the SRAM ``A_CLK`` pins, the lead of the latest and
-the earliest SRAM pin over the earliest flop, the insertion delay and the
-widest clock fanout. The SRAM pins count only in their own group. The targets
-for the slice are:
+The repeaters and pads correct the stock tree. It puts its upper branch
+points in the central channel and the east column, and its last level reached
+the north channel and the south strip over wires of up to 1,100 um, with
+input slews of 0.3 to 0.78 ns at the slow corner.
+
+The clock reports (``make -C flow slice-cts`` or ``slice-clock``) come from
+``flow/common/clock_arrivals.tcl``. They give, at one corner per OpenROAD
+session, the first and last arrival and the worst slew at the flops and at
+the SRAM ``A_CLK`` pins, the lead of the latest and the earliest SRAM pin over
+the earliest flop, the insertion delay and the widest clock fanout. The SRAM
+pins count only in their own group. The targets for the slice are:
 
 .. list-table::
    :header-rows: 1
@@ -424,52 +456,48 @@ for the slice are:
    * - Clock fanout
      - 8
 
-The tree of this round, from ``4_cts.odb`` with placement parasitics, gives
-the figures below (ns). The lead is given for the latest and the earliest SRAM
-pin. The SRAM pins meet their target at the slow corner. At the fast corner
-the frame bank pin still lags by 0.066 ns, because its buffer in the north
-channel is fed over about 700 um from the branch in the central channel. The
-flop spread and the insertion delay are not met. Both come from the stock
-H-tree, and a trunk of our own down the east column has not been built yet.
+The table below gives the arrivals (ns) from the clock-tree database of the
+40% outline (commit ``8c3bb68``) with placement parasitics. The stock tree
+of the previous outline is given for comparison. The lead is given for the
+latest and the earliest SRAM pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slow, stock tree
-     - Slow, SRAM pins moved
-     - Fast, stock tree
-     - Fast, SRAM pins moved
+     - Slow, stock tree, 49% outline
+     - Slow, ``clock.tcl``, 40% outline
+     - Fast, stock tree, 49% outline
+     - Fast, ``clock.tcl``, 40% outline
    * - Flop arrivals
      - 2.374 to 3.101
-     - 2.374 to 3.101
+     - 2.809 to 3.185
      - 1.248 to 1.825
-     - 1.248 to 1.825
+     - 1.422 to 1.710
    * - Flop spread
      - 0.727
-     - 0.727
+     - 0.376
      - 0.577
-     - 0.577
-   * - SRAM arrivals
-     - 2.596 to 2.736
-     - 2.257 to 2.360
-     - 1.345 to 1.473
-     - 1.205 to 1.314
+     - 0.289
    * - SRAM lead
      - -0.362 to -0.222
-     - +0.014 to +0.117
+     - +0.142 to +0.183
      - -0.225 to -0.097
-     - -0.066 to +0.043
+     - -0.013 to +0.075
    * - Insertion delay
      - 3.101
-     - 3.101
+     - 3.185
      - 1.825
-     - 1.825
-   * - Worst flop clock slew
-     - 0.231
-     - 0.231
-     - 0.183
-     - 0.183
+     - 1.710
+
+On the 49% outline the same script gave a flop spread of 0.305 ns at the slow
+corner and 0.257 ns at the fast one. On the 40% outline the spread is wider
+again, and it misses the 0.25 ns target at both corners. The insertion delay
+misses the 1.9 ns aim, although it stays inside 5.1 ns with the top's trunk.
+At the fast corner ``u_frame`` lags the earliest flop by 13 ps, a miss of the
+0 to 0.2 ns lead. About 0.1 ns of its path is a 700 um wire from the central
+channel, whose delay does not scale with the corner as the cell delays do.
+Every other SRAM pin meets its lead at both corners.
 
 Routing
 -------
@@ -508,51 +536,60 @@ The remaining overflow at the bank pin edges is only cured by a detour
 through the east column, which the lower reserve on Metal2 and Metal3 makes
 possible. Detailed routing is slower with these settings.
 
-With the 80 um north channel the first route of the slice reached no
-overflow, but the incremental route after the stock timing repair of this
-stage stopped with GRT-0232 and 83 overflows: 38 horizontal in the north
-channel and 45 over the banks at their pin edges. The stage took 91 minutes
-(``repair_design`` 16, the two incremental routes 22 and 27,
-``repair_timing`` 18).
+``route_timing.tcl`` replaces the stock repair and antenna repair of this
+step (``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``). It repairs slew,
+capacitance and fanout, then setup and hold, on parasitics from the global
+routes, with an incremental route after each repair. It then repairs antennas
+with a ratio margin of 30, and writes the slack at both corners after each
+step to ``reports/.../5_1_grt_timing.rpt``. After detailed routing one antenna
+round runs. The stock repair was dropped first, because on the 80 um north
+channel its incremental route stopped with GRT-0232 and the stage took
+91 minutes. A ``repair_timing`` run after the antenna repair then stopped with
+EST-0104 (inconsistent parasitics state), which is why timing is now repaired
+ahead of the diodes.
 
-With the 120 um north channel the global route has no overflow on any layer
-after 26 extra iterations, with 3,150,676 um of wire. The north channel then
-holds 62,109 um2 of cells after the tree, which is 70% of its rows against
-83% before. Usage by layer is 59% on Metal2, 56% on Metal3, 41% on Metal4,
-16% on Metal5 and 37% on TopMetal1.
+On the 40% outline (commit ``8c3bb68``) the step took 100 s and the global
+route ended with no overflow. The report gives:
 
-The stock repair of this stage is skipped (``SKIP_INCREMENTAL_REPAIR = 1``).
-Up to 5 rounds of antenna repair follow the route, and ``route_timing.tcl``
-then writes ``reports/.../5_1_grt_timing.rpt`` with setup and hold at both
-corners and the worst paths, before detailed routing starts. Start detailed
-routing only when global routing shows no overflow and the slack there is
-close to met.
+.. code-block:: text
 
-The slack at global route is not met yet. Some nets that the placement
-estimate sees as short get long routes. The worst setup path (-2.064 ns at
-the slow corner) runs from ``u_state_rmw`` in the central channel to lane 8
-in the east column through an ``sg13g2_inv_1`` that drives 0.368 pF with a
-2.3 ns edge, which is a case for ``repair_design``. Hold misses by up to
-0.375 ns at the slow corner. The worst endpoints are the data inputs of the
-frame bank (``u_frame_port/bank_din`` to ``u_frame/u_macro``), whose clock
-pin arrives at 2.534 ns with the routed wire from the central channel, 0.17 ns
-later than the tree estimate. A ``repair_timing`` run from ``route_timing.tcl`` after the
-antenna repair stopped with EST-0104 (inconsistent parasitics state), both
-before and after ``global_route -start_incremental``, so that repair is
-removed again. The repair must run before the antenna repair, as in the
-stock step, or on the routed database.
+   Before repair, parasitics from the global routes, propagated clocks
+   slow: setup WNS 0.115 ns, TNS 0.000 ns, hold WNS -0.051 ns, TNS -0.051 ns
+   fast: setup WNS 1.358 ns, TNS 0.000 ns, hold WNS -0.029 ns, TNS -0.110 ns
+   After repair
+   slow: setup WNS 0.115 ns, TNS 0.000 ns, hold WNS 0.099 ns, TNS 0.000 ns
+   fast: setup WNS 1.358 ns, TNS 0.000 ns, hold WNS 0.052 ns, TNS 0.000 ns
+   After the antenna repair
+   slow: setup WNS 0.025 ns, TNS 0.000 ns, hold WNS 0.099 ns, TNS 0.000 ns
+   fast: setup WNS 1.295 ns, TNS 0.000 ns, hold WNS 0.007 ns, TNS 0.000 ns
 
-The global route database also breaks the electrical limits: 22 pins exceed
-the slew limit (up to 3.41 ns against 2.51 ns) and 24 exceed the load limit
-(up to 0.38 pF against 0.30 pF), mostly in ``u_state_rmw``. Sixteen drivers
-exceed the fanout of 8, because each antenna diode counts as a load (9 of
-the 17 loads of ``scan_en_buffer1_33`` are diodes). The antenna repair found
-228 violations on the first pass (115 with the stock tree) and inserted 280
-diodes on the second.
+.. list-table::
+   :header-rows: 1
 
-The runs of the 120 um floorplan gave these figures. Setup is at the slow
-corner, hold at the worse of the two corners, both before any repair at global
-route. The tree stage figures are from placement parasitics after its repair.
+   * - Layer
+     - Usage after global routing, 40% outline
+   * - Metal2
+     - 56.7%
+   * - Metal3
+     - 49.8%
+   * - Metal4
+     - 34.7%
+   * - Metal5
+     - 9.4%
+   * - TopMetal1
+     - 29.6%
+
+The antenna diodes cost 0.090 ns of setup at the slow corner and 0.045 ns of
+hold at the fast one. The same report still lists electrical misses after the
+antenna repair: three ``A_DIN`` pins of ``u_state2`` over the slew limit (up
+to 0.44 ns against 0.38 ns) and 18 drivers over the fanout of 8 (up to 20,
+in ``u_wave_copy`` and the lanes). They have not been analysed yet.
+
+The runs of the 120 um floorplan and of the 40% outline gave these figures.
+Setup is at the slow corner, hold at the worse of the two corners, both before
+any repair at global route except in the last row, which gives them after the
+antenna repair. The tree stage figures are from placement parasitics after its
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -638,17 +675,26 @@ route. The tree stage figures are from placement parasitics after its repair.
      - 42,381 after iteration 0, 30,776 after iteration 1
      -
      - 17.6 and 12.9 min for iterations 0 and 1
+   * - 40% outline, ``clock.tcl`` and repair at global route (``8c3bb68``)
+     - global route
+     - +0.025
+     - 0
+     - +0.007
+     - 0
+     -
+     -
+     - 1.7 min
 
-Detailed routing uses Metal2 to TopMetal1 for signals, with antenna repair
-after it. On the global route above, its first pass (iteration 0, 17.6
-minutes on 6 threads) left 42,381 violations, most of them on Metal2 (16,079
-shorts and 5,516 spacing violations) and 4,956 shorts on Metal5. Iteration 1
-(12.9 minutes) brought them to 30,776. The run was stopped in iteration 2 at
-the end of the time set for it, so no routed
-database, final database or GDS exists for this floorplan. Metal2 carries 59%
-of its capacity at the 20% reserve of ``route_layers.tcl``, and a higher
-reserve on Metal2 is the first change to judge at global route before the
-next detailed route.
+Detailed routing uses Metal2 to TopMetal1 for signals, with one antenna round
+after it. On the 120 um floorplan with the stock clock tree (the run in
+``runs/r6_slice_channel.rst``), its first pass (iteration 0, 17.6 minutes
+on 6 threads) left 42,381 violations, most of them on Metal2 (16,079 shorts
+and 5,516 spacing violations) and 4,956 shorts on Metal5, and iteration 1
+(12.9 minutes) brought them to 30,776. That run was stopped in iteration 2.
+The Metal2 faults are the reason for the 40% outline, and the TopMetal1
+faults of the same pass for the new TopMetal1 tracks (see Outline and Routing
+layers and tracks). Detailed routing of the 40% outline, its final database
+and GDS have not finished, and their results follow in the run records.
 
 The fill is ``sg13g2_fill_{8,4,2,1}`` only, since the kit's decap cells can
 break M1.b. The final step writes ``6_final.odb``, the DEF, the
@@ -658,8 +704,9 @@ netlist and a nominal SPEF, and ``do-gds`` merges the SRAM layout into
 Hand-off views
 --------------
 
-``make -C flow slice-views`` writes the views that the top reads from
-``build/flow/epd_slice/abstract/``:
+``make -C flow slice-views`` writes the routed slice's views to
+``build/flow/epd_slice/abstract/``, from which sign-off and flat timing of the
+top read the slice:
 
 .. list-table::
    :header-rows: 1
@@ -684,10 +731,21 @@ clock-to-output, which hides hold misses at the top. The SDC is read with
 ``write_timing_model`` would fold the driver into every arc. The GDS stays at
 ``results/.../6_final.gds``, where sign-off of the top reads it.
 
-Before the slice is routed, ``slice-abstract`` writes the LEF and Liberty
-files from the placed slice with estimated parasitics and ideal clocks, so
-that CI can take the top through placement. Figures of the top that rest on
-those views are estimates.
+The top itself is synthesized, placed, clocked and routed on the views that
+``make -C flow slice-abstract-cts`` writes to
+``build/flow/epd_slice/abstract_cts/`` from ``4_cts.odb`` (commit
+``11ddc82``). They hold the LEF and one Liberty file per corner, written with
+``EPD_CLOCK_TREE`` set, so the tree is propagated and its latency (2.86 ns at
+the slow corner) is in the model. The top's clock trunk pads its own
+registers to that latency, and the top can start before the slice is routed.
+A routed latency that differs from the clock-tree one shifts the top's
+balance by the difference, which flat timing will show (see :doc:`floorplan_top`).
+CI's placed flow builds the slice's clock tree for these views. Figures of
+the top that rest on them are estimates.
+
+``slice-abstract`` still writes the LEF and Liberty files from the placed
+slice, with estimated parasitics and ideal clocks, until the routed slice
+exists.
 
 Supply check
 ------------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``epd_engine`` is a hard macro of about 4,197 x 2,102 um in IHP
+The block ``epd_engine`` is a hard macro of 4,444.80 x 2,320.92 um in IHP
 SG13G2. It contains four placements of the hardened slice ``epd_slice`` and
 19 SRAM macros. Signals use Metal1 to TopMetal1, and TopMetal2 carries only
 the supply straps. The panel ports are on the south edge, the host stream on
@@ -116,9 +116,11 @@ beside the drive codes, and the 6.5 ns budgets of the panel ports hold only
 when the forwarded clock leaves the chip in step with the block's registers.
 You must match the delay from the chip's clock root to the forwarded clock pad
 to the block's mean register insertion delay plus the delay of
-``panel_drive`` from the block pin to its pad. The mean insertion delay is
-aimed at 3.0 ns at the slow corner. Its value at each corner is given in the
-clock report that comes with the hand-off views. The delay changes with the
+``panel_drive`` from the block pin to its pad. The top's registers are padded
+to the slices' insertion, which came to a mean of about 3.96 ns at the slow
+corner on the slice's clock-tree views (previous slice size). The value at
+each corner for the delivered block is given in the clock report that comes
+with the hand-off views. The delay changes with the
 corner, so build the match from clock buffers of the same kind rather than
 from a fixed delay. The same match sets the timing of the panel strobes
 launched against the forwarded clock.
@@ -154,7 +156,7 @@ Power feed
 ----------
 
 The supply straps are horizontal TopMetal2 lines, 5 um wide at 100 um pitch
-per net, with ``VSS`` 50 um from ``VDD``. There are 21 straps per net. Each
+per net, with ``VSS`` 50 um from ``VDD``. There are 23 straps per net. Each
 strap runs from the east to the west edge of the block and is a supply pin at
 both ends. You must connect the chip grid to both ends of every strap, because
 the IR budget assumes a feed from both sides. The block draws 100 mA or more

@@ -406,7 +406,8 @@ The floorplan follows the data flow. The four slices sit side by side along
 the south edge, with the panel ports below them in column order. A strip along
 the north edge holds the top's logic and macros, and a thin strip along the
 south edge holds the port buffers. The sizes below are derived from the macro
-sizes in the kit's LEF, the planned cell counts and the margins in the table.
+sizes in the kit's LEF, the synthesized slice area and the margins in the
+table.
 The floorplan scripts snap each figure to the placement site (0.48 x 3.78 um).
 
 .. list-table:: Margins
@@ -424,8 +425,8 @@ The floorplan scripts snap each figure to the placement site (0.48 x 3.78 um).
      - 2.5 um
    * - Gap between back-to-back SRAMs
      - 5 um
-   * - Slice south and north channels
-     - 60 um and 120 um (80 um at first)
+   * - Slice south, central and north channels
+     - 60, 240 and 150 um
    * - SRAM halo at the top, horizontal and vertical
      - 4.8 um and 2.4 um
    * - Channel between slices
@@ -435,46 +436,48 @@ The floorplan scripts snap each figure to the placement site (0.48 x 3.78 um).
    * - South strip of the top
      - 30 um
    * - Pin channel under the overlay buffers
-     - 34.02 um
+     - 64.26 um
+   * - North strip of the top, above the slices
+     - 450 um
    * - Top core margin
      - 3.84 um east and west, 3.78 um north and south
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice outline follows from its synthesized area at 52% utilization.
+The slice outline follows from its synthesized area at 40% utilization.
 Utilization is placed standard-cell area (without fill, decap or taps) over
 the core area less the macros with their halos and less the routing channels.
+``flow/epd_slice/outline.tcl`` makes this derivation from every synthesis.
 
-#. The standard-cell area is 16,000 cells at an estimated 22 um2 each, or
-   352,000 um2. The average assumes about one scan flop (``sg13g2_sdfrbp_1``,
-   68.9 um2) in ten cells, with the rest at about 17 um2.
-#. At 52% this needs 352,000 / 0.52 = 676,920 um2 of free area.
+#. The synthesized netlist has 19,756 cells of 273,557 um2, without the 1,597
+   ABC buffers that the floorplan removes. Its 2,504 flops become
+   ``sg13g2_sdfrbp_1``, which adds 40,889 um2, so the design area is
+   314,446 um2.
+#. At 40% this needs 314,446 / 0.40 = 786,116 um2 of free area.
 #. The four 784.48 x 336.46 um macros stand in one column. With the pin-side
    halos, the east halo and the two gaps, the column keeps out
    (784.48 + 10) x (4 x (336.46 + 10) + 2 x 5) = 794.48 x 1,395.84 um, or
-   1,108,970 um2.
-#. The core area is 676,920 + 1,108,970 = 1,785,890 um2.
-#. The core height is the column, 4 x 336.46 + 2 x 5 = 1,355.84 um, plus the
-   three channels (60 um, central, 80 um). The central channel is the free
-   figure. It is set so that the top comes out at 2:1 (below), which gives
-   310 um and a core height of 1,818.18 um after each macro is snapped to a
-   row.
-#. The core width is 1,785,890 / 1,818.18 = 982.24 um, or 982.56 um on the
-   site grid (2,047 sites).
-#. With the margins the slice outline is 1,001.76 x 1,840.86 um. Its free
-   area is 677,500 um2, or 52.0% at the estimated cell area.
+   1,108,967 um2.
+#. The core height is the column plus the south, central and north channels
+   (60, 240 and 150 um), with each macro edge snapped to a row. That gives
+   1,814.40 um, or 480 rows.
+#. The core width is (786,116 + 1,108,967) / 1,814.40 = 1,044.47 um, or
+   1,044.48 um on the site grid. The east column beside the macros is
+   1,044.48 - 794.48 = 250.00 um wide.
+#. With the margins the slice outline is 1,063.68 x 1,837.08 um. Its free
+   area is 786,138 um2, so the planned utilization is 40.0%.
 
-The outline is fixed at RTL freeze. Before freeze, you must repeat this
-derivation with the synthesized area in place of the 22 um2 estimate. The
-slice flow derives the core width from the synthesized area in the same way.
+The 52% starting figure of the requirements is not kept at the slice, because
+its rows were too full to route at 49% already. On that outline (north channel
+120 um, central channel 200 um, east column 210.64 um) the rows after the
+clock tree were 80 to 90% full in 40 um bins in the north and central
+channels and in the upper east column, and detailed routing kept about 15,000
+Metal2 shorts from one pass to the next. A lower placement density did not
+spread the cells. At 40% with the wider channels, the same bins are 50 to 70% full after
+global routing. The runs are described in :doc:`flow`.
 
-The first global routes of the slice changed two of these figures. The north
-channel held 83% cells after the clock tree and overflowed at 80 um, so it is
-now 120 um. Taking those 40 um out of the east column at 52% cost 2.5 ns of
-setup, so the flow now derives the outline at 49%, which keeps the east
-column at about 210 um. The placed utilization is then 57.0%. The physical
-flow document gives the current numbers.
+The outline is fixed at RTL freeze.
 
 Macro column
 ~~~~~~~~~~~~
@@ -490,27 +493,32 @@ south in R0.
      - Macro
      - Orientation
      - Pins face
+     - Origin in the slice (um)
    * - 1
      - ``u_state2``
      - R0
      - south channel
+     - (9.60, 71.82)
    * - 2
      - ``u_state0``
      - MX
      - central channel
+     - (9.60, 415.80)
    * - 3
      - ``u_state1``
      - R0
      - central channel
+     - (9.60, 994.14)
    * - 4
      - ``u_frame``
      - MX
      - north channel
+     - (9.60, 1,338.12)
 
 Macros that stand back to back share no channel. The central channel is the
 widest because it holds the pin registers of two banks, the lanes and the
-512 flops of the waveform copy. The east column beside the macros is
-982.56 - 794.48 = 188.08 um wide.
+512 flops of the waveform copy. The origins are the lower left corners of the
+macro outlines in die coordinates.
 
 ``drive_out`` and the ``line_start`` port register are placed in the south
 channel by the slice's south pins. The lanes and the waveform copy sit in the
@@ -525,33 +533,29 @@ Top outline
 
 The top width is the row of four slices with three channels between them and
 a 20 um margin at each end. The slice pitch is kept on the site grid without
-widening a channel, which gives a pitch of 1,051.68 um and channels of
-49.92 um. The width is 2 x 20 + 3 x 1,051.68 + 1,001.76 = 4,196.80 um, or
-4,197.12 um on the site grid. The channels hold only repeaters.
+widening a channel, which gives a pitch of 1,113.60 um and channels of
+49.92 um. The width is 2 x 20 + 3 x 1,113.60 + 1,063.68 = 4,444.48 um, or
+4,444.80 um on the site grid. The channels hold only repeaters.
 
-The north strip is the least that holds the 512x32 overlay buffers
-(191.34 um tall) with the pin channel below them. The top height is the south
-strip, the slice, the pin channel, the overlay buffer and the north core
-margin, 30 + 1,840.86 + 34.02 + 191.34 + 3.78 = 2,100.00 um, which becomes
-2,101.68 um in whole rows. The ratio is 4,197.12 / 2,101.68 = 1.997.
-
-The 2:1 condition reads 4W + 190 = 2(H + 259.14) for a slice of W x H, or
-W = H/2 + 82.07. Together with the core area above, it fixes the central
-channel. With the central channel at 200 um instead, the same area would give
-a slice of 1,067.04 x 1,727.46 um and a top of 4,458.24 x 1,988.28 um, a
-ratio of 2.24.
+The north strip is 450 um tall. Every horizontal net of the top runs in it,
+because the slices block all signal layers, and its height is sized for the
+number of nets that cross it (the derivation is in :doc:`floorplan_top`). It
+must also hold the 512x32 overlay buffers (191.34 um tall) above their pin
+channel, which needs only 255.60 um. The core height is the south strip, the
+slice and the north strip less the core margin,
+30 + 1,837.08 + 450 - 3.78 = 2,313.30 um, which becomes 612 rows or
+2,313.36 um. With the margins the top is 4,444.80 x 2,320.92 um (10.32 mm2),
+and the ratio is 1.92.
 
 Top utilization
 ~~~~~~~~~~~~~~~
 
-The top's 14,000 cells at 22 um2 take 308,000 um2. The rows above and below
-the slice row cover 4,189.44 x 253.26 = 1,061,020 um2 of core. Less the three
-top macros with their halos (two of 426.24 x 196.14 um and one of
-426.24 x 123.58 um, 216,810 um2 together), 844,210 um2 is free. The top's
-utilization is therefore about 36.5% by this estimate. At 52% the top would
-need only 592,310 um2, but the strip cannot be lower than the overlay macro.
-The measured figure is reported against 52%, and the shortfall is listed with
-this cause.
+The top's utilization is measured by ``flow/epd_engine/utilization.tcl`` on
+the placed top, with the same definition as the slice's. Its strip height
+is set by routing tracks and not by the top logic, so the figure stays below
+the 52% starting figure, and the shortfall is listed with this cause. With the
+450 um strip on the previous slice size it was 48.2%. The figure for the
+present outline follows from the next run.
 
 Pins and placement at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -584,11 +588,11 @@ Clock tree
 
 The ``clk`` port enters at the centre of the north edge. A designed trunk in
 the north strip reaches the four slices' ``clk`` pins with equal delay. The
-slice pins sit at the middle of each slice's north edge, 1,051.68 um apart, so
-a two-level H branch of 1,051.68 + 525.84 um reaches each of them. The top's
-registers hang on the trunk at the point that makes them arrive with the
-slices' registers. Inside a slice, the SRAM clock pins are fed from an earlier
-branch and arrive at most 0.2 ns ahead of the earliest flop.
+slice pins sit near the middle of each slice's north edge, 1,113.60 um apart,
+so a two-level H branch of 1,113.60 + 556.80 um reaches each of them. The
+top's registers hang on the trunk and are padded to arrive with the slices'
+registers. Inside a slice, each SRAM clock pin is moved up its buffer chain to
+lead the earliest flop by about 0.1 ns, within the 0 to 0.2 ns allowed.
 
 .. list-table:: Skew budget, all corners
    :header-rows: 1
@@ -626,7 +630,8 @@ figure of ``report_clock_skew``.
      - 5.1 ns
 
 The ``pclk`` tree is small and stays in the north strip. The two trees share
-no buffer.
+no buffer. The measured arrivals of the built trees are given in :doc:`flow`
+and :doc:`floorplan_top`.
 
 Hold-buffer budget
 ~~~~~~~~~~~~~~~~~~
@@ -714,7 +719,7 @@ a die of height H, each carries I_s = I p / H, so
     dV = I R_sq L p / (8 H w)
 
 The kit's technology LEF gives TopMetal2 a sheet resistance R_sq of
-0.0145 ohm per square. With I = 100 mA, L = 4,197 um and H = 2,102 um, the
+0.0145 ohm per square. With I = 100 mA, L = 4,445 um and H = 2,321 um, the
 drop on TopMetal2 alone is as follows.
 
 .. list-table::
@@ -728,25 +733,25 @@ drop on TopMetal2 alone is as follows.
    * - 2.2 um (stock)
      - 75.6 um
      - 5.8%
-     - 12.4 mV
-     - 1.04%
+     - 11.9 mV
+     - 0.99%
    * - 5 um (chosen)
      - 100 um
      - 10%
-     - 7.2 mV
-     - 0.60%
+     - 6.9 mV
+     - 0.58%
    * - 10 um
      - 100 um
      - 20%
-     - 3.6 mV
-     - 0.30%
+     - 3.5 mV
+     - 0.29%
 
 The stock straps alone would use two thirds of the top's 1.5%. The chosen
 straps are 5 um wide at 100 um pitch per net, with ``VSS`` 50 um from
-``VDD``, which gives 21 straps per net. They take 0.6% and leave 0.9% for the
+``VDD``, which gives 23 straps per net. They take 0.58% and leave 0.9% for the
 TopVia2 stacks, the lower top grid and the uneven load, because each slice
 draws most of its current at its west macro column. The drop scales with
-current, so the straps alone would reach the top's share at about 250 mA.
+current, so the straps alone would reach the top's share at about 260 mA.
 Wider straps are the remedy if the measured drop exceeds the limit.
 
 Neighbouring straps are 45 um apart, and a 5 um strap is not wider than 5 um.
@@ -852,11 +857,12 @@ the flow reaches them.
      - 22 um2
      - Synthesized area
    * - Slice and top outlines
-     - 1,001.76 x 1,840.86 um, 4,197.12 x 2,101.68 um
-     - The derivation above with the synthesized area, before RTL freeze
+     - 1,063.68 x 1,837.08 um, 4,444.80 x 2,320.92 um, from the present
+       synthesis
+     - The same derivation on the netlist frozen at RTL freeze
    * - Top utilization
-     - 36.5%
-     - ``scripts/utilization.py`` on the placed top
+     - below 52%, set by the strip's routing
+     - ``flow/epd_engine/utilization.tcl`` on the placed top
    * - Clock insertion and spread
      - 3.0 ns and 0.6 ns
      - ``scripts/clock_report.py``
@@ -870,5 +876,5 @@ the flow reaches them.
      - 100 mA or more, from typical SRAM energies
      - ``signoff`` power on the workload run
    * - TopMetal2 drop
-     - 0.2%
+     - 0.58% on the straps alone
      - ``signoff`` ir and ``scripts/ir_split.py``

@@ -100,6 +100,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(EPD_FLOW_DIR)/pins.tcl
 # off too, because its buffering stopped global placement with RSZ-2008 (wire
 # step options empty); repair_design still runs after it.
 export PLACE_DENSITY ?= 0.65
+# Take shorter Nesterov steps. With the 1,063.68 um slice, the stock 1.05 and
+# 1.03 stopped global placement with GPL-0307 (divergence), and 1.01 converged.
+export MAX_PLACE_STEP_COEF = 1.01
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
