@@ -307,13 +307,24 @@ foreach iterm [[$block findNet apb_pclk] getITerms] {
 }
 set regs_root ""
 set gates_root ""
+# Follow a chain of delay buffers that the builder may put ahead of the
+# register tree
 foreach iterm $pclk_roots {
   set output [epd_output_net [$iterm getInst]]
+  while {$output ne "NULL" && [$output getName] ne "apb_pclk_regs"} {
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set output [epd_output_net [[lindex $loads 0] getInst]]
+  }
   if {$output eq "NULL"} continue
   if {[$output getName] eq "apb_pclk_regs"} { set regs_root $iterm } else { set gates_root $iterm }
 }
 if {[llength $pclk_roots] != 2 || $regs_root eq "" || $gates_root eq ""} {
-  utl::error FLW 966 "apb_pclk feeds [llength $pclk_roots] pins, expected the roots of the register and the gate trees"
+  set seen [lmap iterm $pclk_roots {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  utl::error FLW 966 "apb_pclk feeds [llength $pclk_roots] pins ($seen), expected the roots of the register and the gate trees"
 }
 epd_balance pclk_free apb_pclk_regs epd_gated_reference $regs_root $gates_root
 
