@@ -74,6 +74,9 @@ $(SLICE_STAMPS)/route.sha256: $(SLICE_STAMPS)/cts.sha256 FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/route.mk $(SLICE_CONFIG)/route_layers.tcl \
 	  $(SLICE_CONFIG)/antennas.tcl $(SLICE_CONFIG)/route_timing.tcl
 
+$(SLICE_STAMPS)/eco.sha256: $(SLICE_STAMPS)/route.sha256 FORCE
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/eco.tcl
+
 $(SLICE_STAMPS)/clock.sha256: FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $(COMMON)/clock_arrivals.tcl $(SLICE_SDC)
 
@@ -129,9 +132,12 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.s
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(call orfs,epd_slice,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final database, DEF, netlist and GDS with the SRAMs merged
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
-	$(call orfs,epd_slice,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+# Final database, DEF, netlist and GDS with the SRAMs merged, after the ECO
+# on the routed database
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.sha256
+	$(call orfs,epd_slice,do-6_1_fill do-6_1_fill.sdc)
+	$(call orfs,epd_slice,run RUN_SCRIPT=$(SLICE_CONFIG)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco)
+	$(call orfs,epd_slice,do-6_final.sdc do-6_report)
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
 	$(call orfs,epd_slice,do-gds)
