@@ -81,7 +81,9 @@ foreach clock_object [all_clocks] {
     set clock [get_property $clock_object name]
     set sinks {}
     foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
-        if {![string match "*lgcp*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+        # Leave out the clock gates, and the SRAMs that the timer counts as registers
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match "*lgcp*" $master] && ![string match "RM_IHPSG13_*" $master]} {
             lappend sinks [list flops $pin]
         }
     }

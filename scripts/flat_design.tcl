@@ -97,13 +97,31 @@ proc flat_read_spef {path instance} {
 }
 
 proc flat_check_annotation {tag} {
-    set text [sta::with_output_to_variable report { report_parasitic_annotation }]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
+    sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> listed]} {
         error "unreadable parasitic annotation report: $text"
     }
-    puts "$tag: $missing nets without parasitics"
+
+    # Count only drivers with loads; unread outputs such as Q_N carry no wire
+    set missing 0
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $name]] == 1} {
+            set net [get_nets -quiet $name]
+        } else {
+            error "unreadable line in the parasitic annotation report: $line"
+        }
+        if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            incr missing
+        }
+    }
+    puts "$tag: $listed drivers without parasitics, $missing of them with loads"
     if {$missing > 0} {
-        error "$missing driven nets carry no parasitics"
+        error "$missing driven nets with loads carry no parasitics"
     }
 }
 

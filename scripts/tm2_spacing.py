@@ -36,11 +36,13 @@ def odb_shapes(path):
                     shapes.append((net.getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
         wire = net.getWire()
         if wire is not None:
-            walker, item = odb.dbWireShapeItr(), odb.dbShape()
+            walker, route, segment = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
             walker.begin(wire)
-            while walker.next(item):
-                if not item.isVia() and item.getTechLayer() == layer:
-                    shapes.append((net.getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
+            while walker.getNextPath(route):
+                while walker.getNextShape(segment):
+                    item = segment.shape
+                    if not item.isVia() and item.getTechLayer() == layer:
+                        shapes.append((net.getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())))
     for terminal in block.getBTerms():
         for pin in terminal.getBPins():
             for item in pin.getBoxes():

@@ -66,3 +66,10 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The slice's reset comes from the top's scan bypass, so its own scan_mode pin
+# only completes the port list that the top and the test program share.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is bypassed at the top, and the slice keeps the port for a uniform scan interface"

@@ -137,14 +137,15 @@ TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_SDC) $
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/antennas.tcl $(TOP_DIR)/fastroute.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb
-TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_SLICE_GDS)
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb
+TOP_GDS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_DIR)/views.tcl
 
 top-scan: $(TOP_STAMPS)/scan.done
 top-clock: $(TOP_STAMPS)/clock.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
-top-final: $(TOP_STAMPS)/final.done
+top-final: $(TOP_STAMPS)/gds.done
 top-views: $(TOP_STAMPS)/views.done
 top-backend: top-final top-views
 
@@ -163,7 +164,10 @@ $(TOP_STAMPS)/route.sum: FORCE_TOP | $(TOP_STAMPS)/grt.done
 $(TOP_STAMPS)/final.sum: FORCE_TOP | $(TOP_STAMPS)/route.done
 	@$(call top_digest,$(TOP_FINAL_INPUTS))
 
-$(TOP_STAMPS)/views.sum: FORCE_TOP | $(TOP_STAMPS)/final.done
+$(TOP_STAMPS)/gds.sum: FORCE_TOP | $(TOP_STAMPS)/final.done
+	@$(call top_digest,$(TOP_GDS_INPUTS))
+
+$(TOP_STAMPS)/views.sum: FORCE_TOP | $(TOP_STAMPS)/gds.done
 	@$(call top_digest,$(TOP_VIEW_INPUTS))
 
 # Scan chains by location and the scan_en tree
@@ -197,10 +201,16 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 	test -s $(TOP_RESULTS)/5_route.odb
 	touch $@
 
-# Final database and GDS with the slice and SRAM layouts merged
+# Final database, then the GDS with the slice and SRAM layouts merged
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum
-	@echo "top: final database and GDS"
+	@echo "top: final database"
 	$(call TOP_TIME,final report) $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(TOP_RESULTS)/6_final.odb
+	touch $@
+
+$(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sum
+	@echo "top: GDS"
+	rm -f $(TOP_RESULTS)/6_final.gds
 	$(call TOP_TIME,GDS merge) $(TOP_ORFS) do-gds
 	test -s $(TOP_RESULTS)/6_final.gds
 	touch $@
@@ -223,5 +233,5 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.sum
 
 # Whole sign-off run of the top. The check 'levels' needs the slice's own
 # run, so start this only after it has completed.
-top-signoff: $(TOP_STAMPS)/final.done
+top-signoff: $(TOP_STAMPS)/gds.done
 	cd $(TOP_ROOT) && signoff run signoff/epd_engine.toml --out build/signoff/epd_engine

@@ -16,8 +16,9 @@ if {$faults > 0} {
   check_placement
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1
+  # Stop after ten passes. The first ECO ran 45 passes on two stubborn
+  # faults, each pass slower than the one before.
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter 10 -verbose 1
 }
 
 # Stop on anything left
