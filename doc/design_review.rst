@@ -213,3 +213,16 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        An exhaustive check of the rule over every strobe pattern passed.
      - Now: ``+test=update`` (the strobe pattern above) and the RTL
        assertions of ``state_rmw`` in the bench runs with assertions on.
+   * - 20
+     - After resets of both domains that end together, the ``pclk`` copy of
+       the ``clk`` reset flag could stay low, because the flag clears one
+       ``clk`` edge after the reset while ``pclk`` is still in its own reset.
+       The ``COUNTS`` bases, which have no reset, then kept their power-up
+       values, and ``COUNTS`` read 0x22e5 after reset in gate-level runs
+       from random starts.
+     - serious
+     - ``cdc_reset`` holds a second flag from each ``clk`` reset until its
+       ``pclk`` copy has come back through a synchronizer, and the bases clear
+       on that copy as well.
+     - Now: ``signoff`` gatesim from random starts (``+test=apb`` and
+       ``+test=registers``).

@@ -386,7 +386,10 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
        continues, and events that occur during the reset are not recorded in
        ``IRQ_STATUS``.
    * - both
-     - Both of the above.
+     - Both of the above. ``COUNTS`` reads 0 from the fourth ``pclk`` cycle
+       after the later of the two resets ends, also when both end together,
+       because the ``pclk`` side clears its count bases only once it has seen
+       the ``clk`` reset.
 
 The ``clk`` domain leaves reset on the third rising edge of ``clk`` after
 ``rst_n`` rises, and the ``pclk`` domain on the second rising edge of ``pclk``

@@ -41,6 +41,7 @@ module apb_regs (
   output logic [15:0][8:0]  rect_y1,
 
   input  logic              clk_reset,
+  input  logic              clk_fresh,
   input  logic              update_busy,
   input  logic              fill_busy,
   input  logic              load_open,
@@ -301,9 +302,11 @@ module apb_regs (
   end
 
   // Count bases, taken from the answer to an accepted start. They clear
-  // with a clk reset, not with apb_presetn, because the clk totals survive it.
+  // after every clk reset, not with apb_presetn, because the clk totals
+  // survive it. clk_fresh stays high until pclk has seen the clk reset, also
+  // when both resets end together.
   always_ff @(posedge pclk) begin
-    if (clk_reset) begin
+    if (clk_reset || clk_fresh) begin
       overrun_base     <= 8'd0;
       frame_error_base <= 8'd0;
     end else if (pending && pending_start && request && acknowledge && !answer_error) begin

@@ -6,7 +6,8 @@ module cdc_reset (
   input  logic pclk,
   input  logic pclk_rst_n,
   output logic clk_reset_in_pclk,
-  output logic pclk_reset_in_clk
+  output logic pclk_reset_in_clk,
+  output logic clk_fresh_in_pclk
 );
 
   logic clk_reset_flag;
@@ -47,6 +48,39 @@ module cdc_reset (
     .rst_n (clk_rst_n),
     .d     (pclk_reset_flag),
     .q     (pclk_reset_in_clk)
+  );
+
+  // Hold a flag from each clk reset until pclk has seen it
+  // After resets that end together, the flag above can clear before pclk
+  // leaves its own reset, so pclk would never learn that the clk totals
+  // restarted. This flag waits for the answer from pclk.
+  logic clk_fresh;
+  logic fresh_seen_in_clk;
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      clk_fresh <= 1'b1;
+    end else if (fresh_seen_in_clk) begin
+      clk_fresh <= 1'b0;
+    end
+  end
+
+  epd_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_clk_fresh_sync (
+    .clk   (pclk),
+    .rst_n (pclk_rst_n),
+    .d     (clk_fresh),
+    .q     (clk_fresh_in_pclk)
+  );
+
+  epd_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_fresh_seen_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (clk_fresh_in_pclk),
+    .q     (fresh_seen_in_clk)
   );
 
 endmodule

@@ -43,6 +43,7 @@ module epd_engine (
   logic pclk_rst_n;
   logic clk_reset_in_pclk;
   logic pclk_reset_in_clk;
+  logic clk_fresh_in_pclk;
 
   epd_reset_sync u_clk_reset_sync (
     .clk        (clk),
@@ -73,7 +74,8 @@ module epd_engine (
     .pclk              (apb_pclk),
     .pclk_rst_n        (pclk_rst_n),
     .clk_reset_in_pclk (clk_reset_in_pclk),
-    .pclk_reset_in_clk (pclk_reset_in_clk)
+    .pclk_reset_in_clk (pclk_reset_in_clk),
+    .clk_fresh_in_pclk (clk_fresh_in_pclk)
   );
 
   // APB registers
@@ -149,6 +151,7 @@ module epd_engine (
     .rect_y0             (rect_y0),
     .rect_y1             (rect_y1),
     .clk_reset           (clk_reset_in_pclk),
+    .clk_fresh           (clk_fresh_in_pclk),
     .update_busy         (update_busy_sync),
     .fill_busy           (fill_running_sync),
     .load_open           (load_open_sync),

@@ -67,7 +67,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Hardened slice, placed four times
 [[macro]]
 name = "epd_slice"
-lef = "build/flow/epd_slice/abstract/epd_slice.lef"
+lef = "build/flow/epd_slice/abstract_cts/epd_slice.lef"
 gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
 lib = { slow = "build/flow/epd_slice/abstract/epd_slice_slow.lib", typical = "build/flow/epd_slice/abstract/epd_slice_typ.lib", fast = "build/flow/epd_slice/abstract/epd_slice_fast.lib" }
 
@@ -89,6 +89,12 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives both 
 scheme = "synchroniser"
 from = ["u_cdc_reset.clk_reset_flag", "u_cdc_reset.pclk_reset_flag"]
 reason = "a flag that is 1 while its own domain is in reset, taken into the other domain by a two-flop synchronizer"
+
+# Restart of the clk totals, held until pclk answers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_reset.clk_fresh", "u_cdc_reset.u_clk_fresh_sync.q"]
+reason = "a level set by each clk reset and cleared in clk only after its two-flop copy in pclk has come back through a two-flop synchronizer"
 
 # Command and waveform window handshake
 [[crossing]]
