@@ -693,8 +693,17 @@ and 5,516 spacing violations) and 4,956 shorts on Metal5, and iteration 1
 (12.9 minutes) brought them to 30,776. That run was stopped in iteration 2.
 The Metal2 faults are the reason for the 40% outline, and the TopMetal1
 faults of the same pass for the new TopMetal1 tracks (see Outline and Routing
-layers and tracks). Detailed routing of the 40% outline, its final database
-and GDS have not finished, and their results follow in the run records.
+layers and tracks). On the 40% outline the route reached zero violations
+after 27 passes, and again after the antenna round (``runs/r8_slice_route.rst``).
+
+Two nets in lanes 6 and 7 still broke the antenna rule after that round
+(cumulative ratios 389 and 314 against 200). ``eco.tcl`` repairs them on the
+routed database as a stage of its own, between ``6_1_fill.odb`` and the final
+report. It takes the fill cells out, inserts diodes with
+``repair_antennas -ratio_margin 10``, puts the fill back and routes the
+touched nets again for at most ten passes, then stops with an error if any
+antenna fault or unrouted net is left. Its first version allowed 64 passes
+and spent 45 of them, each slower than the one before, on two faults.
 
 The fill is ``sg13g2_fill_{8,4,2,1}`` only, since the kit's decap cells can
 break M1.b. The final step writes ``6_final.odb``, the DEF, the

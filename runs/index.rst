@@ -6,6 +6,9 @@ TNS are setup figures at the slow corner, hold is the worst hold slack before
 hold repair unless the stage says otherwise, and area is the standard-cell
 area. A dash means the stage does not give the figure.
 
+The file ``signoff.csv`` beside this page is written by ``signoff run --record``
+and holds the main figures of the last recorded run of each level.
+
 .. list-table::
    :header-rows: 1
 
@@ -151,6 +154,69 @@ area. A dash means the stage does not give the figure.
      - 30,776 after 2 iterations
      - 410,674
 
+   * - :doc:`r7_top_strip`
+     - epd_engine
+     - ``92ff4e1`` RTL, 450 um strip
+     - global route, previous slice size (run A)
+     - +0.039 after repair
+     - 
+     - +0.076 after repair
+     - 0
+     - 
+     - 456,577
+   * - :doc:`r7_top_strip`
+     - epd_engine
+     - ``9d110fc``
+     - detailed route (run E)
+     - +0.002 at global route
+     - 
+     - +0.081 at global route
+     - 0
+     - 0
+     - 470,035 placed
+   * - :doc:`r8_slice_route`
+     - epd_slice
+     - ``8c3bb68`` on the 49% outline
+     - detailed route, stopped in its third pass
+     - +0.062 at global route
+     - 0
+     - +0.053 slow, -0.027 fast
+     - 0
+     - 19,118 after 3 passes
+     - 
+   * - :doc:`r8_slice_route`
+     - epd_slice
+     - ``8c3bb68``, 40% outline
+     - detailed route and antenna round
+     - +0.025 at global route
+     - 0
+     - +0.099 slow, +0.007 fast
+     - 0
+     - 0
+     - 
+
+
+   * - :doc:`r9_signoff`
+     - epd_slice
+     - ``f6fefc0``, RTL ``92ff4e1``
+     - routed, GDS, whole sign-off (FAIL)
+     - -2.451
+     - 
+     - -0.010 fast
+     - 
+     - 0
+     - 415,973
+   * - :doc:`r9_signoff`
+     - epd_engine
+     - ``9d110fc``, RTL ``92ff4e1``
+     - routed, GDS, whole sign-off (FAIL)
+     - -1.483
+     - 
+     - -0.005 fast
+     - 
+     - see the record
+     - 540,356
+
 .. toctree::
    :hidden:
 
@@ -161,3 +227,6 @@ area. A dash means the stage does not give the figure.
    r4_top_backend
    r5_slice_backend
    r6_slice_channel
+   r7_top_strip
+   r8_slice_route
+   r9_signoff

@@ -83,3 +83,7 @@ The placed top of run E has 25,683 cells of 470,035 um2, with setup WNS
 -0.036 ns at the slow corner on placement parasitics (27 cells from
 ``u_sequencer/mask_restart`` to ``u_rect_unit/mask[61]``), and a utilization
 of 25.3% by the plan's definition.
+
+.. image:: top_route_r7.png
+   :width: 600
+   :alt: Routed top of run E: four slices along the south edge and the top logic in the 450 um strip

@@ -77,3 +77,7 @@ Metal3 49.8%, Metal4 34.7%, Metal5 9.4% and TopMetal1 29.6%. After the first
 pass the faults were still mostly Metal2 shorts (14,885) and spacing (5,192),
 but they fell away from the third pass on, and the route reached zero
 violations. The last two faults took 22 passes of about a minute each.
+
+.. image:: slice_route_r8.png
+   :width: 300
+   :alt: Routed slice: four banks on the west side, logic in the north and central channels and the east column
