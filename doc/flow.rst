@@ -715,7 +715,7 @@ Hand-off views
 
 ``make -C flow slice-views`` writes the routed slice's views to
 ``build/flow/epd_slice/abstract/``, from which sign-off and flat timing of the
-top read the slice:
+top read the slice's timing:
 
 .. list-table::
    :header-rows: 1
@@ -732,6 +732,14 @@ top read the slice:
      - Final netlist
    * - ``epd_slice.sdc``
      - Copy of ``constraints/epd_slice.func.sdc``
+
+The top's sign-off reads the slice's clock-tree LEF, which the top was
+placed and routed with. Its obstruction starts at the core edge, 9.6 um in
+from the slice's west edge, while the routed slice has wires in that margin
+and its own LEF obstructs from 0.335 um. On the present layouts the slice's
+margin wires end at 1,826 um and the nearest top wire in the margin starts at
+1,834 um, so the two do not meet. A later slice should keep its routing out of
+the margin.
 
 ``flow/common/abstract.tcl`` writes each corner in an OpenROAD session of its
 own, because with several corners loaded every view gets the slow

@@ -48,8 +48,15 @@ read step was killed for memory while the top's run was going.
 Top
 ---
 
-LVS, routing, antennas, placement, macros, clocks, the constraints checks,
-equivalence, the RTL check and power pass. The misses:
+.. code-block:: text
+
+   SIGNOFF FAIL epd_engine (not signed off): 21 passed; failed: mutants, gatesim,
+   structure, crossings, grid, ir, slack, electrical, levels
+
+DRC (0 markers, 3,938 s with the extra rules), LVS, routing, antennas,
+placement, macros, clocks (port skew 0.159 ns), the constraints checks,
+equivalence, the RTL check, coverage (99.3% and 98.6%) and power (135 mW on
+the workload) pass. The misses:
 
 .. code-block:: text
 

@@ -65,6 +65,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Hardened slice, placed four times
+# The LEF is the clock-tree view that the top was placed and routed with. The
+# routed slice's own view also obstructs its 9.6 um west margin, where its
+# wires end 7.5 um below the nearest top wire.
 [[macro]]
 name = "epd_slice"
 lef = "build/flow/epd_slice/abstract_cts/epd_slice.lef"

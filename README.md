@@ -34,10 +34,10 @@ flow `9d110fc`.
 | Hold buffers | under 10% of standard-cell area | top 0.90%, whole design 1.53% | `scripts/hold_buffers.py` on the routed databases |
 | Utilization (placed cells over free rows) | 52% starting figure | slice 53.2% (outline derived at 40%), top 29.1% (450 um strip) | `scripts/utilization.py` on the routed databases |
 | Static IR drop | 1.0% slice, 1.5% top | slice 0.115%; top not computed (trunk cells without supply) | signoff ir |
-| DRC, LVS, routing, antennas | clean | slice: all pass; top: LVS, routing and antennas pass, DRC below | signoff of each level |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,732 | signoff size |
+| DRC, LVS, routing, antennas | clean | pass at both levels (0 DRC markers, 0 router violations) | signoff of each level |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,732, top 20,734 | signoff size |
 | Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top 24 and 20 (its proof steps killed for memory) | signoff mutants of each level |
-| Lines and branches covered | 90% each | slice 98.9% and 98.1% | signoff coverage, in CI at both levels |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%, top 99.3% and 98.6% | signoff coverage, in CI at both levels |
 
 RTL freeze: the RTL is frozen at `69b658b`, whose only change since
 `92ff4e1` is the fix of the count bases (see below). The outlines are
@@ -49,10 +49,11 @@ RTL freeze: the RTL is frozen at `69b658b`, whose only change since
 Closed: the specification and interface (doc/), the reference model and its
 vectors, the RTL of both levels at full size, the testbench, constraints of
 both levels and modes, both levels through placement with the floorplan and
-early sign-off checks, and a first pass of both levels to routed GDS with the
-slice clean in DRC, LVS, routing and antennas. The project's scan shift,
+early sign-off checks, and a first pass of both levels to routed GDS, clean in
+DRC, LVS, routing and antennas at both levels. The project's scan shift,
 reset X-check, hold-buffer, utilization and TopMetal2 checks pass on the
-routed data.
+routed data. Flat timing and the clock report run and fail on the misses
+below, and the IR split fails because the top's drop was not computed.
 
 Open, each with its figure in `signoff/pending`:
 
