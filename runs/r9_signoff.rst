@@ -43,7 +43,8 @@ together, the ``pclk`` copy of the ``clk`` reset flag can stay low, so the
 20). The fix (``69b658b``) passed the slice's gate-level runs, 24 of 24, with
 the top as RTL. ``structure`` failed on the slice's unread ``scan_mode``,
 which is now listed, and passes again on its own. ``rtl`` stopped because its
-read step was killed for memory while the top's run was going.
+read step was killed for memory while the top's run was going. Run alone on an
+idle machine (``--only rtl``) it passes.
 
 Top
 ---
