@@ -76,8 +76,9 @@ The setup miss grew from +0.002 ns at global route to -1.483 ns after
 extraction, on the 27-cell paths into the rectangle masks and on the
 ``slice_row_mask`` registers, whose nets to the slices carry up to 449 fF.
 The trunk cells were created in the clock stage and marked ``dont_touch``
-before any ``global_connect``, so they never reached the supply nets; the
-clock stage now ties them first. The mutant check lost its proof steps to the
+before any ``global_connect``, which skips such cells (ODB-0383 on the
+clock-tree database), so they never reached the supply nets. The clock stage
+now ties them first. The mutant check lost its proof steps to the
 memory limit again, as in earlier runs. The gate-level runs stop on the
 slice assertion ``a_no_read_write`` at the first clock edge from every start,
 because the slice reset comes from an unreset register that has not yet taken

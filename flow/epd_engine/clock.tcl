@@ -329,7 +329,7 @@ if {[llength $pclk_roots] != 2 || $regs_root eq "" || $gates_root eq ""} {
 epd_balance pclk_free apb_pclk_regs epd_gated_reference $regs_root $gates_root
 
 # Tie the supplies of the new clock cells
-# global_connect leaves dont_touch cells alone, so the trunk must be tied
+# global_connect skips dont_touch cells (ODB-0383), so the trunk must be tied
 # before it is marked. The routed top had 156 trunk supply pins on no net.
 global_connect
 
