@@ -83,8 +83,10 @@ set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[10]}]
 
 # Asynchronous resets
 # Each reset gets a zero delay on its own clock only so that every path from it has a start clock. The bounds below replace the budget.
-set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0.0 [get_ports apb_presetn]
+# The delay counts from the port itself, with no -reference_pin, since the bound below is from the port:
+# a reference pin would add its clock latency (about 4 ns) to every reset path that the bound times.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports apb_presetn]
 # rst_n and apb_presetn are asserted at any time and reach only reset synchronizers, so they get a bound instead of a budget.
 set_max_delay 10.0 -ignore_clock_latency -from $resets
 # The synchronizers take care of release, so no hold check applies from the reset pins.

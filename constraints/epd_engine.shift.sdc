@@ -75,8 +75,10 @@ set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
 
 # Asynchronous resets
 # Each reset gets a zero delay on its own clock only so that every path from it has a start clock. The bounds below replace the budget.
-set_input_delay {*}$clk_outside 0.0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0.0 [get_ports apb_presetn]
+# The delay counts from the port itself, with no -reference_pin, since the bound below is from the port:
+# a reference pin would add its clock latency (about 4 ns) to every reset path that the bound times.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock pclk 0.0 [get_ports apb_presetn]
 # The tester drives rst_n and apb_presetn straight to the flops through the scan_mode bypass, at any time between shifts.
 set_max_delay 10.0 -ignore_clock_latency -from $resets
 # Release is not timed against either clock, since the clocks stop around a reset change.

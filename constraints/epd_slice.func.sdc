@@ -34,24 +34,34 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Budgets
+# The -max budgets are the top's share of the cycle as flat timing of both
+# routed levels measured it at the slow corner (scripts/port_budget.tcl on the
+# layouts of run r9), plus 0.2 ns, rounded up to 0.1 ns. The worst shares were
+# 3.79 ns for the registered inputs, 1.46 ns for the registered outputs,
+# 4.93 ns for rst_n, 7.68 ns for line_start and 7.51 ns for the drive codes.
+# Hold budgets stay at zero: every boundary path held at least 0.082 ns in
+# flat timing at the fast corner.
+
 # Top registers on both sides
-set_input_delay {*}$outside -max 3.0 $registered_inputs
+set_input_delay {*}$outside -max 4.0 $registered_inputs
 set_input_delay {*}$outside -min 0.0 $registered_inputs
-set_output_delay {*}$outside -max 3.0 $registered_outputs
+set_output_delay {*}$outside -max 1.7 $registered_outputs
 set_output_delay {*}$outside -min 0.0 $registered_outputs
 
 # Reset from the top reset register and its scan bypass mux
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 5.2 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Panel strobe and drive codes
-set_input_delay {*}$outside -max 7.7 [get_ports line_start]
+set_input_delay {*}$outside -max 7.9 [get_ports line_start]
 set_input_delay {*}$outside -min 0.0 [get_ports line_start]
-set_output_delay {*}$outside -max 7.7 $panel_outputs
+set_output_delay {*}$outside -max 7.8 $panel_outputs
 set_output_delay {*}$outside -min 0.0 $panel_outputs
 
 # Scan ports, left free so that the flow also repairs shift paths
-set_input_delay {*}$outside -max 3.0 $scan_inputs
+# The inputs take the registered inputs' budget, since the top drives them from its own chains.
+set_input_delay {*}$outside -max 4.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 3.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs

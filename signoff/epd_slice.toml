@@ -32,12 +32,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement"
 
-# Ports registered on both sides leave the top about 3 ns of the cycle.
+# Port budgets, rebudgeted once from flat timing of both routed levels
+# (scripts/port_budget.tcl on the layouts of run r9): the top's worst share at
+# the slow corner plus 0.2 ns. The entry for "*" holds the least of them,
+# since a named entry can only tighten it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 1.7]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -45,27 +48,42 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.2]
 
-# Panel strobe in and drive codes out: 6.5 ns at the panel plus 1.2 ns at the top
+# Panel strobe in and drive codes out: 6.5 ns at the panel plus the top's route
 [[timing.port]]
 name = ["line_start"]
 modes = ["func"]
-input_ns = [0.0, 7.7]
+input_ns = [0.0, 7.9]
 
 [[timing.port]]
 name = ["drive*"]
 modes = ["func"]
-output_ns = [0.0, 7.7]
+output_ns = [0.0, 7.8]
 
-# Shift runs at 40 ns, a quarter of it at the top
+# Shift runs at 40 ns; the panel ports keep the top's 16 ns shift budget at its pads
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 1.7]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["line_start"]
+modes = ["shift"]
+input_ns = [0.0, 17.4]
+
+[[timing.port]]
+name = ["drive*"]
+modes = ["shift"]
+output_ns = [0.0, 17.3]
 
 # The slice's reset comes from the top's scan bypass, so its own scan_mode pin
 # only completes the port list that the top and the test program share.

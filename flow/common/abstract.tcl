@@ -29,7 +29,11 @@ if {[info exists ::env(EPD_SPEF)]} {
   set_propagated_clock [all_clocks]
   puts "abstract: wrote $::env(EPD_SPEF) at $::env(EPD_RC_FACTOR) times the nominal RC"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The flow's layer RC, fitted to the sign-off extraction, at this corner
+  if {![info exists ::env(EPD_RC_CORNER)]} {
+    set ::env(EPD_RC_CORNER) [expr {[info exists ::env(EPD_CORNER)] ? $::env(EPD_CORNER) : "slow"}]
+  }
+  source [file join [file dirname [info script]] layer_rc.tcl]
   estimate_parasitics -placement
   if {[info exists ::env(EPD_CLOCK_TREE)]} {
     set_propagated_clock [all_clocks]

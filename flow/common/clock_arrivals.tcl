@@ -11,7 +11,11 @@ if {[info exists ::env(EPD_SPEF)] && $::env(EPD_SPEF) ne ""} {
   read_spef $::env(EPD_SPEF)
   set parasitics "read from $::env(EPD_SPEF)"
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The flow's layer RC, fitted to the sign-off extraction, at this corner
+  if {![info exists ::env(EPD_RC_CORNER)]} {
+    set ::env(EPD_RC_CORNER) [expr {[info exists ::env(EPD_CORNER)] ? $::env(EPD_CORNER) : "slow"}]
+  }
+  source [file join [file dirname [info script]] layer_rc.tcl]
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]

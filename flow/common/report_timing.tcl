@@ -5,7 +5,11 @@ foreach lib $::env(EPD_LIBS) {
 }
 read_db $::env(EPD_ODB)
 read_sdc $::env(EPD_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's layer RC, fitted to the sign-off extraction, at this corner
+if {![info exists ::env(EPD_RC_CORNER)]} {
+  set ::env(EPD_RC_CORNER) [expr {[info exists ::env(EPD_CORNER)] ? $::env(EPD_CORNER) : "slow"}]
+}
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 set report [open $::env(EPD_REPORT) w]

@@ -30,6 +30,10 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 # Corners for repair and reports
 export CORNERS = slow fast
 
+# Layer RC fitted to the sign-off extraction of both routed levels (flow/rc), in
+# place of the platform's, whose Metal5 capacitance is 40% of the extracted value
+export LAYER_PARASITICS_FILE = $(EPD_ROOT)/flow/common/layer_rc.tcl
+
 # Synthesis
 # The slice's own units are left out, so that epd_slice stays a black box
 # taken from its Liberty view.
@@ -116,7 +120,11 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export EPD_TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.08
-export SETUP_SLACK_MARGIN = 0.0
+# Margins for what detailed routing adds over the global routes: the fitted
+# layer RC leaves a median error of 11% per net (flow/common/layer_rc.tcl).
+export SETUP_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 
 # Routing
 export FASTROUTE_TCL = $(EPD_FLOW_DIR)/fastroute.tcl

@@ -58,7 +58,7 @@ $(SLICE_STAMPS)/synth.sha256: FORCE
 
 $(SLICE_STAMPS)/floorplan.sha256: $(SLICE_STAMPS)/synth.sha256 FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_TARGETS) $(COMMON)/targets.py $(COMMON)/tracks.tcl \
-	  $(COMMON)/fastroute.tcl $(addprefix $(SLICE_CONFIG)/,outline.tcl geometry.tcl floorplan.tcl scan.tcl pdn.tcl)
+	  $(COMMON)/fastroute.tcl $(COMMON)/layer_rc.tcl $(addprefix $(SLICE_CONFIG)/,outline.tcl geometry.tcl floorplan.tcl scan.tcl pdn.tcl)
 
 $(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/pins.tcl $(COMMON)/connect_supplies.tcl $(SLICE_CONFIG)/scan_stitch.tcl \

@@ -24,6 +24,10 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
 
+# Layer RC fitted to the sign-off extraction of both routed levels (flow/rc), in
+# place of the platform's, whose Metal5 capacitance is 40% of the extracted value
+export LAYER_PARASITICS_FILE = $(EPD_COMMON_DIR)/layer_rc.tcl
+
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
@@ -65,7 +69,11 @@ export POST_DETAIL_PLACE_TCL = $(EPD_COMMON_DIR)/connect_supplies.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Margins for what detailed routing adds over the global routes: the fitted
+# layer RC leaves a median error of 11% per net (flow/common/layer_rc.tcl).
+export SETUP_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 
 # Reports
 export SKIP_REPORT_METRICS = 1
