@@ -337,9 +337,19 @@ module frame_port #(
       bank_bm[2*pixel +: 2] = {2{bm_q[pixel]}};
   end
 
+  // The checks start once the block has been in reset at a clock edge. Until
+  // the top's reset reaches a slice, its registers keep their power-up values.
+  // The flag has no loads in synthesis, which removes it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Check frame bank traffic
-  a_no_drop: assert property (@(posedge clk) disable iff (!rst_n) !(pend_valid_q && emit_low && emit_high));
-  a_fill_alone: assert property (@(posedge clk) disable iff (!rst_n) !(fill_busy && (lane_valid_q || pend_valid_q)));
-  a_gray_ready: assert property (@(posedge clk) disable iff (!rst_n) !taken_now || pf_ready_q || pf_done);
+  a_no_drop: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(pend_valid_q && emit_low && emit_high));
+  a_fill_alone: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(fill_busy && (lane_valid_q || pend_valid_q)));
+  a_gray_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !taken_now || pf_ready_q || pf_done);
 
 endmodule

@@ -416,20 +416,30 @@ module state_rmw #(
     end
   end
 
+  // The checks start once the block has been in reset at a clock edge. Until
+  // the top's reset reaches a slice, its registers keep their power-up values.
+  // The flag has no loads in synthesis, which removes it.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // Check bank traffic
   assign start_pin_addr = addr_q[start_bank];
 
   for (genvar bank = 0; bank < 3; bank++) begin : g_check
-    a_no_read_write: assert property (@(posedge clk) disable iff (!rst_n) !(bank_ren[bank] && bank_wen[bank]));
+    a_no_read_write: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(bank_ren[bank] && bank_wen[bank]));
   end
 
-  a_preloaded: assert property (@(posedge clk) disable iff (!rst_n) !start_now || (start_pin_addr == start_addr));
-  a_load_idle: assert property (@(posedge clk) disable iff (!rst_n) !(load_valid && (post_valid_q || held_valid_q || sched_next || start_now || start_pending_q)));
+  a_preloaded: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !start_now || (start_pin_addr == start_addr));
+  a_load_idle: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(load_valid && (post_valid_q || held_valid_q || sched_next || start_now || start_pending_q)));
 
   // Check the first read by edge 2 and the write-back by 5 cycles
-  a_held_row_starts: assert property (@(posedge clk) disable iff (!rst_n) !start_pending_q || start_now);
-  a_held_row_clear: assert property (@(posedge clk) disable iff (!rst_n) !(start_now && start_pending_q && wen_q[start_bank]));
-  a_held_write_clear: assert property (@(posedge clk) disable iff (!rst_n) !(held_valid_q && read_next[held_bank_q]));
-  a_single_pending: assert property (@(posedge clk) disable iff (!rst_n) !(taken_now && start_pending_q));
+  a_held_row_starts: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !start_pending_q || start_now);
+  a_held_row_clear: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(start_now && start_pending_q && wen_q[start_bank]));
+  a_held_write_clear: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(held_valid_q && read_next[held_bank_q]));
+  a_single_pending: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(taken_now && start_pending_q));
 
 endmodule
