@@ -51,7 +51,10 @@ module wave_table (
     wave_wen     <= access & access_write;
     wave_ren     <= ~(access & access_write);
     wave_address <= copying ? {copy_band_held, copy_index} : access_address;
-    wave_din     <= access_data;
+    // Load the write data only on an access, which follows the synchronized
+    // request, so that the held pclk data is never sampled while it changes.
+    if (access)
+      wave_din <= access_data;
     read_data    <= wave_dout;
   end
 

@@ -138,7 +138,8 @@ TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_SDC) $
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/antennas.tcl $(TOP_DIR)/fastroute.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb
-TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/eco.tcl $(TOP_ROOT)/flow/common/routed_eco.tcl \
+                   $(TOP_ROOT)/flow/common/timing_eco.tcl
 TOP_GDS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_DIR)/views.tcl
 
@@ -202,10 +203,13 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 	test -s $(TOP_RESULTS)/5_route.odb
 	touch $@
 
-# Final database, then the GDS with the slice and SRAM layouts merged
+# Fill, the ECO on the routed database (flow/common/routed_eco.tcl), the final
+# database, then the GDS with the slice and SRAM layouts merged
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum
-	@echo "top: final database"
-	$(call TOP_TIME,final report) $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@echo "top: ECO and final database"
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(call TOP_TIME,routed ECO) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(call TOP_TIME,final report) $(TOP_ORFS) do-6_final.sdc do-6_report
 	test -s $(TOP_RESULTS)/6_final.odb
 	touch $@
 

@@ -12,25 +12,29 @@ proc slice_grt_slack {title} {
   close $report
 }
 
+# Legalize the repair's cells and route the whole block again. An incremental
+# route after repair_design ended with 93 gcells one track over at the west
+# edge (GRT-0116), where it runs no overflow iterations; a whole global route
+# takes 16 s here and clears them.
+proc slice_route_again {tag} {
+  detailed_placement -max_displacement {1000 400}
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$tag.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
+
 file delete $::env(REPORTS_DIR)/5_1_grt_timing.rpt
 estimate_parasitics -global_routing
 slice_grt_slack "Before repair, parasitics from the global routes, propagated clocks"
 
 # Repair slew, capacitance and fanout, then setup and hold
 # This runs ahead of the antenna repair, because repair_timing after it
-# stopped with EST-0104 on the diode nets. Each repair is followed by an
-# incremental route of the nets that it or the legalization touched.
+# stopped with EST-0104 on the diode nets. Each repair is followed by
+# legalization and a whole global route.
 repair_design_helper
-global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
+slice_route_again post_repair_design
 
 repair_timing_helper
-global_route -start_incremental
-detailed_placement -max_displacement {1000 400}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
+slice_route_again post_repair_timing
 slice_grt_slack "After repair"
 
 # Repair antennas with a margin on the ratio

@@ -1,0 +1,3 @@
+# Routed top ECO, as in the slice: timing and electrical repair against
+# extracted parasitics, then the antenna faults that routing left
+source [file join [file dirname [info script]] .. common routed_eco.tcl]
