@@ -103,6 +103,7 @@ module epd_engine (
   logic [15:0][8:0]  rect_y0;
   logic [15:0][8:0]  rect_y1;
   logic              update_busy;
+  logic              update_busy_held;
   logic              update_busy_sync;
   logic              fill_running;
   logic              fill_running_sync;
@@ -173,10 +174,21 @@ module epd_engine (
     .request_sync     (request_sync)
   );
 
+  // The busy level crosses from a register of its own: the sequencer's
+  // state != STATE_IDLE could pulse low while two state bits change at once
+  // (PREPARE to WAIT_FRAME), and pclk could take that pulse as the update's
+  // end. The request unit keeps the unregistered level.
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n)
+      update_busy_held <= 1'b0;
+    else
+      update_busy_held <= update_busy;
+  end
+
   epd_sync u_update_sync (
     .clk   (apb_pclk),
     .rst_n (pclk_rst_n),
-    .d     (update_busy),
+    .d     (update_busy_held),
     .q     (update_busy_sync)
   );
 

@@ -41,16 +41,7 @@ module sequencer (
   logic   running;
 
   assign running     = state == STATE_RUN;
-
-  // Busy level for the status crossing into pclk, from a register of its own:
-  // state != STATE_IDLE could pulse low while two state bits change at once
-  // (PREPARE to WAIT_FRAME), and pclk could take that pulse as the update's end.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      update_busy <= 1'b0;
-    else
-      update_busy <= state != STATE_IDLE;
-  end
+  assign update_busy = state != STATE_IDLE;
 
   // Sample the strobes and count rows; a line strobe in the same cycle as
   // a frame strobe takes its row first

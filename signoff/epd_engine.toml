@@ -54,6 +54,17 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
+# APB inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses; the interface specification ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "apb_regs starts a transfer in the setup phase, when psel is high and address, direction and data are valid, and ends it with a registered pready that can first be 1 in the access phase, so penable adds nothing to its decisions"
+
 # Kit SRAMs: the slices' banks, the overlay buffers and the waveform table
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -118,7 +129,7 @@ reason = "clk registers held while acknowledge is high, read in pclk only after 
 # Status levels into pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["update_busy", "fill_running", "load_open"]
+from = ["update_busy_held", "fill_running", "load_open"]
 reason = "single-bit status levels of the clk domain, read by the APB status register"
 
 [[crossing]]
