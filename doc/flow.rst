@@ -244,52 +244,153 @@ Every port budget counts from the mean clock arrival at the slice registers
 for hold, with 5% derates early and late on cells and nets. Every input is
 driven by ``sg13g2_buf_4`` and every output has a load of 10 fF.
 
-Ports registered on both sides give the top about 3 ns, which covers the top
-register, its route across the top and the clock offset between the levels,
-and leave the slice 10 - 0.3 - 3.0 = 6.7 ns. ``line_start`` and ``drive`` run
-straight between the panel pins and the slice, so their outside delay is the
-panel's 6.5 ns plus 1.2 ns at the top (port buffer and route about 0.8 ns, and
-0.4 ns of clock offset between the levels). That leaves the slice
-10 - 0.3 - 7.7 = 2.0 ns.
+The first budgets were planned figures: 3 ns for ports registered on both
+sides, 4 ns for ``rst_n``, and the panel's 6.5 ns plus 1.2 ns at the top for
+``line_start`` and ``drive``. They were set again once from flat timing of
+both routed levels (run r9): ``scripts/port_budget.tcl`` reads the flat
+design as ``scripts/flat_timing.tcl`` does and takes, for each port of each
+slice, the top's share of the cycle, that is the latest arrival at the
+slice's input less the slice's mean register clock arrival, or for an output
+the period plus that mean less the latest required time. Each budget is the
+worst share of its group over the four slices plus 0.2 ns, rounded up to
+0.1 ns. Hold budgets stay at 0, since every boundary path held at least
+0.082 ns at the fast corner in the same run.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Mode
+     - Worst share in r9 (ns)
      - Max delay (ns)
      - Min delay (ns)
      - Slice share (ns)
-   * - registered inputs and outputs, ``scan_en``, ``scan_in``, ``scan_out``
+   * - registered inputs, ``scan_en``, ``scan_in``
      - func
+     - 3.79 (``row_arm``)
+     - 4.0
+     - 0.0
+     - 5.7
+   * - registered outputs
+     - func
+     - 1.46 (``frame_early``)
+     - 1.7
+     - 0.0
+     - 8.0
+   * - ``scan_out``
+     - func
+     - not measured
      - 3.0
      - 0.0
      - 6.7
    * - ``rst_n`` (top register, scan bypass mux, route to four slices)
      - func
-     - 4.0
+     - 4.93
+     - 5.2
      - 0.0
-     - 5.7
+     - 4.5
    * - ``line_start``
      - func
-     - 7.7
+     - 7.68
+     - 7.9
      - 0.0
-     - 2.0
+     - 1.8
    * - ``drive[19:0]``, ``drive_valid``
      - func
-     - 7.7
+     - 7.51
+     - 7.8
      - 0.0
-     - 2.0
-   * - every port
+     - 1.9
+   * - registered inputs and outputs
      - shift (40 ns)
+     - 3.79 and 1.46
+     - 4.0 and 1.7
+     - 0.0
+     - 35.7 and 38.0
+   * - ``rst_n``
+     - shift
+     - 4.78
+     - 5.0
+     - 0.0
+     - 34.7
+   * - ``line_start``, ``drive``
+     - shift
+     - 17.18 and 17.01
+     - 17.4 and 17.3
+     - 0.0
+     - 22.3 and 22.4
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - not measured
      - 10.0
      - 0.0
      - 29.7
+
+The top bounds ``rst_n`` to every register at 10 ns from its port in shift
+mode, through the scan bypass. Its SDCs give both reset inputs a zero delay
+on their own clock with no ``-reference_pin``: with one, the reference pin's
+clock latency (about 4 ns) counted into every path that the bound times, and
+flat timing put the shift-mode reset paths into the slices at -2.634 ns.
 
 In ``func``, ``scan_mode`` is held at 0 by case analysis and ``scan_en`` is
 left free, so that the flow also repairs the shift paths. In ``shift``, both
 are held at 1. The budgets are repeated as ``[[timing.port]]`` entries in
 ``signoff/epd_slice.toml``.
+
+Layer RC
+--------
+
+Every step of the flow estimates wires with ``flow/common/layer_rc.tcl``
+(``LAYER_PARASITICS_FILE``, and the project's own timing scripts), not the
+platform's ``setRC.tcl``. The platform's values put 30% (slice) and 43% (top)
+less wire capacitance on the routed nets of run r9 than the sign-off
+extraction, and 60% less on Metal5, so both levels met setup at global route
+and missed it by 2.45 ns (slice) and 1.48 ns (top) once extracted.
+
+``make -C flow layer-rc`` rebuilds the file from the last whole sign-off run
+of each level: ``flow/rc/rc_lengths.tcl`` writes, for every routed net, its
+length on each layer (from the detailed routes) with the wire capacitance
+and resistance of the sign-off SPEF at each corner, and
+``flow/rc/fit_layer_rc.py`` fits capacitance per um of each layer by least
+squares over the signal nets of both levels, and resistance per um over the
+two-pin nets. The clock wire gets the clock nets' average, and the vias the
+sign-off extraction's resistance per cut. The committed file was fitted on
+the layouts of run r9 (23,843 nets of 20 um or more, median error 11% per
+net, 90th percentile 29%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance, slow / fast (fF/um)
+     - Platform (fF/um)
+     - Resistance (ohm/um)
+   * - Metal2
+     - 0.208 / 0.163
+     - 0.169
+     - 1.19
+   * - Metal3
+     - 0.191 / 0.150
+     - 0.183
+     - 0.97
+   * - Metal4
+     - 0.219 / 0.172
+     - 0.166
+     - 0.90
+   * - Metal5
+     - 0.218 / 0.171
+     - 0.086
+     - 0.82
+   * - TopMetal1
+     - 0.145 / 0.114
+     - not set
+     - 0.18
+
+Sign-off scales wire capacitance by 1.12 at the slow corner and 0.88 at the
+fast one and leaves resistance as extracted, so the fitted capacitance
+differs by corner and the resistance does not. The median error of 11% per
+net is covered by margins of 15% on capacitance and slew and 0.1 ns on setup
+in the repairs of both levels.
 
 Flow settings
 -------------

@@ -105,7 +105,11 @@ proc eco_repair_timing {} {
   detailed_placement
   check_placement
   set changed [eco_unroute_changed $before]
-  global_route -end_incremental
+  # Congestion is allowed here: the incremental route of the top's 1,825
+  # touched nets stopped with GRT-0232, and detailed routing settles what
+  # is left. The report keeps the figure.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
   filler_placement $::env(FILL_CELLS)
   global_connect
   return $changed
