@@ -797,14 +797,40 @@ faults of the same pass for the new TopMetal1 tracks (see Outline and Routing
 layers and tracks). On the 40% outline the route reached zero violations
 after 27 passes, and again after the antenna round (``runs/r8_slice_route.rst``).
 
-Two nets in lanes 6 and 7 still broke the antenna rule after that round
-(cumulative ratios 389 and 314 against 200). ``eco.tcl`` repairs them on the
-routed database as a stage of its own, between ``6_1_fill.odb`` and the final
-report. It takes the fill cells out, inserts diodes with
-``repair_antennas -ratio_margin 10``, puts the fill back and routes the
-touched nets again for at most ten passes, then stops with an error if any
-antenna fault or unrouted net is left. Its first version allowed 64 passes
-and spent 45 of them, each slower than the one before, on two faults.
+Routed ECO
+~~~~~~~~~~
+
+Both levels end with an ECO on the routed database, a stage of its own
+between ``6_1_fill.odb`` and the final report (``flow/common/routed_eco.tcl``
+with ``timing_eco.tcl``, called by each level's ``eco.tcl``):
+
+1. Extract the routed block as sign-off does: the kit's OpenRCX rules, the
+   sign-off's via resistance per cut, and the nominal SPEF written twice with
+   its capacitance unit scaled by 1.12 (slow) and 0.88 (fast), since sign-off
+   scales capacitance only. On the layouts of run r9 this gave sign-off's own
+   setup figures exactly (-2.451 ns slice, -1.483 ns top).
+2. Take the fill out and repair capacitance, slew, setup and hold against
+   those parasitics (``repair_design``, ``repair_timing -setup`` and
+   ``-hold`` with the flow's margins), then legalize.
+3. Destroy every signal and clock wire, route the block globally with the
+   level's ``FASTROUTE_TCL`` and the layer adjustments of its
+   ``PRE_GLOBAL_ROUTE_TCL``, and route it in detail from those guides to the
+   flow's end iteration. Keeping the untouched wires did not work here: a
+   detailed route in a new session of the routed database counted 290,000
+   to 430,000 violations in its first pass at both levels (the flow's own
+   first pass from no wires counts about 26,000 in the slice), and stopped
+   on wires to off-grid SRAM pins and ports whose access points it computed
+   anew (DRT-1010). Should it stop so, the nets that the messages name lose
+   their wires and the route runs again.
+4. Repair any antenna fault left (diodes with ``repair_antennas
+   -ratio_margin 10``, ten more passes), put the fill back, stop with an
+   error on any antenna fault or unrouted net, and extract again for the
+   closing figures (``6_1_eco_timing.rpt``).
+
+The antenna part was the first version of the slice's ECO: two nets in lanes
+6 and 7 broke the antenna rule after the router's antenna round (cumulative
+ratios 389 and 314 against 200), and its first version allowed 64 passes and
+spent 45 of them, each slower than the one before, on two faults.
 
 The fill is ``sg13g2_fill_{8,4,2,1}`` only, since the kit's decap cells can
 break M1.b. The final step writes ``6_final.odb``, the DEF, the

@@ -5,8 +5,7 @@
 # does (the kit's OpenRCX rules, sign-off's via resistance per cut, wire
 # capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
 # resistance unscaled), repair capacitance, slew, setup and hold against those
-# parasitics, and then route again only the nets whose pins were added,
-# removed or moved.
+# parasitics, and route the block again.
 
 # Via resistance per cut in ohms, as the sign-off extraction sets it
 set ::eco_via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
@@ -57,60 +56,95 @@ proc eco_report {title} {
   close $report
 }
 
-# Pins and placement of every net, to find the nets that a repair touched
-proc eco_net_snapshot {} {
-  set snapshot [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set type [$net getSigType]
-    if {$type eq "POWER" || $type eq "GROUND"} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    dict set snapshot [$net getName] [lsort $pins]
-  }
-  return $snapshot
-}
-
-# Destroy the wires of nets whose pins differ from the snapshot
-proc eco_unroute_changed {before} {
-  set after [eco_net_snapshot]
-  set block [ord::get_db_block]
-  set changed 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-  puts "eco: $changed nets changed and are routed again"
-  return $changed
-}
-
-# Repair against the extracted parasitics, then route the touched nets.
+# Repair against the extracted parasitics, then route the whole block again.
 # Fill cells come out first, so that new and resized cells find sites.
+#
+# A detailed route in a new session of a routed database did not route
+# incrementally here: with the repaired nets' wires destroyed and the rest
+# kept, its first pass counted 290,000 to 430,000 violations at both levels,
+# against 26,000 for the flow's own first pass from no wires, and stopped on
+# wires to off-grid SRAM pins and ports whose access points it computed anew
+# (DRT-1010). So every signal wire is destroyed, the block is routed globally
+# with the flow's layer settings, and detailed routing starts from the guides
+# as in the flow. Only the repair's cells differ from the flow's route.
 proc eco_repair_timing {} {
   eco_extract before
   eco_report "Routed, extracted"
-  set before [eco_net_snapshot]
   remove_fillers
-  global_route -start_incremental
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
   detailed_placement
   check_placement
-  set changed [eco_unroute_changed $before]
-  # Congestion is allowed here: the incremental route of the top's 1,825
-  # touched nets stopped with GRT-0232, and detailed routing settles what
-  # is left. The report keeps the figure.
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  return $changed
+  eco_unroute_all
+  eco_global_route
+}
+
+# Destroy every signal and clock wire
+proc eco_unroute_all {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: the wires of $count nets were destroyed"
+}
+
+# Global route with the flow's layers and adjustments: the level's
+# FASTROUTE_TCL, then the adjustments of its PRE_GLOBAL_ROUTE_TCL, whose other
+# steps (antenna cells at the inputs) have already been done
+proc eco_global_route {} {
+  source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    set stream [open $::env(PRE_GLOBAL_ROUTE_TCL)]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "set_global_routing_layer_adjustment *" $line]} {
+        puts "eco: $line"
+        eval $line
+      }
+    }
+    close $stream
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+# Detailed route that survives wires it cannot read back
+# Should detailed_route stop on a wire that it cannot read back (DRT-1010),
+# the messages name the nets: their wires are destroyed and the route runs
+# again.
+proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error $message
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 982 "eco: detailed_route named net $name, which the database does not hold"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: detailed_route stopped on [llength $names] nets that it could not read back (DRT-1010); their wires are destroyed and the route runs again"
+  }
+  utl::error FLW 983 "eco: detailed_route still stopped after five attempts"
 }
