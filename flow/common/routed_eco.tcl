@@ -17,8 +17,10 @@ eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_i
 set faults [check_antennas]
 puts "eco: $faults nets with antenna faults"
 if {$faults > 0} {
+  # As in the flow's own antenna round: repair_antennas places the diodes
+  # itself. A detailed_placement here moved routed cells, and the next
+  # route stopped on their open pins (DRT-0206).
   repair_antennas -iterations 3 -ratio_margin 10
-  detailed_placement
   check_placement
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_antenna_drc.rpt -droute_end_iter 10 -verbose 1
 }

@@ -78,6 +78,11 @@ proc eco_repair_timing {} {
   check_placement
   eco_unroute_all
   eco_global_route
+  # Diodes from the global routes, as in the flow, so that the detailed
+  # route leaves fewer antenna faults: after the top's first ECO route, 67
+  # nets broke the rule.
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement
 }
 
 # Destroy every signal and clock wire
