@@ -13,13 +13,17 @@ set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::
 eco_repair_timing
 eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
 
-# Repair the antenna faults left, before the fill goes back
-set faults [check_antennas]
-puts "eco: $faults nets with antenna faults"
-if {$faults > 0} {
-  # As in the flow's own antenna round: repair_antennas places the diodes
-  # itself. A detailed_placement here moved routed cells, and the next
-  # route stopped on their open pins (DRT-0206).
+# Repair the antenna faults left, before the fill goes back, in up to three
+# rounds: after the top's first round two nets still broke the rule.
+# repair_antennas places the diodes itself, as in the flow's own round. A
+# detailed_placement here moved routed cells, and the next route stopped on
+# their open pins (DRT-0206).
+for {set round 1} {$round <= 3} {incr round} {
+  set faults [check_antennas]
+  puts "eco: antenna round $round, $faults nets with antenna faults"
+  if {$faults == 0} {
+    break
+  }
   repair_antennas -iterations 3 -ratio_margin 10
   check_placement
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_antenna_drc.rpt -droute_end_iter 10 -verbose 1

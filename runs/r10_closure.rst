@@ -1,0 +1,106 @@
+Fitted wire RC, port rebudget and routed ECO
+============================================
+
+Both levels were rebuilt from synthesis after four changes, each found in the
+sign-off of run r9:
+
+- The flow's layer RC (``flow/common/layer_rc.tcl``) is fitted to the
+  sign-off extraction of the r9 layouts. The platform's values put 30%
+  (slice) and 43% (top) less capacitance on the routed nets, and 60% less
+  on Metal5, which is why both levels met setup at global route in r9 and
+  missed it by 2.45 ns and 1.48 ns once extracted.
+- The slice port budgets are the top's shares measured in flat timing of r9
+  (``scripts/port_budget.tcl``) plus 0.2 ns, and the top's reset inputs
+  count from their ports.
+- Three RTL changes after the freeze at ``69b658b``: the slice's assertions
+  start after its first reset (no netlist change; the top's gate-level runs
+  stopped on them from every random start), ``update_busy`` crosses into
+  ``pclk`` from a register of its own (``update_busy_held``), and the
+  waveform SRAM's data register loads only on an access. The last two were
+  found by sign-off's crossing check.
+- A routed ECO at both levels (``flow/common/routed_eco.tcl``).
+
+Fit of the layer RC
+-------------------
+
+``make -C flow layer-rc`` on the sign-off data of r9 (the SPEF of each corner
+and the routed lengths per layer of each net):
+
+.. code-block:: text
+
+   fit_layer_rc: slow  Metal2         928020 um  0.2075 fF/um  1.1881 ohm/um
+   fit_layer_rc: slow  Metal3        1403189 um  0.1912 fF/um  0.9744 ohm/um
+   fit_layer_rc: slow  Metal4         706044 um  0.2189 fF/um  0.8994 ohm/um
+   fit_layer_rc: slow  Metal5        1070754 um  0.2183 fF/um  0.8234 ohm/um
+   fit_layer_rc: slow  TopMetal1      157201 um  0.1454 fF/um  0.1818 ohm/um
+   fit_layer_rc: slow  signal average 0.2068 fF/um 1.4357 ohm/um; median error 11.1%
+
+The platform's ``setRC.tcl`` has 0.169, 0.183, 0.166 and 0.086 fF/um on
+Metal2 to Metal5 and nothing on TopMetal1.
+
+Port budgets from flat timing
+-----------------------------
+
+``scripts/port_budget.tcl`` on the sign-off netlists and SPEF of r9, slow
+corner (``build/scripts/port_budget/``):
+
+.. code-block:: text
+
+   port_budget: registered_inputs  worst share  3.788 ns at u_slice0/row_arm, budget with 0.2 ns margin 4.0 ns
+   port_budget: registered_outputs worst share  1.457 ns at u_slice2/frame_early, budget with 0.2 ns margin 1.7 ns
+   port_budget: reset              worst share  4.928 ns at u_slice0/rst_n, budget with 0.2 ns margin 5.2 ns
+   port_budget: line_start         worst share  7.679 ns at u_slice3/line_start, budget with 0.2 ns margin 7.9 ns
+   port_budget: panel_outputs      worst share  7.513 ns at u_slice2/drive[0], budget with 0.2 ns margin 7.8 ns
+
+In shift mode the same run gave 4.78 ns for ``rst_n`` and 17.18 ns and
+17.01 ns for ``line_start`` and the drive codes. The early sign-off of both
+placed levels passes its ``sdc``, ``constrained`` and ``exceptions`` checks
+with the new budgets.
+
+Slice
+-----
+
+.. code-block:: text
+
+   placed, ideal clocks:      setup -0.123 ns
+   clock tree (slow):         flops 2.180 to 2.478 ns, spread 0.298 ns; SRAM pins 0.076 to 0.116 ns ahead
+   global route, before repair: setup -1.905 ns, hold -0.328 ns slow, -0.285 ns fast
+   global route, after repair:  setup -0.149 ns, hold +0.100 ns slow, -0.087 ns fast
+   detailed route:            0 violations after the antenna round (50 minutes on 8 threads)
+   routed, extracted:         setup +0.039 ns, hold -0.058 ns fast, 4 slew and 7 capacitance misses
+
+The first global route after ``repair_design`` ended with 93 gcells one track
+over at the west edge (GRT-0116): the incremental route runs no overflow
+iterations. ``route_timing.tcl`` now routes the whole block again after each
+repair, which takes 16 s.
+
+Top
+---
+
+.. code-block:: text
+
+   placed, ideal clocks:      setup -0.011 ns
+   clock trunk:               built on the slice's clock-tree views, slice latency 2.110 ns (slow)
+   global route:              0 overflow
+   routed, extracted:         setup +0.273 ns, hold +0.043 ns fast, 0 slew and 2 capacitance misses
+
+Routed ECO
+----------
+
+The ECO's extraction reproduced sign-off's figures on the r9 layouts exactly
+(-2.451 ns slice, -1.483 ns top). Its first versions kept the untouched
+wires and routed only the repaired nets again, and each failed:
+
+- ``global_route -end_incremental`` on the top's 1,825 touched nets stopped
+  with GRT-0232.
+- ``detailed_route`` in a new session of the routed database stopped while
+  reading wires to off-grid SRAM pins and ports (DRT-1010), whose access
+  points it computes again; with those nets' wires destroyed too, its first
+  pass counted 290,000 (top) to 430,000 (slice) violations.
+- After a whole reroute, 67 of the top's nets broke the antenna rule, and
+  the ``detailed_placement`` after their repair moved routed cells, so the
+  next route stopped on open pins (DRT-0206).
+
+The ECO now destroys every signal wire after the repair, routes globally
+with the level's layer settings, repairs antennas on the global routes and
+routes in detail from the guides, as the flow does.
