@@ -114,6 +114,23 @@ clocks are propagated, and any driven net without parasitics fails the run.
 Without parasitics the clocks are ideal, so the figures are only estimates.
 The full path reports are written to ``build/scripts/flat_timing/``.
 
+Port budgets
+------------
+
+``scripts/port_budget.tcl`` is not one of the checks above: it measured the
+slice port budgets once from flat timing, as the flow's port budgets describe
+(doc/flow.rst, Port budgets). It reads the flat design as flat timing does,
+in functional mode by default (``FLAT_MODE=shift`` for the other), at the
+slow corner, and writes each slice port's share of the cycle to
+``build/scripts/port_budget/budgets_<mode>_slow.csv``. It fails when a port
+pattern matches no pin, a slice pin has no leaf pin inside the slice, or a
+group has no timed pin; its first run failed so, on the slices' hierarchical
+pins, which carry no timing.
+
+Run it from the project root with::
+
+    sta -no_init -no_splash -threads 4 -exit scripts/port_budget.tcl
+
 Clock report
 ------------
 

@@ -226,3 +226,26 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        on that copy as well.
      - Now: ``signoff`` gatesim from random starts (``+test=apb`` and
        ``+test=registers``).
+   * - 21
+     - ``update_busy`` was ``state != STATE_IDLE`` of the sequencer, two
+       state bits ORed straight into the ``pclk`` synchronizer. From
+       PREPARE to WAIT_FRAME both bits change, so the level could pulse low,
+       and ``pclk`` could take the pulse as the end of the update (a false
+       IRQ_DONE and a STATUS read as idle). Found by sign-off's crossing
+       check after the freeze.
+     - serious
+     - A ``clk`` register (``update_busy_held``) sits between the sequencer
+       and the synchronizer. The request unit keeps the unregistered level,
+       so its refusals are unchanged.
+     - Now: ``signoff`` crossings (synchroniser entry on
+       ``update_busy_held``) and the bench.
+   * - 22
+     - The waveform SRAM's data register sampled the held ``pclk`` request
+       data on every ``clk`` edge, also while the data changed, although the
+       SRAM wrote it only on an access. Found by sign-off's crossing check
+       after the freeze.
+     - minor
+     - The register loads only on an access, which follows the synchronized
+       request.
+     - Now: ``signoff`` crossings (qualified entry of the request data) and
+       the bench.

@@ -7,11 +7,22 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] timing_eco.tcl]
 file delete $::env(REPORTS_DIR)/6_1_eco_timing.rpt
 
-# Repair against the extracted routes and route the block again. The route
-# runs to the flow's own end iteration.
-set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-eco_repair_timing
-eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+# Timing and electrical repair against the extracted routes, then the whole
+# block routed again, only with EPD_ECO_TIMING=1. Both levels leave it off:
+# the whole route again ended worse than the flow's own route (run r10,
+# slice -0.876 ns against +0.039 ns, 15 slew and 8 capacitance misses
+# against 4 and 7; top -0.016 ns against +0.273 ns), so the levels keep the
+# flow's routes and their extracted figures are only reported here.
+# Fill cells come out first either way, so that repairs and diodes find sites.
+remove_fillers
+if {[info exists ::env(EPD_ECO_TIMING)] && $::env(EPD_ECO_TIMING)} {
+  set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+  eco_repair_timing
+  eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+} else {
+  eco_extract before
+  eco_report "Routed, extracted"
+}
 
 # Repair the antenna faults left, before the fill goes back, in up to three
 # rounds: after the top's first round two nets still broke the rule.

@@ -57,7 +57,8 @@ proc eco_report {title} {
 }
 
 # Repair against the extracted parasitics, then route the whole block again.
-# Fill cells come out first, so that new and resized cells find sites.
+# The caller takes the fill cells out first, so that new and resized cells
+# find sites.
 #
 # A detailed route in a new session of a routed database did not route
 # incrementally here: with the repaired nets' wires destroyed and the rest
@@ -70,7 +71,6 @@ proc eco_report {title} {
 proc eco_repair_timing {} {
   eco_extract before
   eco_report "Routed, extracted"
-  remove_fillers
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
