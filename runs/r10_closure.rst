@@ -101,6 +101,23 @@ wires and routed only the repaired nets again, and each failed:
   the ``detailed_placement`` after their repair moved routed cells, so the
   next route stopped on open pins (DRT-0206).
 
-The ECO now destroys every signal wire after the repair, routes globally
-with the level's layer settings, repairs antennas on the global routes and
-routes in detail from the guides, as the flow does.
+The next version destroyed every signal wire after the repair, routed
+globally with the level's layer settings, repaired antennas on the global
+routes and routed in detail from the guides, as the flow does. That ran
+clean, but ended worse than the flow's own route at both levels:
+
+.. code-block:: text
+
+   slice, flow's route:   setup +0.039 ns, hold -0.058 ns fast, 4 slew and 7 capacitance misses
+   slice, ECO's route:    setup -0.876 ns (TNS -14.852), hold +0.019 ns fast, 15 slew and 8 capacitance misses
+   top, flow's route:     setup +0.273 ns, hold +0.043 ns fast, 0 slew and 2 capacitance misses
+   top, ECO's route:      setup -0.016 ns (one endpoint), hold +0.063 ns fast, 0 slew and 2 capacitance misses
+
+So both levels keep the flow's routes, and the timing part of the ECO is
+left off (``EPD_ECO_TIMING=1`` turns it on). The stage reports the extracted
+figures and repairs what antenna faults the flow's router left: none at the
+top, one net in the slice. A route in a new session still stops on wires to
+off-grid SRAM pins and ports (DRT-1010), so the slice's antenna round routes
+those nets again. The 290,000 to 430,000 violations of the earlier versions
+most likely came from the legalization after the timing repair, which moved
+cells under wires of nets that were kept; this was not checked.

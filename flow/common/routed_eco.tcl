@@ -28,8 +28,10 @@ if {[info exists ::env(EPD_ECO_TIMING)] && $::env(EPD_ECO_TIMING)} {
 # rounds: after the top's first round two nets still broke the rule.
 # repair_antennas places the diodes itself, as in the flow's own round. A
 # detailed_placement here moved routed cells, and the next route stopped on
-# their open pins (DRT-0206).
-for {set round 1} {$round <= 3} {incr round} {
+# their open pins (DRT-0206). A route in a new session stops on the wires to
+# off-grid SRAM pins and ports (DRT-1010), so those nets are routed again.
+set antenna_rounds [expr {[info exists ::env(EPD_ECO_ANTENNA)] && !$::env(EPD_ECO_ANTENNA) ? 0 : 3}]
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set faults [check_antennas]
   puts "eco: antenna round $round, $faults nets with antenna faults"
   if {$faults == 0} {
@@ -37,6 +39,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   repair_antennas -iterations 3 -ratio_margin 10
   check_placement
+  if {$round == 1} {
+    eco_unroute_pin_nets
+  }
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_antenna_drc.rpt -droute_end_iter 10 -verbose 1
 }
 
@@ -44,8 +49,10 @@ for {set round 1} {$round <= 3} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 set faults [check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log]
-if {$faults > 0} {
+if {$faults > 0 && $antenna_rounds > 0} {
   utl::error FLW 970 "eco: $faults nets still break the antenna rule"
+} elseif {$faults > 0} {
+  utl::warn FLW 972 "eco: $faults nets break the antenna rule; with the repair off, sign-off's antenna check reports them"
 }
 if {![design_is_routed]} {
   utl::error FLW 971 "eco: the design has unrouted nets"

@@ -119,6 +119,37 @@ proc eco_global_route {} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
+# Destroy the wires of nets on macro pins and ports
+# A detailed route in a new session computes pin access again, and stopped
+# while reading back untouched wires that end on off-grid pins, the SRAMs'
+# and the block ports (DRT-1010, a diagonal step from the old wire end to the
+# new access point, at both levels). Such nets are routed again.
+proc eco_unroute_pin_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set type [$net getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit [expr {[llength [$net getBTerms]] > 0}]
+    if {!$hit} {
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: $count nets on macro pins or ports are routed again"
+  return $count
+}
+
 # Detailed route that survives wires it cannot read back
 # Should detailed_route stop on a wire that it cannot read back (DRT-1010),
 # the messages name the nets: their wires are destroyed and the route runs
