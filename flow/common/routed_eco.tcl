@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] timing_eco.tcl]
 file delete $::env(REPORTS_DIR)/6_1_eco_timing.rpt
 
 # Timing and electrical repair against the extracted routes, then the whole
-# block routed again, only with EPD_ECO_TIMING=1. Both levels leave it off:
+# block routed again (the extraction spoils the kept wires, see the end), only
+# with EPD_ECO_TIMING=1. Both levels leave it off:
 # the whole route again ended worse than the flow's own route (run r10,
 # slice -0.876 ns against +0.039 ns, 15 slew and 8 capacitance misses
 # against 4 and 7; top -0.016 ns against +0.273 ns), so the levels keep the
@@ -19,9 +20,6 @@ if {[info exists ::env(EPD_ECO_TIMING)] && $::env(EPD_ECO_TIMING)} {
   set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
   eco_repair_timing
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
-} else {
-  eco_extract before
-  eco_report "Routed, extracted"
 }
 
 # Repair the antenna faults left, before the fill goes back, in up to three
@@ -58,8 +56,12 @@ if {![design_is_routed]} {
   utl::error FLW 971 "eco: the design has unrouted nets"
 }
 
-# Timing as the repaired layout extracts
+# Write the database, then report timing as the layout extracts. The
+# extraction re-encodes every wire and drops the router's patch shapes
+# (44,186 in the slice of run r10, which sign-off then counted as 7,483
+# Metal2 minimum-area faults), so it must never run before a database is
+# written or routed again.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract after
 eco_report "After the ECO"
 file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_*.spef]
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
