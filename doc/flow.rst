@@ -802,30 +802,40 @@ Routed ECO
 
 Both levels end with an ECO on the routed database, a stage of its own
 between ``6_1_fill.odb`` and the final report (``flow/common/routed_eco.tcl``
-with ``timing_eco.tcl``, called by each level's ``eco.tcl``):
+with ``timing_eco.tcl``, called by each level's ``eco.tcl``). As the levels
+run it now, it takes the fill out, repairs the antenna faults that the
+router's own round left (up to three rounds of ``repair_antennas
+-ratio_margin 10`` and ten routing passes; off in the slice, see below),
+puts the fill back, stops with an error on an unrouted net, writes the
+database, and only then extracts it as sign-off does and reports setup, hold
+and electrical misses (``6_1_eco_timing.rpt``).
 
-1. Extract the routed block as sign-off does: the kit's OpenRCX rules, the
-   sign-off's via resistance per cut, and the nominal SPEF written twice with
-   its capacitance unit scaled by 1.12 (slow) and 0.88 (fast), since sign-off
-   scales capacitance only. On the layouts of run r9 this gave sign-off's own
-   setup figures exactly (-2.451 ns slice, -1.483 ns top).
-2. Take the fill out and repair capacitance, slew, setup and hold against
-   those parasitics (``repair_design``, ``repair_timing -setup`` and
-   ``-hold`` with the flow's margins), then legalize.
-3. Destroy every signal and clock wire, route the block globally with the
-   level's ``FASTROUTE_TCL`` and the layer adjustments of its
-   ``PRE_GLOBAL_ROUTE_TCL``, and route it in detail from those guides to the
-   flow's end iteration. Keeping the untouched wires did not work here: a
-   detailed route in a new session of the routed database counted 290,000
-   to 430,000 violations in its first pass at both levels (the flow's own
-   first pass from no wires counts about 26,000 in the slice), and stopped
-   on wires to off-grid SRAM pins and ports whose access points it computed
-   anew (DRT-1010). Should it stop so, the nets that the messages name lose
-   their wires and the route runs again.
-4. Repair any antenna fault left (diodes with ``repair_antennas
-   -ratio_margin 10``, ten more passes), put the fill back, stop with an
-   error on any antenna fault or unrouted net, and extract again for the
-   closing figures (``6_1_eco_timing.rpt``).
+The extraction uses the kit's OpenRCX rules and the sign-off's via
+resistance per cut, and writes the nominal SPEF twice with its capacitance
+unit scaled by 1.12 (slow) and 0.88 (fast), since sign-off scales
+capacitance only. On the layouts of run r9 it gave sign-off's own setup
+figures exactly (-2.451 ns slice, -1.483 ns top). It re-encodes every wire
+and drops the router's patch shapes: in run r10 the slice lost 44,186 of
+them, and sign-off's routing check counted 7,483 Metal2 minimum-area faults.
+So the ECO extracts only after the database is written, or before a whole
+reroute.
+
+With ``EPD_ECO_TIMING=1`` the ECO also repairs capacitance, slew, setup and
+hold against those parasitics, destroys every signal wire, routes the block
+globally with the level's ``FASTROUTE_TCL`` and the layer adjustments of its
+``PRE_GLOBAL_ROUTE_TCL``, repairs antennas on the global routes and routes in
+detail from the guides. Both levels leave it off: in run r10 the whole route
+again ended worse than the flow's own route (slice -0.876 ns against
++0.039 ns, top -0.016 ns against +0.273 ns). Its earlier versions kept the
+untouched wires and routed only the repaired nets again; they ran after the
+extraction above, which most likely caused their failures (detailed routing
+stopped on diagonal steps, DRT-1010, or counted 290,000 to 445,000
+violations). A repair that keeps the wires was not tried again on intact
+wires.
+
+In the slice the antenna repair is off (``EPD_ECO_ANTENNA=0``): its first
+attempts also ran after the extraction, and the one net that the flow's
+antenna round left stays for sign-off to report.
 
 The antenna part was the first version of the slice's ECO: two nets in lanes
 6 and 7 broke the antenna rule after the router's antenna round (cumulative

@@ -114,10 +114,13 @@ clean, but ended worse than the flow's own route at both levels:
    top, ECO's route:      setup -0.016 ns (one endpoint), hold +0.063 ns fast, 0 slew and 2 capacitance misses
 
 So both levels keep the flow's routes, and the timing part of the ECO is
-left off (``EPD_ECO_TIMING=1`` turns it on). The stage reports the extracted
-figures and repairs what antenna faults the flow's router left: none at the
-top, one net in the slice. A route in a new session still stops on wires to
-off-grid SRAM pins and ports (DRT-1010), so the slice's antenna round routes
-those nets again. The 290,000 to 430,000 violations of the earlier versions
-most likely came from the legalization after the timing repair, which moved
-cells under wires of nets that were kept; this was not checked.
+left off (``EPD_ECO_TIMING=1`` turns it on). The cause of the earlier
+failures showed up at sign-off: the ECO's extraction (OpenRCX) re-encodes
+every wire and drops the router's patch shapes. The slice's database lost
+all 44,186 of them (counted by opcode in the wire encoding of ``5_route.odb``
+and ``6_final.odb``), and sign-off's routing check counted 7,483 Metal2,
+1,460 Metal3 and 508 Metal4 minimum-area faults. Every ECO route above ran
+after that extraction, which most likely explains both the DRT-1010 stops
+and the violation counts; this was not tried again on intact wires. The ECO
+now writes its database before it extracts, and the slice's one antenna
+fault, which the flow's antenna round left, stays for sign-off to report.
