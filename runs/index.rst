@@ -217,6 +217,27 @@ and holds the main figures of the last recorded run of each level.
      - see the record
      - 540,356
 
+   * - :doc:`r10_closure`
+     - epd_slice
+     - ``cc6e633``, RTL ``065da8d``
+     - routed (fitted wire RC), GDS, whole sign-off (FAIL, 24 passed)
+     - +0.039
+     - 0
+     - -0.058 fast
+     - 0
+     - 0
+     - 420,077
+   * - :doc:`r10_closure`
+     - epd_engine
+     - ``cc6e633``, RTL ``065da8d``
+     - routed (fitted wire RC), GDS, whole sign-off
+     - TOP_WNS
+     - 0
+     - TOP_HOLDX
+     - 0
+     - TOP_DRCX
+     - TOP_AREA
+
 .. toctree::
    :hidden:
 
@@ -230,3 +251,4 @@ and holds the main figures of the last recorded run of each level.
    r7_top_strip
    r8_slice_route
    r9_signoff
+   r10_closure

@@ -124,3 +124,55 @@ after that extraction, which most likely explains both the DRT-1010 stops
 and the violation counts; this was not tried again on intact wires. The ECO
 now writes its database before it extracts, and the slice's one antenna
 fault, which the flow's antenna round left, stays for sign-off to report.
+
+Sign-off
+--------
+
+Whole ``signoff run --record`` of each level, the slice with 8 cores and the
+top with 12, one after the other:
+
+.. code-block:: text
+
+   SIGNOFF FAIL epd_slice (not signed off): 24 passed; failed: rtl, antenna, slack;
+     open: electrical
+   fail hold/func/fast_1p32V_m40C: -0.058295 ns, u_state_rmw/addr_q[2][3]$_DFF_P_/Q
+     to u_state2/u_macro/A_ADDR[3]; 3 of 7806 endpoints miss
+   fail nets: 1 nets break an antenna rule: u_drive_out/net14024 on Metal3 (ratio 267.33, at most 200.00)
+   slew: 4 pins over; worst u_state2/u_macro/A_REN 0.9799 ns (at most 0.5952)
+   capacitance: 7 pins over; worst g_lane[3].u_lane/finished_q$_DFF_P_/Q 332.3 fF (at most 300)
+
+The slice's setup passes at +0.039 ns, and DRC (0 markers), LVS, routing,
+grid, IR (0.079%), clocks (port skew 0.397 ns of 0.5, clock slew 131 ps),
+gate-level runs, mutants (29 of 30, 20 of 20) and coverage pass. Its ``rtl``
+step was killed for memory (Yosys at 25 GB while the run's other steps ran);
+run alone on the same data (``--only rtl``) it passes in 797 s.
+
+TOP_SIGNOFF
+
+Project checks
+--------------
+
+``make -f scripts/checks.mk`` on the sign-off data of both levels:
+
+.. code-block:: text
+
+   flat_timing: func   slow  setup      -0.101       -0.404
+   flat_timing: func   slow  setup  boundary in   worst    0.885 ns, panel_line_start -> u_slice3/u_strobe/line_q$_DFF_PN0_/D
+   flat_timing: func   slow  setup  boundary out  worst    1.881 ns, u_slice2/u_drive_out/drive[17]$_DFF_PN0_/Q -> panel_drive[57]
+   flat_timing: func   fast  hold       -0.090       -1.193
+   flat_timing: func   fast  hold   boundary in   worst   -0.087 ns, slice_row_mask[120]$_DFFE_PN0P_/Q -> u_slice2/u_state_rmw/mask_q[20]$_DFFE_PP_/D
+   flat_timing: shift  slow  setup  boundary in   worst    1.679 ns, rst_n -> u_slice2/u_drive_out/drive[5]$_DFF_PN0_/RESET_B
+   clock_report: func   slow  clk   flops           13092    3.090    4.152    1.062
+   clock_report: func   slow  clk   top.flops        3204    3.090    3.452    0.362
+   clock_report: func   slow  clk   u_slice2.flops   2472    3.554    4.152    0.598
+   hold_buffers: whole design 58161 of 2229185 um2, 2.61%
+   utilization: epd_slice 53.7% against 52%; epd_engine 29.5% against 52%
+
+The shift-mode reset paths into the slices, at -2.634 ns in r9, now leave
++1.679 ns: the top's reset inputs count from their ports. The spread of all
+``clk`` flops grew from 0.696 ns to 1.062 ns. The top's trunk is balanced to
+the slice's clock-tree views (2.11 ns), and the routed slices' registers
+arrive 0.3 to 0.45 ns later, so the one boundary hold miss (-0.087 ns into
+``u_slice2``, whose registers arrive 0.15 ns after the other slices') comes
+from that offset. The TopMetal2 spacing, four-state reset and hold-buffer
+checks pass.

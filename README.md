@@ -17,10 +17,30 @@ makes 19 SRAM macros in all.
 Both levels are routed to GDS and signed off in whole runs, which they do not
 pass yet. The table gives each target against the latest measured figure,
 with the run and commit that produced it. The layouts of run r10 were built
-from RTL `065da8d` with the flow at `SLICE_FLOW` (slice) and `TOP_FLOW` (top),
-10 threads for the slice and 6 for the top's route.
+from RTL `065da8d` with the flow at `cc6e633`: 8 threads
+for the slice's route and 10 for its final stage, 6 for the top's route and
+4 for its final stage.
 
-TABLE
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r10 |
+| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.039 ns; top TOP_SETUP; flat -0.101 ns (4 endpoints, inside the levels) | signoff slack of each level, r10; `scripts/flat_timing.tcl` |
+| Hold at the fast corner | 0 | slice -0.058 ns (3 endpoints into SRAM address pins); top TOP_HOLD; flat -0.090 ns | same runs |
+| Boundary paths between the top and the slices, flat | 0 | setup +0.885 ns in, +1.881 ns out (slow); hold -0.087 ns in (`slice_row_mask[120]` into `u_slice2`), +0.289 ns out (fast) | `scripts/flat_timing.tcl`, r10 |
+| Flop spread (skew) within a level | 0.4 ns | slice 0.598 ns slow, 0.372 ns fast (missed at the slow corner); top 0.362 ns slow, 0.154 ns fast | `scripts/clock_report.tcl`, flat, sign-off parasitics, r10 |
+| Flop spread across both levels | 0.4 ns | 1.062 ns slow, 0.721 ns fast (missed) | same |
+| Spread across both levels, SRAM clock pins included | 0.7 ns | 1.062 ns slow, 0.721 ns fast (missed) | same |
+| SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.074 ns slow, 0.045 ns fast | same |
+| Insertion delay to any flop or SRAM clock pin | 5.1 ns | 4.152 ns slow | same |
+| Hold buffers | under 10% of standard-cell area | slice 3.26%, top 0.62%, whole design 2.61% | `scripts/hold_buffers.py` on the routed databases, r10 |
+| Utilization (placed cells over free rows) | 52% starting figure | slice 53.7% (outline derived at 40%), top 29.5% (450 um strip) | `scripts/utilization.py` on the routed databases, r10 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top TOP_IR | signoff ir, r10 |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: TOP_PHYS | signoff of each level, r10 |
+| Antennas | clean | slice: 1 net (ratio 267 against 200); top: pass | signoff antenna, r10 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slice: 4 slew and 7 capacitance misses; top: TOP_ELEC | signoff electrical, r10 |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top TOP_CELLS | signoff size, r10 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top TOP_MUT | signoff mutants, r10 |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%, top TOP_COV | signoff coverage, r10 (also in CI) |
 
 RTL freeze: the RTL was frozen at `69b658b`. Three changes came after it,
 each found by sign-off: the slice's assertions start after its first reset
@@ -33,7 +53,49 @@ for `epd_engine`.
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed: the specification and interface (doc/), the reference model and its
+vectors, the RTL of both levels at full size, the testbench, constraints of
+both levels and modes, and both levels through routing, GDS and whole
+sign-off runs. In run r10 the slice passes 24 checks and the top TOP_PASSED,
+among them setup at both levels, which missed by 2.45 ns and 1.48 ns in r9:
+the flow now estimates wires with layer RC fitted to the sign-off extraction
+(`flow/common/layer_rc.tcl`, doc/flow.rst, Layer RC). The slice ports were
+rebudgeted once from flat timing (doc/flow.rst, Port budgets). The top's
+crossings, gate-level runs from random starts, unread APB inputs, grid and
+shift-mode reset recovery, all open after r9, pass.
+
+Open, each with its figure in `signoff/pending`:
+
+- Slice hold at the fast corner, -0.058 ns on 3 paths from
+  `u_state_rmw/addr_q[2]` into SRAM address pins, and in the slice 4 slew
+  misses (the `u_state2` SRAM's read and write enables, 0.98 ns against
+  0.595 ns) and 7 capacitance misses; at the top TOP_ELEC_OPEN. The flow
+  repairs them before detailed routing, and the routing leaves these. The
+  routed ECO's timing repair (`EPD_ECO_TIMING=1`) routes the whole block
+  again and ended worse than the flow's own route in r10, so it is off; a
+  repair that keeps the routed wires was not tried on intact wires (see
+  runs/r10_closure.rst).
+- One antenna fault in the slice, left by the flow's antenna round; the
+  ECO's antenna repair is off in the slice for the same reason.
+- The slice's `rtl` check was killed for memory inside the whole run; run
+  alone on the same data (`--only rtl`) it passes (797 s).
+- The top's mutant check: the tool's Yosys step is killed for memory at
+  about 42 GB, also with `-j 1`, so six survivors are not tried for
+  equivalence (24 of 30; `tool:` row).
+- The clock spread across both levels: 1.062 ns at the slow corner against
+  0.4 ns. The top balances its trunk to the slice's clock-tree views
+  (latency 2.11 ns), and the routed slices' registers arrive 0.3 to 0.45 ns
+  later than that, with a spread of 0.598 ns inside each slice; `u_slice2`
+  sits 0.15 ns behind the other three. The same offset gives the one
+  boundary hold miss in flat timing (-0.087 ns from the top's
+  `slice_row_mask` registers into `u_slice2`), which the top's own sign-off,
+  timed on the slice's abstract, does not see. Flat setup misses by
+  -0.101 ns inside the levels.
+- The top's `levels` check, which needs the slice's own passing run.
+- The slice's routed LEF obstructs its 9.6 um west margin while its wires
+  reach into it; the top is built and signed off on the clock-tree LEF, and
+  DRC of the merged GDS passes.
+
 
 runs/ records each run; runs/r10_closure.rst this one.
 
