@@ -230,13 +230,13 @@ and holds the main figures of the last recorded run of each level.
    * - :doc:`r10_closure`
      - epd_engine
      - ``cc6e633``, RTL ``065da8d``
-     - routed (fitted wire RC), GDS, whole sign-off
-     - TOP_WNS
+     - routed (fitted wire RC), GDS, whole sign-off (OPEN, 27 passed)
+     - +0.273
      - 0
-     - TOP_HOLDX
+     - +0.014
      - 0
-     - TOP_DRCX
-     - TOP_AREA
+     - 0
+     - 548,876
 
 .. toctree::
    :hidden:

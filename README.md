@@ -24,8 +24,8 @@ for the slice's route and 10 for its final stage, 6 for the top's route and
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r10 |
-| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.039 ns; top TOP_SETUP; flat -0.101 ns (4 endpoints, inside the levels) | signoff slack of each level, r10; `scripts/flat_timing.tcl` |
-| Hold at the fast corner | 0 | slice -0.058 ns (3 endpoints into SRAM address pins); top TOP_HOLD; flat -0.090 ns | same runs |
+| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.039 ns; top +0.273 ns; flat -0.101 ns (4 endpoints, inside the levels) | signoff slack of each level, r10; `scripts/flat_timing.tcl` |
+| Hold at the fast corner | 0 | slice -0.058 ns (3 endpoints into SRAM address pins); top +0.014 ns; flat -0.090 ns | same runs |
 | Boundary paths between the top and the slices, flat | 0 | setup +0.885 ns in, +1.881 ns out (slow); hold -0.087 ns in (`slice_row_mask[120]` into `u_slice2`), +0.289 ns out (fast) | `scripts/flat_timing.tcl`, r10 |
 | Flop spread (skew) within a level | 0.4 ns | slice 0.598 ns slow, 0.372 ns fast (missed at the slow corner); top 0.362 ns slow, 0.154 ns fast | `scripts/clock_report.tcl`, flat, sign-off parasitics, r10 |
 | Flop spread across both levels | 0.4 ns | 1.062 ns slow, 0.721 ns fast (missed) | same |
@@ -34,13 +34,13 @@ for the slice's route and 10 for its final stage, 6 for the top's route and
 | Insertion delay to any flop or SRAM clock pin | 5.1 ns | 4.152 ns slow | same |
 | Hold buffers | under 10% of standard-cell area | slice 3.26%, top 0.62%, whole design 2.61% | `scripts/hold_buffers.py` on the routed databases, r10 |
 | Utilization (placed cells over free rows) | 52% starting figure | slice 53.7% (outline derived at 40%), top 29.5% (450 um strip) | `scripts/utilization.py` on the routed databases, r10 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top TOP_IR | signoff ir, r10 |
-| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: TOP_PHYS | signoff of each level, r10 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.166% (IR split 0.232% VDD, 0.198% VSS of 2.5%) | signoff ir, r10 |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: 0 DRC markers, LVS and routing pass | signoff of each level, r10 |
 | Antennas | clean | slice: 1 net (ratio 267 against 200); top: pass | signoff antenna, r10 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slice: 4 slew and 7 capacitance misses; top: TOP_ELEC | signoff electrical, r10 |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top TOP_CELLS | signoff size, r10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top TOP_MUT | signoff mutants, r10 |
-| Lines and branches covered | 90% each | slice 98.9% and 98.1%, top TOP_COV | signoff coverage, r10 (also in CI) |
+| Slew, capacitance, fanout | Liberty and SDC limits | slice: 4 slew and 7 capacitance misses; top: 29 capacitance misses (worst `slice_row_mask[108]`, 392.5 fF against 300 fF) | signoff electrical, r10 |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r10 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top 24 and 20 (the tool's proof steps killed for memory) | signoff mutants, r10 |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%, top 99.3% and 98.6% | signoff coverage, r10 (also in CI) |
 
 RTL freeze: the RTL was frozen at `69b658b`. Three changes came after it,
 each found by sign-off: the slice's assertions start after its first reset
@@ -56,7 +56,7 @@ for `epd_engine`.
 Closed: the specification and interface (doc/), the reference model and its
 vectors, the RTL of both levels at full size, the testbench, constraints of
 both levels and modes, and both levels through routing, GDS and whole
-sign-off runs. In run r10 the slice passes 24 checks and the top TOP_PASSED,
+sign-off runs. In run r10 the slice passes 24 checks and the top 27 with no check failed (open: mutants, electrical, levels),
 among them setup at both levels, which missed by 2.45 ns and 1.48 ns in r9:
 the flow now estimates wires with layer RC fitted to the sign-off extraction
 (`flow/common/layer_rc.tcl`, doc/flow.rst, Layer RC). The slice ports were
@@ -69,7 +69,7 @@ Open, each with its figure in `signoff/pending`:
 - Slice hold at the fast corner, -0.058 ns on 3 paths from
   `u_state_rmw/addr_q[2]` into SRAM address pins, and in the slice 4 slew
   misses (the `u_state2` SRAM's read and write enables, 0.98 ns against
-  0.595 ns) and 7 capacitance misses; at the top TOP_ELEC_OPEN. The flow
+  0.595 ns) and 7 capacitance misses; at the top 29 capacitance misses on the `slice_row_mask` nets into the slices (worst 392.5 fF against 300 fF; the slices' routed views give their pins more capacitance than the clock-tree views that the top was built on). The flow
   repairs them before detailed routing, and the routing leaves these. The
   routed ECO's timing repair (`EPD_ECO_TIMING=1`) routes the whole block
   again and ended worse than the flow's own route in r10, so it is off; a
