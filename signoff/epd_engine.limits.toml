@@ -65,3 +65,11 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pass_cycles"
 max = 3100
+
+# Outline fixed at RTL freeze: four slices at their 52% outline side by side,
+# channels of at most 50 um, and the top's own cells at 52% of the free rows
+# around them, from the standard-cell area of the first routed top
+# (548,876 um2, which fills 29.5% of a 450 um north strip). About 2.1:1.
+[[goal]]
+figure = "die_area_um2"
+max = 9600000

@@ -25,3 +25,10 @@ uncertainty_ns = [0.05, 0.3]
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: the slice at 52% utilization of its free rows,
+# from the standard-cell area of the first routed slice (420,077 um2 at 53.7%
+# on 1,954,065 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 1980000
