@@ -58,9 +58,10 @@ mutants-top:
 	@echo "make: signoff mutants of epd_engine"
 	signoff run signoff/epd_engine.toml --only mutants --out $(SIGNOFF_OUT)/epd_engine.mutants
 
-# Both levels through placement, held to the floorplan and scan targets
+# Both levels through placement, held to the floorplan and scan targets. The
+# top reads the routed slice's committed views, so it needs no slice build.
 flow-placed:
-	$(MAKE) -C flow slice-place slice-check slice-abstract slice-cts slice-abstract-cts
+	$(MAKE) -C flow slice-place slice-check
 	EPD_ODB=$(SLICE_PLACED) openroad -no_init -no_splash -exit flow/common/check_supply.tcl
 	$(MAKE) -C flow top-place top-check
 	EPD_ODB=$(TOP_PLACED) openroad -no_init -no_splash -exit flow/common/check_supply.tcl

@@ -75,15 +75,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Hardened slice, placed four times
-# The LEF is the clock-tree view that the top was placed and routed with. The
-# routed slice's own view also obstructs its 9.6 um west margin, where its
-# wires end 7.5 um below the nearest top wire.
+# Hardened slice, placed four times, on the routed slice's committed views
 [[macro]]
 name = "epd_slice"
-lef = "build/flow/epd_slice/abstract_cts/epd_slice.lef"
+lef = "views/epd_slice/epd_slice.lef"
 gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
-lib = { slow = "build/flow/epd_slice/abstract/epd_slice_slow.lib", typical = "build/flow/epd_slice/abstract/epd_slice_typ.lib", fast = "build/flow/epd_slice/abstract/epd_slice_fast.lib" }
+lib = { slow = "views/epd_slice/epd_slice_slow.lib", typical = "views/epd_slice/epd_slice_typ.lib", fast = "views/epd_slice/epd_slice_fast.lib" }
 
 # Resets
 [[crossing]]

@@ -11,9 +11,8 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 # TOP_CORES=4 while the slice's own back end runs.
 TOP_CORES ?= 6
 
-# The top is implemented on the slice's views with its clock tree built, and
-# timed for sign-off on the routed slice's own views.
-TOP_SLICE_ABSTRACT ?= $(TOP_ROOT)/build/flow/epd_slice/abstract_cts
+# The top is implemented and signed off on the routed slice's committed views
+TOP_SLICE_ABSTRACT ?= $(TOP_ROOT)/views/epd_slice
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_DIR)/config.mk \
              WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) EPD_SLICE_ABSTRACT=$(TOP_SLICE_ABSTRACT)
 

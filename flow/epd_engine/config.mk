@@ -10,7 +10,7 @@ export PLATFORM = ihp-sg13g2
 # Slice abstract
 # block.mk passes the folder, which TOP_SLICE_ABSTRACT can point at a draft
 # view. Figures from such a run are not reported.
-EPD_SLICE_ABSTRACT ?= $(EPD_ROOT)/build/flow/epd_slice/abstract_cts
+EPD_SLICE_ABSTRACT ?= $(EPD_ROOT)/views/epd_slice
 export EPD_SLICE_LEF = $(EPD_SLICE_ABSTRACT)/epd_slice.lef
 
 # Top SRAMs
