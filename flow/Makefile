@@ -21,7 +21,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/$(1)/c
 .PHONY: help FORCE
 help:
 	@echo "slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-abstract slice-abstract-cts slice-check slice-early slice-runtimes"
-	@echo "slice-cts slice-grt slice-route slice-final slice-views slice-clock"
+	@echo "slice-cts slice-grt slice-route slice-final slice-views slice-views-commit slice-clock"
 
 FORCE:
 

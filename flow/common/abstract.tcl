@@ -24,6 +24,13 @@ if {[info exists ::env(EPD_LEF)]} {
   exit
 }
 
+# Write the netlist with physical cells and supply pins when asked
+if {[info exists ::env(EPD_NETLIST)]} {
+  write_verilog -include_pwr_gnd $::env(EPD_NETLIST)
+  puts "abstract: wrote $::env(EPD_NETLIST)"
+  exit
+}
+
 # Read the SDC without driving cells, which write_timing_model would fold into every arc
 set ::env(EPD_ABSTRACT) 1
 if {[info exists ::env(EPD_CLOCK_TREE)]} {

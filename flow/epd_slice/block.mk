@@ -20,7 +20,7 @@ SLICE_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SLICE_S
 SLICE_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_SRAM)_fast_1p32V_m55C.lib
 
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-timing slice-abstract slice-abstract-cts slice-check slice-early slice-runtimes \
-  slice-cts slice-grt slice-route slice-final slice-views slice-clock
+  slice-cts slice-grt slice-route slice-final slice-views slice-views-commit slice-clock
 slice-synth: $(SLICE_OUTLINE)
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-gpl: $(SLICE_RESULTS)/3_3_place_gp.odb
@@ -37,7 +37,8 @@ slice-clock: $(foreach corner,slow typ fast,$(SLICE_REPORTS)/clock_6_final_$(cor
 SLICE_VIEW_STAGE := $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),6_final,3_place)
 SLICE_VIEWS := $(SLICE_ABSTRACT)/epd_slice.lef $(foreach corner,slow typ fast,$(SLICE_ABSTRACT)/epd_slice_$(corner).lib)
 SLICE_ROUTED_VIEWS := $(SLICE_VIEWS) $(foreach corner,slow typ fast,$(SLICE_ABSTRACT)/epd_slice_$(corner).spef) \
-  $(SLICE_ABSTRACT)/epd_slice.v $(SLICE_ABSTRACT)/epd_slice.sdc
+  $(SLICE_ABSTRACT)/epd_slice.v $(SLICE_ABSTRACT)/epd_slice.physical.v \
+  $(foreach mode,func shift,$(SLICE_ABSTRACT)/epd_slice.$(mode).sdc)
 slice-abstract: $(SLICE_VIEWS)
 
 # Views of the slice with its clock tree built, from which the top is
@@ -47,6 +48,13 @@ SLICE_CTS_VIEWS := $(SLICE_CTS_ABSTRACT)/epd_slice.lef $(foreach corner,slow typ
 slice-abstract-cts: $(SLICE_CTS_VIEWS)
 slice-views: $(SLICE_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory -f $(FLOW)/Makefile $(SLICE_ROUTED_VIEWS)
+
+# Copy the routed slice's LEF and Liberty into views/, where the top's flow
+# and sign-off read them, and sign-off compares them with the ones just built
+SLICE_COMMITTED_VIEWS := $(ROOT)/views/epd_slice
+slice-views-commit: slice-views
+	mkdir -p $(SLICE_COMMITTED_VIEWS)
+	cp $(SLICE_VIEWS) $(SLICE_COMMITTED_VIEWS)/
 
 # CI runs global placement on two threads
 slice-gpl: NUM_CORES = 2
@@ -193,7 +201,12 @@ $(SLICE_CTS_ABSTRACT)/epd_slice.lef: $(SLICE_RESULTS)/4_cts.odb $(COMMON)/abstra
 $(SLICE_ABSTRACT)/epd_slice.v: $(SLICE_RESULTS)/6_final.odb
 	cp $(SLICE_RESULTS)/6_final.v $@
 
-$(SLICE_ABSTRACT)/epd_slice.sdc: $(SLICE_SDC)
+$(SLICE_ABSTRACT)/epd_slice.physical.v: $(SLICE_RESULTS)/6_final.odb
+	EPD_ODB=$< EPD_LIBS="$(SLICE_LIBS_typ)" EPD_NETLIST=$@ \
+	  openroad -no_init -no_splash -exit $(COMMON)/abstract.tcl 2>&1 | tee $(SLICE_ABSTRACT)/epd_slice_netlist.log
+	test -s $@
+
+$(SLICE_ABSTRACT)/epd_slice.%.sdc: $(ROOT)/constraints/epd_slice.%.sdc
 	cp $< $@
 
 # Floorplan check of the placed slice

@@ -6,7 +6,8 @@
 # bank. In run r10 such nets left u_state2 A_REN and A_WEN at 0.98 ns of slew
 # against 0.595 ns, driven from the middle channel 700 um away. A buffer at the
 # pin takes the long wire's slew on a standard-cell input, whose limit is
-# 2.5 ns. The buffers are dont_touch, so that no repair removes them.
+# 2.5 ns. They are not dont_touch, because the repair must still buffer their
+# inputs, and the setup repair's buffer removal reaches only critical paths.
 set far_um 250.0
 set offset_um 4.0
 set buffer_cell sg13g2_buf_4
@@ -55,13 +56,6 @@ foreach bank [$block getInsts] {
     set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location $location -buffer_name bank_pin_buffer -net_name bank_pin_net]
     incr buffers
-  }
-}
-
-# Keep them through every repair
-foreach inst [$block getInsts] {
-  if {[string match *bank_pin_buffer* [$inst getName]]} {
-    $inst setDoNotTouch 1
   }
 }
 puts "pin_buffers: $buffers bank inputs more than $far_um um from their drivers get a buffer beside the pin"
