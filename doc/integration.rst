@@ -2,21 +2,106 @@ Integration notes
 =================
 
 The block ``epd_engine`` is a hard macro of 4,444.80 x 2,320.92 um in IHP
-SG13G2. It contains four placements of the hardened slice ``epd_slice`` and
-19 SRAM macros. Signals use Metal1 to TopMetal1, and TopMetal2 carries only
-the supply straps. The panel ports are on the south edge, the host stream on
-the west edge, and APB, the interrupt, the clock, the resets and scan on the
-north edge. The sizes are derived in :doc:`specification`, and the ports and
-registers are specified in :doc:`interface`.
+SG13G2. It contains four placements of the hardened slice ``epd_slice``
+(1,063.68 x 1,837.08 um each) and 19 SRAM macros. Signals use Metal1 to
+TopMetal1, and TopMetal2 carries only the supply straps. The sizes are derived
+in :doc:`specification`, and the ports and registers are specified in
+:doc:`interface`.
+
+The block is not signed off. Its open items are listed at the end of this
+page, and every figure below names the run that produced it. The latest run
+is r10.
+
+Pins
+----
+
+Every signal pin is placed by ``flow/epd_engine/pins.tcl`` before global
+placement. Pins on the north and south edges are on Metal2, and pins on the
+west edge are on Metal3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Placement
+   * - South
+     - ``panel_drive[79:0]``, ``panel_valid[3:0]``
+     - Bit 20p + j straight below pin ``drive[j]`` of ``u_slice<p>``, and
+       ``panel_valid[p]`` below its ``drive_valid``, so the bits run west to
+       east in column order
+   * - South
+     - ``panel_line_start``, ``panel_frame_start``
+     - Centre channel, 2.4 um either side of its middle
+   * - West
+     - ``host_*``
+     - Level with the north strip, 2.52 um apart from 10 um below the core
+       top
+   * - North
+     - ``clk``, ``rst_n``
+     - ``clk`` at the centre, ``rst_n`` 9.6 um west of it
+   * - North
+     - ``scan_*``
+     - West of the centre, 4.8 um apart
+   * - North
+     - ``apb_*``, ``irq``
+     - From 60 um east of the waveform table, 4.8 um apart
+   * - East and west
+     - ``VDD``, ``VSS``
+     - Both ends of every TopMetal2 strap (see Power)
+
+The panel ports are driven and sampled by registers with only port buffers
+between them and the pins, so place the panel's pads or bumps on the south
+side and keep their routes short.
+
+Clock
+-----
+
+``clk`` enters at the centre of the north edge and ``apb_pclk`` on the north
+edge. The constraints assume that each clock port is driven by a
+``sg13g2_buf_4`` (``clk``) or ``sg13g2_buf_2`` (``apb_pclk``). Inside the
+block the insertion delay from the ``clk`` port to any flop or SRAM clock pin
+is limited to 5.1 ns at the slow corner. Run r10 measured 3.090 to 4.152 ns
+(``scripts/clock_report.tcl``, flat, sign-off parasitics).
+
+The block has no clock output. You must forward ``clk`` to the source drivers
+beside the drive codes, and the 6.5 ns budgets of the panel ports hold only
+when the forwarded clock leaves the chip in step with the block's registers.
+Match the delay from the chip's clock root to the forwarded clock pad to the
+delay from the clock root to the block's ``clk`` port, plus the block's mean
+register insertion delay, plus the delay of ``panel_drive`` from the block pin
+to its pad. The mean insertion delay is the reference of every port budget
+(``at_mean_arrival clk`` in the block constraints).
+
+.. list-table:: Mean ``clk`` arrival at the top's registers, from the port (top sign-off, run r10)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+   * - slow, 1.08 V, 125 C
+     - 3.145 ns
+   * - typical, 1.20 V, 25 C
+     - 2.009 ns
+   * - fast, 1.32 V, -40 C
+     - 1.390 ns
+
+The delay changes with the corner, so build the match from clock buffers of
+the same kind rather than from a fixed delay. The same match sets the timing
+of the panel strobes launched against the forwarded clock. Note that the
+slices' registers arrive later than the top's (3.374 to 4.152 ns at the slow
+corner in flat timing, run r10), and that the spread across both levels is
+1.062 ns, not the planned 0.6 ns. The figures will change with the next run.
+
+``apb_pclk`` is asynchronous to ``clk``. Its mean register arrival in run r10
+was 1.427 ns at the slow corner and 0.602 ns at the fast corner.
 
 Port budgets
 ------------
 
 Each budget counts from the mean arrival of the clock at the block's
-registers, the same reference that ``signoff`` uses for registers at ports.
-The external delay is the part of the period that you use outside the block.
-The block uses the rest, less the 0.3 ns setup uncertainty. The figures below
-are those of the block constraints for ``func`` and ``shift``.
+registers. The external delay is the part of the period that you use outside
+the block. The block uses the rest, less the 0.3 ns setup uncertainty. The
+figures below are those of ``constraints/epd_engine.func.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -51,79 +136,187 @@ are those of the block constraints for ``func`` and ``shift``.
      - 28 ns
    * - ``rst_n``, ``apb_presetn``
      - none
-     - 10 ns maximum delay to the flops, no hold check
+     - 10 ns maximum delay from the port to the flops, no hold check
      -
 
 In ``shift`` each clock runs at 40 ns, and each port of either clock gets an
 external delay of 16 ns. ``scan_mode`` is static, and ``scan_en`` is held at 0
 in ``func`` and at 1 in ``shift``.
 
-The panel ports are driven and sampled by registers with only port buffers
-between them and the pins. ``panel_line_start`` fans out to a port register in
-each slice and to the sequencer in the north strip, and all five paths must
-fit in the 3.5 ns.
+``panel_line_start`` fans out to a port register in each slice and to the
+sequencer in the north strip, and all five paths must fit in the 3.5 ns. In
+run r10 the worst input path from a block port into a slice kept 0.885 ns of
+setup slack (``panel_line_start`` into ``u_slice3``) and the worst output path
+1.881 ns (``u_slice2`` to ``panel_drive[57]``), flat, slow corner.
 
 Slice budgets
 ~~~~~~~~~~~~~
 
-The slices are timed separately with the budgets below, which split the
-block's time between the two levels. The delay in the slice constraints is
-the time used at the top. Each level applies the full 0.3 ns uncertainty, so
-the split holds 0.3 ns that flat timing does not need.
-``scripts/flat_timing.tcl`` times both levels together, and the budgets are
-rebudgeted once from its result.
+The slices are timed on their own with the budgets below, which split the
+block's time between the two levels. The delay in the slice constraints is the
+time used at the top, counted from the slice's mean register arrival. Every
+slice input is driven by a ``sg13g2_buf_4`` and every output has a load of
+10 fF. The same budgets stand as ``[[timing.port]]`` entries in
+``signoff/epd_slice.toml``, which ``signoff`` checks.
 
-.. list-table::
+The budgets were set once from flat timing. The first budgets were planned
+figures and were used up to run r9. ``scripts/port_budget.tcl`` then read the
+flat design of both routed levels of run r9 and took, for each port of each
+slice, the top's share of the cycle: the latest arrival at the slice input
+less the slice's mean register arrival, or for an output the period plus that
+mean less the latest required time. Each new budget is the worst share of its
+group over the four slices plus 0.2 ns, rounded up to 0.1 ns. Run r10 was
+built and signed off with the new budgets.
+
+.. list-table:: Slice budgets in ``func`` (10 ns), maximum delay at the top
    :header-rows: 1
 
    * - Slice ports
-     - Slice constraint in ``func``
-     - Inside the slice
-     - At the top
-   * - ``line_start``
-     - input 7.7 ns
-     - 2.3 ns, pin to port register
-     - 6.5 ns outside the block and 1.2 ns from the block pin
-   * - ``drive[19:0]``, ``drive_valid``
-     - output 7.7 ns
-     - 2.3 ns, register to pin
-     - 1.2 ns to the block pin and 6.5 ns outside the block
-   * - Other inputs, registered at both ends
-     - input 3.0 ns
-     - 7.0 ns
+     - Planned (up to r9)
+     - Worst top share (r9, flat)
+     - Budget (r10)
+     - Left inside the slice (r10)
+   * - Registered inputs (``row_mask``, ``load_*``, ``wave_*`` and the
+       others)
      - 3.0 ns
-   * - Other outputs, registered at both ends
-     - output 3.0 ns
-     - 7.0 ns
-     - 3.0 ns
-   * - ``rst_n``, from the reset register and its bypass
-     - input 4.0 ns
-     - 6.0 ns, recovery and removal
+     - 3.79 ns (``u_slice0/row_arm``)
      - 4.0 ns
-   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 5.7 ns
+   * - Registered outputs (``fill_busy``, ``line_taken``, ``line_early``,
+       ``frame_early``, ``active``)
      - 3.0 ns
-     - 7.0 ns
+     - 1.46 ns (``u_slice2/frame_early``)
+     - 1.7 ns
+     - 8.0 ns
+   * - ``rst_n``, from the top's reset register and its scan bypass
+     - 4.0 ns
+     - 4.93 ns (``u_slice0/rst_n``)
+     - 5.2 ns
+     - 4.5 ns
+   * - ``line_start``
+     - 7.7 ns (6.5 ns outside and 1.2 ns at the top)
+     - 7.68 ns (``u_slice3/line_start``)
+     - 7.9 ns
+     - 1.8 ns
+   * - ``drive[19:0]``, ``drive_valid``
+     - 7.7 ns
+     - 7.51 ns (``u_slice2/drive[0]``)
+     - 7.8 ns
+     - 1.9 ns
+   * - ``scan_en``, ``scan_in[1:0]``
      - 3.0 ns
+     - not measured
+     - 4.0 ns
+     - 5.7 ns
+   * - ``scan_out[1:0]``
+     - 3.0 ns
+     - not measured
+     - 3.0 ns
+     - 6.7 ns
 
-In ``shift`` each slice port gets 10 ns at the top, a quarter of the 40 ns
-period.
+.. list-table:: Slice budgets in ``shift`` (40 ns)
+   :header-rows: 1
 
-Forwarded clock
----------------
+   * - Slice ports
+     - Worst top share (r9, flat)
+     - Budget (r10)
+   * - Registered inputs and outputs
+     - 3.79 ns and 1.46 ns
+     - 4.0 ns and 1.7 ns
+   * - ``rst_n``, through the scan bypass
+     - 4.78 ns
+     - 5.0 ns
+   * - ``line_start`` and ``drive``
+     - 17.18 ns and 17.01 ns
+     - 17.4 ns and 17.3 ns
+   * - ``scan_in``, ``scan_out``
+     - not measured
+     - 10.0 ns
 
-The block has no clock output. The chip forwards ``clk`` to the source drivers
-beside the drive codes, and the 6.5 ns budgets of the panel ports hold only
-when the forwarded clock leaves the chip in step with the block's registers.
-You must match the delay from the chip's clock root to the forwarded clock pad
-to the block's mean register insertion delay plus the delay of
-``panel_drive`` from the block pin to its pad. The top's registers are padded
-to the slices' insertion, which came to a mean of about 3.96 ns at the slow
-corner on the slice's clock-tree views (previous slice size). The value at
-each corner for the delivered block is given in the clock report that comes
-with the hand-off views. The delay changes with the
-corner, so build the match from clock buffers of the same kind rather than
-from a fixed delay. The same match sets the timing of the panel strobes
-launched against the forwarded clock.
+Every minimum delay is 0. In run r9 every boundary path held at least
+0.082 ns at the fast corner in flat timing. In run r10 one boundary path
+misses hold by 0.087 ns in flat timing (``slice_row_mask[120]`` into
+``u_slice2``), because the routed slices' registers arrive later than the
+clock-tree views on which the top's trunk was balanced. The top's own
+sign-off, timed on the slice's abstract, does not see it. ``scripts/port_budget.tcl``
+was not run on the layouts of run r10, so the shares after the rebudget are
+not measured yet.
+
+Timing exceptions
+-----------------
+
+The block constraints hold 16 exceptions, eight in each mode.
+``scripts/exceptions.tcl`` reads the routed top as sign-off does, holds back
+every path exception and disabled arc, and counts the timing endpoints that
+each would remove or bound. It also searches every path between two ``clk``
+registers (flops, SRAM clock pins and slice clock pins) that an exception
+covers. There must be none, and in run r10 there are none.
+
+.. list-table:: Exceptions of ``epd_engine`` (routed top, run r10)
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+     - Endpoints
+     - ``clk`` register paths
+   * - both
+     - ``set_case_analysis`` on ``scan_mode`` and ``scan_en`` (0 in
+       ``func``, 1 in ``shift``)
+     - Defines the mode
+     - 2,920 and 4,123 in the fanout
+     - not applicable
+   * - ``func``
+     - ``set_max_delay 10`` from ``rst_n`` and ``apb_presetn``
+     - Asynchronous assertion into the reset synchronizers
+     - 4 (setup)
+     - 0
+   * - ``func``
+     - ``set_false_path -hold`` from ``rst_n`` and ``apb_presetn``
+     - The synchronizers time the release
+     - 4 (hold)
+     - 0
+   * - ``shift``
+     - The same two on the resets
+     - The tester drives the flops' resets through the ``scan_mode`` bypass
+     - 2,911 each
+     - 0
+   * - both
+     - ``set_max_delay 10 -ignore_clock_latency`` from ``clk`` to ``pclk``
+       and from ``pclk`` to ``clk``
+     - Crossings through synchronizers and handshakes, bounded by one
+       ``clk`` period
+     - 80 and 708 (setup)
+     - 0
+   * - both
+     - ``set_false_path -hold`` between ``clk`` and ``pclk``, both ways
+     - No hold relation between asynchronous clocks
+     - 80 and 708 (hold)
+     - 0
+
+Each endpoint is counted once per mode and side (setup or hold). Under this
+rule 8,982 of 47,908 endpoint checks lie under a path exception. ``signoff``
+reports 16 exceptions and 8,998 of 23,962 endpoints. The 16 more endpoints
+under an exception that ``signoff`` counts are pins where the reset bound ends
+at the mux input that case analysis blocks (3 in ``func`` and 5 in ``shift``,
+on each side), which are endpoints only while the bound is applied. The two
+totals of timed endpoints are counted by different rules and were not
+reconciled.
+
+To see the check fail, add a false path between two ``clk`` registers to a
+copy of the functional SDC, for instance
+
+.. code-block:: tcl
+
+   set_false_path -from [get_cells {slice_row_mask[369]$_DFFE_PN0P_}] -to [get_pins u_slice0/row_mask*]
+
+and run ``EXCEPTIONS_MODES=func EXCEPTIONS_FUNC_SDC=<copy> openroad -no_init
+-no_splash -threads 2 -exit scripts/exceptions.tcl``. On run r10 it ends with
+``FAIL exceptions: 2 clk-to-clk register endpoints under an exception``. A
+``set_disable_timing`` on the same register (6 endpoints) and a
+``set_multicycle_path`` from ``clk`` to ``clk`` (9,798 endpoints) fail in the
+same way, and so does a case analysis on a port other than ``scan_mode`` and
+``scan_en``.
 
 Resets
 ------
@@ -152,25 +345,33 @@ After power-up, use this sequence:
 A ``clk`` reset during an update leaves the displayed gray unknown, so repeat
 the fill before the next update.
 
-Power feed
-----------
+Power
+-----
 
 The supply straps are horizontal TopMetal2 lines, 5 um wide at 100 um pitch
 per net, with ``VSS`` 50 um from ``VDD``. There are 23 straps per net. Each
 strap runs from the east to the west edge of the block and is a supply pin at
 both ends. You must connect the chip grid to both ends of every strap, because
-the IR budget assumes a feed from both sides. The block draws 100 mA or more
-at 1.2 V (an estimate from typical SRAM energies), about half from each side.
+the IR budget assumes a feed from both sides. ``VDD!`` and ``VDDARRAY!`` of
+each SRAM are on ``VDD``, so the block has one supply and one ground.
 
-The block's static drop limit of 2.5% per rail counts from the strap ends.
-The drop of the chip grid up to those ends is outside the block's budget.
+Inside the block each slice has its supply pins on TopMetal1, as vertical
+straps 4 um wide every 100 um, which the top joins to its TopMetal2 straps
+with vias only. These pins are not block pins. They matter only if you use the
+slice on its own.
+
+The static drop limit of 2.5% per rail counts from the strap ends and is
+shared as 1.0% inside a slice and 1.5% at the top. Run r10 measured 0.079% in
+the slice and 0.166% at the top, and 0.232% (``VDD``) and 0.198% (``VSS``)
+for both levels together (``scripts/ir_split.py``). The drop of the chip grid
+up to the strap ends is outside the block's budget. The top's sign-off power
+on the workload run was 128 mW (run r10), about 107 mA at 1.2 V, about half
+from each side.
 
 Where a TopMetal2 line of the chip grid wider than 5 um runs beside a strap
 end for more than 50 um, keep the two 5 um apart (TM2.bR). The straps cover
 only 10% of the block, while the kit asks for a global TopMetal2 density of
 25 to 70% (TM2.c and TM2.d). The chip's TopMetal2 fill must make up the rest.
-``VDD!`` and ``VDDARRAY!`` of each SRAM are on ``VDD``, so the block has one
-supply and one ground.
 
 Scan
 ----
@@ -178,18 +379,30 @@ Scan
 .. list-table::
    :header-rows: 1
 
-   * - ``scan_in`` / ``scan_out`` bits
+   * - ``scan_in`` / ``scan_out`` bit
      - Registers
      - Clock
+     - Flops (run r10)
    * - 2p+1, 2p (p = 0 to 3)
      - ``u_slice`` p, through its ``scan_in[1:0]`` and ``scan_out[1:0]``
      - ``clk``
-   * - 9, 8
-     - Top ``clk`` registers
+     - 1,236 per chain
+   * - 8
+     - West half of the top's ``clk`` registers
      - ``clk``
+     - 1,601
+   * - 9
+     - East half of the top's ``clk`` registers
+     - ``clk``
+     - 1,603
    * - 10
      - Top ``pclk`` registers
      - ``pclk``
+     - 879
+
+The chain lengths were traced in the routed netlists by
+``scripts/scan_shift.py``, which also shifted a pattern through every chain.
+A full load therefore takes 1,603 shift cycles. No chain is inverting.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +424,7 @@ Scan
      - both taken from the pins, past the synchronizers
 
 During a shift, hold ``rst_n`` and ``apb_presetn`` at 1. The clock gates are
-transparent while ``scan_en`` is 1. The SRAMs are outside the chains. The chain lengths
-are reported by ``scripts/scan_shift.py`` on the stitched netlist. The
+transparent while ``scan_en`` is 1. The SRAMs are outside the chains. The
 capture cycle runs with ``scan_mode`` at 1 and ``scan_en`` at 0 at the shift
 rate, and it is not timed as a separate mode.
 
@@ -245,8 +457,50 @@ characterized at -55 C and are used with the -40 C cells.
      - Constraints of ``epd_engine`` for ``func`` and ``shift``
    * - Clock report
      - Insertion delay and skew per slice and per macro group, from
-       ``scripts/clock_report.py``
+       ``scripts/clock_report.tcl``
+
+Open items
+----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. Until then, the open items and
-their figures are listed in ``signoff/pending``.
+levels and the project scripts pass. In run r10 the slice passes 24 checks and
+fails three, and the top passes 27 with three open. Each item below stands in
+``signoff/pending`` with its figure, except the last, which the project's
+clock report and flat timing measure and which is not yet a row of that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Item
+     - Figure (run r10)
+   * - ``epd_slice``
+     - Hold at the fast corner
+     - -0.058 ns on 3 paths from ``u_state_rmw/addr_q[2]`` into ``A_ADDR``
+       pins of ``u_state2``
+   * - ``epd_slice``
+     - Slew and capacitance
+     - 4 slew misses (``u_state2`` ``A_REN`` and ``A_WEN``, 0.98 ns against
+       0.595 ns) and 7 capacitance misses (worst 332 fF against 300 fF)
+   * - ``epd_slice``
+     - Antenna
+     - 1 net, ``u_drive_out/net14024`` on Metal3 (ratio 267 against 200)
+   * - ``epd_slice``
+     - ``rtl`` in the whole run
+     - Killed for memory in the whole run. Run alone (``--only rtl``) it
+       passes
+   * - ``epd_engine``
+     - Capacitance
+     - 29 misses on the nets into the slices' ``row_mask`` pins (worst
+       ``slice_row_mask[108]``, 392.5 fF against 300 fF)
+   * - ``epd_engine``
+     - Mutants
+     - 24 of 30 caught, because the tool's proof steps were killed for
+       memory
+   * - ``epd_engine``
+     - Levels
+     - Waits for the slice's own passing run
+   * - Both
+     - Clock spread across both levels, flat
+     - 1.062 ns at the slow corner against 0.4 ns (flops) and 0.7 ns (SRAM
+       pins included), and one boundary hold miss of -0.087 ns

@@ -25,27 +25,47 @@ the rectangle unit, the waveform table, the sequencer and the APB slave. The
 hardened partition ``epd_slice`` is placed four times (``u_slice0`` to
 ``u_slice3``). Slice p serves columns 100p to 100p+99 of the panel.
 
-.. list-table:: Planned size
+.. list-table:: Size, planned and as built (run r10)
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Planned cells
+     - Cells at synthesis, buffers excluded
+     - Placed cells after routing
+     - Standard-cell area after routing
      - Macros
    * - ``epd_slice``
      - 16,000
+     - 19,718
+     - 28,857
+     - 420,077 um2
      - 4 x 1024x64
    * - ``epd_engine`` without the slices
      - 14,000
+     - 20,872
+     - 29,368
+     - 548,876 um2
      - 2 x 512x32, 1 x 256x32
    * - Unique logic
      - 30,000
+     - 40,590
+     - 58,225
+     - 968,953 um2
      -
    * - Placed in the block
      - 78,000
+     - 99,744
+     - 144,796
+     - 2,229,185 um2
      - 19
 
-The cell counts are planning estimates. They are replaced by the counts of the
-synthesized netlists before RTL freeze.
+The planned counts are the estimates of the architecture. The synthesis counts
+are those of ``signoff`` (``logic_cells``), and the placed counts and areas
+are read from the routed databases of run r10, without fill, decap and tap
+cells. The placed counts include the clock trees, the hold cells, the tie
+cells at the SRAM pins and the buffers that the flow adds. Both levels are
+larger than planned, and the reasons are given per unit in Size by unit
+below.
 
 Data flow
 ~~~~~~~~~
@@ -268,6 +288,149 @@ Units
        the rectangles whatever the diff gives
    * - ``drive_out``
      - Drive-code and valid registers at the slice's south edge
+
+Size by unit
+~~~~~~~~~~~~
+
+The tables give the cells of each unit in the routed databases of run r10,
+grouped by the first level of the instance name, without fill, decap and tap
+cells. The architecture estimates only whole levels (16,000 cells per slice
+and 14,000 at the top), so each unit is compared with what that estimate
+assumed, and the main causes of the difference are given.
+
+.. list-table:: Slice (``epd_slice``), run r10
+   :header-rows: 1
+   :widths: 22 10 12 8 48
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flops
+     - Cause of the size
+   * - ``frame_port``
+     - 8,494
+     - 139,134
+     - 1,143
+     - Holds the displayed gray of the next row and the current row (2 x 200
+       bits), the raw words read ahead (192 bits), the write-back word and
+       mask being merged (192 bits) and the pin registers of the frame bank.
+       The row starts at any 2-bit offset in its first word, so the
+       alignment to 10-pixel groups is a wide shifter. This unit is the
+       largest single excess over the estimate
+   * - ``pixel_lane`` (x 10)
+     - 11,113
+     - 96,074
+     - 100
+     - Mostly logic. Each lane selects one 32-bit entry of the waveform copy
+       by phase and one 2-bit code from it by gray pair, for each of its
+       pixels. The count scales with ``LANES``, and 5 lanes would come
+       nearer the estimate at twice the pass time (runs/lanes.rst)
+   * - ``state_rmw``
+     - 3,814
+     - 74,153
+     - 681
+     - Capture registers of three banks, the four-cycle write-back pipeline
+       and the column mask
+   * - ``wave_copy``
+     - 1,092
+     - 38,362
+     - 495
+     - The 16 x 32-bit copy of the current waveform, as planned. 495 of its
+       512 bits remain as flops in the netlist
+   * - ``slice_strobe``, ``drive_out``
+     - 311
+     - 6,476
+     - 63
+     - Strobe port register and row start, drive-code registers
+   * - SRAM wrappers (``u_frame``, ``u_state0`` to ``u_state2``)
+     - 1,436
+     - 15,873
+     - 0
+     - Delay cells for the SRAM input hold, and tie cells for ``A_BM`` of
+       the state banks, ``A_DLY`` and the BIST inputs
+   * - Clock tree
+     - 793
+     - 31,522
+     - 0
+     - Clock buffers, including the trees below the clock gates of
+       ``wave_copy``
+   * - Flow-inserted cells at the level
+     - 1,804
+     - 18,485
+     - 5
+     - Repair buffers, hold cells, port buffers, the ``scan_en`` tree and
+       antenna diodes
+   * - Total
+     - 28,857
+     - 420,077
+     - 2,487
+     - 19,718 cells at synthesis, buffers excluded
+
+.. list-table:: Top (``epd_engine`` without the slices), run r10
+   :header-rows: 1
+   :widths: 22 10 12 8 48
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Flops
+     - Cause of the size
+   * - ``rect_unit``
+     - 11,778
+     - 179,560
+     - 1,289
+     - Snapshot of 16 rectangles, the pairwise merge tests, the sort by top
+       row and the 400-bit row mask. The merge and sort logic is the largest
+       excess over the estimate
+   * - ``compositor``
+     - 5,471
+     - 89,181
+     - 671
+     - Blend of four pixels per cycle with the capture registers of both
+       overlay buffers and the 10-pixel packing for four slices
+   * - ``apb_regs``
+     - 3,327
+     - 78,444
+     - 846
+     - Register file with 16 rectangles, and the holding registers of each
+       request to the ``clk`` domain
+   * - ``sequencer``
+     - 2,348
+     - 41,865
+     - 384
+     - Update state machine and the armed bit of each of the 300 rows
+   * - ``wave_table``, ``request_unit``
+     - 741
+     - 17,680
+     - 178
+     - Waveform SRAM port, copy into the slices, and the ``clk`` side of the
+       APB requests
+   * - Event counters and crossings
+     - 452
+     - 12,642
+     - 141
+     - Gray-coded overrun, frame-error and stream counters, synchronizers
+       and handshakes
+   * - Clock tree
+     - 1,443
+     - 54,330
+     - 0
+     - Trunk, the four quarter trees and the ``pclk`` trees
+   * - Boundary registers and flow-inserted cells at the level
+     - 3,808
+     - 75,173
+     - 606
+     - The registers that drive and receive the slice data pins (138 per
+       slice), the reset register, repair and port buffers, hold cells,
+       the ``scan_en`` tree and antenna diodes
+   * - Total
+     - 29,368
+     - 548,876
+     - 4,115
+     - 20,872 cells at synthesis, buffers excluded
+
+The flop counts are the cells whose master is sequential in the routed
+database.
 
 Update sequence
 ~~~~~~~~~~~~~~~
@@ -554,8 +717,11 @@ The top's utilization is measured by ``flow/epd_engine/utilization.tcl`` on
 the placed top, with the same definition as the slice's. Its strip height
 is set by routing tracks and not by the top logic, so the figure stays below
 the 52% starting figure, and the shortfall is listed with this cause. With the
-450 um strip on the previous slice size it was 48.2%. The figure for the
-present outline follows from the next run.
+450 um strip on the previous slice size it was 48.2%. On the present outline
+``scripts/utilization.py`` measures 29.5% at the top and 53.7% in the slice
+(routed databases, run r10). The slice figure is above the 40% of its
+outline derivation because the flow adds the clock tree, hold cells, tie
+cells and repair buffers to the synthesized area.
 
 Pins and placement at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,6 +749,17 @@ sequencer are at the centre, and the APB slave is below the APB pins. The top
 macros are placed R0 with their pins facing south. Target data travels east
 to the slices through a register stage at each slice's north edge.
 
+As built, the overlay buffers stand at the west end of the strip with their
+lower left corners at (20.16, 2,125.80) and (446.40, 2,125.80) um, flush with
+the top of the core, over a pin channel of 17 rows (64.26 um) that holds their
+capture registers and delay cells and the boundary registers of ``u_slice0``.
+The waveform table stands at (2,262.24, 2,198.36) um, 40 um east of the centre
+line, so that the rows under the ``clk`` pin stay free. The 138 top registers
+that drive or receive the data pins of one slice are fenced into a region 8
+rows deep over that slice's north edge. The placements are computed by
+``flow/epd_engine/macros.tcl`` and ``regions.tcl``, and :doc:`floorplan_top`
+derives them.
+
 Clock tree
 ----------
 
@@ -594,40 +771,75 @@ top's registers hang on the trunk and are padded to arrive with the slices'
 registers. Inside a slice, each SRAM clock pin is moved up its buffer chain to
 lead the earliest flop by about 0.1 ns, within the 0 to 0.2 ns allowed.
 
-.. list-table:: Skew budget, all corners
+As built, the trunk is an H of ``sg13g2_buf_16``: a root under the ``clk``
+port, a split at the centre of the four slice pins, a repeater half way along
+each arm, and one driver above each pair of slice pins that feeds two slice
+pin buffers (``clk_trunk_slice<p>``) and two quarter trees of top registers
+(``clk_top<p>``). The slice pins lie at x = 556.32, 1,669.92, 2,783.52 and
+3,897.12 um. Each quarter tree is padded with ``sg13g2_buf_4`` until its mean
+arrival matches the slice pin plus the slice latency read from the slice's
+slow Liberty view, within 50 ps. The three top SRAMs are clocked from a copy of
+the nearest leaf buffer of the registers at their pins. ``pclk`` has its own
+trees and shares no buffer with ``clk``.
+
+The built trees are measured by ``scripts/clock_report.tcl`` on the flat
+design with the sign-off parasitics of both levels. The tables give the budget
+of each part against run r10 at the slow and fast corners.
+
+.. list-table:: Skew budget
    :header-rows: 1
 
    * - Part
      - Budget
-   * - SRAM clock pins ahead of the earliest flop
-     - 0.20 ns
+     - Measured, slow and fast (run r10)
+   * - SRAM clock pins ahead of the earliest flop, in a slice
+     - 0 to 0.20 ns
+     - 0.074 ns and 0.045 ns
    * - Flop spread inside a slice
      - 0.25 ns
-   * - Mismatch of the four slice clock pins
+     - 0.598 ns and 0.372 ns
+   * - Mismatch of the four slices (earliest flop of each)
      - 0.05 ns
-   * - Top registers against the slices' flop window
+     - 0.180 ns and 0.077 ns, ``u_slice2`` late
+   * - Top flops against the slices' flop window
      - 0.10 ns
+     - top 3.090 to 3.452 ns, slices 3.374 to 4.152 ns (slow)
+   * - Flop spread across both levels
+     - 0.40 ns
+     - 1.062 ns and 0.721 ns
    * - Total spread, SRAM pins included
-     - 0.60 ns
+     - 0.60 ns (limit 0.7 ns)
+     - 1.062 ns and 0.721 ns
 
-The flops of both levels stay within 0.4 ns, and the total of 0.6 ns keeps
-0.1 ns inside the 0.7 ns limit. Skew is the spread of clock arrivals at the
-sink pins per corner, as ``scripts/clock_report.py`` measures it, not the
-figure of ``report_clock_skew``.
+The flops of both levels were planned to stay within 0.4 ns, so that the
+total of 0.6 ns keeps 0.1 ns inside the 0.7 ns limit. Skew is the spread of
+clock arrivals at the sink pins per corner, not the figure of
+``report_clock_skew``. The spread is missed in run r10. The top's trunk is
+balanced to the slice's clock-tree views (slice latency 2.11 ns), and the
+routed slices' registers arrive 0.3 to 0.45 ns later than that, with a
+spread of 0.598 ns inside each slice.
 
-.. list-table:: Insertion budget, slow corner
+.. list-table:: Latency targets, slow corner
    :header-rows: 1
 
    * - Segment
      - Aim
-   * - ``clk`` port to the four slice clock pins
+     - Measured (run r10)
+   * - ``clk`` port to the four slice clock pins (top trunk)
      - 1.1 ns
-   * - Slice clock pin to its flops
+     - not reported separately
+   * - Slice clock pin to its flops (mean, slice sign-off)
      - 1.9 ns
-   * - Port to any flop
+     - 2.545 ns
+   * - Port to the top's registers (mean, top sign-off)
      - 3.0 ns
+     - 3.145 ns
+   * - Port to any flop, flat
+     - 3.0 ns
+     - 3.090 to 4.152 ns
    * - Limit, port to any flop or SRAM clock pin
      - 5.1 ns
+     - 4.152 ns
 
 The ``pclk`` tree is small and stays in the north strip. The two trees share
 no buffer. The measured arrivals of the built trees are given in :doc:`flow`
@@ -682,7 +894,74 @@ none.
 
 If all ``A_BM`` inputs were driven, the count would be 2,483 inputs and
 40,550 um2, still under a quarter of the limit. Hold buffers are counted by
-``scripts/hold_buffers.py`` against 10% of the standard-cell area.
+``scripts/hold_buffers.py`` against 10% of the standard-cell area. It counts
+every cell named ``hold*`` or of a ``sg13g2_dlygate*`` master, and it assigns
+a hold cell to a macro group when it lies in the chain of buffers and delay
+cells that drives an input pin of that group's macros.
+
+.. list-table:: Hold cells as built (routed databases, run r10)
+   :header-rows: 1
+
+   * - Level
+     - Boundary
+     - Cells
+     - Area (um2)
+     - Share of the level's cell area
+   * - ``epd_slice``
+     - state banks
+     - 325
+     - 5,293
+     - 1.26%
+   * - ``epd_slice``
+     - frame bank
+     - 284
+     - 4,638
+     - 1.10%
+   * - ``epd_slice``
+     - other paths
+     - 231
+     - 3,765
+     - 0.90%
+   * - ``epd_slice``
+     - all
+     - 840
+     - 13,695
+     - 3.26%
+   * - ``epd_engine``
+     - overlay buffers
+     - 53
+     - 865
+     - 0.16%
+   * - ``epd_engine``
+     - waveform table
+     - 65
+     - 1,061
+     - 0.19%
+   * - ``epd_engine``
+     - slice inputs
+     - 1
+     - 16
+     - 0.00%
+   * - ``epd_engine``
+     - other paths
+     - 88
+     - 1,437
+     - 0.26%
+   * - ``epd_engine``
+     - all
+     - 207
+     - 3,380
+     - 0.62%
+   * - Whole block
+     - all, four slices
+     - 3,567
+     - 58,161
+     - 2.61%
+
+The 609 hold cells at the slice's SRAM pins (about 9,900 um2) exceed the
+planned one per driven input (372, 6,075 um2), because many inputs get a
+chain of two or more delay cells. The whole block stays at about a quarter of
+the 10% limit.
 
 Power
 -----
@@ -820,10 +1099,14 @@ on the top. Project scripts cover what ``signoff`` does not measure.
        reset
    * - ``scripts/flat_timing.tcl``
      - Flat timing across both levels with extracted parasitics
-   * - ``scripts/clock_report.py``
+   * - ``scripts/clock_report.tcl``
      - Insertion delay and skew per slice and per macro group, per corner
    * - ``scripts/hold_buffers.py``
-     - Hold-buffer area against 10% of the standard-cell area
+     - Hold-buffer count and area against 10% of the standard-cell area, per
+       level and per macro boundary
+   * - ``scripts/exceptions.tcl``
+     - Timing exceptions of the top, the endpoints that each covers, and
+       that no path between two ``clk`` registers lies under one
    * - ``scripts/utilization.py``
      - Utilization of each level against 52%
    * - ``scripts/tm2_spacing.py``
@@ -841,40 +1124,50 @@ kept in ``runs/``.
 Estimates
 ---------
 
-The following figures are estimates and are replaced by the measured ones as
-the flow reaches them.
+The following figures were estimates in the plan. The last column gives the
+measured figure of run r10, which the next run replaces.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Replaced by
+     - Measured by
+     - Run r10
    * - Cells per slice and at the top
      - 16,000 and 14,000
-     - Synthesized netlists
+     - ``signoff`` size, buffers excluded
+     - 19,718 and 20,872
    * - Average cell area
      - 22 um2
-     - Synthesized area
+     - Routed databases
+     - 14.6 um2 (slice), 18.7 um2 (top)
    * - Slice and top outlines
-     - 1,063.68 x 1,837.08 um, 4,444.80 x 2,320.92 um, from the present
-       synthesis
-     - The same derivation on the netlist frozen at RTL freeze
-   * - Top utilization
-     - below 52%, set by the strip's routing
-     - ``flow/epd_engine/utilization.tcl`` on the placed top
+     - 1,063.68 x 1,837.08 um, 4,444.80 x 2,320.92 um
+     - Derivation on the netlist frozen at RTL freeze
+     - unchanged
+   * - Utilization
+     - below 52% at the top, set by the strip's routing
+     - ``scripts/utilization.py``
+     - 53.7% (slice), 29.5% (top)
    * - Clock insertion and spread
      - 3.0 ns and 0.6 ns
-     - ``scripts/clock_report.py``
+     - ``scripts/clock_report.tcl``
+     - 4.152 ns and 1.062 ns (slow)
    * - Hold-buffer area
      - 26,440 um2
      - ``scripts/hold_buffers.py``
+     - 58,161 um2 (2.61%)
    * - Read capture slack
      - about 1.4 ns
      - ``signoff`` slack after extraction
-   * - Block current
+     - not reported per path (slice WNS +0.039 ns)
+   * - Block power
      - 100 mA or more, from typical SRAM energies
      - ``signoff`` power on the workload run
-   * - TopMetal2 drop
-     - 0.58% on the straps alone
+     - 128 mW at the top (about 107 mA at 1.2 V)
+   * - Static IR drop
+     - 0.58% on the TopMetal2 straps alone
      - ``signoff`` ir and ``scripts/ir_split.py``
+     - 0.166% at the top and 0.079% in the slice, 0.232% (VDD) and
+       0.198% (VSS) for both levels together

@@ -42,7 +42,7 @@ guard = mkdir -p $(CHECKS_OUT); \
   fi; \
   exit $$status
 
-CHECKS := flat_timing clock_report hold_buffers utilization tm2_spacing ir_split xcheck_reset scan_shift
+CHECKS := flat_timing clock_report hold_buffers exceptions utilization tm2_spacing ir_split xcheck_reset scan_shift
 .PHONY: checks $(CHECKS)
 
 checks:
@@ -74,3 +74,7 @@ xcheck_reset:
 
 scan_shift:
 	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py $(call option,--slice,$(SLICE_NETLIST)) $(call option,--top,$(TOP_NETLIST)))
+
+# Timing exceptions of the routed top and the endpoints under each
+exceptions:
+	@$(call guard,cd $(CHECKS_ROOT) && EXCEPTIONS_ODB=$(TOP_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/exceptions.tcl)
