@@ -6,12 +6,13 @@ LEVELS := epd_slice epd_engine
 SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
 TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
-.PHONY: ci model-tests assertions bench coverage mutants mutants-top flow-placed early checks signoff views help
+.PHONY: ci model-tests assertions lanes bench coverage mutants mutants-top flow-placed early checks signoff views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
 	@echo "model-tests   tests of the reference model"
 	@echo "assertions    the bench runs in Verilator with the RTL's assertions on"
+	@echo "lanes         the bench runs of the engine at 5 lanes"
 	@echo "bench         signoff lock, design and bench at both levels"
 	@echo "coverage      signoff line and branch coverage at both levels"
 	@echo "mutants       signoff mutants of the slice"
@@ -22,7 +23,7 @@ help:
 	@echo "views         both levels to GDS, with the hand-off views of each"
 	@echo "signoff       both levels to GDS, then signoff at each level and the project's checks"
 
-ci: model-tests assertions bench coverage mutants flow-placed early
+ci: model-tests assertions lanes bench coverage mutants flow-placed early
 
 # Reference model
 model-tests:
@@ -33,6 +34,11 @@ model-tests:
 assertions:
 	@echo "make: bench runs with RTL assertions"
 	$(MAKE) -f tb/bench.mk bench BENCH_DIR=build/bench_assert
+
+# Testbench runs of the whole engine at 5 lanes
+lanes:
+	@echo "make: bench runs at 5 lanes"
+	$(MAKE) -f tb/lanes.mk lanes LANES=5
 
 # Testbench and mutants through the sign-off command, one output folder each
 bench:

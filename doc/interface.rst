@@ -248,7 +248,7 @@ Frame fill
 writes the 938 frame-bank words of each slice and takes about 1,000 cycles,
 after which ``STATUS.FILL`` returns to 0 and ``IRQ_STATUS.FILL`` is set. The
 displayed gray is unknown at power-up and after a ``clk`` reset during an
-update, until the next fill.
+update or a fill, until the next fill.
 
 Registers
 ---------
@@ -358,6 +358,87 @@ although the reset that follows stops the update. A
 ``STATUS`` or ``COUNTS`` read never waits. Rectangle and ``CTRL`` writes during
 an update take effect at the next ``CMD.START``.
 
+Requests that meet
+------------------
+
+An APB transfer holds the bus until it ends, and a ``CMD`` or ``WAVE``
+transfer ends only when the ``clk`` domain has answered. Two APB requests
+therefore never meet, and every other request meets an APB request only in
+the ``clk`` domain, in the cycle in which that domain decides it. Because
+``CMD.START``, ``CMD.FILL`` and ``CMD.LOAD`` refuse one another (see the
+command table), a load, a fill and an update never run at the same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - ``CTRL``, ``LOAD``, ``RECT_EN`` or rectangle write during an update,
+       fill or load
+     - Taken at once by the register. The running operation keeps the values
+       that its command took, and the next command takes the new ones
+   * - Rectangle or ``CTRL`` write against the snapshot of a ``CMD.START``
+     - Cannot meet, because the snapshot is taken before the ``CMD.START``
+       transfer ends. A write after that transfer belongs to the next start
+   * - ``IRQ_ENABLE`` write
+     - ``irq`` follows the new enables from the ``pclk`` edge that ends the
+       transfer
+   * - ``IRQ_STATUS`` write of 1 to a bit in the ``pclk`` cycle in which its
+       event is recorded
+     - The bit stays 1
+   * - ``STATUS`` or ``COUNTS`` read during any operation
+     - Ends without wait states. ``COUNTS`` shows a count from before or
+       after an event that comes in the same cycles, never a mixture of the
+       two
+   * - ``STATUS`` read after a ``CMD`` transfer that ended without error
+     - Shows the new ``UPDATE``, ``FILL`` or ``LOAD`` bit at 1. After an
+       accepted ``CMD.START``, ``STATUS.RECTS`` shows the new count from the
+       fourth ``pclk`` edge after the preparation ends
+   * - ``CMD`` or ``WAVE`` request against the end of an update, fill or
+       load
+     - The order is free: the request is refused or carried out depending on
+       the cycle in which the ``clk`` domain decides it. A request that
+       starts after ``STATUS`` has shown the bit at 0 is never refused for
+       that operation
+   * - ``IRQ_STATUS`` read after ``STATUS`` shows ``UPDATE`` or ``FILL``
+       back at 0, for an update or fill that ended by itself
+     - ``IRQ_STATUS.DONE`` or ``IRQ_STATUS.FILL`` is already set, unless
+       the event fell in the cycles after ``apb_presetn`` given under Resets
+   * - ``WAVE`` write and the waveform copy of a start
+     - Cannot meet. A ``WAVE`` write refused during an update changes no
+       entry. A ``WAVE`` write that ended without error is seen by a
+       ``CMD.START`` or ``WAVE`` read that follows it
+   * - ``CMD.LOAD`` during an open load while host words arrive
+     - Words taken before the ``clk`` domain accepts the request belong to
+       the old load, and the following words to the new one. The rows that
+       the old load completed before the ``CMD.LOAD`` transfer began keep
+       their targets. The targets of the row that was being sent are
+       undefined until it is loaded again, so stop the stream before you
+       write ``CMD.LOAD``
+   * - Host word during a fill, an update or a ``clk`` reset
+     - Not taken (``host_ready`` is 0). A load cannot be open then
+   * - Line strobe and frame strobe in one cycle
+     - The line strobe is taken first (see Panel strobes)
+   * - Strobes while a start is prepared, or before the frame strobe that
+       begins the update
+     - Counted, not read, and no error. The frame strobe that begins the
+       update is no frame error. A line strobe less than P cycles after it
+       is an overrun
+   * - Strobes after the frame strobe that ends an update, however soon
+     - Outside the update. No row is read and nothing is counted as an
+       overrun or a frame error
+   * - Two frame strobes within an update
+     - Each ends its own frame. The second is a frame error when fewer than
+       300 line strobes came between them or it is early
+   * - Strobes during a fill
+     - Nothing is read. The fill goes on
+   * - ``rst_n`` against a ``CMD`` or ``WAVE`` request in flight
+     - See Commands and the waveform window
+   * - ``apb_presetn`` against a request in flight
+     - The request is carried out in full or not at all, and its transfer
+       ends without a response
+
 Resets
 ------
 
@@ -375,10 +456,10 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
        nothing. The memories keep their contents, so the waveform table and
        the targets survive, but after a reset during an update the phases are
        stale and the displayed gray is unknown until the next fill. The
-       counters clear. APB registers keep their values; ``CMD`` and ``WAVE``
+       counters clear. APB registers keep their values. ``CMD`` and ``WAVE``
        accesses end at once with ``apb_pslverr`` while the ``pclk`` domain
-       sees the reset, which ends 2 to 4 ``pclk`` cycles after ``rst_n``
-       rises; an access that starts in that window may be refused.
+       sees the reset (``STATUS.CLK_RESET`` = 1), until the edge given in the
+       table below.
    * - ``apb_presetn`` alone
      - Clears the APB registers that have a reset value, ``irq`` and any
        request in flight. A request in flight is carried out in full or not at
@@ -392,10 +473,59 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
        the ``clk`` reset.
 
 The ``clk`` domain leaves reset on the third rising edge of ``clk`` after
-``rst_n`` rises, and the ``pclk`` domain on the second rising edge of ``pclk``
-after ``apb_presetn`` rises. The first access after a reset ends behaves as
-any other: a host word offered in the first ``clk`` cycle after the ``clk``
-domain leaves reset is taken under the rules above, and an APB transfer that
-starts in the first ``pclk`` cycle after ``apb_presetn`` rises waits
-(``apb_pready`` low) until the ``pclk`` domain leaves reset and then ends as
-usual.
+``rst_n`` rises, and its registers act from the fourth. The ``pclk`` domain
+leaves reset on the second rising edge of ``pclk`` after ``apb_presetn``
+rises, and acts from the third. An APB transfer is counted from the ``pclk``
+edge that samples its setup phase. The table gives the first action at the
+ports after each release, with edges counted from 1 at the first rising edge
+after the named event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Release
+     - Clock
+     - First action at the ports
+   * - ``rst_n``
+     - ``clk``
+     - None by itself. The reset ends every load, fill and update, so
+       ``host_ready``, ``panel_valid`` and ``panel_drive`` stay 0 until a
+       command arrives over APB. Strobes before that change nothing that you
+       can see later.
+   * - ``rst_n``
+     - ``pclk``
+     - Count ``pclk`` edges from the fourth ``clk`` edge after ``rst_n``
+       rises. A transfer sampled at the first or second of them sees the
+       reset: a ``STATUS`` read returns ``CLK_RESET`` = 1, and a ``CMD`` or
+       ``WAVE`` access ends with ``apb_pslverr`` and no wait state. From the
+       third edge on, ``STATUS.CLK_RESET`` reads 0 and a ``CMD`` or ``WAVE``
+       access is carried to the ``clk`` domain and decided there. Counted
+       from the rise of ``rst_n``, that third edge is the third to fifth
+       ``pclk`` edge.
+   * - ``apb_presetn``
+     - ``pclk``
+     - A transfer sampled at the first, second or third edge after
+       ``apb_presetn`` rises is decoded at the third edge and ends at the
+       fourth (2, 1 and 0 wait states), with the reset values of the
+       registers. Later transfers to registers outside ``CMD`` and ``WAVE``
+       have no wait states.
+   * - ``apb_presetn``
+     - ``clk``
+     - None. The ``clk`` ports go on through the reset and after it.
+   * - both together
+     - ``pclk``
+     - As for ``apb_presetn``. A ``CMD`` or ``WAVE`` access decoded at the
+       third ``pclk`` edge is carried to the ``clk`` domain, which has left
+       reset by then, and is answered as usual.
+
+These counts hold when no ``pclk`` edge falls within a synchronizer's setup
+or hold window around the ``clk`` edge in question. Where one does, the
+crossing can take one ``pclk`` edge more. A host word offered in the first
+``clk`` cycle after a reset ends is taken under the rules of the host stream,
+so it waits until a load is open.
+
+An event of the ``clk`` domain is recorded in ``IRQ_STATUS`` only when the
+``pclk`` domain first samples it at the fifth ``pclk`` edge after
+``apb_presetn`` rises or later. Events that it samples earlier, and events
+during the reset, are lost, because the synchronizers refill in those cycles.

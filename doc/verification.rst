@@ -97,7 +97,8 @@ Runs
      - 37.3 ns
      - Directed: ``rst_n`` in an update and in a load, ``apb_presetn`` in an
        update and in a load, both together in an update, each followed by an
-       access in the first cycle after the release and by a correct update
+       access in the first cycle after the release and by a correct update.
+       Then the first edges after each release (below)
    * - ``test=cdc_reset +seed=1`` to ``4``
      - 37.3, 40, 41.7, 38.9 ns
      - Directed: each reset kind asserted in each of ten ``pclk`` cycles of
@@ -287,15 +288,58 @@ frame fill. A final update after the trials runs to completion.
 
 The access in the first cycle after each reset is made by driving the setup
 phase at the moment of the release, so that the first ``pclk`` edge after the
-release samples it. After ``apb_presetn`` this access must complete without
-wait states. After ``rst_n`` a ``WAVE`` access may be refused inside the window
-of 2 to 4 ``pclk`` cycles, and it must succeed 5 cycles later.
+release samples it. After ``apb_presetn`` this access must end with exactly 2
+wait states. After ``rst_n`` a ``WAVE`` access may be refused, and it must
+succeed 5 cycles later.
+
+First edges after a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last step of ``test=reset_traffic`` checks the release table of the
+interface document at its earliest edge and one edge before it. Each trial
+is a minimum reset followed by one APB transfer whose setup phase is sampled
+at a chosen ``pclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Release
+     - Sampled at
+     - Required outcome
+   * - ``rst_n``
+     - ``pclk`` edge 2 after ``clk`` edge 4
+     - ``STATUS.CLK_RESET`` = 1. A ``WAVE`` read ends with ``apb_pslverr``
+       and no wait state
+   * - ``rst_n``
+     - ``pclk`` edge 3 after ``clk`` edge 4
+     - ``STATUS.CLK_RESET`` = 0. A ``WAVE`` read returns the entry without
+       error
+   * - ``apb_presetn``
+     - ``pclk`` edge 1, 2, 3
+     - ``LOAD`` reads its reset value after exactly 2, 1 and 0 wait states
+   * - both
+     - ``pclk`` edge 1, 2, 3
+     - A ``WAVE`` read returns the entry without error, after at least 2, 1
+       and 0 wait states
+
+The ``rst_n`` trials place the release 2.5 ``clk`` cycles before the ``clk``
+edge that precedes a ``pclk`` edge by at least 2 ns, so that this ``pclk``
+edge falls between ``clk`` edges 3 and 4 after the release. A ``clk`` domain
+that left reset one edge early is then seen by ``pclk`` one edge early. From
+the release until the trial ends, ``host_ready`` and ``panel_valid`` must stay
+0. With ``pclk`` at 37.3 ns the refused edge was the third ``pclk`` edge after
+the release of ``rst_n`` and the first carried edge the fourth.
+
+``frame_fill`` and ``run_to_done`` read ``IRQ_STATUS`` in the transfer right
+after the ``STATUS`` read that shows the fill or update ended, so the flag
+must already be set then.
 
 Results
 -------
 
 The table gives the last run of ``make -f tb/bench.mk bench`` on the RTL
-as it stands, in Verilator 5 on RTL only. The twelve runs take about 12 s
+as it stands, in Verilator 5 on RTL only. The twelve runs take about 10 s
 together, ``test=update`` about 3 s of it. No gate-level or four-state run of
 the bench has been made.
 
@@ -387,7 +431,7 @@ run ``test=update`` then failed with a wrong drive code in the new steps
 (for example ``slice 0: group 00000, expected 08214`` for the late
 write-backs).
 
-The survivors that remain are these:
+The survivors that remain in the slice are these:
 
 .. list-table::
    :header-rows: 1
@@ -402,26 +446,57 @@ The survivors that remain are these:
        empty bit mask at the last step of a row. The bank is unchanged, and
        the extra bank cycle falls where a row whose pixels all finish also
        writes, which the prefetch already absorbs. Not proved
-   * - ``cdc_gray_count`` pace, bit 2 of ``pace + 1`` inverted (top)
+
+The last top-level run left six survivors, and its proof step, which would
+have set aside equivalents and RAM pin changes, was killed for memory. Each
+was traced through the RTL and through the mutated netlist that the command
+wrote, and each that can be written in RTL was applied by hand to a copy of
+the RTL outside the repository and run through all twelve runs. Numbers are
+those of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Outcome
+   * - 15, ``epd_reset_sync`` ``stage1`` never reset (``clk`` domain)
+     - Caught by ``test=reset_traffic``. The ``clk`` domain leaves reset one
+       edge early, so ``pclk`` sees the end of the reset one edge early. The
+       hand copy failed with ``STATUS read at pclk edge 2 after clk edge 4 of
+       rst_n: ok, CLK_RESET 0, expected 1`` and with a ``WAVE`` read that was
+       carried instead of refused. The same fault in the ``pclk``
+       synchronizer (not drawn) failed with ``first CTRL write after
+       apb_presetn took 1 wait states, expected 2``
+   * - 11, ``cdc_gray_count`` pace, bit 2 of ``pace + 1`` inverted
      - Equivalent. The pace counter then runs 0, 5, 2, 7, 4, 1, 6, 3, so it
        still returns to 0 every 8 cycles from reset, and only ``pace == 0``
        is used
-   * - ``epd_reset_sync`` ``stage1`` never reset (top, ``clk`` domain)
-     - The ``clk`` domain leaves reset one edge early. Outside a load no host
-       word is taken, strobes outside an update change nothing that a later
-       update reads, and ``CMD`` or ``WAVE`` requests reach the ``clk``
-       domain only after the ``pclk`` side sees the end of the reset, 2 to 4
-       ``pclk`` cycles later. No port shows the edge
-   * - ``wave_table`` ``wave_men`` stuck at 1, overlay buffer address bit 4
-       inverted, ``line_provisional`` never reset (top)
-     - Set aside or proved equivalent in an earlier run. In the last top
-       level run the proofs were cut off (Yosys ended with signal 9)
-   * - ``pixel_lane`` bit 6 of the table index stuck at 0 (top, slice 3,
+   * - 25, ``pixel_lane`` bit 6 of the table index stuck at 0 (slice 3,
        lane 7)
-     - Bit 6 is bit 1 of the entry number. The update of length 15 drives
-       every entry over every gray pair in that lane, so the mutated cell is
-       most likely one whose entry has bit 1 clear, where the fault changes
-       nothing. Not proved
+     - Equivalent. In the mutated netlist the cell is the lookup of entry 13
+       for target gray 1, with the index 416 + 2 (4 gray + 1). That index
+       runs from 418 to 442, where bit 6 is always 0
+   * - 23, ``sequencer`` ``line_provisional`` never reset
+     - Equivalent while ``clk`` runs during a reset, as the interface
+       requires. Without its reset the register still shifts in
+       ``window_open``, which is 0 in reset because the frame pipeline is
+       reset, and the internal ``clk`` reset lasts at least two ``clk`` edges
+       even after a short pulse on ``rst_n``. It therefore holds 0 at every
+       release. The hand copy passed all twelve runs
+   * - 12, ``wave_table`` ``wave_men`` stuck at 1
+     - Not visible at the ports. The table is then read at the held address
+       in idle cycles. A ``WAVE`` read answer is taken only with its own read
+       and the slices take ``wave_data`` only with ``wave_valid``, so only
+       power changes. The hand copy passed all twelve runs
+   * - 21, ``u_overlay0`` address bit 4 inverted at the macro pin
+     - Not visible at the ports. Every read and write of that buffer passes
+       the same pin, so the fault only permutes its addresses. The hand copy
+       passed all twelve runs
+
+So the top can catch at most 25 of 30 by tests, one short of the bar of 26,
+until the command's proof step runs to its end and replaces the five that
+cannot be caught.
 
 Decisions
 ---------

@@ -29,6 +29,17 @@ RESET_SETTLE_MIN = 34
 RESET_SETTLE_MAX = 50
 PIPELINE_CYCLES = 16
 
+
+def set_lanes(lanes):
+    """Retime the model for a slice with another lane count."""
+    global LANES, LINE_PERIOD, ROW_DRAIN_CYCLES
+    if lanes not in (5, 10):
+        raise ValueError(f"LANES must be 5 or 10, not {lanes}")
+    LANES = lanes
+    LINE_PERIOD = 100 // lanes
+    ROW_DRAIN_CYCLES = 2 * LINE_PERIOD
+
+
 # Register offsets
 CTRL = 0x000
 CMD = 0x004

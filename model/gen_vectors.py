@@ -176,7 +176,9 @@ class Vectors:
                 return number + 1
         raise ScenarioError(f"{self.name}: update did not end in {max_frames} frames")
 
-    def drained(self, cycles=m.ROW_DRAIN_CYCLES):
+    def drained(self, cycles=None):
+        if cycles is None:
+            cycles = m.ROW_DRAIN_CYCLES
         self.engine.wait(cycles)
         self.emit(f"drained {cycles}")
 
@@ -232,20 +234,20 @@ def strobes():
     v.rect(0, 50, 349, 40, 59)
     v.apbw(m.RECT_EN, 1)
 
-    v.comment("Arm frame: periods 11 then 10, row 45 early, frame strobe after 100 rows")
+    v.comment(f"Arm frame: periods {P + 1} then {P}, row 45 early, frame strobe after 100 rows")
     v.start()
     for row in range(100):
-        v.line(5 if row == 45 else (11 if row % 2 == 0 else 10))
+        v.line(P // 2 if row == 45 else (P + 1 if row % 2 == 0 else P))
     v.frame(P)
 
-    v.comment("Random periods 10 to 14, row 45 armed late, two strobes after row 299")
-    v.line_run(m.HEIGHT, lambda: rng.randint(10, 14))
+    v.comment(f"Random periods {P} to {P + 4}, row 45 armed late, two strobes after row 299")
+    v.line_run(m.HEIGHT, lambda: rng.randint(P, P + 4))
     v.line_run(2)
     v.frame(P)
 
     v.comment("Rows 30 to 299 early, so row 45 is skipped at its last phase")
     v.line_run(30)
-    v.line_run(m.HEIGHT - 30, 5)
+    v.line_run(m.HEIGHT - 30, P // 2)
     v.frame(4)
 
     v.comment("Row 45 finishes, then a line and a frame strobe in one cycle")
@@ -590,8 +592,16 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench vector files.")
     parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tb" / "vectors",
                         type=Path)
+    parser.add_argument("--lanes", type=int, choices=(5, 10), default=m.LANES,
+                        help="slice lane count, which sets the minimum line period P")
     parser.add_argument("names", nargs="*", default=list(SCENARIOS))
     args = parser.parse_args()
+
+    # Retime the model and the scenarios for the lane count
+    global P
+    m.set_lanes(args.lanes)
+    P = m.LINE_PERIOD
+    print(f"LANES {m.LANES}, minimum line period {P} cycles")
     args.out.mkdir(parents=True, exist_ok=True)
 
     for name in args.names:

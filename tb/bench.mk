@@ -5,6 +5,8 @@ BENCH_JOBS    ?= 3
 BENCH_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_BINARY  := $(BENCH_DIR)/obj/Vepd_tb
 BENCH_RTL     ?= $(wildcard rtl/*.sv)
+BENCH_FLAGS   ?=
+BENCH_PLUSARGS ?=
 
 BENCH_SOURCES := \
   $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -37,7 +39,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --assert -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module epd_tb --Mdir $(BENCH_DIR)/obj -o Vepd_tb \
+	  -DFUNCTIONAL $(BENCH_FLAGS) --top-module epd_tb --Mdir $(BENCH_DIR)/obj -o Vepd_tb \
 	  $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 	@echo "bench: built $(BENCH_BINARY)"
 
@@ -45,7 +47,7 @@ $(BENCH_BINARY): $(BENCH_SOURCES)
 bench: $(BENCH_BINARY)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=10"; \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=10 $(BENCH_PLUSARGS)"; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ',=' '_-').log; \
 	  start=$$(date +%s.%N); \
 	  timeout 120 $(BENCH_BINARY) $$args > $$log 2>&1; \

@@ -242,15 +242,18 @@ package epd_tb_pkg;
 
 endpackage
 
-module epd_tb;
+// The slice lane count is set here (-GLANES=5) for a build whose top carries the override
+module epd_tb #(
+  parameter int LANES = 10
+);
   import epd_tb_pkg::*;
 
   localparam int ROWS = 300;
   localparam int SLICES = 4;
   localparam int GROUPS = 10;
 
-  // Minimum line period for the default of 10 lanes; the bench cannot see LANES.
-  localparam int LINE_PERIOD = 10;
+  localparam int LINE_PERIOD = 100 / LANES;
+  localparam int GROUP_CYCLES = 10 / LANES;
 
   localparam int MAX_FAILS = 20;
   localparam int HOST_TIMEOUT = 4000;
@@ -594,14 +597,15 @@ module epd_tb;
   int group_count [SLICES] = '{default: 0};
   longint groups_seen = 0;
 
-  // A row owns its first 10 groups; the first must come 6 or 7 edges after the strobe launch
+  // A row owns its first 10 groups; the first must come 6 or 7 edges after the strobe launch, and
+  // with 5 lanes the others follow every second cycle
   task automatic check_group(input int p, input logic [19:0] value, input longint edge_index);
     longint launch;
     logic [19:0] wanted;
     int index;
     int latest;
     if (attributed[p] >= 0 && group_count[p] < GROUPS
-        && edge_index - timed_lines[attributed[p]] <= 7 + GROUPS) begin
+        && edge_index - timed_lines[attributed[p]] <= 7 + GROUP_CYCLES * GROUPS) begin
       group_count[p]++;
     end else begin
       index = attributed[p] + 1;
@@ -1252,9 +1256,10 @@ module epd_tb;
     ctrl_fill_gray = gray;
     write_ctrl();
     apb_write(REG_CMD, CMD_FILL);
+    // Check the flag in the transfer right after the status poll
     apb_poll(REG_STATUS, 32'h2, 1'b0, 1000, "frame fill");
-    settle();
     apb_check(REG_IRQ_STATUS, IRQ_FILL, IRQ_FILL, "fill interrupt");
+    settle();
     apb_write(REG_IRQ_STATUS, IRQ_FILL);
     model.fill(gray);
     $display("  fill: gray %0d", gray);
@@ -1301,8 +1306,8 @@ module epd_tb;
     run_frame();
     drain(40);
     apb_poll(REG_STATUS, 32'h1, 1'b0, 40, $sformatf("%s: end of update", label));
-    settle();
     apb_check(REG_IRQ_STATUS, IRQ_DONE, IRQ_DONE, $sformatf("%s: done interrupt", label));
+    settle();
     if (irq_on_done && irq !== 1'b1)
       fail($sformatf("%s: irq low after a done with its enable set", label));
     apb_check(REG_COUNTS, {16'd0, 8'(model.frame_error_count), 8'(model.overrun_count)}, 32'hFFFF,
@@ -1517,13 +1522,13 @@ module epd_tb;
     write_rect_enable(16'h0003);
     start_update();
 
-    // Periods 11 then 10, random 10 to 14, an early strobe and an out-of-step frame strobe
+    // Periods P+1 then P, random P to P+4, an early strobe and an out-of-step frame strobe
     strobe(1'b1, LINE_PERIOD);
     for (int r = 0; r < ROWS; r++) begin
       if (r < 20)
-        period = (r % 2 == 0) ? 11 : 10;
+        period = (r % 2 == 0) ? LINE_PERIOD + 1 : LINE_PERIOD;
       else if (r < 60)
-        period = 10 + $urandom_range(0, 4);
+        period = LINE_PERIOD + $urandom_range(0, 4);
       else if (r == 61)
         period = 7;
       else
@@ -1649,7 +1654,7 @@ module epd_tb;
         if (f == 2 && r >= 100 && r < 108)
           period = 1;
         else if (r >= 10 && r < 20)
-          period = 23;
+          period = LINE_PERIOD + 13;
         else
           period = LINE_PERIOD;
         strobe(1'b0, period);
@@ -1661,7 +1666,7 @@ module epd_tb;
     run_to_done(4, "every pair");
   endtask
 
-  // Rows held at period 11, then a line and an early frame strobe in one cycle. The row 0 that
+  // Rows held at period P+1, then a line and an early frame strobe in one cycle. The row 0 that
   // follows at the minimum period must still meet the latency limit of 7 edges.
   task automatic update_frame_behind_held_row();
     $display("update: early frame strobe behind held rows");
@@ -1674,7 +1679,7 @@ module epd_tb;
     start_update();
     strobe(1'b1, LINE_PERIOD);
     for (int r = 0; r < 40; r++)
-      strobe(1'b0, (r < 30) ? 11 : LINE_PERIOD);
+      strobe(1'b0, (r < 30) ? LINE_PERIOD + 1 : LINE_PERIOD);
     strobe(1'b1, 0);
     for (int r = 0; r < ROWS; r++)
       strobe(1'b0, LINE_PERIOD);
@@ -1704,18 +1709,18 @@ module epd_tb;
     for (int f = 0; f < 15; f++) begin
       last_row = 57 + f % 3;
       for (int r = 0; r <= last_row; r++) begin
-        // Periods 13, 11 and 12 put the row before the chain at edge 2 whether a write-back
+        // Periods P+3, P+1 and P+2 put the row before the chain at edge 2 whether a write-back
         // lands 4 or 5 cycles after its read, so the chain forms even if the deferral misfires.
         if (r == 0)
           period = LINE_PERIOD;
         else if (r < last_row - 13)
-          period = 10 + $urandom_range(0, 3);
+          period = LINE_PERIOD + $urandom_range(0, 3);
         else if (r == last_row - 13)
-          period = 13;
+          period = LINE_PERIOD + 3;
         else if (r == last_row - 12)
-          period = 11;
+          period = LINE_PERIOD + 1;
         else if (r == last_row - 11)
-          period = 12;
+          period = LINE_PERIOD + 2;
         else
           period = LINE_PERIOD;
         strobe(1'b0, period);
@@ -1828,10 +1833,11 @@ module epd_tb;
       end
     join
 
-    // Access in the first pclk cycle after the release; the reset window may still refuse it
+    // Access in the first pclk cycle after the release, which is before the third pclk edge after
+    // clk edge 4, so it must be refused
     apb_access(1'b0, REG_WAVE + 12'(4 * 33), 32'd0, value, result);
-    if (result == APB_OK && value !== model.wave_table[33])
-      fail($sformatf("WAVE 33 = %08h right after rst_n, expected %08h", value, model.wave_table[33]));
+    if (result != APB_ERR)
+      fail($sformatf("WAVE 33 right after rst_n ended %s, expected err", result_name(result)));
     $display("  first WAVE read after rst_n: %s", result_name(result));
     wait_pclk(5);
     apb_check(REG_WAVE + 12'(4 * 33), model.wave_table[33], 32'hFFFF_FFFF, "waveform table kept through rst_n");
@@ -1884,11 +1890,11 @@ module epd_tb;
       end
     join
 
-    // Access in the first pclk cycle after apb_presetn rises; it waits until
-    // the domain leaves reset on the second pclk edge
+    // Access in the first pclk cycle after apb_presetn rises; it is decoded
+    // at the third pclk edge and ends at the fourth
     apb_write(REG_CTRL, 32'h0000_0A20);
-    if (apb_waits > 2)
-      fail($sformatf("first CTRL write after apb_presetn took %0d wait states", apb_waits));
+    if (apb_waits != 2)
+      fail($sformatf("first CTRL write after apb_presetn took %0d wait states, expected 2", apb_waits));
     apb_check(REG_CTRL, 32'h0000_0A20, 32'hFFFF_FFFF, "first write after apb_presetn");
     if (apb_waits != 0)
       fail($sformatf("CTRL read after the domain left reset took %0d wait states", apb_waits));
@@ -1948,6 +1954,157 @@ module epd_tb;
     write_rect_enable(16'h0001);
     start_update();
     run_to_done(5, "after both resets");
+
+    reset_release_edges();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed steps: the first edges after each reset ends
+
+  function automatic real pclk_edge_time(input longint edge_index);
+    return pclk_offset + pclk_period / 2.0 + real'(edge_index) * pclk_period;
+  endfunction
+
+  // Index of the first pclk rising edge after time t
+  function automatic longint pclk_edge_after(input real t);
+    return longint'($floor((t - pclk_offset - pclk_period / 2.0) / pclk_period + 1.0e-6)) + 1;
+  endfunction
+
+  // No clk output may move between a clk reset and the first command after it
+  bit clk_outputs_quiet = 1'b0;
+  always @(posedge clk) begin
+    if (clk_outputs_quiet && (host_ready !== 1'b0 || panel_valid !== 4'd0))
+      fail("a clk output moved after rst_n before any command");
+  end
+
+  // Release rst_n two and a half clk cycles before the clk edge that precedes a pclk edge by 2 ns
+  // or more. That pclk edge then falls between clk edges 3 and 4 after the release, so a clk domain
+  // that left reset one edge early would be seen in pclk one edge early.
+  task automatic clk_release_trial(input int sample_edge, input bit wave);
+    real hold;
+    real pclk_time;
+    real clk_before;
+    real release_time;
+    longint index;
+    longint release_pclk;
+    longint sample_pclk;
+    logic [31:0] value;
+    apb_result_e result;
+    bit refused;
+
+    // Assert rst_n and choose the release
+    clk_align();
+    clear_of_edges();
+    rst_n = 1'b0;
+    model.clk_reset();
+    hold = 4.0 * max_real(clk_period, pclk_period) + 0.5;
+    index = pclk_edge_after($realtime + hold + 4.0 * clk_period);
+    forever begin
+      pclk_time = pclk_edge_time(index);
+      clk_before = clk_edge_time(clk_edge_at(pclk_time));
+      if (pclk_time - clk_before >= 2.0 && clk_before + clk_period - pclk_time >= 2.0)
+        break;
+      index++;
+    end
+    release_time = clk_before - 2.5 * clk_period;
+    #(release_time - $realtime);
+    clear_of_edges();
+    rst_n = 1'b1;
+    clk_outputs_quiet = 1'b1;
+    release_pclk = pclk_edge_after($realtime);
+
+    // Count four clk edges, then drive the setup phase for pclk edge sample_edge after them
+    repeat (4) @(posedge clk);
+    repeat (sample_edge - 1) @(posedge apb_pclk);
+    #(pclk_drive_delay);
+    sample_pclk = pclk_edge_after($realtime);
+    pclk_drive_now = 1'b1;
+    refused = sample_edge <= 2;
+    if (wave) begin
+      apb_access(1'b0, REG_WAVE + 12'(4 * 33), 32'd0, value, result);
+      if (refused && (result != APB_ERR || apb_waits != 0))
+        fail($sformatf("WAVE read at pclk edge %0d after clk edge 4 of rst_n: %s after %0d wait states, expected err at once",
+                       sample_edge, result_name(result), apb_waits));
+      if (!refused && (result != APB_OK || value !== model.wave_table[33]))
+        fail($sformatf("WAVE read at pclk edge %0d after clk edge 4 of rst_n: %s with %08h, expected ok with %08h",
+                       sample_edge, result_name(result), value, model.wave_table[33]));
+    end else begin
+      apb_access(1'b0, REG_STATUS, 32'd0, value, result);
+      if (result != APB_OK || apb_waits != 0 || value[3] !== refused)
+        fail($sformatf("STATUS read at pclk edge %0d after clk edge 4 of rst_n: %s, CLK_RESET %b, expected %b",
+                       sample_edge, result_name(result), value[3], refused));
+    end
+    $display("  rst_n: %s read sampled at pclk edge %0d after clk edge 4 (pclk edge %0d after the release): %s",
+             wave ? "WAVE" : "STATUS", sample_edge, sample_pclk - release_pclk + 1, result_name(result));
+    reset_settle();
+    clk_outputs_quiet = 1'b0;
+  endtask
+
+  // Release apb_presetn, alone or with rst_n, halfway between two pclk edges, and sample the
+  // setup phase of a transfer at pclk edge sample_edge after the release
+  task automatic pclk_release_trial(input bit clk_side, input int sample_edge);
+    real hold;
+    logic [31:0] value;
+    logic [31:0] wanted;
+    apb_result_e result;
+    int least_waits;
+
+    // Give LOAD a value that the reset must clear
+    apb_write(REG_LOAD, {7'd0, 9'd17, 7'd0, 9'd5});
+    hold = 4.0 * max_real(clk_period, pclk_period) + 0.5;
+    clear_of_edges();
+    if (clk_side) begin
+      rst_n = 1'b0;
+      model.clk_reset();
+    end
+    apb_presetn = 1'b0;
+    model_apb_reset();
+    #(hold);
+    @(posedge apb_pclk);
+    #(pclk_period / 2.0);
+    clear_of_edges();
+    apb_presetn = 1'b1;
+    if (clk_side)
+      rst_n = 1'b1;
+
+    // Drive the setup phase for the chosen edge
+    if (sample_edge > 1) begin
+      repeat (sample_edge - 1) @(posedge apb_pclk);
+      #(pclk_drive_delay);
+    end
+    pclk_drive_now = 1'b1;
+    least_waits = (sample_edge < 3) ? 3 - sample_edge : 0;
+    if (clk_side) begin
+      apb_access(1'b0, REG_WAVE + 12'(4 * 33), 32'd0, value, result);
+      wanted = model.wave_table[33];
+      if (apb_waits < least_waits)
+        fail($sformatf("WAVE read at pclk edge %0d after both resets: %0d wait states, at least %0d expected",
+                       sample_edge, apb_waits, least_waits));
+    end else begin
+      apb_access(1'b0, REG_LOAD, 32'd0, value, result);
+      wanted = 32'h012B_0000;
+      if (apb_waits != least_waits)
+        fail($sformatf("LOAD read at pclk edge %0d after apb_presetn: %0d wait states, expected %0d",
+                       sample_edge, apb_waits, least_waits));
+    end
+    if (result != APB_OK || value !== wanted)
+      fail($sformatf("read at pclk edge %0d after %s: %s with %08h, expected ok with %08h", sample_edge,
+                     reset_name(clk_side, 1'b1), result_name(result), value, wanted));
+    $display("  %s: %s read sampled at pclk edge %0d: %s after %0d wait states", reset_name(clk_side, 1'b1),
+             clk_side ? "WAVE" : "LOAD", sample_edge, result_name(result), apb_waits);
+    reset_settle();
+  endtask
+
+  task automatic reset_release_edges();
+    $display("resets: first edges after each release");
+    for (int edge_number = 2; edge_number <= 3; edge_number++) begin
+      clk_release_trial(edge_number, 1'b0);
+      clk_release_trial(edge_number, 1'b1);
+    end
+    for (int edge_number = 1; edge_number <= 3; edge_number++)
+      pclk_release_trial(1'b0, edge_number);
+    for (int edge_number = 1; edge_number <= 3; edge_number++)
+      pclk_release_trial(1'b1, edge_number);
   endtask
 
   // ------------------------------------------------------------------
@@ -2151,12 +2308,17 @@ module epd_tb;
   // ------------------------------------------------------------------
   // Main
 
+  string vector_dir = "tb/vectors";
+
   initial begin
     #2;
     if (seed == 0)
       seed = 1;
+    void'($value$plusargs("vectors=%s", vector_dir));
+    model.line_period = LINE_PERIOD;
     void'($urandom(seed));
-    $display("bench: test %s, seed %0d, clk %0.2f ns, pclk %0.2f ns", test_name, seed, clk_period, pclk_period);
+    $display("bench: test %s, seed %0d, clk %0.2f ns, pclk %0.2f ns, %0d lanes", test_name, seed, clk_period, pclk_period,
+             LANES);
     bring_up();
     $display("bench: out of reset");
 
@@ -2179,7 +2341,7 @@ module epd_tb;
       end
       "": fail("no +test given");
       default: begin
-        play_vectors({"tb/vectors/", test_name, ".vec"});
+        play_vectors({vector_dir, "/", test_name, ".vec"});
         if (measure_active || measure_requested || measure_wait_line)
           report_measure();
       end
