@@ -18,6 +18,10 @@ proc mark_generated {path comment} {
 
 # Write the LEF alone when asked, from the layout only
 if {[info exists ::env(EPD_LEF)]} {
+  # Drop the routing blockages, which hold nothing for the level above
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_abstract_lef -bloat_occupied_layers $::env(EPD_LEF)
   mark_generated $::env(EPD_LEF) "# %s"
   puts "abstract: wrote $::env(EPD_LEF)"

@@ -1,33 +1,37 @@
-# Routed block ECO: timing and electrical repair against extracted
-# parasitics, then the antenna faults that the routing rounds left
+# Routed block ECO
 
+# Repairs hold, slew and capacitance against the block's extracted
+# parasitics, and the antenna faults that routing left, by inserting cells on
+# the routed database and routing only the nets that changed. Every other
+# wire is kept. The extraction runs in a session of its own before the edits
+# (eco_extract.tcl) and after the database is written, because OpenRCX
+# re-encodes every wire and drops the router's patch shapes (44,186 in the
+# slice of run r10, which sign-off then counted as 7,483 Metal2 minimum-area
+# faults).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] timing_eco.tcl]
 file delete $::env(REPORTS_DIR)/6_1_eco_timing.rpt
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 
-# Timing and electrical repair against the extracted routes, then the whole
-# block routed again (the extraction spoils the kept wires, see the end), only
-# with EPD_ECO_TIMING=1. Both levels leave it off:
-# the whole route again ended worse than the flow's own route (run r10,
-# slice -0.876 ns against +0.039 ns, 15 slew and 8 capacitance misses
-# against 4 and 7; top -0.016 ns against +0.273 ns), so the levels keep the
-# flow's routes and their extracted figures are only reported here.
-# Fill cells come out first either way, so that repairs and diodes find sites.
+# Time the routed block as sign-off extracts it
+eco_extract_apart before
+eco_report "Routed, extracted"
+
+# Insert cells against hold misses at the fast corner, and against slew and
+# capacitance misses at the slow corner. Fill cells come out first, so that
+# the new cells find sites, and every routed cell stays where it is.
 remove_fillers
-if {[info exists ::env(EPD_ECO_TIMING)] && $::env(EPD_ECO_TIMING)} {
-  set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
-  eco_repair_timing
-  eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+eco_freeze
+eco_repair_hold 0.05
+eco_repair_electrical
+if {[dict size $::eco_nets] > 0} {
+  eco_reroute $end_iteration
 }
 
-# Repair the antenna faults left, before the fill goes back, in up to three
-# rounds: after the top's first round two nets still broke the rule.
-# repair_antennas places the diodes itself, as in the flow's own round. A
-# detailed_placement here moved routed cells, and the next route stopped on
-# their open pins (DRT-0206). A route in a new session stops on the wires to
-# off-grid SRAM pins and ports (DRT-1010), so those nets are routed again.
+# Repair the antenna faults left, in up to three rounds of diodes, each
+# routing only the nets that got one
 set antenna_rounds [expr {[info exists ::env(EPD_ECO_ANTENNA)] && !$::env(EPD_ECO_ANTENNA) ? 0 : 3}]
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set faults [check_antennas]
@@ -35,12 +39,20 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {$faults == 0} {
     break
   }
-  repair_antennas -iterations 3 -ratio_margin 10
-  check_placement
-  if {$round == 1} {
-    eco_unroute_pin_nets
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
   }
-  eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_antenna_drc.rpt -droute_end_iter 10 -verbose 1
+  repair_antennas -iterations 1 -ratio_margin 10
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        eco_edit "[[$iterm getNet] getName]: diode [$inst getName] added" [list [$iterm getNet]]
+      }
+    }
+  }
+  eco_reroute 10
 }
 
 # Fill, then stop on anything left
@@ -56,11 +68,11 @@ if {![design_is_routed]} {
   utl::error FLW 971 "eco: the design has unrouted nets"
 }
 
-# Write the database, then report timing as the layout extracts. The
-# extraction re-encodes every wire and drops the router's patch shapes
-# (44,186 in the slice of run r10, which sign-off then counted as 7,483
-# Metal2 minimum-area faults), so it must never run before a database is
-# written or routed again.
+# Write the edit list and the database, then time the block as it extracts
+set report [open $::env(REPORTS_DIR)/6_1_eco_edits.rpt w]
+puts $report "[llength $::eco_edits] edits"
+puts $report [join $::eco_edits "\n"]
+close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract after
 eco_report "After the ECO"

@@ -4,12 +4,15 @@
 # slow and fast loaded. The procedures extract the routed block as sign-off
 # does (the kit's OpenRCX rules, sign-off's via resistance per cut, wire
 # capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
-# resistance unscaled), repair capacitance, slew, setup and hold against those
-# parasitics, and route the block again.
+# resistance unscaled), insert cells against hold, slew and capacitance misses
+# on those parasitics, and route only the nets that changed.
 
 # Via resistance per cut in ohms, as the sign-off extraction sets it
 set ::eco_via_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set ::eco_cap_scale {slow 1.12 fast 0.88}
+set ::eco_edits {}
+set ::eco_nets {}
+set ::eco_dir [file dirname [file normalize [info script]]]
 
 # Extract the routed block and read it at each corner
 proc eco_extract {tag} {
@@ -56,98 +59,162 @@ proc eco_report {title} {
   close $report
 }
 
-# Repair against the extracted parasitics, then route the whole block again.
-# The caller takes the fill cells out first, so that new and resized cells
-# find sites.
-#
-# A detailed route in a new session of a routed database did not route
-# incrementally here: with the repaired nets' wires destroyed and the rest
-# kept, its first pass counted 290,000 to 430,000 violations at both levels,
-# against 26,000 for the flow's own first pass from no wires, and stopped on
-# wires to off-grid SRAM pins and ports whose access points it computed anew
-# (DRT-1010). So every signal wire is destroyed, the block is routed globally
-# with the flow's layer settings, and detailed routing starts from the guides
-# as in the flow. Only the repair's cells differ from the flow's route.
-proc eco_repair_timing {} {
-  eco_extract before
-  eco_report "Routed, extracted"
-  repair_design_helper
-  repair_timing_helper -setup
-  repair_timing_helper -hold
+# Read the SPEF files that eco_extract.tcl wrote in a session of its own
+proc eco_read_spef {tag} {
+  dict for {corner scale} $::eco_cap_scale {
+    set path $::env(RESULTS_DIR)/eco_${tag}_$corner.spef
+    if {![file exists $path]} {
+      utl::error FLW 984 "eco: no extraction $path"
+    }
+    read_spef -corner $corner $path
+  }
+}
+
+# Extract the block in a new session and read the result
+proc eco_extract_apart {tag} {
+  set ::env(EPD_ECO_TAG) $tag
+  exec openroad -no_init -no_splash -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+    -exit [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
+  eco_read_spef $tag
+}
+
+# Keep every placed cell where it is, so that legalization moves only the
+# ECO's own cells and no routed pin
+proc eco_freeze {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+# Record an edit and the nets whose wires it spoils
+proc eco_edit {text nets} {
+  lappend ::eco_edits $text
+  foreach net $nets {
+    dict set ::eco_nets [$net getName] $net
+  }
+  puts "eco: $text"
+}
+
+# Return the location in um of an instance pin, or of a bank pin moved just
+# outside the bank edge nearest to it
+proc eco_pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set best 1e18
+    foreach {distance location} [list \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 4 * $dbu}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 4 * $dbu}]] \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - 4 * $dbu}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 4 * $dbu}] $y]] {
+      if {$distance < $best} {
+        set best $distance
+        lassign $location x y
+      }
+    }
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Insert a cell in front of one load pin, beside the pin
+proc eco_insert_before {pin cell reason} {
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pin -location [eco_pin_location $pin] \
+    -buffer_name eco_cell -net_name eco_net
+  set new_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  eco_edit "[get_full_name $pin]: $cell added, $reason" [list $db_net $new_net]
+}
+
+# Insert a buffer after a driver pin, beside the driver, for all its loads
+proc eco_insert_after {pin cell reason} {
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [eco_pin_location $pin] \
+    -buffer_name eco_cell -net_name eco_net
+  set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+  eco_edit "[get_full_name $pin]: $cell added for [llength $loads] loads, $reason" [list $db_net $new_net]
+}
+
+# Delay the data into each hold miss at the fast corner. The delay cells and
+# their delays at the fast and slow corners come from the routed slice of run
+# r10; a cell is taken only if the slow corner's setup keeps 0.1 ns.
+set ::eco_delay_cells {
+  sg13g2_buf_1 0.05 0.15
+  sg13g2_dlygate4sd1_1 0.12 0.30
+  sg13g2_dlygate4sd2_1 0.17 0.42
+  sg13g2_dlygate4sd3_1 0.23 0.60
+}
+proc eco_repair_hold {target} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $target]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set setup [get_property $pin slack_max]
+    set choice ""
+    foreach {cell fast slow} $::eco_delay_cells {
+      if {$slack + $fast >= $target && $setup - $slow >= 0.1} {
+        set choice $cell
+        break
+      }
+    }
+    if {$choice eq ""} {
+      puts [format "eco: %s hold %.3f ns, setup %.3f ns: no delay cell fits" [get_full_name $pin] $slack $setup]
+      continue
+    }
+    eco_insert_before $pin $choice [format "hold %.3f ns, setup %.3f ns" $slack $setup]
+  }
+}
+
+# Buffer the slew and capacitance misses at the slow corner: a bank pin gets
+# a buffer beside it, any other miss a buffer beside its driver
+proc eco_repair_electrical {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [utl::teeStringEnd]
+  set seen {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line match name]} continue
+    if {[lsearch -exact $seen $name] >= 0} continue
+    lappend seen $name
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[get_property $pin direction] eq "input" && [string match RM_IHPSG13_* $master]} {
+      eco_insert_before $pin sg13g2_buf_8 "slew at a bank pin"
+    } elseif {[get_property $pin direction] eq "input"} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[lsearch -exact $seen [get_full_name $driver]] >= 0} continue
+      lappend seen [get_full_name $driver]
+      eco_insert_after $driver sg13g2_buf_8 "slew at [get_full_name $pin]"
+    } else {
+      eco_insert_after $pin sg13g2_buf_8 "capacitance or slew at the driver"
+    }
+  }
+}
+
+# Legalize the new cells, destroy the wires of every edited net and route
+# them: a global route for guides, then a detailed route that keeps the
+# wires of all other nets
+proc eco_reroute {end_iteration} {
   detailed_placement
   check_placement
-  eco_unroute_all
-  eco_global_route
-  # Diodes from the global routes, as in the flow, so that the detailed
-  # route leaves fewer antenna faults: after the top's first ECO route, 67
-  # nets broke the rule.
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement
-}
-
-# Destroy every signal and clock wire
-proc eco_unroute_all {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set type [$net getSigType]
-    if {$type eq "POWER" || $type eq "GROUND"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
+  dict for {name net} $::eco_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: the wires of $count nets were destroyed"
-}
-
-# Global route with the flow's layers and adjustments: the level's
-# FASTROUTE_TCL, then the adjustments of its PRE_GLOBAL_ROUTE_TCL, whose other
-# steps (antenna cells at the inputs) have already been done
-proc eco_global_route {} {
-  source $::env(FASTROUTE_TCL)
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-    set stream [open $::env(PRE_GLOBAL_ROUTE_TCL)]
-    foreach line [split [read $stream] "\n"] {
-      if {[string match "set_global_routing_layer_adjustment *" $line]} {
-        puts "eco: $line"
-        eval $line
-      }
-    }
-    close $stream
-  }
+  puts "eco: [dict size $::eco_nets] nets are routed again"
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-}
-
-# Destroy the wires of nets on macro pins and ports
-# A detailed route in a new session computes pin access again, and stopped
-# while reading back untouched wires that end on off-grid pins, the SRAMs'
-# and the block ports (DRT-1010, a diagonal step from the old wire end to the
-# new access point, at both levels). Such nets are routed again.
-proc eco_unroute_pin_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set type [$net getSigType]
-    if {$type eq "POWER" || $type eq "GROUND"} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set hit [expr {[llength [$net getBTerms]] > 0}]
-    if {!$hit} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set hit 1
-          break
-        }
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  puts "eco: $count nets on macro pins or ports are routed again"
-  return $count
+  eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+  set ::eco_nets {}
 }
 
 # Detailed route that survives wires it cannot read back

@@ -83,7 +83,7 @@ $(SLICE_STAMPS)/route.sha256: $(SLICE_STAMPS)/cts.sha256 FORCE
 	  $(SLICE_CONFIG)/antennas.tcl $(SLICE_CONFIG)/route_timing.tcl
 
 $(SLICE_STAMPS)/eco.sha256: $(SLICE_STAMPS)/route.sha256 FORCE
-	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/eco.tcl $(COMMON)/routed_eco.tcl $(COMMON)/timing_eco.tcl
+	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/eco.tcl $(COMMON)/routed_eco.tcl $(COMMON)/timing_eco.tcl $(COMMON)/eco_extract.tcl
 
 $(SLICE_STAMPS)/clock.sha256: FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $(COMMON)/clock_arrivals.tcl $(SLICE_SDC)
