@@ -152,12 +152,15 @@ set ::eco_delay_cells {
   sg13g2_dlygate4sd3_1 0.23 0.60
 }
 proc eco_repair_hold {target} {
-  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $target]
-  foreach path $paths {
+  # Read every miss before the first edit, which ends the paths' lives
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $target] {
     set pin [get_property $path endpoint]
-    set slack [get_property $path slack]
-    set setup [get_property $pin slack_max]
+    lappend misses [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]
+  }
+  foreach {name slack setup} $misses {
+    set pin [get_pins $name]
     set choice ""
     foreach {cell fast slow} $::eco_delay_cells {
       if {$slack + $fast >= $target && $setup - $slow >= 0.1} {

@@ -70,7 +70,7 @@ $(SLICE_STAMPS)/floorplan.sha256: $(SLICE_STAMPS)/synth.sha256 FORCE
 
 $(SLICE_STAMPS)/place.sha256: $(SLICE_STAMPS)/floorplan.sha256 FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $< $(SLICE_CONFIG)/pins.tcl $(COMMON)/connect_supplies.tcl $(SLICE_CONFIG)/scan_stitch.tcl \
-	  $(SLICE_CONFIG)/scan_enable.tcl $(SLICE_CONFIG)/resize.tcl $(SLICE_CONFIG)/pin_buffers.tcl $(COMMON)/serpentine.tcl
+	  $(SLICE_CONFIG)/scan_enable.tcl $(COMMON)/serpentine.tcl
 
 $(SLICE_STAMPS)/timing.sha256: $(SLICE_STAMPS)/place.sha256 FORCE
 	$(PYTHON) $(COMMON)/stamp.py $@ $< $(COMMON)/report_timing.tcl

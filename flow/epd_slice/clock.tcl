@@ -55,10 +55,8 @@ foreach inst [$block getInsts] {
 # up to 0.78 ns at the slow corner. Slow pins within 200 um of each other share
 # a repeater, placed halfway along the L-shaped route on a leg clear of the
 # banks. An SRAM clock pin gets one repeater next to the pin, which the SRAM
-# step below then moves. The limit is 0.12 ns, since a branch in the south
-# strip estimated under 0.15 ns reached its leaf buffer 0.25 ns late once
-# routed (run r10).
-set slew_limit 0.12
+# step below then moves.
+set slew_limit 0.15
 set cluster_reach 200.0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set repeaters 0
@@ -383,12 +381,6 @@ estimate_parasitics -placement
 # Repair setup and hold at both corners, then legalize
 # The hold cells gather at the bank pins, and the north channel filled up at
 # its west end, so cells may move as far as the east column.
-# Paths into the banks get 0.15 ns more hold margin than the rest, because
-# routing moved the bank clock pins against the flops by up to 0.11 ns in run
-# r10, where a +0.05 ns repair at global route ended at -0.058 ns.
-set bank_clock_pins [get_pins -hierarchical */u_macro/A_CLK]
-set_clock_uncertainty -hold 0.2 $bank_clock_pins
 repair_timing_helper
-unset_clock_uncertainty -hold $bank_clock_pins
 detailed_placement -max_displacement {1000 400}
 check_placement -verbose

@@ -55,11 +55,11 @@ export PRE_PDN_TCL = $(EPD_BLOCK_DIR)/scan.tcl
 export PDN_TCL = $(EPD_BLOCK_DIR)/pdn.tcl
 
 # Placement
-# Chains are stitched by place after the first global placement. The scan
-# enable tree and the bank pin buffers are built before repair, since global
-# placement removes every buffer.
+# Chains are stitched by place after the first global placement, and the
+# scan enable tree is built before repair, since global placement removes
+# every buffer.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EPD_BLOCK_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(EPD_BLOCK_DIR)/resize.tcl
+export PRE_RESIZE_TCL = $(EPD_BLOCK_DIR)/scan_enable.tcl
 export PRE_IO_PLACEMENT_TCL = $(EPD_BLOCK_DIR)/pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
@@ -70,11 +70,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.05
 # Margins for what detailed routing adds over the global routes: the fitted
-# layer RC leaves a median error of 11% per net (flow/common/layer_rc.tcl),
-# and 15% left 7 nets up to 11% over the capacitance limit in run r10.
+# layer RC leaves a median error of 11% per net (flow/common/layer_rc.tcl).
 export SETUP_SLACK_MARGIN = 0.1
-export CAP_MARGIN = 25
-export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 15
 
 # Reports
 export SKIP_REPORT_METRICS = 1

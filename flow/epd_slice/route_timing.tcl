@@ -26,26 +26,20 @@ file delete $::env(REPORTS_DIR)/5_1_grt_timing.rpt
 estimate_parasitics -global_routing
 slice_grt_slack "Before repair, parasitics from the global routes, propagated clocks"
 
-# Repair slew, capacitance and fanout, then setup and hold, with the banks'
-# extra hold margin as after the clock tree
+# Repair slew, capacitance and fanout, then setup and hold
 # This runs ahead of the antenna repair, because repair_timing after it
 # stopped with EST-0104 on the diode nets. Each repair is followed by
 # legalization and a whole global route.
 repair_design_helper
 slice_route_again post_repair_design
 
-set bank_clock_pins [get_pins -hierarchical */u_macro/A_CLK]
-set_clock_uncertainty -hold 0.2 $bank_clock_pins
 repair_timing_helper
-unset_clock_uncertainty -hold $bank_clock_pins
 slice_route_again post_repair_timing
 slice_grt_slack "After repair"
 
 # Repair antennas with a margin on the ratio
-# Each later repair after detailed routing costs a whole routing pass. A
-# margin of 30% left one Metal3 net at 267 against 200 after detailed routing
-# in run r10.
-repair_antennas -iterations 5 -ratio_margin 50
+# Each later repair after detailed routing costs a whole routing pass.
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
