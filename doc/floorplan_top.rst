@@ -4,16 +4,18 @@ Top floorplan
 The top level ``epd_engine`` is a row of four hardened slices along the south
 edge with a strip of top logic above them. The slices ``u_slice0`` to
 ``u_slice3`` stand side by side in column order from west to east, all in R0,
-so that each slice sits above its own 20 drive-code pins. The north strip holds
-the two overlay buffers at the west end by the host ports, the waveform table
-just east of the centre, and the rest of the top logic around them. A strip of
-rows along the south edge holds the panel port buffers.
+so that each slice sits above its own 20 drive-code pins. The north strip is
+laid out along the data flow. The compositor and the two overlay buffers sit
+at the west end by the host ports, the sequencer and the waveform table in the
+middle, and the rectangle unit with the APB registers above it east of the
+table, under the APB pins. Each slice's share of the row mask is placed in a
+fence over that slice. A strip of rows along the south edge holds the panel
+port buffers.
 
 Every size below follows from the slice abstract, the 512x32 macro and the
 height set for the north strip. The flow reads both LEF files and recomputes
 the outline, so a new slice size moves the outline with it. The top is
-implemented on the views of the slice with its clock tree built, which
-``make -C flow slice-abstract-cts`` writes to ``build/flow/epd_slice/abstract_cts``.
+implemented on the routed slice's committed views in ``views/epd_slice``.
 
 Outline
 -------
@@ -39,13 +41,13 @@ The outline is built from these inputs.
      - 20 um
      - ``EPD_EDGE_UM``
    * - South strip for the port buffers
-     - 30 um
+     - 19 um
      - ``EPD_SOUTH_STRIP_UM``
    * - Pin channel under the overlay buffers
      - 64.26 um (17 rows)
-     - ``EPD_PIN_CHANNEL_UM``, derived below
+     - ``EPD_PIN_CHANNEL_UM``, the least strip is this plus the overlay buffer
    * - North strip above the slices
-     - 450 um
+     - 298.5 um
      - ``EPD_NORTH_STRIP_UM``, derived below
    * - Core margin
      - 3.84 um (8 sites) across, 3.78 um (1 row) up
@@ -56,31 +58,62 @@ site grid, which gives 1,113.60 um and a channel of 49.92 um. The die width is
 2 x 20 + 3 x 1,113.60 + 1,063.68 = 4,444.48 um, rounded up to the site grid as
 4,444.80 um. ``outline.py`` takes the north strip as the larger of
 ``EPD_NORTH_STRIP_UM`` and the pin channel plus the overlay buffer
-(64.26 + 191.34 = 255.60 um), which is 450 um. The core height is
-30 + 1,837.08 + 450 - 3.78 = 2,313.30 um rounded up to 612 rows, or
-2,313.36 um, and the die is 2,320.92 um tall. The outline is
-4,444.80 x 2,320.92 um (10.32 mm2), a ratio of 1.92.
+(64.26 + 191.34 = 255.60 um), which is 298.5 um. The core height is
+19 + 1,837.08 + 298.5 - 3.78 = 2,150.80 um rounded up to 569 rows, or
+2,150.82 um, and the die is 2,158.38 um tall. The outline is
+4,444.80 x 2,158.38 um, which is 9,593,567 um2 against the goal of at most
+9,600,000 um2, and a ratio of 2.06. One more row would make it 9,610,369 um2.
 
-The strip height is set by routing. The slices block Metal1 to TopMetal1, so
-every horizontal net of the top runs in the strip on Metal3 and Metal5. With
-the strip at its least height of about 257 um, each of these layers had 612
-tracks across it, about 950 together after the routing reserve, while 1,329
-nets crossed its busiest vertical cut. Global routing then overflowed by
-28,014. A 450 um strip gives about 1,660 tracks after the reserve, which
-carries that traffic at 80% use. On the previous slice size
-(1,024.32 x 1,765.26 um) the 450 um strip routed globally with no overflow in
-3 minutes, at place densities of 0.65 and 0.50 alike. The flow keeps 0.65,
-which gave the shorter wire. The placed top logic then lay in about 1,600 um
-of the strip's length, so the strip has room left.
+The slices stand at y = 18.90 um, four rows above the core edge. Below them
+the halo leaves three rows for the panel port buffers and the antenna diodes at the slices'
+south pins, which is ample for about 90 cells. The strip between the slices'
+north edge (y = 1,855.98 um) and the core top (y = 2,154.60 um) is 298.62 um.
 
-The pin channel and the overlay buffers above it set the least height of the
-strip. Under the two overlay buffers
-(872 um wide) that channel must hold the boundary registers of ``u_slice0``
-(138 flops with their logic, about 20,000 um2) and the capture registers, tie
-cells and delay cells of both buffers (about 15,000 um2). At 60% density that
-takes 67 um, so the channel is set to 17 rows. A first run with 9 rows
-(34.02 um) failed detailed placement on 217 cells, mostly the overlay
-buffers' tie cells and pin buffers.
+Strip height
+------------
+
+The slices block Metal1 to TopMetal1, so every horizontal net of the top runs
+in the north strip, on Metal3 and Metal5. TopMetal1 runs vertically on this
+kit and gives the strip no horizontal track. Both horizontal layers have a
+track every 0.42 um (``flow/common/tracks.tcl``), and the global router keeps
+30% of Metal3 and 5% of Metal5 in reserve (``fastroute.tcl``). A strip of
+height H therefore offers (0.70 + 0.95) / 0.42 = 3.93 H tracks, less the
+tracks that a macro or a Metal5 strap takes at that point. Over the overlay
+buffers and the waveform table only Metal5 passes.
+
+``scripts/cut_table.tcl`` counts, on the placed top, the nets of the strip
+whose pins lie on both sides of each vertical cut, and sets them against the
+free tracks at that cut. A net needs at least one track at every cut that its
+pins span, so the count is a lower bound on the demand. The strip height
+follows from the busiest cut:
+
+.. code-block:: text
+
+   H = N / (u x 3.93 per um) + blocked height
+
+with N the nets at the busiest cut and u the share of the tracks that global
+routing can fill. The 257 um strip of an earlier outline had 1,329 nets at its
+busiest cut against about 950 tracks and overflowed by 28,014. The 450 um strip
+of the previous outline had 816 nets at x = 2,804 um against 1,609 tracks
+(51%) and routed without overflow. Most of that traffic was the 400-bit row
+mask, which ran from the rectangle unit to every slice, with the rectangle
+unit spread over 2.5 mm of the strip.
+
+The die-area goal leaves 298.5 um, with the south strip cut to three rows.
+With the mask columns fenced over their slices (below) the busiest cut of the
+placed top has 809 nets at x = 3,004 um, 69% of its 1,173 tracks.
+
+How full a cut may be follows from global routing on this strip. With 15% of
+Metal5 in reserve and 287 um of strip, global routing overflowed by 106 to 112
+in narrow columns where the cuts stood at 68% to 76% (middle of the
+rectangle unit), 62% (east end of the waveform table) and 41% (under the
+overlay buffers). Beside a macro, Metal3 is lost above it and the nets crowd
+into the rows below. With about 11% more horizontal tracks (5% of Metal5 in
+reserve and the lower south strip) the same cuts read 69%, 55% and 40%, and
+global routing ended without overflow. The table therefore holds a cut to
+u = 0.7, and a cut beside a macro to about 0.55. The busiest cut, which is an
+open one, needs 809 / (0.7 x 3.93) + 0.4 = 294.6 um of the 298.6 um strip.
+Run ``make -C flow top-cuts`` for the whole table.
 
 Macros
 ------
@@ -98,26 +131,26 @@ with the top edge of the core with their pins facing down.
      - Orientation
    * - ``u_slice0`` to ``u_slice3``
      - ``epd_slice``
-     - (20.16 + 1,113.60 p, 30.24)
+     - (20.16 + 1,113.60 p, 18.90)
      - R0
    * - ``u_compositor/u_overlay0/u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - (20.16, 2,125.80)
+     - (20.16, 1,963.26)
      - R0
    * - ``u_compositor/u_overlay1/u_macro``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - (446.40, 2,125.80)
+     - (446.40, 1,963.26)
      - R0
    * - ``u_wave_table/u_wave/u_macro``
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - (2,262.24, 2,198.36)
+     - (2,262.24, 2,035.82)
      - R0
 
 The waveform table stands 40 um east of the centre line, so that the ``clk``
 pin at the centre of the north edge has free rows under it.
 
-Rows, halos and regions
------------------------
+Rows, halos and fences
+----------------------
 
 Rows are cut within 4.8 um of every macro at the sides and 2.4 um above and
 below (``EPD_HALO_X_UM``, ``EPD_HALO_Y_UM``). The two overlay buffers stand
@@ -126,16 +159,68 @@ than 30 um are removed as well, because a scan flop is 18.24 um wide and the
 placer cannot legalize it in such a piece. This removes the 20 um edge strips,
 which remain routing channels for the host ports and the supply feed.
 
-The top registers that drive or receive the data pins of exactly one slice are
-fenced into a region over that slice's north edge. ``regions.tcl`` finds them
-by tracing the slice pins to the D and Q pins of flops. Each slice has 138 such
-flops, which fill 2.5 rows of its width, so the region is 8 rows deep
-(``EPD_EDGE_ROWS``). With 6 rows, detailed placement stopped with DPL-0017 on
-one of these flops once the RTL had grown. Note that the placer keeps every
-other cell out of a region, so a much deeper region over ``u_slice0`` would
-take the rows that the overlay buffers' pin logic needs. Flops shared by
-several slices stay free, and the placer puts them between the slices they
-serve.
+``regions.tcl`` fences each slice's own logic into rows over its north edge.
+It finds the top registers that drive or receive the data pins of exactly one
+slice by tracing the slice pins to the D and Q pins of flops (138 per slice).
+From the row mask registers among them (``slice_row_mask``) it traces the
+fan-in back into ``u_rect_unit`` and takes the column flops ``mask[c]`` that
+load them, 100 per slice, then the column multiplexers in front of those flops
+up to the next registers. A cell joins the fence of a slice only when it
+serves that slice alone. The registered column decode (``at_first``,
+``at_last``, ``between``, ``first_pattern`` and ``last_pattern`` of both
+decoders, 214 bits) and the shared ``covered`` terms stay free, so that the
+decode runs along the strip to the four fences instead of the 400 mask bits.
+
+Each fence holds about 930 cells of 23,700 um2. Its depth is the number of
+rows that this area fills at ``EPD_EDGE_DENSITY`` = 0.55 across the slice
+width, and at least ``EPD_EDGE_ROWS`` = 8, which gives 11 rows (41.6 um plus
+the 2.4 um halo). The placer keeps every other cell out of a fence. With
+14 rows (density 0.45) the fence over ``u_slice0`` left 38 um under the
+overlay buffers, and the clock stage's detailed placement failed on five
+compositor flops there after hold repair (DPL-0036). The 49 flops that serve
+more than one slice stay free.
+
+Guides
+------
+
+Three units are guided during global placement. ``regions.tcl`` sizes each
+guide from the area of its cells at ``EPD_GUIDE_DENSITY`` = 0.6 across the
+strip above the fences (254.6 um), and ``release_guides.tcl`` removes the
+guides after global placement, so that repair, hold and clock buffers can go
+anywhere later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - Cells
+     - Place
+   * - ``sequencer_guide``
+     - ``u_sequencer``, 2,063 cells of 39,737 um2
+     - west of the waveform table (x = 1,997 to 2,257 um), full height
+   * - ``rect_guide``
+     - ``u_rect_unit`` less its mask columns, 7,360 cells of 114,487 um2
+     - east of the waveform table (x = 2,684 to 3,929 um), lower 153 um
+   * - ``apb_guide``
+     - ``u_apb_regs``, 2,980 cells of 75,757 um2
+     - over the rectangle unit, upper 102 um, under the APB pins
+
+The sequencer's row count and mask controls reach the column decode and all
+four slices, so it stands in the middle. The rectangle unit reads the 576
+descriptor bits of ``u_apb_regs`` (16 rectangles of four 9-bit bounds), so the
+two share one stretch of the strip with the APB registers on top, and those
+bits run up and down instead of across the cuts. The split between the two is
+in proportion to their areas. With the two side by side at full height, the
+cut between them carried 1,060 nets (90%) and global routing overflowed by
+2,256, although the more compact rectangle unit placed with 0.18 ns better
+setup.
+
+The compositor is not guided. The host ports and the overlay buffers hold
+most of it at the west end: half of its cells lie west of x = 941 um and 90%
+west of x = 2,281 um in run F. A first plan guided it and the middle units into boxes that included the overlay buffers and the
+waveform table. Global placement then spread the members of each guide over
+the fixed macros inside it, and detailed placement failed on 1,764 cells
+(DPL-0036). No guide therefore covers a macro.
 
 Pins
 ----
@@ -168,7 +253,7 @@ south edges are on Metal2, and pins on the west edge on Metal3.
      - west of the centre, 4.8 um apart
    * - north
      - ``apb_*``, ``irq``
-     - from 60 um east of the waveform table, 4.8 um apart, above the APB slave
+     - 4.8 um apart, centred over ``apb_guide``
 
 Scan chains
 -----------
@@ -213,7 +298,7 @@ in the netlist itself, so that file is for reading only.
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so
 neither port buffering nor ``repair_design`` buffers them. ``scan_chains.tcl``
-builds a tree for each. The 3,927 enable pins (every ``SCE`` pin and the
+builds a tree for each. The 4,119 enable pins (every ``SCE`` pin and the
 slices' ``scan_en``) are taken in the same strip order, in groups of 8, each
 group gets a buffer at its centre (``sg13g2_buf_2`` at the leaves,
 ``sg13g2_buf_8`` above), and the levels repeat until one ``sg13g2_buf_16`` at
@@ -237,7 +322,7 @@ side, so the four pins lie at x = 556.32, 1,669.92, 2,783.52 and 3,897.12 um.
      - under the ``clk`` port, one row below the core top
      - ``clk_trunk_split``
    * - ``clk_trunk_split``
-     - centre of the four pins, 4 um above the slice edge regions
+     - centre of the four pins, 4 um above the slice fences
      - both ``*_repeat`` buffers
    * - ``clk_trunk_west_repeat``, ``clk_trunk_east_repeat``
      - half way to each arm
@@ -256,7 +341,8 @@ side, so the four pins lie at x = 556.32, 1,669.92, 2,783.52 and 3,897.12 um.
 Each buffer drives the net of the name above and is itself named with the
 suffix ``_buffer`` (``clk_trunk_root_buffer``), since a netlist cannot give an
 instance and a net one name. The four branches to the slice pins are mirror
-images, and their arrivals differed by 56 ps on the placed slice abstract. The
+images, and their arrivals differ by 25 ps at the slow corner and 18 ps at the
+fast corner (run F). The
 top registers are split at the midpoints between the slice pins into four
 quarters, and ``clock_tree_synthesis -clk_nets`` builds a
 tree below each ``clk_top<p>`` with at most 8 sinks per leaf. One tree across
@@ -264,28 +350,38 @@ the whole strip was 19 to 20 buffers deep and spread its registers over
 1.27 ns. The trunk buffers are legalized once and then fixed, and repair may
 not touch them.
 
-Each quarter is then padded to arrive with the registers of the slice below it.
-Their arrival is the slice pin's arrival plus the slice's clock latency, which
-``clock.tcl`` reads from ``max_clock_tree_path`` on the ``clk`` pin of the
-slice's slow Liberty view. ``sg13g2_buf_4`` pads are put ahead of
-``clk_top<p>`` (or ahead of ``clk_trunk_slice<p>`` when the quarter is late)
-until the mean arrivals agree within 50 ps. The number of pads follows the
-slice view, so the tree is rebuilt with every new slice abstract.
+Each quarter is then padded to arrive with the registers of the slice below
+it, at both corners. Their arrival is the slice pin's arrival plus the slice's
+own clock latency, which ``clock.tcl`` reads from the ``clk`` pin of the
+slice's Liberty views. Each view gives the earliest sink
+(``min_clock_tree_path``) and the latest (``max_clock_tree_path``), and the top
+registers are aligned to the middle of the two.
 
-The views in ``abstract_cts`` are written from the slice's clock-tree database
-with the tree propagated, so their latency is the built tree's (2.86 ns at the
-slow corner) and not the ideal 0.50 ns of a placed slice. On these views
-(commit ``11ddc82``) the trunk brings the four slice clock pins in at about
-1.19 ns, and the top registers are padded to the slice pin plus the slice
-latency. On the previous slice size (1,024.32 x 1,765.26 um) their mean was
-about 3.96 ns and their spread 0.247 ns at the slow corner.
+.. list-table::
+   :header-rows: 1
 
-Note the hold risk in this. Sign-off and flat timing read the routed slice's
-views (``make -C flow slice-views``), not the clock-tree ones. If the routed
-latency differs from 2.86 ns, the slice registers move against the top's by
-that difference. A larger routed latency takes hold slack from the paths into
-the slices, and a smaller one from the paths out of them. Flat timing will
-show it.
+   * - Corner
+     - ``min_clock_tree_path``
+     - ``max_clock_tree_path``
+     - Aligned to
+   * - slow (``epd_slice_slow.lib``)
+     - 2.031 ns
+     - 2.705 ns
+     - 2.368 ns
+   * - fast (``epd_slice_fast.lib``)
+     - 0.948 ns
+     - 1.306 ns
+     - 1.127 ns
+
+A ``sg13g2_buf_4`` pad delays the slow corner about 2.8 times as much as the
+fast one, while the slice's latency differs by a factor of 2.1 between the
+corners, so one pad count cannot meet both. ``clock.tcl`` measures the delay of
+one pad at each corner and takes the count that leaves the smaller offset at
+the worse corner. A late quarter loses pads, or its tap moves one trunk level
+up. The slice leaves are never padded, so the four slice pins stay within a
+few tens of picoseconds of each other. In the previous build a late quarter
+was balanced by padding ahead of ``clk_trunk_slice2``, which put ``u_slice2``
+0.15 ns after the other slices.
 
 The three top SRAMs are taken off the clock before the tree is built, because
 the tree builder gives macros their own, earlier branch. Each ``A_CLK`` pin is
@@ -299,15 +395,21 @@ same way to arrive with the gated ones.
 After the trees, ``clock.tcl`` sets ``::clock_tree_built``, reads the
 functional SDC again so that the port budgets count from the built tree, and
 repairs setup and hold at the slow and fast corners with a hold margin of
-80 ps. The arrivals are written to ``4_clock.rpt`` in the reports folder.
+80 ps. The arrivals at both corners (late at the slow corner, early at the
+fast corner), for every slice pin and every quarter, are written to
+``4_clock.rpt`` in the reports folder.
 
 Routing
 -------
 
 Signals are routed on Metal2 to TopMetal1, and TopMetal2 carries power only.
-The top's global routing reserves 35% of Metal2, 30% of Metal3 and 15% of the
-layers above (``flow/epd_engine/fastroute.tcl``), less than a slice does,
-because the strip's Metal2 and Metal3 overflowed at the slice's 65% and 50%.
+The top's global routing reserves 35% of Metal2, 30% of Metal3, 15% of Metal4
+and TopMetal1 and 5% of Metal5 (``flow/epd_engine/fastroute.tcl``), less than
+a slice does, because the strip's Metal2 and Metal3 overflowed at the slice's
+65% and 50%, and the 287 um strip overflowed on Metal5 at 15% (see Strip
+height). Metal5 carries no cell pins in the strip, but the thinner reserve
+leaves the detailed router less room there, and detailed routing has not been
+run on this outline yet.
 TopMetal1 tracks are 3.28 um apart at an offset of 1.64 um, which is its width
 plus its spacing (``flow/common/tracks.tcl``). The technology LEF's pitch of
 2.28 um let wires on neighbouring tracks short. The slice abstract has no antenna
@@ -349,8 +451,8 @@ crosses a slice on TopMetal1.
 
 The chip grid feeds the block at both ends of the TopMetal2 straps. A strap of
 5 um over 4,445 um is 889 squares of 0.0145 ohm, or 12.9 ohm. With 100 mA per
-net spread over the 23 straps of each net and fed from both ends, the drop at
-the middle of a strap is 4.3 mA x 12.9 ohm / 8 = 7.0 mV, 0.58% of 1.2 V,
+net spread over the 22 straps of each net and fed from both ends, the drop at
+the middle of a strap is 4.5 mA x 12.9 ohm / 8 = 7.3 mV, 0.61% of 1.2 V,
 against the top's share of 1.5%. The stock straps of 2.2 um every 75.6 um would drop about 1%. The
 TopMetal2 straps are not wider than 5 um, so the 5 um spacing rule for wide
 parallel lines does not bind them, and neighbouring straps are 45 um apart in
@@ -376,8 +478,8 @@ Settings by stage
      - every flop maps to ``sg13g2_dfrbp_1``, which has a scan twin
    * - floorplan
      - ``DIE_AREA``, ``CORE_AREA`` from ``outline.py``,
-       ``EPD_NORTH_STRIP_UM`` = 450
-     - outline derived above, with a strip sized for its horizontal nets
+       ``EPD_SOUTH_STRIP_UM`` = 19, ``EPD_NORTH_STRIP_UM`` = 298.5
+     - outline derived above, at the die-area goal
    * - floorplan
      - ``MAKE_TRACKS`` = ``flow/common/tracks.tcl``
      - Metal1 to Metal5 on the cell grid, TopMetal1 at 3.28 um pitch
@@ -387,18 +489,27 @@ Settings by stage
    * - floorplan
      - ``POST_TAPCELL_TCL`` = ``scan_replace.tcl``
      - scan flops are swapped in before the grid, since ``scan_replace``
-       crashes on IHP once the grid exists
+       crashes on IHP once the grid exists. Registers on slice pins over
+       0.2 pF take ``sg13g2_sdfrbp_2``
+   * - floorplan
+     - ``EPD_EDGE_DENSITY`` = 0.55, ``EPD_EDGE_ROWS`` = 8,
+       ``EPD_GUIDE_DENSITY`` = 0.6
+     - depth of the slice fences and size of the guides
    * - floorplan
      - ``PRE_PDN_TCL`` = ``regions.tcl``, ``PDN_TCL`` = ``pdn.tcl``
-     - slice edge regions, then the grid
+     - slice fences with the mask columns and the unit guides, then the grid
    * - placement
      - ``PRE_GLOBAL_PLACE_SKIP_IO_TCL`` = ``pins.tcl``
      - every pin is placed first, so the pass without pins is skipped
    * - placement
+     - ``POST_GLOBAL_PLACE_TCL`` = ``release_guides.tcl``
+     - the guides hold during global placement only
+   * - placement
      - ``PLACE_DENSITY`` = 0.65, ``GPL_ROUTABILITY_DRIVEN`` = 0
      - the slices block Metal2 to TopMetal1 over most of the die, and the
        routability mode then inflated cells onto them. A density of 0.50
-       routed as well, with longer wire
+       lengthened the wire by 7% and did not remove the overflow of the
+       287 um strip
    * - placement
      - ``GPL_TIMING_DRIVEN`` = 0
      - the timing mode's buffering stopped global placement with RSZ-2008;
@@ -414,12 +525,16 @@ Settings by stage
      - ``clock.tcl``, ``CTS_CLUSTER_SIZE`` = 8, ``CTS_BUF_DISTANCE`` = 100
      - designed trunk and quarter trees, within the fanout limit of 8
    * - clock
-     - ``HOLD_SLACK_MARGIN`` = 0.08, ``SETUP_SLACK_MARGIN`` = 0
+     - ``HOLD_SLACK_MARGIN`` = 0.08, ``SETUP_SLACK_MARGIN`` = 0.1
      - a 30 ps hold margin left nothing at sign-off on this kit
    * - global route
      - ``FASTROUTE_TCL`` = ``fastroute.tcl``, ``PRE_GLOBAL_ROUTE_TCL`` =
        ``antennas.tcl``
      - layer reserve of the top strip, and diodes at the slice boundary
+   * - global route
+     - ``POST_GLOBAL_ROUTE_TCL`` = ``grt_report.tcl``
+     - slack per clock and corner, electrical misses and the
+       ``slice_row_mask`` nets on the global routes, in ``5_grt_report.rpt``
    * - finishing
      - ``FILL_CELLS`` = ``sg13g2_fill_*``, ``SKIP_REPORT_METRICS`` = 1
      - no decap cells, and no ``report_checks -from`` through the clock gates
@@ -454,6 +569,9 @@ of every step are in ``build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base`
      - ``3_timing_slow.rpt`` and ``3_utilization.rpt`` in the reports folder
    * - ``top-check``
      - ``flow/check_floorplan.py`` against ``floorplan_targets.json``
+   * - ``top-cuts``
+     - ``3_cut_table.rpt``, the nets across each vertical cut of the strip
+       against its tracks (``scripts/cut_table.tcl``)
    * - ``top-early``
      - ``signoff run signoff/epd_engine.toml --early`` on ``3_place.odb``
    * - ``top-scan``
@@ -462,7 +580,9 @@ of every step are in ``build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base`
      - ``4_1_cts.odb``, ``4_cts.odb`` and ``4_cts.sdc``, and ``4_clock.rpt`` in
        the reports folder
    * - ``top-grt``
-     - ``5_1_grt.odb``, with the antenna diodes and the repairs at global route
+     - ``5_1_grt.odb``, with the antenna diodes and the repairs at global
+       route, and ``5_grt_report.rpt`` and ``5_row_mask_length.rpt`` in the
+       reports folder
    * - ``top-route``
      - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``
    * - ``top-final``
@@ -474,10 +594,9 @@ of every step are in ``build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base`
    * - ``top-signoff``
      - ``signoff run signoff/epd_engine.toml`` into ``build/signoff/epd_engine``
 
-The slice views are read from ``build/flow/epd_slice/abstract_cts``, which
-``make -C flow slice-abstract-cts`` writes from the slice's ``4_cts.odb``. To
-try a draft view, you can give ``TOP_SLICE_ABSTRACT=FOLDER`` on the make
-command line. Figures from such a run are not reported.
+The slice views are read from ``views/epd_slice``. To try a draft view, you
+can give ``TOP_SLICE_ABSTRACT=FOLDER`` on the make command line. Figures from
+such a run are not reported.
 
 Utilization
 -----------
@@ -485,118 +604,27 @@ Utilization
 Utilization is the placed standard-cell area, without fill and decap, over the
 core less the macros, their halos, the slices and the channels between slices.
 ``utilization.tcl`` measures the free area as the area of the rows that remain
-after row cutting, less the rows inside the channels between slices. The
-planned figure is 52%, but the strip height is now set by its routing tracks
-and not by the cells, so the top stays far below it. On the present outline
-the placed top has 25,683 cells of 470,035 um2 in 1,857,684 um2 of free rows,
-which is 25.3% (``make -C flow top-report``, flow ``387cc60``). The shortfall
-is the price of the 450 um strip, and it is listed as a miss of the 52%
-starting figure.
+after row cutting, less the rows inside the channels between slices. On the
+present outline the placed top has 26,154 cells of 478,876 um2 in
+1,136,475 um2 of free rows, which is 42.1% against the planned 52%
+(``3_utilization.rpt`` of run r11 F). The 450 um strip gave 25.7%. The
+shortfall is the price of a strip sized for its horizontal nets, and the
+overlay buffers with their pin channel set a strip of at least 255.6 um in any
+case. It stays listed as a miss of the 52% starting figure.
 
 ``flow/check_floorplan.py`` counts the channels, the halos and the removed
-row pieces as free area, so its figure is lower than this one. It reads 21.0%
-of 2,239,467 um2 on the same database, and its band in
-``floorplan_targets.json`` is 18% to 45%, set around that figure.
+row pieces as free area, so its figure is lower. It reads 31.5% of
+1,518,257 um2 on the same database. Its band in ``floorplan_targets.json`` is
+25% to 60%, which holds both that figure and the planned 52%.
 
 Results
 -------
 
-The figures below come from a run of ``make -C flow top-place`` in which every
-stage ran, on the earlier outline with the 257 um strip
-(4,245.12 x 2,018.52 um), with the top RTL as it stood when the run started
-and the slice abstract in ``build/flow/epd_slice/abstract``. That abstract was
-written from a placed slice with ideal clocks, so every timing figure here is
-an estimate. Clocks are ideal and parasitics are estimated from placement.
-Placement on the present outline follows in the run records.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Placed (3_5)
-     - After setup repair (3_6)
-   * - Setup WNS, slow corner
-     - -9.080 ns
-     - -0.058 ns
-   * - Setup TNS
-     - -5,022 ns
-     - -1.05 ns
-   * - Failing setup endpoints
-     - 1,346
-     - 51
-   * - Hold WNS, slow corner (not repaired)
-     - -0.594 ns
-     - -0.594 ns
-   * - Standard cells
-     - 24,203
-     - 24,250
-   * - Utilization, this document's definition
-     - 47.5%
-     - 47.8% (planned 52%)
-   * - Utilization, ``check_floorplan.py``
-     - 34.4%
-     - 34.6%
-
-Every failing setup path runs from ``u_sequencer/row_count`` to
-``u_rect_unit/mask``. The worst has 35 cells, 13 of them fanout buffers, and
-reaches the mask register at 9.41 ns against 9.35 ns required:
-
-.. code-block:: text
-
-   0.366  0.366 v u_sequencer/row_count[1]$_DFF_PN0_/Q (sg13g2_sdfrbp_2)
-   0.814  3.462 v u_sequencer/_2287_/Y (sg13g2_nand4_1)
-   0.269  5.730 ^ u_rect_unit/_14765_/Y (sg13g2_nor3_2)
-   0.580  8.845 v u_rect_unit/fanout2066/X (sg13g2_buf_1)
-   0.103  9.406 ^ u_rect_unit/_17624_/Y (sg13g2_nand4_1)
-                -0.058 slack (VIOLATED)
-
-The path compares the row count with all 16 rectangles and spreads each hit
-over the 400 mask bits in one cycle. Placement cannot shorten it much more,
-because the fanout alone takes about 4 ns. Registering the per-rectangle row
-hits one cycle earlier would remove it, since the descriptor of the next row
-is needed only 9 edges after the strobe.
-
-Before repair the same paths missed by 9.1 ns, mostly through small cells
-(``sg13g2_nand2_1``, ``sg13g2_buf_1``) driving 0.15 to 0.2 pF. The other
-misses then were inside ``u_rect_unit``: the fanout of
-``u_request_unit/start_accept`` to the rectangle slots (442 endpoints,
--4.3 ns), ``u_sequencer/frame_sample`` into the slot decoders (-5.5 ns) and
-``point`` to ``slot`` (-3.8 ns). Setup repair cleared all of them.
-
-Hold is left for the clock tree stage. The 45 hold misses are mostly the
-waveform table's ``A_DIN`` pins, which need about 0.9 ns of hold at the slow
-corner, as the plan expects. The electrical check lists 35 slew misses, on the
-``scan_en`` net (its port and the ``SCE`` pins of the 32 clock gates in
-``u_apb_regs``) and two sequencer inputs. ``scan_en`` is held by case analysis
-in ``func``, so neither ``buffer_ports`` nor ``repair_design`` buffers it. It
-needs its own buffer tree, built with ``insert_buffer`` when the chains are
-stitched. One ``A_DOUT`` pin of ``u_wave`` is 0.01 pF over its limit.
-
-``signoff run signoff/epd_engine.toml --early`` on ``3_6_place_repair_timing.odb``
-gives SIGNOFF PARTIAL: lock, sdc, constrained and exceptions pass, and
-placement is not applicable on IHP. It notes 7,778 scan pins without a driver,
-because the chains are not stitched yet.
-
-A full run takes 3 minutes 32 seconds on 6 threads. The longest steps are
-setup repair (49 s), ``repair_design`` (36 s), global placement (28 s),
-detailed placement (28 s) and Yosys (20 s). The peak memory is 445 MB, in
-detailed placement.
-
-The top logic has 21,179 cells after synthesis, 10,160 of them in
-``u_rect_unit``, and 24,250 after placement and repair, against the 14,000 of
-the estimate. That strip held it at 47.8%, below the planned 52%, because the
-overlay buffers and their pin channel set the strip height then.
-
-Back-end results
-----------------
-
-The stages after placement have run through the clock trees on the earlier
-outline and the placed slice abstract, so every figure below is an estimate.
-That abstract has ideal clocks inside the slice, a ``clk`` pin of 5.08 pF and
-0.50 ns of clock latency. Arrivals are at the slow corner with placement
-parasitics, from ``4_clock.rpt``. The run records are in
-``runs/r4_top_backend.rst``. The top is now built on the clock-tree views
-instead (see Clock trunk and trees).
+The figures below come from run F of ``runs/r11_top_strip.rst``, built from
+commit ``f383798`` on the routed slice's committed views through global route,
+with 4 threads. Timing is at the slow corner for setup and at both corners for
+hold, on parasitics estimated from placement (placed and clock stages) or from
+the global routes.
 
 .. list-table::
    :header-rows: 1
@@ -604,56 +632,42 @@ instead (see Clock trunk and trees).
    * - Figure
      - Result
      - Target
-   * - Insertion delay, top ``clk`` flops (min, mean, max)
-     - 3.09, 3.36, 3.65 ns
-     - at most 5.1 ns, about 3 ns
-   * - Spread of the top ``clk`` flops
-     - 0.56 ns
-     - 0.4 ns for every flop of both levels
-   * - Slice registers (pin arrival plus 0.50 ns)
-     - 3.36 to 3.41 ns
-     - with the top flops
-   * - Spread of the four slice ``clk`` pins
-     - 0.056 ns
-     -
-   * - Top SRAM ``A_CLK`` pins
-     - 3.09 to 3.39 ns
-     - within 0.7 ns of every flop
-   * - Spread of the ``pclk`` flops
-     - 0.67 ns (1.40 to 2.08 ns)
-     - 0.4 ns
-   * - Setup WNS and TNS after the tree
-     - -0.048 ns, -0.061 ns
-     - 0
-   * - Hold WNS after repair (80 ps margin)
-     - 0.079 ns
-     - 0
-   * - Hold cells, ``scripts/hold_buffers.py``
-     - 309, 0.99% of the top's standard-cell area
-     - under 10%
-   * - Standard-cell area, ``scripts/utilization.py``
-     - 511,042 um2, 54.0%
+   * - Die
+     - 4,444.80 x 2,158.38 um, 9,593,567 um2, 2.06:1
+     - at most 9,600,000 um2, about 2:1
+   * - Utilization (``3_utilization.rpt``)
+     - 42.1%
      - 52%
-   * - Scan shift of all 11 chains, clock-stage netlists
-     - fails in ``scripts/scan_shift.py`` at the first hold delay cell; passes
-       with that cell let through (``clk_rst_held_n`` at 0 in 976 cycles,
-       no slice ``rst_n`` change)
-     - every chain passes
+   * - Busiest cut of the placed strip
+     - 809 nets at x = 3,004 um, 69% of 1,173 tracks
+     - 
+   * - Setup WNS placed (``3_6_place_repair_timing.odb``)
+     - -0.163 ns
+     - 
+   * - Setup and hold WNS after the clock stage (``4_cts.odb``)
+     - +0.089 ns, +0.080 ns
+     - 0
+   * - Global route overflow (``5_1_grt.odb``)
+     - 0, after 13 extra iterations
+     - 0
+   * - Setup and hold WNS after global-route repair (``5_1_grt.odb``)
+     - -0.064 ns (TNS -0.201 ns), +0.082 ns
+     - 0
+   * - Slice ``clk`` pins, slow and fast
+     - 1.029 to 1.054 ns, 0.444 to 0.462 ns
+     - within 0.1 ns
+   * - Top ``clk`` flops, slow and fast
+     - 3.357 to 3.620 ns (0.263 ns), 1.368 to 1.476 ns (0.108 ns)
+     - within 0.3 ns
+   * - Top flops against the slices' middle, slow and fast
+     - +0.093 ns late, -0.150 ns early
+     - aligned
+   * - ``slice_row_mask`` nets over their driver's limit
+     - 0 of 400, largest 0.475 pF on ``sg13g2_sdfrbp_2`` (limit 0.6 pF)
+     - 0
 
-The top flops and the ``pclk`` flops miss the 0.4 ns spread. The quarter
-trees spread their own registers by about 0.5 ns, and the 32 gated ``pclk``
-trees differ in depth (2 to 4 levels). Neither has been closed yet.
-
-The figures above come from the RTL before the latest changes to
-``compositor``, ``rect_unit`` and ``sequencer``. With that RTL, detailed
-placement stops with DPL-0017 on a cell inside the edge region over
-``u_slice1``, and the cause is still open.
-
-On that outline global routing failed with GRT-0116. With the slice's reserve
-(65% of Metal2, 50% of Metal3) it overflowed by 49,162, and with the top's own
-35% and 30% by 28,014, because the 257 um strip had fewer horizontal tracks
-than nets crossing it (``runs/r4_top_backend.rst``). The strip is now 450 um
-(commit ``8c3bb68``), and on the previous slice size the top's global route
-ended with no overflow in 3 minutes (see Outline). Detailed routing of the
-top, its GDS and hand-off views and a whole sign-off run have not been made on
-the present outline. Their results follow in the run records.
+The setup miss after global-route repair is inside ``u_rect_unit``
+(``current[32]``, fed from the slot ring), and the worst placed paths run from
+``head_key`` to ``slot_valid`` and from ``u_sequencer/mask_restart`` to the
+mask columns. Detailed routing, the GDS and sign-off of this outline have not
+been run.

@@ -29,7 +29,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/outline.py $(TOP_DI
                        $(TOP_DIR)/rows.tcl $(TOP_DIR)/scan_replace.tcl $(TOP_DIR)/regions.tcl $(TOP_DIR)/pdn.tcl \
                        $(TOP_DIR)/pdn_check.tcl $(TOP_DIR)/config.mk $(TOP_ROOT)/flow/common/layer_rc.tcl \
                        $(TOP_SLICE_ABSTRACT)/epd_slice.lef
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/config.mk
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/release_guides.tcl $(TOP_DIR)/config.mk
 TOP_REPAIR_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/repair_place.tcl
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) $(TOP_ROOT)/flow/common/report_timing.tcl \
                     $(TOP_DIR)/utilization.tcl
@@ -40,7 +40,7 @@ TOP_LIBS_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
                 $(TOP_SRAM_LIB)512x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_SRAM_LIB)256x32_c2_bm_bist_slow_1p08V_125C.lib \
                 $(TOP_SLICE_ABSTRACT)/epd_slice_slow.lib
 
-.PHONY: top-synth top-floorplan top-place top-repair top-report top-check top-early top-clean FORCE_TOP \
+.PHONY: top-synth top-floorplan top-place top-repair top-report top-check top-cuts top-early top-clean FORCE_TOP \
   top-scan top-clock top-grt top-route top-final top-views top-backend top-signoff
 
 FORCE_TOP:
@@ -119,6 +119,12 @@ top-check: $(TOP_STAMPS)/repair.done
 	python3 $(TOP_ROOT)/flow/check_floorplan.py --odb $(TOP_RESULTS)/3_6_place_repair_timing.odb \
 	  --targets $(TOP_DIR)/floorplan_targets.json --settings $(TOP_DIR)/config.mk
 
+# Nets across vertical cuts of the north strip against its horizontal tracks
+top-cuts: $(TOP_STAMPS)/repair.done
+	EPD_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb EPD_FASTROUTE=$(TOP_DIR)/fastroute.tcl \
+	  EPD_REPORT=$(TOP_REPORTS)/3_cut_table.rpt openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/cut_table.tcl
+	test -s $(TOP_REPORTS)/3_cut_table.rpt
+
 # Constraints and taps of the placed top, before routing
 top-early: $(TOP_STAMPS)/repair.done
 	cd $(TOP_ROOT) && signoff run signoff/epd_engine.toml \
@@ -135,10 +141,10 @@ TOP_VIEWS := $(TOP_WORK)/views
 TOP_SCAN_INPUTS = $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/scan_chains.tcl
 TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_SDC) $(TOP_DIR)/config.mk \
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/antennas.tcl $(TOP_DIR)/fastroute.tcl
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/antennas.tcl $(TOP_DIR)/fastroute.tcl $(TOP_DIR)/grt_report.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/eco.tcl $(TOP_ROOT)/flow/common/routed_eco.tcl \
-                   $(TOP_ROOT)/flow/common/timing_eco.tcl
+                   $(TOP_ROOT)/flow/common/timing_eco.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl
 TOP_GDS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_DIR)/views.tcl
 

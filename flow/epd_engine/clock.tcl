@@ -38,14 +38,25 @@ proc epd_output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
-# Read the slice's own clock latency from its slow Liberty view
-set liberty [open $::env(EPD_SLICE_ABSTRACT)/epd_slice_slow.lib]
-set text [read $liberty]
-close $liberty
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> slice_latency]} {
-  utl::error FLW 962 "no max_clock_tree_path on the slice clock pin"
+# Read the slice's clock latency from its Liberty view at each corner. The
+# top registers are aligned to the middle of the slice's window, between the
+# earliest sink (min_clock_tree_path) and the latest (max_clock_tree_path).
+set slice_latency [dict create]
+foreach corner {slow fast} {
+  set liberty [open $::env(EPD_SLICE_ABSTRACT)/epd_slice_$corner.lib]
+  set text [read $liberty]
+  close $liberty
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 962 "no ${kind}_clock_tree_path on the slice clock pin in epd_slice_$corner.lib"
+    }
+    set $kind $value
+  }
+  dict set slice_latency $corner [expr {($min + $max) / 2.0}]
+  puts [format "clock: slice clock latency %.3f to %.3f ns at the %s corner, aligned to %.3f ns" \
+    $min $max $corner [dict get $slice_latency $corner]]
 }
-puts "clock: slice clock latency $slice_latency ns at the slow corner"
 
 # Take the slices and the SRAMs off the clk port net
 set clk_net [[$block findBTerm clk] getNet]
@@ -69,6 +80,7 @@ foreach iterm [concat $slice_pins $sram_pins] {
 # Trunk geometry: a row just above the slices' edge fences
 set fence_top 0
 foreach region [$block getRegions] {
+  if {![string match slice*_edge [$region getName]]} continue
   foreach box [$region getBoundaries] { set fence_top [expr {max($fence_top, [$box yMax])}] }
 }
 set trunk_y [expr {$fence_top + round(4.0 * $dbu)}]
@@ -192,11 +204,14 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 
-# Measure the slow-corner arrival of a set of pins
-proc epd_arrivals {pins} {
+# Measure the arrival of a set of pins at one corner. Both corners are
+# loaded, so the late arrival is the slow corner's and the early one the
+# fast corner's.
+proc epd_arrivals {pins {corner slow}} {
+  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
   set values {}
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin $property]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend values $arrival }
   }
   if {[llength $values] == 0} { utl::error FLW 965 "no clock arrival on [llength $pins] pins" }
@@ -277,16 +292,114 @@ proc epd_balance {label branch_net reference early_input late_input} {
 }
 
 # Arrival of the slice registers above slice p, through its leaf and latency
-proc epd_slice_reference {p} {
-  return [expr {[lindex [epd_arrivals [get_pins u_slice$p/clk]] 1] + $::slice_latency}]
+proc epd_slice_reference {p corner} {
+  return [expr {[lindex [epd_arrivals [get_pins u_slice$p/clk] $corner] 1] + [dict get $::slice_latency $corner]}]
+}
+
+# Take the last pad off a quarter, next to its tap
+proc epd_unpad {tap} {
+  set input [$tap findITerm A]
+  set pad [[[$input getNet] getFirstOutput] getInst]
+  if {![string match clk_delay_* [$pad getName]]} { return 0 }
+  set source [[$pad findITerm A] getNet]
+  set net [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $input connect $source
+  return 1
+}
+
+# Move a quarter's first pad, or its tap, one trunk level up
+proc epd_retap {tap} {
+  set first [$tap findITerm A]
+  while {1} {
+    set driver [[[$first getNet] getFirstOutput] getInst]
+    if {![string match clk_delay_* [$driver getName]]} break
+    set first [$driver findITerm A]
+  }
+  if {![string match clk_trunk_*_buffer [$driver getName]]} { return 0 }
+  set upper [[$driver findITerm A] getNet]
+  $first disconnect
+  $first connect $upper
+  puts "clock: [$tap getName] now taps [$upper getName]"
+  return 1
+}
+
+# Align the top registers of each quarter with the slice below it at both
+# corners. A quarter is delayed with pads ahead of its tap. A late quarter
+# loses pads or moves its tap one trunk level up, and the slice leaves are
+# never padded, so that the four slice pins stay together.
+proc epd_align_quarter {p} {
+  set block [ord::get_db_block]
+  set tap [$block findInst clk_top${p}_buffer]
+  set pad_delay [dict create]
+  set last {}
+  for {set round 0} {$round < 6} {incr round} {
+    set offsets [dict create]
+    foreach corner {slow fast} {
+      set mean [lindex [epd_arrivals [epd_branch_pins clk_top$p] $corner] 1]
+      set target [epd_slice_reference $p $corner]
+      dict set offsets $corner [expr {$target - $mean}]
+      puts [format "clock: region%d %s arrives at %.3f ns against %.3f ns, offset %.3f ns" $p $corner \
+        $mean $target [dict get $offsets $corner]]
+    }
+    if {abs([dict get $offsets slow]) < 0.05 && abs([dict get $offsets fast]) < 0.05} return
+
+    # Learn the delay of one pad at each corner from the last change
+    if {[llength $last] == 2} {
+      lassign $last count previous
+      foreach corner {slow fast} {
+        set step [expr {abs([dict get $offsets $corner] - [dict get $previous $corner]) / $count}]
+        if {$step > 0.005} { dict set pad_delay $corner $step }
+      }
+    }
+    # Take the pad count that leaves the smaller offset at the worse corner,
+    # since one pad delays the fast corner less than the slice does
+    if {[dict size $pad_delay] == 2} {
+      set count 0
+      set best [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+      for {set trial -12} {$trial <= 24} {incr trial} {
+        set worst [expr {max(abs([dict get $offsets slow] - $trial * [dict get $pad_delay slow]), \
+          abs([dict get $offsets fast] - $trial * [dict get $pad_delay fast]))}]
+        if {$worst < $best - 0.01} {
+          set best $worst
+          set count $trial
+        }
+      }
+    } elseif {[dict get $offsets slow] > 0 && [dict get $offsets fast] > 0} {
+      set count 1
+    } elseif {[dict get $offsets slow] < 0 && [dict get $offsets fast] < 0} {
+      set count -1
+    } else {
+      set count 0
+    }
+    if {$count == 0} return
+
+    if {$count > 0} {
+      epd_pad [$tap findITerm A] $count region$p
+      set last [list $count $offsets]
+    } else {
+      set removed 0
+      while {$removed < -$count && [epd_unpad $tap]} { incr removed }
+      if {$removed > 0} {
+        set last [list $removed $offsets]
+      } elseif {[epd_retap $tap]} {
+        set last {}
+      } else {
+        puts "clock: region$p stays late, its tap is at the trunk root"
+        return
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 for {set p 0} {$p < 4} {incr p} {
-  set tap [$block findInst clk_top${p}_buffer]
-  set leaf [$block findInst clk_trunk_slice${p}_buffer]
-  epd_balance region$p clk_top$p [list epd_slice_reference $p] [$tap findITerm A] [$leaf findITerm A]
+  epd_align_quarter $p
 }
 
 # Bring the free pclk registers to the gated ones. The tree builder feeds
@@ -351,20 +464,27 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report arrivals and spreads at the slow corner
+# Report arrivals and spreads at both corners
 set report [open $::env(REPORTS_DIR)/4_clock.rpt w]
-puts $report "Clock arrival at the slow corner, placement parasitics; the slices count with their abstract's latency of $slice_latency ns"
-puts $report [format "%-28s %7s %8s %8s %8s %8s" group pins min mean max spread]
+puts $report "Clock arrival, placement parasitics, late at the slow corner and early at the fast corner"
+puts $report [format "Slices aligned to %.3f ns (slow) and %.3f ns (fast) after their clk pin" \
+  [dict get $slice_latency slow] [dict get $slice_latency fast]]
+puts $report [format "%-28s %-5s %7s %8s %8s %8s %8s" group corner pins min mean max spread]
 set groups [list \
   "clk top flops" [epd_top_flop_pins clk] \
   "clk top SRAM pins" [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_CLK"] \
-  "clk slice pins" [get_pins {u_slice*/clk}] \
-  "pclk flops" [epd_top_flop_pins pclk]]
+  "clk slice pins" [get_pins {u_slice*/clk}]]
+for {set p 0} {$p < 4} {incr p} {
+  lappend groups "clk u_slice$p/clk" [get_pins u_slice$p/clk] "clk region$p flops" [epd_branch_pins clk_top$p]
+}
+lappend groups "pclk flops" [epd_top_flop_pins pclk]
 foreach {group pins} $groups {
-  lassign [epd_arrivals $pins] low mean high count
-  set line [format "%-28s %7d %8.3f %8.3f %8.3f %8.3f" $group $count $low $mean $high [expr {$high - $low}]]
-  puts $report $line
-  puts "clock: $line"
+  foreach corner {slow fast} {
+    lassign [epd_arrivals $pins $corner] low mean high count
+    set line [format "%-28s %-5s %7d %8.3f %8.3f %8.3f %8.3f" $group $corner $count $low $mean $high [expr {$high - $low}]]
+    puts $report $line
+    puts "clock: $line"
+  }
 }
 close $report
 report_worst_slack -max -digits 3

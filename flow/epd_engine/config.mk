@@ -58,13 +58,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 6000
 # The outline follows from the slice abstract, see doc/floorplan_top.rst.
 export EPD_EDGE_UM = 20
 export EPD_CHANNEL_UM = 50
-export EPD_SOUTH_STRIP_UM = 30
+# The south strip keeps three rows of port buffers and antenna diodes below
+# the slices, and gives the rest of its height to the north strip.
+export EPD_SOUTH_STRIP_UM = 19
 export EPD_PIN_CHANNEL_UM = 64.26
 # The north strip carries every horizontal net of the top, since the slices
-# block all routing layers below it. At 257 um its Metal3 and Metal5 gave
-# about 950 tracks after the routing reserve, against 1,329 nets at the
-# busiest cut, so it is sized for that traffic at 80% track use.
-export EPD_NORTH_STRIP_UM ?= 450
+# block all routing layers below it. It takes all the height that the die-area
+# goal leaves (569 rows), and its track use follows from the busiest vertical
+# cut of the placed top (scripts/cut_table.tcl), see doc/floorplan_top.rst.
+export EPD_NORTH_STRIP_UM ?= 298.5
 EPD_OUTLINE := $(shell python3 $(EPD_FLOW_DIR)/outline.py $(EPD_SLICE_LEF) \
                  $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef)
 export DIE_AREA = $(wordlist 1,4,$(EPD_OUTLINE))
@@ -81,9 +83,16 @@ export EPD_HALO_X_UM = 4.8
 export EPD_HALO_Y_UM = 2.4
 export EPD_ROW_MIN_UM = 30
 
-# Each slice's boundary registers are fenced into 8 rows over its north edge,
-# about three times the 2.5 rows that its 138 scan flops fill.
+# Each slice's boundary registers and its share of the rectangle mask are
+# fenced into rows over its north edge, as many as their area needs at
+# EPD_EDGE_DENSITY and never fewer than EPD_EDGE_ROWS.
 export EPD_EDGE_ROWS = 8
+export EPD_EDGE_DENSITY = 0.55
+
+# The sequencer, the rectangle unit and the APB registers are guided into
+# boxes beside the waveform table during global placement, sized at
+# EPD_GUIDE_DENSITY.
+export EPD_GUIDE_DENSITY = 0.6
 export MACRO_PLACEMENT_TCL = $(EPD_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(EPD_FLOW_DIR)/rows.tcl
 export POST_TAPCELL_TCL = $(EPD_FLOW_DIR)/scan_replace.tcl
@@ -97,6 +106,7 @@ export POST_PDN_TCL = $(EPD_FLOW_DIR)/pdn_check.tcl
 # Every port is placed by pins.tcl ahead of global placement, which then
 # skips its pass without pins.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(EPD_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(EPD_FLOW_DIR)/release_guides.tcl
 
 # Placement
 # Routability mode is off: the slices block Metal2 to TopMetal1 over most of
@@ -129,6 +139,7 @@ export SLEW_MARGIN = 15
 # Routing
 export FASTROUTE_TCL = $(EPD_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/antennas.tcl
+export POST_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/grt_report.tcl
 
 # Finishing
 # Plain fill cells only, since decap cells break M1.b.

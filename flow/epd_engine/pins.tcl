@@ -80,20 +80,17 @@ foreach name $scan_ports {
   set x [expr {$x - 4.8}]
 }
 
-# APB and interrupt east of the waveform table
-set wave_x1 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
-    set wave_x1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
-  }
-}
+# APB and interrupt centred over the APB registers' guide
+set guide [$block findRegion apb_guide]
+if {$guide eq "NULL"} { utl::error FLW 914 "no region apb_guide for the APB pins" }
+set box [lindex [$guide getBoundaries] 0]
 set apb_ports {apb_psel apb_penable apb_pwrite}
 for {set bit 11} {$bit >= 0} {incr bit -1} { lappend apb_ports "apb_paddr\[$bit\]" }
 for {set bit 31} {$bit >= 0} {incr bit -1} { lappend apb_ports "apb_pwdata\[$bit\]" }
 lappend apb_ports apb_pclk apb_presetn
 for {set bit 31} {$bit >= 0} {incr bit -1} { lappend apb_ports "apb_prdata\[$bit\]" }
 lappend apb_ports apb_pready apb_pslverr irq
-set x [expr {$wave_x1 + 60.0}]
+set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - ([llength $apb_ports] - 1) * 4.8 / 2.0}]
 foreach name $apb_ports {
   epd_pin $name Metal2 $x $die_y1
   set x [expr {$x + 4.8}]
