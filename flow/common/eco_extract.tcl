@@ -4,6 +4,6 @@
 # re-encodes every wire of the block it extracts and drops the router's patch
 # shapes. The ECO session reads the SPEF files and keeps its wires intact.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design $::env(EPD_ECO_DB) 6_1_fill.sdc
 source [file join [file dirname [info script]] timing_eco.tcl]
 eco_extract $::env(EPD_ECO_TAG)

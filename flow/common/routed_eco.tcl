@@ -16,16 +16,28 @@ file delete $::env(REPORTS_DIR)/6_1_eco_timing.rpt
 set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
 
 # Time the routed block as sign-off extracts it
-eco_extract_apart before
+eco_extract_apart before 6_1_fill.odb
 eco_report "Routed, extracted"
 
-# Insert cells against hold misses at the fast corner, and against slew and
-# capacitance misses at the slow corner. Fill cells come out first, so that
-# the new cells find sites, and every routed cell stays where it is.
+# Buffer the slew and capacitance misses at the slow corner. Fill cells come
+# out first, so that the new cells find sites, and every routed cell stays
+# where it is.
 remove_fillers
 eco_freeze
-eco_repair_hold 0.05
 eco_repair_electrical
+if {[dict size $::eco_nets] > 0} {
+  eco_reroute $end_iteration
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart electrical 6_1_eco.odb
+  eco_report "After the electrical repair"
+}
+
+# Delay the data into hold misses at either corner. This comes after the
+# electrical repair, whose buffers speed paths up: in the first trial on run
+# r10 a buffer against 332 fF left an SRAM data pin at -0.313 ns of hold at the
+# slow corner.
+eco_freeze
+eco_repair_hold 0.05
 if {[dict size $::eco_nets] > 0} {
   eco_reroute $end_iteration
 }
@@ -52,7 +64,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
       }
     }
   }
-  eco_reroute 10
+  eco_reroute $end_iteration
 }
 
 # Fill, then stop on anything left
@@ -76,4 +88,4 @@ close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract after
 eco_report "After the ECO"
-file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_*.spef]
+file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_*.spef] $::env(RESULTS_DIR)/6_1_eco.odb

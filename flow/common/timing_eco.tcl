@@ -70,9 +70,10 @@ proc eco_read_spef {tag} {
   }
 }
 
-# Extract the block in a new session and read the result
-proc eco_extract_apart {tag} {
+# Extract a written database of the block in a new session and read the result
+proc eco_extract_apart {tag database} {
   set ::env(EPD_ECO_TAG) $tag
+  set ::env(EPD_ECO_DB) $database
   exec openroad -no_init -no_splash -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
     -exit [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
   eco_read_spef $tag
@@ -142,9 +143,10 @@ proc eco_insert_after {pin cell reason} {
   eco_edit "[get_full_name $pin]: $cell added for [llength $loads] loads, $reason" [list $db_net $new_net]
 }
 
-# Delay the data into each hold miss at the fast corner. The delay cells and
+# Delay the data into each hold miss at either corner. The delay cells and
 # their delays at the fast and slow corners come from the routed slice of run
-# r10; a cell is taken only if the slow corner's setup keeps 0.1 ns.
+# r10. The smallest cell that clears the target at both corners is taken, or
+# two cells in a row, and only if the slow corner's setup keeps 0.1 ns.
 set ::eco_delay_cells {
   sg13g2_buf_1 0.05 0.15
   sg13g2_dlygate4sd1_1 0.12 0.30
@@ -152,27 +154,48 @@ set ::eco_delay_cells {
   sg13g2_dlygate4sd3_1 0.23 0.60
 }
 proc eco_repair_hold {target} {
-  # Read every miss before the first edit, which ends the paths' lives
+  # Read every miss before any other timing query, which ends the paths' lives
   set misses {}
-  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $target] {
-    set pin [get_property $path endpoint]
-    lappend misses [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $target] {
+      dict set misses [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
   }
-  foreach {name slack setup} $misses {
-    set pin [get_pins $name]
+  set setups {}
+  dict for {name slacks} $misses {
+    dict set setups $name [get_property [get_pins $name] slack_max]
+  }
+
+  # Try single cells, then pairs, each delay counted at its own corner
+  set choices {}
+  foreach {cell fast slow} $::eco_delay_cells {
+    lappend choices [list $cell] $fast $slow
+  }
+  foreach {first fast1 slow1} $::eco_delay_cells {
+    foreach {second fast2 slow2} $::eco_delay_cells {
+      lappend choices [list $first $second] [expr {$fast1 + $fast2}] [expr {$slow1 + $slow2}]
+    }
+  }
+  dict for {name slacks} $misses {
+    set fast_slack [expr {[dict exists $slacks fast] ? [dict get $slacks fast] : $target}]
+    set slow_slack [expr {[dict exists $slacks slow] ? [dict get $slacks slow] : $target}]
+    set setup [dict get $setups $name]
     set choice ""
-    foreach {cell fast slow} $::eco_delay_cells {
-      if {$slack + $fast >= $target && $setup - $slow >= 0.1} {
-        set choice $cell
+    foreach {cells fast slow} $choices {
+      if {$fast_slack + $fast >= $target && $slow_slack + $slow >= $target && $setup - $slow >= 0.1} {
+        set choice $cells
         break
       }
     }
+    set text [format "hold %.3f ns fast, %.3f ns slow, setup %.3f ns" $fast_slack $slow_slack $setup]
     if {$choice eq ""} {
-      puts [format "eco: %s hold %.3f ns, setup %.3f ns: no delay cell fits" [get_full_name $pin] $slack $setup]
+      puts "eco: $name $text: no delay cell fits"
       continue
     }
-    eco_insert_before $pin $choice [format "hold %.3f ns, setup %.3f ns" $slack $setup]
+    foreach cell $choice {
+      eco_insert_before [get_pins $name] $cell $text
+    }
   }
 }
 
