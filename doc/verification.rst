@@ -171,8 +171,10 @@ samples it on the next edge, and the panel captures a group on the edge at
 which the bench samples ``panel_valid``. So a first group that the engine
 launches 4 cycles after sampling the strobe is seen 6 edges after the launch,
 and one launched after 5 cycles (row held for a write-back) is seen after 7.
-The bench takes the default of 10 lanes for the minimum line period, because
-``LANES`` is not visible at the ports.
+The bench takes its ``LANES`` parameter (10 by default) for the minimum line
+period of 100 / ``LANES`` cycles, because ``LANES`` is not visible at the
+ports. ``make lanes`` builds the bench and the vectors at ``LANES`` = 5
+(``tb/lanes.mk``) and runs the same 12 runs, which CI does on every landing.
 
 ``FIGURE pass_cycles N`` counts from the cycle in which the first line strobe
 of the measured frame is launched to the cycle in which the last valid group
@@ -524,7 +526,10 @@ Not covered
 
 - Scan shift and scan capture. ``scan_mode``, ``scan_en`` and ``scan_in`` are
   held at 0.
-- ``LANES`` = 5. The bench cannot set parameters.
+- ``LANES`` from 6 to 9. The model and the vector generator take 5 or 10
+  lanes only, and the RTL has no check that refuses the values between.
+- ``LANES`` = 5 at gate level, in timing or in sign-off. Only the RTL bench
+  runs at 5 lanes.
 - A ``clk`` reset in the middle of a row, while groups are in flight. The
   directed runs assert ``rst_n`` only when no row is in flight.
 - A strobe in the first ``clk`` cycle after ``rst_n`` has no visible effect at

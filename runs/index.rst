@@ -24,14 +24,14 @@ and holds the main figures of the last recorded run of each level.
      - Area (um2)
    * - :doc:`lanes`
      - epd_slice
-     - ``ac00119``
-     - synthesis, LANES 5 and 10
+     - RTL ``065da8d``
+     - synthesis, LANES 5 and 10; bench at 5 lanes
      - 
      - 
      - 
      - 
      - 
-     - 199,903 / 237,501
+     - 240,171 / 292,873
    * - :doc:`r1_slice_place`
      - epd_slice
      - ``bbf9e32``
