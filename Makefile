@@ -81,10 +81,14 @@ checks:
 	$(MAKE) -f scripts/checks.mk checks
 
 # Both levels to GDS with their hand-off views (GDS, LEF, Liberty per corner,
-# netlist, SPEF per corner, SDC)
+# netlists with and without physical cells, SPEF per corner, SDC per mode)
+# The slice's LEF and Liberty are copied into views/ before the top is built
+# on them, and the top's after it; git diff then shows what changed.
+RUN ?= dev
 views:
-	$(MAKE) -C flow slice-final slice-views
-	$(MAKE) -C flow top-final top-views
+	$(MAKE) -C flow slice-views slice-views-commit
+	$(MAKE) -C flow top-final top-views top-views-commit
+	python3 scripts/manifest.py --run $(RUN)
 
 # The whole sign-off: the slice first, since the top's check of its levels
 # needs the slice's own passing run

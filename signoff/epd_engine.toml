@@ -146,3 +146,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched after placement; the RTL ties scan_out low"
+
+# Hand-off views of the top, committed from the routed top by
+# make -C flow top-views-commit
+[[rebuilt]]
+committed = "views/epd_engine/*.lef"
+built = "build/flow/epd_engine/views/*.lef"
+
+[[rebuilt]]
+committed = "views/epd_engine/*.lib"
+built = "build/flow/epd_engine/views/*.lib"
+
+[[rebuilt]]
+committed = "constraints/epd_engine.*.sdc"
+built = "build/flow/epd_engine/views/epd_engine.*.sdc"

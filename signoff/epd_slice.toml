@@ -91,3 +91,17 @@ output_ns = [0.0, 17.3]
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode is bypassed at the top, and the slice keeps the port for a uniform scan interface"
+
+# Hand-off views that the top's flow and sign-off read, committed from the
+# routed slice by make -C flow slice-views-commit
+[[rebuilt]]
+committed = "views/epd_slice/*.lef"
+built = "build/flow/epd_slice/abstract/*.lef"
+
+[[rebuilt]]
+committed = "views/epd_slice/*.lib"
+built = "build/flow/epd_slice/abstract/*.lib"
+
+[[rebuilt]]
+committed = "constraints/epd_slice.*.sdc"
+built = "build/flow/epd_slice/abstract/epd_slice.*.sdc"

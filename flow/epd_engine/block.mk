@@ -41,7 +41,7 @@ TOP_LIBS_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
                 $(TOP_SLICE_ABSTRACT)/epd_slice_slow.lib
 
 .PHONY: top-synth top-floorplan top-place top-repair top-report top-check top-cuts top-early top-clean FORCE_TOP \
-  top-scan top-clock top-grt top-route top-final top-views top-backend top-signoff
+  top-scan top-clock top-grt top-route top-final top-views top-views-commit top-backend top-signoff
 
 FORCE_TOP:
 
@@ -239,7 +239,15 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.sum
 	  test -s $(TOP_VIEWS)/epd_engine_$$corner.spef || exit 1; \
 	done
 	test -s $(TOP_VIEWS)/epd_engine.lef
+	test -s $(TOP_VIEWS)/epd_engine.physical.v
 	touch $@
+
+# Copy the top's LEF and Liberty into views/, where sign-off compares them
+# with the ones just built
+top-views-commit: $(TOP_STAMPS)/views.done
+	mkdir -p $(TOP_ROOT)/views/epd_engine
+	cp $(TOP_VIEWS)/epd_engine.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/epd_engine_$(corner).lib) \
+	  $(TOP_ROOT)/views/epd_engine/
 
 # Whole sign-off run of the top. The check 'levels' needs the slice's own
 # run, so start this only after it has completed.
