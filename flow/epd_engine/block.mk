@@ -29,7 +29,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/outline.py $(TOP_DI
                        $(TOP_DIR)/rows.tcl $(TOP_DIR)/scan_replace.tcl $(TOP_DIR)/regions.tcl $(TOP_DIR)/pdn.tcl \
                        $(TOP_DIR)/pdn_check.tcl $(TOP_DIR)/config.mk $(TOP_ROOT)/flow/common/layer_rc.tcl \
                        $(TOP_SLICE_ABSTRACT)/epd_slice.lef
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/release_guides.tcl $(TOP_DIR)/config.mk
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/release_guides.tcl $(TOP_DIR)/config.mk \
+                   $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
 TOP_REPAIR_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/repair_place.tcl
 TOP_REPORT_INPUTS = $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) $(TOP_ROOT)/flow/common/report_timing.tcl \
                     $(TOP_DIR)/utilization.tcl
