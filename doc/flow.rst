@@ -802,45 +802,50 @@ Routed ECO
 
 Both levels end with an ECO on the routed database, a stage of its own
 between ``6_1_fill.odb`` and the final report (``flow/common/routed_eco.tcl``
-with ``timing_eco.tcl``, called by each level's ``eco.tcl``). As the levels
-run it now, it takes the fill out, repairs the antenna faults that the
-router's own round left (up to three rounds of ``repair_antennas
--ratio_margin 10`` and ten routing passes; off in the slice, see below),
-puts the fill back, stops with an error on an unrouted net, writes the
-database, and only then extracts it as sign-off does and reports setup, hold
-and electrical misses (``6_1_eco_timing.rpt``).
+with ``timing_eco.tcl`` and ``eco_extract.tcl``, called by each level's
+``eco.tcl``). It inserts cells on the routed database and routes only the
+nets that it edits, so every other wire stays as the router left it:
+
+#. Extract the block in an OpenROAD session of its own and read the SPEF.
+#. Take the fill out and fix every routed cell in place (``FIRM``), so that
+   legalization moves only the new cells.
+#. Buffer each slew or capacitance miss at the slow corner, with an
+   ``sg13g2_buf_8`` beside a bank pin or beside the driver of any other net.
+#. Destroy the wires of the edited nets, route globally for guides, and route
+   in detail with every other wire kept. Write the database and extract it
+   again.
+#. Put delay cells in front of every endpoint whose hold slack is under
+   0.05 ns at the fast or the slow corner: the smallest of ``sg13g2_buf_1``
+   and ``sg13g2_dlygate4sd{1,2,3}_1``, or two of them, that clears the
+   margin at both corners while the slow corner keeps 0.1 ns of setup. Route
+   the edited nets again.
+#. Repair the antenna faults left with diodes, in up to three rounds, each
+   routing only the nets that got one.
+#. Put the fill back, stop on an unrouted net or an antenna fault, write the
+   database, then extract and report (``6_1_eco_timing.rpt``). The edits are
+   listed in ``6_1_eco_edits.rpt``.
+
+The hold repair comes after the electrical one because a buffer speeds a
+path up. In the first trial on run r10 a buffer against a 332 fF load left
+an SRAM data pin at -0.420 ns of hold at the slow corner, where the bank's
+hold time is 0.98 ns.
 
 The extraction uses the kit's OpenRCX rules and the sign-off's via
 resistance per cut, and writes the nominal SPEF twice with its capacitance
 unit scaled by 1.12 (slow) and 0.88 (fast), since sign-off scales
 capacitance only. On the layouts of run r9 it gave sign-off's own setup
-figures exactly (-2.451 ns slice, -1.483 ns top). It re-encodes every wire
-and drops the router's patch shapes: in run r10 the slice lost 44,186 of
-them, and sign-off's routing check counted 7,483 Metal2 minimum-area faults.
-So the ECO extracts only after the database is written, or before a whole
-reroute.
+figures exactly (-2.451 ns slice, -1.483 ns top), and on run r13 the
+slice's (+0.039 ns, -0.058 ns hold). It re-encodes every wire and drops the
+router's patch shapes: in run r10 the slice lost 44,186 of them, and
+sign-off's routing check counted 7,483 Metal2 minimum-area faults. So it
+runs in a session of its own on a written database, and the ECO session
+never extracts before it has written its own.
 
-With ``EPD_ECO_TIMING=1`` the ECO also repairs capacitance, slew, setup and
-hold against those parasitics, destroys every signal wire, routes the block
-globally with the level's ``FASTROUTE_TCL`` and the layer adjustments of its
-``PRE_GLOBAL_ROUTE_TCL``, repairs antennas on the global routes and routes in
-detail from the guides. Both levels leave it off: in run r10 the whole route
-again ended worse than the flow's own route (slice -0.876 ns against
-+0.039 ns, top -0.016 ns against +0.273 ns). Its earlier versions kept the
-untouched wires and routed only the repaired nets again; they ran after the
-extraction above, which most likely caused their failures (detailed routing
-stopped on diagonal steps, DRT-1010, or counted 290,000 to 445,000
-violations). A repair that keeps the wires was not tried again on intact
-wires.
-
-In the slice the antenna repair is off (``EPD_ECO_ANTENNA=0``): its first
-attempts also ran after the extraction, and the one net that the flow's
-antenna round left stays for sign-off to report.
-
-The antenna part was the first version of the slice's ECO: two nets in lanes
-6 and 7 broke the antenna rule after the router's antenna round (cumulative
-ratios 389 and 314 against 200), and its first version allowed 64 passes and
-spent 45 of them, each slower than the one before, on two faults.
+A detailed route in a new session keeps the wires it reads back when they are
+intact. Earlier versions of the ECO ran it after an extraction in the same
+session, and it counted 290,000 to 445,000 violations or stopped on diagonal
+steps (DRT-1010). With the wires of the edited nets destroyed first, it
+reached zero violations after 5 to 8 passes on the slice (run r13).
 
 The fill is ``sg13g2_fill_{8,4,2,1}`` only, since the kit's decap cells can
 break M1.b. The final step writes ``6_final.odb``, the DEF, the

@@ -44,8 +44,7 @@ if {[dict size $::eco_nets] > 0} {
 
 # Repair the antenna faults left, in up to three rounds of diodes, each
 # routing only the nets that got one
-set antenna_rounds [expr {[info exists ::env(EPD_ECO_ANTENNA)] && !$::env(EPD_ECO_ANTENNA) ? 0 : 3}]
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set faults [check_antennas]
   puts "eco: antenna round $round, $faults nets with antenna faults"
   if {$faults == 0} {
@@ -71,10 +70,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 set faults [check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log]
-if {$faults > 0 && $antenna_rounds > 0} {
+if {$faults > 0} {
   utl::error FLW 970 "eco: $faults nets still break the antenna rule"
-} elseif {$faults > 0} {
-  utl::warn FLW 972 "eco: $faults nets break the antenna rule; with the repair off, sign-off's antenna check reports them"
 }
 if {![design_is_routed]} {
   utl::error FLW 971 "eco: the design has unrouted nets"
