@@ -107,7 +107,17 @@ foreach clock_object [all_clocks] {
         set level top
         regexp {^(u_slice[0-3])/} $name -> level
         puts $table "$clock,$level.$kind,$name,$arrival"
-        foreach group [list $level.$kind $kind sinks] {
+        set groups [list $level.$kind $kind sinks]
+
+        # Name each SRAM's macro group too
+        if {$kind eq "sram"} {
+            foreach {pattern bank} {/u_state[0-9]/ state /u_frame/ frame /u_overlay[0-9]/ overlay /u_wave/ wave} {
+                if {[regexp $pattern /$name]} {
+                    lappend groups $level.$bank
+                }
+            }
+        }
+        foreach group $groups {
             if {![info exists count($group)]} {
                 set count($group) 0
                 set low($group) $arrival
