@@ -109,4 +109,55 @@ The edit list is in ``reports/.../6_1_eco_edits.rpt``.
 Results
 -------
 
-RESULTS
+From ``6_1_eco_timing.rpt`` of run r13 (8 threads), as the ECO extracts:
+
+.. code-block:: text
+
+   Routed, extracted: setup slow 0.039 ns (TNS 0.000), hold fast -0.058 ns (TNS -0.073), hold slow 0.059 ns
+   Routed, extracted: electrical violators slew 4, capacitance 7
+   After the electrical repair: setup slow 0.040 ns (TNS 0.000), hold fast -0.197 ns (TNS -0.265), hold slow -0.420 ns
+   After the electrical repair: electrical violators slew 0, capacitance 0
+   After the ECO: setup slow 0.040 ns (TNS 0.000), hold fast 0.004 ns (TNS 0.000), hold slow 0.178 ns
+   After the ECO: electrical violators slew 0, capacitance 0
+
+The ECO made 35 edits: 10 buffers against slew and capacitance (two beside
+``u_state2`` ``A_REN`` and ``A_WEN``, eight beside drivers), 22 delay cells
+against hold, and 3 diodes on 2 nets (``u_drive_out/net14024`` and
+``row_offset[0]``). Each of its three routes reached zero
+violations. The same ECO on a copy of r10's database at 4 threads gave the
+same figures.
+
+.. list-table:: Sign-off of the slice (whole run, ``-j 8``)
+   :header-rows: 1
+
+   * - Check
+     - r10
+     - r13
+   * - Setup (slow)
+     - +0.039 ns
+     - +0.040 ns
+   * - Hold (worst corner)
+     - -0.058 ns, 3 endpoints
+     - +0.004 ns
+   * - Slew, capacitance
+     - 4 and 7 misses
+     - pass
+   * - Antennas
+     - 1 net
+     - pass
+   * - DRC, LVS, routing
+     - pass
+     - pass
+   * - ``rtl``
+     - killed for memory
+     - killed for memory (yosys at 22.9 GB beside the run's other steps)
+
+Sign-off's clock check passes, but the slice's flops still spread 0.626 ns at
+the slow corner (the south strip's late leaf above), which the ECO does not
+touch. Retiming that branch needs the clock tree itself: its
+bank-crossing branches should run through the east column with repeaters,
+or the tree should be balanced on routed arrivals. Neither was tried.
+
+The west margin is still used by the slice's routes, so its routed LEF
+obstructs the margin from 0.335 um, and the top is now built and signed off
+on that LEF (``views/epd_slice``), not on the clock-tree one.

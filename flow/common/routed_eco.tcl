@@ -18,6 +18,7 @@ set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::
 # Time the routed block as sign-off extracts it
 eco_extract_apart before 6_1_fill.odb
 eco_report "Routed, extracted"
+set latest before
 
 # Buffer the slew and capacitance misses at the slow corner. Fill cells come
 # out first, so that the new cells find sites, and every routed cell stays
@@ -30,6 +31,16 @@ if {[dict size $::eco_nets] > 0} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
   eco_extract_apart electrical 6_1_eco.odb
   eco_report "After the electrical repair"
+  set latest electrical
+}
+
+# Repair setup misses at the slow corner, if any, on the latest extraction
+if {[worst_slack -max -corner slow] < 0} {
+  eco_repair_setup 0.05 $latest
+  eco_reroute $end_iteration
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart setup 6_1_eco.odb
+  eco_report "After the setup repair"
 }
 
 # Delay the data into hold misses at either corner. This comes after the

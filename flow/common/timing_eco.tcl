@@ -199,6 +199,55 @@ proc eco_repair_hold {target} {
   }
 }
 
+# Repair setup misses at the slow corner with the resizer, on the extracted
+# parasitics, then legalize its new and resized cells. Every net on a cell
+# that it added, resized or moved is routed again. Pin swaps are left out,
+# since they would move nets between the pins of a cell that stays.
+proc eco_repair_setup {margin tag} {
+  set block [ord::get_db_block]
+
+  # The resizer estimates the nets that it changes from placement, and the
+  # extraction stands for every other net
+  estimate_parasitics -placement
+  eco_read_spef $tag
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -repair_tns 100
+
+  # Let the legalizer move the resized cells, then find what changed
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation] &&
+        [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+  }
+  foreach inst $changed {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets $net
+      }
+    }
+    eco_edit "[$inst getName]: [[$inst getMaster] getName], setup" $nets
+  }
+  eco_freeze
+}
+
 # Buffer the slew and capacitance misses at the slow corner: a bank pin gets
 # a buffer beside it, any other miss a buffer beside its driver
 proc eco_repair_electrical {} {
