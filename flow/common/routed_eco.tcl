@@ -34,13 +34,16 @@ if {[dict size $::eco_nets] > 0} {
   set latest electrical
 }
 
-# Repair setup misses at the slow corner, if any, on the latest extraction
-if {[worst_slack -max -corner slow] < 0} {
-  eco_repair_setup 0.05 $latest
+# Repair setup misses at the slow corner on the latest extraction, in up to
+# three rounds. The margin covers what the new routes add: on the top of run
+# r13 a repair to +0.054 ns ended at -0.031 ns once routed and extracted.
+for {set round 1} {$round <= 3 && [worst_slack -max -corner slow] < 0} {incr round} {
+  eco_repair_setup 0.1 $latest
   eco_reroute $end_iteration
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
-  eco_extract_apart setup 6_1_eco.odb
-  eco_report "After the setup repair"
+  eco_extract_apart setup$round 6_1_eco.odb
+  eco_report "After setup round $round"
+  set latest setup$round
 }
 
 # Delay the data into hold misses at either corner. This comes after the
