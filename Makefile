@@ -92,7 +92,9 @@ views:
 
 # The whole sign-off: the slice first, since the top's check of its levels
 # needs the slice's own passing run
+# The slice runs on 2 cores: at 8 its rtl check's Yosys step was killed for
+# memory beside the run's other steps (run r13).
 signoff: views
-	-signoff run signoff/epd_slice.toml --out build/signoff/epd_slice
-	-signoff run signoff/epd_engine.toml --out build/signoff/epd_engine
+	-signoff run signoff/epd_slice.toml -j 2 --record --out build/signoff/epd_slice
+	-signoff run signoff/epd_engine.toml -j 8 --record --out build/signoff/epd_engine
 	$(MAKE) -f scripts/checks.mk checks

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``epd_engine`` is a hard macro of 4,444.80 x 2,320.92 um in IHP
+The block ``epd_engine`` is a hard macro of 4,444.80 x 2,158.38 um in IHP
 SG13G2. It contains four placements of the hardened slice ``epd_slice``
 (1,063.68 x 1,837.08 um each) and 19 SRAM macros. Signals use Metal1 to
 TopMetal1, and TopMetal2 carries only the supply straps. The sizes are derived

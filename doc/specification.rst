@@ -597,11 +597,11 @@ The floorplan scripts snap each figure to the placement site (0.48 x 3.78 um).
    * - Top edge margin beside the slice row
      - 20 um
    * - South strip of the top
-     - 30 um
+     - 19 um
    * - Pin channel under the overlay buffers
      - 64.26 um
    * - North strip of the top, above the slices
-     - 450 um
+     - 298.5 um
    * - Top core margin
      - 3.84 um east and west, 3.78 um north and south
 
@@ -700,15 +700,16 @@ widening a channel, which gives a pitch of 1,113.60 um and channels of
 49.92 um. The width is 2 x 20 + 3 x 1,113.60 + 1,063.68 = 4,444.48 um, or
 4,444.80 um on the site grid. The channels hold only repeaters.
 
-The north strip is 450 um tall. Every horizontal net of the top runs in it,
-because the slices block all signal layers, and its height is sized for the
-number of nets that cross it (the derivation is in :doc:`floorplan_top`). It
-must also hold the 512x32 overlay buffers (191.34 um tall) above their pin
-channel, which needs only 255.60 um. The core height is the south strip, the
-slice and the north strip less the core margin,
-30 + 1,837.08 + 450 - 3.78 = 2,313.30 um, which becomes 612 rows or
-2,313.36 um. With the margins the top is 4,444.80 x 2,320.92 um (10.32 mm2),
-and the ratio is 1.92.
+The north strip is 298.5 um tall. Every horizontal net of the top runs in
+it, because the slices block all signal layers, and its height is sized for
+the nets that cross its busiest cut (the derivation and the cut table are in
+:doc:`floorplan_top`). It must also hold the 512x32 overlay buffers
+(191.34 um tall) above their pin channel, which needs only 255.60 um. The
+south strip holds three rows of port buffers. The core height is the south
+strip, the slice and the north strip less the core margin,
+19 + 1,837.08 + 298.5 - 3.78 = 2,150.80 um, which becomes 569 rows or
+2,150.82 um. With the margins the top is 4,444.80 x 2,158.38 um
+(9,593,567 um2, under the goal of 9,600,000 um2), and the ratio is 2.06.
 
 Top utilization
 ~~~~~~~~~~~~~~~
@@ -717,9 +718,10 @@ The top's utilization is measured by ``flow/epd_engine/utilization.tcl`` on
 the placed top, with the same definition as the slice's. Its strip height
 is set by routing tracks and not by the top logic, so the figure stays below
 the 52% starting figure, and the shortfall is listed with this cause. With the
-450 um strip on the previous slice size it was 48.2%. On the present outline
-``scripts/utilization.py`` measures 29.5% at the top and 53.7% in the slice
-(routed databases, run r10). The slice figure is above the 40% of its
+450 um strip on the previous slice size it was 48.2%, and 29.5% on the r10
+outline (routed databases, ``scripts/utilization.py``). On the 298.5 um strip
+the placed top measures 42.1% (``3_utilization.rpt`` of run r11 F), and the
+slice 53.7%. The slice figure is above the 40% of its
 outline derivation because the flow adds the clock tree, hold cells, tie
 cells and repair buffers to the synthesized area.
 
@@ -1145,7 +1147,7 @@ measured figure of run r10, which the next run replaces.
    * - Slice and top outlines
      - 1,063.68 x 1,837.08 um, 4,444.80 x 2,320.92 um
      - Derivation on the netlist frozen at RTL freeze
-     - unchanged
+     - slice unchanged; top 4,444.80 x 2,158.38 um from the strip plan
    * - Utilization
      - below 52% at the top, set by the strip's routing
      - ``scripts/utilization.py``

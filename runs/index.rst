@@ -238,6 +238,27 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 548,876
 
+   * - :doc:`r11_top_strip`
+     - epd_engine
+     - ``88176b8``, RTL ``065da8d``
+     - strip from the data flow, through global route
+     - -0.064
+     - -0.201
+     - +0.082
+     - 0
+     - 
+     - 
+   * - :doc:`r13_slice_closure`
+     - epd_slice
+     - ``3de1999``, RTL ``065da8d``
+     - r10's layout and the routed ECO, GDS, whole sign-off (PASS, 30 passed)
+     - +0.040
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 420,520
+
 .. toctree::
    :hidden:
 
@@ -252,3 +273,5 @@ and holds the main figures of the last recorded run of each level.
    r8_slice_route
    r9_signoff
    r10_closure
+   r11_top_strip
+   r13_slice_closure
