@@ -290,6 +290,11 @@ proc eco_reroute {end_iteration} {
   global_route -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
   set ::eco_nets {}
+
+  # Fix the routed cells again, so that a later legalization moves none of
+  # them away from its wires. Without this, diodes of the first antenna round
+  # on the top of run r13 were moved by a later round and left open.
+  eco_freeze
 }
 
 # Detailed route that survives wires it cannot read back
