@@ -812,21 +812,31 @@ nets that it edits, so every other wire stays as the router left it:
 #. Buffer each slew or capacitance miss at the slow corner, with an
    ``sg13g2_buf_8`` beside a bank pin or beside the driver of any other net.
 #. Destroy the wires of the edited nets, route globally for guides, and route
-   in detail with every other wire kept. Write the database and extract it
-   again.
+   in detail with every other wire kept. Fix every cell in place again, write
+   the database and extract it again.
+#. If the slow corner misses setup, resize cells on the extracted parasitics
+   (``repair_timing -setup`` without pin swaps, gate cloning or buffer
+   removal) with 0.1 ns of margin, let the legalizer move the resized cells,
+   and route every net on a cell that changed or moved, in up to three
+   rounds.
 #. Put delay cells in front of every endpoint whose hold slack is under
    0.05 ns at the fast or the slow corner: the smallest of ``sg13g2_buf_1``
    and ``sg13g2_dlygate4sd{1,2,3}_1``, or two of them, that clears the
    margin at both corners while the slow corner keeps 0.1 ns of setup. Route
    the edited nets again.
-#. Repair the antenna faults left with diodes, in up to three rounds, each
-   routing only the nets that got one.
-#. Put the fill back, stop on an unrouted net or an antenna fault, write the
-   database, then extract and report (``6_1_eco_timing.rpt``). The edits are
+#. Repair the antenna faults left with diodes, in up to six rounds, each
+   routing only the nets that got one. A fault left after the rounds is a
+   warning, which sign-off's antenna check reports.
+#. Put the fill back, stop on an unrouted net, write the database, then
+   extract and report (``6_1_eco_timing.rpt``). The edits are
    listed in ``6_1_eco_edits.rpt``.
 
-The hold repair comes after the electrical one because a buffer speeds a
-path up. In the first trial on run r10 a buffer against a 332 fF load left
+Every cell is fixed again after each route, because a later legalization
+would otherwise move the cells of an earlier repair off their wires: on the
+top of run r13 that left three diodes open, and each antenna round left a new
+fault around them, until the fix brought the rounds from 8, 1, 1, 1, 1, 1 nets
+to 8, 0. The hold repair comes after the electrical one because a buffer
+speeds a path up. In the first trial on run r10 a buffer against a 332 fF load left
 an SRAM data pin at -0.420 ns of hold at the slow corner, where the bank's
 hold time is 0.98 ns.
 
