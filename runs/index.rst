@@ -259,6 +259,27 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 420,520
 
+   * - :doc:`r13_top`
+     - epd_engine
+     - ``5b5a2db``, RTL ``065da8d``
+     - strip from the data flow on the r13 slice views, routed ECO, GDS, whole sign-off
+     - +0.029
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 542,535
+   * - :doc:`r13_flat`
+     - both
+     - r13 layouts
+     - flat timing, clock report, hold buffers
+     - -0.165
+     - -4.205
+     - -0.030 fast
+     - 
+     - 
+     - 
+
 .. toctree::
    :hidden:
 
@@ -275,3 +296,5 @@ and holds the main figures of the last recorded run of each level.
    r10_closure
    r11_top_strip
    r13_slice_closure
+   r13_top
+   r13_flat
