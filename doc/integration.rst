@@ -10,7 +10,7 @@ in :doc:`specification`, and the ports and registers are specified in
 
 The block is not signed off. Its open items are listed at the end of this
 page, and every figure below names the run that produced it. The latest run
-is r10.
+is r13; figures marked r10 were not measured again.
 
 Pins
 ----
@@ -463,44 +463,31 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. In run r10 the slice passes 24 checks and
-fails three, and the top passes 27 with three open. Each item below stands in
-``signoff/pending`` with its figure, except the last, which the project's
-clock report and flat timing measure and which is not yet a row of that file.
+levels and the project scripts pass. In run r13 the slice passes sign-off
+(SIGNOFF PASS, 30 checks). The top's items below stand in ``signoff/pending``
+with their figures. The last two are measured by the project's own scripts
+on both levels together.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Item
-     - Figure (run r10)
-   * - ``epd_slice``
-     - Hold at the fast corner
-     - -0.058 ns on 3 paths from ``u_state_rmw/addr_q[2]`` into ``A_ADDR``
-       pins of ``u_state2``
-   * - ``epd_slice``
-     - Slew and capacitance
-     - 4 slew misses (``u_state2`` ``A_REN`` and ``A_WEN``, 0.98 ns against
-       0.595 ns) and 7 capacitance misses (worst 332 fF against 300 fF)
-   * - ``epd_slice``
-     - Antenna
-     - 1 net, ``u_drive_out/net14024`` on Metal3 (ratio 267 against 200)
-   * - ``epd_slice``
-     - ``rtl`` in the whole run
-     - Killed for memory in the whole run. Run alone (``--only rtl``) it
-       passes
+     - Figure (run r13)
    * - ``epd_engine``
      - Capacitance
-     - 29 misses on the nets into the slices' ``row_mask`` pins (worst
-       ``slice_row_mask[108]``, 392.5 fF against 300 fF)
+     - 1 miss, ``u_compositor/u_overlay0`` ``A_DOUT[25]`` at 64.13 fF against
+       the SRAM output's 64 fF
    * - ``epd_engine``
      - Mutants
-     - 24 of 30 caught, because the tool's proof steps were killed for
-       memory
-   * - ``epd_engine``
-     - Levels
-     - Waits for the slice's own passing run
+     - 25 of 30 caught by tests, against 26; the tool's proof steps, which
+       would set aside equivalent and RAM-pin mutants, are killed for memory
    * - Both
      - Clock spread across both levels, flat
-     - 1.062 ns at the slow corner against 0.4 ns (flops) and 0.7 ns (SRAM
-       pins included), and one boundary hold miss of -0.087 ns
+     - 0.800 ns at the slow corner with the SRAM pins against 0.7 ns, and
+       flop spreads of 0.617 ns in each slice and 0.406 ns at the top
+       against 0.4 ns
+   * - Both
+     - Flat timing inside the levels
+     - setup -0.165 ns at the slow corner, hold -0.030 ns at the fast
+       corner; every boundary path in and out meets
