@@ -4,7 +4,8 @@ Run r13: the top on the routed slice's views
 The top was rebuilt from synthesis on the routed slice's committed views of
 run r13 (``views/epd_slice``), with the strip planned from the data flow
 (:doc:`r11_top_strip`), RTL ``065da8d``. Synthesis, floorplan and placement
-ran at 6 threads, the final stage with the routed ECO at 12. The die is
+ran at 6 threads, the first final stage at 12 and the final stage with the
+fixed ECO at 6. The die is
 4,444.80 x 2,158.38 um (9,593,567 um2), under the goal of 9,600,000 um2.
 
 Stages
@@ -57,7 +58,27 @@ thread run figure for figure.
 Sign-off
 --------
 
-SIGNOFF_TOP
+The whole run (``-j 8``, ``--record``) on the layout of the fixed ECO:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_compositor/u_overlay0/u_macro/A_DOUT[25] 64.13 fF (at most 64)
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF FAIL epd_engine (not signed off): 29 passed; failed: electrical; open: mutants
+
+Setup +0.029 ns and hold +0.070 ns pass, as do DRC (0 markers), LVS,
+antennas, parasitics, IR (0.202%), gate-level runs, crossings, ``rtl``,
+equivalence, coverage (99.3% and 98.6%), power (125.7 mW), ``levels`` (the
+slice's run says PASS) and the die-area goal. The capacitance miss was added
+to ``signoff/pending`` while the run was going, after it had read the file,
+so it counts as a failure here. The ECO's own extraction puts that pin under
+its 64 fF, so it did not buffer it; the ECO has no margin on a limit.
+
+The first final stage's run failed ``lvs`` (the three open diodes),
+``parasitics`` and ``antenna``, with the same capacitance miss; setup and
+hold passed.
 
 Not run
 -------
