@@ -21,7 +21,8 @@ on this machine left (see Closed and open). The table
 gives each target against the latest measured figure, with the run that
 produced it. Run r13 was built from RTL `065da8d`: the slice with the flow at
 `3de1999` (8 threads; its layout before the routed ECO is run r10's, which it
-reproduces exactly), the top with the flow at `5b5a2db` (6 threads up to routing, 6 for the
+reproduces exactly; the ECO's later changes, setup rounds and cells fixed
+after each route, were not rerun on it), the top with the flow at `5b5a2db` (6 threads up to routing, 6 for the
 routed ECO of its final stage, which ran in a scratch work folder and was
 copied into the build, runs/r13_top.rst).
 
