@@ -91,10 +91,17 @@ views:
 	python3 scripts/manifest.py --run $(RUN)
 
 # The whole sign-off: the slice first, since the top's check of its levels
-# needs the slice's own passing run
+# needs the slice's own passing run. The slice's sign-off runs while the top
+# is built on its views, and the top's once both are done.
 # The slice runs on 2 cores: at 8 its rtl check's Yosys step was killed for
 # memory beside the run's other steps (run r13).
-signoff: views
-	-signoff run signoff/epd_slice.toml -j 2 --record --out build/signoff/epd_slice
+signoff:
+	$(MAKE) -C flow slice-views slice-views-commit
+	mkdir -p build/signoff
+	{ signoff run signoff/epd_slice.toml -j 2 --record --out build/signoff/epd_slice \
+	    > build/signoff/epd_slice.log 2>&1; echo $$? > build/signoff/epd_slice.status; } & \
+	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; wait; \
+	tail -n 3 build/signoff/epd_slice.log; exit $$status
+	python3 scripts/manifest.py --run $(RUN)
 	-signoff run signoff/epd_engine.toml -j 8 --record --out build/signoff/epd_engine
 	$(MAKE) -f scripts/checks.mk checks

@@ -809,8 +809,25 @@ nets that it edits, so every other wire stays as the router left it:
 #. Extract the block in an OpenROAD session of its own and read the SPEF.
 #. Take the fill out and fix every routed cell in place (``FIRM``), so that
    legalization moves only the new cells.
+#. Rebalance the ``clk`` flops from their routed arrivals at the slow corner
+   (``eco_rebalance_clock``): keep the 0.36 ns window that holds the most
+   flops, and give each highest clock cell or flop whose flops all lie
+   outside it, with no SRAM or block below it, its clock from another net of
+   the same branch (the port, or the clock gate above it), within 450 um and
+   with fewer than 8 loads, whose arrival brings it nearest the median flop.
+   The new arrival is estimated from the net's load arrivals, the median
+   delay of the cell type in the tree and 0.1 ps of wire per um; a move must
+   land inside the window and come 0.1 ns nearer the median. Buffers left
+   driving nothing are deleted. Route the two nets of each move and extract
+   again, in up to three rounds, since the estimate misses the new wire (in
+   the slice's trial on run r13 a leaf estimated at 2.736 ns arrived at
+   2.88 ns). The spread goes to ``6_1_eco_timing.rpt`` before each round
+   and after the ECO.
 #. Buffer each slew or capacitance miss at the slow corner, with an
    ``sg13g2_buf_8`` beside a bank pin or beside the driver of any other net.
+   The check reads the extraction with 3% more capacitance, since on the top
+   of run r13 the ECO's extraction put an overlay buffer's data output
+   (``A_DOUT[25]``) under its 64 fF limit and sign-off's at 64.13 fF.
 #. Destroy the wires of the edited nets, route globally for guides, and route
    in detail with every other wire kept. Fix every cell in place again, write
    the database and extract it again.
@@ -823,7 +840,11 @@ nets that it edits, so every other wire stays as the router left it:
    0.05 ns at the fast or the slow corner: the smallest of ``sg13g2_buf_1``
    and ``sg13g2_dlygate4sd{1,2,3}_1``, or two of them, that clears the
    margin at both corners while the slow corner keeps 0.1 ns of setup. Route
-   the edited nets again.
+   the edited nets again and extract.
+#. While setup at the slow corner is under 0.02 ns, resize again as above,
+   in up to two rounds, each followed by a hold repair if a hold miss
+   appears. The delay cells' routes took the slice's setup from +0.043 to
+   -0.009 ns in the trial on run r13.
 #. Repair the antenna faults left with diodes, in up to six rounds, each
    routing only the nets that got one. A fault left after the rounds is a
    warning, which sign-off's antenna check reports.
@@ -835,7 +856,14 @@ Every cell is fixed again after each route, because a later legalization
 would otherwise move the cells of an earlier repair off their wires: on the
 top of run r13 that left three diodes open, and each antenna round left a new
 fault around them, until the fix brought the rounds from 8, 1, 1, 1, 1, 1 nets
-to 8, 0. The hold repair comes after the electrical one because a buffer
+to 8, 0. The clock moves come first, since they shift the data paths' clock
+arrivals by up to 0.37 ns, which the later repairs then see. They answer what
+the tree's estimate cannot know: in the slice of run r13 one leaf buffer in
+the south strip was fed from the north channel by a wire that routing took
+round the bank column (0.36 ns of wire and 0.32 ns in the buffer from the
+slow edge), and one flop hung at the end of three repeaters, so that the
+flops spread 0.617 ns against 0.4; at the top three flops on upper branch
+nets arrived 0.1 ns before the other 3,201. The hold repair comes after the electrical one because a buffer
 speeds a path up. In the first trial on run r10 a buffer against a 332 fF load left
 an SRAM data pin at -0.420 ns of hold at the slow corner, where the bank's
 hold time is 0.98 ns.

@@ -19,6 +19,8 @@ if {![info exists ::env(FLAT_MODE)]} {
             }
         } elseif {$kind eq "boundary"} {
             puts [format "flat_timing: %-6s %-5s %-6s boundary %-4s worst %8.3f ns, %s" $mode $corner $check $first $second $third]
+        } elseif {$kind eq "worst"} {
+            puts [format "flat_timing: %-6s %-5s %-6s worst path %8.3f ns, %s" $mode $corner $check $first $second]
         }
     }
     if {$counted != 2 * [llength $flat_modes] * [llength $flat_corners]} {
@@ -45,6 +47,15 @@ foreach {check delay} {setup max hold min} {
         error "no constrained $check path"
     }
     puts "RESULT slack $mode $corner $check $wns $tns"
+
+    # Report the worst paths of the whole design, with their clock arrivals
+    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] > 0} {
+        set worst [lindex $paths 0]
+        puts "RESULT worst $mode $corner $check [get_property $worst slack] {[get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]}"
+    }
+    report_checks -path_delay $delay -group_path_count 20 -format end >> $report
+    report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
 
     # Report the worst paths into and out of the slices
     foreach {direction pins} [list in $slice_inputs out $slice_outputs] {

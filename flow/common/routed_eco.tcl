@@ -20,12 +20,28 @@ eco_extract_apart before 6_1_fill.odb
 eco_report "Routed, extracted"
 set latest before
 
-# Buffer the slew and capacitance misses at the slow corner. Fill cells come
-# out first, so that the new cells find sites, and every routed cell stays
-# where it is.
+# Rebalance the clock from its routed arrivals: a late branch takes its
+# clock from a nearby net of the same branch (eco_rebalance_clock), in up to
+# three rounds, each timed on a new extraction, since the move's estimate
+# misses the new wire. The window of 0.36 ns leaves the sign-off extraction
+# some room below the specification's 0.4 ns. Fill cells come out first, so that new cells find
+# sites, and every routed cell stays where it is.
 remove_fillers
 eco_freeze
-eco_repair_electrical
+set clock_window [expr {[info exists ::env(EPD_ECO_CLOCK_WINDOW)] ? $::env(EPD_ECO_CLOCK_WINDOW) : 0.36}]
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_rebalance_clock clk $clock_window 450.0] == 0} break
+  eco_reroute $end_iteration
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart clock$round 6_1_eco.odb
+  eco_report "After clock round $round"
+  set latest clock$round
+}
+
+# Buffer the slew and capacitance misses at the slow corner, checked with 3%
+# more wire capacitance than extracted
+eco_freeze
+eco_repair_electrical $latest 0.03
 if {[dict size $::eco_nets] > 0} {
   eco_reroute $end_iteration
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
@@ -54,6 +70,34 @@ eco_freeze
 eco_repair_hold 0.05
 if {[dict size $::eco_nets] > 0} {
   eco_reroute $end_iteration
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart hold 6_1_eco.odb
+  eco_report "After the hold repair"
+  set latest hold
+}
+
+# The delay cells and their routes can take setup back under zero: in the
+# slice's trial of this ECO on run r13 it went from +0.043 to -0.009 ns. Repair
+# setup again while under 0.02 ns, in up to two rounds, and any hold miss
+# that the resizing leaves.
+for {set round 1} {$round <= 2 && [worst_slack -max -corner slow] < 0.02} {incr round} {
+  eco_repair_setup 0.1 $latest
+  eco_reroute $end_iteration
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart late$round 6_1_eco.odb
+  eco_report "After late setup round $round"
+  set latest late$round
+  if {min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) < 0} {
+    eco_freeze
+    eco_repair_hold 0.05
+    if {[dict size $::eco_nets] > 0} {
+      eco_reroute $end_iteration
+      orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+      eco_extract_apart latehold$round 6_1_eco.odb
+      eco_report "After late hold round $round"
+      set latest latehold$round
+    }
+  }
 }
 
 # Repair the antenna faults left, in up to six rounds of diodes, each
@@ -101,4 +145,5 @@ close $report
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract after
 eco_report "After the ECO"
+eco_clock_spread_report clk
 file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_*.spef] $::env(RESULTS_DIR)/6_1_eco.odb

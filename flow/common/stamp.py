@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -12,15 +13,32 @@ parser.add_argument("inputs", nargs="*")
 parser.add_argument("--text", action="append", default=[])
 arguments = parser.parse_intermixed_args()
 
+# Name each input by its place in the build folder or the repository, so that
+# a checkout laid anew elsewhere, or a build folder moved, keeps its stamps.
+# Stamps lie in BUILD/flow/BLOCK/stamps; inputs outside both keep their path.
+ROOT = pathlib.Path(os.path.abspath(__file__)).parents[2]
+BUILD = pathlib.Path(os.path.abspath(arguments.stamp)).parents[3]
+
+
+def stable_name(name):
+    path = pathlib.Path(os.path.abspath(name))
+    for tag, base in (("build", BUILD), ("root", ROOT)):
+        try:
+            return f"{tag}:{path.relative_to(base)}"
+        except ValueError:
+            pass
+    return str(path)
+
+
 # Hash names and contents, so that a renamed or edited input counts
 digest = hashlib.sha256()
 for text in arguments.text:
     digest.update(b"text\0" + text.encode() + b"\0")
-for name in sorted(set(arguments.inputs)):
+for name in sorted(set(arguments.inputs), key=stable_name):
     path = pathlib.Path(name)
     if not path.is_file():
         sys.exit(f"stamp: input {name} of {arguments.stamp} is missing")
-    digest.update(b"file\0" + name.encode() + b"\0" + path.read_bytes() + b"\0")
+    digest.update(b"file\0" + stable_name(name).encode() + b"\0" + path.read_bytes() + b"\0")
 value = digest.hexdigest() + "\n"
 
 # Rewrite the stamp only on a change, so that make sees a new date only then

@@ -248,12 +248,40 @@ proc eco_repair_setup {margin tag} {
   eco_freeze
 }
 
+# Read the slow corner's extraction with its capacitance raised by a margin,
+# or as extracted when the margin is 0
+proc eco_read_margin {tag margin} {
+  set path $::env(RESULTS_DIR)/eco_${tag}_slow.spef
+  if {$margin == 0} {
+    read_spef -corner slow $path
+    return
+  }
+  set text [read [set stream [open $path]]]
+  close $stream
+  set scale [expr {[dict get $::eco_cap_scale slow] * (1.0 + $margin)}]
+  set count [regsub -line {^\*C_UNIT \S+ PF$} $text "*C_UNIT $scale PF" scaled]
+  if {$count != 1} {
+    utl::error FLW 985 "eco: $path has no capacitance unit line"
+  }
+  set margin_path $::env(RESULTS_DIR)/eco_${tag}_slow_margin.spef
+  set stream [open $margin_path w]
+  puts -nonewline $stream $scaled
+  close $stream
+  read_spef -corner slow $margin_path
+  file delete $margin_path
+}
+
 # Buffer the slew and capacitance misses at the slow corner: a bank pin gets
-# a buffer beside it, any other miss a buffer beside its driver
-proc eco_repair_electrical {} {
+# a buffer beside it, any other miss a buffer beside its driver. The wire
+# capacitance is raised by a margin for the check: on the top of run r13 the
+# ECO's extraction put an overlay buffer's data output under its 64 fF limit
+# and sign-off's at 64.13 fF.
+proc eco_repair_electrical {tag margin} {
+  eco_read_margin $tag $margin
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators -corner slow
   set text [utl::teeStringEnd]
+  eco_read_margin $tag 0
   set seen {}
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line match name]} continue
@@ -330,4 +358,246 @@ proc eco_detailed_route {args} {
     puts "eco: detailed_route stopped on [llength $names] nets that it could not read back (DRT-1010); their wires are destroyed and the route runs again"
   }
   utl::error FLW 983 "eco: detailed_route still stopped after five attempts"
+}
+
+# Clock cells that a tree passes through: buffers, delay cells and clock
+# gates. The tree builder's dummy loads (clkload*) drive nothing.
+proc eco_clock_cell {cell} {
+  if {[string match clkload* [get_full_name $cell]]} {
+    return ""
+  }
+  set master [get_property $cell ref_name]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    return buffer
+  }
+  if {[string match sg13g2_*lgcp_* $master]} {
+    return gate
+  }
+  return ""
+}
+
+# Walk the tree of one clock from its port at the slow corner. Each clock
+# cell and each flop clock pin is an item, with its input pin, the branch it
+# belongs to (the port or the clock gate above it, since only nets of one
+# branch carry the same clock), its input and output arrival, the span of the
+# flop arrivals below it, the items below it, and a flag when an SRAM or a
+# hardened block hangs below it.
+proc eco_clock_walk {net branch} {
+  set low 1e9
+  set high -1e9
+  set macro 0
+  set items {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set kind [eco_clock_cell $cell]
+    if {$kind ne ""} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set below [expr {$kind eq "gate" ? $name : $branch}]
+      lassign [eco_clock_walk [get_nets -of_objects $output] $below] child_low child_high child_macro child_items
+      dict set ::eco_clock_items $name [dict create input $pin cell $cell kind $kind \
+        arrival_in [get_property $pin arrival_max_rise] arrival_out [get_property $output arrival_max_rise] \
+        low $child_low high $child_high macro $child_macro below $child_items]
+      set low [expr {min($low, $child_low)}]
+      set high [expr {max($high, $child_high)}]
+      set macro [expr {$macro || $child_macro}]
+      lappend items $name {*}$child_items
+    } elseif {[string match clkload* $name]} {
+      continue
+    } elseif {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      set macro 1
+    } elseif {[get_property $pin is_register_clock]} {
+      set arrival [get_property $pin arrival_max_rise]
+      set pin_name [get_full_name $pin]
+      dict set ::eco_clock_items $pin_name [dict create input $pin cell $cell kind flop \
+        arrival_in $arrival arrival_out $arrival low $arrival high $arrival macro 0 below {}]
+      lappend ::eco_clock_flops $arrival
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+      lappend items $pin_name
+    }
+  }
+  dict set ::eco_clock_nets [get_full_name $net] $branch
+  return [list $low $high $macro $items]
+}
+
+proc eco_clock_location {cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Return the earliest, latest and median flop arrival of a clock at the slow
+# corner, and the number of flops
+proc eco_clock_spread {clock} {
+  set ::eco_clock_items {}
+  set ::eco_clock_nets {}
+  set ::eco_clock_flops {}
+  set port [[ord::get_db_block] findBTerm $clock]
+  if {$port eq "NULL"} {
+    utl::error FLW 986 "eco: no port $clock"
+  }
+  eco_clock_walk [get_nets [[$port getNet] getName]] port
+  set ::eco_clock_flops [lsort -real $::eco_clock_flops]
+  set flops $::eco_clock_flops
+  return [list [lindex $flops 0] [lindex $flops end] [lindex $flops [expr {[llength $flops] / 2}]] [llength $flops]]
+}
+
+# Rebalance the flops of a clock from their routed, extracted arrivals
+# Routing can leave a few flops far from the rest. In the slice of run r13 one
+# leaf buffer in the south strip was fed from the north channel by a wire
+# that detours round the bank column (0.36 ns of wire, and 0.32 ns in the
+# buffer from the slow edge), and one flop hung at the end of three
+# repeaters, so that the flops spread 0.617 ns against 0.4; at the top three
+# flops on upper branch nets arrived 0.12 ns before the other 3,201.
+# The window of the given width that holds the most flops is kept. Each
+# highest clock cell or flop whose flops all lie outside it, on one side,
+# with no SRAM or block below it, takes its clock from another net of the
+# same branch, within reach and with fewer than 8 loads, whose arrival brings
+# it nearest the median flop. The new arrival is estimated from that net's
+# load arrivals, the median delay of cells of the same type in the tree, a
+# wire delay of 0.1 ps per um, and the delay below the item. Only moves that
+# end inside the window and come at least 0.1 ns nearer the median are made.
+proc eco_rebalance_clock {clock window reach} {
+  lassign [eco_clock_spread $clock] earliest latest median count
+  set line [format "%s flops: %d, arrivals %.3f to %.3f ns, spread %.3f ns, median %.3f ns at the slow corner" \
+    $clock $count $earliest $latest [expr {$latest - $earliest}] $median]
+  puts "eco: $line"
+  set report [open $::env(REPORTS_DIR)/6_1_eco_timing.rpt a]
+  puts $report $line
+  close $report
+  if {$latest - $earliest <= $window} {
+    return 0
+  }
+
+  # The window that holds the most flops
+  set flops $::eco_clock_flops
+  set best_count 0
+  set last 0
+  for {set first 0} {$first < $count} {incr first} {
+    while {$last + 1 < $count && [lindex $flops [expr {$last + 1}]] <= [lindex $flops $first] + $window} {
+      incr last
+    }
+    if {$last - $first + 1 > $best_count} {
+      set best_count [expr {$last - $first + 1}]
+      set floor [lindex $flops $first]
+    }
+  }
+  set ceiling [expr {$floor + $window}]
+  puts [format "eco: %s window %.3f to %.3f ns holds %d of %d flops" $clock $floor $ceiling $best_count $count]
+
+  # Typical delay of each cell type in the tree
+  set delays {}
+  dict for {name info} $::eco_clock_items {
+    if {[dict get $info kind] eq "flop"} continue
+    dict lappend delays [get_property [dict get $info cell] ref_name] \
+      [expr {[dict get $info arrival_out] - [dict get $info arrival_in]}]
+  }
+
+  # The highest items whose flops all lie on one side of the window
+  set outside {}
+  dict for {name info} $::eco_clock_items {
+    if {[dict get $info macro] || [dict get $info high] < 0} continue
+    if {[dict get $info low] > $ceiling || [dict get $info high] < $floor} {
+      lappend outside $name
+    }
+  }
+  set highest {}
+  foreach name $outside {
+    set inside 0
+    foreach other $outside {
+      if {$other ne $name && [lsearch -exact [dict get $::eco_clock_items $other below] $name] >= 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend highest $name
+    }
+  }
+
+  set moves 0
+  foreach name $highest {
+    set info [dict get $::eco_clock_items $name]
+    set cell [dict get $info cell]
+    set input [dict get $info input]
+    set old_net [get_nets -of_objects $input]
+    set branch [dict get $::eco_clock_nets [get_full_name $old_net]]
+    set late [expr {[dict get $info low] > $ceiling}]
+    set now [expr {$late ? [dict get $info high] : [dict get $info low]}]
+    set typical 0.0
+    if {[dict get $info kind] ne "flop"} {
+      set list [lsort -real [dict get $delays [get_property $cell ref_name]]]
+      set typical [lindex $list [expr {[llength $list] / 2}]]
+    }
+    set offset [expr {$now - [dict get $info arrival_out]}]
+    lassign [eco_clock_location $cell] x y
+    set best ""
+    set best_error [expr {abs($now - $median) - 0.1}]
+    dict for {net_name net_branch} $::eco_clock_nets {
+      if {$net_branch ne $branch || $net_name eq [get_full_name $old_net]} continue
+      set net [get_nets $net_name]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} continue
+      set driver_cell [get_cells -of_objects $driver]
+      if {[lsearch -exact [dict get $info below] [get_full_name $driver_cell]] >= 0} continue
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] >= 8} continue
+      lassign [eco_clock_location $driver_cell] dx dy
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $reach} continue
+      set arrival [::tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin arrival_max_rise}]]
+      set expected [expr {$arrival + 1e-4 * $distance + $typical + $offset}]
+      if {$expected < $floor + 0.02 || $expected > $ceiling - 0.02} continue
+      set error [expr {abs($expected - $median)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_expected $expected
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s with flops at %.3f ns finds no net to move to" $name $now]
+      continue
+    }
+    disconnect_pin $old_net $input
+    connect_pin $best $input
+    incr moves
+    eco_edit [format "%s: clock from %s to %s, flops from %.3f to about %.3f ns" $name \
+      [get_full_name $old_net] [get_full_name $best] $now $best_expected] \
+      [list [sta::sta_to_db_net $old_net] [sta::sta_to_db_net $best]]
+
+    # Delete the buffers that drive nothing now
+    set net $old_net
+    while {[llength [get_pins -of_objects $net -filter "direction == input"]] == 0} {
+      set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$source eq ""} break
+      set buffer [get_cells -of_objects $source]
+      if {[eco_clock_cell $buffer] ne "buffer"} break
+      set upstream [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+      set buffer_name [get_full_name $buffer]
+      set db_net [sta::sta_to_db_net $net]
+      foreach key [dict keys $::eco_nets] {
+        if {[dict get $::eco_nets $key] eq $db_net} {
+          dict unset ::eco_nets $key
+        }
+      }
+      delete_instance $buffer
+      delete_net $net
+      eco_edit "$buffer_name: deleted, it drove nothing" [list [sta::sta_to_db_net $upstream]]
+      set net $upstream
+    }
+  }
+  return $moves
+}
+
+# Write the flop spread of a clock at the slow corner to the log and the report
+proc eco_clock_spread_report {clock} {
+  lassign [eco_clock_spread $clock] earliest latest median count
+  set line [format "%s flops: %d, arrivals %.3f to %.3f ns, spread %.3f ns, median %.3f ns at the slow corner" \
+    $clock $count $earliest $latest [expr {$latest - $earliest}] $median]
+  puts "eco: $line"
+  set report [open $::env(REPORTS_DIR)/6_1_eco_timing.rpt a]
+  puts $report $line
+  close $report
 }
