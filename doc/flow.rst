@@ -813,8 +813,9 @@ nets that it edits, so every other wire stays as the router left it:
    (``eco_rebalance_clock``): keep the 0.36 ns window that holds the most
    flops, and give each highest clock cell or flop whose flops all lie
    outside it, with no SRAM or block below it, its clock from another net of
-   the same branch (the port, or the clock gate above it), within 450 um and
-   with fewer than 8 loads, whose arrival brings it nearest the median flop.
+   the same branch (the port, or the clock gate above it), driven by an
+   ``sg13g2_buf_8`` or ``sg13g2_buf_16``, within 450 um and with fewer than
+   8 loads, whose arrival brings it nearest the median flop.
    The new arrival is estimated from the net's load arrivals, the median
    delay of the cell type in the tree and 0.1 ps of wire per um; a move must
    land inside the window and come 0.1 ns nearer the median. Buffers left

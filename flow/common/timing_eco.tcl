@@ -453,8 +453,11 @@ proc eco_clock_spread {clock} {
 # The window of the given width that holds the most flops is kept. Each
 # highest clock cell or flop whose flops all lie outside it, on one side,
 # with no SRAM or block below it, takes its clock from another net of the
-# same branch, within reach and with fewer than 8 loads, whose arrival brings
-# it nearest the median flop. The new arrival is estimated from that net's
+# same branch, driven by an sg13g2_buf_8 or sg13g2_buf_16, within reach and
+# with fewer than 8 loads, whose arrival brings it nearest the median flop. A
+# weaker driver, such as a delay pad, slows with the new load: in the slice's
+# trial on run r13 a gated-clock pad (sg13g2_dlygate4sd1_1) so took its flops
+# from 2.88 to 3.46 ns. The new arrival is estimated from that net's
 # load arrivals, the median delay of cells of the same type in the tree, a
 # wire delay of 0.1 ps per um, and the delay below the item. Only moves that
 # end inside the window and come at least 0.1 ns nearer the median are made.
@@ -540,6 +543,7 @@ proc eco_rebalance_clock {clock window reach} {
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {$driver eq ""} continue
       set driver_cell [get_cells -of_objects $driver]
+      if {[get_property $driver_cell ref_name] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
       if {[lsearch -exact [dict get $info below] [get_full_name $driver_cell]] >= 0} continue
       set loads [get_pins -of_objects $net -filter "direction == input"]
       if {[llength $loads] >= 8} continue
