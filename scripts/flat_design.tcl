@@ -42,10 +42,21 @@ proc flat_read {tag mode corner} {
     if {![info exists flat_cell_corner($corner)]} {
         error "unknown corner $corner"
     }
+    # The views that the flow and sign-off read: the cells from the flow's
+    # platform, whose Liberty (revision 0.1.3) differs from the kit's own
+    # (0.1.4) by 1 to 3 fF on a net's pins, which took the top's worst path
+    # from +0.034 ns in sign-off to -0.165 ns here (run r13); each SRAM from
+    # the platform where it has one, else from the kit
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
     set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_liberty [flat_require $views/sg13g2_stdcell/lib/sg13g2_stdcell_$flat_cell_corner($corner).lib "cell Liberty"]
+    read_liberty [flat_require $platform/sg13g2_stdcell_$flat_cell_corner($corner).lib "cell Liberty"]
     foreach sram $flat_srams {
-        read_liberty [flat_require $views/sg13g2_sram/lib/${sram}_$flat_sram_corner($corner).lib "SRAM Liberty"]
+        set name ${sram}_$flat_sram_corner($corner).lib
+        if {[file isfile $platform/$name]} {
+            read_liberty $platform/$name
+        } else {
+            read_liberty [flat_require $views/sg13g2_sram/lib/$name "SRAM Liberty"]
+        }
     }
 
     # Link the top with the slice netlist, never its abstract
