@@ -842,13 +842,14 @@ nets that it edits, so every other wire stays as the router left it:
    and ``sg13g2_dlygate4sd{1,2,3}_1``, or two of them, that clears the
    margin at both corners while the slow corner keeps 0.1 ns of setup. Route
    the edited nets again and extract.
-#. While setup at the slow corner is under 0.02 ns, resize again as above,
-   in up to two rounds, each followed by a hold repair if a hold miss
-   appears. The delay cells' routes took the slice's setup from +0.043 to
-   -0.009 ns in the trial on run r13.
 #. Repair the antenna faults left with diodes, in up to six rounds, each
    routing only the nets that got one. A fault left after the rounds is a
    warning, which sign-off's antenna check reports.
+#. Extract again. While setup at the slow corner is under 0.02 ns or hold
+   under 0 at either corner, resize or add delay cells as above and repair
+   the antennas again, in up to two rounds. In the slice's trial on run r13
+   the delay cells, diodes and their routes ended at -0.001 ns of setup and
+   -0.012 ns of hold at the slow corner without this step.
 #. Put the fill back, stop on an unrouted net, write the database, then
    extract and report (``6_1_eco_timing.rpt``). The edits are
    listed in ``6_1_eco_edits.rpt``.

@@ -76,54 +76,61 @@ if {[dict size $::eco_nets] > 0} {
   set latest hold
 }
 
-# The delay cells and their routes can take setup back under zero: in the
-# slice's trial of this ECO on run r13 it went from +0.043 to -0.009 ns. Repair
-# setup again while under 0.02 ns, in up to two rounds, and any hold miss
-# that the resizing leaves.
-for {set round 1} {$round <= 2 && [worst_slack -max -corner slow] < 0.02} {incr round} {
-  eco_repair_setup 0.1 $latest
-  eco_reroute $end_iteration
-  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
-  eco_extract_apart late$round 6_1_eco.odb
-  eco_report "After late setup round $round"
-  set latest late$round
-  if {min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) < 0} {
-    eco_freeze
-    eco_repair_hold 0.05
-    if {[dict size $::eco_nets] > 0} {
-      eco_reroute $end_iteration
-      orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
-      eco_extract_apart latehold$round 6_1_eco.odb
-      eco_report "After late hold round $round"
-      set latest latehold$round
-    }
-  }
-}
-
 # Repair the antenna faults left, in up to six rounds of diodes, each
 # routing only the nets that got one. The detailed route may rip up a
 # neighbour to clear a spacing fault, so a round can leave a new fault on
 # another net (the top of run r13 went 8, 1, 1, 1 over three rounds).
-for {set round 1} {$round <= 6} {incr round} {
-  set faults [check_antennas]
-  puts "eco: antenna round $round, $faults nets with antenna faults"
-  if {$faults == 0} {
-    break
-  }
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] 1
-  }
-  repair_antennas -iterations 1 -ratio_margin 10
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        eco_edit "[[$iterm getNet] getName]: diode [$inst getName] added" [list [$iterm getNet]]
+proc eco_antenna_rounds {end_iteration} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set faults [check_antennas]
+    puts "eco: antenna round $round, $faults nets with antenna faults"
+    if {$faults == 0} {
+      break
+    }
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set before [$inst getName] 1
+    }
+    repair_antennas -iterations 1 -ratio_margin 10
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $before [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          eco_edit "[[$iterm getNet] getName]: diode [$inst getName] added" [list [$iterm getNet]]
+        }
       }
     }
+    eco_reroute $end_iteration
   }
-  eco_reroute $end_iteration
+}
+eco_antenna_rounds $end_iteration
+
+# The delay cells, the diodes and their routes can take setup under zero
+# again, or leave a hold miss: in the slice's trial of this ECO on run r13
+# they ended at -0.001 ns of setup and -0.012 ns of hold at the slow corner.
+# Time the block on a new extraction and, while setup is under 0.02 ns or
+# hold under 0 at either corner, resize or delay again and repair the
+# antennas that this leaves, in up to two rounds.
+for {set round 1} {$round <= 2} {incr round} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart final$round 6_1_eco.odb
+  eco_report "Before closing round $round"
+  set latest final$round
+  set setup [worst_slack -max -corner slow]
+  set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+  if {$setup >= 0.02 && $hold >= 0} break
+  if {$setup < 0.02} {
+    eco_repair_setup 0.1 $latest
+    eco_reroute $end_iteration
+  }
+  if {$hold < 0} {
+    eco_freeze
+    eco_repair_hold 0.05
+    if {[dict size $::eco_nets] > 0} {
+      eco_reroute $end_iteration
+    }
+  }
+  eco_antenna_rounds $end_iteration
 }
 
 # Fill, then stop on anything left
