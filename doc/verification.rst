@@ -383,9 +383,12 @@ The mutant check of the sign-off command runs the same bench at both levels.
 The slice level puts its mutants in ``u_slice0``. The slice was run before
 and after the steps *Deferred write-backs* and *Last pixel of a high word*
 were added, on the RTL that defers a write-back by one cycle instead of
-holding a row's first read past edge 2. The top level was not run again, so
-its row is that of the run before, which left out the step *Frame strobe
-behind held rows*.
+holding a row's first read past edge 2. The top level's "before" is the run
+that left out the step *Frame strobe behind held rows*; its "after" is the
+check run alone (``signoff run signoff/epd_engine.toml --only mutants -j 1``
+on RTL ``065da8d``, 2,557 s, with nothing else heavy on the machine), in which
+the command's proof and spread steps finished for the first time (each of
+their Yosys steps held about 42 GB).
 
 .. list-table::
    :header-rows: 1
@@ -398,9 +401,9 @@ behind held rows*.
      - Control, after
    * - ``epd_engine``
      - 24 of 30
-     - not run
+     - 29 of 30
      - 20 of 20
-     - not run
+     - 20 of 20
    * - ``epd_slice``
      - 26 of 30
      - 29 of 30
@@ -499,6 +502,15 @@ those of that run.
 So the top can catch at most 25 of 30 by tests, one short of the bar of 26,
 until the command's proof step runs to its end and replaces the five that
 cannot be caught.
+
+Run alone, the proof step did run to its end. It proved 23 and 25
+equivalent, set 12 and 21 aside as changes of a RAM's idle pins or order of
+words, and drew four more in their place, which the bench caught. Mutant 11
+stayed a survivor: its proof was not decided, although the pace counter
+still returns to 0 every 8 cycles as traced above. The check passes with 29
+of 30 and 20 of 20. Inside a whole run at ``-j 8`` the same two steps run
+beside each other and the other checks and are killed for memory, so the
+whole run's row stays open (``signoff/pending``).
 
 Decisions
 ---------
