@@ -106,13 +106,19 @@ Flat timing
 
 The top netlist is linked with the slice netlist for each of ``u_slice0`` to
 ``u_slice3``, so every path inside a slice is timed, not an abstract. The
-macros are timed by the kit Liberty (``fast_1p32V_m55C`` for the SRAMs at the
-fast corner). Each mode and corner gets its own ``sta`` session, as in
+cells are timed by the flow platform's Liberty, which the flow and sign-off
+read, and each SRAM by the platform's view where it has one, else by the
+kit's (``fast_1p32V_m55C`` for the SRAMs at the fast corner). Until run r14
+the check read the kit's newer cell Liberty, whose pin capacitances are 1 to
+3 fF a net higher; that took the top's worst path from +0.034 ns in sign-off
+to -0.165 ns here (runs/r14_rebuild.rst). Each mode and corner gets its own ``sta`` session, as in
 sign-off, with the top SDC of that mode. With parasitics, the top SPEF is read
 at the top and the slice SPEF once for each instance with ``-path``, the
 clocks are propagated, and any driven net without parasitics fails the run.
 Without parasitics the clocks are ideal, so the figures are only estimates.
-The full path reports are written to ``build/scripts/flat_timing/``.
+The full path reports, with the worst path of the whole design and the
+worst paths in and out of the slices for each check, are written to
+``build/scripts/flat_timing/``.
 
 Port budgets
 ------------
