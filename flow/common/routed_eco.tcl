@@ -80,12 +80,73 @@ if {[dict size $::eco_nets] > 0} {
 # routing only the nets that got one. The detailed route may rip up a
 # neighbour to clear a spacing fault, so a round can leave a new fault on
 # another net (the top of run r13 went 8, 1, 1, 1 over three rounds).
+#
+# A gate that an input port drives over a long wire moves beside its port
+# first. Diodes there cannot stand beside the gate when the cells around it
+# fill the rows: on the top of run r14 the delay cells on host_data[5] and
+# host_data[11], 114 um from their ports at the west edge, got diodes 50 to
+# 70 um away in six rounds, and their Metal2 stayed at 207 against 200.
+proc eco_move_port_gates {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set net ""
+  set pin ""
+  set victims {}
+  foreach line $lines {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      dict set victims $pin $net
+    }
+  }
+  set moved 0
+  dict for {pin net_name} $victims {
+    set db_net [$block findNet $net_name]
+    if {$db_net eq "NULL" || [llength [$db_net getBTerms]] != 1} continue
+    set driven 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1 }
+    }
+    if {$driven} continue
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    set box [[lindex [$db_net getBTerms] 0] getBBox]
+    set margin [expr {4 * $dbu}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    lassign [$inst getLocation] ix iy
+    set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
+    if {$distance < 20} continue
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    eco_edit [format "%s: moved %.0f um to beside its port %s, antenna" [$inst getName] $distance $net_name] $nets
+    incr moved
+  }
+  return $moved
+}
+
 proc eco_antenna_rounds {end_iteration} {
   for {set round 1} {$round <= 6} {incr round} {
-    set faults [check_antennas]
+    set report $::env(REPORTS_DIR)/6_1_eco_antenna_round.log
+    set faults [check_antennas -report_file $report]
     puts "eco: antenna round $round, $faults nets with antenna faults"
     if {$faults == 0} {
       break
+    }
+    if {[eco_move_port_gates $report] > 0} {
+      eco_reroute $end_iteration
+      continue
     }
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
