@@ -81,9 +81,9 @@ if {[dict size $::eco_nets] > 0} {
 # neighbour to clear a spacing fault, so a round can leave a new fault on
 # another net (the top of run r13 went 8, 1, 1, 1 over three rounds).
 #
-# A gate that an input port drives over a long wire moves beside its port
-# first. Diodes there cannot stand beside the gate when the cells around it
-# fill the rows: on the top of run r14 the delay cells on host_data[5] and
+# From the second round on, a gate that an input port drives over a long
+# wire and that still breaks the rule moves beside its port. Diodes cannot
+# stand beside the gate when the cells around it fill the rows: on the top of run r14 the delay cells on host_data[5] and
 # host_data[11], 114 um from their ports at the west edge, got diodes 50 to
 # 70 um away in six rounds, and their Metal2 stayed at 207 against 200.
 proc eco_move_port_gates {report} {
@@ -144,7 +144,7 @@ proc eco_antenna_rounds {end_iteration} {
     if {$faults == 0} {
       break
     }
-    if {[eco_move_port_gates $report] > 0} {
+    if {$round > 1 && [eco_move_port_gates $report] > 0} {
       eco_reroute $end_iteration
       continue
     }
