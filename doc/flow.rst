@@ -843,11 +843,7 @@ nets that it edits, so every other wire stays as the router left it:
    margin at both corners while the slow corner keeps 0.1 ns of setup. Route
    the edited nets again and extract.
 #. Repair the antenna faults left with diodes, in up to six rounds, each
-   routing only the nets that got one. From the second round on, a gate
-   that an input port drives over more than 20 um and that still breaks the
-   rule moves beside its port instead, and its nets are routed again: on the top of run r14 two delay cells at the west edge, 117 and
-   136 um from their ports, got their diodes 50 to 70 um away in six rounds
-   and kept a Metal2 ratio of 207 against 200. A fault left after the rounds
+   x A fault left after the rounds
    is a warning, which sign-off's antenna check reports.
 #. Extract again. While setup at the slow corner is under 0.02 ns or hold
    under 0 at either corner, resize or add delay cells as above and repair

@@ -81,78 +81,70 @@ if {[dict size $::eco_nets] > 0} {
 # neighbour to clear a spacing fault, so a round can leave a new fault on
 # another net (the top of run r13 went 8, 1, 1, 1 over three rounds).
 #
-# From the second round on, a gate that an input port drives over a long
-# wire and that still breaks the rule moves beside its port. Diodes cannot
-# stand beside the gate when the cells around it fill the rows: on the top of run r14 the delay cells on host_data[5] and
-# host_data[11], 114 um from their ports at the west edge, got diodes 50 to
-# 70 um away in six rounds, and their Metal2 stayed at 207 against 200.
-proc eco_move_port_gates {report} {
+# From the second round on, the diodes of a net that the first round did not
+# mend get room beside their gates: the logic cells within 10 um of each
+# diode, those on no clock net, are freed for the legalizer, and every net of
+# a cell that it moves is routed again. On the top of run r14 the rows beside
+# two delay cells at the west edge (on host_data[5] and host_data[11]) were
+# full, six rounds put their diodes 50 to 70 um away, and their Metal2 stayed
+# at a ratio of 207 against 200.
+proc eco_make_room {targets reach_um} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set stream [open $report]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set net ""
-  set pin ""
-  set victims {}
-  foreach line $lines {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
-      dict set victims $pin $net
-    }
-  }
-  set moved 0
-  dict for {pin net_name} $victims {
-    set db_net [$block findNet $net_name]
-    if {$db_net eq "NULL" || [llength [$db_net getBTerms]] != 1} continue
-    set driven 0
-    foreach iterm [$db_net getITerms] {
-      if {[$iterm isOutputSignal]} { set driven 1 }
-    }
-    if {$driven} continue
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    set box [[lindex [$db_net getBTerms] 0] getBBox]
-    set margin [expr {4 * $dbu}]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
-    lassign [$inst getLocation] ix iy
-    set distance [expr {(abs($ix - $x) + abs($iy - $y)) / double($dbu)}]
-    if {$distance < 20} continue
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x $y
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-        lappend nets [$iterm getNet]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set before {}
+  foreach target $targets {
+    lassign $target x y
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] ne "FIRM" || [[$other getMaster] isBlock]} continue
+      lassign [$other getLocation] ox oy
+      if {abs($ox - $x) > $reach || abs($oy - $y) > $reach} continue
+      set clocked 0
+      foreach iterm [$other getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
       }
+      if {$clocked} continue
+      dict set before [$other getName] [$other getLocation]
+      $other setPlacementStatus PLACED
     }
-    eco_edit [format "%s: moved %.0f um to beside its port %s, antenna" [$inst getName] $distance $net_name] $nets
-    incr moved
   }
+  detailed_placement
+  set moved 0
+  dict for {name location} $before {
+    set other [$block findInst $name]
+    if {[$other getLocation] ne $location} {
+      eco_edit "$name: moved by the legalizer to make room for a diode" [eco_inst_nets $other]
+      incr moved
+    }
+  }
+  eco_freeze
+  puts "eco: [dict size $before] cells freed beside [llength $targets] diodes, $moved moved"
   return $moved
+}
+
+# Return the signal and clock nets of an instance
+proc eco_inst_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
 }
 
 proc eco_antenna_rounds {end_iteration} {
   for {set round 1} {$round <= 6} {incr round} {
-    set report $::env(REPORTS_DIR)/6_1_eco_antenna_round.log
-    set faults [check_antennas -report_file $report]
+    set faults [check_antennas]
     puts "eco: antenna round $round, $faults nets with antenna faults"
     if {$faults == 0} {
       break
-    }
-    if {$round > 1 && [eco_move_port_gates $report] > 0} {
-      eco_reroute $end_iteration
-      continue
     }
     set before {}
     foreach inst [[ord::get_db_block] getInsts] {
       dict set before [$inst getName] 1
     }
     repair_antennas -iterations 1 -ratio_margin 10
+    set targets {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[dict exists $before [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
@@ -160,6 +152,10 @@ proc eco_antenna_rounds {end_iteration} {
           eco_edit "[[$iterm getNet] getName]: diode [$inst getName] added" [list [$iterm getNet]]
         }
       }
+      lappend targets [$inst getLocation]
+    }
+    if {$round > 1 && [llength $targets] > 0} {
+      eco_make_room $targets 10
     }
     eco_reroute $end_iteration
   }
