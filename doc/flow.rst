@@ -843,8 +843,14 @@ nets that it edits, so every other wire stays as the router left it:
    margin at both corners while the slow corner keeps 0.1 ns of setup. Route
    the edited nets again and extract.
 #. Repair the antenna faults left with diodes, in up to six rounds, each
-   x A fault left after the rounds
-   is a warning, which sign-off's antenna check reports.
+   routing only the nets that got one. From the second round on, the logic
+   cells within 10 um of each new diode, those on no clock net, are freed
+   for the legalizer, so that the diode stands beside its gate, and every
+   net of a cell that moves is routed again: on the top of run r14 the rows
+   beside two delay cells at the west edge were full, six rounds put their
+   diodes 50 to 70 um away, and their Metal2 kept a ratio of 207 against
+   200. A fault left after the rounds is a warning, which sign-off's antenna
+   check reports.
 #. Extract again. While setup at the slow corner is under 0.02 ns or hold
    under 0 at either corner, resize or add delay cells as above and repair
    the antennas again, in up to two rounds. In the slice's trial on run r13
