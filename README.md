@@ -110,24 +110,20 @@ both levels, `--only mutants` at the slice, both levels through placement
 with the floorplan checks (the top on the slice's committed views), and
 `signoff run --early` on both placed levels. `make signoff`
 builds both levels to GDS and runs the whole sign-off and the project's
-checks; it takes about three hours and is not part of CI. `make help`
+checks (the slice's sign-off beside the top's flow); from an empty `build/`
+it took about four hours in run r14 and is not part of CI. `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
 doc/verification.rst and doc/checks.rst describe them.
 
-The top's mutant check (`make mutants-top`) runs outside CI. The tool's
-equivalence steps on the flat top need more memory than the machine's 48 GB,
-and the kernel kills them: its Yosys step reached 42 GB and was killed even
-with `-j 1` and nothing else of its own running (at `4bf7e81`). The six
-survivors are then not tried for equivalence, and the check stays at 24 of
-30. The bench now catches one of them (the clk reset synchronizer's first
-stage without reset, through the reset-release timing at the ports in
-`+test=reset_traffic`). The other five cannot show at the ports: a Gray pace
-counter whose mutated sequence still meets every zero, an index bit that is
-always 0 for the cell it touches, a register that is always 0 at reset
-release, an idle SRAM enable and an address permutation of one overlay
-buffer (doc/verification.rst). At most 25 of 30 can be caught by tests, so
-the bar of 26 needs the tool's equivalence proof, and the item stays open as
-a `tool:` row in `signoff/pending`.
+The top's mutant check (`make mutants-top`) runs outside CI. Run alone
+(`signoff run signoff/epd_engine.toml --only mutants -j 1`, 2,557 s, with
+nothing else heavy on the machine) it passes: 29 of 30 and 20 of 20, its
+proof having found two mutants equivalent and set two aside
+(doc/verification.rst). Its proof and spread steps are Yosys processes of
+about 42 GB each. In the whole top sign-off at `-j 8` they run beside each
+other and the other checks on the machine's 48 GB and the kernel kills them,
+so the whole run keeps `mutants` open as a `tool:` row in `signoff/pending`;
+a whole run at `-j 1` would take about 4.8 hours of check time.
 
 The lane count is a parameter of `epd_slice` (`LANES`, 5 or 10). It stays at
 10, because 5 lanes doubles the pass time past the 3,100-cycle goal (6,003
