@@ -10,7 +10,7 @@ in :doc:`specification`, and the ports and registers are specified in
 
 The block is not signed off. Its open items are listed at the end of this
 page, and every figure below names the run that produced it. The latest run
-is r13; figures marked r10 were not measured again.
+is r14 (runs/r14_rebuild.rst); figures of earlier runs name their run.
 
 Pins
 ----
@@ -463,31 +463,29 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. In run r13 the slice passes sign-off
-(SIGNOFF PASS, 30 checks). The top's items below stand in ``signoff/pending``
-with their figures. The last two are measured by the project's own scripts
-on both levels together.
+levels and the project scripts pass. In run r14 the slice passes sign-off
+(SIGNOFF PASS, 30 checks), and flat timing across both levels meets setup
+and hold in both modes (+0.043 ns, +0.007 ns). The top's items below stand in
+``signoff/pending`` with their figures; the last is measured by the project's
+clock report on both levels together.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Item
-     - Figure (run r13)
+     - Figure (run r14)
    * - ``epd_engine``
-     - Capacitance
-     - 1 miss, ``u_compositor/u_overlay0`` ``A_DOUT[25]`` at 64.13 fF against
-       the SRAM output's 64 fF
+     - Antennas
+     - 2 nets, ``host_data[5]`` and ``host_data[11]``, at Metal2 ratios of
+       209 and 243 against 200, at delay cells 114 to 136 um from their
+       ports at the west edge
    * - ``epd_engine``
      - Mutants
-     - 25 of 30 caught by tests, against 26; the tool's proof steps, which
-       would set aside equivalent and RAM-pin mutants, are killed for memory
+     - The check passes run alone (29 of 30, 20 of 20); inside the whole
+       run its proof steps are killed for memory (``tool:`` row)
    * - Both
-     - Clock spread across both levels, flat
-     - 0.800 ns at the slow corner with the SRAM pins against 0.7 ns, and
-       flop spreads of 0.617 ns in each slice and 0.406 ns at the top
-       against 0.4 ns
-   * - Both
-     - Flat timing inside the levels
-     - setup -0.165 ns at the slow corner, hold -0.030 ns at the fast
-       corner; every boundary path in and out meets
+     - Flops of both levels together against the plan's 0.4 ns
+     - 0.440 ns at the slow corner, because ``u_slice2`` and ``u_slice3``
+       are clocked 0.109 ns after ``u_slice0`` once routed; the spread with
+       the SRAM pins is 0.515 ns against the requirements' 0.7 ns

@@ -279,6 +279,36 @@ and holds the main figures of the last recorded run of each level.
      - 
      - 
      - 
+   * - :doc:`r14_rebuild`
+     - epd_slice
+     - ``fe28324``, RTL ``065da8d``
+     - make signoff from an empty build/, clock rebalanced in the routed ECO, GDS, whole sign-off (PASS, 30 passed)
+     - +0.043
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 420,634
+   * - :doc:`r14_rebuild`
+     - epd_engine
+     - ``7bb8349`` (final stage), RTL ``065da8d``
+     - rebuilt on the r14 slice views, routed ECO, GDS, whole sign-off (DRC and LVS still running at landing)
+     - +0.069
+     - 0
+     - +0.068
+     - 0
+     - running
+     - 542,110
+   * - :doc:`r14_rebuild`
+     - both
+     - r14 layouts
+     - flat timing (PASS), clock report, hold buffers
+     - +0.043
+     - 0
+     - +0.007 fast
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -298,3 +328,4 @@ and holds the main figures of the last recorded run of each level.
    r13_slice_closure
    r13_top
    r13_flat
+   r14_rebuild

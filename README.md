@@ -12,86 +12,87 @@ quarter of the panel's columns. Each slice holds a 1024x64 frame bank, three
 1024x64 state banks, a copy of the current waveform and ten pixel lanes. That
 makes 19 SRAM macros in all.
 
-<img src="runs/top_route_r13.png" width="600" alt="Routed top level: four slices along the south edge, the overlay buffers, waveform table and top logic in the 298.5 um north strip">
+<img src="runs/top_route_r14.png" width="600" alt="Routed top level: four slices along the south edge, the overlay buffers, waveform table and top logic in the 298.5 um north strip">
 
-Both levels are routed to GDS and signed off in whole runs. The slice passes
-sign-off (SIGNOFF PASS, run r13). The top passes 29 checks, with one
-capacitance miss of 0.13 fF and the mutant check that the tool cannot finish
-on this machine left (see Closed and open). The table
-gives each target against the latest measured figure, with the run that
-produced it. Run r13 was built from RTL `065da8d`: the slice with the flow at
-`3de1999` (8 threads; its layout before the routed ECO is run r10's, which it
-reproduces exactly; the ECO's later changes, setup rounds and cells fixed
-after each route, were not rerun on it), the top with the flow at `5b5a2db` (6 threads up to routing, 6 for the
-routed ECO of its final stage, which ran in a scratch work folder and was
-copied into the build, runs/r13_top.rst).
+Both levels are routed to GDS and signed off in whole runs. In run r14
+`make signoff` rebuilt both from an empty `build/` (runs/r14_rebuild.rst).
+The slice passes sign-off (SIGNOFF PASS). The top's whole run ends
+without a verdict when this was committed: DRC and LVS were still running, every other check had passed, with two items open in `signoff/pending`: two antenna nets at
+delay cells near the west edge (Metal2 ratios of 209 and 243 against 200),
+and the mutant check, whose proof steps the kernel kills for memory inside
+the whole run, although the check passes when run alone (29 of 30). Flat
+timing across both levels meets setup and hold in both modes, and the clock
+spread across both levels with the SRAM pins is 0.515 ns against 0.7 ns.
+The table gives each target against the latest measured figure, with the
+run that produced it. Run r14 was built from RTL `065da8d` with the flow of
+`fe28324`, except the top's final stage, which ran again with the ECO of
+`7bb8349` (runs/r14_rebuild.rst says which stage ran with what).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r13 |
-| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.040 ns; top +0.029 ns; flat -0.165 ns (inside the levels) | signoff slack of each level, r13; `scripts/flat_timing.tcl` |
-| Hold, worst corner | 0 | slice +0.004 ns; top +0.070 ns; flat -0.030 ns fast (inside the levels) | same runs |
-| Boundary paths between the top and the slices, flat | 0 | setup +0.896 ns in, +2.087 ns out (slow); hold +0.103 ns in, +0.229 ns out (fast), in both modes; the r10 hold miss into `u_slice2` is gone | `scripts/flat_timing.tcl`, r13 |
-| Flop spread (skew) within a level | 0.4 ns | slice 0.617 ns slow, 0.388 ns fast (missed at the slow corner); top 0.406 ns slow, 0.197 ns fast (missed at the slow corner by 0.006 ns) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r13 |
-| Spread across both levels, SRAM clock pins included | 0.7 ns | 0.800 ns slow, 0.538 ns fast (missed at the slow corner; r10 1.062 ns) | same |
-| SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.072 ns slow, 0.045 ns fast | same |
-| Insertion delay to any flop or SRAM clock pin | 5.1 ns | 4.064 ns slow | same |
-| Hold buffers | under 10% of standard-cell area | slice 3.27%, top 0.68%, whole design 2.64%, counted after the ECOs | `scripts/hold_buffers.py` on the routed databases, r13 |
-| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um) | signoff goals, r13 |
-| Utilization (placed cells over free rows) | 52% starting figure | slice 53.8%, top 47.7% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r13 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.202% (VDD), 0.154% (VSS) | signoff ir, r13 |
-| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: 0 DRC markers, LVS and routing pass | signoff of each level, r13 |
-| Antennas | clean | slice pass; top pass | signoff antenna, r13 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top 1 capacitance miss (`u_compositor/u_overlay0` `A_DOUT[25]`, 64.13 fF against 64 fF) | signoff electrical, r13 |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r13 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top 25 of 30 (the tool's proof killed for memory) and 20 of 20 | signoff mutants, r13 |
-| Lines and branches covered | 90% each | slice 98.9% and 98.1%, top 99.3% and 98.6% | signoff coverage, r13 (also in CI) |
+| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r14 |
+| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.043 ns; top +0.069 ns; flat +0.043 ns | signoff slack of each level, r14; `scripts/flat_timing.tcl`, r14 |
+| Hold, worst corner | 0 | slice +0.003 ns; top +0.068 ns (fast); flat +0.007 ns (fast) | same runs |
+| Boundary paths between the top and the slices, flat | 0 | setup +1.040 ns in, +2.049 ns out (slow); hold +0.160 ns in, +0.240 ns out (fast); both modes | `scripts/flat_timing.tcl`, r14 |
+| Spread across both levels, SRAM clock pins included | 0.7 ns | 0.515 ns slow, 0.386 ns fast (r13 0.800, r10 1.062) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r14 |
+| Flops of both levels together (plan) | 0.4 ns | 0.440 ns slow (missed: `u_slice2`/`u_slice3` arrive 0.109 ns after `u_slice0` once routed), 0.386 ns fast | same |
+| Flop spread within a level (plan) | 0.4 ns | slice 0.331 ns slow, 0.201 ns fast; top 0.287 ns slow, 0.150 ns fast | same |
+| SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.075 ns slow, 0.044 ns fast | same |
+| Insertion delay to any flop or SRAM clock pin | 5.1 ns | 3.749 ns slow | same |
+| Hold buffers | under 10% of standard-cell area | slice 3.28%, top 0.66%, whole design 2.64%, after the ECOs | `scripts/hold_buffers.py` on the routed databases, r14 |
+| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um, outline unchanged) | signoff goals, r14 |
+| Utilization (placed cells over free rows) | 52% starting figure | slice 53.8%, top 47.7% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r14 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.19% (VDD), 0.15% (VSS) | signoff ir, r14 |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: DRC and LVS still running at landing; routing passes | signoff of each level, r14 |
+| Antennas | clean | slice pass; top 2 nets (`host_data[5]` 209, `host_data[11]` 243, against 200; pending) | signoff antenna, r14 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass (the r13 miss is gone) | signoff electrical, r14 |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r14 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r14); top 29 and 20 run alone (`--only mutants -j 1`, before r14 on the same RTL); killed for memory inside the whole run | signoff mutants |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%, top see the sign-off report (coverage passed) | signoff coverage, r14 (also in CI) |
 
 The RTL is frozen at `065da8d` and did not change in this run. The slice's
-outline is unchanged (1,063.68 x 1,837.08 um). The top's north strip went
-from 450 um to 298.5 um (runs/r11_top_strip.rst).
+outline is unchanged (1,063.68 x 1,837.08 um), and so is the top's
+(4,444.80 x 2,158.38 um).
 
 ## Closed and open
 
-Closed in run r13:
+Closed in run r14:
 
-- The slice passes sign-off. Its flow up to routing is r10's; a routed ECO
-  (`flow/common/routed_eco.tcl`, doc/flow.rst, Routed ECO) inserts cells on
-  the routed database and routes only the nets it edits, which closed the
-  slice's 3 hold misses into SRAM address pins, 4 slew and 7 capacitance
-  misses and its antenna fault (runs/r13_slice_closure.rst). The `rtl` check
-  passes in the whole run at `-j 2`; at `-j 8` its Yosys step was killed for
-  memory beside the run's other steps.
-- The top is planned from the data flow on a 298.5 um strip, which meets the
-  die-area goal: each slice's share of the rectangle mask sits in a fence
-  over that slice, and a cut table (`scripts/cut_table.tcl`) sets the strip's
-  height (runs/r11_top_strip.rst, doc/floorplan_top.rst).
-- The top is built and signed off on the routed slice's committed views
-  (`views/epd_slice`, compared by sign-off's `rebuilt` check), and its trunk
-  is aligned to the slice's Liberty latency at both corners: the four slice
-  clock pins lie within 0.027 ns.
-- The hand-off views of both levels (`make views`, `views/manifest.tsv`),
-  the exceptions check (`scripts/exceptions.tcl`), hold buffers per macro
-  boundary, the clock report per macro group, the specification as built,
-  the integration notes and the interface's reset-release timing and
-  colliding requests (doc/).
-- The bench runs the engine at `LANES` = 5 in CI (pass_cycles 6,003).
+- The slice's clock: a step of the routed ECO rebalances the flops from
+  their routed arrivals (`eco_rebalance_clock`, doc/flow.rst, Routed ECO).
+  The south-strip leaf that r13 fed across the banks now hangs on a repeater
+  in the south strip; the slice's flops spread 0.331 ns (r13 0.617 ns).
+  The slice passes sign-off again (30 checks, `rtl` inside the whole run).
+- The clock across both levels: 0.515 ns with the SRAM pins at the slow
+  corner (limit 0.7 ns), insertion 3.749 ns; the top's trunk aligns to the
+  new slice Liberty, and the top's flops spread 0.287 ns.
+- Flat timing: setup +0.043 ns and hold +0.007 ns in both modes. The r13
+  misses inside the levels came from the check reading the kit's newer cell
+  Liberty instead of the flow's, which sign-off reads
+  (runs/r14_rebuild.rst).
+- The top's capacitance miss of r13: the ECO's electrical check now adds 3%
+  to the extracted capacitance, and the top has no slew or capacitance miss.
+- `make signoff` from an empty `build/` (run r14), with the content stamps
+  now naming inputs relative to the build folder and the repository.
+- The top's mutant check passes when run alone (29 of 30, 20 of 20).
 
 Open, each in `signoff/pending` or below:
 
-- The top's sign-off (run r13): SIGNOFF FAIL, 29 checks passed, with `mutants` open (`tool:` row) and `electrical` failed on one capacitance miss (`u_compositor/u_overlay0` `A_DOUT[25]`, 64.13 fF against the SRAM output's 64 fF). Its row was added to `signoff/pending` while the run was going, after it had read the file, so the run counts it as a failure; the routed ECO's own extraction puts the pin under the limit. Setup +0.029 ns, hold +0.070 ns, DRC 0, LVS, antennas, IR, levels and the die-area goal pass.
-- The top's mutant check: the tool's proof steps are killed for memory
-  (`tool:` row); tests reach at most 25 of 30 (see below).
-- The clock spread across both levels (0.800 ns at the slow corner with the SRAM clock pins, against 0.7 ns; 0.538 ns at the fast corner. The routed `u_slice2` arrives 0.11 ns after `u_slice0`, where the trunk left them within 0.027 ns, and the waveform table's clock pin 0.23 ns after the overlay buffers'). Inside each slice the flops
-  spread 0.617 ns at the slow corner in the flat design, because one leaf in
-  the south strip sits behind a 487 fF branch across the banks
-  (runs/r13_slice_closure.rst, runs/r13_flat.rst).
-- Flat timing: setup -0.165 ns at the slow corner and hold -0.030 ns at the fast corner, inside the levels; every boundary path in and out meets (`scripts/flat_timing.tcl`, r13).
+- The top's antennas: `host_data[5]` and `host_data[11]` break the Metal2
+  ratio (209 and 243 against 200) at delay cells 114 to 136 um from their
+  ports; three fixes in the ECO (more diodes, moving the gates to their
+  ports, freeing cells beside the diodes) did not place a diode beside the
+  gate (runs/r14_rebuild.rst).
+- The top's mutant check inside the whole run (`tool:` row): the proof steps
+  are killed for memory at `-j 8`.
+- The plan's 0.4 ns for the flops of both levels together: 0.440 ns at the
+  slow corner, because the routed trunk delivers `u_slice2` and `u_slice3`
+  0.109 ns after `u_slice0` (the issue asks for the four slice pins within
+  0.1 ns).
 - Release 1.0 (`signoff run --release`) was not run: the release bars allow
   no open item.
 
-runs/ records each run; runs/r13_slice_closure.rst, runs/r13_top.rst and
-runs/r13_flat.rst this one.
+runs/ records each run; runs/r14_rebuild.rst this one.
 
 ## Using the repository
 
