@@ -207,7 +207,11 @@ session per mode and corner, now on the platform's Liberty.
    PASS flat_timing
 
 Flat timing meets setup and hold in both modes at both corners, inside the
-levels and across their boundary.
+levels and across their boundary. The project's other checks on the r14
+layouts: ``hold_buffers`` (slice 3.28%, top 0.66%, whole design 2.64%),
+``utilization`` (slice 53.8%, top 47.7%), ``tm2_spacing``, ``xcheck_reset``,
+``scan_shift`` and ``exceptions`` pass; ``ir_split`` reads the top's sign-off
+report and waits for its run.
 
 .. list-table:: Clock arrivals, ``func`` (``shift`` gives the same)
    :header-rows: 1

@@ -16,8 +16,9 @@ makes 19 SRAM macros in all.
 
 Both levels are routed to GDS and signed off in whole runs. In run r14
 `make signoff` rebuilt both from an empty `build/` (runs/r14_rebuild.rst).
-The slice passes sign-off (SIGNOFF PASS). The top's whole run ends
-without a verdict when this was committed: DRC and LVS were still running, every other check had passed, with two items open in `signoff/pending`: two antenna nets at
+The slice passes sign-off (SIGNOFF PASS). The top's whole run had
+no verdict when this was committed (DRC and LVS still running; every other
+check had passed), and two items stand open in `signoff/pending`: two antenna nets at
 delay cells near the west edge (Metal2 ratios of 209 and 243 against 200),
 and the mutant check, whose proof steps the kernel kills for memory inside
 the whole run, although the check passes when run alone (29 of 30). Flat
