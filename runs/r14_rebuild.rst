@@ -166,8 +166,14 @@ The top's final stage ran twice in this run: first with ``fe28324``'s ECO, which
 left the same two antenna nets, then again after ``7bb8349`` by ``make -C flow top-final top-views
 top-views-commit`` (6 threads, 34:43 for the ECO). Between them the slice's
 ECO stage ran twice more, because each ECO commit changed the shared
-``routed_eco.tcl``; both passes wrote the same slice GDS (MD5 ``6cddca7b``)
-and the same views as the first, which were signed off.
+``routed_eco.tcl``. Both later passes wrote the same slice GDS as each other
+(MD5 ``6cddca7b``) and the same LEF and Liberty as the first pass, but not
+the first pass's GDS (SHA-256 ``154c5ffa`` in the slice's sign-off report,
+``f89c3245`` now). So the slice's SIGNOFF PASS belongs to the first pass's
+layout, the final slice layout has no sign-off run of its own, and the top's
+``lvs`` check stops on it: ``error inside/epd_slice: nothing shows that this
+macro is clean``. Where the two GDS files differ was not found in this
+session.
 
 Sign-off (whole run, ``-j 8``, recorded, after the final stage of
 ``7bb8349``): **without a verdict when this was committed: DRC and LVS were still running, every other check had passed**. The items in ``signoff/pending`` are the two

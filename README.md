@@ -16,9 +16,13 @@ makes 19 SRAM macros in all.
 
 Both levels are routed to GDS and signed off in whole runs. In run r14
 `make signoff` rebuilt both from an empty `build/` (runs/r14_rebuild.rst).
-The slice passes sign-off (SIGNOFF PASS). The top's whole run had
-no verdict when this was committed (DRC and LVS still running; every other
-check had passed), and two items stand open in `signoff/pending`: two antenna nets at
+The slice passed sign-off (SIGNOFF PASS) on the layout of its first ECO
+pass; its ECO stage then ran twice more when the ECO's code changed, and the
+final slice GDS differs from the signed-off one (its LEF and Liberty are the
+same), so it has no sign-off of its own. The top's whole run had no verdict
+when this was committed: DRC was still running, `lvs` stopped on the slice
+(`nothing shows that this macro is clean`), every other check had passed,
+and two items stand open in `signoff/pending`: two antenna nets at
 delay cells near the west edge (Metal2 ratios of 209 and 243 against 200),
 and the mutant check, whose proof steps the kernel kills for memory inside
 the whole run, although the check passes when run alone (29 of 30). Flat
@@ -44,7 +48,7 @@ run that produced it. Run r14 was built from RTL `065da8d` with the flow of
 | Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um, outline unchanged) | signoff goals, r14 |
 | Utilization (placed cells over free rows) | 52% starting figure | slice 53.8%, top 47.7% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r14 |
 | Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.19% (VDD), 0.15% (VSS) | signoff ir, r14 |
-| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: DRC and LVS still running at landing; routing passes | signoff of each level, r14 |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass (first ECO pass's layout); top: routing passes, LVS stopped on the slice's unsigned final GDS, DRC still running at landing | signoff of each level, r14 |
 | Antennas | clean | slice pass; top 2 nets (`host_data[5]` 209, `host_data[11]` 243, against 200; pending) | signoff antenna, r14 |
 | Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass (the r13 miss is gone) | signoff electrical, r14 |
 | Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r14 |
