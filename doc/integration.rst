@@ -463,8 +463,10 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. In run r14 the slice passes sign-off
-(SIGNOFF PASS, 30 checks), and flat timing across both levels meets setup
+levels and the project scripts pass. In run r14 the slice passed sign-off
+(SIGNOFF PASS, 30 checks) on the layout of its first ECO pass; its final
+layout, from a later pass of the same ECO, has the same LEF and Liberty but
+a different GDS and no sign-off run of its own. Flat timing across both levels meets setup
 and hold in both modes (+0.043 ns, +0.007 ns). The top's items below stand in
 ``signoff/pending`` with their figures; the last is measured by the project's
 clock report on both levels together.

@@ -67,7 +67,9 @@ Closed in run r14:
   their routed arrivals (`eco_rebalance_clock`, doc/flow.rst, Routed ECO).
   The south-strip leaf that r13 fed across the banks now hangs on a repeater
   in the south strip; the slice's flops spread 0.331 ns (r13 0.617 ns).
-  The slice passes sign-off again (30 checks, `rtl` inside the whole run).
+  The slice passed sign-off again (30 checks, `rtl` inside the whole run)
+  on its first ECO pass's layout; its final GDS, from a later pass, has not
+  been signed off (runs/r14_rebuild.rst).
 - The clock across both levels: 0.515 ns with the SRAM pins at the slow
   corner (limit 0.7 ns), insertion 3.749 ns; the top's trunk aligns to the
   new slice Liberty, and the top's flops spread 0.287 ns.
