@@ -79,8 +79,8 @@ Closed in run r14:
   (runs/r14_rebuild.rst).
 - The top's capacitance miss of r13: the ECO's electrical check now adds 3%
   to the extracted capacitance, and the top has no slew or capacitance miss.
-- `make signoff` from an empty `build/` (run r14), with the content stamps
-  now naming inputs relative to the build folder and the repository.
+- The content stamps now name inputs relative to the build folder and the
+  repository, so a moved build or a new checkout keeps them.
 - The top's mutant check passes when run alone (29 of 30, 20 of 20).
 
 Open, each in `signoff/pending` or below:
@@ -96,6 +96,11 @@ Open, each in `signoff/pending` or below:
   slow corner, because the routed trunk delivers `u_slice2` and `u_slice3`
   0.109 ns after `u_slice0` (the issue asks for the four slice pins within
   0.1 ns).
+- `make signoff` from an empty `build/` (run r14) did not end signed off:
+  the slice's final layout (a later ECO pass) has no sign-off run of its
+  own, the top's LVS stops on it, and the top's DRC had not ended at
+  landing. Next: the slice's whole sign-off on its final layout, then the
+  top's.
 - Release 1.0 (`signoff run --release`) was not run: the release bars allow
   no open item.
 
