@@ -28,6 +28,19 @@ set latest before
 # sites, and every routed cell stays where it is.
 remove_fillers
 eco_freeze
+
+# A level's own clock alignment comes first, where the level's ECO script
+# defines one (eco_level_clock and eco_level_clock_report): at the top, the
+# trunk's two arms (flow/epd_engine/trunk_eco.tcl).
+if {[llength [info procs ::eco_level_clock]] > 0 && [eco_level_clock]} {
+  eco_reroute $end_iteration
+  orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+  eco_extract_apart level_clock 6_1_eco.odb
+  eco_report "After the level's clock alignment"
+  eco_level_clock_report
+  set latest level_clock
+}
+
 set clock_window [expr {[info exists ::env(EPD_ECO_CLOCK_WINDOW)] ? $::env(EPD_ECO_CLOCK_WINDOW) : 0.36}]
 for {set round 1} {$round <= 3} {incr round} {
   if {[eco_rebalance_clock clk $clock_window 450.0] == 0} break
@@ -210,4 +223,7 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract after
 eco_report "After the ECO"
 eco_clock_spread_report clk
+if {[llength [info procs ::eco_level_clock_report]] > 0} {
+  eco_level_clock_report
+}
 file delete {*}[glob -nocomplain $::env(RESULTS_DIR)/eco_*.spef] $::env(RESULTS_DIR)/6_1_eco.odb

@@ -27,7 +27,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_DIR)/config.mk $(TOP_ROOT)/flow/c
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/outline.py $(TOP_DIR)/macros.tcl \
                        $(TOP_DIR)/rows.tcl $(TOP_DIR)/scan_replace.tcl $(TOP_DIR)/regions.tcl $(TOP_DIR)/pdn.tcl \
-                       $(TOP_DIR)/pdn_check.tcl $(TOP_DIR)/config.mk $(TOP_ROOT)/flow/common/layer_rc.tcl \
+                       $(TOP_DIR)/pdn_check.tcl $(TOP_DIR)/fastroute.tcl $(TOP_DIR)/config.mk $(TOP_ROOT)/flow/common/layer_rc.tcl \
                        $(TOP_SLICE_ABSTRACT)/epd_slice.lef
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/release_guides.tcl $(TOP_DIR)/config.mk \
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
@@ -142,9 +142,9 @@ TOP_VIEWS := $(TOP_WORK)/views
 TOP_SCAN_INPUTS = $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/scan_chains.tcl
 TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_SDC) $(TOP_DIR)/config.mk \
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/antennas.tcl $(TOP_DIR)/fastroute.tcl $(TOP_DIR)/grt_report.tcl
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/route_layers.tcl $(TOP_DIR)/antennas.tcl $(TOP_DIR)/grt_report.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb
-TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/eco.tcl $(TOP_ROOT)/flow/common/routed_eco.tcl \
+TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/eco.tcl $(TOP_DIR)/trunk_eco.tcl $(TOP_ROOT)/flow/common/routed_eco.tcl \
                    $(TOP_ROOT)/flow/common/timing_eco.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl
 TOP_GDS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_DIR)/views.tcl

@@ -138,7 +138,7 @@ export SLEW_MARGIN = 15
 
 # Routing
 export FASTROUTE_TCL = $(EPD_FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/grt_report.tcl
 
 # Finishing

@@ -58,10 +58,25 @@ set channel_x [expr {([[[$block findInst u_slice1] getBBox] xMax] + [[[$block fi
 epd_pin panel_line_start Metal2 [expr {$channel_x - 2.4}] 0
 epd_pin panel_frame_start Metal2 [expr {$channel_x + 2.4}] 0
 
-# Host stream on the west edge, level with the north strip
+# Host stream on the west edge, level with the rows of the north strip that
+# run between the slices and the overlay buffers. Level with the overlay
+# buffers themselves, the ports faced 20 um of core without rows: in run r14
+# the nearest cells on host_data[5] and host_data[11], delay cells of the
+# hold repair, stood 115 um from their ports, and the Metal2 that the two
+# inputs took down to them broke the antenna ratio (209 and 243 against 200)
+# with no room for a diode beside the gates.
 set host_ports {host_valid host_ready host_last host_layer}
 for {set bit 31} {$bit >= 0} {incr bit -1} { lappend host_ports "host_data\[$bit\]" }
-set y [expr {$core_y1 - 10.0}]
+set strip_y0 0
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set strip_y0 [expr {max($strip_y0, [[[$block findInst $name] getBBox] yMax])}]
+}
+set strip_y1 [[[$block findInst u_compositor/u_overlay0/u_macro] getBBox] yMin]
+set host_span [expr {([llength $host_ports] - 1) * 2.52}]
+if {($strip_y1 - $strip_y0) / double($dbu) < $host_span + 8.0} {
+  utl::error FLW 915 "the rows below the overlay buffers are too short for [llength $host_ports] host ports"
+}
+set y [expr {($strip_y0 + $strip_y1) / 2.0 / $dbu + $host_span / 2.0}]
 foreach name $host_ports {
   epd_pin $name Metal3 0 $y
   set y [expr {$y - 2.52}]

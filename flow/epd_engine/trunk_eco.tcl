@@ -1,0 +1,149 @@
+# Alignment of the clock trunk's two arms in the routed top ECO
+#
+# The trunk (clock.tcl) is an H of equal branches, balanced on placement
+# parasitics: there the four slice clock pins arrived within 0.026 ns of each
+# other. Routed and extracted, in run r14 the east arm's nets carried 25 to
+# 35% more capacitance than the west arm's (clk_trunk_east 279 fF against
+# 222 fF, clk_trunk_east_repeat 123 fF against 90 fF, with 380 um of Metal4
+# jogs on the east arm), so that u_slice2 and u_slice3 took the clock 0.09 to
+# 0.105 ns after u_slice0 and u_slice1 at the slow corner (0.072 ns at the
+# fast one), against the 0.1 ns that the four pins may differ by.
+#
+# The early arm gets one buffer ahead of its arm buffer. That delays the arm's
+# two slice pins and the pads of its two top regions alike, so the top
+# registers stay aligned with the slice below them. The cell is chosen by
+# trial among the buffers: the one that leaves the smaller difference of the
+# arms' mean slice pin arrival at the worse of the two corners. The new cell
+# stands beside the arm buffer's input, so its input keeps the routed wire's
+# delay, which the trial adds back, since the extraction has no node for the
+# new pin yet. Nothing is changed unless the arms differ by more than 0.03 ns
+# at a corner and the best cell leaves at least 0.02 ns less.
+
+# Mean arrival of the slice clock pins below one arm at one corner
+proc eco_arm_arrival {side corner} {
+  set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+  set sum 0.0
+  set count 0
+  foreach leaf [get_cells clk_trunk_slice*_buffer] {
+    set leaf_input [get_pins [get_full_name $leaf]/A]
+    set arm [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $leaf_input] -filter "direction == output"]]
+    if {[get_full_name $arm] ne "clk_trunk_${side}_buffer"} continue
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/X]] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne "epd_slice"} continue
+      set sum [expr {$sum + [get_property $pin $property]}]
+      incr count
+    }
+  }
+  if {$count != 2} {
+    utl::error FLW 990 "eco: the $side trunk arm reaches $count slice clock pins, expected 2"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Arrival difference of the arms, east minus west, at both corners. A slack
+# query first brings the timing graph up to date: an arrival asked of a pin
+# that the graph does not hold yet stops the session.
+proc eco_arm_offsets {} {
+  worst_slack -max
+  return [list [expr {[eco_arm_arrival east slow] - [eco_arm_arrival west slow]}] \
+               [expr {[eco_arm_arrival east fast] - [eco_arm_arrival west fast]}]]
+}
+
+proc eco_level_clock {} {
+  eco_level_clock_report
+  lassign [eco_arm_offsets] slow fast
+  if {abs($slow) <= 0.03 && abs($fast) <= 0.03} {
+    return 0
+  }
+  if {$slow * $fast < 0} {
+    puts "eco: the arms lead at different corners, so a delay would not align them"
+    return 0
+  }
+  set early [expr {$slow > 0 ? "west" : "east"}]
+  set sign [expr {$slow > 0 ? 1 : -1}]
+  set now [expr {max(abs($slow), abs($fast))}]
+
+  # The routed wire delay into the arm buffer, which the new pin loses until
+  # the next extraction
+  worst_slack -max
+  set arm_input [get_pins clk_trunk_${early}_buffer/A]
+  set source [get_nets -of_objects $arm_input]
+  set driver [get_pins -of_objects $source -filter "direction == output"]
+  set wire(slow) [expr {[get_property $arm_input arrival_max_rise] - [get_property $driver arrival_max_rise]}]
+  set wire(fast) [expr {[get_property $arm_input arrival_min_rise] - [get_property $driver arrival_min_rise]}]
+
+  # The new cell and net, made in the database: the resizer's insert_buffer
+  # refuses a load pin on a dont_touch cell, as the trunk's are
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set db_source [sta::sta_to_db_net $source]
+  set db_arm [[sta::sta_to_db_inst [get_cells clk_trunk_${early}_buffer]] findITerm A]
+  set db_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clk_trunk_${early}_delay]
+  set db_new [odb::dbNet_create $block clk_trunk_${early}_delayed]
+  $db_new setSigType CLOCK
+  # Lift the trunk's dont_touch for the moment of the edit
+  set held_net [$db_source isDoNotTouch]
+  set held_inst [[$db_arm getInst] isDoNotTouch]
+  $db_source setDoNotTouch 0
+  [$db_arm getInst] setDoNotTouch 0
+  $db_arm disconnect
+  [$db_buffer findITerm A] connect $db_source
+  [$db_buffer findITerm X] connect $db_new
+  $db_arm connect $db_new
+  lassign [eco_pin_location $arm_input] x y
+  $db_buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $db_buffer setPlacementStatus PLACED
+  set buffer [get_cells clk_trunk_${early}_delay]
+  set buffer_input [get_pins clk_trunk_${early}_delay/A]
+
+  set best ""
+  set best_left [expr {$now - 0.02}]
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    worst_slack -max
+    # Wire delay to the new pin as it was to the arm buffer
+    set lost_slow [expr {$wire(slow) - ([get_property $buffer_input arrival_max_rise] - [get_property $driver arrival_max_rise])}]
+    set lost_fast [expr {$wire(fast) - ([get_property $buffer_input arrival_min_rise] - [get_property $driver arrival_min_rise])}]
+    lassign [eco_arm_offsets] trial_slow trial_fast
+    set trial_slow [expr {$trial_slow - $sign * $lost_slow}]
+    set trial_fast [expr {$trial_fast - $sign * $lost_fast}]
+    set left [expr {max(abs($trial_slow), abs($trial_fast))}]
+    puts [format "eco: trunk arm delay %s: arms %.3f ns apart slow, %.3f ns fast" $cell $trial_slow $trial_fast]
+    if {$left < $best_left} {
+      set best $cell
+      set best_left $left
+      set best_slow $trial_slow
+      set best_fast $trial_fast
+    }
+  }
+
+  if {$best eq ""} {
+    $db_arm disconnect
+    odb::dbInst_destroy $db_buffer
+    odb::dbNet_destroy $db_new
+    $db_arm connect $db_source
+    $db_source setDoNotTouch $held_net
+    [$db_arm getInst] setDoNotTouch $held_inst
+    puts "eco: no buffer brings the trunk arms nearer, none added"
+    return 0
+  }
+  replace_cell $buffer $best
+  $db_source setDoNotTouch $held_net
+  [$db_arm getInst] setDoNotTouch $held_inst
+  $db_new setDoNotTouch 1
+  $db_buffer setDoNotTouch 1
+  eco_edit [format "clk_trunk_%s_buffer/A: %s added, trunk arms from %.3f/%.3f to about %.3f/%.3f ns apart (slow/fast)" \
+    $early $best $slow $fast $best_slow $best_fast] [list $db_source $db_new]
+  return 1
+}
+
+# Write the arms' difference at both corners to the log and the report
+proc eco_level_clock_report {} {
+  lassign [eco_arm_offsets] slow fast
+  set line [format "trunk arms: east minus west %.3f ns slow, %.3f ns fast (slice clock pins)" $slow $fast]
+  puts "eco: $line"
+  set report [open $::env(REPORTS_DIR)/6_1_eco_timing.rpt a]
+  puts $report $line
+  close $report
+}
