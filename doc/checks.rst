@@ -4,8 +4,9 @@ Project checks
 The ``signoff`` command judges each level on its own. The scripts in
 ``scripts/`` measure the targets that it leaves out: timing and clock arrival
 across both levels, the hold-buffer share, utilization, TopMetal2 spacing, the
-split of the IR drop between the levels, a four-state reset simulation and a
-scan shift through every chain. Each script prints its progress, ends with
+split of the IR drop between the levels, antenna ratios across the slice
+boundary in the top's GDS, a four-state reset simulation and a scan shift
+through every chain. Each script prints its progress, ends with
 ``PASS name`` or ``FAIL name: reason`` and exits non-zero on a failure. A
 missing input, an unreadable line, an empty report, a tool crash or a time-out
 is a failure.
@@ -46,6 +47,9 @@ You can also set any input on its own:
      - Databases for the hold-buffer and utilization scripts
    * - ``TOP_LAYOUT``
      - Top database or GDS for the TopMetal2 check
+   * - ``TOP_GDS``
+     - Top GDS with the slice and SRAM layouts for the strict antenna check
+       (default the flow's ``6_final.gds``)
    * - ``SLICE_REPORT``, ``TOP_REPORT``
      - Sign-off ``report.json`` of each level for the IR split
    * - ``SLICE_SYNTH_NETLIST``, ``TOP_SYNTH_NETLIST``
@@ -88,6 +92,10 @@ here.
      - TopMetal2 lines of the top wider than 5 um and their neighbours
      - two lines run side by side for more than 50 um less than 5 um apart
        (TM2.bR)
+   * - ``antenna_strict``
+     - Metal and via ratios to the connected gate area in the top's merged
+       GDS, by the kit's antenna deck in a stricter form
+     - any gate's ratio exceeds 220 (gates over the kit's 200 are listed)
    * - ``ir_split``
      - Static drop of each supply net from both sign-off reports
      - the slice exceeds 1.0%, the top 1.5%, or their sum 2.5%
@@ -167,6 +175,24 @@ that the figure is an estimate.
 database, or the merged TopMetal2 shapes (134/0) of a GDS. A line is wider
 than 5 um when both of its sides are. The vias of the power grid lie inside
 their straps and are not read.
+
+``antenna_strict`` covers the nets that cross the slice edge. The slice's
+abstract carries no antenna values, so the sign-off command's antenna check,
+which reads the top's database, cannot see a long top wire into a slice pin
+or from a slice output into a gate, and the kit's own deck passes most such
+nets, since it counts a driver that only a higher metal joins as
+protection. The script writes the stricter form of the kit's deck that the
+sign-off command's notes give (closing, ihp-sg13g2) from the deck in
+``$PDK_ROOT`` at run time, checking that each edit matches exactly once,
+and runs it in KLayout on the merged GDS (``--threads``, 4 by default; about
+15 minutes at 2 threads on the top). In that form a gate whose net holds a
+diode larger than 0.16 um2 has no ratio and no other gate counts as
+protected. The notes let a ratio of up to 220 against the kit's 200 stand
+for this form; the script lists every gate over 200 and fails above 220.
+On the top of run r14 it failed, as it should, on ``host_data[11]``'s
+delay cell at 247.1 (one of the two nets that the sign-off antenna check
+reported), and listed ``host_data[5]``'s at 212.9 and two more gates at 200.5
+(inside ``u_slice0``) and 200.2 as standing.
 
 ``ir_split`` reads the ``drop/<net>`` items of the ``ir`` check in each
 ``report.json`` and compares their worst value with the figure

@@ -244,7 +244,10 @@ south edges are on Metal2, and pins on the west edge on Metal3.
      - centre channel, 2.4 um either side of its middle
    * - west
      - ``host_*``
-     - level with the north strip, 2.52 um apart from 10 um below the core top
+     - 2.52 um apart, centred between the slices' north edge and the overlay
+       buffers' south edge, where the strip's rows reach the west edge (from
+       run r15; level with the overlay buffers, as before, the nearest cells
+       stood 115 um from their ports and two inputs broke the antenna rule)
    * - north
      - ``clk``, ``rst_n``
      - ``clk`` at the centre, ``rst_n`` 9.6 um west of it

@@ -35,8 +35,9 @@ west edge are on Metal3.
      - Centre channel, 2.4 um either side of its middle
    * - West
      - ``host_*``
-     - Level with the north strip, 2.52 um apart from 10 um below the core
-       top
+     - 2.52 um apart, centred between the slices' north edge and the
+       overlay buffers' south edge (y = 1,865.5 to 1,953.7 um), where the
+       strip's rows reach the west edge
    * - North
      - ``clk``, ``rst_n``
      - ``clk`` at the centre, ``rst_n`` 9.6 um west of it

@@ -42,7 +42,7 @@ guard = mkdir -p $(CHECKS_OUT); \
   fi; \
   exit $$status
 
-CHECKS := flat_timing clock_report hold_buffers exceptions utilization tm2_spacing ir_split xcheck_reset scan_shift
+CHECKS := flat_timing clock_report hold_buffers exceptions utilization tm2_spacing antenna_strict ir_split xcheck_reset scan_shift
 .PHONY: checks $(CHECKS)
 
 checks:
@@ -64,6 +64,12 @@ hold_buffers utilization:
 
 tm2_spacing:
 	@$(call guard,cd $(CHECKS_ROOT) && $(if $(filter %.gds %.gds.gz,$(TOP_LAYOUT)),$(PYTHON),openroad -python -exit) scripts/tm2_spacing.py $(TOP_LAYOUT))
+
+# Antenna ratios across the slice boundary in the top's GDS, by the kit's
+# deck in a stricter form (scripts/antenna_strict.py)
+TOP_GDS ?=
+antenna_strict:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/antenna_strict.py $(TOP_GDS))
 
 ir_split:
 	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/ir_split.py $(call option,--slice,$(SLICE_REPORT)) $(call option,--top,$(TOP_REPORT)))
