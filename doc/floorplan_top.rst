@@ -410,9 +410,14 @@ The top's global routing reserves 35% of Metal2, 30% of Metal3, 15% of Metal4
 and TopMetal1 and 5% of Metal5 (``flow/epd_engine/fastroute.tcl``), less than
 a slice does, because the strip's Metal2 and Metal3 overflowed at the slice's
 65% and 50%, and the 287 um strip overflowed on Metal5 at 15% (see Strip
-height). Metal5 carries no cell pins in the strip, but the thinner reserve
-leaves the detailed router less room there, and detailed routing has not been
-run on this outline yet.
+height). ``fastroute.tcl`` is read at the floorplan and the database keeps
+its adjustments; from run r15 ``route_layers.tcl`` sets Metal5's reserve to
+none just before global routing, as in the slice, since with 5% the
+placement of r15 left 3 gcells one Metal5 track over after 30 extra
+iterations (unchanged from the 20th), all in one column at x = 2,650 um below
+the waveform table. With none, global routing ended without overflow and the
+detailed route of r15 without violations. Metal5 carries no cell pins in the
+strip.
 TopMetal1 tracks are 3.28 um apart at an offset of 1.64 um, which is its width
 plus its spacing (``flow/common/tracks.tcl``). The technology LEF's pitch of
 2.28 um let wires on neighbouring tracks short. The slice abstract has no antenna
@@ -531,9 +536,11 @@ Settings by stage
      - ``HOLD_SLACK_MARGIN`` = 0.08, ``SETUP_SLACK_MARGIN`` = 0.1
      - a 30 ps hold margin left nothing at sign-off on this kit
    * - global route
-     - ``FASTROUTE_TCL`` = ``fastroute.tcl``, ``PRE_GLOBAL_ROUTE_TCL`` =
+     - ``FASTROUTE_TCL`` = ``fastroute.tcl`` (read at the floorplan),
+       ``PRE_GLOBAL_ROUTE_TCL`` = ``route_layers.tcl``, which sources
        ``antennas.tcl``
-     - layer reserve of the top strip, and diodes at the slice boundary
+     - layer reserve of the top strip (Metal5 none at global route), and
+       diodes at the slice boundary
    * - global route
      - ``POST_GLOBAL_ROUTE_TCL`` = ``grt_report.tcl``
      - slack per clock and corner, electrical misses and the

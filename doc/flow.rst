@@ -809,6 +809,23 @@ nets that it edits, so every other wire stays as the router left it:
 #. Extract the block in an OpenROAD session of its own and read the SPEF.
 #. Take the fill out and fix every routed cell in place (``FIRM``), so that
    legalization moves only the new cells.
+#. Run the level's own clock alignment where its ``eco.tcl`` defines one
+   (``eco_level_clock``), then route its nets and extract again. At the top,
+   ``flow/epd_engine/trunk_eco.tcl`` compares the mean arrival of the two
+   slice clock pins below each arm of the trunk at both corners. Routed and
+   extracted, the east arm's nets of run r14 carried 25 to 35% more
+   capacitance than the west arm's (380 um of Metal4 jogs), so that
+   ``u_slice2`` and ``u_slice3`` took the clock 0.098 ns after ``u_slice0``
+   and ``u_slice1`` at the slow corner. When the arms differ by more than
+   0.03 ns, the early arm gets one buffer ahead of its arm buffer, chosen by
+   trial among ``sg13g2_buf_{1,2,4,8}`` for the smaller difference at the
+   worse corner; the buffer delays the arm's two slice pins and the pads of
+   its two top regions alike, so each region's registers stay aligned with
+   the slice below them. The trial adds back the routed wire delay into the
+   arm buffer, which the new pin lacks until the next extraction. On a copy
+   of r14's routed top it chose ``sg13g2_buf_8`` for the west arm, and after
+   routing and extraction the arms were 0.000 ns apart at the slow corner and
+   0.020 ns at the fast one (0.098 and 0.056 ns before).
 #. Rebalance the ``clk`` flops from their routed arrivals at the slow corner
    (``eco_rebalance_clock``): keep the 0.36 ns window that holds the most
    flops, and give each highest clock cell or flop whose flops all lie
