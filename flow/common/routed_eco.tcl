@@ -156,7 +156,20 @@ proc eco_antenna_rounds {end_iteration} {
     foreach inst [[ord::get_db_block] getInsts] {
       dict set before [$inst getName] 1
     }
+    # repair_antennas stops the session on a dont_touch net (ODB-0373, on a
+    # clock trunk net of the top in run r15), so every dont_touch net is freed
+    # for the repair and held again after it
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isDoNotTouch]} {
+        lappend held $net
+        $net setDoNotTouch 0
+      }
+    }
     repair_antennas -iterations 1 -ratio_margin 10
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
     set targets {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[dict exists $before [$inst getName]]} continue

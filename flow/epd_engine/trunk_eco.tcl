@@ -13,7 +13,8 @@
 # two slice pins and the pads of its two top regions alike, so the top
 # registers stay aligned with the slice below them. The cell is chosen by
 # trial among the buffers: the one that leaves the smaller difference of the
-# arms' mean slice pin arrival at the worse of the two corners. The new cell
+# arms' mean slice pin arrival at the worse of the two corners. A diode stands
+# beside it, since the arm's long wire then ends at a smaller gate. The new cell
 # stands beside the arm buffer's input, so its input keeps the routed wire's
 # delay, which the trial adds back, since the extraction has no node for the
 # new pin yet. Nothing is changed unless the arms differ by more than 0.03 ns
@@ -76,7 +77,7 @@ proc eco_level_clock {} {
   # refuses a load pin on a dont_touch cell, as the trunk's are
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set db_source [sta::sta_to_db_net $source]
   set db_arm [[sta::sta_to_db_inst [get_cells clk_trunk_${early}_buffer]] findITerm A]
   set db_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clk_trunk_${early}_delay]
@@ -110,9 +111,13 @@ proc eco_level_clock {} {
     set trial_fast [expr {$trial_fast - $sign * $lost_fast}]
     set left [expr {max(abs($trial_slow), abs($trial_fast))}]
     puts [format "eco: trunk arm delay %s: arms %.3f ns apart slow, %.3f ns fast" $cell $trial_slow $trial_fast]
-    if {$left < $best_left} {
+    # A stronger cell that leaves at most 0.01 ns more is taken: a weak
+    # one's delay follows its input slew and the new wire, which the trial
+    # cannot see (on the top of run r15 an sg13g2_buf_2 estimated at -0.001 ns
+    # ended at -0.052 ns once routed and extracted)
+    if {$left < $best_left + ($best eq "" ? 0.0 : 0.01)} {
       set best $cell
-      set best_left $left
+      set best_left [expr {min($left, $best_left)}]
       set best_slow $trial_slow
       set best_fast $trial_fast
     }
@@ -129,6 +134,15 @@ proc eco_level_clock {} {
     return 0
   }
   replace_cell $buffer $best
+
+  # The arm's long wire now ends at the new cell's input, whose gate is
+  # smaller than the arm buffer's: on the top of run r15 an sg13g2_buf_2 there
+  # broke the antenna rule, and the ECO's antenna repair cannot add a diode to
+  # a dont_touch net. A diode goes beside the new cell.
+  set db_diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clk_trunk_${early}_diode]
+  [$db_diode findITerm A] connect $db_source
+  $db_diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $db_diode setPlacementStatus PLACED
   $db_source setDoNotTouch $held_net
   [$db_arm getInst] setDoNotTouch $held_inst
   $db_new setDoNotTouch 1
