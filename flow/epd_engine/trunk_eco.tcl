@@ -11,14 +11,14 @@
 #
 # The early arm gets one buffer ahead of its arm buffer. That delays the arm's
 # two slice pins and the pads of its two top regions alike, so the top
-# registers stay aligned with the slice below them. The cell is chosen by
-# trial among the buffers: the one that leaves the smaller difference of the
-# arms' mean slice pin arrival at the worse of the two corners. A diode stands
-# beside it, since the arm's long wire then ends at a smaller gate. The new cell
-# stands beside the arm buffer's input, so its input keeps the routed wire's
-# delay, which the trial adds back, since the extraction has no node for the
-# new pin yet. Nothing is changed unless the arms differ by more than 0.03 ns
-# at a corner and the best cell leaves at least 0.02 ns less.
+# registers stay aligned with the slice below them. The cell's effect on the
+# arms' mean slice pin arrival is first tried at both corners (the code takes
+# the best of a list of cells; the list holds one, for the reason given where
+# it is set). The new cell stands beside the arm buffer's input, so its input
+# keeps the routed wire's delay, which the trial adds back, since the
+# extraction has no node for the new pin yet. Nothing is changed unless the
+# arms differ by more than 0.03 ns at a corner and the cell leaves at least
+# 0.02 ns less at the worse corner.
 
 # Mean arrival of the slice clock pins below one arm at one corner
 proc eco_arm_arrival {side corner} {
@@ -77,7 +77,14 @@ proc eco_level_clock {} {
   # refuses a load pin on a dont_touch cell, as the trunk's are
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  # The arm's long wire must end at a gate no smaller than the arm buffer's.
+  # On the top of run r15 an sg13g2_buf_2 there broke the antenna rule, and
+  # the ECO's antenna repair stopped on the dont_touch trunk net; with an
+  # sg13g2_buf_4 and a diode beside it, the next detailed route stayed over
+  # 30 minutes in one worker's start-up (FlexGCWorker init) and was stopped.
+  # An sg13g2_buf_16, the arm buffer's own cell, keeps the wire's antenna
+  # ratio as it was.
+  set cells {sg13g2_buf_16}
   set db_source [sta::sta_to_db_net $source]
   set db_arm [[sta::sta_to_db_inst [get_cells clk_trunk_${early}_buffer]] findITerm A]
   set db_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clk_trunk_${early}_delay]
@@ -111,13 +118,9 @@ proc eco_level_clock {} {
     set trial_fast [expr {$trial_fast - $sign * $lost_fast}]
     set left [expr {max(abs($trial_slow), abs($trial_fast))}]
     puts [format "eco: trunk arm delay %s: arms %.3f ns apart slow, %.3f ns fast" $cell $trial_slow $trial_fast]
-    # A stronger cell that leaves at most 0.01 ns more is taken: a weak
-    # one's delay follows its input slew and the new wire, which the trial
-    # cannot see (on the top of run r15 an sg13g2_buf_2 estimated at -0.001 ns
-    # ended at -0.052 ns once routed and extracted)
-    if {$left < $best_left + ($best eq "" ? 0.0 : 0.01)} {
+    if {$left < $best_left} {
       set best $cell
-      set best_left [expr {min($left, $best_left)}]
+      set best_left $left
       set best_slow $trial_slow
       set best_fast $trial_fast
     }
@@ -135,14 +138,6 @@ proc eco_level_clock {} {
   }
   replace_cell $buffer $best
 
-  # The arm's long wire now ends at the new cell's input, whose gate is
-  # smaller than the arm buffer's: on the top of run r15 an sg13g2_buf_2 there
-  # broke the antenna rule, and the ECO's antenna repair cannot add a diode to
-  # a dont_touch net. A diode goes beside the new cell.
-  set db_diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clk_trunk_${early}_diode]
-  [$db_diode findITerm A] connect $db_source
-  $db_diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $db_diode setPlacementStatus PLACED
   $db_source setDoNotTouch $held_net
   [$db_arm getInst] setDoNotTouch $held_inst
   $db_new setDoNotTouch 1
