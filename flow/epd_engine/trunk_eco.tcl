@@ -11,14 +11,13 @@
 #
 # The early arm gets one buffer ahead of its arm buffer. That delays the arm's
 # two slice pins and the pads of its two top regions alike, so the top
-# registers stay aligned with the slice below them. The cell's effect on the
-# arms' mean slice pin arrival is first tried at both corners (the code takes
-# the best of a list of cells; the list holds one, for the reason given where
-# it is set). The new cell stands beside the arm buffer's input, so its input
-# keeps the routed wire's delay, which the trial adds back, since the
-# extraction has no node for the new pin yet. Nothing is changed unless the
-# arms differ by more than 0.03 ns at a corner and the cell leaves at least
-# 0.02 ns less at the worse corner.
+# registers stay aligned with the slice below them. The cell is chosen by
+# trial among the buffers: the one that leaves the smaller difference of the
+# arms' mean slice pin arrival at the worse of the two corners. The new cell
+# stands beside the arm buffer's input, so its input keeps the routed wire's
+# delay, which the trial adds back, since the extraction has no node for the
+# new pin yet. Nothing is changed unless the arms differ by more than 0.03 ns
+# at a corner and the best cell leaves at least 0.02 ns less.
 
 # Mean arrival of the slice clock pins below one arm at one corner
 proc eco_arm_arrival {side corner} {
@@ -77,14 +76,16 @@ proc eco_level_clock {} {
   # refuses a load pin on a dont_touch cell, as the trunk's are
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # The arm's long wire must end at a gate no smaller than the arm buffer's.
-  # On the top of run r15 an sg13g2_buf_2 there broke the antenna rule, and
-  # the ECO's antenna repair stopped on the dont_touch trunk net; with an
-  # sg13g2_buf_4 and a diode beside it, the next detailed route stayed over
-  # 30 minutes in one worker's start-up (FlexGCWorker init) and was stopped.
-  # An sg13g2_buf_16, the arm buffer's own cell, keeps the wire's antenna
-  # ratio as it was.
-  set cells {sg13g2_buf_16}
+  # The candidates and the pick are those of the run whose later stages
+  # ended. On the top of run r15 this list chose an sg13g2_buf_2 (the arms
+  # ended 0.052 ns apart slow, 0.010 ns fast, once routed and extracted), and
+  # the ECO's setup round then routed; its small gate broke the antenna rule
+  # on the arm's wire, which the antenna rounds now repair (routed_eco.tcl).
+  # Two other picks, an sg13g2_buf_4 with a diode beside it and an
+  # sg13g2_buf_16, each left the detailed route of the setup round that
+  # follows in one worker's start-up (a "guides tiles" iteration, FlexGCWorker
+  # init) for over 20 minutes on one thread, and those runs were stopped.
+  set cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   set db_source [sta::sta_to_db_net $source]
   set db_arm [[sta::sta_to_db_inst [get_cells clk_trunk_${early}_buffer]] findITerm A]
   set db_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] clk_trunk_${early}_delay]
@@ -137,7 +138,6 @@ proc eco_level_clock {} {
     return 0
   }
   replace_cell $buffer $best
-
   $db_source setDoNotTouch $held_net
   [$db_arm getInst] setDoNotTouch $held_inst
   $db_new setDoNotTouch 1
