@@ -138,6 +138,10 @@ proc eco_level_clock {} {
     return 0
   }
   replace_cell $buffer $best
+  # Tie the new cell's supplies before it is marked: global_connect skips
+  # dont_touch cells (ODB-0383), and in the first sign-off of run r15 the
+  # grid check found clk_trunk_west_delay's VDD and VSS on no net
+  global_connect
   $db_source setDoNotTouch $held_net
   [$db_arm getInst] setDoNotTouch $held_inst
   $db_new setDoNotTouch 1
