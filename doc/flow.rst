@@ -825,7 +825,12 @@ nets that it edits, so every other wire stays as the router left it:
    arm buffer, which the new pin lacks until the next extraction. On a copy
    of r14's routed top it chose ``sg13g2_buf_8`` for the west arm, and after
    routing and extraction the arms were 0.000 ns apart at the slow corner and
-   0.020 ns at the fast one (0.098 and 0.056 ns before).
+   0.020 ns at the fast one (0.098 and 0.056 ns before). On r15's top it
+   chose ``sg13g2_buf_2`` (0.139 ns apart before, -0.052 ns after, slow);
+   the antenna rounds then put a diode on the arm's wire, which ends at that
+   cell's small gate, and the ECO ended with the arms -0.121 ns apart
+   (runs/r15_top_rebuild.rst). The new cell's supplies are tied before it is
+   marked dont_touch, since ``global_connect`` skips dont_touch cells.
 #. Rebalance the ``clk`` flops from their routed arrivals at the slow corner
    (``eco_rebalance_clock``): keep the 0.36 ns window that holds the most
    flops, and give each highest clock cell or flop whose flops all lie
@@ -866,8 +871,10 @@ nets that it edits, so every other wire stays as the router left it:
    net of a cell that moves is routed again: on the top of run r14 the rows
    beside two delay cells at the west edge were full, six rounds put their
    diodes 50 to 70 um away, and their Metal2 kept a ratio of 207 against
-   200. A fault left after the rounds is a warning, which sign-off's antenna
-   check reports.
+   200. Every dont_touch net is freed for ``repair_antennas`` and held
+   again after it, since the command stops the session on a dont_touch net
+   (ODB-0373, on a trunk net of the top in run r15). A fault left after the
+   rounds is a warning, which sign-off's antenna check reports.
 #. Extract again. While setup at the slow corner is under 0.02 ns or hold
    under 0 at either corner, resize or add delay cells as above and repair
    the antennas again, in up to two rounds. In the slice's trial on run r13

@@ -10,7 +10,9 @@ in :doc:`specification`, and the ports and registers are specified in
 
 The block is not signed off. Its open items are listed at the end of this
 page, and every figure below names the run that produced it. The latest run
-is r14 (runs/r14_rebuild.rst); figures of earlier runs name their run.
+is r15 (runs/r15_top_rebuild.rst), which signed off the slice's final layout
+of r14 (runs/r14_rebuild.rst) and rebuilt the top; figures of earlier runs
+name their run.
 
 Pins
 ----
@@ -464,12 +466,12 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. In run r14 the slice passed sign-off
-(SIGNOFF PASS, 30 checks) on the layout of its first ECO pass; its final
-layout, from a later pass of the same ECO, has the same LEF and Liberty but
-a different GDS and no sign-off run of its own. Flat timing across both levels meets setup
-and hold in both modes (+0.043 ns, +0.007 ns). The top's items below stand in
-``signoff/pending`` with their figures; the last is measured by the project's
+levels and the project scripts pass. In run r15 the slice passed its whole
+sign-off (SIGNOFF PASS, 30 checks) on its final layout, and the top's whole
+run ended SIGNOFF OPEN, with 30 checks passed and the mutant
+check open under its ``tool:`` row. Flat timing across both levels meets setup
+and hold in both modes (+0.043 ns, +0.008 ns). The items below stand in
+``signoff/pending`` with their figures, or are measured by the project's
 clock report on both levels together.
 
 .. list-table::
@@ -477,18 +479,16 @@ clock report on both levels together.
 
    * - Level
      - Item
-     - Figure (run r14)
-   * - ``epd_engine``
-     - Antennas
-     - 2 nets, ``host_data[5]`` and ``host_data[11]``, at Metal2 ratios of
-       209 and 243 against 200, at delay cells 114 to 136 um from their
-       ports at the west edge
+     - Figure (run r15)
    * - ``epd_engine``
      - Mutants
-     - The check passes run alone (29 of 30, 20 of 20); inside the whole
-       run its proof steps are killed for memory (``tool:`` row)
+     - The check passes run alone (29 of 30, 20 of 20, before r14 on the
+       same RTL); inside the whole run its proof steps are killed for
+       memory (``tool:`` row)
    * - Both
-     - Flops of both levels together against the plan's 0.4 ns
-     - 0.440 ns at the slow corner, because ``u_slice2`` and ``u_slice3``
-       are clocked 0.109 ns after ``u_slice0`` once routed; the spread with
-       the SRAM pins is 0.515 ns against the requirements' 0.7 ns
+     - The four slice clock pins within 0.1 ns, the flops of both levels
+       together and the top's flops within the plan's 0.4 ns
+     - The slices' earliest flops 0.132 ns apart at the slow corner
+       (``u_slice0`` and ``u_slice1`` late), flops of both levels 0.491 ns,
+       top flops 0.421 ns; the spread with the SRAM pins is 0.566 ns
+       against the requirements' 0.7 ns, insertion 3.947 ns

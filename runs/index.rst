@@ -292,7 +292,7 @@ and holds the main figures of the last recorded run of each level.
    * - :doc:`r14_rebuild`
      - epd_engine
      - ``7bb8349`` (final stage), RTL ``065da8d``
-     - rebuilt on the r14 slice views, routed ECO, GDS, whole sign-off (DRC and LVS still running at landing)
+     - rebuilt on the r14 slice views, routed ECO, GDS, whole sign-off (no verdict: the session ended during its DRC; LVS had stopped on the slice's unsigned final GDS)
      - +0.069
      - 0
      - +0.068
@@ -306,6 +306,36 @@ and holds the main figures of the last recorded run of each level.
      - +0.043
      - 0
      - +0.007 fast
+     - 
+     - 
+     - 
+   * - :doc:`r15_top_rebuild`
+     - epd_slice
+     - r14's final layout, RTL ``065da8d``
+     - whole sign-off of the final ECO pass's layout (PASS, 30 passed)
+     - +0.043
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 420,634
+   * - :doc:`r15_top_rebuild`
+     - epd_engine
+     - ``73dcc02`` to routing, ``b629615`` final stage, RTL ``065da8d``
+     - rebuilt from synthesis (host ports beside rows, trunk arms aligned in the ECO), GDS, whole sign-off (OPEN: 30 passed, mutants open under its tool: row)
+     - +0.090
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 542,262
+   * - :doc:`r15_top_rebuild`
+     - both
+     - r15 layouts
+     - flat timing (PASS), clock report (0.491 ns flops of both levels), hold buffers, strict antenna deck (PASS)
+     - +0.043
+     - 0
+     - +0.008 fast
      - 
      - 
      - 
@@ -329,3 +359,4 @@ and holds the main figures of the last recorded run of each level.
    r13_top
    r13_flat
    r14_rebuild
+   r15_top_rebuild

@@ -1,18 +1,18 @@
 name,figure,value
 epd_engine,bench_pass_cycles,3004
-epd_engine,cell_area_um2,542535
+epd_engine,cell_area_um2,542262
 epd_engine,core_area_um2,9.54345e+06
 epd_engine,die_area_um2,9.59357e+06
-epd_engine,excepted_endpoints,9006
+epd_engine,excepted_endpoints,8998
 epd_engine,exceptions,16
-epd_engine,hold_slack_ns,0.069517
+epd_engine,hold_slack_ns,0.065732
 epd_engine,max_delays_ns,10
 epd_engine,period_ns,10
-epd_engine,power_mw,125.705
-epd_engine,setup_slack_ns,0.029452
+epd_engine,power_mw,125.857
+epd_engine,setup_slack_ns,0.089502
 epd_engine,synth_cells,22757
-epd_engine,timed_endpoints,23966
-epd_engine,wire_length_um,2.56093e+06
+epd_engine,timed_endpoints,23962
+epd_engine,wire_length_um,2.53261e+06
 epd_slice,bench_pass_cycles,3004
 epd_slice,cell_area_um2,420634
 epd_slice,core_area_um2,1.8951e+06
