@@ -976,6 +976,15 @@ the top that rest on them are estimates.
 slice, with estimated parasitics and ideal clocks, until the routed slice
 exists.
 
+``scripts/manifest.py --run RUN`` writes ``views/manifest.tsv``: each built
+view of both levels (GDS, netlists, SPEF, LEF, Liberty) with its size,
+SHA-256, the run and the commit at which the manifest was written. With
+``--level LEVEL`` only that level's entries are stamped with the run; the
+other level's are kept, and the script fails unless each kept entry still
+matches its file (seen once on a copy with one digest altered). In run r15
+only the top was rebuilt, so its entries were stamped with ``--level
+epd_engine``, and the slice's r14 entries were kept and still matched.
+
 Supply check
 ------------
 
