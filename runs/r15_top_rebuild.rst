@@ -69,11 +69,15 @@ pins within 0.020 ns (slow) and 0.014 ns (fast); top flops 0.232 ns (slow);
 setup +0.124 ns and hold +0.080 ns after the tree's repair. At global route,
 setup -0.02 ns on ``u_rect_unit/mask[295]``.
 
-Routed and extracted, the top read -0.435 ns of setup, on paths from
+Routed and extracted, the top read -0.435 ns of setup (the global route's
+estimate had been -0.02 ns), and the arms stood 0.139 ns apart (slow), more
+than in r14. The worst paths, read in ``sta`` on the ECO's extraction after
+its electrical repair (-0.522 ns, first run of the final stage), run from
 ``u_sequencer/line_sample`` through ``u_rect_unit``'s mask decode into
 ``u_rect_unit/mask[288..299]``, where an ``sg13g2_nor2_2`` drives 243 fF at a
 1.56 ns slew and an ``sg13g2_a21oi_1`` drives an ``sg13g2_buf_1`` that drives
-254 fF at 1.60 ns. The arms stood 0.139 ns apart (slow), more than in r14.
+254 fF at 1.60 ns. The ECO's setup round resized these drivers and closed
+setup in one round.
 
 The final stage ran five times; the ECO report and edit list of the fifth
 (``6_1_eco_timing.rpt``, 76 lines in ``6_1_eco_edits.rpt``; the fourth's
@@ -151,7 +155,7 @@ Sign-off
 Whole run (``-j 8``, recorded, after the fifth final stage; the slice's r15
 sign-off in ``build/signoff/epd_slice``): **SIGNOFF OPEN**, 30 checks passed,
 open: mutants (its ``tool:`` row); frozen, faults and record not applicable.
-DRC took 2,858 s of the run.
+DRC, the last check, ended 2,858 s into the run.
 
 .. code-block:: text
 
