@@ -70,7 +70,12 @@ Runs
    * - ``test=rects``
      - 40 ns
      - Vectors: overlapping, nested, adjacent and edge rectangles, force
-       arming, stale overlay rows
+       arming, stale overlay rows. Then all 15 entries of one waveform band,
+       in two forced updates of length 15 over rows 0 to 3 of every slice,
+       the first from gray 2 and the second from the first one's targets.
+       Each entry's code is the number of bits set in the entry plus gray
+       plus target, modulo 4, so that one entry, gray or target bit read
+       wrongly changes the code; the other runs use lengths of 1 to 3 only
    * - ``test=apb``
      - 40 ns
      - Vectors: every register, errors, refused commands, host words refused

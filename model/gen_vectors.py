@@ -327,6 +327,8 @@ def rects():
     print(f"  rects: empty update ended after {frames} frame")
     v.drained()
     v.check(m.IRQ_STATUS, m.IRQ_DONE)
+
+    long_waves(v)
     return v
 
 
@@ -577,6 +579,51 @@ def resets():
     v.apbr(m.WAVE_BASE + 4 * 49)
     v.irq(0)
     return v
+
+
+def wave_entry_word(entry):
+    """One waveform word whose code for each gray and target depends on every
+    bit of the entry: (bits set in the entry + gray + target + offset) mod 4.
+    Any one bit of the entry, the gray or the target read wrongly then changes
+    the code."""
+    word = 0
+    for gray in range(4):
+        for to in range(4):
+            code = (bin(entry).count("1") + gray + to) % 4
+            word |= code << (2 * (4 * gray + to))
+    return word
+
+
+def long_waves(v):
+    """Two forced updates of length 15, appended to the rects run: the bench
+    runs are at most 12, and the others use lengths of 1 to 3 only."""
+    band = 9
+
+    v.comment(f"All 15 entries of band {band}; each code depends on every bit of its entry")
+    v.ctrl(force=1, band=band, length=15, fill_gray=2)
+    for entry in range(15):
+        v.apbw(m.WAVE_BASE + 4 * (16 * band + entry), wave_entry_word(entry))
+    v.fill(2)
+    v.load(0, 3, 0x3A7E5, 0)
+    v.rect(0, 0, m.WIDTH - 1, 0, 3)
+    v.apbw(m.RECT_EN, 1)
+
+    v.comment("Forced update of rows 0 to 3 from gray 2: every lane of every slice runs all 15 phases")
+    v.ctrl(force=1, band=band, length=15)
+    v.start()
+    frames = v.run_to_end(max_frames=16)
+    print(f"  rects: first length-15 update ended after {frames} frames")
+    v.drained()
+    v.check(m.STATUS, v.status_value(rects=1))
+
+    v.comment("New targets, so that the second update starts from mixed grays")
+    v.load(0, 3, 0x51C0D, 0)
+    v.ctrl(force=1, band=band, length=15)
+    v.start()
+    frames = v.run_to_end(max_frames=16)
+    print(f"  rects: second length-15 update ended after {frames} frames")
+    v.drained()
+    v.check(m.STATUS, v.status_value(rects=1))
 
 
 SCENARIOS = {
