@@ -831,6 +831,14 @@ nets that it edits, so every other wire stays as the router left it:
    cell's small gate, and the ECO ended with the arms -0.121 ns apart
    (runs/r15_top_rebuild.rst). The new cell's supplies are tied before it is
    marked dont_touch, since ``global_connect`` skips dont_touch cells.
+   ``EPD_TRUNK_AT_HEAD=1`` selects a second way, tried in run r16
+   (runs/r16_trunk_head.rst): the buffer goes at the head of the early arm,
+   between its repeat buffer and the long wire, so that the wire still ends
+   at the arm buffer's large gate, and ``eco_level_clock_correct`` tries each
+   size again on the next extraction and once more after the repairs. On
+   r15's routed top it brought the arms to 0.042 and 0.051 ns (slow and
+   fast), but a later detailed route of that ECO stayed in one worker's
+   start-up, and the flow keeps the first way.
 #. Rebalance the ``clk`` flops from their routed arrivals at the slow corner
    (``eco_rebalance_clock``): keep the 0.36 ns window that holds the most
    flops, and give each highest clock cell or flop whose flops all lie
@@ -853,7 +861,14 @@ nets that it edits, so every other wire stays as the router left it:
    (``A_DOUT[25]``) under its 64 fF limit and sign-off's at 64.13 fF.
 #. Destroy the wires of the edited nets, route globally for guides, and route
    in detail with every other wire kept. Fix every cell in place again, write
-   the database and extract it again.
+   the database and extract it again. Should the global route end with
+   gcells over capacity (GRT-0116, seen once in r16 after a setup round), its
+   guides are taken as they are, and any violations that the detailed route
+   leaves are counted in a warning (FLW-0972). The detailed route runs in
+   one call to the end. Its "guides tiles" pass, which follows when fewer
+   than about 100 violations are left after the third pass, stayed in one
+   worker's start-up in two runs of r15 and one of r16, and those runs were
+   stopped; restarting in short calls did not converge (r16).
 #. If the slow corner misses setup, resize cells on the extracted parasitics
    (``repair_timing -setup`` without pin swaps, gate cloning or buffer
    removal) with 0.1 ns of margin, let the legalizer move the resized cells,

@@ -484,11 +484,14 @@ clock report on both levels together.
      - Mutants
      - The check passes run alone (29 of 30, 20 of 20, before r14 on the
        same RTL); inside the whole run its proof steps are killed for
-       memory (``tool:`` row)
+       memory (``tool:`` row), again in r16
    * - Both
      - The four slice clock pins within 0.1 ns, the flops of both levels
        together and the top's flops within the plan's 0.4 ns
      - The slices' earliest flops 0.132 ns apart at the slow corner
        (``u_slice0`` and ``u_slice1`` late), flops of both levels 0.491 ns,
        top flops 0.421 ns; the spread with the SRAM pins is 0.566 ns
-       against the requirements' 0.7 ns, insertion 3.947 ns
+       against the requirements' 0.7 ns, insertion 3.947 ns. A buffer at the
+       arm's head (r16) brought the arms to 0.051 ns part way through the
+       ECO, whose later detailed route then stalled
+       (runs/r16_trunk_head.rst)

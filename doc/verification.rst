@@ -515,7 +515,8 @@ stayed a survivor: its proof was not decided, although the pace counter
 still returns to 0 every 8 cycles as traced above. The check passes with 29
 of 30 and 20 of 20. Inside a whole run at ``-j 8`` the same two steps run
 beside each other and the other checks and are killed for memory, so the
-whole run's row stays open (``signoff/pending``).
+whole run's row stays open (``signoff/pending``). The whole run of r16, on
+the bench with the long waveforms, saw the same (25 of 30, 20 of 20).
 
 Decisions
 ---------

@@ -340,6 +340,37 @@ and holds the main figures of the last recorded run of each level.
      - 
      - 
 
+   * - :doc:`r16_trunk_head`
+     - epd_slice
+     - r14's final layout, RTL ``065da8d``, bench with long waveforms
+     - whole sign-off on the new bench (PASS, 30 passed)
+     - +0.043
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 420,634
+   * - :doc:`r16_trunk_head`
+     - epd_engine
+     - r15's routed top, final stage with ``EPD_TRUNK_AT_HEAD=1``
+     - routed ECO with the trunk buffer at the arm's head: arms 0.042/0.051 ns after alignment; stopped in a detailed route (guides tiles pass, 96 violations)
+     - +0.091 after setup round 2
+     - 0
+     - +0.072 fast after hold repair
+     - 
+     - 
+     - 
+   * - :doc:`r16_trunk_head`
+     - epd_engine
+     - r15's layout, bench with long waveforms
+     - whole sign-off (OPEN: 30 passed, mutants open under its tool: row)
+     - +0.090
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 542,262
+
 .. toctree::
    :hidden:
 
@@ -360,3 +391,4 @@ and holds the main figures of the last recorded run of each level.
    r13_flat
    r14_rebuild
    r15_top_rebuild
+   r16_trunk_head

@@ -39,6 +39,16 @@ if {[llength [info procs ::eco_level_clock]] > 0 && [eco_level_clock]} {
   eco_report "After the level's clock alignment"
   eco_level_clock_report
   set latest level_clock
+  # The level's correction on the routed and extracted alignment, in up to
+  # two rounds (eco_level_clock_correct)
+  for {set round 1} {$round <= 2 && [eco_level_clock_correct]} {incr round} {
+    eco_reroute $end_iteration
+    orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
+    eco_extract_apart level_clock$round 6_1_eco.odb
+    eco_report "After the level's clock correction $round"
+    eco_level_clock_report
+    set latest level_clock$round
+  }
 }
 
 set clock_window [expr {[info exists ::env(EPD_ECO_CLOCK_WINDOW)] ? $::env(EPD_ECO_CLOCK_WINDOW) : 0.36}]
@@ -193,15 +203,27 @@ eco_antenna_rounds $end_iteration
 # they ended at -0.001 ns of setup and -0.012 ns of hold at the slow corner.
 # Time the block on a new extraction and, while setup is under 0.02 ns or
 # hold under 0 at either corner, resize or delay again and repair the
-# antennas that this leaves, in up to two rounds.
+# antennas that this leaves, in up to two rounds. The level's clock is
+# measured again in the first round and corrected where the repairs moved
+# it: on the top of run r15 a diode on a trunk arm's wire took the arms from
+# 0.052 to 0.121 ns apart after the alignment. A correction reroutes its two
+# nets ahead of the repairs, and the next round times its result.
 for {set round 1} {$round <= 2} {incr round} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
   eco_extract_apart final$round 6_1_eco.odb
   eco_report "Before closing round $round"
   set latest final$round
+  set corrected 0
+  if {$round == 1 && [llength [info procs ::eco_level_clock_correct]] > 0} {
+    eco_level_clock_report
+    set corrected [eco_level_clock_correct]
+    if {$corrected} {
+      eco_reroute $end_iteration
+    }
+  }
   set setup [worst_slack -max -corner slow]
   set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-  if {$setup >= 0.02 && $hold >= 0} break
+  if {!$corrected && $setup >= 0.02 && $hold >= 0} break
   if {$setup < 0.02} {
     eco_repair_setup 0.1 $latest
     eco_reroute $end_iteration

@@ -315,8 +315,31 @@ proc eco_reroute {end_iteration} {
     }
   }
   puts "eco: [dict size $::eco_nets] nets are routed again"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  # The global route only makes guides for the nets that lost their wires,
+  # around every wire that is kept, so a dense spot can stay a track over.
+  # On the top of run r16 the setup round's 104 nets left three gcells in
+  # u_rect_unit one track over (GRT-0116), which stopped the ECO. Those
+  # guides are then taken as they are: the detailed route may leave the
+  # gcell, and the count of its violations is written below.
+  set guide_args [list -congestion_report_file $::env(REPORTS_DIR)/6_1_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)]
+  if {[catch {global_route {*}$guide_args} message]} {
+    puts "eco: the global route ended with gcells over capacity ($message), and its guides are taken as they are"
+    global_route -allow_congestion {*}$guide_args
+  }
+  # When fewer than about 100 violations are left after the third pass, the
+  # router's next pass ("guides tiles") builds a worker over the guides of
+  # each violating net. On the top, such a pass stayed in one worker's
+  # start-up (FlexGCWorker init, on one thread) for over 20 minutes in two
+  # runs of r15 (95 and 94 violations), and for over 12 minutes at 15 GB in
+  # one of r16 (96), and those runs were stopped. Short calls of three
+  # passes each, started again while violations were left, did not converge
+  # in r16 (12, 24, then 36 violations: each call's first pass added 12 that
+  # its later passes kept), so the route runs in one call to the end.
   eco_detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::warn FLW 972 "eco: the detailed route left $violations violations"
+  }
   set ::eco_nets {}
 
   # Fix the routed cells again, so that a later legalization moves none of

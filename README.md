@@ -19,26 +19,30 @@ Both levels are routed to GDS and judged by whole sign-off runs. In run r15
 `make signoff` from an empty `build/` left (runs/r14_rebuild.rst), passed
 its whole sign-off (SIGNOFF PASS), and the top was rebuilt from synthesis
 on the slice's committed views, with its host ports moved beside rows and
-its clock trunk's arms aligned in the routed ECO. The top's
-whole run ended SIGNOFF OPEN: 30 checks passed (DRC 0, LVS, antennas,
-setup, hold, electrical, IR drop among them) and the only open item is the
-mutant check, a `tool:` row in `signoff/pending`, whose proof steps the
-kernel kills for memory inside the whole run, although the check passes
-when run alone (29 of 30).
+its clock trunk's arms aligned in the routed ECO. In run r16
+(runs/r16_trunk_head.rst) the bench gained waveforms of 4 to 15 phases, and
+both levels' whole sign-off ran again on the same layouts: the slice passed
+(SIGNOFF PASS), and the top ended SIGNOFF OPEN: 30 checks passed (DRC 0,
+LVS, antennas, setup, hold, electrical, IR drop among them) and the only
+open item is the mutant check, a `tool:` row in `signoff/pending`, whose
+proof steps the kernel kills for memory inside the whole run, although the
+check passes when run alone (29 of 30). A new alignment of the trunk in
+r16 stopped in the router, and the top keeps r15's layout.
 Flat timing across both levels meets setup and hold in both modes, and the
 clock spread across both levels with the SRAM pins is 0.566 ns against
 0.7 ns; the plan's 0.4 ns for the flops of both levels together is missed
 (0.491 ns). The table gives each target against the latest measured figure,
-with the run that produced it. The slice's figures come from its r15
-sign-off of r14's layout (RTL `065da8d`; runs/r14_rebuild.rst says which
-flow commit built each of its stages); the top's from
-run r15 (RTL `065da8d`, flow of `73dcc02` up to routing, final stage of
-`b629615`).
+with the run that produced it. Both levels' layouts are those of r15: the
+slice's from r14's build (RTL `065da8d`; runs/r14_rebuild.rst says which
+flow commit built each of its stages), the top's from run r15 (RTL
+`065da8d`, flow of `73dcc02` up to routing, final stage of `b629615`). The
+sign-off figures below come from the r16 runs on those layouts, which gave
+the same figures as r15 except where the bench is involved.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r15 |
-| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.043 ns; top +0.090 ns; flat +0.043 ns | signoff slack of each level, r15; `scripts/flat_timing.tcl`, r15 |
+| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r16 |
+| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.043 ns; top +0.090 ns; flat +0.043 ns | signoff slack of each level, r16 (as r15); `scripts/flat_timing.tcl`, r15 |
 | Hold, worst corner | 0 | slice +0.003 ns; top +0.066 ns; flat +0.008 ns (fast) | same runs |
 | Boundary paths between the top and the slices, flat | 0 | setup +1.052 ns in, +2.032 ns out (slow); hold +0.134 ns in, +0.251 ns out (fast); both modes | `scripts/flat_timing.tcl`, r15 |
 | Spread across both levels, SRAM clock pins included | 0.7 ns | 0.566 ns slow, 0.376 ns fast (r14 0.515, r13 0.800, r10 1.062) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r15 |
@@ -47,57 +51,68 @@ run r15 (RTL `065da8d`, flow of `73dcc02` up to routing, final stage of
 | SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.075 ns slow, 0.044 ns fast | same |
 | Insertion delay to any flop or SRAM clock pin | 5.1 ns | 3.947 ns slow | same |
 | Hold buffers | under 10% of standard-cell area | slice 3.28%, top 0.65%, whole design 2.64%, after the ECOs | `scripts/hold_buffers.py` on the routed databases, r15 |
-| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um, outline unchanged) | signoff goals, r15 |
+| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um, outline unchanged) | signoff goals, r15 and r16 |
 | Utilization (placed cells over free rows) | 52% starting figure | slice 53.8%, top 47.7% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r15 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.211% (VDD), 0.175% (VSS); sums 0.277% and 0.254% (`scripts/ir_split.py`) | signoff ir, r15 |
-| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: 0 DRC markers (862 rules), LVS (slice checked by its own run) and routing pass | signoff of each level, r15 |
-| Antennas | clean | slice pass; top pass (r14: 2 nets); strict deck on the top's merged GDS: no gate over 220, two at 200.5 inside `u_slice0` | signoff antenna, r15; `scripts/antenna_strict.py`, r15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass | signoff electrical, r15 |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r15 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r15); top 29 and 20 run alone (`--only mutants -j 1`, before r14 on the same RTL); killed for memory inside the whole run (r15 again) | signoff mutants |
-| Lines and branches covered | 90% each | slice 98.9% and 98.1%; top 99.3% and 98.6% | signoff coverage, r15 (also in CI) |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.211% (VDD), 0.175% (VSS); sums 0.277% and 0.254% (`scripts/ir_split.py`) | signoff ir, r15 and r16 |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: 0 DRC markers (862 rules), LVS (slice checked by its own run) and routing pass | signoff of each level, r15 and r16 |
+| Antennas | clean | slice pass; top pass (r14: 2 nets); strict deck on the top's merged GDS: no gate over 220, two at 200.5 inside `u_slice0` | signoff antenna, r15 and r16; `scripts/antenna_strict.py`, r15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass | signoff electrical, r15 and r16 |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r15 and r16 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r16); top 29 and 20 run alone (`--only mutants -j 1`, before r14 on the same RTL); inside the whole run 25 and 20, its proof steps killed for memory (r15 and r16 again) | signoff mutants |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%; top 99.3% and 98.6% | signoff coverage, r16 (also in CI) |
 
-The RTL is frozen at `065da8d` and did not change in run r15. The slice's
-outline is unchanged (1,063.68 x 1,837.08 um), and so is the top's
+The RTL is frozen at `065da8d` and did not change in runs r15 and r16. The
+slice's outline is unchanged (1,063.68 x 1,837.08 um), and so is the top's
 (4,444.80 x 2,158.38 um).
 
 ## Closed and open
 
+Closed in run r16:
+
+- Waveforms of 4 to 15 phases are simulated: the bench's `rects` run ends
+  with two forced updates of length 15 over every slice, each entry's code
+  depending on every bit of its index (doc/verification.rst). Both levels'
+  sign-off passed its bench, gate-level and coverage checks on it.
+- The committed flow rebuilds the top's final stage of r15 from its routed
+  database (runs/r16_trunk_head.rst).
+
 Closed in run r15:
 
-- The slice's final layout is signed off: its whole run on r14's last ECO
-  pass (GDS SHA-256 `f89c3245`) gave SIGNOFF PASS with r14's figures, and
-  the top's `lvs` no longer stops on it.
+- The slice's final layout is signed off (SIGNOFF PASS, again in r16 on the
+  new bench), and the top's `lvs` no longer stops on it.
 - The top's antennas: the host ports now sit beside the strip's rows, so the
   hold repair's delay cells on the host inputs stand 4 to 8 um from their
-  ports (115 um in r14). The top's ECO ends with no antenna fault, the
-  sign-off antenna check passes, and the pending row is gone.
-- Antennas across the slice edge: the project's new check
-  `antenna_strict` runs the kit's deck in the stricter form that the
-  sign-off command's notes give on the top's merged GDS; it failed on r14
-  (247.1 at `host_data[11]`) and passes on r15 (doc/checks.rst).
-- The top's global route reserves none of Metal5, which cleared 3 gcells of
-  overflow on the new placement; the detailed route ended at 0 violations.
+  ports (115 um in r14). The top's ECO ends with no antenna fault.
+- Antennas across the slice edge: the project's check `antenna_strict`
+  runs the kit's deck in the stricter form that the sign-off command's notes
+  give on the top's merged GDS; it failed on r14 (247.1 at `host_data[11]`)
+  and passes on r15 (doc/checks.rst).
 
 Open, each in `signoff/pending` or below:
 
 - The top's mutant check inside the whole run (`tool:` row): its proof
-  steps were killed for memory again at `-j 8` in r15.
-- The four slice clock pins within 0.1 ns: a new step of the top's ECO
-  aligns the trunk's two arms from their routed arrivals (0.139 ns apart
-  before it, 0.052 ns after it at the slow corner), but the antenna rounds
-  then put a diode on the arm's wire, and the slices' earliest flops ended
-  0.132 ns apart (r14 0.109 ns). With it, the flops of both levels spread
-  0.491 ns (plan 0.4 ns) and the top's own flops 0.421 ns (plan 0.4 ns);
-  the requirements' 0.7 ns with the SRAM pins is met (0.566 ns). Two other
-  choices of the alignment cell left the ECO's detailed route stalled in one
-  worker (runs/r15_top_rebuild.rst).
+  steps were killed for memory again at `-j 8` in r15 and r16. The five
+  survivors of the draw cannot be caught at the ports (three are
+  equivalent, two change only a RAM's idle pins or the order of its words),
+  so no test can end the row.
+- The four slice clock pins within 0.1 ns: the top's ECO aligns the trunk's
+  two arms from their routed arrivals (0.139 ns apart before it, 0.052 ns
+  after it at the slow corner), but the antenna rounds then put a diode on
+  the arm's wire, and the slices' earliest flops ended 0.132 ns apart
+  (r14 0.109 ns). With it, the flops of both levels spread 0.491 ns (plan
+  0.4 ns) and the top's own flops 0.421 ns (plan 0.4 ns); the requirements'
+  0.7 ns with the SRAM pins is met (0.566 ns). A fourth attempt in r16, a
+  buffer at the head of the arm (`EPD_TRUNK_AT_HEAD=1`), brought the arms to
+  0.051 ns and the top's flops to 0.277 ns part way through the ECO, but a
+  later detailed route of that ECO stayed in one worker's start-up, as two
+  runs of r15 had (runs/r16_trunk_head.rst); its cause inside the router
+  was not found.
 - `make signoff` from an empty `build/`: run r14 did it; in r15 the top was
   rebuilt from synthesis in the existing build, the slice was not rebuilt.
 - Release 1.0 (`signoff run --release`) was not run: the release bars allow
   no open item.
 
-runs/ records each run; runs/r15_top_rebuild.rst this one.
+runs/ records each run; runs/r16_trunk_head.rst the latest.
 
 ## Using the repository
 
