@@ -152,4 +152,6 @@ again from r15's ``5_route.odb`` with the committed flow at 8 threads:
 ``6_final.odb`` came out byte for byte equal to r15's, so the GDS stage
 found its inputs unchanged and kept r15's GDS (SHA-256 ``dc7a2532``). The
 alignment's procedure was then split so that both ways share their first
-checks (``eco_level_clock``), which changes no step of either.
+checks (``eco_level_clock``), and the final stage ran once more with that
+code (commit ``6a65154``): its ``6_final.odb`` again equals r15's byte for
+byte.

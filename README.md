@@ -74,7 +74,8 @@ Closed in run r16:
   depending on every bit of its index (doc/verification.rst). Both levels'
   sign-off passed its bench, gate-level and coverage checks on it.
 - The committed flow rebuilds the top's final stage of r15 from its routed
-  database (runs/r16_trunk_head.rst).
+  database, to the same final database byte for byte
+  (runs/r16_trunk_head.rst).
 
 Closed in run r15:
 
