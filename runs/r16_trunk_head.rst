@@ -97,6 +97,12 @@ Three runs of the final stage, none finished:
    call to the end had reached 0 in its fourth pass. The run was stopped and
    the short calls were taken out.
 
+To see whether the stall ends, the second run was repeated with the
+committed flow and ``EPD_TRUNK_AT_HEAD=1`` in a scratch work folder (8
+threads, from r15's ``5_route.odb``). It took the same course line for line
+to the same pass (96 violations after the third pass) and had not left it
+after 57 minutes, at 15.5 GB; it was stopped.
+
 The head alignment stays in ``trunk_eco.tcl``, selected by
 ``EPD_TRUNK_AT_HEAD=1``, and the flow keeps r15's alignment, so that the
 committed flow builds the committed top. The stall's cause inside the router
