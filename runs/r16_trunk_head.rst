@@ -118,9 +118,14 @@ Since the trial did not finish, the top keeps r15's layout (GDS SHA-256
 recorded, beside nothing heavy until its mutant check had ended):
 **SIGNOFF OPEN**, 30 checks passed, open: mutants (its ``tool:`` row);
 frozen, faults and record not applicable. DRC, the last check, ended
-5,054 s into the run (r15: 2,858 s), because ``gatesim`` now takes 2,653 s
-(r15: 330 s): the ``rects`` run's two long updates run at gate level from
-four starts on two netlists.
+5,054 s into the run (r15: 2,858 s), and ``gatesim`` ended at 2,653 s
+(r15: 330 s). The long updates are not the cause: read again in run r17,
+each gate-level run's log gives 4 to 9 s of simulation (Verilator's own
+wall time; the ``rects`` runs 4 to 8 s), and the final netlist's 48 runs
+ended between 23:15 and 23:52 with two gaps, 23:16 to 23:23 and 23:24 to
+23:51, in which none ended, so the check waited for the run's shared
+slots behind the other checks. This page said before that the long
+updates took the time.
 
 .. code-block:: text
 
