@@ -225,3 +225,19 @@ At the top, the bench also counts the shift cycles in which the register
 ``clk_rst_held_n`` holds 0 and fails if there are none, and fails when any
 slice ``rst_n`` leaves 1. Until the flow stitches the chains, the script finds
 no chain and fails.
+
+Layout comparison
+-----------------
+
+``scripts/gds_compare.py A.gds B.gds`` tells whether two builds wrote the same
+layout. The GDS writers put the time of writing into every ``BGNLIB`` and
+``BGNSTR`` record, so two builds of one layout never have the same checksum.
+The script reads both files as GDSII record streams, zeroes those dates and
+compares every other record. It prints ``SAME`` with the record count and the
+SHA-256 of the dateless stream (exit 0), ``DIFFERENT`` with the first record
+that differs (exit 1), or ``ERROR`` when a file is missing, cut off or has
+data after its end record (exit 2). It is not part of ``make checks``; run
+records use it to compare a rebuild with an earlier build. In run r17 it
+printed ``DIFFERENT`` for one byte changed in a copy of the slice's GDS,
+for the slice's GDS against the top's, and ``ERROR`` for a file cut after
+1,000 bytes and for a missing file.
