@@ -19,3 +19,4 @@ IHP SG13G2 at 100 MHz, with four placements of the hardened slice
    vectors
    checks
    design_review
+   release

@@ -8,11 +8,13 @@ TopMetal1, and TopMetal2 carries only the supply straps. The sizes are derived
 in :doc:`specification`, and the ports and registers are specified in
 :doc:`interface`.
 
-The block is not signed off. Its open items are listed at the end of this
-page, and every figure below names the run that produced it. The latest run
-is r15 (runs/r15_top_rebuild.rst), which signed off the slice's final layout
-of r14 (runs/r14_rebuild.rst) and rebuilt the top; figures of earlier runs
-name their run.
+The block is not signed off; the slice is released (release 1.0,
+:doc:`release`). Its open items are listed at the end of this page, and
+every figure below names the run that produced it. The layouts are the
+slice's of r14 (runs/r14_rebuild.rst) and the top's of r15
+(runs/r15_top_rebuild.rst); run r17 (runs/r17_release.rst) rebuilt both
+from an empty build to the same databases and signed them off again, so
+figures of r15 stand for the layouts that r17 built.
 
 Pins
 ----
@@ -466,10 +468,10 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. In run r15 the slice passed its whole
-sign-off (SIGNOFF PASS, 30 checks) on its final layout, and the top's whole
-run ended SIGNOFF OPEN, with 30 checks passed and the mutant
-check open under its ``tool:`` row. Flat timing across both levels meets setup
+levels and the project scripts pass. In run r17, from an empty build, the
+slice passed its whole sign-off and its release run (SIGNOFF PASS), and the
+top's whole run ended SIGNOFF OPEN, with 29 checks passed and the mutant
+check open under its ``tool:`` row, as in r15 and r16. Flat timing across both levels meets setup
 and hold in both modes (+0.043 ns, +0.008 ns). The items below stand in
 ``signoff/pending`` with their figures, or are measured by the project's
 clock report on both levels together.
@@ -479,15 +481,17 @@ clock report on both levels together.
 
    * - Level
      - Item
-     - Figure (run r15)
+     - Figure (runs r15 and r17)
    * - ``epd_engine``
      - Mutants
      - The check passes run alone (29 of 30, 20 of 20, before r14 on the
-       same RTL); inside the whole run its proof steps are killed for
-       memory (``tool:`` row), again in r16
+       same RTL and the earlier bench; a run alone in r17 was killed
+       beside the top's DRC and gives no figure); inside the whole run its proof steps are
+       killed for memory (``tool:`` row), again in r16 and r17
    * - Both
      - The four slice clock pins within 0.1 ns, the flops of both levels
-       together and the top's flops within the plan's 0.4 ns
+       together and the top's flops within the plan's 0.4 ns (project row
+       ``flat:clock_report`` in ``signoff/pending``)
      - The slices' earliest flops 0.132 ns apart at the slow corner
        (``u_slice0`` and ``u_slice1`` late), flops of both levels 0.491 ns,
        top flops 0.421 ns; the spread with the SRAM pins is 0.566 ns

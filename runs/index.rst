@@ -371,6 +371,27 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 542,262
 
+   * - :doc:`r17_release`
+     - epd_slice
+     - clean clone at ``bc715ea``, empty build, RTL ``065da8d``
+     - ``make signoff`` from nothing: same databases as r14; whole sign-off (PASS, 29 passed) and release run (PASS, 30 passed)
+     - +0.043
+     - 0
+     - +0.003
+     - 0
+     - 0
+     - 420,634
+   * - :doc:`r17_release`
+     - epd_engine
+     - clean clone at ``bc715ea``, empty build, RTL ``065da8d``
+     - ``make signoff`` from nothing: same databases as r15; whole sign-off (OPEN: 29 passed, mutants open under its tool: row)
+     - +0.090
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 542,262
+
 .. toctree::
    :hidden:
 
@@ -392,3 +413,4 @@ and holds the main figures of the last recorded run of each level.
    r14_rebuild
    r15_top_rebuild
    r16_trunk_head
+   r17_release

@@ -1,0 +1,69 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is built from commit ``bc715ea`` (RTL ``065da8d``) in run r17
+(runs/r17_release.rst): a fresh clone with an empty ``build/``, then
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 TOP_CORES=8 RUN=r17
+   signoff run signoff/epd_slice.toml --release -j 2 --out build/signoff/epd_slice.release
+   make views RUN=r17
+
+with the installed tools alone. The slice's release run started once its
+views and whole sign-off were done, beside the top's flow and before
+``make views``, which then rebuilt nothing (10 s: every stage's stamp unchanged, and ``views/manifest.tsv``
+written again the same). Both levels' databases came out byte for
+byte equal to those that runs r14 (slice) and r15 (top) left, and their
+GDS files equal apart from the write dates that every GDS carries.
+``views/manifest.tsv`` lists each built file with its size, checksum, run
+and commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Verdict
+     - Notes
+   * - ``epd_slice``
+     - Released: ``--release`` gave **SIGNOFF PASS** (30 passed)
+     - Lock not applicable: the checkout had no ``../shared/lock`` beside it.
+       Its whole sign-off inside ``make signoff`` also passed (29 passed,
+       recorded). Setup +0.043 ns, hold +0.003 ns, DRC 0, LVS clean.
+   * - ``epd_engine``
+     - Not released: its whole sign-off in the same build gave **SIGNOFF OPEN** (29 passed, mutants open); ``--release`` was not run
+     - The mutant check's proof steps were killed for memory inside the whole
+       run (25 of 30 caught, ``tool:`` row); the release bars allow no open
+       row. Lock not applicable, as for the slice. Every other check passed:
+       setup +0.090 ns, hold +0.066 ns, DRC 0, LVS clean, IR drop 0.211%.
+
+Items still open
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - The top's mutant check inside a whole run (``signoff/pending``,
+       ``tool:`` row)
+     - The check's proof and spread steps are Yosys processes of about
+       42 GB each; at ``-j 8`` they run beside each other and the other
+       checks on the machine's 48 GB and are killed, which leaves 25 of 30
+       caught against 26. Run alone at ``-j 1`` the check passes (29 of 30,
+       20 of 20). A whole run at ``-j 1`` would take about 4 to 5 hours and
+       has not been made. The release bars allow no open row, so the top's
+       release run waits for it.
+   * - The plan's 0.4 ns for the flops of both levels together
+       (``signoff/pending``, project row ``flat:clock_report``)
+     - 0.491 ns at the slow corner (runs r15 and r17, same layout), with the
+       four slice clock pins' earliest flops 0.132 ns apart against 0.1 ns
+       and the top's own flops at 0.421 ns. Three alignments of the clock
+       trunk were tried (runs r14, r15, r16). The requirements' 0.7 ns across
+       both levels with the SRAM pins (0.566 ns) and 5.1 ns of insertion
+       (3.947 ns) are met.

@@ -14,58 +14,65 @@ makes 19 SRAM macros in all.
 
 <img src="runs/top_route_r15.png" width="600" alt="Routed top level: four slices along the south edge, the overlay buffers, waveform table and top logic in the 298.5 um north strip">
 
-Both levels are routed to GDS and judged by whole sign-off runs. In run r15
-(runs/r15_top_rebuild.rst) the slice's final layout, which r14's
-`make signoff` from an empty `build/` left (runs/r14_rebuild.rst), passed
-its whole sign-off (SIGNOFF PASS), and the top was rebuilt from synthesis
-on the slice's committed views, with its host ports moved beside rows and
-its clock trunk's arms aligned in the routed ECO. In run r16
-(runs/r16_trunk_head.rst) the bench gained waveforms of 4 to 15 phases, and
-both levels' whole sign-off ran again on the same layouts: the slice passed
-(SIGNOFF PASS), and the top ended SIGNOFF OPEN: 30 checks passed (DRC 0,
-LVS, antennas, setup, hold, electrical, IR drop among them) and the only
-open item is the mutant check, a `tool:` row in `signoff/pending`, whose
-proof steps the kernel kills for memory inside the whole run, although the
-check passes when run alone (29 of 30). A new alignment of the trunk in
-r16 stopped in the router, and the top keeps r15's layout.
+Both levels are routed to GDS and judged by whole sign-off runs. In run r17
+(runs/r17_release.rst) `make signoff` ran from an empty `build/` in a fresh
+clone at `bc715ea`, with the current flow: it rebuilt both levels to the
+same databases as the layouts below (byte for byte; the GDS files equal
+apart from their write dates), the slice passed its whole sign-off
+(SIGNOFF PASS) and its release run (`signoff run --release`, SIGNOFF PASS:
+release 1.0 of the slice, doc/release.rst), and the top ended SIGNOFF OPEN, with 29 checks passed (DRC 0, LVS, antennas,
+setup, hold, electrical, IR drop among them).
+The only open sign-off item is the top's mutant check, a `tool:` row in
+`signoff/pending`, whose proof steps the kernel kills for memory inside the
+whole run, although the check passes when run alone (29 of 30); so the
+top has no release run yet.
 Flat timing across both levels meets setup and hold in both modes, and the
 clock spread across both levels with the SRAM pins is 0.566 ns against
 0.7 ns; the plan's 0.4 ns for the flops of both levels together is missed
-(0.491 ns). The table gives each target against the latest measured figure,
-with the run that produced it. Both levels' layouts are those of r15: the
-slice's from r14's build (RTL `065da8d`; runs/r14_rebuild.rst says which
-flow commit built each of its stages), the top's from run r15 (RTL
-`065da8d`, flow of `73dcc02` up to routing, final stage of `b629615`). The
-sign-off figures below come from the r16 runs on those layouts, which gave
-the same figures as r15 except where the bench is involved.
+(0.491 ns), and stands as a project row in `signoff/pending`. The table
+gives each target against the latest measured figure, with the run that
+produced it. The slice's layout was first built in r14
+(runs/r14_rebuild.rst), the top's in r15 (runs/r15_top_rebuild.rst), both on
+RTL `065da8d`; r17 rebuilt both from nothing with the flow of `bc715ea`.
+Sign-off figures named r16 were measured on the same layouts and are those
+that r17's runs gave again, except where the table names r17.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r16 |
-| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.043 ns; top +0.090 ns; flat +0.043 ns | signoff slack of each level, r16 (as r15); `scripts/flat_timing.tcl`, r15 |
+| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r17 (as r16) |
+| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.043 ns; top +0.090 ns; flat +0.043 ns | signoff slack of each level, r17 (as r15 and r16); `scripts/flat_timing.tcl`, r15 and r17 |
 | Hold, worst corner | 0 | slice +0.003 ns; top +0.066 ns; flat +0.008 ns (fast) | same runs |
-| Boundary paths between the top and the slices, flat | 0 | setup +1.052 ns in, +2.032 ns out (slow); hold +0.134 ns in, +0.251 ns out (fast); both modes | `scripts/flat_timing.tcl`, r15 |
-| Spread across both levels, SRAM clock pins included | 0.7 ns | 0.566 ns slow, 0.376 ns fast (r14 0.515, r13 0.800, r10 1.062) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r15 |
+| Boundary paths between the top and the slices, flat | 0 | setup +1.052 ns in, +2.032 ns out (slow); hold +0.134 ns in, +0.251 ns out (fast); both modes | `scripts/flat_timing.tcl`, r15 and r17 |
+| Spread across both levels, SRAM clock pins included | 0.7 ns | 0.566 ns slow, 0.376 ns fast (r14 0.515, r13 0.800, r10 1.062) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r15 and r17 |
 | Flops of both levels together (plan) | 0.4 ns | 0.491 ns slow (missed: the slices' earliest flops differ by 0.132 ns, `u_slice0`/`u_slice1` late, and the top's by 0.421 ns; r14 0.440), 0.376 ns fast | same |
 | Flop spread within a level (plan) | 0.4 ns | slice 0.331 ns slow, 0.201 ns fast; top 0.421 ns slow (missed), 0.187 ns fast | same |
 | SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.075 ns slow, 0.044 ns fast | same |
 | Insertion delay to any flop or SRAM clock pin | 5.1 ns | 3.947 ns slow | same |
-| Hold buffers | under 10% of standard-cell area | slice 3.28%, top 0.65%, whole design 2.64%, after the ECOs | `scripts/hold_buffers.py` on the routed databases, r15 |
-| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um, outline unchanged) | signoff goals, r15 and r16 |
-| Utilization (placed cells over free rows) | 52% starting figure | slice 53.8%, top 47.7% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r15 |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.211% (VDD), 0.175% (VSS); sums 0.277% and 0.254% (`scripts/ir_split.py`) | signoff ir, r15 and r16 |
-| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: 0 DRC markers (862 rules), LVS (slice checked by its own run) and routing pass | signoff of each level, r15 and r16 |
-| Antennas | clean | slice pass; top pass (r14: 2 nets); strict deck on the top's merged GDS: no gate over 220, two at 200.5 inside `u_slice0` | signoff antenna, r15 and r16; `scripts/antenna_strict.py`, r15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass | signoff electrical, r15 and r16 |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r15 and r16 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r16); top 29 and 20 run alone (`--only mutants -j 1`, before r14 on the same RTL); inside the whole run 25 and 20, its proof steps killed for memory (r15 and r16 again) | signoff mutants |
-| Lines and branches covered | 90% each | slice 98.9% and 98.1%; top 99.3% and 98.6% | signoff coverage, r16 (also in CI) |
+| Hold buffers | under 10% of standard-cell area | slice 3.28%, top 0.65%, whole design 2.64%, after the ECOs | `scripts/hold_buffers.py` on the routed databases, r15 and r17 |
+| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,954,065 um2; top 9,593,567 um2 (4,444.80 x 2,158.38 um, outline unchanged) | signoff goals, r15 to r17 |
+| Utilization (placed cells over free rows) | 52% starting figure | slice 53.8%, top 47.7% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r15 and r17 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.079%; top 0.211% (VDD), 0.175% (VSS); sums 0.277% and 0.254% (`scripts/ir_split.py`) | signoff ir, r15 to r17 |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass; top: 0 DRC markers (862 rules), LVS (slice checked by its own run) and routing pass | signoff of each level, r15 to r17 |
+| Antennas | clean | slice pass; top pass (r14: 2 nets); strict deck on the top's merged GDS: no gate over 220, two at 200.5 inside `u_slice0` | signoff antenna, r15 to r17; `scripts/antenna_strict.py`, r15 and r17 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass | signoff electrical, r15 to r17 |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r15 to r17 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r17, and in its release run); top 29 and 20 run alone (`--only mutants -j 1`, before r14 on the same RTL and the earlier bench); inside the whole run 25 and 20, its proof steps killed for memory (r15, r16 and r17) | signoff mutants |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%; top 99.3% and 98.6% | signoff coverage, r17 (as r16; also in CI) |
 
 The RTL is frozen at `065da8d` and did not change in runs r15 and r16. The
 slice's outline is unchanged (1,063.68 x 1,837.08 um), and so is the top's
 (4,444.80 x 2,158.38 um).
 
 ## Closed and open
+
+Closed in run r17:
+
+- `make signoff` from an empty `build/` with the current flow: both levels
+  rebuilt to the same databases as r14's slice and r15's top, both levels'
+  whole sign-off with `--record`, and the project's checks
+  (runs/r17_release.rst).
+- Release 1.0 of the slice: `signoff run --release` passed on that build
+  (doc/release.rst).
 
 Closed in run r16:
 
@@ -92,28 +99,28 @@ Closed in run r15:
 Open, each in `signoff/pending` or below:
 
 - The top's mutant check inside the whole run (`tool:` row): its proof
-  steps were killed for memory again at `-j 8` in r15 and r16. The five
+  steps were killed for memory again at `-j 8` in r15, r16 and r17. The five
   survivors of the draw cannot be caught at the ports (three are
   equivalent, two change only a RAM's idle pins or the order of its words),
   so no test can end the row.
-- The four slice clock pins within 0.1 ns: the top's ECO aligns the trunk's
+- The four slice clock pins within 0.1 ns (project row `flat:clock_report`
+  in `signoff/pending`): the top's ECO aligns the trunk's
   two arms from their routed arrivals (0.139 ns apart before it, 0.052 ns
   after it at the slow corner), but the antenna rounds then put a diode on
   the arm's wire, and the slices' earliest flops ended 0.132 ns apart
   (r14 0.109 ns). With it, the flops of both levels spread 0.491 ns (plan
   0.4 ns) and the top's own flops 0.421 ns (plan 0.4 ns); the requirements'
-  0.7 ns with the SRAM pins is met (0.566 ns). A fourth attempt in r16, a
+  0.7 ns with the SRAM pins is met (0.566 ns). A third way, in r16, a
   buffer at the head of the arm (`EPD_TRUNK_AT_HEAD=1`), brought the arms to
   0.051 ns and the top's flops to 0.277 ns part way through the ECO, but a
   later detailed route of that ECO stayed in one worker's start-up, as two
   runs of r15 had (runs/r16_trunk_head.rst); its cause inside the router
   was not found.
-- `make signoff` from an empty `build/`: run r14 did it; in r15 the top was
-  rebuilt from synthesis in the existing build, the slice was not rebuilt.
-- Release 1.0 (`signoff run --release`) was not run: the release bars allow
-  no open item.
+- Release 1.0 of the top: the release bars allow no open item, and the
+  mutant row above stands, so `signoff run --release` was not run at the
+  top (doc/release.rst).
 
-runs/ records each run; runs/r16_trunk_head.rst the latest.
+runs/ records each run; runs/r17_release.rst the latest.
 
 ## Using the repository
 
@@ -133,7 +140,7 @@ with the floorplan checks (the top on the slice's committed views), and
 `signoff run --early` on both placed levels. `make signoff`
 builds both levels to GDS and runs the whole sign-off and the project's
 checks (the slice's sign-off beside the top's flow); from an empty `build/`
-it took about four hours in run r14 and is not part of CI. `make help`
+it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of CI. `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
 doc/verification.rst and doc/checks.rst describe them.
 
