@@ -6,7 +6,7 @@ LEVELS := epd_slice epd_engine
 SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
 TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
-.PHONY: ci model-tests assertions lanes bench coverage mutants mutants-top flow-placed early checks signoff views help
+.PHONY: ci model-tests assertions lanes bench coverage mutants mutants-slice mutants-top flow-placed early checks signoff views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
@@ -15,8 +15,7 @@ help:
 	@echo "lanes         the bench runs of the engine at 5 lanes"
 	@echo "bench         signoff lock, design and bench at both levels"
 	@echo "coverage      signoff line and branch coverage at both levels"
-	@echo "mutants       signoff mutants of the slice"
-	@echo "mutants-top   signoff mutants of the top, outside CI (needs the whole machine)"
+	@echo "mutants       signoff mutants at both levels (mutants-slice, mutants-top)"
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
 	@echo "early         signoff --early on both placed levels"
 	@echo "checks        the project's own checks on the latest databases"
@@ -53,13 +52,15 @@ coverage:
 	  signoff run signoff/$$level.toml --only coverage --out $(SIGNOFF_OUT)/$$level.coverage || exit 1; \
 	done
 
-mutants:
+# Both levels. The top's check took up to 44 GB in each of its two proof
+# steps until the lane's waveform select was narrowed (doc/verification.rst,
+# Mutant check); it now takes about 6 minutes in little memory.
+mutants: mutants-slice mutants-top
+
+mutants-slice:
 	@echo "make: signoff mutants of epd_slice"
 	signoff run signoff/epd_slice.toml --only mutants --out $(SIGNOFF_OUT)/epd_slice.mutants
 
-# The top's mutant check stays out of CI. The tool's two equivalence steps on
-# the flat top need more than the machine's 48 GB together, and the kernel
-# kills one of them at random, so the verdict changes from run to run.
 mutants-top:
 	@echo "make: signoff mutants of epd_engine"
 	signoff run signoff/epd_engine.toml --only mutants --out $(SIGNOFF_OUT)/epd_engine.mutants

@@ -5,8 +5,9 @@ The ``signoff`` command judges each level on its own. The scripts in
 ``scripts/`` measure the targets that it leaves out: timing and clock arrival
 across both levels, the hold-buffer share, utilization, TopMetal2 spacing, the
 split of the IR drop between the levels, antenna ratios across the slice
-boundary in the top's GDS, a four-state reset simulation and a scan shift
-through every chain. Each script prints its progress, ends with
+boundary in the top's GDS, a four-state reset simulation, a scan shift
+through every chain, and the proof that a revised RTL module keeps its
+function. Each script prints its progress, ends with
 ``PASS name`` or ``FAIL name: reason`` and exits non-zero on a failure. A
 missing input, an unreadable line, an empty report, a tool crash or a time-out
 is a failure.
@@ -108,6 +109,24 @@ here.
      - a chain is missing or broken, the pattern does not appear at
        ``scan_out`` after exactly as many cycles as the chain has flops, or
        a slice ``rst_n`` leaves 1 during the shift
+   * - ``rtl_equiv``
+     - ``rtl/pixel_lane.sv`` against the same file at commit ``065da8d``
+       (from git): outputs, registers and wires matched by name
+       (``equiv_make``), then ``equiv_simple`` and ``equiv_induct`` in Yosys
+     - any matched signal is unproven, nothing is matched, the commit or
+       file cannot be read, or the proof does not end within 900 s
+
+RTL equivalence
+---------------
+
+``scripts/rtl_equiv.py`` keeps the function of an RTL module that was
+rewritten after the RTL freeze, so that the bench, coverage and mutant
+figures measured before the rewrite still describe it. ``rtl_equiv`` runs it
+on the pixel lane, whose waveform lookup was narrowed in run r18
+(doc/verification.rst, Proof memory at the top). It needs the repository's
+history back to ``065da8d``. Run with ``--revised`` on a copy of the lane
+whose entry select starts two bits late (``wave_table[32*entry + 2 +: 32]``),
+it failed with 120 of 175 signals unproven.
 
 Flat timing
 -----------

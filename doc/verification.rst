@@ -518,6 +518,40 @@ beside each other and the other checks and are killed for memory, so the
 whole run's row stays open (``signoff/pending``). The whole run of r16, on
 the bench with the long waveforms, saw the same (25 of 30, 20 of 20).
 
+Proof memory at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In run r18 the top's release run (``--release -j 1``, on r17's build) was
+started with nothing else on the machine, and the kernel killed the proof
+step again, at 43.7 GB, with the command's own process holding about 5 GB
+beside it. The step's script (``mutants/proofs/proof.log.cmd``) maps the
+whole flat RTL to gates (``memory_map``, ``techmap``) with no optimisation
+between. Its input held 2,400 ``$shiftx`` cells from ``pixel_lane.sv``
+(60 in each of the 40 lanes), each a 512-bit shifter with a 6- to 11-bit
+shift: the lookup ``wave_table[32*entry + 2*(4*gray + to) +: 2]`` shifts
+the whole 512-bit table by an index whose constant part selects the entry.
+Those cells account for about 12.3 million of the 12.4 million shifter and
+multiplexer bits that the step maps (a count made with a script on
+``proof.json``, not kept). Synthesis in the flow narrows such shifts first
+(Yosys ``peepopt``), so the netlist did not show it.
+
+The lane now takes each entry's 32 bits out by a constant select first and
+selects by ``gray`` within them (``rtl/pixel_lane.sv``). The project's
+check ``rtl_equiv`` proves the lane equal to its RTL at ``065da8d``
+(175 signals matched by name, all proven). On the new RTL the top's check
+ran alone at ``-j 4`` (run r18, 377 s) and its proof step ended in under
+two minutes in little memory: 29 of 30 and 20 of 20 caught. It proved 23
+equivalent, set 12 and 21 aside as before, and left 11 a survivor; 25 of
+the old draw, the lookup's index bit, is gone with the wide shifter and the
+draw took another mutant there, which the bench caught. The check now runs
+in CI at both levels (``make mutants``).
+
+The change alters the synthesized slice: 19,223 cells and 269,429 um2
+before buffers, against 19,742 and 273,439 um2 from RTL ``065da8d``, and
+the outline that the flow derives from that area is 5.28 um narrower. The
+layouts of runs r14 to r17 were built from RTL ``065da8d`` and are not
+rebuilt from this RTL until run r18's build ends (runs/r18_lane_select.rst).
+
 Decisions
 ---------
 

@@ -25,6 +25,7 @@ module pixel_lane (
   logic [3:0]  phase;
   logic        armed;
   logic [3:0]  drive_phase;
+  logic [31:0] entry_row [15];
   logic [1:0]  gray_column [15][4];
   logic [1:0]  entry_code [15];
   logic [1:0]  phase_code [16];
@@ -43,10 +44,13 @@ module pixel_lane (
 
   // Select each entry's code by gray first, because gray comes straight from a
   // register and target only after the bank select. Entry 15 is never driven.
+  // Each entry's 32 bits are taken out by a constant select first, so that the
+  // select by gray spans those 32 bits and not the whole table.
   always_comb begin
     for (int entry = 0; entry < 15; entry++) begin
+      entry_row[entry] = wave_table[32*entry +: 32];
       for (int to = 0; to < 4; to++)
-        gray_column[entry][to] = wave_table[32*entry + 2*(4*gray + to) +: 2];
+        gray_column[entry][to] = entry_row[entry][2*(4*gray + to) +: 2];
       entry_code[entry] = gray_column[entry][target];
     end
   end

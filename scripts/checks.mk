@@ -42,7 +42,7 @@ guard = mkdir -p $(CHECKS_OUT); \
   fi; \
   exit $$status
 
-CHECKS := flat_timing clock_report hold_buffers exceptions utilization tm2_spacing antenna_strict ir_split xcheck_reset scan_shift
+CHECKS := flat_timing clock_report hold_buffers exceptions utilization tm2_spacing antenna_strict ir_split xcheck_reset scan_shift rtl_equiv
 .PHONY: checks $(CHECKS)
 
 checks:
@@ -84,3 +84,7 @@ scan_shift:
 # Timing exceptions of the routed top and the endpoints under each
 exceptions:
 	@$(call guard,cd $(CHECKS_ROOT) && EXCEPTIONS_ODB=$(TOP_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/exceptions.tcl)
+
+# The lane's RTL against the frozen RTL of 065da8d, from git (doc/checks.rst)
+rtl_equiv:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/rtl_equiv.py --file rtl/pixel_lane.sv --module pixel_lane --commit 065da8d)
