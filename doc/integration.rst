@@ -471,7 +471,8 @@ The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
 levels and the project scripts pass. In run r17, from an empty build, the
 slice passed its whole sign-off and its release run (SIGNOFF PASS), and the
 top's whole run ended SIGNOFF OPEN, with 29 checks passed and the mutant
-check open under its ``tool:`` row, as in r15 and r16. Flat timing across both levels meets setup
+check open under its ``tool:`` row then, as in r15 and r16 (that row was
+removed in r18 with the change to the pixel lane below). Flat timing across both levels meets setup
 and hold in both modes (+0.043 ns, +0.008 ns). The items below stand in
 ``signoff/pending`` with their figures, or are measured by the project's
 clock report on both levels together.
@@ -483,11 +484,13 @@ clock report on both levels together.
      - Item
      - Figure (runs r15 and r17)
    * - ``epd_engine``
-     - Mutants
-     - The check passes run alone (29 of 30, 20 of 20, before r14 on the
-       same RTL and the earlier bench; a run alone in r17 was killed
-       beside the top's DRC and gives no figure); inside the whole run its proof steps are
-       killed for memory (``tool:`` row), again in r16 and r17
+     - Mutants, and the layouts on the current RTL
+     - On RTL ``065da8d`` the check's proof step was killed for memory in
+       every whole run (25 of 30 there). From ``9d6be81`` the pixel lane's
+       lookup selects within each waveform entry, and the check passes in a
+       few minutes (29 of 30, 20 of 20; runs/r18_lane_select.rst). Both
+       levels are rebuilt on that RTL in run r18; the figures of this page
+       are those of r15 and r17 until its sign-off ends
    * - Both
      - The four slice clock pins within 0.1 ns, the flops of both levels
        together and the top's flops within the plan's 0.4 ns (project row

@@ -35,11 +35,14 @@ and commit.
        Its whole sign-off inside ``make signoff`` also passed (29 passed,
        recorded). Setup +0.043 ns, hold +0.003 ns, DRC 0, LVS clean.
    * - ``epd_engine``
-     - Not released: its whole sign-off in the same build gave **SIGNOFF OPEN** (29 passed, mutants open); ``--release`` was not run
-     - The mutant check's proof steps were killed for memory inside the whole
-       run (25 of 30 caught, ``tool:`` row); the release bars allow no open
-       row. Lock not applicable, as for the slice. Every other check passed:
-       setup +0.090 ns, hold +0.066 ns, DRC 0, LVS clean, IR drop 0.211%.
+     - Not released: its whole sign-off in the same build gave **SIGNOFF OPEN** (29 passed, mutants open); ``--release -j 1`` on that build (run r18) was stopped
+     - The mutant check's proof step was killed for memory inside the whole
+       run (25 of 30 caught, ``tool:`` row then); the release bars allow no
+       open row. Every other check passed: setup +0.090 ns, hold +0.066 ns,
+       DRC 0, LVS clean, IR drop 0.211%. The release run of r18, with the
+       locked limits compared, passed its first 15 checks and was stopped
+       after its proof step was killed again at 43.7 GB
+       (runs/r18_lane_select.rst).
 
 Items still open
 ----------------
@@ -50,15 +53,15 @@ Items still open
 
    * - Item
      - Reason
-   * - The top's mutant check inside a whole run (``signoff/pending``,
-       ``tool:`` row)
-     - The check's proof and spread steps are Yosys processes of about
-       42 GB each; at ``-j 8`` they run beside each other and the other
-       checks on the machine's 48 GB and are killed, which leaves 25 of 30
-       caught against 26. Run alone at ``-j 1`` the check passes (29 of 30,
-       20 of 20). A whole run at ``-j 1`` would take about 4 to 5 hours and
-       has not been made. The release bars allow no open row, so the top's
-       release run waits for it.
+   * - The top's release
+     - On RTL ``065da8d`` the mutant check's proof step needs 42 to 44 GB,
+       and the kernel killed it in every whole run. Its cause was the pixel
+       lane's waveform lookup (doc/verification.rst, Proof memory at the
+       top); from commit ``9d6be81`` the lookup selects within each entry,
+       the check passes in a few minutes (29 of 30, 20 of 20), and the
+       ``tool:`` row is gone. The change alters the synthesized slice, so
+       both levels are rebuilt on it (run r18) before the top's release
+       run.
    * - The plan's 0.4 ns for the flops of both levels together
        (``signoff/pending``, project row ``flat:clock_report``)
      - 0.491 ns at the slow corner (runs r15 and r17, same layout), with the

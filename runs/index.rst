@@ -391,6 +391,16 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 0
      - 542,262
+   * - :doc:`r18_lane_select`
+     - epd_engine
+     - r17's clone and build (``bc715ea``, RTL ``065da8d``); then RTL ``9d6be81``
+     - release run at ``-j 1`` stopped after 15 checks passed (mutant proof killed at 43.7 GB); on the new RTL ``--only mutants``: PASS, 29 of 30, 20 of 20, 377 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -414,3 +424,4 @@ and holds the main figures of the last recorded run of each level.
    r15_top_rebuild
    r16_trunk_head
    r17_release
+   r18_lane_select

@@ -22,10 +22,16 @@ apart from their write dates), the slice passed its whole sign-off
 (SIGNOFF PASS) and its release run (`signoff run --release`, SIGNOFF PASS:
 release 1.0 of the slice, doc/release.rst), and the top ended SIGNOFF OPEN, with 29 checks passed (DRC 0, LVS, antennas,
 setup, hold, electrical, IR drop among them).
-The only open sign-off item is the top's mutant check, a `tool:` row in
-`signoff/pending`, whose proof steps the kernel kills for memory inside the
-whole run, although the check passes when run alone (29 of 30); so the
-top has no release run yet.
+The one sign-off item left open there, the top's mutant check, whose proof
+step the kernel killed for memory inside every whole run, was traced in run
+r18 (runs/r18_lane_select.rst) to the pixel lane's waveform lookup: 2,400
+shifts of the whole 512-bit table in the RTL, which the check maps to gates
+without narrowing them (43.7 GB). The lookup now selects within each entry's
+32 bits, proven equal to the RTL of `065da8d` by the project's check
+`rtl_equiv`, and the top's mutant check passes in 4 to 6 minutes in little
+memory (29 of 30, 20 of 20), in CI too. Both levels are rebuilt on that RTL
+in run r18; until its sign-off ends, the figures below are those of the
+layouts of r14 to r17, built from RTL `065da8d`.
 Flat timing across both levels meets setup and hold in both modes, and the
 clock spread across both levels with the SRAM pins is 0.566 ns against
 0.7 ns; the plan's 0.4 ns for the flops of both levels together is missed
@@ -56,12 +62,14 @@ that r17's runs gave again, except where the table names r17.
 | Antennas | clean | slice pass; top pass (r14: 2 nets); strict deck on the top's merged GDS: no gate over 220, two at 200.5 inside `u_slice0` | signoff antenna, r15 to r17; `scripts/antenna_strict.py`, r15 and r17 |
 | Slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass | signoff electrical, r15 to r17 |
 | Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,718, top 20,872 | signoff size, r15 to r17 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r17, and in its release run); top 29 and 20 run alone (`--only mutants -j 1`, before r14 on the same RTL and the earlier bench); inside the whole run 25 and 20, its proof steps killed for memory (r15, r16 and r17) | signoff mutants |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r17, and in its release run); top 29 and 20 on the RTL of `9d6be81` (r18, `--only mutants`, 377 s; in CI 239 s); on RTL `065da8d` inside the whole run 25 and 20, its proof step killed for memory (r15 to r17, and r18's release attempt) | signoff mutants |
 | Lines and branches covered | 90% each | slice 98.9% and 98.1%; top 99.3% and 98.6% | signoff coverage, r17 (as r16; also in CI) |
 
-The RTL is frozen at `065da8d` and did not change in runs r15 and r16. The
-slice's outline is unchanged (1,063.68 x 1,837.08 um), and so is the top's
-(4,444.80 x 2,158.38 um).
+The RTL was frozen at `065da8d` from run r13 to r17. Run r18 changed only the
+pixel lane's waveform lookup (`9d6be81`), which `rtl_equiv` proves equal in
+function. The slice's outline follows from its synthesized area: 1,063.68 x
+1,837.08 um through r17, 1,058.40 x 1,837.08 um from r18's synthesis; the
+top's was 4,444.80 x 2,158.38 um through r17.
 
 ## Closed and open
 
@@ -98,11 +106,9 @@ Closed in run r15:
 
 Open, each in `signoff/pending` or below:
 
-- The top's mutant check inside the whole run (`tool:` row): its proof
-  steps were killed for memory again at `-j 8` in r15, r16 and r17. The five
-  survivors of the draw cannot be caught at the ports (three are
-  equivalent, two change only a RAM's idle pins or the order of its words),
-  so no test can end the row.
+- Both levels rebuilt on the RTL of `9d6be81` (run r18,
+  runs/r18_lane_select.rst): the whole sign-off of each level on the new
+  layouts, the project's checks, and the views committed from them.
 - The four slice clock pins within 0.1 ns (project row `flat:clock_report`
   in `signoff/pending`): the top's ECO aligns the trunk's
   two arms from their routed arrivals (0.139 ns apart before it, 0.052 ns
@@ -116,9 +122,9 @@ Open, each in `signoff/pending` or below:
   later detailed route of that ECO stayed in one worker's start-up, as two
   runs of r15 had (runs/r16_trunk_head.rst); its cause inside the router
   was not found.
-- Release 1.0 of the top: the release bars allow no open item, and the
-  mutant row above stands, so `signoff run --release` was not run at the
-  top (doc/release.rst).
+- Release 1.0 of the top: its release run on r17's build was stopped in
+  r18 once the mutant proof was killed again (doc/release.rst); it waits for
+  the top rebuilt on the new RTL.
 
 runs/ records each run; runs/r17_release.rst the latest.
 
@@ -134,8 +140,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, the bench with the RTL's assertions on, the bench
-at 5 lanes, `signoff run --only lock,design,bench` and `--only coverage` at
-both levels, `--only mutants` at the slice, both levels through placement
+at 5 lanes, `signoff run --only lock,design,bench`, `--only coverage` and
+`--only mutants` at both levels, both levels through placement
 with the floorplan checks (the top on the slice's committed views), and
 `signoff run --early` on both placed levels. `make signoff`
 builds both levels to GDS and runs the whole sign-off and the project's
@@ -144,15 +150,11 @@ it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of C
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
 doc/verification.rst and doc/checks.rst describe them.
 
-The top's mutant check (`make mutants-top`) runs outside CI. Run alone
-(`signoff run signoff/epd_engine.toml --only mutants -j 1`, 2,557 s, with
-nothing else heavy on the machine) it passes: 29 of 30 and 20 of 20, its
-proof having found two mutants equivalent and set two aside
-(doc/verification.rst). Its proof and spread steps are Yosys processes of
-about 42 GB each. In the whole top sign-off at `-j 8` they run beside each
-other and the other checks on the machine's 48 GB and the kernel kills them,
-so the whole run keeps `mutants` open as a `tool:` row in `signoff/pending`;
-a whole run at `-j 1` would take about 4.8 hours of check time.
+`make mutants` runs the mutant check at both levels, the top's included
+(`make mutants-top` alone). Until run r18 the top's proof and spread steps
+were Yosys processes of 42 to 44 GB, and the kernel killed them inside
+every whole run; the cause and its fix are in doc/verification.rst (Proof
+memory at the top).
 
 The lane count is a parameter of `epd_slice` (`LANES`, 5 or 10). It stays at
 10, because 5 lanes doubles the pass time past the 3,100-cycle goal (6,003
