@@ -6,7 +6,7 @@ LEVELS := epd_slice epd_engine
 SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
 TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
-.PHONY: ci model-tests assertions lanes bench coverage mutants mutants-slice mutants-top flow-placed early checks signoff views help
+.PHONY: ci model-tests assertions lanes bench coverage mutants mutants-slice mutants-top flow-placed early checks signoff release views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
@@ -21,6 +21,7 @@ help:
 	@echo "checks        the project's own checks on the latest databases"
 	@echo "views         both levels to GDS, with the hand-off views of each"
 	@echo "signoff       both levels to GDS, then signoff at each level and the project's checks"
+	@echo "release       as signoff, with release runs (--release --record) at both levels, then views"
 
 ci: model-tests assertions lanes bench coverage mutants flow-placed early
 
@@ -96,13 +97,22 @@ views:
 # is built on its views, and the top's once both are done.
 # The slice runs on 2 cores: at 8 its rtl check's Yosys step was killed for
 # memory beside the run's other steps (run r13).
+# SIGNOFF_FLAGS="--release --record" makes both whole runs release runs
+# (make release).
+SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) -C flow slice-views slice-views-commit
 	mkdir -p build/signoff
-	{ signoff run signoff/epd_slice.toml -j 2 --record --out build/signoff/epd_slice \
+	{ signoff run signoff/epd_slice.toml -j 2 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice \
 	    > build/signoff/epd_slice.log 2>&1; echo $$? > build/signoff/epd_slice.status; } & \
 	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; wait; \
 	tail -n 3 build/signoff/epd_slice.log; exit $$status
 	python3 scripts/manifest.py --run $(RUN)
-	-signoff run signoff/epd_engine.toml -j 8 --record --out build/signoff/epd_engine
+	-signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine
 	$(MAKE) -f scripts/checks.mk checks
+
+# A release from a clean checkout with an empty build/: the build and views
+# of make signoff, with release runs in place of its whole runs
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" RUN=$(RUN)
+	$(MAKE) views RUN=$(RUN)
