@@ -613,11 +613,11 @@ Utilization is placed standard-cell area (without fill, decap or taps) over
 the core area less the macros with their halos and less the routing channels.
 ``flow/epd_slice/outline.tcl`` makes this derivation from every synthesis.
 
-#. The synthesized netlist has 19,756 cells of 273,557 um2, without the 1,597
-   ABC buffers that the floorplan removes. Its 2,504 flops become
-   ``sg13g2_sdfrbp_1``, which adds 40,889 um2, so the design area is
-   314,446 um2.
-#. At 40% this needs 314,446 / 0.40 = 786,116 um2 of free area.
+#. The synthesized netlist of run r18 (RTL ``9d6be81``) has 19,223 cells of
+   269,429 um2, without the 1,582 ABC buffers that the floorplan removes.
+   Its 2,504 flops become ``sg13g2_sdfrbp_1``, which adds 40,889 um2, so the
+   design area is 310,319 um2.
+#. At 40% this needs 310,319 / 0.40 = 775,797 um2 of free area.
 #. The four 784.48 x 336.46 um macros stand in one column. With the pin-side
    halos, the east halo and the two gaps, the column keeps out
    (784.48 + 10) x (4 x (336.46 + 10) + 2 x 5) = 794.48 x 1,395.84 um, or
@@ -625,11 +625,16 @@ the core area less the macros with their halos and less the routing channels.
 #. The core height is the column plus the south, central and north channels
    (60, 240 and 150 um), with each macro edge snapped to a row. That gives
    1,814.40 um, or 480 rows.
-#. The core width is (786,116 + 1,108,967) / 1,814.40 = 1,044.47 um, or
-   1,044.48 um on the site grid. The east column beside the macros is
-   1,044.48 - 794.48 = 250.00 um wide.
-#. With the margins the slice outline is 1,063.68 x 1,837.08 um. Its free
-   area is 786,138 um2, so the planned utilization is 40.0%.
+#. The core width is (775,797 + 1,108,967) / 1,814.40 = 1,038.78 um, or
+   1,039.20 um on the site grid. The east column beside the macros is
+   1,039.20 - 794.48 = 244.72 um wide.
+#. With the margins the slice outline is 1,058.40 x 1,837.08 um. Its free
+   area is 776,558 um2, so the planned utilization is 40.0%.
+
+Through run r17 (RTL ``065da8d``) the netlist had 19,742 cells of
+273,439 um2 and the outline was 1,063.68 x 1,837.08 um: the pixel lane's
+waveform lookup then shifted the whole 512-bit table (doc/verification.rst,
+Proof memory at the top), and synthesis left about 520 more cells.
 
 The 52% starting figure of the requirements is not kept at the slice, because
 its rows were too full to route at 49% already. On that outline (north channel

@@ -83,13 +83,21 @@ proc epd_buffer {name master net_in net_out x y} {
   return $inst
 }
 
-# Put a new cell in the fence that holds its place, if any
+# Put a new cell in the fence that holds its place, if any,
+# and move it wholly inside that fence. A buffer left across the fence's edge
+# made the legalizer fail on another cell of the same fence in run r18
+# (DPL-0017 on u_rect_unit/mask[399], with the fence 51% full).
 proc epd_join_region {inst} {
   lassign [epd_center $inst] x y
   foreach region [[ord::get_db_block] getRegions] {
     foreach box [$region getBoundaries] {
       if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
         [lindex [$region getGroups] 0] addInst $inst
+        set master [$inst getMaster]
+        lassign [$inst getLocation] left bottom
+        set left [expr {max([$box xMin], min($left, [$box xMax] - [$master getWidth]))}]
+        set bottom [expr {max([$box yMin], min($bottom, [$box yMax] - [$master getHeight]))}]
+        $inst setLocation $left $bottom
         return
       }
     }
