@@ -122,3 +122,47 @@ the locked limits beside it:
 started at 11:15:49.
 
 The sections below are written as its stages end.
+
+Slice
+~~~~~
+
+The slice ran from synthesis to its views without a stop: detailed route
+43:42 (r17: 1:13:57), 0 violations; routed ECO 12:09 to about 12:26; views,
+and its whole sign-off (``-j 2 --record``) from 12:28 beside the top's flow.
+
+Top: the scan stage stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow placed the four slices at a pitch of 1,108.32 um (the new
+slice width and the 49.92 um gap), on a die of 4,423.68 x 2,158.38 um
+(r17: 4,444.80 x 2,158.38 um), and stopped at 12:41 in its scan stage:
+
+.. code-block:: text
+
+   [ERROR DPL-0017] cannot place instance u_rect_unit/mask\[399\]$_DFFE_PN0P_.
+   Error: scan_chains.tcl, 301 DPL-0017
+
+The flop belongs to the fence ``slice3_edge`` (1,058.40 x 43.98 um over
+slice 3), whose cells fill 51.0% of it (r17: 50.9%). On a copy of the
+stage's input (``3_6_place_repair_timing.odb``) the legalizer placed every
+cell when nothing else was changed. Run again with a listing added before
+the legalizer, the stage's new buffers showed the cause: nine of them
+(``scan_en_buffer_*`` and ``scan_mode_buffer_0_1``) had their centre inside
+a fence, so they joined its group, and their box across the fence's edge
+(``scan_en_buffer_1_38`` at x 3,344.23 um against the fence's edge at
+3,345.12 um, ``scan_mode_buffer_0_1`` 0.36 um below its fence). With a
+larger displacement limit the legalizer placed ``mask[399]`` 25.9 um from
+its place; with the buffers moved wholly inside their fences it placed
+every cell at the stage's own limit. Commit ``c4a57fd`` makes that move in
+``epd_join_region`` (``flow/epd_engine/scan_chains.tcl``). The top's flow
+was started again from its scan stage at 12:47 in the same clone (the clone
+brought to ``c4a57fd``; the slice's stages and the top's stages before scan
+kept their stamps):
+
+.. code-block:: text
+
+   make -C flow top-final top-views top-views-commit NUM_CORES=8 TOP_CORES=8
+
+``make signoff`` itself ended once the slice's sign-off ended, since its top
+step had failed; the top's sign-off and the project's checks were then
+started by hand with the commands that ``make signoff`` runs.

@@ -14,15 +14,15 @@ epd_engine,synth_cells,22757
 epd_engine,timed_endpoints,23962
 epd_engine,wire_length_um,2.53261e+06
 epd_slice,bench_pass_cycles,3004
-epd_slice,cell_area_um2,420634
-epd_slice,core_area_um2,1.8951e+06
-epd_slice,die_area_um2,1.95407e+06
+epd_slice,cell_area_um2,412344
+epd_slice,core_area_um2,1.88552e+06
+epd_slice,die_area_um2,1.94437e+06
 epd_slice,excepted_endpoints,0
 epd_slice,exceptions,3
-epd_slice,hold_slack_ns,0.003216
+epd_slice,hold_slack_ns,0.028118
 epd_slice,period_ns,10
-epd_slice,power_mw,21.7616
-epd_slice,setup_slack_ns,0.043253
-epd_slice,synth_cells,21340
+epd_slice,power_mw,22.4338
+epd_slice,setup_slack_ns,0.13961
+epd_slice,synth_cells,20805
 epd_slice,timed_endpoints,13399
-epd_slice,wire_length_um,2.21201e+06
+epd_slice,wire_length_um,2.18375e+06
