@@ -1,6 +1,4 @@
-# Global-route report of the top, after the antenna repair with a margin
-
-source [file join [file dirname [info script]] grt_antennas.tcl]
+# Global-route report of the top
 
 set report_file $::env(REPORTS_DIR)/5_grt_report.rpt
 set report [open $report_file w]
