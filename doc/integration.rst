@@ -8,13 +8,18 @@ TopMetal1, and TopMetal2 carries only the supply straps. The sizes are derived
 in :doc:`specification`, and the ports and registers are specified in
 :doc:`interface`.
 
-The block is not signed off; the slice is released (release 1.0,
-:doc:`release`). Its open items are listed at the end of this page, and
-every figure below names the run that produced it. The layouts are the
-slice's of r14 (runs/r14_rebuild.rst) and the top's of r15
-(runs/r15_top_rebuild.rst); run r17 (runs/r17_release.rst) rebuilt both
-from an empty build to the same databases and signed them off again, so
-figures of r15 stand for the layouts that r17 built.
+The block is not signed off; the slice has passed its release runs
+(:doc:`release`). Its open items are listed at the end of this page, and
+every figure below names the run that produced it. The layouts described
+are the slice's of r14 (runs/r14_rebuild.rst) and the top's of r15
+(runs/r15_top_rebuild.rst), on RTL ``065da8d``; run r17
+(runs/r17_release.rst) rebuilt both from an empty build to the same
+databases and signed them off again, so figures of r15 stand for the
+layouts that r17 built. In run r18 (runs/r18_lane_select.rst) the RTL
+changed in the pixel lane only (``9d6be81``), and the slice rebuilt on it is
+1,058.40 x 1,837.08 um; its views are the ones committed under ``views/``,
+while the top has no layout on that RTL yet, so the top's figures and
+outline here are still r15's.
 
 Pins
 ----
@@ -488,9 +493,13 @@ clock report on both levels together.
      - On RTL ``065da8d`` the check's proof step was killed for memory in
        every whole run (25 of 30 there). From ``9d6be81`` the pixel lane's
        lookup selects within each waveform entry, and the check passes in a
-       few minutes (29 of 30, 20 of 20; runs/r18_lane_select.rst). Both
-       levels are rebuilt on that RTL in run r18; the figures of this page
-       are those of r15 and r17 until its sign-off ends
+       few minutes (29 of 30, 20 of 20; runs/r18_lane_select.rst). In run
+       r18 the slice, rebuilt on that RTL, passed its whole sign-off and
+       release run; the top's detailed route stalled in the router's
+       "guides tiles" pass after an antenna repair, so the top has no
+       layout on that RTL. Its figures on this page are those of r15 and
+       r17; the slice's views of r18 (1,058.40 x 1,837.08 um) are the ones
+       committed
    * - Both
      - The four slice clock pins within 0.1 ns, the flops of both levels
        together and the top's flops within the plan's 0.4 ns (project row

@@ -44,6 +44,38 @@ and commit.
        after its proof step was killed again at 43.7 GB
        (runs/r18_lane_select.rst).
 
+Release candidate on RTL ``9d6be81`` (run r18)
+-----------------------------------------------
+
+The pixel lane's waveform lookup was changed in ``9d6be81`` so that the
+top's mutant check fits in memory (doc/verification.rst, Proof memory at
+the top), which changes both levels' layouts. In run r18
+(runs/r18_lane_select.rst), in a fresh clone with an empty ``build/`` and the
+locked limits beside it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Verdict
+     - Notes
+   * - ``epd_slice``
+     - ``--release`` gave **SIGNOFF PASS** (31 passed), at ``c3e940f``
+     - Built by ``make signoff`` at ``9d6be81``; the later commits up to
+       ``c3e940f`` change no input of the slice's stages, and its views
+       from this build are committed in ``c3e940f``. Its whole sign-off in
+       the same build also passed (30 passed, recorded). Setup +0.140 ns,
+       hold +0.028 ns, DRC 0, LVS clean.
+   * - ``epd_engine``
+     - No layout on this RTL
+     - Its flow stopped in the scan stage (mended in ``c4a57fd``) and then
+       in detailed routing, in the router's "guides tiles" pass after the
+       antenna repair. No sign-off or release run.
+
+Release 1.0 of both levels is therefore not made: the slice has passed its
+release run on each RTL, the top on neither.
+
 Items still open
 ----------------
 
@@ -59,9 +91,8 @@ Items still open
        lane's waveform lookup (doc/verification.rst, Proof memory at the
        top); from commit ``9d6be81`` the lookup selects within each entry,
        the check passes in a few minutes (29 of 30, 20 of 20), and the
-       ``tool:`` row is gone. The change alters the synthesized slice, so
-       both levels are rebuilt on it (run r18) before the top's release
-       run.
+       ``tool:`` row is gone. On that RTL the top's detailed route stalled
+       in run r18 (above), so the top has no layout to release yet.
    * - The plan's 0.4 ns for the flops of both levels together
        (``signoff/pending``, project row ``flat:clock_report``)
      - 0.491 ns at the slow corner (runs r15 and r17, same layout), with the

@@ -549,8 +549,12 @@ in CI at both levels (``make mutants``).
 The change alters the synthesized slice: 19,223 cells and 269,429 um2
 before buffers, against 19,742 and 273,439 um2 from RTL ``065da8d``, and
 the outline that the flow derives from that area is 5.28 um narrower. The
-layouts of runs r14 to r17 were built from RTL ``065da8d`` and are not
-rebuilt from this RTL until run r18's build ends (runs/r18_lane_select.rst).
+layouts of runs r14 to r17 were built from RTL ``065da8d``. In run r18
+(runs/r18_lane_select.rst) the slice was rebuilt on the new RTL and passed
+its whole sign-off and release run, its own mutant check included (29 of 30,
+20 of 20); the top's build stopped in detailed routing, so the top's mutant
+check has run on the new RTL only alone and in CI, not yet inside a whole
+sign-off run.
 
 Decisions
 ---------

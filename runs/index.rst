@@ -401,6 +401,26 @@ and holds the main figures of the last recorded run of each level.
      - 
      - 
      - 
+   * - :doc:`r18_lane_select`
+     - epd_slice
+     - clean clone at ``9d6be81``, empty build (release run at ``c3e940f``)
+     - ``make signoff`` from nothing: whole sign-off (PASS, 30 passed) and release run (PASS, 31 passed), locked limits compared
+     - +0.140
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 412,344
+   * - :doc:`r18_lane_select`
+     - epd_engine
+     - same clone, flow of ``c4a57fd`` from its scan stage
+     - global route (0 overflow); detailed route stalled after the antenna repair (61 violations left in its "guides tiles" pass); stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
 
 .. toctree::
    :hidden:

@@ -127,8 +127,71 @@ Slice
 ~~~~~
 
 The slice ran from synthesis to its views without a stop: detailed route
-43:42 (r17: 1:13:57), 0 violations; routed ECO 12:09 to about 12:26; views,
-and its whole sign-off (``-j 2 --record``) from 12:28 beside the top's flow.
+43:42 (r17: 1:13:57), 0 violations; routed ECO 12:09 to 12:26; views, and
+its whole sign-off (``-j 2 --record``) from 12:28 to 13:09 beside the top's
+flow, with the locked limits compared:
+
+.. code-block:: text
+
+   figures: bench_pass_cycles=3004 synth_cells=20805 die_area_um2=1.9444e+06
+   core_area_um2=1.8855e+06 cell_area_um2=4.1234e+05 wire_length_um=2.1838e+06
+   power_mw=22.434 period_ns=10 setup_slack_ns=0.13961 hold_slack_ns=0.028118
+   timed_endpoints=13399 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS epd_slice: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - r18 (RTL ``9d6be81``)
+     - r17 (RTL ``065da8d``)
+   * - Setup, slow corner
+     - +0.140 ns
+     - +0.043 ns
+   * - Hold, worst corner
+     - +0.028 ns
+     - +0.003 ns
+   * - Cells (signoff size, buffers and ties aside)
+     - 19,199
+     - 19,718
+   * - Standard-cell area (signoff)
+     - 412,344 um2
+     - 420,634 um2
+   * - Die area
+     - 1,944,365 um2
+     - 1,954,065 um2
+   * - IR drop (VSS, VDD)
+     - 0.104%, 0.085%
+     - 0.079%, 0.066%
+   * - Power (typical, workload)
+     - 22.43 mW
+     - 21.76 mW
+   * - Mutants (all, control)
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Coverage (lines, branches)
+     - 98.9%, 98.1%
+     - 98.9%, 98.1%
+   * - Hold buffers (``scripts/hold_buffers.py``)
+     - 2.20% (556 cells)
+     - 3.28%
+   * - Utilization (``scripts/utilization.py``)
+     - 53.4%
+     - 53.8%
+
+The two scripts ran on the r18 slice with r17's top database for the top's
+half (their top figures are r17's). The slice's views (LEF, Liberty at three
+corners) were committed from this build in ``c3e940f``, together with
+``runs/signoff.csv``. The clone was then brought to ``c3e940f``, whose tree
+equals what the build had written, and the slice's release run
+(``signoff run signoff/epd_slice.toml --release -j 2 --out
+build/signoff/epd_slice.release``) ran from 13:14 to 13:45 beside the top's
+flow:
+
+.. code-block:: text
+
+   SIGNOFF PASS epd_slice: 31 passed; not applicable: frozen, levels, faults
 
 Top: the scan stage stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,6 +226,91 @@ kept their stamps):
 
    make -C flow top-final top-views top-views-commit NUM_CORES=8 TOP_CORES=8
 
-``make signoff`` itself ended once the slice's sign-off ended, since its top
-step had failed; the top's sign-off and the project's checks were then
-started by hand with the commands that ``make signoff`` runs.
+``make signoff`` itself ended at 13:09, once the slice's sign-off ended,
+since its top step had failed (exit 2).
+
+Top: detailed routing stalled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the scan stage the top ran through its clock trees (1:55) and global
+route (3:16; the flow's antenna repair there: 59, 14, 1, 0 violations, 69
+jumpers and 28 diodes). Its detailed route reached 0 violations; the
+antenna check after it found 3 nets over the ratio, the repair put 6 diodes
+in, and the detailed route that followed went from 491 to 78 to 61
+violations in three iterations and then started its "3rd guides tiles
+iteration" at 13:17:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+       Completing 30% with 61 violations.
+       elapsed time = 00:00:06, memory = 6998.44 (MB).
+
+The log had no further line at 13:45, while the router kept about four
+cores busy at 8.3 GB; it was stopped then. This is the pass in which the
+top's routed ECO stalled in r15 (twice) and r16 (twice, once for 57
+minutes). r17's route of the same flow on the wider slices needed two
+rounds of repair after detailed routing (21 nets, then 2) and met no such
+pass. The router's source is not on the machine, so what the pass does
+was not read.
+
+The first fix tried was an antenna repair with a 20% ratio margin at the end
+of global routing (``flow/epd_engine/grt_antennas.tcl``, commit
+``1e3f71a``), meant to put the diodes in before detailed routing. On this
+database it found no net over 80% of the ratio and inserted nothing, so it
+cannot keep the three nets from breaking the ratio after detailed routing:
+those nets change more than 20% between the global and the detailed routes.
+
+The top's flow was run again from global route with that commit (13:46).
+Global route and the first detailed route came out as before (the same
+violation counts in every iteration), and the route after the repair
+reached the same "3rd guides tiles iteration" with 61 violations at 14:16;
+it was stopped at 14:17.
+
+To see which nets break the ratio after detailed routing, a copy of the
+top's work folder ran the same detailed route with the repair after it
+turned off and ``check_antennas -verbose`` in its place (19 min 25 s, the
+same counts in every iteration). Sixteen nets broke the cumulative-area
+ratio of 200 on Metal3, Metal4 or Metal5, up to 440.4
+(``u_rect_unit/net2463`` into ``u_rect_unit/_17967_/B2``); eleven of them
+are ``u_rect_unit`` nets or ``mask`` bits, the rest nets of the strip
+(``net3537``, ``net3965``, ``scan_chain9_in`` into
+``u_wave_table/wave_address[7]``). The flow's repair after detailed routing
+put diodes on three of them only. The global route's repair had left none
+over 80% of the ratio after inserting 69 jumpers on 55 nets and 28 diodes.
+
+Since jumpers (short hops to a higher layer in the global routes) might not
+be kept as such by the detailed router, a second copy ran the global route
+with the flow's repair off and ``repair_antennas -diode_only -iterations 5``
+in its place (59, 12, 1, 0 violations; 158 diodes), then the same detailed
+route (932 s, 0 violations) and check. Twelve nets still broke the ratio
+after detailed routing, up to 432.1 (``u_rect_unit/net2424`` into
+``u_rect_unit/_17630_/A2``), eight of them in ``u_rect_unit``. So the
+jumpers are not the cause: the global route's estimate of these nets'
+lower-layer metal is far below what the detailed routes hold (under 160
+against up to 440), for a reason not found in this run. Commit ``4ab3d65``
+reverts ``1e3f71a``.
+
+State at the end of the run
+---------------------------
+
+- RTL ``9d6be81``; flow of ``4ab3d65``; CI dry runs (``.ci/run`` in a clean
+  clone, empty HOME) passed at ``9d6be81`` (11:16 to 11:39) and at
+  ``c3e940f`` (13:14 to 13:35, with the r18 slice views).
+- Slice: built, signed off and released (above); views committed.
+- Top: built to its clock trees and global route on the r18 slice views
+  (die 4,423.68 x 2,158.38 um); no detailed route, sign-off or views. Its
+  committed views and the flat checks (flat timing, clock report, hold
+  buffers of the whole design, IR split, strict antennas) are still those of
+  r15 and r17 on RTL ``065da8d``. ``views/manifest.tsv`` still lists r17's
+  built files: ``scripts/manifest.py`` needs both levels' views, and the top
+  has none from r18.
+
+Next steps for the top: find why the detailed routes of these
+``u_rect_unit`` and strip nets carry so much more lower-layer metal than
+their global routes (their guides' layers against the routed layers), or
+route the top with the repair after detailed routing left to the routed
+ECO's antenna rounds, which ran without a stall in r15 and r17 and
+stalled once in r16; then the top's whole sign-off, its views, the flat
+checks and ``make release``.
+
