@@ -286,10 +286,20 @@ in its place (59, 12, 1, 0 violations; 158 diodes), then the same detailed
 route (932 s, 0 violations) and check. Twelve nets still broke the ratio
 after detailed routing, up to 432.1 (``u_rect_unit/net2424`` into
 ``u_rect_unit/_17630_/A2``), eight of them in ``u_rect_unit``. So the
-jumpers are not the cause: the global route's estimate of these nets'
-lower-layer metal is far below what the detailed routes hold (under 160
-against up to 440), for a reason not found in this run. Commit ``4ab3d65``
-reverts ``1e3f71a``.
+jumpers are not the cause. Nor do the detailed routes leave the guides:
+on five of the twelve nets (``u_rect_unit/net2424``, ``net4841``,
+``net3714``, ``net3169``, ``_0555_``), the routed length on each layer,
+read from the routed database, is within about 15% of the guides' length on
+that layer, with 300 to 900 um of Metal3 in each (for example
+``u_rect_unit/net2424``: guides 720 um of Metal3 and 814 um of Metal5,
+routed 677 and 760 um). What differs is the order in which a gate meets the
+layers: the global route's check found every gate's cumulative ratio under
+160, so in its tree the long Metal3 pieces reach the gates only through
+Metal4 or Metal5, while in the detailed route they join a gate directly on
+Metal3. A repair that cannot depend on that order would judge each sink by
+the lower-layer metal of its whole net's guides and put a diode beside the
+gates that this could break; that was not written in this run. Commit
+``4ab3d65`` reverts ``1e3f71a``.
 
 State at the end of the run
 ---------------------------
@@ -306,11 +316,10 @@ State at the end of the run
   built files: ``scripts/manifest.py`` needs both levels' views, and the top
   has none from r18.
 
-Next steps for the top: find why the detailed routes of these
-``u_rect_unit`` and strip nets carry so much more lower-layer metal than
-their global routes (their guides' layers against the routed layers), or
-route the top with the repair after detailed routing left to the routed
-ECO's antenna rounds, which ran without a stall in r15 and r17 and
-stalled once in r16; then the top's whole sign-off, its views, the flat
-checks and ``make release``.
+Next steps for the top: diodes at global route by the whole net's
+lower-layer metal, as above, so that no repair and no second detailed route
+follow the first; or the repair after detailed routing left to the routed
+ECO's antenna rounds, which ran without a stall in r15 and r17 and stalled
+once in r16. Then the top's whole sign-off, its views, the flat checks and
+``make release``.
 

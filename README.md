@@ -123,9 +123,11 @@ Open, each in `signoff/pending` or below:
 - The top on the RTL of `9d6be81` (run r18, runs/r18_lane_select.rst): its
   detailed route stalls in the router's "guides tiles" pass after the repair
   of nets that break the antenna ratio only once detailed-routed (16 nets,
-  up to 440 against 200, most in `u_rect_unit`, where the global route's
-  estimate stays under 160). A 20% margin at global route and a diode-only
-  repair there were tried and did not remove them (the first was reverted).
+  up to 440 against 200, most in `u_rect_unit`). Their routes follow their
+  guides layer by layer, but the global route's check, under 160 on every
+  gate, assumes another order in which the long Metal3 pieces meet the
+  gates. A 20% margin at global route and a diode-only repair there did not
+  remove them (the first was reverted).
   Its layout, whole sign-off, views, the flat checks on both new levels and
   the release wait for it.
 - The four slice clock pins within 0.1 ns (project row `flat:clock_report`
