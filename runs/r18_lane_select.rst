@@ -288,9 +288,11 @@ after detailed routing, up to 432.1 (``u_rect_unit/net2424`` into
 ``u_rect_unit/_17630_/A2``), eight of them in ``u_rect_unit``. So the
 jumpers are not the cause. Nor do the detailed routes leave the guides:
 on five of the twelve nets (``u_rect_unit/net2424``, ``net4841``,
-``net3714``, ``net3169``, ``_0555_``), the routed length on each layer,
-read from the routed database, is within about 15% of the guides' length on
-that layer, with 300 to 900 um of Metal3 in each (for example
+``net3714``, ``net3169``, ``_0555_``), the routed length on Metal3 and
+Metal5, read from the routed database, is within about 15% of the guides'
+length on that layer (the guides' length taken as the long side of each
+guide box, which overstates the short Metal2 and Metal4 pieces), with 300
+to 900 um of Metal3 in each (for example
 ``u_rect_unit/net2424``: guides 720 um of Metal3 and 814 um of Metal5,
 routed 677 and 760 um). What differs is the order in which a gate meets the
 layers: the global route's check found every gate's cumulative ratio under
