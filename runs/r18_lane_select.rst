@@ -299,9 +299,13 @@ layers: the global route's check found every gate's cumulative ratio under
 160, so in its tree the long Metal3 pieces reach the gates only through
 Metal4 or Metal5, while in the detailed route they join a gate directly on
 Metal3. A repair that cannot depend on that order would judge each sink by
-the lower-layer metal of its whole net's guides and put a diode beside the
-gates that this could break; that was not written in this run. Commit
-``4ab3d65`` reverts ``1e3f71a``.
+the lower-layer metal (Metal1 to Metal4) of its whole net's guides. Counted
+so on the diode-only copy's global route (a short script, not kept), 16,842
+input pins on 3,610 nets would exceed a ratio of 200, against the twelve
+nets that did break it: eleven of the twelve were among them (the twelfth,
+``mask[321]``, was not matched by name). That rule would therefore put in
+about 17,000 diodes and is not usable as it stands. Commit ``4ab3d65``
+reverts ``1e3f71a``.
 
 State at the end of the run
 ---------------------------
@@ -318,10 +322,10 @@ State at the end of the run
   built files: ``scripts/manifest.py`` needs both levels' views, and the top
   has none from r18.
 
-Next steps for the top: diodes at global route by the whole net's
-lower-layer metal, as above, so that no repair and no second detailed route
-follow the first; or the repair after detailed routing left to the routed
-ECO's antenna rounds, which ran without a stall in r15 and r17 and stalled
-once in r16. Then the top's whole sign-off, its views, the flat checks and
-``make release``.
+Next steps for the top: the repair after detailed routing left to the
+routed ECO's antenna rounds, which ran without a stall in r15 and r17 and
+stalled once in r16; or a per-sink estimate at global route that follows
+the order in which the detailed router joins the layers, so that no repair
+and no second detailed route follow the first. Then the top's whole
+sign-off, its views, the flat checks and ``make release``.
 
