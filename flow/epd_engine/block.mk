@@ -55,8 +55,10 @@ top-report: $(TOP_STAMPS)/report.done
 $(TOP_STAMPS):
 	mkdir -p $@
 
-# Rewrite a stage's content stamp, which gets a new date only on a change
-top_digest = python3 $(TOP_ROOT)/flow/common/stamp.py $@ $(1) --text "$(TOP_SLICE_ABSTRACT)" $(TOOL_VERSIONS)
+# Rewrite a stage's content stamp, which gets a new date only on a change.
+# The slice views are named relative to the repository, so that a checkout
+# laid in another folder keeps its stamps.
+top_digest = python3 $(TOP_ROOT)/flow/common/stamp.py $@ $(1) --text "$(patsubst $(TOP_ROOT)/%,%,$(TOP_SLICE_ABSTRACT))" $(TOOL_VERSIONS)
 
 # Time a step and take its peak memory
 TOP_TIME = /usr/bin/time -f "top: $(1) took %E, peak memory %M KB"
