@@ -307,10 +307,22 @@ nets that did break it: eleven of the twelve were among them (the twelfth,
 about 17,000 diodes and is not usable as it stands. Commit ``4ab3d65``
 reverts ``1e3f71a``.
 
+Top stage stamps
+~~~~~~~~~~~~~~~~
+
+To try the route with the repair after detailed routing turned off without
+touching the run's own build, the clone and its ``build/flow`` were copied
+to another folder. There the top's synthesis stamp came out different
+(``3d15cbc3`` in the run's folder, ``6925d3e5`` in the copy), so the whole
+top would have run again: the top's stamps carried the slice views' absolute
+path as text. Commit ``e76004a`` names that path relative to the
+repository; two clones in different folders then gave the same stamp
+(``f463adcb``). Every existing build runs the top's stages once more.
+
 State at the end of the run
 ---------------------------
 
-- RTL ``9d6be81``; flow of ``4ab3d65``; CI dry runs (``.ci/run`` in a clean
+- RTL ``9d6be81``; flow of ``e76004a``; CI dry runs (``.ci/run`` in a clean
   clone, empty HOME) passed at ``9d6be81`` (11:16 to 11:39) and at
   ``c3e940f`` (13:14 to 13:35, with the r18 slice views).
 - Slice: built, signed off and released (above); views committed.
