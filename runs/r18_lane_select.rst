@@ -324,7 +324,8 @@ State at the end of the run
 
 - RTL ``9d6be81``; flow of ``e76004a``; CI dry runs (``.ci/run`` in a clean
   clone, empty HOME) passed at ``9d6be81`` (11:16 to 11:39) and at
-  ``c3e940f`` (13:14 to 13:35, with the r18 slice views).
+  ``c3e940f`` (13:14 to 13:35, with the r18 slice views) and at
+  ``e76004a`` (14:38 to 14:53); the later commits change documents only.
 - Slice: built, signed off and released (above); views committed.
 - Top: built to its clock trees and global route on the r18 slice views
   (die 4,423.68 x 2,158.38 um); no detailed route, sign-off or views. Its
@@ -340,4 +341,10 @@ stalled once in r16; or a per-sink estimate at global route that follows
 the order in which the detailed router joins the layers, so that no repair
 and no second detailed route follow the first. Then the top's whole
 sign-off, its views, the flat checks and ``make release``.
+
+At the end of the session a copy of the build (with ``e76004a``) was
+running the top's flow again with the repair after detailed routing turned
+off (``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line), so that the
+routed ECO's antenna rounds would take those nets; it was in its first
+detailed route when the session ended and gives no figure.
 
