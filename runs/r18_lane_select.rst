@@ -335,16 +335,38 @@ State at the end of the run
   built files: ``scripts/manifest.py`` needs both levels' views, and the top
   has none from r18.
 
-Next steps for the top: the repair after detailed routing left to the
-routed ECO's antenna rounds, which ran without a stall in r15 and r17 and
-stalled once in r16; or a per-sink estimate at global route that follows
-the order in which the detailed router joins the layers, so that no repair
-and no second detailed route follow the first. Then the top's whole
-sign-off, its views, the flat checks and ``make release``.
+Next steps for the top: leaving the repair to the routed ECO meets the
+same stall (trial below), so the nets must not break the ratio after the
+first detailed route: a per-sink estimate at global route that follows the
+order in which the detailed router joins the layers, or routes for the long
+``u_rect_unit`` nets that keep their lower-layer pieces short (their cells
+spread along the strip). Then the top's whole sign-off, its views, the
+flat checks and ``make release``.
 
-At the end of the session a copy of the build (with ``e76004a``) was
-running the top's flow again with the repair after detailed routing turned
-off (``SKIP_ANTENNA_REPAIR_POST_DRT=1`` on the command line), so that the
-routed ECO's antenna rounds would take those nets; it was in its first
-detailed route when the session ended and gives no figure.
+Route trial: antennas left to the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy of the build (with ``e76004a``) ran the top's flow again with the
+repair after detailed routing turned off (``SKIP_ANTENNA_REPAIR_POST_DRT=1``
+on the command line, not committed), so that the routed ECO's antenna
+rounds would take those nets. Its detailed route took 12:34 (alone on the
+machine), 0 violations, 16 nets over the antenna ratio. The ECO then went:
+
+.. code-block:: text
+
+   eco: Routed, extracted: setup slow -0.280 ns (TNS -1.028), hold fast 0.030 ns (TNS 0.000), hold slow 0.193 ns
+   eco: trunk arms: east minus west 0.075 ns slow, 0.048 ns fast (slice clock pins)
+   eco: clk_trunk_west_buffer/A: sg13g2_buf_8 added, trunk arms from 0.075/0.048 to about -0.013/0.017 ns apart (slow/fast)
+   eco: After setup round 1: setup slow 0.062 ns (TNS 0.000), hold fast 0.031 ns (TNS 0.000), hold slow 0.198 ns
+   eco: After the hold repair: setup slow 0.063 ns (TNS 0.000), hold fast 0.059 ns (TNS 0.000), hold slow 0.228 ns
+   eco: antenna round 1, 19 nets with antenna faults
+   eco: antenna round 2, 13 nets with antenna faults
+
+The detailed route after the hold repair passed a "guides tiles" iteration
+(2 violations to 0); that of antenna round 1 ended with 0 violations. That
+of antenna round 2 entered its "3rd guides tiles iteration" with 83
+violations at 15:17 and wrote nothing more up to 15:28, at 15.6 GB, as in
+r16's ECO. So leaving the nets to the ECO meets the same stall one round
+later; the trial was left running when the session ended and gives no
+final figure.
 

@@ -127,7 +127,8 @@ Open, each in `signoff/pending` or below:
   guides layer by layer, but the global route's check, under 160 on every
   gate, assumes another order in which the long Metal3 pieces meet the
   gates. A 20% margin at global route and a diode-only repair there did not
-  remove them (the first was reverted).
+  remove them (the first was reverted); left to the routed ECO's antenna
+  rounds, they led to the same stall in its second round.
   Its layout, whole sign-off, views, the flat checks on both new levels and
   the release wait for it.
 - The four slice clock pins within 0.1 ns (project row `flat:clock_report`
