@@ -5,31 +5,7 @@
 # diode beside every slice input and beside every gate that a slice drives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-if {$diode_master eq "NULL"} { utl::error FLW 971 "no sg13g2_antennanp" }
-
-proc epd_diode {net x y} {
-  set block [ord::get_db_block]
-  set name antenna_slice_[incr ::epd_diode_count]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
-
-  # Lift the trunk's dont_touch for the moment of the connection
-  set held [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$diode findITerm A] connect $net
-  $net setDoNotTouch $held
-  $diode setLocation [expr {round($x)}] [expr {round($y)}]
-  $diode setPlacementStatus PLACED
-
-  # Join the fence that holds the spot, since other cells may not enter it
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        [lindex [$region getGroups] 0] addInst $diode
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] diodes.tcl]
 
 set ::epd_diode_count 0
 set row_height [expr {round(3.78 * $dbu)}]
@@ -49,14 +25,14 @@ foreach slice [$block getInsts] {
       } else {
         set y [expr {[$box yMax] + $row_height}]
       }
-      epd_diode $net $x $y
+      epd_diode $net $x $y antenna_slice_
     } elseif {[$iterm isOutputSignal]} {
 
       # Beside each gate that the slice drives
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [$load getInst] eq $slice} continue
         set gate [[$load getInst] getBBox]
-        epd_diode $net [$gate xMax] [$gate yMin]
+        epd_diode $net [$gate xMax] [$gate yMin] antenna_slice_
       }
     }
   }

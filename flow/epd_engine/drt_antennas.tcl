@@ -1,0 +1,123 @@
+# Antenna repair of the top after its detailed route (POST_DETAIL_ROUTE_TCL)
+#
+# The flow's own repair after detailed routing is off for the top
+# (SKIP_ANTENNA_REPAIR_POST_DRT in config.mk). It inserts diodes and then
+# routes again only the nets that it touched, keeping every other wire. On
+# RTL 9d6be81 (run r18) that route went from 491 to 61 violations in three
+# passes and then stayed in its "3rd guides tiles iteration" for 28 minutes
+# with no progress, twice; the routed ECO's antenna rounds met the same pass
+# in r15, r16 and r18. The nets that break the rule at the top are long
+# strip nets (u_rect_unit's column decode, the mask and scan trees, 500 to
+# 2,300 um), and a pass that builds its workers over the guides of such a
+# net was the one that did not end.
+#
+# Here each round puts a diode beside every gate of each net that breaks the
+# rule, not only beside the gate that the check names, so that a route which
+# moves the net's long piece to another gate leaves it protected. The guides
+# are brought up to date for the new pins, every routed wire is destroyed and
+# the whole top is routed again from its guides, as its first detailed route
+# was. In a trial on r18's route, with the flow's repair_antennas in place of
+# the diodes at every gate, one such round took 13.5 minutes on 7 threads,
+# ended with 0 violations and left 7 of the 16 nets over the rule, five of
+# them nets that had passed before (so the diode at every gate).
+
+source [file join [file dirname [info script]] diodes.tcl]
+
+# Return the nets that break the antenna rule. check_antennas writes only
+# the nets that break it to its report, each on a line "Net: NAME", with the
+# brackets of a name escaped.
+proc epd_antenna_nets {report_file} {
+  set count [check_antennas -report_file $report_file]
+  set block [ord::get_db_block]
+  set nets {}
+  set report [open $report_file r]
+  while {[gets $report line] >= 0} {
+    if {![regexp {^Net: (\S+)$} $line -> name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 984 "drt_antennas: the antenna report names net $name, which the database does not hold"
+    }
+    lappend nets $net
+  }
+  close $report
+  if {[llength $nets] != $count} {
+    utl::error FLW 985 "drt_antennas: check_antennas counted $count nets, its report names [llength $nets]"
+  }
+  return $nets
+}
+
+# Put a diode beside every gate of a net that has none of the net's diodes
+# within 5 um. A gate of a cell goes at the cell's lower right corner, as in
+# antennas.tcl; a macro's input at its pin. Slice inputs got theirs at
+# global route (antennas.tcl), and diodes are no gates.
+proc epd_diodes_at_gates {net} {
+  set block [ord::get_db_block]
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes [[$iterm getInst] getLocation]
+    }
+  }
+  set placed 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] in {sg13g2_antennanp epd_slice}} continue
+    if {[$master isBlock]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set box [$inst getBBox]
+      set x [$box xMax]
+      set y [$box yMin]
+    }
+    set near 0
+    foreach location $diodes {
+      lassign $location dx dy
+      if {abs($dx - $x) <= $reach && abs($dy - $y) <= $reach} { set near 1 }
+    }
+    if {$near} continue
+    epd_diode $net $x $y antenna_route_
+    lappend diodes [list $x $y]
+    incr placed
+  }
+  return $placed
+}
+
+set block [ord::get_db_block]
+set ::epd_diode_count 0
+for {set round 1} {$round <= 4} {incr round} {
+  set nets [epd_antenna_nets $::env(REPORTS_DIR)/5_2_route_antennas_$round.rpt]
+  puts "drt_antennas: round $round, [llength $nets] nets break the antenna rule"
+  if {[llength $nets] == 0} break
+
+  global_route -start_incremental
+  set placed 0
+  foreach net $nets {
+    incr placed [epd_diodes_at_gates $net]
+  }
+  puts "drt_antennas: round $round, $placed diodes beside the gates of [llength $nets] nets"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "drt_antennas: round $round, $destroyed routed nets destroyed, the top is routed again"
+  detailed_route {*}$::all_args
+  set violations [detailed_route_num_drvs]
+  puts "drt_antennas: round $round, the detailed route left $violations violations"
+}
