@@ -18,7 +18,7 @@
 # the whole top is routed again from its guides, as its first detailed route
 # was. In a trial on r18's route, with the flow's repair_antennas in place of
 # the diodes at every gate, one such round took 13.5 minutes on 7 threads,
-# ended with 0 violations and left 7 of the 16 nets over the rule, five of
+# ended with 0 violations and left 7 nets over the rule, six of
 # them nets that had passed before (so the diode at every gate).
 
 source [file join [file dirname [info script]] diodes.tcl]
