@@ -12,27 +12,68 @@
 # net was the one that did not end.
 #
 # Here each round puts a diode beside every gate of each net that breaks the
-# rule, not only beside the gate that the check names, so that a route which
-# moves the net's long piece to another gate leaves it protected. The guides
-# are brought up to date for the new pins, every routed wire is destroyed and
-# the whole top is routed again from its guides, as its first detailed route
-# was. In a trial on r18's route, with the flow's repair_antennas in place of
-# the diodes at every gate, one such round took 13.5 minutes on 7 threads,
-# ended with 0 violations and left 7 nets over the rule, six of
-# them nets that had passed before (so the diode at every gate).
+# rule or comes within half of it, the guides are brought up to date for the
+# new pins, every routed wire is destroyed and the whole top is routed again
+# from its guides, as its first detailed route was. Each new route moves the
+# long pieces of other nets, so a diode beside only the gates that break the
+# rule does not converge (run r19):
+#
+# - the flow's repair_antennas in place of the diodes (a trial on r18's
+#   route): 16, then 7, then 10 nets over the rule, six of the seven and
+#   all ten nets that had passed the round before;
+# - a diode beside every gate of each net over the rule: 16, then 8 nets,
+#   none of the eight among the 16. Six of the eight had stood at 0.64 to
+#   1.5 times the limit on the trial's route, hence the margin.
+#
+# A round takes about 13.5 minutes on 7 threads.
 
 source [file join [file dirname [info script]] diodes.tcl]
 
-# Return the nets that break the antenna rule. check_antennas writes only
-# the nets that break it to its report, each on a line "Net: NAME", with the
-# brackets of a name escaped.
-proc epd_antenna_nets {report_file} {
-  set count [check_antennas -report_file $report_file]
+# Return the count of nets that break the antenna rule and the nets that
+# break it or whose cumulative-area ratio at some gate reaches FRACTION of
+# the rule's limit, from the report of check_antennas -verbose. It lists
+# every pin of every net layer by layer: a line "Cumulative area ratio: R"
+# followed by "Required ratio: L (Cumulative area)", L being 0 where the
+# layer has no such rule, and "(VIOLATED)" after each limit that is broken.
+# A name's brackets are escaped there. The nets seen breaking a limit must be
+# as many as check_antennas counts, or the report was not read as written.
+proc epd_antenna_nets {report_file fraction} {
+  set count [check_antennas -verbose -report_file $report_file]
   set block [ord::get_db_block]
   set nets {}
+  set broken {}
+  set names 0
+  set ratio ""
   set report [open $report_file r]
   while {[gets $report line] >= 0} {
-    if {![regexp {^Net: (\S+)$} $line -> name]} continue
+    if {[regexp {^Net: (\S+)$} $line -> name]} {
+      incr names
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line]} {
+      dict set broken $name 1
+      dict set nets $name 1
+    }
+    if {[regexp {^\s+Cumulative area ratio:\s+([0-9.]+)$} $line -> ratio]} continue
+    if {[regexp {^\s+Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit]} {
+      if {$ratio eq ""} {
+        utl::error FLW 986 "drt_antennas: a required ratio without its ratio in $report_file, net $name"
+      }
+      if {$limit > 0 && $ratio >= $fraction * $limit} {
+        dict set nets $name 1
+      }
+      set ratio ""
+    }
+  }
+  close $report
+  if {$names == 0} {
+    utl::error FLW 985 "drt_antennas: no net in the antenna report $report_file"
+  }
+  if {[dict size $broken] != $count} {
+    utl::error FLW 987 "drt_antennas: check_antennas counted $count nets over the rule, its report marks [dict size $broken]"
+  }
+  set result {}
+  foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       set net [$block findNet [string map {\\ {}} $name]]
@@ -40,13 +81,10 @@ proc epd_antenna_nets {report_file} {
     if {$net eq "NULL"} {
       utl::error FLW 984 "drt_antennas: the antenna report names net $name, which the database does not hold"
     }
-    lappend nets $net
+    lappend result $net
   }
-  close $report
-  if {[llength $nets] != $count} {
-    utl::error FLW 985 "drt_antennas: check_antennas counted $count nets, its report names [llength $nets]"
-  }
-  return $nets
+  puts "drt_antennas: $count nets break the antenna rule, [llength $result] nets reach [expr {round($fraction * 100)}]% of it"
+  return [list $count $result]
 }
 
 # Put a diode beside every gate of a net that has none of the net's diodes
@@ -93,9 +131,9 @@ proc epd_diodes_at_gates {net} {
 set block [ord::get_db_block]
 set ::epd_diode_count 0
 for {set round 1} {$round <= 4} {incr round} {
-  set nets [epd_antenna_nets $::env(REPORTS_DIR)/5_2_route_antennas_$round.rpt]
-  puts "drt_antennas: round $round, [llength $nets] nets break the antenna rule"
-  if {[llength $nets] == 0} break
+  lassign [epd_antenna_nets $::env(REPORTS_DIR)/5_2_route_antennas.rpt 0.5] count nets
+  puts "drt_antennas: round $round, $count nets break the antenna rule"
+  if {$count == 0} break
 
   global_route -start_incremental
   set placed 0
@@ -121,3 +159,4 @@ for {set round 1} {$round <= 4} {incr round} {
   set violations [detailed_route_num_drvs]
   puts "drt_antennas: round $round, the detailed route left $violations violations"
 }
+file delete $::env(REPORTS_DIR)/5_2_route_antennas.rpt
