@@ -426,11 +426,13 @@ input pin and beside every gate that a slice output drives, before global
 routing. A diode that lands in a slice edge region joins that region.
 After detailed routing, ``drt_antennas.tcl`` takes the nets that still break
 the antenna ratio (long strip nets of ``u_rect_unit`` and the mask and scan
-trees, 500 to 2,300 um, in r18), puts a diode beside every gate of each, and
-routes the whole top again from its guides, in up to four rounds. A diode
-beside only the gate that the check names was not enough: in a trial round
-on r18's route, 7 nets broke the ratio after the new route, six of which had
-passed before. Fill
+trees, 500 to 2,300 um, in r18 and r19), fixes every placed cell, puts a
+diode beside every gate of each of those nets, legalizes the diodes alone and
+routes those nets again, keeping every other wire, in up to four rounds. In
+r18 the route after the flow's own repair stalled in the router's "guides
+tiles" pass. A route of the whole top after each
+round ended clean but moved other nets' long pieces, so that as many nets
+broke the ratio after each round as before it (r19). Fill
 uses ``sg13g2_fill_*`` only, since decap cells break M1.b, and the GDS merges
 the slice GDS (which holds its own SRAMs) and the top SRAM GDS.
 
@@ -556,9 +558,9 @@ Settings by stage
      - ``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1, ``POST_DETAIL_ROUTE_TCL`` =
        ``drt_antennas.tcl`` (diodes from ``diodes.tcl``)
      - in up to four rounds, a diode beside every gate of each net over the
-       antenna ratio, then the whole top routed again from its guides; the
-       flow's repair routes only the touched nets again, and that route
-       stalled on the top in r18
+       antenna ratio, legalized with every other cell fixed, and a route of
+       those nets alone; the route after the flow's own repair stalled on
+       the top in r18
    * - finishing
      - ``FILL_CELLS`` = ``sg13g2_fill_*``, ``SKIP_REPORT_METRICS`` = 1
      - no decap cells, and no ``report_checks -from`` through the clock gates
