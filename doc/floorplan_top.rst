@@ -428,9 +428,10 @@ After detailed routing, ``drt_antennas.tcl`` takes the nets that still break
 the antenna ratio (long strip nets of ``u_rect_unit`` and the mask and scan
 trees, 500 to 2,300 um, in r18 and r19), fixes every placed cell, puts a
 diode beside every gate of each of those nets, legalizes the diodes alone and
-routes those nets again, keeping every other wire, in up to four rounds. In
-r18 the route after the flow's own repair stalled in the router's "guides
-tiles" pass. A route of the whole top after each
+routes those nets again, keeping every other wire. The nets that this round
+leaves go to the routed ECO's antenna rounds. In r18 the route after the
+flow's own repair stalled in the router's "guides tiles" pass, and in r19
+so did the route of a second round, on the 4 nets that the first had left. A route of the whole top after each
 round ended clean but moved other nets' long pieces, so that as many nets
 broke the ratio after each round as before it (r19). Fill
 uses ``sg13g2_fill_*`` only, since decap cells break M1.b, and the GDS merges
@@ -557,10 +558,10 @@ Settings by stage
    * - detailed route
      - ``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1, ``POST_DETAIL_ROUTE_TCL`` =
        ``drt_antennas.tcl`` (diodes from ``diodes.tcl``)
-     - in up to four rounds, a diode beside every gate of each net over the
+     - one round of a diode beside every gate of each net over the
        antenna ratio, legalized with every other cell fixed, and a route of
        those nets alone; the route after the flow's own repair stalled on
-       the top in r18
+       the top in r18, and so did a second round in r19
    * - finishing
      - ``FILL_CELLS`` = ``sg13g2_fill_*``, ``SKIP_REPORT_METRICS`` = 1
      - no decap cells, and no ``report_checks -from`` through the clock gates

@@ -140,10 +140,10 @@ export SLEW_MARGIN = 15
 export FASTROUTE_TCL = $(EPD_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(EPD_FLOW_DIR)/grt_report.tcl
-# Antennas after detailed routing (drt_antennas.tcl): a diode beside every
-# gate of each net that breaks the rule, with every other cell fixed, and a
-# route of those nets alone. The route after the flow's own repair stalled
-# on the top (run r18).
+# Antennas after detailed routing (drt_antennas.tcl): one round of a diode
+# beside every gate of each net that breaks the rule, with every other cell
+# fixed, and a route of those nets alone. The route after the flow's own
+# repair stalled on the top (run r18).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(EPD_FLOW_DIR)/drt_antennas.tcl
 

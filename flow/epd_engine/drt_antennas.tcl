@@ -22,6 +22,13 @@
 # with diodes also on the 200 nets within half of the limit). With every
 # other wire kept, one round on the second of those routes took its 10 nets
 # to none in four minutes.
+#
+# One round only: on the top's route at 8 threads (r19) the first round took
+# its 16 nets to 4, and the second round's route on those 4 stayed in the
+# worker start-up of its "3rd guides tiles iteration" (a stack trace showed
+# FlexGCWorker building the polygon corners of a net's pins, on one thread,
+# 5.9 GB) from 17:50 until it was stopped at 18:08. The nets left go to the
+# routed ECO's antenna rounds (flow/common/routed_eco.tcl).
 
 source [file join [file dirname [info script]] diodes.tcl]
 
@@ -95,7 +102,7 @@ proc epd_diodes_at_gates {net} {
 set block [ord::get_db_block]
 set ::epd_diode_count 0
 set fixed {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
   set nets [epd_antenna_nets $::env(REPORTS_DIR)/5_2_route_antennas.rpt]
   puts "drt_antennas: round $round, [llength $nets] nets break the antenna rule"
   if {[llength $nets] == 0} break
@@ -127,4 +134,5 @@ for {set round 1} {$round <= 4} {incr round} {
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+puts "drt_antennas: [check_antennas] nets break the antenna rule after the last round"
 file delete $::env(REPORTS_DIR)/5_2_route_antennas.rpt
