@@ -97,8 +97,6 @@ views:
 # is built on its views, and the top's once both are done.
 # The slice runs on 2 cores: at 8 its rtl check's Yosys step was killed for
 # memory beside the run's other steps (run r13).
-# SIGNOFF_FLAGS="--release --record" makes both whole runs release runs
-# (make release).
 SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) -C flow slice-views slice-views-commit
@@ -111,8 +109,15 @@ signoff:
 	-signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine
 	$(MAKE) -f scripts/checks.mk checks
 
-# A release from a clean checkout with an empty build/: the build and views
-# of make signoff, with release runs in place of its whole runs
+# A release from a clean checkout with an empty build/: the build, whole
+# runs and checks of make signoff, then a release run of each level, then
+# the views. signoff refuses --release with --record ("CI and releases
+# compare figures with the record; write it in a run of your own", run r19),
+# so the release runs follow the recorded whole runs. make signoff ends with
+# an error while a project check is open (clock_report, signoff/pending),
+# which does not stop the release runs; they give their own verdicts.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record" RUN=$(RUN)
+	-$(MAKE) signoff RUN=$(RUN)
+	signoff run signoff/epd_slice.toml -j 2 --release --out build/signoff/epd_slice.release
+	signoff run signoff/epd_engine.toml -j 8 --release --out build/signoff/epd_engine.release
 	$(MAKE) views RUN=$(RUN)

@@ -170,8 +170,8 @@ with the floorplan checks (the top on the slice's committed views), and
 builds both levels to GDS and runs the whole sign-off and the project's
 checks (the slice's sign-off beside the top's flow); from an empty `build/`
 it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of CI.
-`make release` runs the same build with release runs (`--release --record`)
-in place of the two whole runs, then `make views`; it has not been run yet. `make help`
+`make release` runs `make signoff`, then a release run (`--release`) of
+each level, then `make views`; it has not been run whole yet. `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
 doc/verification.rst and doc/checks.rst describe them.
 
