@@ -8,18 +8,18 @@ TopMetal1, and TopMetal2 carries only the supply straps. The sizes are derived
 in :doc:`specification`, and the ports and registers are specified in
 :doc:`interface`.
 
-The block is not signed off; the slice has passed its release runs
-(:doc:`release`). Its open items are listed at the end of this page, and
-every figure below names the run that produced it. The layouts described
-are the slice's of r14 (runs/r14_rebuild.rst) and the top's of r15
+The block is signed off only when both levels pass (:doc:`release`). Its
+open items are listed at the end of this page, and every figure below names
+the run that produced it. Through run r17 the layouts described were the
+slice's of r14 (runs/r14_rebuild.rst) and the top's of r15
 (runs/r15_top_rebuild.rst), on RTL ``065da8d``; run r17
 (runs/r17_release.rst) rebuilt both from an empty build to the same
-databases and signed them off again, so figures of r15 stand for the
-layouts that r17 built. In run r18 (runs/r18_lane_select.rst) the RTL
-changed in the pixel lane only (``9d6be81``), and the slice rebuilt on it is
-1,058.40 x 1,837.08 um; its views are the ones committed under ``views/``,
-while the top has no layout on that RTL yet, so the top's figures and
-outline here are still r15's.
+databases. From run r18 (runs/r18_lane_select.rst) the RTL is ``9d6be81``,
+which changed the pixel lane only: the slice rebuilt on it is 1,058.40 x
+1,837.08 um, and run r19 (runs/r19_antenna_rounds.rst) built the top on
+that slice, 4,423.68 x 2,158.38 um. The views under ``views/`` are those
+of r18 (slice) and r19 (top). Figures below that name r15 or r17 were not
+measured again on the r19 layouts unless the run is named.
 
 Pins
 ----

@@ -701,9 +701,12 @@ Top outline
 
 The top width is the row of four slices with three channels between them and
 a 20 um margin at each end. The slice pitch is kept on the site grid without
-widening a channel, which gives a pitch of 1,113.60 um and channels of
-49.92 um. The width is 2 x 20 + 3 x 1,113.60 + 1,063.68 = 4,444.48 um, or
-4,444.80 um on the site grid. The channels hold only repeaters.
+widening a channel. With the slice of run r18 (1,058.40 um wide, RTL
+``9d6be81``) that gives a pitch of 1,108.32 um and channels of 49.92 um, and
+the width is 2 x 20 + 3 x 1,108.32 + 1,058.40 = 4,423.36 um, or 4,423.68 um
+on the site grid (``flow/epd_engine/outline.py``, built in run r19). Through
+run r17 the slice was 1,063.68 um wide, the pitch 1,113.60 um and the width
+4,444.80 um. The channels hold only repeaters.
 
 The north strip is 298.5 um tall. Every horizontal net of the top runs in
 it, because the slices block all signal layers, and its height is sized for
@@ -713,8 +716,9 @@ the nets that cross its busiest cut (the derivation and the cut table are in
 south strip holds three rows of port buffers. The core height is the south
 strip, the slice and the north strip less the core margin,
 19 + 1,837.08 + 298.5 - 3.78 = 2,150.80 um, which becomes 569 rows or
-2,150.82 um. With the margins the top is 4,444.80 x 2,158.38 um
-(9,593,567 um2, under the goal of 9,600,000 um2), and the ratio is 2.06.
+2,150.82 um. With the margins the top is 4,423.68 x 2,158.38 um
+(9,547,982 um2, under the goal of 9,600,000 um2; through r17 4,444.80 x
+2,158.38 um and 9,593,567 um2), and the ratio is 2.05.
 
 Top utilization
 ~~~~~~~~~~~~~~~

@@ -421,6 +421,26 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 
      - 
+   * - :doc:`r19_antenna_rounds`
+     - epd_engine
+     - trials on r18's route and in the clones ``c5`` and ``c6``, RTL ``9d6be81``
+     - antenna repair after detailed routing: whole-top routes after each round (16, 7, 10; 16, 8, 7; 16, 10 nets over the ratio) and rounds that keep every other wire (10 to 0; on the flow's route 16 to 4, then a stall in the second round)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - :doc:`r19_antenna_rounds`
+     - epd_engine
+     - ``c6`` at ``c31711c`` (views ``2c3db49``), RTL ``9d6be81``, on r18's slice
+     - detailed route with one antenna round, routed ECO (antenna rounds 7, 4, 2, 0), GDS, views; whole sign-off with ``--record`` (see the record)
+     - +0.024
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 541,381
 
 .. toctree::
    :hidden:
@@ -445,3 +465,4 @@ and holds the main figures of the last recorded run of each level.
    r16_trunk_head
    r17_release
    r18_lane_select
+   r19_antenna_rounds

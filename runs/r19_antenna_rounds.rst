@@ -1,0 +1,163 @@
+Run r19: antenna rounds that keep the top's routes, and the top on RTL 9d6be81
+=============================================================================
+
+Run r19 takes up where r18 stopped: the top's detailed route on RTL
+``9d6be81``, whose route after the antenna repair stalled in the router's
+"guides tiles" pass. It finds a way to mend the nets that break the antenna
+ratio after detailed routing without that stall, builds the top to GDS on
+it, and signs it off.
+
+The builds ran in a clone of the repository under ``/var/cache/epd/c5``,
+which held r18's build (the slice built, signed off and released on
+``9d6be81``, the top up to its global route), and in a copy of it under
+``/var/cache/epd/c6``, with the locked limits beside the clone so that
+``lock`` compares them. Both clones were pulled to each commit named below
+before their runs.
+
+Antenna repair after detailed routing
+-------------------------------------
+
+Every trial started from the same first detailed route of the top, which is
+the same in every run on this flow (16 nets over the cumulative-area ratio of
+200 after it, up to 440, in r18 and in each run here). Most of the nets are
+long strip nets: ``u_rect_unit``'s column-decode buffers, the ``mask``
+nets into the slices' muxes and the scan trees, with gates 500 to 2,300 um
+apart. Where one breaks the ratio, a long Metal3 piece joins a gate, and
+the driver joins the piece only through Metal4 or Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - Where
+     - Nets over the ratio after each round
+     - Route
+   * - the flow's ``repair_antennas``, then the whole top routed again from
+       its guides (every wire destroyed)
+     - trial on r18's route (``probe19/trialA``), 7 threads
+     - 16, 7, 10 (six of the 7 and all 10 had passed the round before);
+       stopped
+     - 0 violations after each round, about 13.5 minutes a round
+   * - a diode beside every gate of each failing net, then the whole top
+       routed again (commit ``ec5a77b``)
+     - ``c5``, 7 threads
+     - 16, 8, 7 (none of the 8 among the 16); stopped in the third round
+     - 0 violations, 12.5 minutes a round
+   * - the same, with diodes also at every gate of the nets within half of
+       the limit (``37046ca``: 216 nets and 750 diodes in the first round)
+     - ``c6``, 7 threads
+     - 16, 10; stopped in the second round
+     - 0 violations
+   * - a diode beside every gate of each failing net, every placed cell fixed,
+       only those nets routed again (every other wire kept)
+     - trial on the second route of the first row (``probe19/trialB``),
+       7 threads
+     - 10, 0
+     - 0 violations after a "guides tiles" pass, 3 min 48 s
+
+A route of the whole top ends clean, but it moves the long pieces of other
+nets, and as many nets break the ratio after it as before. Of the eight
+nets that broke it after the second row's first round, six had stood at 0.64
+to 1.5 times the limit on the first row's route (read from
+``check_antennas -verbose``), which led to the third row's margin; that made
+no difference. With every other cell fixed and every other wire kept, the
+route took the ten nets to none in one round. In r18 the flow's own repair
+had put six diodes in, after which its route started from 491 violations and
+stalled; whether cells moved there was not read.
+
+The fourth row became the top's flow in commit ``bbe71c5``
+(``flow/epd_engine/drt_antennas.tcl``, with ``SKIP_ANTENNA_REPAIR_POST_DRT``
+set and the diode procedure shared with ``antennas.tcl`` in
+``flow/epd_engine/diodes.tcl``), in up to four rounds. On the top's route at
+8 threads (``c6``) its first round put 58 diodes beside the gates of the 16
+nets, whose route went 2,851, 550, 516, 10, 0 violations (the fifth pass a
+"guides tiles" one) and left 4 nets over the ratio (``u_rect_unit/net2312``,
+``net3666``, ``g_decode[0].at_first[7]`` and ``scan_in[0]``), new ones that
+the route had moved. The second round put 16 diodes on those 4, and its
+route went 909, 120, 68 violations and then stayed in the start-up of its
+"3rd guides tiles iteration" from 17:50 until it was stopped at 18:08, on one
+thread and growing to 5.9 GB. A stack trace (``gdb -p``) showed where:
+
+.. code-block:: text
+
+   drt::FlexGCWorker::Impl::initNet_pins_polygonCorners_helper(drt::gcNet*, drt::gcPin*)
+   drt::FlexGCWorker::Impl::init(drt::frDesign const*)
+   drt::FlexDRWorker::init(drt::frDesign const*)
+   drt::FlexDRWorker::main(drt::frDesign*)
+   drt::FlexDR::processWorkersBatch(...)
+   drt::FlexDR::guideTilesFlow(...)
+
+that is, one worker of the pass building the polygon corners of a net's pin
+shapes, which for a worker of ordinary size takes well under a second. The
+four nets span 650 um at most, so the worker's size does not come from their
+guides; which net it was building was not found. Trial B's round, at 7
+threads, had passed the same kind of pass from 80 violations in seconds.
+
+The flow therefore runs one round (commit ``c31711c``) and leaves the nets
+that it does not mend to the routed ECO's antenna rounds, whose first round
+keeps every routed cell fixed as well
+(``flow/common/routed_eco.tcl``).
+
+The top's build on RTL ``9d6be81``
+----------------------------------
+
+``make -C flow top-route`` and then ``top-final top-views`` at
+``NUM_CORES=8 TOP_CORES=8`` in ``c6`` at ``c31711c``, with nothing else heavy
+on the machine. The stages up to the global route were those of r18's build
+(their stamps and databases unchanged: 0 overflow, the flow's antenna
+repair at global route 59, 14, 1, 0 violations with 69 jumpers and 28
+diodes, 864 diodes at the slice boundary).
+
+.. code-block:: text
+
+   top: detailed route took 13:47   first route 0 violations, 16 nets over the ratio;
+                                    drt_antennas round 1: 58 diodes, 0 violations, 4 nets left (177 s)
+   top: routed ECO took 21:48
+   top: final report took 0:56
+   top: GDS merge took 0:08
+
+The routed ECO (``flow/common/routed_eco.tcl``), from its log:
+
+.. code-block:: text
+
+   eco: Routed, extracted: setup slow -0.292 ns (TNS -1.375), hold fast 0.033 ns (TNS 0.000), hold slow 0.201 ns
+   eco: trunk arms: east minus west 0.076 ns slow, 0.048 ns fast (slice clock pins)
+   eco: clk_trunk_west_buffer/A: sg13g2_buf_8 added, trunk arms from 0.076/0.048 to about -0.012/0.018 ns apart (slow/fast)
+   eco: After the electrical repair: setup slow -0.288 ns (TNS -1.128), hold fast 0.033 ns (TNS 0.000), hold slow 0.201 ns
+   eco: After setup round 1: setup slow 0.126 ns (TNS 0.000), hold fast 0.032 ns (TNS 0.000), hold slow 0.196 ns
+   eco: After the hold repair: setup slow 0.126 ns (TNS 0.000), hold fast 0.059 ns (TNS 0.000), hold slow 0.228 ns
+   eco: antenna round 1, 7 nets with antenna faults
+   eco: antenna round 2, 4 nets with antenna faults
+   eco: antenna round 3, 2 nets with antenna faults
+   eco: antenna round 4, 0 nets with antenna faults
+   eco: After the ECO: setup slow 0.024 ns (TNS 0.000), hold fast 0.059 ns (TNS 0.000), hold slow 0.228 ns
+   eco: clk flops: 3204, arrivals 2.923 to 3.219 ns, spread 0.296 ns, median 3.093 ns at the slow corner
+   eco: trunk arms: east minus west -0.012 ns slow, 0.014 ns fast (slice clock pins)
+
+Each antenna round's route passed its "guides tiles" passes (the first
+round's went 1,036, 100, 63, then 5, 5 and 0 in a "stubborn tiles" pass;
+the second round freed 61 cells beside its 9 diodes and moved none). The
+antenna diodes took setup from +0.126 to +0.024 ns at the ECO's
+extraction, which is above the ECO's closing threshold of 0.02 ns, so no
+closing round ran. The trunk's two arms end 0.012 ns apart at the slow
+corner (r15 to r17: 0.132 ns between the slices' earliest flops once the
+antenna rounds had put a diode on an arm's wire); this time no diode went on
+an arm.
+
+Layout figures from the project's scripts on the final databases (``make -f
+scripts/checks.mk hold_buffers utilization``):
+
+.. code-block:: text
+
+   hold_buffers: epd_slice 556 hold cells, 9052 of 412344 um2, 2.20% (limit 10%)
+   hold_buffers: epd_engine 203 hold cells, 3315 of 541381 um2, 0.61% (limit 10%)
+   hold_buffers: whole design 39523 of 2190757 um2, 1.80%
+   utilization: epd_slice 53.4% against 52%, band 38 to 62%: inside
+   utilization: epd_engine 47.9% against 52%, band 25 to 60%: inside
+
+The layout picture is ``runs/top_route_r19.png`` (``scripts/layout_picture.py``
+on ``6_final.odb``). The views were committed in ``2c3db49`` (``make -C flow
+top-views-commit``) and ``views/manifest.tsv`` in ``53f1062``
+(``scripts/manifest.py`` in two passes: the slice's entries stamped r18 from
+a worktree at ``c3e940f``, where its views were committed, then the top's
+stamped r19).
