@@ -473,41 +473,33 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. In run r17, from an empty build, the
-slice passed its whole sign-off and its release run (SIGNOFF PASS), and the
-top's whole run ended SIGNOFF OPEN, with 29 checks passed and the mutant
-check open under its ``tool:`` row then, as in r15 and r16 (that row was
-removed in r18 with the change to the pixel lane below). Flat timing across both levels meets setup
-and hold in both modes (+0.043 ns, +0.008 ns). The items below stand in
-``signoff/pending`` with their figures, or are measured by the project's
-clock report on both levels together.
+levels and the project scripts pass. On RTL ``9d6be81`` the slice passed its
+whole sign-off and its release run in run r18, and the top's whole sign-off
+in run r19 gave SIGNOFF PASS (31 checks passed, with the locked limits compared) (runs/r19_antenna_rounds.rst). Flat timing
+across both levels of r19 meets setup and hold in both modes (+0.024 ns,
++0.031 ns). The items below stand in ``signoff/pending`` as project rows,
+measured by the project's clock report on both levels together.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Item
-     - Figure (runs r15 and r17)
-   * - ``epd_engine``
-     - Mutants, and the layouts on the current RTL
-     - On RTL ``065da8d`` the check's proof step was killed for memory in
-       every whole run (25 of 30 there). From ``9d6be81`` the pixel lane's
-       lookup selects within each waveform entry, and the check passes in a
-       few minutes (29 of 30, 20 of 20; runs/r18_lane_select.rst). In run
-       r18 the slice, rebuilt on that RTL, passed its whole sign-off and
-       release run; the top's detailed route stalled in the router's
-       "guides tiles" pass after an antenna repair, so the top has no
-       layout on that RTL. Its figures on this page are those of r15 and
-       r17; the slice's views of r18 (1,058.40 x 1,837.08 um) are the ones
-       committed
+     - Figure (run r19, slow corner)
    * - Both
-     - The four slice clock pins within 0.1 ns, the flops of both levels
-       together and the top's flops within the plan's 0.4 ns (project row
-       ``flat:clock_report`` in ``signoff/pending``)
-     - The slices' earliest flops 0.132 ns apart at the slow corner
-       (``u_slice0`` and ``u_slice1`` late), flops of both levels 0.491 ns,
-       top flops 0.421 ns; the spread with the SRAM pins is 0.566 ns
-       against the requirements' 0.7 ns, insertion 3.947 ns. A buffer at the
-       arm's head (r16) brought the arms to 0.051 ns part way through the
-       ECO, whose later detailed route then stalled
-       (runs/r16_trunk_head.rst)
+     - The flops of both levels together within the plan's 0.4 ns (project
+       row ``flat:clock_report:flop_spread``)
+     - 0.560 ns: the top's flops 2.923 to 3.219 ns, the slices' 3.084 to
+       3.483 ns, so the top's earliest flops run 0.161 ns ahead of the
+       slices' earliest. Each level is within 0.4 ns (top 0.296 ns, slice
+       0.357 ns), the slices' earliest flops are 0.042 ns apart (within the
+       0.1 ns for the four slice clock pins), and the spread with the SRAM
+       pins is 0.632 ns against the requirements' 0.7 ns, insertion
+       3.483 ns
+   * - ``epd_slice``
+     - The SRAM clock pins 0 to 0.2 ns ahead of the slice's earliest flop
+       (project row ``flat:clock_report:sram_lead``)
+     - 0.232 to 0.233 ns in each slice (0.073 to 0.076 ns at the fast
+       corner), on the slice rebuilt in r18; r14's slice had 0.075 ns.
+       Setup and hold at these pins are met in the slice's own sign-off
+       (r18) and in flat timing (r19)

@@ -73,8 +73,47 @@ locked limits beside it:
        in detailed routing, in the router's "guides tiles" pass after the
        antenna repair. No sign-off or release run.
 
-Release 1.0 of both levels is therefore not made: the slice has passed its
-release run on each RTL, the top on neither.
+On RTL ``9d6be81`` the top has a layout from run r19, below.
+
+Release candidate on RTL ``9d6be81`` (run r19)
+-----------------------------------------------
+
+In run r19 (runs/r19_antenna_rounds.rst) the top was built in r18's build
+folder (a fresh clone whose ``build/`` had started empty in r18), from its
+synthesis on, with the flow of ``c31711c``, on the slice that r18 built
+there, with the locked limits beside the clone. Its views were committed in
+``2c3db49`` and the manifest in ``53f1062``. The commands, in that clone:
+
+.. code-block:: text
+
+   make -C flow top-route top-final top-views top-views-commit NUM_CORES=8 TOP_CORES=8
+   signoff run signoff/epd_engine.toml -j 8 --record --out build/signoff/epd_engine
+   make -f scripts/checks.mk checks
+   signoff run signoff/epd_engine.toml -j 8 --release --out build/signoff/epd_engine.release
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Verdict
+     - Notes
+   * - ``epd_slice``
+     - ``--release`` gave **SIGNOFF PASS** (31 passed) in run r18, at ``c3e940f``
+     - No commit after ``c3e940f`` changes a file that the slice's stages
+       read (``git diff --name-only c3e940f`` lists the top's flow, the
+       ``Makefile``, views of the top and documents), so its layout and
+       views in this build are r18's.
+   * - ``epd_engine``
+     - Whole sign-off **SIGNOFF PASS** (31 passed, recorded); the release run was started at 19:32 on this build and had not ended when this page was written
+     - Setup +0.024 ns, hold +0.059 ns, DRC 0, LVS 12 of 12, IR drop 0.178%, mutants 29 of 30 and 20 of 20 inside the run, coverage 99.3% and 98.6%
+
+A release is built by ``make signoff`` and ``make views`` from one clean
+checkout with an empty ``build/``, followed by a release run of each level.
+This candidate was not: the slice was built in r18 and the top in r19, in
+the same folder, on commits whose differences touch only the top's route
+stages, the ``Makefile`` and documents. ``make release`` (``Makefile``) now runs that sequence; it
+takes about six hours and has not been run whole.
 
 Items still open
 ----------------

@@ -552,9 +552,11 @@ the outline that the flow derives from that area is 5.28 um narrower. The
 layouts of runs r14 to r17 were built from RTL ``065da8d``. In run r18
 (runs/r18_lane_select.rst) the slice was rebuilt on the new RTL and passed
 its whole sign-off and release run, its own mutant check included (29 of 30,
-20 of 20); the top's build stopped in detailed routing, so the top's mutant
-check has run on the new RTL only alone and in CI, not yet inside a whole
-sign-off run.
+20 of 20); the top's build stopped in detailed routing. In run r19
+(runs/r19_antenna_rounds.rst) the top was built on the new RTL, and its
+mutant check passed inside its whole sign-off run at ``-j 8``: 29 of 30
+caught (survivor 11, as before; 12 and 21 set aside by rule and one
+equivalent), 20 of 20 in control, the check ending 1,325 s into the run.
 
 Decisions
 ---------

@@ -161,3 +161,81 @@ top-views-commit``) and ``views/manifest.tsv`` in ``53f1062``
 (``scripts/manifest.py`` in two passes: the slice's entries stamped r18 from
 a worktree at ``c3e940f``, where its views were committed, then the top's
 stamped r19).
+
+The top's whole sign-off
+------------------------
+
+``signoff run signoff/epd_engine.toml -j 8 --record --out
+build/signoff/epd_engine`` in ``c6`` at ``2c3db49`` (the views committed),
+from 18:41, with the project's checks beside it from 18:43:
+
+.. code-block:: text
+
+   PASS  lock 2 of 2, rebuilt 6 of 6, design 14 of 14, size, antenna, placement, grid 7 of 7,
+         structure, bench 16 of 16, equiv, crossings, parasitics, corners 12 of 12,
+         electrical 19 of 19, slack 39 of 39, constrained, clocks, sdc, exceptions,
+         macros 15 of 15, gatesim 24 of 24, power, ir, coverage, routing, rtl,
+         mutants 2 of 2 (1,325 s), lvs 12 of 12, drc 3 of 3 (2,443 s), levels, goals
+   N/A   frozen, faults, record (14 figures written to runs/signoff.csv)
+   SIGNOFF PASS epd_engine: 31 passed; not applicable: frozen, faults, record
+
+.. code-block:: text
+
+   setup +0.024 ns (func, slow), hold +0.059 ns (func, fast); shift: setup +3.281 ns, hold +0.059 ns
+   DRC 0 markers, LVS 12 of 12, router violations 0, antenna pass
+   IR drop 0.178% (VDD), 0.150% (VSS); power 128.21 mW (each slice counted at its own 22.43 mW)
+   die 4,423.68 x 2,158.38 um = 9,547,982 um2 (goal 9,600,000); 29,180 placed cells, 541,381 um2
+   coverage 99.3% lines, 98.6% branches; bench_pass_cycles 3,004
+   mutants 29 of 30 (survivor 11; 12 and 21 set aside by rule, one equivalent), 20 of 20 in control
+
+This is the first whole sign-off of the top on RTL ``9d6be81``, and the
+first at the top with the mutant check inside the run passing (on RTL
+``065da8d`` its proof step was killed for memory in every whole run).
+
+The project's checks
+--------------------
+
+``make -f scripts/checks.mk checks`` in ``c6`` from 18:43, on the r19 top,
+r18's slice and the sign-off parasitics of both levels; ``ir_split`` needs
+the top's ``report.json``, which the sign-off run writes at its end, so it
+failed in the first pass ("no sign-off report") and was run again at 19:32:
+
+.. code-block:: text
+
+   flat_timing     PASS  func slow setup +0.024 ns, func fast hold +0.031 ns; boundary
+                         setup +1.056 in, +1.724 out (slow), hold +0.192 in, +0.254 out (fast)
+   clock_report    FAIL  func and shift slow: clk flop spread 0.560 ns over 0.4;
+                         each slice's SRAM lead 0.232 to 0.233 ns over 0.2
+   hold_buffers    PASS  slice 2.20%, top 0.61%, whole design 1.80% (limit 10%)
+   exceptions      PASS
+   utilization     PASS  slice 53.4%, top 47.9%
+   tm2_spacing     PASS  0 lines wider than 5 um
+   antenna_strict  PASS  6 gates over 200 (200.2 to 200.4 on Metal3, Metal4, Metal5), none over 220
+   ir_split        PASS  VDD sum 0.263%, VSS sum 0.255% (limit 2.5%), at 19:32
+   xcheck_reset    PASS
+   scan_shift      PASS  every chain of both levels shifted in exactly its length
+   rtl_equiv       PASS
+
+The clock report at the slow corner (func; shift gives the same):
+
+.. code-block:: text
+
+   group           sinks   min ns   max ns   spread
+   flops           13092    2.923    3.483    0.560
+   sinks           13111    2.851    3.483    0.632
+   top.flops        3204    2.923    3.219    0.296
+   u_slice0.flops   2472    3.117    3.474    0.357
+   u_slice1.flops   2472    3.109    3.466    0.357
+   u_slice2.flops   2472    3.126    3.483    0.357
+   u_slice3.flops   2472    3.084    3.441    0.357
+   u_sliceN.sram       4    SRAM pins lead the earliest flop by 0.232 to 0.233 ns
+
+The slices' earliest flops are 0.042 ns apart (limit 0.1 ns; 0.132 ns on
+the r15 to r17 layouts), since the trunk's arms end 0.012 ns apart and no
+antenna diode went on an arm. The flops of both levels still spread 0.560
+ns, because the top's earliest flops run 0.161 ns ahead of the slices'
+earliest, and the slice of r18 leads its flops with its SRAM clock pins by
+0.232 ns against the plan's 0.2 ns (r14's slice: 0.075 ns); that slice
+figure was not measured before this run, since the flat report needs the
+top. Both stand as project rows in ``signoff/pending``. At the fast corner
+the flops spread 0.302 ns and the SRAM lead is 0.073 to 0.076 ns.

@@ -1,18 +1,18 @@
 name,figure,value
 epd_engine,bench_pass_cycles,3004
-epd_engine,cell_area_um2,542262
-epd_engine,core_area_um2,9.54345e+06
-epd_engine,die_area_um2,9.59357e+06
-epd_engine,excepted_endpoints,8998
+epd_engine,cell_area_um2,541381
+epd_engine,core_area_um2,9.49802e+06
+epd_engine,die_area_um2,9.54798e+06
+epd_engine,excepted_endpoints,8996
 epd_engine,exceptions,16
-epd_engine,hold_slack_ns,0.065732
+epd_engine,hold_slack_ns,0.059211
 epd_engine,max_delays_ns,10
 epd_engine,period_ns,10
-epd_engine,power_mw,125.857
-epd_engine,setup_slack_ns,0.089502
+epd_engine,power_mw,128.208
+epd_engine,setup_slack_ns,0.023921
 epd_engine,synth_cells,22757
-epd_engine,timed_endpoints,23962
-epd_engine,wire_length_um,2.53261e+06
+epd_engine,timed_endpoints,23961
+epd_engine,wire_length_um,2.54988e+06
 epd_slice,bench_pass_cycles,3004
 epd_slice,cell_area_um2,412344
 epd_slice,core_area_um2,1.88552e+06
