@@ -216,6 +216,26 @@ failed in the first pass ("no sign-off report") and was run again at 19:32:
    scan_shift      PASS  every chain of both levels shifted in exactly its length
    rtl_equiv       PASS
 
+Worst paths of the flat timing report (``build/scripts/flat_timing/func_slow.rpt``
+and ``func_fast.rpt``), with the clock arrival at the launching and the
+capturing pin, read from the report (times in ns from the clock edge at
+``clk``; the capture edge is 10 ns later for setup):
+
+.. code-block:: text
+
+   func slow setup, inside the top (worst of all):
+     u_sequencer/line_sample/CLK 3.205 -> u_rect_unit/mask[98]/D: data 12.161, capture CLK 12.798, slack +0.024
+   func slow setup, into a slice:
+     panel_line_start (input) -> u_slice3/u_strobe/line_q/D: data 11.286, capture CLK 12.973, slack +1.056
+   func slow setup, out of a slice:
+     u_slice2/u_drive_out/drive[9]/CLK 3.380 -> panel_drive[49] (output): data 4.694, slack +1.724
+   func fast hold, inside a slice (worst of all):
+     u_slice1/u_state_rmw/din_q[0][68]/CLK 1.272 -> u_slice1/u_state1/u_macro A_DIN[8]: data 1.750, capture 1.325, slack +0.031
+   func fast hold, into a slice:
+     slice_row_mask[129]/CLK 1.244 -> u_slice2/u_state_rmw/mask_q[19]/D: data 1.707, capture CLK 1.592, slack +0.192
+   func fast hold, out of a slice:
+     u_slice1/u_strobe/line_taken/CLK 1.360 -> line_taken_received[1]/D: data 1.546, capture CLK 1.374, slack +0.254
+
 The clock report at the slow corner (func; shift gives the same):
 
 .. code-block:: text
