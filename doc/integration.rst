@@ -71,8 +71,118 @@ Clock
 edge. The constraints assume that each clock port is driven by a
 ``sg13g2_buf_4`` (``clk``) or ``sg13g2_buf_2`` (``apb_pclk``). Inside the
 block the insertion delay from the ``clk`` port to any flop or SRAM clock pin
-is limited to 5.1 ns at the slow corner. Run r10 measured 3.090 to 4.152 ns
-(``scripts/clock_report.tcl``, flat, sign-off parasitics).
+is limited to 5.1 ns at the slow corner. Run r19 measured 2.851 to 3.483 ns
+(``scripts/clock_report.tcl``, flat, sign-off parasitics; run r10 3.090 to
+4.152 ns). The groups ``sinks``, ``flops`` and ``sram`` take both levels
+together (all 19 SRAM clock pins in ``sram``); a ``top.`` or ``u_sliceN.``
+group takes one partition, where ``frame`` and ``state`` are a slice's frame
+bank and its three state banks, and ``overlay`` and ``wave`` the top's
+overlay buffers and waveform table.
+
+.. list-table:: ``clk`` arrivals from the port by partition and macro group, run r19 (``scripts/clock_report.tcl``, flat, sign-off parasitics; mode ``shift`` gives the same figures as ``func``)
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Slow: min to max (spread), ns
+     - Fast: min to max (spread), ns
+   * - ``sinks``
+     - 13,111
+     - 2.851 to 3.483 (0.632)
+     - 1.315 to 1.622 (0.306)
+   * - ``flops``
+     - 13,092
+     - 2.923 to 3.483 (0.560)
+     - 1.320 to 1.622 (0.302)
+   * - ``sram``
+     - 19
+     - 2.851 to 3.197 (0.346)
+     - 1.315 to 1.429 (0.114)
+   * - ``top.flops``
+     - 3,204
+     - 2.923 to 3.219 (0.296)
+     - 1.320 to 1.443 (0.124)
+   * - ``top.overlay``
+     - 2
+     - 3.099 to 3.117 (0.018)
+     - 1.375 to 1.384 (0.009)
+   * - ``top.wave``
+     - 1
+     - 3.197 to 3.197 (0.000)
+     - 1.429 to 1.429 (0.000)
+   * - ``top.sram``
+     - 3
+     - 3.099 to 3.197 (0.098)
+     - 1.375 to 1.429 (0.055)
+   * - ``u_slice0.flops``
+     - 2,472
+     - 3.117 to 3.474 (0.357)
+     - 1.398 to 1.589 (0.190)
+   * - ``u_slice0.frame``
+     - 1
+     - 2.951 to 2.951 (0.000)
+     - 1.324 to 1.324 (0.000)
+   * - ``u_slice0.state``
+     - 3
+     - 2.885 to 2.984 (0.099)
+     - 1.326 to 1.334 (0.008)
+   * - ``u_slice0.sram``
+     - 4
+     - 2.885 to 2.984 (0.099)
+     - 1.324 to 1.334 (0.010)
+   * - ``u_slice1.flops``
+     - 2,472
+     - 3.109 to 3.466 (0.357)
+     - 1.389 to 1.579 (0.190)
+   * - ``u_slice1.frame``
+     - 1
+     - 2.942 to 2.942 (0.000)
+     - 1.315 to 1.315 (0.000)
+   * - ``u_slice1.state``
+     - 3
+     - 2.876 to 2.975 (0.099)
+     - 1.317 to 1.325 (0.008)
+   * - ``u_slice1.sram``
+     - 4
+     - 2.876 to 2.975 (0.099)
+     - 1.315 to 1.325 (0.010)
+   * - ``u_slice2.flops``
+     - 2,472
+     - 3.126 to 3.483 (0.357)
+     - 1.431 to 1.622 (0.190)
+   * - ``u_slice2.frame``
+     - 1
+     - 2.960 to 2.960 (0.000)
+     - 1.355 to 1.355 (0.000)
+   * - ``u_slice2.state``
+     - 3
+     - 2.894 to 2.993 (0.099)
+     - 1.356 to 1.365 (0.008)
+   * - ``u_slice2.sram``
+     - 4
+     - 2.894 to 2.993 (0.099)
+     - 1.355 to 1.365 (0.010)
+   * - ``u_slice3.flops``
+     - 2,472
+     - 3.084 to 3.441 (0.357)
+     - 1.393 to 1.584 (0.190)
+   * - ``u_slice3.frame``
+     - 1
+     - 2.916 to 2.916 (0.000)
+     - 1.320 to 1.320 (0.000)
+   * - ``u_slice3.state``
+     - 3
+     - 2.851 to 2.949 (0.099)
+     - 1.321 to 1.329 (0.008)
+   * - ``u_slice3.sram``
+     - 4
+     - 2.851 to 2.949 (0.099)
+     - 1.320 to 1.329 (0.010)
+   * - ``pclk`` flops (top)
+     - 879
+     - 1.383 to 1.576 (0.193)
+     - 0.558 to 0.648 (0.090)
+
 
 The block has no clock output. You must forward ``clk`` to the source drivers
 beside the drive codes, and the 6.5 ns budgets of the panel ports hold only
