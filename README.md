@@ -83,9 +83,12 @@ Closed in run r19:
   the routed ECO's rounds take the rest (7, 4, 2, 0 nets). The top is built
   to GDS on RTL `9d6be81`, its views are committed, and its whole sign-off
   gave SIGNOFF PASS (31 passed).
-- The four slice clock pins within 0.1 ns: the slices' earliest flops are
-  0.042 ns apart (0.132 ns on the r15 to r17 layouts); no antenna diode
-  went on a trunk arm this time.
+- The four slice clock pins within 0.1 ns, on r19's layout: the slices'
+  earliest flops are 0.042 ns apart (0.132 ns on the r15 to r17 layouts).
+  The ECO aligned the trunk's arms (0.076 ns apart at the slow corner
+  before, -0.016 ns once routed), and its closing round read them after the
+  antenna rounds at -0.012 ns slow, 0.014 ns fast. This time no antenna
+  diode went on an arm's wire, as one did in r15.
 - The flat checks on both levels of the new RTL (flat timing, hold buffers,
   utilization, strict antennas, scan shift, reset X-check, exceptions),
   apart from the clock report below.
