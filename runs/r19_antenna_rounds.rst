@@ -135,15 +135,14 @@ The routed ECO (``flow/common/routed_eco.tcl``), from its log:
    eco: trunk arms: east minus west -0.012 ns slow, 0.014 ns fast (slice clock pins)
 
 Each antenna round's route passed its "guides tiles" passes (the first
-round's went 1,036, 100, 63, then 5, 5 and 0 in a "stubborn tiles" pass;
-the second round freed 61 cells beside its 9 diodes and moved none). The
-antenna diodes took setup from +0.126 to +0.024 ns at the ECO's
-extraction, which is above the ECO's closing threshold of 0.02 ns, so its
-closing round measured and repaired nothing. The trunk's two arms were
--0.016 ns apart once the
-alignment was routed and end -0.012 ns apart at the slow corner (r15 to r17: 0.132 ns between the slices' earliest flops once the
-antenna rounds had put a diode on an arm's wire); this time no diode went on
-an arm.
+round's went 1,036, 100, 63, then 5, 5 and 0 in a "stubborn tiles" pass; the
+second round freed 61 cells beside its 9 diodes and moved none). The antenna
+diodes took setup from +0.126 to +0.024 ns at the ECO's extraction, which is
+above the ECO's closing threshold of 0.02 ns, so its closing round measured
+and repaired nothing. The trunk's two arms were -0.016 ns apart once the
+alignment was routed and end -0.012 ns apart at the slow corner (r15 to r17:
+0.132 ns between the slices' earliest flops once the antenna rounds had put
+a diode on an arm's wire); this time no diode went on an arm.
 
 Layout figures from the project's scripts on the final databases (``make -f
 scripts/checks.mk hold_buffers utilization``):
