@@ -1,10 +1,13 @@
 Release notes
 =============
 
-Release 1.0
------------
+The release of the block is release 1.0 on RTL ``9d6be81``, below. The two
+sections before it record the earlier attempts.
 
-Release 1.0 is built from commit ``bc715ea`` (RTL ``065da8d``) in run r17
+Attempt on RTL ``065da8d`` (run r17)
+------------------------------------
+
+The first attempt was built from commit ``bc715ea`` (RTL ``065da8d``) in run r17
 (runs/r17_release.rst): a fresh clone with an empty ``build/``, then
 
 .. code-block:: text
@@ -44,8 +47,8 @@ and commit.
        after its proof step was killed again at 43.7 GB
        (runs/r18_lane_select.rst).
 
-Release candidate on RTL ``9d6be81`` (run r18)
------------------------------------------------
+Attempt on RTL ``9d6be81`` (run r18)
+------------------------------------
 
 The pixel lane's waveform lookup was changed in ``9d6be81`` so that the
 top's mutant check fits in memory (doc/verification.rst, Proof memory at
@@ -75,8 +78,12 @@ locked limits beside it:
 
 On RTL ``9d6be81`` the top has a layout from run r19, below.
 
-Release candidate on RTL ``9d6be81`` (run r19)
------------------------------------------------
+Release 1.0 on RTL ``9d6be81`` (runs r18 and r19)
+--------------------------------------------------
+
+Both levels have passed their release runs on RTL ``9d6be81``, and this is
+release 1.0 of the block, with the build described here and the items still
+open at the end of this page.
 
 In run r19 (runs/r19_antenna_rounds.rst) the top was built in r18's build
 folder (a fresh clone whose ``build/`` had started empty in r18), from its
@@ -105,15 +112,26 @@ there, with the locked limits beside the clone. Its views were committed in
        ``Makefile``, views of the top and documents), so its layout and
        views in this build are r18's.
    * - ``epd_engine``
-     - Whole sign-off **SIGNOFF PASS** (31 passed, recorded); the release run was started at 19:32 on this build and had not ended when this page was written
-     - Setup +0.024 ns, hold +0.059 ns, DRC 0, LVS 12 of 12, IR drop 0.178%, mutants 29 of 30 and 20 of 20 inside the run, coverage 99.3% and 98.6%
+     - ``--release`` gave **SIGNOFF PASS** (32 passed, ``"release": true``), 19:32 to 19:55
+     - Its whole sign-off with ``--record`` before it also passed (31 passed,
+       18:41 to 19:31), and the release run's ``record`` check compared its
+       16 figures with that record. Setup +0.024 ns, hold +0.059 ns, DRC 0,
+       LVS 12 of 12, IR drop 0.178%, mutants 29 of 30 and 20 of 20,
+       coverage 99.3% and 98.6%. The clone was at ``2c3db49``, with
+       ``views/manifest.tsv`` and ``runs/signoff.csv`` as committed next in
+       ``53f1062`` and ``f0a2aa7``
 
-A release is built by ``make signoff`` and ``make views`` from one clean
-checkout with an empty ``build/``, followed by a release run of each level.
-This candidate was not: the slice was built in r18 and the top in r19, in
-the same folder, on commits whose differences touch only the top's route
-stages, the ``Makefile`` and documents. ``make release`` (``Makefile``) now runs that sequence; it
-takes about six hours and has not been run whole.
+A release is meant to be built by ``make signoff`` and ``make views`` from
+one clean checkout with an empty ``build/``, followed by a release run of
+each level. This one was built from a clean checkout whose ``build/`` was
+empty at the start of r18, but in two runs: ``make signoff`` of r18 built
+and signed off the slice and stopped in the top's detailed route, and r19
+built the top in the same folder with the flow's targets, after commits that
+change only the top's route stages, the ``Makefile`` and documents. The
+views and the manifest were written by the flow's targets and
+``scripts/manifest.py`` rather than by ``make views``. ``make release``
+(``Makefile``) now runs the whole sequence from nothing; it takes about six
+hours and has not been run whole.
 
 Items still open
 ----------------
@@ -124,19 +142,20 @@ Items still open
 
    * - Item
      - Reason
-   * - The top's release
-     - On RTL ``065da8d`` the mutant check's proof step needs 42 to 44 GB,
-       and the kernel killed it in every whole run. Its cause was the pixel
-       lane's waveform lookup (doc/verification.rst, Proof memory at the
-       top); from commit ``9d6be81`` the lookup selects within each entry,
-       the check passes in a few minutes (29 of 30, 20 of 20), and the
-       ``tool:`` row is gone. On that RTL the top's detailed route stalled
-       in run r18 (above), so the top has no layout to release yet.
    * - The plan's 0.4 ns for the flops of both levels together
-       (``signoff/pending``, project row ``flat:clock_report``)
-     - 0.491 ns at the slow corner (runs r15 and r17, same layout), with the
-       four slice clock pins' earliest flops 0.132 ns apart against 0.1 ns
-       and the top's own flops at 0.421 ns. Three alignments of the clock
-       trunk were tried (runs r14, r15, r16). The requirements' 0.7 ns across
-       both levels with the SRAM pins (0.566 ns) and 5.1 ns of insertion
-       (3.947 ns) are met.
+       (``signoff/pending``, project row ``flat:clock_report:flop_spread``)
+     - 0.560 ns at the slow corner on r19's layouts: each level is within
+       it (top 0.296 ns, slice 0.357 ns) and the slices' earliest flops are
+       0.042 ns apart, but the top's earliest flops run 0.161 ns ahead of
+       the slices' earliest. The requirements' 0.7 ns across both levels
+       with the SRAM pins (0.632 ns) and 5.1 ns of insertion (3.483 ns) are
+       met.
+   * - The slices' SRAM clock pins 0 to 0.2 ns ahead of their earliest flop
+       (project row ``flat:clock_report:sram_lead``)
+     - 0.232 to 0.233 ns at the slow corner on the slice of r18 (0.075 ns on
+       r14's slice); first measured in r19, since the flat report needs the
+       top. Setup and hold at those pins pass in the slice's sign-off and in
+       flat timing. Mending it needs a rebuild of the slice.
+   * - ``make release`` from one empty build
+     - Not run whole (about six hours); this release was built in two runs,
+       as above.

@@ -434,7 +434,7 @@ and holds the main figures of the last recorded run of each level.
    * - :doc:`r19_antenna_rounds`
      - epd_engine
      - ``c6`` at ``c31711c`` (views ``2c3db49``), RTL ``9d6be81``, on r18's slice
-     - detailed route with one antenna round, routed ECO (antenna rounds 7, 4, 2, 0), GDS, views; whole sign-off with ``--record``: SIGNOFF PASS, 31 passed, locked limits compared; flat checks pass but for the clock report
+     - detailed route with one antenna round, routed ECO (antenna rounds 7, 4, 2, 0), GDS, views; whole sign-off with ``--record``: SIGNOFF PASS, 31 passed, locked limits compared; flat checks pass but for the clock report; release run: SIGNOFF PASS, 32 passed
      - +0.024
      - 0
      - +0.059

@@ -259,3 +259,45 @@ earliest, and the slice of r18 leads its flops with its SRAM clock pins by
 figure was not measured before this run, since the flat report needs the
 top. Both stand as project rows in ``signoff/pending``. At the fast corner
 the flops spread 0.302 ns and the SRAM lead is 0.073 to 0.076 ns.
+
+The top's release run
+---------------------
+
+``signoff run signoff/epd_engine.toml -j 8 --release --out
+build/signoff/epd_engine.release`` in ``c6`` after the recorded run, from
+19:32 (the clone at ``2c3db49``, with ``views/manifest.tsv`` and
+``runs/signoff.csv`` as committed in ``53f1062`` and ``f0a2aa7``). A first
+attempt with ``--release --record`` together was refused:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``make release`` now runs the recorded whole runs first (``f5849b0``).
+The release run:
+
+.. code-block:: text
+
+   PASS  lock 2 of 2, rebuilt 6 of 6, ... mutants 2 of 2, lvs 12 of 12, drc 3 of 3, levels, goals
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS epd_engine: 32 passed; not applicable: frozen, faults
+
+with ``"release": true`` in its report and the same figures as the
+recorded run. With the slice's release run of r18 (SIGNOFF PASS, 31 passed,
+at ``c3e940f``) this makes release 1.0 on RTL ``9d6be81`` (doc/release.rst),
+built in two runs in one clone rather than by one ``make release`` from an
+empty build.
+
+What is open
+------------
+
+- The plan's 0.4 ns for the flops of both levels together (0.560 ns) and
+  the slices' SRAM lead of 0 to 0.2 ns (0.232 ns), as project rows in
+  ``signoff/pending``; the second needs a rebuild of the slice.
+- A second antenna round at the detailed-route stage stalled in the router;
+  the flow runs one round and relies on the ECO's rounds, which did not
+  stall on this layout. The cause inside the router was not found.
+- ``make release`` from one empty build has not been run whole.
+- Setup at the top is +0.024 ns at the slow corner: the ECO's antenna
+  diodes took it from +0.126 ns, and the ECO repairs setup only under
+  0.02 ns.

@@ -32,7 +32,8 @@ versions of the RTL:
   top was built on that slice, once its antenna repair after detailed
   routing kept every other wire (the flow's own repair had left the router
   in a pass that did not end), and its whole sign-off gave
-  SIGNOFF PASS (31 checks passed, with the locked limits compared).
+  SIGNOFF PASS (31 checks passed, with the locked limits compared), as
+  did its release run (32 passed).
 
 The flat checks on the r19 layouts pass, apart from the project's clock
 report, which misses two of the plan's figures (below and in
@@ -92,6 +93,12 @@ Closed in run r19:
 - The flat checks on both levels of the new RTL (flat timing, hold buffers,
   utilization, strict antennas, scan shift, reset X-check, exceptions),
   apart from the clock report below.
+- Release 1.0 on RTL `9d6be81` (doc/release.rst): the release runs of both
+  levels gave SIGNOFF PASS, the slice's in r18 (31 passed) and the top's in
+  r19 (32 passed, its record compared), with the locked limits compared.
+  It was built from a clean clone whose `build/` was empty at the start of
+  r18, in two runs (r18 built the slice, r19 the top), and the open items
+  below stand in its notes.
 
 Closed in run r18:
 
@@ -147,7 +154,8 @@ Open, each in `signoff/pending` or below:
   `flat:clock_report:sram_lead`), on the slice rebuilt in r18; the slice of
   r14 had 0.075 ns. The slice's own sign-off does not judge this plan
   figure, and it was first measured on the new slice in r19.
-- Release 1.0: the slice's release run passed in r18; the top's release run on r19's build was started at 19:32 and had not ended when this was written (doc/release.rst).
+- `make release` from one empty build has not been run whole (about six
+  hours); release 1.0 was built in two runs in one clone (doc/release.rst).
 - The route of a second antenna round at the detailed-route stage stalled
   in the router (runs/r19_antenna_rounds.rst); the flow runs one round
   there, and the cause inside the router was not found.
