@@ -67,5 +67,32 @@ set_clock_latency -source 0 [all_clocks]
 # Write one corner, the only one loaded in this session
 set block [[[ord::get_db] getChip] getBlock]
 write_timing_model -library_name [$block getName]_$::env(EPD_CORNER) $::env(EPD_LIB)
+
+# The model gives the clock pin one window, from its earliest sink
+# (min_clock_tree_path) to its latest (max_clock_tree_path), and a block's
+# SRAM clock pins lead its flops. The level above aligns its own flops to
+# the block's flops alone, so their window and the SRAM pins' are written
+# into the view as a comment, from the same session and parasitics.
+set flops {}
+set srams {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match RM_IHPSG13_* $master]} {
+    lappend srams $pin
+  } elseif {![string match *lgcp* $master]} {
+    lappend flops $pin
+  }
+}
+set windows {}
+foreach {kind pins} [list flops $flops SRAM $srams] {
+  if {[llength $pins] == 0} continue
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  lappend windows [format "%s %d, %.5f to %.5f ns" $kind [llength $pins] \
+    [::tcl::mathfunc::min {*}$arrivals] [::tcl::mathfunc::max {*}$arrivals]]
+}
+if {[llength $flops] == 0} {
+  utl::error FLW 969 "abstract: the block has no flop clock pin"
+}
+mark_generated $::env(EPD_LIB) "/* Clock pin arrivals after the clock port: [join $windows {; }] */"
 mark_generated $::env(EPD_LIB) "/* %s */"
 puts "abstract: wrote $::env(EPD_LIB)"

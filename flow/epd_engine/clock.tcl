@@ -39,8 +39,12 @@ proc epd_output_net {inst} {
 }
 
 # Read the slice's clock latency from its Liberty view at each corner. The
-# top registers are aligned to the middle of the slice's window, between the
-# earliest sink (min_clock_tree_path) and the latest (max_clock_tree_path).
+# top registers are aligned to the middle of the slice's flop window, which
+# the view gives in a comment (flow/common/abstract.tcl). The model's own
+# window, from min_clock_tree_path to max_clock_tree_path, begins at the
+# slice's SRAM clock pins, which lead its flops: aligned to its middle, the
+# top's flops of run r19 arrived 0.161 ns ahead of the slices' earliest
+# flops, and the flops of both levels spread 0.560 ns against the plan's 0.4.
 set slice_latency [dict create]
 foreach corner {slow fast} {
   set liberty [open $::env(EPD_SLICE_ABSTRACT)/epd_slice_$corner.lib]
@@ -53,9 +57,22 @@ foreach corner {slow fast} {
     }
     set $kind $value
   }
-  dict set slice_latency $corner [expr {($min + $max) / 2.0}]
-  puts [format "clock: slice clock latency %.3f to %.3f ns at the %s corner, aligned to %.3f ns" \
-    $min $max $corner [dict get $slice_latency $corner]]
+  if {![regexp {Clock pin arrivals after the clock port: flops [0-9]+, ([-0-9.]+) to ([-0-9.]+) ns} $text -> first last]} {
+    utl::error FLW 967 "no flop window in the comment of epd_slice_$corner.lib"
+  }
+  # The comment's arrivals include the port's input slew, which the model's
+  # scalar clock tree paths leave out (2.202 against 2.098 ns for the latest
+  # flop of r18's slice at the slow corner). The latest sink is a flop, so
+  # the flop window is laid back from the model's latest sink.
+  set spread [expr {$last - $first}]
+  if {$spread <= 0 || $spread > $max - $min + 0.002} {
+    utl::error FLW 968 "epd_slice_$corner.lib: a flop window of $spread ns does not fit the model's $min to $max ns"
+  }
+  set first [expr {$max - $spread}]
+  set last $max
+  dict set slice_latency $corner [expr {($first + $last) / 2.0}]
+  puts [format "clock: slice sinks %.3f to %.3f ns, flops %.3f to %.3f ns at the %s corner, aligned to %.3f ns" \
+    $min $max $first $last $corner [dict get $slice_latency $corner]]
 }
 
 # Take the slices and the SRAMs off the clk port net
