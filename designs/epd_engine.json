@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ],
     "plusargs": [
       "+test=workload +pclk_ns=40",

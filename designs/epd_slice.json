@@ -61,7 +61,7 @@
       "+test=cdc_reset +seed=4 +pclk_ns=38.9"
     ],
     "data": [
-      "tb/vectors"
+      "tests/cases"
     ]
   },
   "spec": "doc/slice_boundary.rst",

@@ -36,7 +36,7 @@ The plusargs are:
    * - Plusarg
      - Meaning
    * - ``+test=NAME``
-     - A directed run by name, or else the vector file ``tb/vectors/NAME.vec``
+     - A directed run by name, or else the vector file ``tests/cases/NAME.vec``
    * - ``+seed=N``
      - Seed of ``$urandom`` for the random choices of a run (default 1)
    * - ``+period_ns=T``

@@ -637,7 +637,7 @@ SCENARIOS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vector files.")
-    parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tb" / "vectors",
+    parser.add_argument("--out", default=Path(__file__).resolve().parent.parent / "tests" / "cases",
                         type=Path)
     parser.add_argument("--lanes", type=int, choices=(5, 10), default=m.LANES,
                         help="slice lane count, which sets the minimum line period P")

@@ -2308,7 +2308,7 @@ module epd_tb #(
   // ------------------------------------------------------------------
   // Main
 
-  string vector_dir = "tb/vectors";
+  string vector_dir = "tests/cases";
 
   initial begin
     #2;

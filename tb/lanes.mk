@@ -28,8 +28,8 @@ lanes-vectors: $(LANES_VECTORS)/workload.vec
 
 $(LANES_VECTORS)/workload.vec: model/epd_model.py model/gen_vectors.py
 	@echo "lanes: vectors for LANES = $(LANES)"
-	test "$(abspath $(LANES_VECTORS))" != "$(abspath tb/vectors)" || \
-	  { echo "lanes: LANES_VECTORS must not be tb/vectors"; exit 1; }
+	test "$(abspath $(LANES_VECTORS))" != "$(abspath tests/cases)" || \
+	  { echo "lanes: LANES_VECTORS must not be tests/cases"; exit 1; }
 	python3 model/gen_vectors.py --lanes $(LANES) --out $(LANES_VECTORS)
 
 # Build and run the bench with the lane count set on epd_tb. The runs are those
