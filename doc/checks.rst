@@ -260,3 +260,9 @@ records use it to compare a rebuild with an earlier build. In run r17 it
 printed ``DIFFERENT`` for one byte changed in a copy of the slice's GDS,
 for the slice's GDS against the top's, and ``ERROR`` for a file cut after
 1,000 bytes and for a missing file.
+
+``scripts/manifest.py`` writes this dateless SHA-256 in full (``SAME``
+shows its first 16 digits) for every GDS file in ``views/manifest.tsv``. For
+every SPEF file it writes the SHA-256 of the file without its ``*DATE`` line,
+and for the other views that of the whole file. You can therefore compare the
+views of a rebuild with the manifest, whose header states these rules.
