@@ -68,11 +68,14 @@ set_clock_latency -source 0 [all_clocks]
 set block [[[ord::get_db] getChip] getBlock]
 write_timing_model -library_name [$block getName]_$::env(EPD_CORNER) $::env(EPD_LIB)
 
-# The model gives the clock pin one window, from its earliest sink
-# (min_clock_tree_path) to its latest (max_clock_tree_path), and a block's
-# SRAM clock pins lead its flops. The level above aligns its own flops to
-# the block's flops alone, so their window and the SRAM pins' are written
-# into the view as a comment, from the same session and parasitics.
+# Write the flop and SRAM clock windows into the view
+# The model gives the clock pin one scalar window, from its earliest sink
+# (min_clock_tree_path, an SRAM clock pin here) to its latest, at an ideal
+# input edge. The level above aligns its flops to the block's flops alone,
+# and its clock reaches the pin with a slew of about 0.13 ns, which delays
+# every sink, so both windows are written at two input slews. Late arrivals
+# carry the SDC's late derate and early ones its early derate, as the level
+# above reads them at the slow and fast corners.
 set flops {}
 set srams {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -83,16 +86,27 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     lappend flops $pin
   }
 }
-set windows {}
-foreach {kind pins} [list flops $flops SRAM $srams] {
-  if {[llength $pins] == 0} continue
-  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-  lappend windows [format "%s %d, %.5f to %.5f ns" $kind [llength $pins] \
-    [::tcl::mathfunc::min {*}$arrivals] [::tcl::mathfunc::max {*}$arrivals]]
-}
 if {[llength $flops] == 0} {
   utl::error FLW 969 "abstract: the block has no flop clock pin"
 }
-mark_generated $::env(EPD_LIB) "/* Clock pin arrivals after the clock port: [join $windows {; }] */"
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources {*}[get_ports -quiet [get_full_name $source]]
+  }
+}
+foreach slew {0.2 0} {
+  set_input_transition $slew $sources
+  set groups {}
+  foreach {kind pins} [list flops $flops SRAM $srams] {
+    if {[llength $pins] == 0} continue
+    set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+    lappend groups [format "%s %d late %.5f to %.5f early %.5f to %.5f" $kind [llength $pins] \
+      [::tcl::mathfunc::min {*}$late] [::tcl::mathfunc::max {*}$late] \
+      [::tcl::mathfunc::min {*}$early] [::tcl::mathfunc::max {*}$early]]
+  }
+  mark_generated $::env(EPD_LIB) "/* Clock sinks at input slew $slew ns: [join $groups {; }] */"
+}
 mark_generated $::env(EPD_LIB) "/* %s */"
 puts "abstract: wrote $::env(EPD_LIB)"

@@ -142,13 +142,14 @@ top-clean:
 TOP_SLICE_GDS ?= $(TOP_ROOT)/build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds
 TOP_VIEWS := $(TOP_WORK)/views
 TOP_SCAN_INPUTS = $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_DIR)/scan_chains.tcl
-TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_SDC) $(TOP_DIR)/config.mk \
+TOP_CLOCK_INPUTS = $(TOP_RESULTS)/3_7_scan.odb $(TOP_DIR)/clock.tcl $(TOP_DIR)/slice_window.tcl $(TOP_SDC) $(TOP_DIR)/config.mk \
                    $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,typ.lib slow.lib fast.lib)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/route_layers.tcl $(TOP_DIR)/antennas.tcl $(TOP_DIR)/diodes.tcl \
                  $(TOP_DIR)/grt_report.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/drt_antennas.tcl $(TOP_DIR)/diodes.tcl
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/eco.tcl $(TOP_DIR)/trunk_eco.tcl $(TOP_ROOT)/flow/common/routed_eco.tcl \
-                   $(TOP_ROOT)/flow/common/timing_eco.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl
+                   $(TOP_ROOT)/flow/common/timing_eco.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl $(TOP_DIR)/slice_window.tcl \
+                   $(addprefix $(TOP_SLICE_ABSTRACT)/epd_slice_,slow.lib fast.lib)
 TOP_GDS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SLICE_GDS)
 TOP_VIEW_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(TOP_DIR)/views.tcl
 

@@ -38,42 +38,12 @@ proc epd_output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
-# Read the slice's clock latency from its Liberty view at each corner. The
-# top registers are aligned to the middle of the slice's flop window, which
-# the view gives in a comment (flow/common/abstract.tcl). The model's own
-# window, from min_clock_tree_path to max_clock_tree_path, begins at the
-# slice's SRAM clock pins, which lead its flops: aligned to its middle, the
-# top's flops of run r19 arrived 0.161 ns ahead of the slices' earliest
-# flops, and the flops of both levels spread 0.560 ns against the plan's 0.4.
-set slice_latency [dict create]
-foreach corner {slow fast} {
-  set liberty [open $::env(EPD_SLICE_ABSTRACT)/epd_slice_$corner.lib]
-  set text [read $liberty]
-  close $liberty
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      utl::error FLW 962 "no ${kind}_clock_tree_path on the slice clock pin in epd_slice_$corner.lib"
-    }
-    set $kind $value
-  }
-  if {![regexp {Clock pin arrivals after the clock port: flops [0-9]+, ([-0-9.]+) to ([-0-9.]+) ns} $text -> first last]} {
-    utl::error FLW 967 "no flop window in the comment of epd_slice_$corner.lib"
-  }
-  # The comment's arrivals include the port's input slew, which the model's
-  # scalar clock tree paths leave out (2.202 against 2.098 ns for the latest
-  # flop of r18's slice at the slow corner). The latest sink is a flop, so
-  # the flop window is laid back from the model's latest sink.
-  set spread [expr {$last - $first}]
-  if {$spread <= 0 || $spread > $max - $min + 0.002} {
-    utl::error FLW 968 "epd_slice_$corner.lib: a flop window of $spread ns does not fit the model's $min to $max ns"
-  }
-  set first [expr {$max - $spread}]
-  set last $max
-  dict set slice_latency $corner [expr {($first + $last) / 2.0}]
-  puts [format "clock: slice sinks %.3f to %.3f ns, flops %.3f to %.3f ns at the %s corner, aligned to %.3f ns" \
-    $min $max $first $last $corner [dict get $slice_latency $corner]]
-}
+# Align the top registers to the middle of the slice's flop window, at the
+# slew that the trunk gives the slice pin. Aligned to the middle of the
+# model's window, which begins at the slice's SRAM clock pins and assumes an
+# ideal edge, the top's flops of run r19 arrived 0.161 ns ahead of the
+# slices' earliest flops.
+source [file join [file dirname [info script]] slice_window.tcl]
 
 # Take the slices and the SRAMs off the clk port net
 set clk_net [[$block findBTerm clk] getNet]
@@ -310,7 +280,10 @@ proc epd_balance {label branch_net reference early_input late_input} {
 
 # Arrival of the slice registers above slice p, through its leaf and latency
 proc epd_slice_reference {p corner} {
-  return [expr {[lindex [epd_arrivals [get_pins u_slice$p/clk] $corner] 1] + [dict get $::slice_latency $corner]}]
+  set pin [get_pins u_slice$p/clk]
+  set slew [get_property $pin [expr {$corner eq "slow" ? "slew_max_rise" : "slew_min_rise"}]]
+  lassign [epd_slice_flop_window $corner $slew] first last
+  return [expr {[lindex [epd_arrivals $pin $corner] 1] + ($first + $last) / 2.0}]
 }
 
 # Take the last pad off a quarter, next to its tap
@@ -484,8 +457,10 @@ estimate_parasitics -placement
 # Report arrivals and spreads at both corners
 set report [open $::env(REPORTS_DIR)/4_clock.rpt w]
 puts $report "Clock arrival, placement parasitics, late at the slow corner and early at the fast corner"
-puts $report [format "Slices aligned to %.3f ns (slow) and %.3f ns (fast) after their clk pin" \
-  [dict get $slice_latency slow] [dict get $slice_latency fast]]
+for {set p 0} {$p < 4} {incr p} {
+  puts $report [format "Region %d aligned to the flop middle of u_slice%d at %.3f ns (slow) and %.3f ns (fast)" \
+    $p $p [epd_slice_reference $p slow] [epd_slice_reference $p fast]]
+}
 puts $report [format "%-28s %-5s %7s %8s %8s %8s %8s" group corner pins min mean max spread]
 set groups [list \
   "clk top flops" [epd_top_flop_pins clk] \

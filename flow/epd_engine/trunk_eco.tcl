@@ -125,7 +125,7 @@ proc eco_level_clock_head {slow fast} {
 # on their extracted wires. A new size moves the pins' shapes, so both nets
 # are routed again, and the result is known only after the next extraction.
 # Returns 1 when a new size was set.
-proc eco_level_clock_correct {} {
+proc eco_trunk_correct {} {
   if {$::eco_trunk_delay eq ""} {
     return 0
   }
@@ -275,9 +275,8 @@ proc eco_level_clock_arm_end {slow fast} {
   return 1
 }
 
-# The level's clock alignment, called by routed_eco.tcl
-proc eco_level_clock {} {
-  eco_level_clock_report
+# Align the trunk's arms, at the arm's end or at its head
+proc eco_trunk_align {} {
   lassign [eco_arm_offsets] slow fast
   if {abs($slow) <= 0.03 && abs($fast) <= 0.03} {
     return 0
@@ -292,12 +291,159 @@ proc eco_level_clock {} {
   return [eco_level_clock_arm_end $slow $fast]
 }
 
-# Write the arms' difference at both corners to the log and the report
+# Regions of top registers against the slice below them
+#
+# The clock stage aligns each region's registers to the middle of the flop
+# window of the slice below it, on placement parasitics, within 0.05 ns, so
+# the region's pads are sized again here on the extracted wires. Each region's clock passes a chain of sg13g2_buf_4 pads
+# (clk_delay_region*) ahead of its tap, each driving the next alone, so a
+# resized pad keeps its nets and every trial is timed exactly. One pad at a
+# time is resized, the change that leaves the middle of the region's flops
+# nearest the middle of the slice's flops at the worse corner, until the
+# region is within 0.02 ns or no change gains 0.005 ns.
+source [file join [file dirname [info script]] slice_window.tcl]
+set ::eco_region_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+
+# The flop clock pins below a region's tap, through buffers and clock gates
+proc eco_region_flops {p} {
+  set flops {}
+  set queue [list [get_nets -of_objects [get_pins clk_top${p}_buffer/X]]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[eco_clock_cell $cell] ne ""} {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $pin is_register_clock] &&
+                ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend flops $pin
+      }
+    }
+  }
+  return $flops
+}
+
+# The slice's flop middle less the region's, slow and fast
+proc eco_region_offsets {p flops} {
+  set offsets {}
+  set pin [get_pins u_slice$p/clk]
+  foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} slew {slew_max_rise slew_min_rise} {
+    set arrivals [lmap flop $flops {get_property $flop $property}]
+    set middle [expr {([::tcl::mathfunc::min {*}$arrivals] + [::tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+    lassign [epd_slice_flop_window $corner [get_property $pin $slew]] first last
+    lappend offsets [expr {[get_property $pin $property] + ($first + $last) / 2.0 - $middle}]
+  }
+  return $offsets
+}
+
+proc eco_region_error {offsets} {
+  return [expr {max(abs([lindex $offsets 0]), abs([lindex $offsets 1]))}]
+}
+
+# Resize the pads of each region; returns 1 when a size changed
+proc eco_region_align {} {
+  worst_slack -max
+  set changed 0
+  for {set p 0} {$p < 4} {incr p} {
+    set flops [eco_region_flops $p]
+    set pads {}
+    set input [get_pins clk_top${p}_buffer/A]
+    while {1} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+      if {![string match clk_delay_region* [get_full_name $driver]]} break
+      lappend pads $driver
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+    }
+    set before [eco_region_offsets $p $flops]
+    if {[llength $pads] == 0 || [llength $flops] == 0} {
+      puts [format "eco: region%d has %d pads and %d flops, left as it is" $p [llength $pads] [llength $flops]]
+      continue
+    }
+    set held {}
+    foreach pad $pads {
+      set db_inst [sta::sta_to_db_inst $pad]
+      lappend held [$db_inst isDoNotTouch]
+      $db_inst setDoNotTouch 0
+    }
+    set was [lmap pad $pads {get_property $pad ref_name}]
+    set now $before
+    for {set step 0} {$step < 12 && [eco_region_error $now] > 0.02} {incr step} {
+      set best ""
+      set best_error [expr {[eco_region_error $now] - 0.005}]
+      foreach pad $pads {
+        set size [get_property $pad ref_name]
+        foreach candidate $::eco_region_cells {
+          if {$candidate eq $size} continue
+          replace_cell $pad $candidate
+          set trial [eco_region_offsets $p $flops]
+          if {[eco_region_error $trial] < $best_error} {
+            set best [list $pad $candidate]
+            set best_error [eco_region_error $trial]
+            set best_offsets $trial
+          }
+        }
+        replace_cell $pad $size
+      }
+      if {$best eq ""} break
+      replace_cell {*}$best
+      set now $best_offsets
+    }
+    set nets {}
+    foreach pad $pads size $was flag $held {
+      set db_inst [sta::sta_to_db_inst $pad]
+      if {[get_property $pad ref_name] ne $size} {
+        # A larger cell may overlap its neighbours, so the legalizer may move it
+        $db_inst setPlacementStatus PLACED
+        lappend nets [[$db_inst findITerm A] getNet] [[$db_inst findITerm X] getNet]
+      }
+    }
+    if {[llength $nets] == 0} {
+      foreach pad $pads flag $held {
+        [sta::sta_to_db_inst $pad] setDoNotTouch $flag
+      }
+      puts [format "eco: region%d is %.3f ns early slow, %.3f ns fast; no pad size brings it nearer" $p {*}$before]
+      continue
+    }
+    global_connect
+    foreach pad $pads flag $held {
+      [sta::sta_to_db_inst $pad] setDoNotTouch $flag
+    }
+    set sizes [lmap pad $pads {string map {sg13g2_ ""} [get_property $pad ref_name]}]
+    eco_edit [format "region%d pads resized to %s, region from %.3f/%.3f to about %.3f/%.3f ns early (slow/fast)" \
+      $p [join $sizes ", "] {*}$before {*}$now] [lsort -unique $nets]
+    set changed 1
+  }
+  return $changed
+}
+
+# The level's clock alignment, called by routed_eco.tcl
+proc eco_level_clock {} {
+  eco_level_clock_report
+  set arms [eco_trunk_align]
+  set regions [eco_region_align]
+  return [expr {$arms || $regions}]
+}
+
+# The level's correction on routed and extracted arrivals
+proc eco_level_clock_correct {} {
+  set arms [eco_trunk_correct]
+  set regions [eco_region_align]
+  return [expr {$arms || $regions}]
+}
+
+# Write the arms' difference and each region's offset at both corners to the
+# log and the report
 proc eco_level_clock_report {} {
   lassign [eco_arm_offsets] slow fast
-  set line [format "trunk arms: east minus west %.3f ns slow, %.3f ns fast (slice clock pins)" $slow $fast]
-  puts "eco: $line"
+  set lines [list [format "trunk arms: east minus west %.3f ns slow, %.3f ns fast (slice clock pins)" $slow $fast]]
+  for {set p 0} {$p < 4} {incr p} {
+    lappend lines [format "region%d: the slice's flop middle less the region's %.3f ns slow, %.3f ns fast" \
+      $p {*}[eco_region_offsets $p [eco_region_flops $p]]]
+  }
   set report [open $::env(REPORTS_DIR)/6_1_eco_timing.rpt a]
-  puts $report $line
+  foreach line $lines {
+    puts "eco: $line"
+    puts $report $line
+  }
   close $report
 }
