@@ -21,7 +21,7 @@ help:
 	@echo "checks        the project's own checks on the latest databases"
 	@echo "views         both levels to GDS, with the hand-off views of each"
 	@echo "signoff       both levels to GDS, then signoff at each level and the project's checks"
-	@echo "release       as signoff, with release runs (--release --record) at both levels, then views"
+	@echo "release       as signoff from an empty build, with release runs in place of the recorded ones"
 
 ci: model-tests assertions lanes bench coverage mutants flow-placed early
 
@@ -99,6 +99,7 @@ views:
 # memory beside the run's other steps (run r13).
 SIGNOFF_FLAGS ?= --record
 signoff:
+	@echo "make: signoff started $$(date -u '+%F %T')"
 	$(MAKE) -C flow slice-views slice-views-commit
 	mkdir -p build/signoff
 	{ signoff run signoff/epd_slice.toml -j 2 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice \
@@ -106,18 +107,20 @@ signoff:
 	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; wait; \
 	tail -n 3 build/signoff/epd_slice.log; exit $$status
 	python3 scripts/manifest.py --run $(RUN)
-	-signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine
+	-signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine \
+	  2>&1 | tee build/signoff/epd_engine.log
 	$(MAKE) -f scripts/checks.mk checks
+	@echo "make: signoff ended $$(date -u '+%F %T')"
 
-# A release from a clean checkout with an empty build/: the build, whole
-# runs and checks of make signoff, then a release run of each level, then
-# the views. signoff refuses --release with --record ("CI and releases
-# compare figures with the record; write it in a run of your own", run r19),
-# so the release runs follow the recorded whole runs. make signoff ends with
-# an error while a project check is open (clock_report, signoff/pending),
-# which does not stop the release runs; they give their own verdicts.
+# A release from a clean checkout with an empty build/: the build and checks
+# of make signoff, with release runs in place of the recorded ones, since a
+# release run compares its figures with the committed runs/signoff.csv
+# (signoff refuses --release with --record). The release stands only if
+# both levels' runs end SIGNOFF PASS.
 release:
-	-$(MAKE) signoff RUN=$(RUN)
-	signoff run signoff/epd_slice.toml -j 2 --release --out build/signoff/epd_slice.release
-	signoff run signoff/epd_engine.toml -j 8 --release --out build/signoff/epd_engine.release
+	$(MAKE) signoff RUN=$(RUN) SIGNOFF_FLAGS=--release
 	$(MAKE) views RUN=$(RUN)
+	@for level in $(LEVELS); do \
+	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log || { echo "make: $$level release run did not pass"; exit 1; }; \
+	done
+	@echo "make: release passed at both levels"

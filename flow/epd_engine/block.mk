@@ -207,9 +207,15 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sum
 	touch $@
 
 # Detailed route and fill cells
+# Stop a routing step that prints nothing for 20 minutes. In runs r15, r16,
+# r18 and r19 a detailed route stayed in its "guides tiles" pass, on one
+# thread, for 12 to 57 minutes without a line until it was stopped; the
+# longest iteration of r19's whole detailed route took 9:37 and printed its
+# progress every tenth of that.
+TOP_WATCH = python3 $(TOP_ROOT)/flow/common/watchdog.py --quiet 1200 --name "top routing step" --
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 	@echo "top: detailed route"
-	$(call TOP_TIME,detailed route) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call TOP_TIME,detailed route) $(TOP_WATCH) $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	test -s $(TOP_RESULTS)/5_route.odb
 	touch $@
 
@@ -218,7 +224,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sum
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sum
 	@echo "top: ECO and final database"
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
-	$(call TOP_TIME,routed ECO) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(call TOP_TIME,routed ECO) $(TOP_WATCH) $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 	$(call TOP_TIME,final report) $(TOP_ORFS) do-6_final.sdc do-6_report
 	test -s $(TOP_RESULTS)/6_final.odb
 	touch $@
