@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set flop_spread_limit 0.4
 set sink_spread_limit 0.7
 set sram_lead_limit 0.2
+set slice_pin_limit 0.1
 set insertion_limit 5.1
 
 # Drive one session per mode and corner
@@ -44,12 +45,25 @@ if {![info exists ::env(FLAT_MODE)]} {
         if {$insertion > $insertion_limit} {
             lappend failures "$mode $corner $clock insertion [format %.3f $insertion] ns over $insertion_limit"
         }
+        set earliest {}
         foreach slice $flat_slices {
+            if {[info exists group_low($base,$slice.flops)]} {
+                lappend earliest $group_low($base,$slice.flops)
+            }
             if {![info exists group_low($base,$slice.sram)]} continue
             set lead [expr {$group_low($base,$slice.flops) - $group_low($base,$slice.sram)}]
             puts [format "clock_report: %-6s %-5s %-5s %s SRAM pins lead the earliest flop by %.3f ns" $mode $corner $clock $slice $lead]
-            if {$lead > $sram_lead_limit} {
-                lappend failures "$mode $corner $slice SRAM lead [format %.3f $lead] ns over $sram_lead_limit"
+            if {$lead > $sram_lead_limit || $lead < 0} {
+                lappend failures "$mode $corner $slice SRAM lead [format %.3f $lead] ns outside 0 to $sram_lead_limit"
+            }
+        }
+
+        # Compare the slices' earliest flops, which stand for their clock pins
+        if {[llength $earliest] > 1} {
+            set apart [expr {[::tcl::mathfunc::max {*}$earliest] - [::tcl::mathfunc::min {*}$earliest]}]
+            puts [format "clock_report: %-6s %-5s %-5s slices' earliest flops %.3f ns apart" $mode $corner $clock $apart]
+            if {$apart > $slice_pin_limit} {
+                lappend failures "$mode $corner $clock slices' earliest flops [format %.3f $apart] ns apart, over $slice_pin_limit"
             }
         }
     }

@@ -201,14 +201,17 @@ eco_antenna_rounds $end_iteration
 # The delay cells, the diodes and their routes can take setup under zero
 # again, or leave a hold miss: in the slice's trial of this ECO on run r13
 # they ended at -0.001 ns of setup and -0.012 ns of hold at the slow corner.
-# Time the block on a new extraction and, while setup is under 0.02 ns or
-# hold under 0 at either corner, resize or delay again and repair the
-# antennas that this leaves, in up to two rounds. The level's clock is
+# Time the block on a new extraction and, while setup or hold is under
+# 0.02 ns at either corner, resize or delay again and repair the antennas
+# that this leaves, in up to three rounds. In the slice of run r20 the first
+# round's bank clock trim took 70 hold paths into the banks under 0.05 ns,
+# and the second round's repair of them ended at +0.010 ns, which flat
+# timing reads a few picoseconds lower. The level's clock is
 # measured again in the first round and corrected where the repairs moved
 # it: on the top of run r15 a diode on a trunk arm's wire took the arms from
 # 0.052 to 0.121 ns apart after the alignment. A correction reroutes its two
 # nets ahead of the repairs, and the next round times its result.
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_eco.odb
   eco_extract_apart final$round 6_1_eco.odb
   eco_report "Before closing round $round"
@@ -223,12 +226,12 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set setup [worst_slack -max -corner slow]
   set hold [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-  if {!$corrected && $setup >= 0.02 && $hold >= 0} break
+  if {!$corrected && $setup >= 0.02 && $hold >= 0.02} break
   if {$setup < 0.02} {
     eco_repair_setup 0.1 $latest
     eco_reroute $end_iteration
   }
-  if {$hold < 0} {
+  if {$hold < 0.02} {
     eco_freeze
     eco_repair_hold 0.05
     if {[dict size $::eco_nets] > 0} {
