@@ -78,8 +78,10 @@ here.
      - Clock arrival at every register clock pin and SRAM ``A_CLK`` pin,
        per slice, per macro group and over both levels
      - the flops of one clock spread by more than 0.4 ns, all sinks with
-       the SRAM pins by more than 0.7 ns, a slice's SRAM pins lead its
-       earliest flop by more than 0.2 ns, or any arrival exceeds 5.1 ns
+       the SRAM pins by more than 0.7 ns, a slice's earliest SRAM pin leads
+       its earliest flop by more than 0.2 ns or trails it, the four slices'
+       earliest flops lie more than 0.1 ns apart, or any arrival exceeds
+       5.1 ns
    * - ``hold_buffers``
      - Area of hold repair cells (instances named ``hold*`` and every
        ``sg13g2_dlygate*``) over the standard-cell area of each level and of
@@ -177,6 +179,13 @@ the clock. Clock gates are not sinks. Every ``A_CLK`` pin is taken as a sink of
 ``clk``. ``pclk`` reaches only top flops and is held to the flop spread and
 the insertion limit. The arrival of every sink is written to
 ``build/scripts/clock_report/<mode>_<corner>.csv``.
+
+The slices' earliest flops stand for their clock pins, which the plan holds
+within 0.1 ns of each other. The check of that figure and the lower end of
+the SRAM lead were added in run r20. A copy of the script with the pin limit
+at 0.03 ns and the lead's lower end at 0.1 ns, run on the layouts of r19,
+failed on both (0.043 ns apart, leads of 0.073 to 0.076 ns at the fast
+corner), as well as on the limits that r19 missed.
 
 Layout scripts
 --------------

@@ -523,7 +523,9 @@ balances it against the register tree with delay buffers.
    one that gives the pin a lead over the earliest flop closest to 0.1 ns at
    both corners. Every try is timed, because estimates from the chain alone
    missed by up to 0.1 ns. A pin that still leads by more than 0.2 ns gets one
-   more ``sg13g2_buf_8``.
+   more ``sg13g2_buf_8``. This lead is an estimate. Routed and extracted,
+   the slice of run r18 led by 0.14 to 0.24 ns at the slow corner, so the
+   routed ECO sets the final lead (Routed ECO).
 #. Setup and hold are repaired at the slow and fast corner together. Most
    hold cells go to the SRAM inputs, which need about 1.05 ns of hold at the
    slow corner. They gather at the bank pins, so the detailed placement after
@@ -839,9 +841,42 @@ nets that it edits, so every other wire stays as the router left it:
    r15's routed top it brought the arms to 0.042 and 0.051 ns (slow and
    fast), but a later detailed route of that ECO stayed in one worker's
    start-up, and the flow keeps the first way.
+
+   The top then aligns each region of its own registers with the slice below
+   it (``eco_region_align``). The reference is the slice pin's arrival plus
+   the middle of the slice's flop window, read from the comments of the
+   slice's Liberty view at the slew that the pin sees (Hand-off views). Late
+   arrivals are compared at the slow corner and early ones at the fast
+   corner. Each region's clock passes a chain of ``sg13g2_buf_4`` pads
+   (``clk_delay_region*``) ahead of its tap, and each pad drives the next
+   alone, so a resized pad keeps its nets and every trial is timed on the
+   extracted wires. One pad at a time is resized among
+   ``sg13g2_buf_{1,2,4,8}`` and ``sg13g2_dlygate4sd1_1``, taking the change
+   that leaves the region's flop middle nearest the slice's at the worse
+   corner, until the region is within 0.02 ns or no change gains 0.005 ns.
+   Note that for a pad that drives one small gate, ``sg13g2_buf_4`` is the
+   slowest buffer, so the delay comes from the delay cell and from the last
+   pad before the tap. On r19's routed top the regions were 0.18 to 0.27 ns
+   early at the slow corner and 0.08 to 0.10 ns at the fast one, and a trial
+   of this step left them within 0.026 ns.
+
+   The slice trims the lead of each bank's ``A_CLK`` over its earliest flop
+   (``flow/epd_slice/eco.tcl``). The last cell before the pin, and the one
+   before it when it drives nothing else, are resized, every pair of sizes is
+   timed on the extracted wires, and the pair that leaves the lead nearest
+   0.1 ns at the worse corner is kept. A bank's branch ends in a chain of
+   unloaded ``sg13g2_buf_16`` delay buffers, which run 2.31 times faster at
+   the fast corner while the flops' loaded buffers run 2.37 times faster, so
+   a lead of 0.24 ns at the slow corner is only 0.08 ns at the fast one. Any
+   delay added to the bank takes about 2.5 times more off the slow lead than
+   off the fast one, so both corners cannot be brought to 0.1 ns. The trim
+   runs again in the first closing round, after the flop rebalance has
+   moved the earliest flops.
 #. Rebalance the ``clk`` flops from their routed arrivals at the slow corner
-   (``eco_rebalance_clock``): keep the 0.36 ns window that holds the most
-   flops, and give each highest clock cell or flop whose flops all lie
+   (``eco_rebalance_clock``): keep the window that holds the most
+   flops (0.36 ns at the top, 0.30 ns in the slice, whose flop window the
+   top's regions are aligned to), and give each highest clock cell or flop
+   whose flops all lie
    outside it, with no SRAM or block below it, its clock from another net of
    the same branch (the port, or the clock gate above it), driven by an
    ``sg13g2_buf_8`` or ``sg13g2_buf_16``, within 450 um and with fewer than
@@ -868,7 +903,13 @@ nets that it edits, so every other wire stays as the router left it:
    one call to the end. Its "guides tiles" pass, which follows when fewer
    than about 100 violations are left after the third pass, stayed in one
    worker's start-up in two runs of r15 and one of r16, and those runs were
-   stopped; restarting in short calls did not converge (r16).
+   stopped; restarting in short calls did not converge (r16). At the top,
+   the detailed route stage and the ECO run under
+   ``flow/common/watchdog.py``, which stops the step and fails the target
+   (exit 124) once it has printed nothing for 20 minutes. The stalled passes
+   of r15 to r19 stayed silent for 12 to 57 minutes until they were stopped,
+   while the longest iteration of r19's whole detailed route took 9:37 and
+   printed its progress every tenth of that.
 #. If the slow corner misses setup, resize cells on the extracted parasitics
    (``repair_timing -setup`` without pin swaps, gate cloning or buffer
    removal) with 0.1 ns of margin, let the legalizer move the resized cells,
@@ -890,11 +931,14 @@ nets that it edits, so every other wire stays as the router left it:
    again after it, since the command stops the session on a dont_touch net
    (ODB-0373, on a trunk net of the top in run r15). A fault left after the
    rounds is a warning, which sign-off's antenna check reports.
-#. Extract again. While setup at the slow corner is under 0.02 ns or hold
-   under 0 at either corner, resize or add delay cells as above and repair
-   the antennas again, in up to two rounds. In the slice's trial on run r13
+#. Extract again. While setup at the slow corner or hold at either corner
+   is under 0.02 ns, resize or add delay cells as above and repair the
+   antennas again, in up to three rounds. In the slice's trial on run r13
    the delay cells, diodes and their routes ended at -0.001 ns of setup and
-   -0.012 ns of hold at the slow corner without this step.
+   -0.012 ns of hold at the slow corner without this step. In the slice of
+   run r20 the bank clock trim of the first round moved the banks' clock
+   later, and the hold into the banks' inputs came down to +0.010 ns after
+   the second round. A third round took it to +0.047 ns.
 #. Put the fill back, stop on an unrouted net, write the database, then
    extract and report (``6_1_eco_timing.rpt``). The edits are
    listed in ``6_1_eco_edits.rpt``.
@@ -975,6 +1019,23 @@ clock-to-output, which hides hold misses at the top. The SDC is read with
 ``write_timing_model`` would fold the driver into every arc. The GDS stays at
 ``results/.../6_final.gds``, where sign-off of the top reads it.
 
+The model gives the slice's clock pin one scalar window, from its earliest
+sink (``min_clock_tree_path``, a bank's ``A_CLK``) to its latest, at an ideal
+input edge. The top aligns its registers to the slice's flops alone and
+drives the pin with a slew of about 0.13 ns, which delays every sink, so
+``abstract.tcl`` adds two comments to each Liberty file with the flop and
+SRAM arrivals at input slews of 0 and 0.2 ns:
+
+.. code-block:: text
+
+   /* Clock sinks at input slew 0 ns: flops 2472 late 1.83088 to 2.20242 early 1.65651 to 1.99267; SRAM 4 late ... */
+
+Late arrivals carry the SDC's late derate, early ones its early derate. The
+top's clock stage and ECO interpolate the window at the slew that each pin
+sees (``flow/epd_engine/slice_window.tcl``). On the slice of run r18 a slew
+of 0.13 ns moved its flops 0.065 ns later, and the model's window began
+0.30 ns before the flops' middle, at the banks.
+
 The top itself is synthesized, placed, clocked and routed on the views that
 ``make -C flow slice-abstract-cts`` writes to
 ``build/flow/epd_slice/abstract_cts/`` from ``4_cts.odb`` (commit
@@ -993,7 +1054,10 @@ exists.
 
 ``scripts/manifest.py --run RUN`` writes ``views/manifest.tsv``: each built
 view of both levels (GDS, netlists, SPEF, LEF, Liberty) with its size,
-SHA-256, the run and the commit at which the manifest was written. With
+SHA-256, the run and the commit at which the manifest was written. The GDS
+checksum leaves out the write dates of its ``BGNLIB`` and ``BGNSTR``
+records, and the SPEF checksum its ``*DATE`` line, so that a rebuild of the
+same layout gives the same entries. With
 ``--level LEVEL`` only that level's entries are stamped with the run; the
 other level's are kept, and the script fails unless each kept entry still
 matches its file (seen once on a copy with one digest altered). In run r15
