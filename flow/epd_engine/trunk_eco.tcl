@@ -120,7 +120,7 @@ proc eco_level_clock_head {slow fast} {
   return 1
 }
 
-# Resize the arm's head cell to the buffer that leaves the arms nearest, on
+# Resize the arm's delay cell to the buffer that leaves the arms nearest, on
 # the parasitics read last. The cell keeps its nets, so each trial is timed
 # on their extracted wires. A new size moves the pins' shapes, so both nets
 # are routed again, and the result is known only after the next extraction.
@@ -272,6 +272,12 @@ proc eco_level_clock_arm_end {slow fast} {
   $db_buffer setDoNotTouch 1
   eco_edit [format "clk_trunk_%s_buffer/A: %s added, trunk arms from %.3f/%.3f to about %.3f/%.3f ns apart (slow/fast)" \
     $early $best $slow $fast $best_slow $best_fast] [list $db_source $db_new]
+
+  # Size the cell again once routed and extracted. On the top of run r20 the
+  # trial put the arms at -0.015/0.026 ns with an sg13g2_buf_2, and the
+  # extraction after routing read -0.068/-0.006 ns.
+  set ::eco_trunk_delay clk_trunk_${early}_delay
+  set ::eco_trunk_cells $cells
   return 1
 }
 
