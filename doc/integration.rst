@@ -17,9 +17,11 @@ slice's of r14 (runs/r14_rebuild.rst) and the top's of r15
 databases. From run r18 (runs/r18_lane_select.rst) the RTL is ``9d6be81``,
 which changed the pixel lane only: the slice rebuilt on it is 1,058.40 x
 1,837.08 um, and run r19 (runs/r19_antenna_rounds.rst) built the top on
-that slice, 4,423.68 x 2,158.38 um. The views under ``views/`` are those
-of r18 (slice) and r19 (top). Figures below that name r15 or r17 were not
-measured again on the r19 layouts unless the run is named.
+that slice, 4,423.68 x 2,158.38 um. Run r20 (runs/r20_clock_plan.rst)
+rebuilt the slice from its routed ECO and the top from synthesis, with the
+clock fixes of that run, on the same outlines. The views under ``views/``
+are those of r20. Figures below that name an earlier run were not measured
+again on the r20 layouts unless the run is named.
 
 Pins
 ----
@@ -71,15 +73,15 @@ Clock
 edge. The constraints assume that each clock port is driven by a
 ``sg13g2_buf_4`` (``clk``) or ``sg13g2_buf_2`` (``apb_pclk``). Inside the
 block the insertion delay from the ``clk`` port to any flop or SRAM clock pin
-is limited to 5.1 ns at the slow corner. Run r19 measured 2.851 to 3.483 ns
+is limited to 5.1 ns at the slow corner. Run r20 measured 2.944 to 3.461 ns
 (``scripts/clock_report.tcl``, flat, sign-off parasitics; run r10 3.090 to
 4.152 ns). The groups ``sinks``, ``flops`` and ``sram`` take both levels
-together (all 19 SRAM clock pins in ``sram``); a ``top.`` or ``u_sliceN.``
+together (all 19 SRAM clock pins in ``sram``). A ``top.`` or ``u_sliceN.``
 group takes one partition, where ``frame`` and ``state`` are a slice's frame
 bank and its three state banks, and ``overlay`` and ``wave`` the top's
 overlay buffers and waveform table.
 
-.. list-table:: ``clk`` arrivals from the port by partition and macro group, run r19 (``scripts/clock_report.tcl``, flat, sign-off parasitics; mode ``shift`` gives the same figures as ``func``)
+.. list-table:: ``clk`` arrivals from the port by partition and macro group, run r20 (``scripts/clock_report.tcl``, flat, sign-off parasitics; mode ``shift`` gives the same figures as ``func``)
    :header-rows: 1
 
    * - Group
@@ -88,101 +90,107 @@ overlay buffers and waveform table.
      - Fast: min to max (spread), ns
    * - ``sinks``
      - 13,111
-     - 2.851 to 3.483 (0.632)
-     - 1.315 to 1.622 (0.306)
+     - 2.944 to 3.461 (0.517)
+     - 1.331 to 1.597 (0.266)
    * - ``flops``
      - 13,092
-     - 2.923 to 3.483 (0.560)
-     - 1.320 to 1.622 (0.302)
+     - 3.083 to 3.461 (0.378)
+     - 1.394 to 1.597 (0.203)
    * - ``sram``
      - 19
-     - 2.851 to 3.197 (0.346)
-     - 1.315 to 1.429 (0.114)
+     - 2.944 to 3.336 (0.392)
+     - 1.331 to 1.491 (0.160)
    * - ``top.flops``
      - 3,204
-     - 2.923 to 3.219 (0.296)
-     - 1.320 to 1.443 (0.124)
+     - 3.164 to 3.370 (0.206)
+     - 1.417 to 1.507 (0.090)
    * - ``top.overlay``
      - 2
-     - 3.099 to 3.117 (0.018)
-     - 1.375 to 1.384 (0.009)
+     - 3.301 to 3.314 (0.013)
+     - 1.456 to 1.464 (0.007)
    * - ``top.wave``
      - 1
-     - 3.197 to 3.197 (0.000)
-     - 1.429 to 1.429 (0.000)
+     - 3.336 to 3.336 (0.000)
+     - 1.491 to 1.491 (0.000)
    * - ``top.sram``
      - 3
-     - 3.099 to 3.197 (0.098)
-     - 1.375 to 1.429 (0.055)
+     - 3.301 to 3.336 (0.034)
+     - 1.456 to 1.491 (0.035)
    * - ``u_slice0.flops``
      - 2,472
-     - 3.117 to 3.474 (0.357)
-     - 1.398 to 1.589 (0.190)
+     - 3.124 to 3.425 (0.300)
+     - 1.400 to 1.568 (0.168)
    * - ``u_slice0.frame``
      - 1
-     - 2.951 to 2.951 (0.000)
-     - 1.324 to 1.324 (0.000)
+     - 2.987 to 2.987 (0.000)
+     - 1.336 to 1.336 (0.000)
    * - ``u_slice0.state``
      - 3
-     - 2.885 to 2.984 (0.099)
-     - 1.326 to 1.334 (0.008)
+     - 3.007 to 3.023 (0.016)
+     - 1.344 to 1.368 (0.024)
    * - ``u_slice0.sram``
      - 4
-     - 2.885 to 2.984 (0.099)
-     - 1.324 to 1.334 (0.010)
+     - 2.987 to 3.023 (0.035)
+     - 1.336 to 1.368 (0.032)
    * - ``u_slice1.flops``
      - 2,472
-     - 3.109 to 3.466 (0.357)
-     - 1.389 to 1.579 (0.190)
+     - 3.161 to 3.461 (0.300)
+     - 1.428 to 1.597 (0.168)
    * - ``u_slice1.frame``
      - 1
-     - 2.942 to 2.942 (0.000)
-     - 1.315 to 1.315 (0.000)
+     - 3.024 to 3.024 (0.000)
+     - 1.363 to 1.363 (0.000)
    * - ``u_slice1.state``
      - 3
-     - 2.876 to 2.975 (0.099)
-     - 1.317 to 1.325 (0.008)
+     - 3.044 to 3.060 (0.016)
+     - 1.371 to 1.395 (0.024)
    * - ``u_slice1.sram``
      - 4
-     - 2.876 to 2.975 (0.099)
-     - 1.315 to 1.325 (0.010)
+     - 3.024 to 3.060 (0.035)
+     - 1.363 to 1.395 (0.032)
    * - ``u_slice2.flops``
      - 2,472
-     - 3.126 to 3.483 (0.357)
-     - 1.431 to 1.622 (0.190)
+     - 3.117 to 3.418 (0.300)
+     - 1.423 to 1.591 (0.168)
    * - ``u_slice2.frame``
      - 1
-     - 2.960 to 2.960 (0.000)
-     - 1.355 to 1.355 (0.000)
+     - 2.980 to 2.980 (0.000)
+     - 1.359 to 1.359 (0.000)
    * - ``u_slice2.state``
      - 3
-     - 2.894 to 2.993 (0.099)
-     - 1.356 to 1.365 (0.008)
+     - 3.000 to 3.016 (0.016)
+     - 1.367 to 1.391 (0.024)
    * - ``u_slice2.sram``
      - 4
-     - 2.894 to 2.993 (0.099)
-     - 1.355 to 1.365 (0.010)
+     - 2.980 to 3.016 (0.035)
+     - 1.359 to 1.391 (0.032)
    * - ``u_slice3.flops``
      - 2,472
-     - 3.084 to 3.441 (0.357)
-     - 1.393 to 1.584 (0.190)
+     - 3.083 to 3.383 (0.300)
+     - 1.394 to 1.562 (0.168)
    * - ``u_slice3.frame``
      - 1
-     - 2.916 to 2.916 (0.000)
-     - 1.320 to 1.320 (0.000)
+     - 2.944 to 2.944 (0.000)
+     - 1.331 to 1.331 (0.000)
    * - ``u_slice3.state``
      - 3
-     - 2.851 to 2.949 (0.099)
-     - 1.321 to 1.329 (0.008)
+     - 2.963 to 2.979 (0.016)
+     - 1.339 to 1.363 (0.024)
    * - ``u_slice3.sram``
      - 4
-     - 2.851 to 2.949 (0.099)
-     - 1.320 to 1.329 (0.010)
+     - 2.944 to 2.979 (0.035)
+     - 1.331 to 1.363 (0.032)
    * - ``pclk`` flops (top)
      - 879
-     - 1.383 to 1.576 (0.193)
-     - 0.558 to 0.648 (0.090)
+     - 1.373 to 1.577 (0.204)
+     - 0.553 to 0.652 (0.099)
 
+
+The top's registers are aligned to the middle of each slice's flop window,
+at the slew that the trunk gives the slice's clock pin, and each slice's
+banks are clocked 0.137 to 0.139 ns ahead of its earliest flop at the slow
+corner and 0.063 to 0.065 ns at the fast one. The figures of run r19, before
+that alignment, are in runs/r20_clock_plan.rst.
 
 The block has no clock output. You must forward ``clk`` to the source drivers
 beside the drive codes, and the 6.5 ns budgets of the panel ports hold only
@@ -583,33 +591,18 @@ Open items
 ----------
 
 The block is signed off only when ``signoff`` gives SIGNOFF PASS at both
-levels and the project scripts pass. On RTL ``9d6be81`` the slice passed its
-whole sign-off and its release run in run r18, and the top's whole sign-off
-in run r19 gave SIGNOFF PASS (31 checks passed, with the locked limits compared) (runs/r19_antenna_rounds.rst). Flat timing
-across both levels of r19 meets setup and hold in both modes (+0.024 ns,
-+0.031 ns). The items below stand in ``signoff/pending`` as project rows,
-measured by the project's clock report on both levels together.
+levels and the project scripts pass. In run r20 (runs/r20_clock_plan.rst)
+both levels' whole sign-off gave SIGNOFF PASS on RTL ``9d6be81`` (slice 30
+checks passed, top 31, with the locked limits compared), and every project
+check passed, the clock report among them. Flat timing across both levels
+meets setup and hold in both modes (+0.043 ns, +0.051 ns), and
+``signoff/pending`` holds no row.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Item
-     - Figure (run r19, slow corner)
-   * - Both
-     - The flops of both levels together within the plan's 0.4 ns (project
-       row ``flat:clock_report:flop_spread``)
-     - 0.560 ns: the top's flops 2.923 to 3.219 ns, the slices' 3.084 to
-       3.483 ns, so the top's earliest flops run 0.161 ns ahead of the
-       slices' earliest. Each level is within 0.4 ns (top 0.296 ns, slice
-       0.357 ns), the slices' earliest flops are 0.042 ns apart (within the
-       0.1 ns for the four slice clock pins), and the spread with the SRAM
-       pins is 0.632 ns against the requirements' 0.7 ns, insertion
-       3.483 ns
-   * - ``epd_slice``
-     - The SRAM clock pins 0 to 0.2 ns ahead of the slice's earliest flop
-       (project row ``flat:clock_report:sram_lead``)
-     - 0.232 to 0.233 ns in each slice (0.073 to 0.076 ns at the fast
-       corner), on the slice rebuilt in r18; r14's slice had 0.075 ns.
-       Setup and hold at these pins are met in the slice's own sign-off
-       (r18) and in flat timing (r19)
+The item still open is release 1.1: ``make release`` from one empty build,
+whose release runs compare their figures with those that r20 recorded. It
+was not run in r20 (:doc:`release`). The banks' lead over the earliest
+flop is aimed at 0.05 to 0.15 ns at both corners, a margin on the
+specification's 0 to 0.2 ns. In flat timing it is 0.137 to 0.139 ns slow and
+0.063 to 0.065 ns fast, but the slice alone gives 0.042 and 0.045 ns at the
+fast corner for ``u_state0`` and ``u_state2``, because the banks' branches
+scale with the corner differently from the flops' (runs/r20_clock_plan.rst).

@@ -2,7 +2,8 @@ Release notes
 =============
 
 The release of the block is release 1.0 on RTL ``9d6be81``, below. The two
-sections before it record the earlier attempts.
+sections before it record the earlier attempts, and the last section the
+build of run r20, from which release 1.1 is to be made.
 
 Attempt on RTL ``065da8d`` (run r17)
 ------------------------------------
@@ -159,3 +160,41 @@ Items still open
    * - ``make release`` from one empty build
      - Not run whole (about six hours); this release was built in two runs,
        as above.
+
+Toward release 1.1 (run r20)
+----------------------------
+
+Release 1.0 left the project's clock report failing, so ``make signoff``
+ended with an error. Run r20 (runs/r20_clock_plan.rst) changed the flow
+only, on RTL ``9d6be81``: the slice's ECO trims the banks' clock lead and
+keeps its flops within 0.30 ns, the slice's views carry its flop window, the
+top aligns its registers to that window in the clock stage and again in
+its ECO, and the ECO sizes the trunk arm's delay cell on routed arrivals.
+The build ran in a clone holding r19's build, from the slice's ECO and the
+top's synthesis on, as ``make signoff NUM_CORES=8 TOP_CORES=8 RUN=r20``
+with the locked limits beside it. Its recorded figures are in
+``runs/signoff.csv``, its views in ``views/`` and ``views/manifest.tsv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Verdict (whole run, ``--record``)
+     - Notes
+   * - ``epd_slice``
+     - **SIGNOFF PASS** (30 passed)
+     - Setup +0.148 ns, hold +0.047 ns, DRC 0, LVS 10 of 10, IR drop
+       0.107%, mutants 29 of 30 and 20 of 20
+   * - ``epd_engine``
+     - **SIGNOFF PASS** (31 passed)
+     - Setup +0.043 ns, hold +0.064 ns, DRC 0, LVS 12 of 12, IR drop
+       0.215%, mutants 29 of 30 and 20 of 20, coverage 99.3% and 98.6%
+
+Every project check passed, the clock report among them, and
+``signoff/pending`` holds no row. Release 1.1 is not made yet: ``make
+release`` (``Makefile``) now runs the build of ``make signoff`` with release
+runs in place of the recorded ones, then ``make views``, and stands only if
+both release runs end SIGNOFF PASS. It has to run whole from a fresh clone
+with an empty ``build/``, which takes about five hours and did not fit in
+the session of r20.

@@ -442,6 +442,27 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 541,381
 
+   * - :doc:`r20_clock_plan`
+     - epd_slice
+     - ``c7``, flow of ``3cd52e2`` (RTL ``9d6be81``), from r18's route
+     - routed ECO with the bank clock trim and a 0.30 ns flop window, views; whole sign-off with ``--record``: SIGNOFF PASS, 30 passed, locked limits compared
+     - +0.148
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 412,498
+   * - :doc:`r20_clock_plan`
+     - epd_engine
+     - ``c7``, flow of ``3cd52e2`` (RTL ``9d6be81``), on r20's slice views
+     - synthesis to GDS with the region alignment and the trunk arm's sizing in the ECO, views; whole sign-off with ``--record``: SIGNOFF PASS, 31 passed, locked limits compared; every project check passes
+     - +0.043
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 541,462
+
 .. toctree::
    :hidden:
 
@@ -466,3 +487,4 @@ and holds the main figures of the last recorded run of each level.
    r17_release
    r18_lane_select
    r19_antenna_rounds
+   r20_clock_plan
