@@ -403,6 +403,13 @@ Other items
   did not appear in this build: the route stage's antenna round took 14 nets
   to 1 in 187 s, and the ECO's antenna rounds went 7, 3, 3, 1, 0.
 - The picture of the slice signed off here is ``runs/slice_route_r20.png``.
+- The other project checks passed on the r20 layouts: hold buffers (slice
+  2.20%, top 0.63%, whole design 1.81%), utilization (53.4%, 47.9%),
+  ``antenna_strict`` (two gates at 200.3, none over 220), ``ir_split`` (sums
+  0.299% and 0.252%), ``tm2_spacing``, ``exceptions``, ``xcheck_reset``,
+  ``scan_shift`` and ``rtl_equiv``. ``make signoff`` ran from 04:03 to 05:41
+  (its second start, after the trunk arm's sizing, reran the top's ECO and
+  both whole runs) and ended with exit 0.
 
 Not run
 -------

@@ -12,7 +12,8 @@ quarter of the panel's columns. Each slice holds a 1024x64 frame bank, three
 1024x64 state banks, a copy of the current waveform and ten pixel lanes. That
 makes 19 SRAM macros in all.
 
-<img src="runs/top_route_r19.png" width="600" alt="Routed top level of run r19: four slices along the south edge, the overlay buffers, waveform table and top logic in the 298.5 um north strip">
+<img src="runs/top_route_r20.png" width="600" alt="Routed top level of run r20: four slices along the south edge, the overlay buffers, waveform table and top logic in the 298.5 um north strip">
+<img src="runs/slice_route_r20.png" width="200" alt="Routed slice of run r20: four banks in the west column, the lanes and frame port in the channels and the east column">
 
 Both levels have been routed to GDS and judged by whole sign-off runs, on two
 versions of the RTL:
@@ -23,49 +24,41 @@ versions of the RTL:
   top ended SIGNOFF OPEN, with 29 checks passed and its mutant check open,
   since the kernel killed the check's proof step for memory in every whole
   run.
-- RTL `9d6be81` (runs r18 and r19). The pixel lane's waveform lookup selects
+- RTL `9d6be81` (runs r18 to r20). The pixel lane's waveform lookup selects
   within each entry's 32 bits, proven equal to `065da8d` by the project's
-  check `rtl_equiv`, and the top's mutant check fits in memory. In run r18
-  (runs/r18_lane_select.rst) the slice, rebuilt from an empty build, passed
-  its whole sign-off and its release run (SIGNOFF PASS, 30 and 31 checks,
-  the locked limits compared). In run r19 (runs/r19_antenna_rounds.rst) the
-  top was built on that slice, once its antenna repair after detailed
-  routing kept every other wire (the flow's own repair had left the router
-  in a pass that did not end), and its whole sign-off gave
-  SIGNOFF PASS (31 checks passed, with the locked limits compared), as
-  did its release run (32 passed).
+  check `rtl_equiv`, and the top's mutant check fits in memory. Release 1.0
+  (doc/release.rst) was built on it in runs r18 and r19. In run r20
+  (runs/r20_clock_plan.rst) the flow's clock steps changed: the slice's
+  routed ECO trims its banks' clock lead, and the top aligns its registers
+  to the slices' flops. `make signoff` on that flow gave SIGNOFF PASS at
+  both levels (slice 30 checks passed, top 31, with the locked limits
+  compared), and every project check passed, the clock report among them.
 
-The flat checks on the r19 layouts pass, apart from the project's clock
-report, which misses two of the plan's figures (below and in
-`signoff/pending`): the flops of both levels spread 0.560 ns against 0.4 ns,
-and each slice's SRAM clock pins lead its earliest flop by 0.232 ns against
-0.2 ns at the slow corner. The requirements' 0.7 ns across both levels with
-the SRAM pins is met (0.632 ns). The table gives each target against the
-latest measured figure and the run that produced it: the slice's from r18,
-the top's and the flat figures from r19, all on RTL `9d6be81`.
+The table gives each target against the latest measured figure and the run
+that produced it, all on RTL `9d6be81`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r19 |
-| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.140 ns; top +0.024 ns; flat +0.024 ns | signoff slack, slice r18, top r19; `scripts/flat_timing.tcl`, r19 |
-| Hold, worst corner | 0 | slice +0.028 ns; top +0.059 ns; flat +0.031 ns (fast, inside `u_slice1`) | same runs |
-| Boundary paths between the top and the slices, flat | 0 | setup +1.056 ns in, +1.724 ns out (slow); hold +0.192 ns in, +0.254 ns out (fast); both modes | `scripts/flat_timing.tcl`, r19 |
-| Spread across both levels, SRAM clock pins included | 0.7 ns | 0.632 ns slow, 0.306 ns fast (r15 and r17 0.566, r14 0.515, r13 0.800) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r19 |
-| Flops of both levels together (plan) | 0.4 ns | 0.560 ns slow (missed: the top's earliest flops 0.161 ns ahead of the slices' earliest; r15 and r17 0.491), 0.302 ns fast | same |
-| The four slice clock pins (plan: the slices' earliest flops) | 0.1 ns | 0.042 ns slow (r15 and r17 0.132) | same |
-| Flop spread within a level (plan) | 0.4 ns | slice 0.357 ns slow, 0.190 ns fast; top 0.296 ns slow, 0.124 ns fast | same |
-| SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.232 to 0.233 ns slow (missed; r14's slice 0.075), 0.073 to 0.076 ns fast | same |
-| Insertion delay to any flop or SRAM clock pin | 5.1 ns | 3.483 ns slow | same |
-| Hold buffers | under 10% of standard-cell area | slice 2.20%, top 0.61%, whole design 1.80%, after the ECOs | `scripts/hold_buffers.py` on the routed databases, r19 (slice of r18) |
-| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,944,365 um2 (1,058.40 x 1,837.08 um, r18); top 9,547,982 um2 (4,423.68 x 2,158.38 um, r19) | signoff goals |
-| Utilization (placed cells over free rows) | 52% starting figure | slice 53.4%, top 47.9% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r19 (slice of r18) |
-| Static IR drop | 1.0% slice, 1.5% top | slice 0.104% (VSS, r18); top 0.178% (VDD), 0.150% (VSS); with the slice's own drop 0.263% and 0.255% | signoff ir, slice r18, top r19; `scripts/ir_split.py` |
-| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS and routing pass (r18); top: 0 DRC markers, LVS (12 of 12; the slice checked by its own run) and routing pass (r19) | signoff of each level |
-| Antennas | clean | slice pass (r18); top pass (r19); strict deck on the top's merged GDS: no gate over 220, six at 200.2 to 200.4 (r19) | signoff antenna; `scripts/antenna_strict.py` |
-| Slew, capacitance, fanout | Liberty and SDC limits | slice pass (r18); top pass (r19) | signoff electrical |
-| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,199 (r18), top 20,872 (r19) | signoff size |
-| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20 (r18, and in its release run); top 29 and 20 inside the whole run (r19) | signoff mutants |
-| Lines and branches covered | 90% each | slice 98.9% and 98.1% (r18); top 99.3% and 98.6% (r19) | signoff coverage (also in CI) |
+| One frame of the whole panel (`bench_pass_cycles`) | at most 3,100 cycles | 3,004 | signoff bench, r20 |
+| Setup at the slow corner, 10 ns, 5% OCV, 0.3 ns uncertainty | 0 | slice +0.148 ns; top +0.043 ns; flat +0.043 ns | signoff slack of each level, r20; `scripts/flat_timing.tcl`, r20 |
+| Hold, worst corner | 0 | slice +0.047 ns; top +0.064 ns; flat +0.051 ns (fast, inside `u_slice0`) | same runs |
+| Boundary paths between the top and the slices, flat | 0 | setup +0.987 ns in, +1.749 ns out (slow); hold +0.226 ns in, +0.170 ns out (fast); both modes | `scripts/flat_timing.tcl`, r20 |
+| Spread across both levels, SRAM clock pins included | 0.7 ns | 0.517 ns slow, 0.266 ns fast (r19 0.632, r15 and r17 0.566) | `scripts/clock_report.tcl`, flat, sign-off parasitics, r20 |
+| Flops of both levels together (plan) | 0.4 ns | 0.378 ns slow, 0.203 ns fast (r19 0.560, r15 and r17 0.491) | same |
+| The four slice clock pins (plan: the slices' earliest flops) | 0.1 ns | 0.078 ns slow, 0.035 ns fast (r19 0.042, r15 and r17 0.132) | same |
+| Flop spread within a level (plan) | 0.4 ns | slice 0.300 ns slow, 0.168 ns fast; top 0.206 ns slow, 0.090 ns fast | same |
+| SRAM clock pins against the earliest flop (slice) | 0 to 0.2 ns ahead | 0.137 to 0.139 ns slow, 0.063 to 0.065 ns fast (r19 0.232 and 0.073) | same |
+| Insertion delay to any flop or SRAM clock pin | 5.1 ns | 3.461 ns slow | same |
+| Hold buffers | under 10% of standard-cell area | slice 2.20%, top 0.63%, whole design 1.81%, after the ECOs | `scripts/hold_buffers.py` on the routed databases, r20 |
+| Die area (goal) | slice 1,980,000 um2, top 9,600,000 um2 | slice 1,944,365 um2 (1,058.40 x 1,837.08 um); top 9,547,982 um2 (4,423.68 x 2,158.38 um) | signoff goals, r20 |
+| Utilization (placed cells over free rows) | 52% starting figure | slice 53.4%, top 47.9% (298.5 um strip) | `scripts/utilization.py` on the routed databases, r20 |
+| Static IR drop | 1.0% slice, 1.5% top | slice 0.107% (VSS); top 0.215% (VDD), 0.145% (VSS); with the slice's own drop 0.299% and 0.252% | signoff ir of each level, r20; `scripts/ir_split.py` |
+| DRC, LVS, routing | clean | slice: 0 DRC markers, LVS (10 of 10) and routing pass; top: 0 DRC markers, LVS (12 of 12; the slice checked by its own run) and routing pass | signoff of each level, r20 |
+| Antennas | clean | slice and top pass; strict deck on the top's merged GDS: no gate over 220, two at 200.3 (r19 six at 200.2 to 200.4) | signoff antenna, r20; `scripts/antenna_strict.py` |
+| Slew, capacitance, fanout | Liberty and SDC limits | slice and top pass | signoff electrical, r20 |
+| Cells at synthesis, buffers excluded | slice 48,000, top 42,000 | slice 19,199, top 20,872 | signoff size, r20 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | slice 29 and 20; top 29 and 20 | signoff mutants inside each whole run, r20 |
+| Lines and branches covered | 90% each | slice 98.9% and 98.1%; top 99.3% and 98.6% | signoff coverage, r20 (also in CI) |
 
 The RTL was frozen at `065da8d` from run r13 to r17. Run r18 changed only the
 pixel lane's waveform lookup (`9d6be81`), which `rtl_equiv` proves equal in
@@ -75,6 +68,31 @@ top's is 4,444.80 x 2,158.38 um through r17 and 4,423.68 x 2,158.38 um from
 r19.
 
 ## Closed and open
+
+Closed in run r20:
+
+- The slices' SRAM clock pins lead their earliest flops by 0.137 to
+  0.139 ns at the slow corner and 0.063 to 0.065 ns at the fast one (0.232
+  and 0.073 ns in r19). The lead that the clock stage set on placement
+  parasitics grew once routed, because each bank's branch ends in a long
+  wire that the estimate makes slow and is a chain of unloaded delay
+  buffers that scales with the corner unlike the flops' branches. The
+  slice's ECO now sizes the last two cells of each bank's branch on the
+  extracted wires (runs/r20_clock_plan.rst).
+- The flops of both levels spread 0.378 ns against the plan's 0.4 ns (0.560
+  in r19). The top had aligned its registers to the middle of the slice
+  model's window, which begins at the banks and assumes an ideal clock edge
+  at the slice pin. The slice's Liberty views now carry the flop window at
+  two input slews, and the top aligns each region of its registers to it in
+  the clock stage and again in its ECO, which also sizes the trunk arm's
+  delay cell on routed arrivals. The slices' earliest flops are 0.078 ns
+  apart.
+- The project's clock report now also fails a lead under 0 and slices'
+  earliest flops more than 0.1 ns apart. `signoff/pending` holds no row.
+- The bench's vectors are in `tests/cases`, the manifest's GDS and SPEF
+  checksums leave out the files' write dates, the top's routing steps stop
+  after 20 minutes without output, and the picture of the slice signed off
+  in r20 is committed beside the top's.
 
 Closed in run r19:
 
@@ -142,25 +160,21 @@ Closed in run r15:
   give on the top's merged GDS; it failed on r14 (247.1 at `host_data[11]`)
   and passes on r15 (doc/checks.rst).
 
-Open, each in `signoff/pending` or below:
+Open:
 
-- The plan's 0.4 ns for the flops of both levels together (project row
-  `flat:clock_report:flop_spread`): 0.560 ns on r19's layouts. Each level is
-  inside it (slice 0.357 ns, top 0.296 ns), but the top's earliest flops
-  run 0.161 ns ahead of the slices' earliest. The requirements' 0.7 ns with
-  the SRAM pins is met (0.632 ns).
-- The slices' SRAM clock pins lead their earliest flops by 0.232 ns at the
-  slow corner against the plan's 0 to 0.2 ns (project row
-  `flat:clock_report:sram_lead`), on the slice rebuilt in r18; the slice of
-  r14 had 0.075 ns. The slice's own sign-off does not judge this plan
-  figure, and it was first measured on the new slice in r19.
-- `make release` from one empty build has not been run whole (about six
-  hours); release 1.0 was built in two runs in one clone (doc/release.rst).
-- The route of a second antenna round at the detailed-route stage stalled
-  in the router (runs/r19_antenna_rounds.rst); the flow runs one round
-  there, and the cause inside the router was not found.
+- Release 1.1: `make release` from one empty build, whose release runs
+  compare their figures with those that r20 recorded, has not been run
+  whole (about five hours). Release 1.0 stands (doc/release.rst).
+- At the fast corner two banks of the slice alone lead by 0.042 and
+  0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
+  requirement's 0 to 0.2 ns is met. No size of the branch's last cells
+  meets both ends of the aim, since any delay there takes about 2.5 times
+  more off the slow lead.
+- The router's stall in a "guides tiles" pass did not appear in r20, and
+  its cause was not found. The flow now stops such a step after 20
+  minutes without output.
 
-runs/ records each run; runs/r19_antenna_rounds.rst the latest.
+runs/ records each run; runs/r20_clock_plan.rst the latest.
 
 ## Using the repository
 
@@ -181,8 +195,12 @@ with the floorplan checks (the top on the slice's committed views), and
 builds both levels to GDS and runs the whole sign-off and the project's
 checks (the slice's sign-off beside the top's flow); from an empty `build/`
 it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of CI.
-`make release` runs `make signoff`, then a release run (`--release`) of
-each level, then `make views`; it has not been run whole yet. `make help`
+`make release` runs the same build and checks with release runs
+(`--release`) in place of the recorded ones, which compare their figures
+with `runs/signoff.csv`, then `make views`, and fails unless both levels
+end SIGNOFF PASS; it has not been run whole yet. The top's detailed route
+and ECO stop with exit 124 after 20 minutes without output
+(`flow/common/watchdog.py`). `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
 doc/verification.rst and doc/checks.rst describe them.
 
