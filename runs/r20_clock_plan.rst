@@ -16,7 +16,8 @@ constraints, RTL and ``Makefile`` are those of ``3cd52e2`` (``git diff``
 shows only the design files' vector folder, the bench, the model and the
 manifest script). The design files are an input of the slice's synthesis
 stamp, so a fresh build reruns the slice's synthesis, from the same RTL
-files. ``make signoff NUM_CORES=8 TOP_CORES=8
+files. A later commit shortened the comments of ``flow/epd_slice/eco.tcl``
+and changed none of its commands. ``make signoff NUM_CORES=8 TOP_CORES=8
 RUN=r20`` built and signed off both levels and ran the project's checks.
 
 SRAM clock pins of the slice

@@ -1,40 +1,16 @@
-# Routed slice ECO, as at the top, with the slice's own clock steps
+# Routed slice ECO
 
-# The flop window of the clock rebalance. The flops of both levels must lie
-# within 0.4 ns, and the top's own flops (0.296 ns apart in run r19) are
-# aligned to the middle of this window, so the slice keeps its flops to
-# 0.30 ns. In r18 the rebalance at 0.36 ns left them 0.357 ns apart, with
-# 98% of them within 0.276 ns.
+# Keep the flops within 0.30 ns, so that the top's own flops, aligned to the
+# middle of this window, stay inside it
 set ::env(EPD_ECO_CLOCK_WINDOW) 0.30
 
-# SRAM clock pins against the earliest flop
-#
-# The specification has each bank's clock pin 0 to 0.2 ns ahead of the
-# slice's earliest flop. The clock stage (flow/epd_slice/clock.tcl) sets a
-# lead of 0.1 ns on placement parasitics, but run r18 measured 0.14 to 0.24 ns
-# at the slow corner and 0.07 to 0.08 ns at the fast one on the routed
-# slice. Two causes, read on r18's build at the clock stage, global route and
-# sign-off extraction:
-# - Each bank's branch ends in a wire of 400 to 730 um to a repeater beside
-#   the bank. Placement parasitics make that stage 0.06 ns slower at the slow
-#   corner than the routed wire (u_state0: 0.374 against 0.317 ns), while the
-#   flops' branches, whose long wires end in loaded leaf buffers, lose less.
-# - The banks' branches are chains of unloaded sg13g2_buf_16 delay buffers
-#   (0.100 ns slow, 0.044 ns fast each), and the flops' branches loaded
-#   buffers (0.110 to 0.136 ns slow, 0.046 to 0.052 ns fast). Over 2 ns of
-#   insertion the banks' branches run 2.31 times faster at the fast corner
-#   and the flops' 2.37 times, so a lead of 0.24 ns slow is only 0.08 ns
-#   fast, and any delay added to a bank's branch takes about 2.5 times more
-#   off the slow lead than off the fast one.
-#
-# The trim is therefore made here, on routed and extracted arrivals at both
-# corners: the last cell before each bank's clock pin and the one before it,
-# when it drives nothing else, are resized, each pair of sizes timed on the
-# extracted wires (a resized cell keeps its nets), and the pair that leaves
-# the lead nearest 0.1 ns at the worse corner is kept. The slow arrival is
-# the latest (arrival_max_rise) and the fast one the earliest
-# (arrival_min_rise) with both corners loaded, as in the top's trunk
-# alignment.
+# Bank clock lead over the earliest flop
+# The clock stage sets 0.1 ns on placement parasitics, which routing moved to
+# 0.14 to 0.24 ns at the slow corner in r18 (runs/r20_clock_plan.rst). The
+# last two cells of each bank's branch are sized here on the extracted wires
+# instead, each pair timed at both corners, and the pair that leaves the lead
+# nearest 0.1 ns at the worse corner is kept. The slow arrival is the latest
+# and the fast one the earliest with both corners loaded.
 set ::eco_sram_target 0.1
 set ::eco_sram_last_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 set ::eco_sram_feed_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
