@@ -561,7 +561,9 @@ Settings by stage
      - one round of a diode beside every gate of each net over the
        antenna ratio, legalized with every other cell fixed, and a route of
        those nets alone; the route after the flow's own repair stalled on
-       the top in r18, and so did a second round in r19
+       the top in r18, and so did a second round in r19. The stage runs
+       under ``flow/common/watchdog.py``, which stops it after 20 minutes
+       without output
    * - finishing
      - ``FILL_CELLS`` = ``sg13g2_fill_*``, ``SKIP_REPORT_METRICS`` = 1
      - no decap cells, and no ``report_checks -from`` through the clock gates
