@@ -192,7 +192,12 @@ with the locked limits beside it. Its recorded figures are in
        0.215%, mutants 29 of 30 and 20 of 20, coverage 99.3% and 98.6%
 
 Every project check passed, the clock report among them, and
-``signoff/pending`` holds no row. Release 1.1 is not made yet: ``make
+``signoff/pending`` holds no row. Release runs on the same build, after it
+(``signoff run --release``, slice at ``-j 2`` beside the top's at ``-j 8``),
+gave **SIGNOFF PASS** at both levels (slice 31 passed, top 32 passed), each
+``record`` check comparing its figures with ``runs/signoff.csv`` (15 and 16
+of them). That build was not started from an empty folder, so release 1.1
+is not made yet: ``make
 release`` (``Makefile``) now runs the build of ``make signoff`` with release
 runs in place of the recorded ones, then ``make views``, and stands only if
 both release runs end SIGNOFF PASS. It has to run whole from a fresh clone

@@ -390,6 +390,24 @@ top's flow and the top's 44 minutes at ``-j 8``. The top's detailed route
 took 14 min 25 s and its routed ECO 28 min 45 s at 8 threads.
 
 
+Release runs on this build
+--------------------------
+
+After ``make signoff``, ``signoff run --release`` of each level ran in the
+same clone (slice ``-j 2`` beside top ``-j 8``, 05:53 to 06:27), each
+comparing its figures with the ``runs/signoff.csv`` that the whole runs had
+written:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS epd_slice: 31 passed; not applicable: frozen, levels, faults
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS epd_engine: 32 passed; not applicable: frozen, faults
+
+This is not release 1.1, which ``make release`` has to build from an empty
+folder.
+
 Other items
 -----------
 

@@ -164,7 +164,8 @@ Open:
 
 - Release 1.1: `make release` from one empty build, whose release runs
   compare their figures with those that r20 recorded, has not been run
-  whole (about five hours). Release 1.0 stands (doc/release.rst).
+  whole (about five hours). Release runs on r20's own build passed at both
+  levels (slice 31 checks, top 32). Release 1.0 stands (doc/release.rst).
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
