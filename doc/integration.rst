@@ -19,8 +19,9 @@ which changed the pixel lane only: the slice rebuilt on it is 1,058.40 x
 1,837.08 um, and run r19 (runs/r19_antenna_rounds.rst) built the top on
 that slice, 4,423.68 x 2,158.38 um. Run r20 (runs/r20_clock_plan.rst)
 rebuilt the slice from its routed ECO and the top from synthesis, with the
-clock fixes of that run, on the same outlines. The views under ``views/``
-are those of r20. Figures below that name an earlier run were not measured
+clock fixes of that run, on the same outlines, and run r21 rebuilt them
+from an empty build to the same layouts. The views under ``views/`` are
+those of r20, equal to r21's. Figures below that name an earlier run were not measured
 again on the r20 layouts unless the run is named.
 
 Pins
@@ -598,10 +599,10 @@ check passed, the clock report among them. Flat timing across both levels
 meets setup and hold in both modes (+0.043 ns, +0.051 ns), and
 ``signoff/pending`` holds no row.
 
-The item still open is release 1.1: ``make release`` from one empty build,
-whose release runs compare their figures with those that r20 recorded. It
-was not run in r20 (:doc:`release`). The banks' lead over the earliest
-flop is aimed at 0.05 to 0.15 ns at both corners, a margin on the
+Run r21 (runs/r21_release.rst) rebuilt these layouts from an empty build
+with one ``make release``, whose release runs gave SIGNOFF PASS with the
+same figures, and that build is release 1.1 (:doc:`release`). The banks'
+lead over the earliest flop is aimed at 0.05 to 0.15 ns at both corners, a margin on the
 specification's 0 to 0.2 ns. In flat timing it is 0.137 to 0.139 ns slow and
 0.063 to 0.065 ns fast, but the slice alone gives 0.042 and 0.045 ns at the
 fast corner for ``u_state0`` and ``u_state2``, because the banks' branches

@@ -1,9 +1,75 @@
 Release notes
 =============
 
-The release of the block is release 1.0 on RTL ``9d6be81``, below. The two
-sections before it record the earlier attempts, and the last section the
-build of run r20, from which release 1.1 is to be made.
+The release of the block is release 1.1, built from commit ``054edfc`` (RTL
+``9d6be81``) by one ``make release`` from an empty build. The sections after
+it record release 1.0 and the attempts before it.
+
+Release 1.1 (run r21)
+---------------------
+
+In run r21 (runs/r21_release.rst) a fresh clone of ``054edfc`` with an empty
+``build/`` and the locked limits beside it ran
+
+.. code-block:: text
+
+   make release NUM_CORES=8 TOP_CORES=8 RUN=r21
+
+with the installed tools alone, from 06:53 to 09:16 (2 h 23 min 32 s), and
+ended with exit 0. It built both levels to GDS, ran each level's release
+run in place of a recorded whole run (the slice's beside the top's flow),
+then the project's checks and ``make views``. Each release run's ``record``
+check compared its figures with ``runs/signoff.csv``, which run r20 wrote
+with the same flow, and every figure matched.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level
+     - Verdict (``--release``)
+     - Notes
+   * - ``epd_slice``
+     - **SIGNOFF PASS** (31 passed, record 15 of 15)
+     - Setup +0.148 ns, hold +0.047 ns, DRC 0, LVS 10 of 10, IR drop
+       0.107%, power 22.37 mW
+   * - ``epd_engine``
+     - **SIGNOFF PASS** (32 passed, record 16 of 16, levels pass)
+     - Setup +0.043 ns, hold +0.064 ns, DRC 0, LVS 12 of 12, IR drop
+       0.215%, power 128.08 mW
+
+Every project check passed, the clock report among them in both modes at
+both corners (flops of both levels 0.378 ns slow and 0.203 ns fast, all
+sinks 0.517 and 0.266 ns, SRAM lead 0.137 to 0.139 ns slow and 0.063 to
+0.065 ns fast, slices' earliest flops 0.078 and 0.035 ns apart, insertion
+3.461 ns). ``signoff/pending`` holds no row. The build reproduced r20's
+layouts: the views, GDS (write dates left out) and SPEF checksums in
+``views/manifest.tsv`` are those of r20, and only the run and commit
+columns changed. The released layouts are shown in
+``runs/slice_route_r20.png`` and ``runs/top_route_r20.png``.
+
+Items open at release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - Bank clock lead of the slice alone at the fast corner
+     - Two banks (``u_state0``, ``u_state2``) lead their earliest flop by
+       0.042 and 0.045 ns in the slice's own extraction, under the aim of
+       0.05 to 0.15 ns, while the specification's 0 to 0.2 ns is met at
+       both levels (0.063 to 0.065 ns in flat timing). The banks' branches
+       scale with the corner differently from the flops', so no size of
+       their last cells meets both ends of the aim (runs/r20_clock_plan.rst).
+       Mending it needs a new slice tree and a rebuild.
+   * - Router stall
+     - The detailed route's stall in a "guides tiles" pass (r18, r19) has
+       not appeared since, and its cause is unknown. The top's detailed
+       route and ECO stop after 20 minutes without output.
+   * - Setup margin of the top
+     - +0.043 ns at the slow corner, met with little margin.
 
 Attempt on RTL ``065da8d`` (run r17)
 ------------------------------------
@@ -134,8 +200,8 @@ views and the manifest were written by the flow's targets and
 (``Makefile``) now runs the whole sequence from nothing; it takes about six
 hours and has not been run whole.
 
-Items still open
-----------------
+Items open at release 1.0
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -196,10 +262,8 @@ Every project check passed, the clock report among them, and
 (``signoff run --release``, slice at ``-j 2`` beside the top's at ``-j 8``),
 gave **SIGNOFF PASS** at both levels (slice 31 passed, top 32 passed), each
 ``record`` check comparing its figures with ``runs/signoff.csv`` (15 and 16
-of them). That build was not started from an empty folder, so release 1.1
-is not made yet: ``make
-release`` (``Makefile``) now runs the build of ``make signoff`` with release
-runs in place of the recorded ones, then ``make views``, and stands only if
-both release runs end SIGNOFF PASS. It has to run whole from a fresh clone
-with an empty ``build/``, which takes about five hours and did not fit in
-the session of r20.
+of them). That build was not started from an empty folder, so it was not
+a release. ``make release`` (``Makefile``) runs the build of ``make
+signoff`` with release runs in place of the recorded ones, then ``make
+views``, and stands only if both release runs end SIGNOFF PASS. Run r21
+ran it whole, which made release 1.1 above.

@@ -462,6 +462,26 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 0
      - 541,462
+   * - :doc:`r21_release`
+     - epd_slice
+     - fresh clone of ``054edfc`` (RTL ``9d6be81``), empty build
+     - ``make release``: synthesis to GDS, views, release run SIGNOFF PASS, 31 passed, record 15 of 15, locked limits compared; layouts equal to r20's
+     - +0.148
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 412,498
+   * - :doc:`r21_release`
+     - epd_engine
+     - fresh clone of ``054edfc`` (RTL ``9d6be81``), empty build
+     - ``make release``: synthesis to GDS, views, release run SIGNOFF PASS, 32 passed, record 16 of 16; every project check passes; release 1.1 (2 h 23 min)
+     - +0.043
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 541,462
 
 .. toctree::
    :hidden:
@@ -488,3 +508,4 @@ and holds the main figures of the last recorded run of each level.
    r18_lane_select
    r19_antenna_rounds
    r20_clock_plan
+   r21_release

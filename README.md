@@ -33,9 +33,15 @@ versions of the RTL:
   to the slices' flops. `make signoff` on that flow gave SIGNOFF PASS at
   both levels (slice 30 checks passed, top 31, with the locked limits
   compared), and every project check passed, the clock report among them.
+  Release 1.1 (doc/release.rst) was built from `054edfc` in run r21
+  (runs/r21_release.rst) by one `make release` from an empty `build/`:
+  both levels' release runs gave SIGNOFF PASS (slice 31 passed, top 32),
+  every project check passed, and the layouts and views came out equal to
+  r20's.
 
 The table gives each target against the latest measured figure and the run
-that produced it, all on RTL `9d6be81`.
+that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
+from nothing and gave the same figures in its release runs and checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,6 +74,15 @@ top's is 4,444.80 x 2,158.38 um through r17 and 4,423.68 x 2,158.38 um from
 r19.
 
 ## Closed and open
+
+Closed in run r21:
+
+- Release 1.1: `make release NUM_CORES=8 TOP_CORES=8` in a fresh clone of
+  `054edfc` with an empty `build/` and the locked limits beside it ran in
+  2 h 23 min and ended with exit 0. Both release runs gave SIGNOFF PASS,
+  their `record` checks matching the figures of `runs/signoff.csv`, and
+  every project check passed. The manifest's checksums, GDS and SPEF
+  included, equal those of r20 (runs/r21_release.rst).
 
 Closed in run r20:
 
@@ -162,10 +177,6 @@ Closed in run r15:
 
 Open:
 
-- Release 1.1: `make release` from one empty build, whose release runs
-  compare their figures with those that r20 recorded, has not been run
-  whole (about five hours). Release runs on r20's own build passed at both
-  levels (slice 31 checks, top 32). Release 1.0 stands (doc/release.rst).
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -175,7 +186,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r20_clock_plan.rst the latest.
+runs/ records each run; runs/r21_release.rst the latest.
 
 ## Using the repository
 
@@ -199,7 +210,8 @@ it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of C
 `make release` runs the same build and checks with release runs
 (`--release`) in place of the recorded ones, which compare their figures
 with `runs/signoff.csv`, then `make views`, and fails unless both levels
-end SIGNOFF PASS; it has not been run whole yet. The top's detailed route
+end SIGNOFF PASS; from an empty `build/` it took 2 h 23 min in run r21 at
+8 threads. The top's detailed route
 and ECO stop with exit 124 after 20 minutes without output
 (`flow/common/watchdog.py`). `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
