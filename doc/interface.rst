@@ -239,7 +239,9 @@ A frame is clean when all 300 rows were read, no overrun or frame error
 occurred, and no pixel was driven. The update ends at the frame strobe that
 follows a clean frame: from that strobe on, no row is read, ``STATUS.UPDATE``
 returns to 0 and ``IRQ_STATUS.DONE`` is set. An update whose panel stops
-strobing never ends; a ``clk`` reset stops it.
+strobing never ends; a ``clk`` reset stops it. In release 1.2 ``CMD.STOP``
+ends an update early at a frame strobe (see Stop), so it does not end an
+update whose panel has stopped strobing either.
 
 Frame fill
 ----------
@@ -249,6 +251,72 @@ writes the 938 frame-bank words of each slice and takes about 1,000 cycles,
 after which ``STATUS.FILL`` returns to 0 and ``IRQ_STATUS.FILL`` is set. The
 displayed gray is unknown at power-up and after a ``clk`` reset during an
 update or a fill, until the next fill.
+
+Stop
+----
+
+Release 1.2 adds ``CMD.STOP``, which ends a running update early. For the
+stop, an update lasts from the accepted ``CMD.START`` until the engine has
+returned to idle, which is some edges after the frame strobe that ends it
+(below). A stop decided while an update lasts is held, and ends the update at
+a frame strobe. A stop decided at any other time (while idle, during a fill or
+a load, or after the update has returned to idle) is answered without error
+and has no effect. A stop behind a stop that is already held changes nothing.
+
+Edge counts in this section use two reference edges of ``clk``. S is the edge
+at which the engine samples a frame strobe, that is the first rising edge at
+which ``panel_frame_start`` is 1. A is the edge at which the ``clk`` domain
+decides a request. A request decided at A sees the state that edge A-1 left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Stop decided
+     - Outcome
+   * - before the frame strobe that begins the update, at A <= S-1 of that
+       strobe (during the preparation or while the update waits for the
+       strobe)
+     - The update ends at that frame strobe, and the engine is idle from
+       edge S+1. No row is read or armed, and later strobes fall outside the
+       update. ``COUNTS`` stays at 0
+   * - at A >= S of the frame strobe that begins the update, or later
+     - The update ends at the decision of the first later frame strobe with
+       S >= A-5, so a frame strobe sampled up to 5 edges before the stop is
+       decided can still end it. The engine is idle from edge S+7 of that
+       strobe. Rows whose line strobes come before it are read as usual
+
+When the update ends on a held stop, it ends as at the end of a clean frame.
+From the frame strobe that ends it on, no row is read, later strobes fall
+outside the update and count nothing, ``STATUS.UPDATE`` returns to 0 and
+``IRQ_STATUS.DONE`` is set. A frame error of that frame strobe itself is
+counted, because it belongs to the frame that the strobe ends. ``COUNTS``
+keeps the counts of the stopped update until the next ``CMD.START``.
+
+``STATUS.STOPPED`` is set at the edge at which the engine returns to idle on
+a held stop, unless the frame that that strobe ends was clean. A stop at the
+frame strobe that begins the update always sets it. ``STOPPED`` is cleared at
+edge A+1 of the next accepted ``CMD.START`` and by ``rst_n``. A stop while
+idle, a fill, a load and ``apb_presetn`` leave it as it is. ``STOPPED`` = 1
+tells you that pixels may have been cut in the middle of their waveform.
+
+Pixels keep their phase and displayed gray when an update stops. A pixel whose
+waveform was cut keeps the displayed gray from before its waveform, while the
+panel shows a gray in between. To finish those pixels, run a forced update
+(``CTRL.FORCE`` = 1) whose rectangles cover the rectangles of the stopped
+update. A fill does not help, because it drives nothing. It records the fill
+gray as displayed, and a later update does not arm a pixel whose target
+equals it. Stale
+phases do no harm, because the arm frame of the next update writes every
+pixel of every row that it reads.
+
+The engine returns to idle at edge S+1 or S+7 of the frame strobe that ends
+the update. A ``CMD.START``, ``CMD.FILL``, ``CMD.LOAD`` or ``WAVE`` request
+decided at S+2 or later (stop at the first strobe), or at S+8 or later (stop
+or clean frame at a later strobe), finds it idle. One decided earlier is
+refused, so after a stop you either retry a refused ``CMD.START`` or wait
+until ``STATUS.UPDATE`` reads 0 before you write it. The accepted ``CMD.START`` clears the held stop,
+and the new update reads all 300 rows.
 
 Registers
 ---------
@@ -275,14 +343,16 @@ for it.
    * - 0x004
      - ``CMD``
      - WO
-     - [0] ``START``, [1] ``FILL``, [2] ``LOAD``; exactly one bit must be 1;
+     - [0] ``START``, [1] ``FILL``, [2] ``LOAD``, [3] ``STOP`` (release 1.2);
+       exactly one bit must be 1, and in release 1.1 bit 3 is ignored;
        reads 0
    * - 0x008
      - ``STATUS``
      - RO
      - [0] ``UPDATE``, [1] ``FILL``, [2] ``LOAD``, [3] ``CLK_RESET`` (the
-       ``clk`` domain is in reset), [12:8] ``RECTS`` (rectangles left after
-       the merge of the last start)
+       ``clk`` domain is in reset), [4] ``STOPPED`` (release 1.2, the last
+       update ended on a stop with pixels possibly cut, see Stop),
+       [12:8] ``RECTS`` (rectangles left after the merge of the last start)
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
@@ -330,25 +400,40 @@ Commands and the waveform window
 A write to ``CMD`` or an access to ``WAVE`` is carried to the ``clk`` domain,
 decided there, and ends when the answer returns, some 5 to 8 ``pclk`` cycles
 later. The ``clk`` domain refuses the request, with ``apb_pslverr`` and no
-effect, in these cases:
+effect, in the cases below, and carries it out otherwise.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 38 46
 
    * - Request
      - Refused while
+     - Action when accepted
    * - ``CMD.START``
      - an update or fill runs, a load is open, or ``CTRL.LENGTH`` is 0
+     - Starts an update (see Update)
    * - ``CMD.FILL``
      - an update or fill runs, or a load is open
+     - Starts a frame fill (see Frame fill)
    * - ``CMD.LOAD``
-     - an update or fill runs; during an open load it opens the load again at
+     - an update or fill runs
+     - Opens a load; during an open load it opens the load again at
        ``LOAD.FIRST``
+   * - ``CMD.STOP`` (release 1.2)
+     - never, apart from the last row
+     - Holds a stop while an update lasts; no effect otherwise (see Stop)
    * - ``WAVE`` read or write
      - an update or fill runs
+     - Reads or writes the waveform entry
    * - any of these
      - the ``clk`` domain is in reset, or ``CMD`` has no bit or more than one
-       bit set
+       bit set among bits 3 to 0 (bits 2 to 0 in release 1.1)
+     - 
+
+An update runs, for these refusals, until the engine has returned to idle
+(see Stop). A stopped update that waits for its frame strobe still runs, so
+``CMD.START``, ``CMD.FILL``, ``CMD.LOAD`` and ``WAVE`` accesses are refused
+then.
 
 A refused request ends at once when the ``clk`` domain is in reset. A
 request that the ``clk`` domain answered just before a ``clk`` reset keeps its
@@ -402,7 +487,8 @@ command table), a load, a fill and an update never run at the same time.
        starts after ``STATUS`` has shown the bit at 0 is never refused for
        that operation
    * - ``IRQ_STATUS`` read after ``STATUS`` shows ``UPDATE`` or ``FILL``
-       back at 0, for an update or fill that ended by itself
+       back at 0, for an update or fill that ended by itself (or, in release
+       1.2, on a stop)
      - ``IRQ_STATUS.DONE`` or ``IRQ_STATUS.FILL`` is already set, unless
        the event fell in the cycles after ``apb_presetn`` given under Resets
    * - ``WAVE`` write and the waveform copy of a start
@@ -439,6 +525,66 @@ command table), a load, a fill and an update never run at the same time.
      - The request is carried out in full or not at all, and its transfer
        ends without a response
 
+Release 1.2 adds the rows below for the stop. Edges S and A are defined
+under Stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - ``CMD.STOP`` in the middle of an update, between two frame strobes
+     - Ends the update at the next frame strobe, idle from its S+7. Rows
+       whose line strobes come before that strobe are read. ``STOPPED`` is
+       set unless that frame was clean
+   * - ``CMD.STOP`` during the preparation of a start, or while the update
+       waits for its first frame strobe
+     - Ends the update at the first frame strobe after the preparation, idle
+       from its S+1. No row is read or armed, ``COUNTS`` stays at 0,
+       ``STOPPED`` and ``IRQ_STATUS.DONE`` are set. A line strobe 3 cycles
+       behind that frame strobe is outside the update (no codes, no overrun)
+   * - ``CMD.STOP`` against the frame strobe that begins the update
+     - A <= S-1 ends the update at that strobe as above. A >= S lets the arm
+       frame run, and the update ends at the next frame strobe
+   * - ``CMD.STOP`` within six edges of a later frame strobe's decision
+     - A <= S+5 ends the update at that frame strobe, A >= S+6 at the next
+       one
+   * - ``CMD.STOP`` held when a clean frame is decided
+     - The update ends there as a clean end. ``STOPPED`` stays 0
+   * - ``CMD.STOP`` against the update's own end
+     - Answered without error, with no effect, wherever A falls. ``STOPPED``
+       shows how the update ended
+   * - Second ``CMD.STOP``
+     - Answered without error, with no effect
+   * - ``CMD.STOP`` during a fill, during a load or while idle
+     - Answered without error, with no effect. The fill or load goes on, and
+       ``STOPPED`` keeps its value
+   * - ``CMD.START``, ``CMD.FILL``, ``CMD.LOAD`` or ``WAVE`` access while a
+       stopped update waits for its frame strobe
+     - Refused, because the update still runs. Host words are refused too
+   * - ``CMD.START`` after a stopped update
+     - Refused up to the edge given under Stop, taken from then on. The new
+       update is not stopped and reads all 300 rows
+   * - ``rst_n`` against a ``CMD.STOP`` in flight or a held stop
+     - A stop that meets the reset ends at once with ``apb_pslverr``, or was
+       answered before the reset without error. Either way the reset ends
+       the update, clears the held stop and ``STOPPED``, and
+       ``IRQ_STATUS.DONE`` is not set. The displayed gray is unknown as after
+       any reset during an update
+   * - ``apb_presetn`` against a ``CMD.STOP`` in flight or a held stop
+     - A stop in flight is carried out in full or not at all. A held stop
+       stays held, and the update ends at the frame strobe given under Stop.
+       ``STATUS.STOPPED`` reads as given under Resets
+   * - ``STATUS`` reads around the end of a stopped update
+     - ``STOPPED`` changes at least one ``clk`` edge before the register that
+       carries ``UPDATE`` to ``pclk`` falls, and both cross through equal
+       synchronizers. A read that shows ``UPDATE`` at 0 after an update
+       therefore shows its final ``STOPPED``, except across a ``clk`` reset,
+       which clears both at once
+   * - ``STATUS`` read after a ``CMD.START`` that ended without error
+     - Shows ``STOPPED`` at 0
+
 Resets
 ------
 
@@ -456,7 +602,8 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
        nothing. The memories keep their contents, so the waveform table and
        the targets survive, but after a reset during an update the phases are
        stale and the displayed gray is unknown until the next fill. The
-       counters clear. APB registers keep their values. ``CMD`` and ``WAVE``
+       counters clear, and in release 1.2 so do a held stop and
+       ``STATUS.STOPPED``. APB registers keep their values. ``CMD`` and ``WAVE``
        accesses end at once with ``apb_pslverr`` while the ``pclk`` domain
        sees the reset (``STATUS.CLK_RESET`` = 1), until the edge given in the
        table below.
@@ -465,7 +612,10 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
        request in flight. A request in flight is carried out in full or not at
        all. The ``clk`` domain goes on: an update, fill or load that runs
        continues, and events that occur during the reset are not recorded in
-       ``IRQ_STATUS``.
+       ``IRQ_STATUS``. A held stop stays held. ``STATUS.UPDATE`` and, in
+       release 1.2, ``STATUS.STOPPED`` read 0 in a ``STATUS`` read sampled
+       before the fifth ``pclk`` edge after ``apb_presetn`` rises, and the
+       ``clk`` domain's values from that edge on.
    * - both
      - Both of the above. ``COUNTS`` reads 0 from the fourth ``pclk`` cycle
        after the later of the two resets ends, also when both end together,

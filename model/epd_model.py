@@ -29,6 +29,21 @@ RESET_SETTLE_MIN = 34
 RESET_SETTLE_MAX = 50
 PIPELINE_CYCLES = 16
 
+# Releases of the interface. Release 1.2 adds CMD.STOP and STATUS.STOPPED.
+RELEASES = ("1.1", "1.2")
+
+# Stop timing in clk edges after the launch edge of a frame strobe, which the
+# engine samples at the next edge. A stop decided at or before the launch edge
+# is held when the first frame strobe is sampled, and one decided up to 6 edges
+# after the launch is held at that strobe's decision. The sequencer is idle
+# from launch + 2 after a stop at the first strobe and from launch + 8 after a
+# decision that ends the update, so a request decided at or before that edge
+# still finds it busy.
+FIRST_STOP_LATEST = 0
+DECISION_STOP_LATEST = 6
+FIRST_IDLE_EDGE = 2
+DECISION_IDLE_EDGE = 8
+
 
 def set_lanes(lanes):
     """Retime the model for a slice with another lane count."""
@@ -61,6 +76,9 @@ LOAD_RESET = 299 << 16
 CMD_START = 1
 CMD_FILL = 2
 CMD_LOAD = 4
+CMD_STOP = 8
+
+STATUS_STOPPED = 16
 
 IRQ_DONE = 1
 IRQ_OVERRUN = 2
@@ -303,10 +321,20 @@ class Update:
     rows_read: int = 0
     errors: bool = False
     active: bool = False
+    stop: Time = None
+    stop_open: bool = False
+    first_frame: Time = None
+    last_frame: Time = None
+    last_clean: bool = False
+    lines_after_frame: int = 0
 
 
 class Engine:
-    def __init__(self):
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {RELEASES}, not {release}")
+        self.release = release
+        self.stop_command = release != "1.1"
         self.clock = Clock()
 
         # Memories keep their contents through resets
@@ -329,6 +357,7 @@ class Engine:
     def reset_pclk(self):
         self.ctrl = 0
         self.irq_status = 0
+        self.irq_open = 0
         self.irq_enable = 0
         self.load = LOAD_RESET
         self.rect_en = 0
@@ -348,6 +377,9 @@ class Engine:
             self.overlay = [[None] * WIDTH for _ in range(2)]
 
         self.update = None
+        self.update_ends = []
+        self.stopped = False
+        self.frame_errors_open = False
         self.fill = None
         self.load_open = False
         self.load_row = 0
@@ -418,7 +450,32 @@ class Engine:
         raise ScenarioError("request while the fill may or may not have ended")
 
     def _busy(self, decision):
-        return self.update is not None or self._fill_state(decision)
+        if self.update is not None:
+            if self.update.stop_open:
+                raise ScenarioError("request while a stop may or may not have ended the update")
+            return True
+        return self._ending(decision) or self._fill_state(decision)
+
+    def _ending(self, decision):
+        """Return True while the sequencer surely has not returned to idle
+        after the strobe that ended the update, False once it surely has."""
+        if not self.update_ends:
+            return False
+        busy = idle = True
+        for time, idle_edge in self.update_ends:
+            low, high = self.clock.between(decision, time)
+            busy = busy and high <= idle_edge
+            idle = idle and low > idle_edge
+        if busy:
+            return True
+        if idle:
+            self.update_ends = []
+            return False
+        raise ScenarioError("request against the end of an update")
+
+    def _require_decided(self, what):
+        if self.update is not None and self.update.stop_open:
+            raise ScenarioError(f"{what} is read while a stop may or may not have ended the update")
 
     # APB
 
@@ -444,6 +501,7 @@ class Engine:
             self.ctrl = data & CTRL_MASK
         elif addr == IRQ_STATUS:
             self.irq_status &= ~data & IRQ_MASK
+            self.irq_open &= ~data & IRQ_MASK
         elif addr == IRQ_ENABLE:
             self.irq_enable = data & IRQ_MASK
         elif addr == LOAD:
@@ -482,6 +540,7 @@ class Engine:
         if addr in (STATUS, IRQ_STATUS, COUNTS):
             self._fill_state(self.clock.window(0, APB_MAX_CYCLES))
             self._require_settled(f"register {addr:03x}")
+            self._require_decided(f"register {addr:03x}")
         self.clock.advance(APB_MIN_CYCLES, APB_MAX_CYCLES)
         if addr == CTRL:
             return "ok", self.ctrl, 0xFFFFFFFF
@@ -489,17 +548,19 @@ class Engine:
             return "ok", 0, 0xFFFFFFFF
         if addr == STATUS:
             value = (int(self.update is not None) | int(self.fill is not None) << 1
-                     | int(self.load_open) << 2 | self.rect_count << 8)
+                     | int(self.load_open) << 2 | int(self.stopped) << 4 | self.rect_count << 8)
             mask = 0xFFFFFFFF if self.rects_known else ~0x1F00 & 0xFFFFFFFF
             return "ok", value, mask
         if addr == IRQ_STATUS:
-            return "ok", self.irq_status, 0xFFFFFFFF
+            return "ok", self.irq_status & ~self.irq_open, ~self.irq_open & 0xFFFFFFFF
         if addr == IRQ_ENABLE:
             return "ok", self.irq_enable, 0xFFFFFFFF
         if addr == COUNTS:
             value = self.overruns % 256 | (self.frame_errors % 256) << 8
             mask = 0xFFFFFFFF if self.counts_known else 0xFFFF0000
-            return "ok", value, mask
+            if self.frame_errors_open:
+                mask &= ~0xFF00
+            return "ok", value & mask, mask
         if addr == LOAD:
             return "ok", self.load, 0xFFFFFFFF
         if addr == RECT_EN:
@@ -511,17 +572,46 @@ class Engine:
             return "ok", value, 0xFFFFFFFF
         return "err", 0, 0
 
+    def status_after_end(self):
+        """Return the STATUS value and mask that the first read showing UPDATE
+        at 0 returns after an update's end, and the cycles within which that
+        read comes. The clock moves past the read."""
+        if self.update is not None or not self.update_ends:
+            raise ScenarioError("no ended update to wait for")
+        if self.fill is not None or self.load_open:
+            raise ScenarioError("STATUS waited on during a fill or a load")
+        cycles = int(self.settle_needed()) + APB_MAX_CYCLES
+        self.clock.advance(APB_MIN_CYCLES, cycles)
+        value = int(self.stopped) << 4 | self.rect_count << 8
+        mask = 0xFFFFFFFF if self.rects_known else ~0x1F00 & 0xFFFFFFFF
+        return value, mask, cycles
+
     def irq(self):
         self._fill_state(self.clock.now)
         self._require_settled("irq")
+        self._require_decided("irq")
+        if self.irq_open & self.irq_enable:
+            raise ScenarioError("irq depends on an interrupt bit that is left open")
         return int(self.irq_status & self.irq_enable != 0)
 
     # Commands
 
+    def command(self, data, decision):
+        """Decide a CMD write at the given time, without moving the clock."""
+        return self._command(data & 0xFFFFFFFF, decision)
+
     def _command(self, data, decision):
-        bits = data & 7
-        if bits not in (CMD_START, CMD_FILL, CMD_LOAD):
+        if self.stop_command:
+            bits = data & 15
+            known = (CMD_START, CMD_FILL, CMD_LOAD, CMD_STOP)
+        else:
+            bits = data & 7
+            known = (CMD_START, CMD_FILL, CMD_LOAD)
+        if bits not in known:
             return "err"
+        if bits == CMD_STOP:
+            self._stop(decision)
+            return "ok"
         busy = self._busy(decision)
         if bits == CMD_START:
             if busy or self.load_open or (self.ctrl >> 8 & 15) == 0:
@@ -563,7 +653,44 @@ class Engine:
         self.overruns = 0
         self.frame_errors = 0
         self.counts_known = True
+        self.frame_errors_open = False
+        self.stopped = False
+        self.update_ends = []
         self._event(decision)
+
+    def _stop(self, decision):
+        """Hold a stop until the update ends. A stop while idle, during a fill
+        or a load, after the update's end or behind another stop has no effect."""
+        update = self.update
+        if update is None or update.stop is not None:
+            return
+        update.stop = decision
+        if not update.running:
+            return
+
+        # A stop decided after a frame strobe's launch can still be held at
+        # that strobe's sampling or decision, which the model has passed.
+        low, _ = self.clock.between(decision, update.first_frame)
+        if low <= FIRST_STOP_LATEST:
+            raise ScenarioError("stop may be held when the first frame strobe is sampled")
+        if update.last_frame is None or update.last_clean:
+            return
+        low, high = self.clock.between(decision, update.last_frame)
+        if low > DECISION_STOP_LATEST:
+            return
+        if update.lines_after_frame:
+            raise ScenarioError("stop may end the update before line strobes that the model read")
+        if high <= DECISION_STOP_LATEST:
+            self._end_update(update.last_frame, DECISION_IDLE_EDGE, stopped=True)
+        else:
+            update.stop_open = True
+
+    def _end_update(self, time, idle_edge, stopped):
+        self.update = None
+        self.update_ends.append((time, idle_edge))
+        if stopped:
+            self.stopped = True
+        self._raise_irq(IRQ_DONE, time)
 
     # Host stream
 
@@ -673,6 +800,9 @@ class Engine:
         update = self.update
         if update is None or not update.running:
             return None
+        if update.stop_open:
+            raise ScenarioError("line strobe while a stop may or may not have ended the update")
+        update.lines_after_frame += 1
         if row >= HEIGHT:
             self.frame_errors += 1
             update.errors = True
@@ -703,8 +833,26 @@ class Engine:
             low, _ = self.clock.between(time, update.start_end)
             if low < PREPARE_CYCLES:
                 raise ScenarioError("frame strobe within the start preparation")
+            update.first_frame = time
+            if self._stop_held(time, FIRST_STOP_LATEST):
+                self._end_update(time, FIRST_IDLE_EDGE, stopped=True)
+                return True
             update.running = True
             return False
+
+        # A stop that may have ended the update at the previous strobe: either
+        # it did, or this strobe ends a frame without rows.
+        if update.stop_open:
+            if not self._stop_held(time, DECISION_STOP_LATEST):
+                raise ScenarioError("frame strobe before the stop is decided")
+            self.update_ends.append((update.last_frame, DECISION_IDLE_EDGE))
+            if early or short:
+                self.frame_errors_open = True
+                if not self.irq_status & IRQ_FRAME_ERR:
+                    self.irq_open |= IRQ_FRAME_ERR
+                self._event(time)
+            self._end_update(time, DECISION_IDLE_EDGE, stopped=True)
+            return True
 
         if early or short:
             self.frame_errors += 1
@@ -714,11 +862,26 @@ class Engine:
         update.rows_read = 0
         update.errors = False
         update.active = False
-        if clean:
-            self.update = None
-            self._raise_irq(IRQ_DONE, time)
+        update.last_frame = time
+        update.last_clean = clean
+        update.lines_after_frame = 0
+        if clean or self._stop_held(time, DECISION_STOP_LATEST):
+            self._end_update(time, DECISION_IDLE_EDGE, stopped=not clean)
             return True
         return False
+
+    def _stop_held(self, time, latest):
+        """Return True when the stop is surely held at a strobe launched at
+        time, for a stop decided at most latest edges after the launch."""
+        stop = self.update.stop
+        if stop is None:
+            return False
+        low, high = self.clock.between(time, stop)
+        if low >= -latest:
+            return True
+        if high < -latest:
+            return False
+        raise ScenarioError("stop may or may not be held at the frame strobe")
 
     def _read_row(self, row):
         update = self.update
