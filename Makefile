@@ -6,7 +6,7 @@ LEVELS := epd_slice epd_engine
 SLICE_PLACED := build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/3_place.odb
 TOP_PLACED := build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/3_6_place_repair_timing.odb
 
-.PHONY: ci model-tests assertions lanes bench coverage mutants mutants-slice mutants-top flow-placed early checks signoff release views help
+.PHONY: eco-rtl eco release-1.1 ci model-tests assertions lanes bench coverage mutants mutants-slice mutants-top flow-placed early checks signoff release views help
 
 help:
 	@echo "ci            the checks that CI runs on every landing"
@@ -19,11 +19,26 @@ help:
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
 	@echo "early         signoff --early on both placed levels"
 	@echo "checks        the project's own checks on the latest databases"
-	@echo "views         both levels to GDS, with the hand-off views of each"
-	@echo "signoff       both levels to GDS, then signoff at each level and the project's checks"
-	@echo "release       as signoff from an empty build, with release runs in place of the recorded ones"
+	@echo "eco-rtl       the patched RTL and bench of release 1.2 in build/eco/src"
+	@echo "eco           release 1.2's stop command as an ECO on the routed top, with its views"
+	@echo "views         both levels and the ECO to GDS, with the hand-off views of each"
+	@echo "signoff       both levels and the ECO to GDS, then signoff of each and the project's checks"
+	@echo "release       release 1.2 from an empty build, with release runs of the slice and the ECO"
+	@echo "release-1.1   release 1.1 alone, with release runs of the slice and the top"
 
 ci: model-tests assertions lanes bench coverage mutants flow-placed early
+
+# Release 1.2 stop command: the frozen RTL and bench of release 1.1 with the
+# ECO's patches, in a copy under build/
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-rtl:
+	@echo "make: patched RTL and bench in $(ECO_SRC)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/$$patch || exit 1; done
 
 # Reference model
 model-tests:
@@ -90,37 +105,68 @@ RUN ?= dev
 views:
 	$(MAKE) -C flow slice-views slice-views-commit
 	$(MAKE) -C flow top-final top-views top-views-commit
+	$(MAKE) eco
 	python3 scripts/manifest.py --run $(RUN)
+
+# Release 1.2's stop command: the patched RTL synthesized and patched into
+# release 1.1's routed top (flow/epd_engine/eco_stop.mk), with its views
+eco: eco-rtl
+	$(MAKE) -C flow eco-final eco-views eco-views-commit
 
 # The whole sign-off: the slice first, since the top's check of its levels
 # needs the slice's own passing run. The slice's sign-off runs while the top
-# is built on its views, and the top's once both are done.
+# is built on its views, and the top's once both are done; then the ECO is
+# built on the top and signed off with its own configuration. Every run and
+# check goes to its end, each verdict is printed, and make fails if a run
+# ends SIGNOFF FAIL or ERROR or a check fails.
 # The slice runs on 2 cores: at 8 its rtl check's Yosys step was killed for
 # memory beside the run's other steps (run r13).
 SIGNOFF_FLAGS ?= --record
-signoff:
+SIGNOFF_TOP ?= 1
+signoff: eco-rtl
 	@echo "make: signoff started $$(date -u '+%F %T')"
 	$(MAKE) -C flow slice-views slice-views-commit
 	mkdir -p build/signoff
+	rm -f build/signoff/*.status
 	{ signoff run signoff/epd_slice.toml -j 2 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice \
+	    > build/signoff/epd_slice.log 2>&1; echo $$? > build/signoff/epd_slice.status; } & \
+	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; \
+	if [ $$status -eq 0 ]; then $(MAKE) -C flow eco-final eco-views eco-views-commit; status=$$?; fi; \
+	wait; tail -n 3 build/signoff/epd_slice.log; exit $$status
+	python3 scripts/manifest.py --run $(RUN)
+	if [ "$(SIGNOFF_TOP)" = 1 ]; then \
+	  { signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine; \
+	    echo $$? > build/signoff/epd_engine.status; } 2>&1 | tee build/signoff/epd_engine.log; \
+	fi
+	{ signoff run signoff/epd_engine_stop.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine_stop; \
+	  echo $$? > build/signoff/epd_engine_stop.status; } 2>&1 | tee build/signoff/epd_engine_stop.log
+	if [ "$(SIGNOFF_TOP)" = 1 ]; then \
+	  { $(MAKE) -f scripts/checks.mk checks; echo $$? > build/signoff/checks.status; } 2>&1 | tee build/signoff/checks.log; \
+	fi
+	{ $(MAKE) -f scripts/checks.mk checks-eco; echo $$? > build/signoff/checks-eco.status; } 2>&1 | tee build/signoff/checks-eco.log
+	@echo "make: signoff ended $$(date -u '+%F %T')"
+	@python3 scripts/verdicts.py build/signoff $(if $(filter 1,$(SIGNOFF_TOP)),epd_slice epd_engine epd_engine_stop checks checks-eco,epd_slice epd_engine_stop checks-eco)
+
+# Release 1.2 from a clean checkout with an empty build/: release 1.1's
+# slice and top rebuilt, the ECO built on that top, release runs of the slice
+# and of the ECO's configuration in place of the recorded ones (signoff
+# refuses --release with --record), the project's checks on the ECO
+# database and the hand-off views. The base top's dateless checksums must
+# equal release 1.1's manifest.
+release:
+	$(MAKE) signoff RUN=$(RUN) SIGNOFF_FLAGS=--release SIGNOFF_TOP=0
+	python3 scripts/manifest.py --run $(RUN) --check-base views/manifest_1.1.tsv
+	@echo "make: release 1.2 passed"
+
+# Release 1.1 alone: the frozen RTL and flow, without the ECO
+release-1.1:
+	$(MAKE) -C flow slice-views slice-views-commit
+	mkdir -p build/signoff
+	{ signoff run signoff/epd_slice.toml -j 2 --release --out build/signoff/epd_slice \
 	    > build/signoff/epd_slice.log 2>&1; echo $$? > build/signoff/epd_slice.status; } & \
 	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; wait; \
 	tail -n 3 build/signoff/epd_slice.log; exit $$status
-	python3 scripts/manifest.py --run $(RUN)
-	-signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine \
-	  2>&1 | tee build/signoff/epd_engine.log
-	$(MAKE) -f scripts/checks.mk checks
-	@echo "make: signoff ended $$(date -u '+%F %T')"
-
-# A release from a clean checkout with an empty build/: the build and checks
-# of make signoff, with release runs in place of the recorded ones, since a
-# release run compares its figures with the committed runs/signoff.csv
-# (signoff refuses --release with --record). The release stands only if
-# both levels' runs end SIGNOFF PASS.
-release:
-	$(MAKE) signoff RUN=$(RUN) SIGNOFF_FLAGS=--release
-	$(MAKE) views RUN=$(RUN)
-	@for level in $(LEVELS); do \
-	  grep -q "^SIGNOFF PASS" build/signoff/$$level.log || { echo "make: $$level release run did not pass"; exit 1; }; \
-	done
-	@echo "make: release passed at both levels"
+	{ signoff run signoff/epd_engine.toml -j 8 --release --out build/signoff/epd_engine; \
+	  echo $$? > build/signoff/epd_engine.status; } 2>&1 | tee build/signoff/epd_engine.log
+	{ $(MAKE) -f scripts/checks.mk checks; echo $$? > build/signoff/checks.status; } 2>&1 | tee build/signoff/checks.log
+	@python3 scripts/verdicts.py build/signoff epd_slice epd_engine checks

@@ -44,6 +44,9 @@ You can also set any input on its own:
    * - ``PARASITICS``
      - 1 to read ``build/signoff/<level>/parasitics/<corner>.spef``, 0 for
        none
+   * - ``SLICE_PARASITICS``, ``TOP_PARASITICS``
+     - Folders of the SPEF files of each level, in place of
+       ``build/signoff/<level>/parasitics``
    * - ``SLICE_ODB``, ``TOP_ODB``
      - Databases for the hold-buffer and utilization scripts
    * - ``TOP_LAYOUT``
@@ -55,6 +58,12 @@ You can also set any input on its own:
      - Sign-off ``report.json`` of each level for the IR split
    * - ``SLICE_SYNTH_NETLIST``, ``TOP_SYNTH_NETLIST``
      - Netlists for the reset simulation (default ``1_2_yosys.v``)
+   * - ``LANE_RTL``
+     - Lane source that ``rtl_equiv`` proves (default ``rtl/pixel_lane.sv``)
+   * - ``ANTENNA_THREADS``
+     - Threads of the strict antenna check (default 4)
+   * - ``CHECKS_OUT``
+     - Folder of the work files and logs (default ``build/scripts``)
 
 Limits
 ------
@@ -178,7 +187,12 @@ slice, the flops and the SRAM pins of the top, all flops, and all sinks of
 the clock. Clock gates are not sinks. Every ``A_CLK`` pin is taken as a sink of
 ``clk``. ``pclk`` reaches only top flops and is held to the flop spread and
 the insertion limit. The arrival of every sink is written to
-``build/scripts/clock_report/<mode>_<corner>.csv``.
+``build/scripts/clock_report/<mode>_<corner>.csv``. The arrivals at each
+slice's ``clk`` pin and at the output of both trunk arm buffers
+(``clk_trunk_west_buffer``, ``clk_trunk_east_buffer``) are written to
+``<mode>_<corner>_trunk.csv`` beside it. A hierarchical pin carries no
+arrival, so a slice pin is read at the earliest load of its ``clk`` net inside
+the slice (``clkbuf_regs_0_clk/A`` in release 1.1).
 
 The slices' earliest flops stand for their clock pins, which the plan holds
 within 0.1 ns of each other. The check of that figure and the lower end of
@@ -253,6 +267,78 @@ At the top, the bench also counts the shift cycles in which the register
 ``clk_rst_held_n`` holds 0 and fails if there are none, and fails when any
 slice ``rst_n`` leaves 1. Until the flow stitches the chains, the script finds
 no chain and fails.
+
+Stop command ECO
+----------------
+
+Release 1.2 adds the stop command as an ECO on release 1.1's routed top, and
+the slices stay as they are. You run the checks on the ECO's database with::
+
+    make -f scripts/checks.mk checks-eco
+
+``checks-eco`` runs every check of ``checks`` with the ECO's top in place of
+release 1.1's, then ``xcheck_reset_final`` and ``clock_compare``. It ends with
+``PASS checks-eco``, or with ``FAIL checks-eco:`` and the names of the checks
+that failed, and a non-zero exit. Work files and logs go to
+``build/scripts_eco/`` (``ECO_OUT``), so release 1.1's outputs in
+``build/scripts/`` stay. Every slice input keeps its default. The top's inputs
+are these, where the flow results are those of
+``build/eco/flow/epd_engine``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Default
+   * - ``ECO_TOP_NETLIST``
+     - ``build/signoff/epd_engine_stop/layout/final.v``
+   * - ``ECO_TOP_PARASITICS``
+     - ``build/signoff/epd_engine_stop/parasitics``
+   * - ``ECO_TOP_SYNTH_NETLIST``
+     - ``1_2_yosys.v`` of the ECO flow, the resynthesized patched RTL
+   * - ``ECO_TOP_ODB``
+     - ``6_final.odb`` of the ECO flow, also read by ``tm2_spacing`` and
+       ``exceptions``
+   * - ``ECO_TOP_GDS``
+     - ``6_final.gds`` of the ECO flow
+   * - ``ECO_TOP_REPORT``
+     - ``build/signoff/epd_engine_stop/report.json``
+   * - ``ECO_LANE_RTL``
+     - ``build/eco/src/rtl/pixel_lane.sv``, written by ``make eco-rtl``
+   * - ``BASE_CLOCKS``
+     - ``build/scripts/clock_report``, the clock report of release 1.1
+
+The ECO copies the fan-in cones of the changed registers into the routed
+netlist, so the final netlist is not the one that synthesis wrote. The reset
+simulation therefore runs on both: ``xcheck_reset`` on the ECO's synthesized
+netlist and ``xcheck_reset_final`` on the final netlists of both levels, with
+the same bench and the same pass rule.
+
+``rtl_equiv`` proves the ECO's copy of the lane against ``065da8d``. The
+ECO's patches do not touch ``pixel_lane.sv``, so this is the proof of release
+1.1 on an identical file, and it fails if a later patch changes the lane.
+
+``clock_compare`` reads the trunk tables of release 1.1 (``BASE_CLOCKS``) and
+of the ECO in both modes and at both corners. It prints the arrival before and
+after and the difference for each slice pin, each arm and the arm offset (the
+mean of the east arm's two slice pins less that of the west arm's). It fails
+when a difference reaches 0.005 ns, or when a table, row or value is missing.
+Release 1.1 leaves 0.022 ns below the 0.4 ns flop spread (0.378 ns) and below
+the 0.1 ns limit between the slices' earliest flops (0.078 ns), both at the
+slow corner. Two slice pins that move 0.005 ns in opposite directions use
+0.010 ns of it, less than half. The ECO holds every trunk net as special
+wiring, so a larger move means that the trunk was disturbed, and the arm
+alignment must then be run again. Run against a copy of release 1.1's tables
+in which the pin of ``u_slice2`` arrived 0.006 ns later in ``func`` at the slow
+corner, ``clock_compare`` failed on that pin alone, and it failed on a table
+with an ``-INF`` arrival and on a missing table. With release 1.1's database
+in place of the ECO's, every difference was 0.0000 ns and it passed. It also
+fails when both folders are the same, since it would then compare nothing.
+
+A clock report written before the trunk tables were added has none. With
+such a folder in ``BASE_CLOCKS``, ``clock_compare`` fails until you run
+``make -f scripts/checks.mk clock_report`` on release 1.1 again.
 
 Layout comparison
 -----------------

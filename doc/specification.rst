@@ -1132,6 +1132,120 @@ The findings of the design review and the test that covers each are listed
 in :doc:`design_review`. This document records no result. Run results are
 kept in ``runs/``.
 
+Release 1.2: stop command
+-------------------------
+
+Release 1.2 adds ``CMD.STOP``, which ends a running update at the next frame
+strobe, and ``STATUS.STOPPED``, which tells you that pixels may have been cut
+in the middle of their waveform. What you see at the ports and registers is
+specified in :doc:`interface` (Stop). A user needs the command when the host
+must show a new image before a long waveform has finished.
+
+The change is small and lies in four units of the top, while the slices, the
+outline, the pins and the clock tree are signed off and handed off. It is
+therefore made as a functional ECO on the routed top of release 1.1, and not
+by a new pass through the flow:
+
+* ``rtl/*.sv``, ``tb/epd_tb.sv`` and ``tb/models/`` stay those of release 1.1,
+  and make still rebuilds release 1.1's databases from them
+  (``make release-1.1``).
+* The RTL change is ``eco/stop_rtl.patch`` and the testbench change
+  ``eco/stop_tb.patch``. ``make eco-rtl`` applies them to a copy in
+  ``build/eco/src``.
+* The slices do not change. Their layouts and views stay release 1.1's.
+* ``flow/epd_engine/eco_stop.mk`` builds the ECO from release 1.1's routed
+  top (``make eco``), and ``signoff/epd_engine_stop.toml`` signs it off with
+  the top's locked limits, a ``[frozen]`` table against release 1.1's routed
+  top and goals of its own.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``apb_regs``
+     - ``request_command`` is 4 bits wide. ``STATUS`` bit 4 reads the
+       ``pclk`` copy of ``STOPPED``.
+   * - ``request_unit``
+     - Decodes the four commands, of which exactly one bit must be 1. A
+       stop is never refused, and raises ``stop_accept`` for one cycle.
+   * - ``sequencer``
+     - ``stop_held`` holds a stop taken while the sequencer is busy, until
+       it returns to idle or a start is accepted. With the stop held, the
+       first frame strobe returns the sequencer from waiting to idle, and a
+       later strobe's decision ends the update whether the frame was clean
+       or not. ``stopped`` is set on that return unless the decided frame was
+       clean, and cleared by the next accepted start and by ``rst_n``. Errors
+       held for a decision that ends the update are dropped, as after a clean
+       frame.
+   * - ``epd_engine``
+     - ``u_stopped_sync`` carries ``stopped`` into ``pclk`` by two
+       registers, as ``u_update_sync`` carries ``UPDATE``. ``stopped`` is
+       set one ``clk`` edge before ``update_busy_held`` falls.
+
+The request command is held from the request until the answer returns, so
+its fourth bit crosses with the request handshake and needs no synchronizer
+of its own.
+
+ECO flow
+~~~~~~~~
+
+Each step writes a database or file under ``build/eco/flow/epd_engine`` and
+reruns only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Work
+   * - Synthesis
+     - The patched RTL with release 1.1's synthesis settings. The result is
+       the ECO's ``files.synth``.
+   * - Patch
+     - ``flow/common/eco_patch.py`` simulates both netlists from names that
+       match (registers by name without the cell kind that synthesis
+       appends, ports, macro pins) and lists every register, clock gate or
+       macro input whose function changed. It copies the fan-in cone of each
+       into the database, up to the registers, and stops at every net whose
+       function the database already carries. A sink that a new register
+       reaches is taken as changed whatever the simulation shows, because
+       random values can miss a change under rare inputs (an address
+       decode). A new register whose inputs equal an existing one's is taken
+       as that register, since synthesis merges equal registers.
+       ``flow/epd_engine/eco_stop_patch.tcl`` then creates the cells,
+       connects the changed pins, removes the gates left without load with
+       their antenna diodes, and places the new cells beside their fan-in
+       with every other cell locked. Both ``STOPPED`` stages are placed
+       beside ``u_update_sync`` in the APB area.
+   * - Clocks and scan
+     - Each new register joins a leaf of its own clock that then drives at
+       most seven sinks, a reset net with room, and a chain of its own
+       clock after the nearest register of that clock. The synchronizer's
+       stages enter the ``pclk`` chain as a pair, the second shifting from
+       its own D net. Every leaf of the scan-enable tree drives eight pins,
+       the kit's fanout limit, so the new registers get a leaf buffer of
+       their own on the next level of that tree.
+   * - Route
+     - ``flow/epd_engine/eco_stop_hold.tcl`` reads the patched DEF, turns
+       every net that the patch left alone into special wiring with its own
+       shapes, and routes the changed nets. A held wire that crosses a new
+       cell or a changed pin on Metal1 or Metal2 is released and routed
+       again, because the router cannot reach the pin past fixed metal. A
+       round that ends with violations releases the held nets in them for
+       the next round, in up to five rounds. The routes are spliced
+       into the patched DEF, and ``flow/common/def_splice.py`` fails unless
+       the nets routed are exactly the changed and released nets.
+   * - Final
+     - ``flow/epd_engine/eco_stop_repair.tcl`` checks antennas, extracts
+       the block as sign-off does and times it at both corners, and writes
+       the final database, netlist and DEF. GDS and views follow as for
+       release 1.1.
+
 Estimates
 ---------
 

@@ -593,3 +593,359 @@ Not covered
 - A strobe in the first ``clk`` cycle after ``rst_n`` has no visible effect at
   the ports outside an update, so the first-cycle check of the ``clk`` domain
   covers the host stream only.
+
+Release 1.2: stop command
+-------------------------
+
+Release 1.2 adds ``CMD.STOP`` and ``STATUS.STOPPED``. The testbench of
+release 1.1 stays as it is in ``tb/epd_tb.sv``. The release 1.2 bench is
+that file with ``eco/stop_tb.patch`` applied, which ``make eco-rtl`` writes
+to ``build/eco/src/tb/epd_tb.sv`` beside the patched RTL. You build and run
+it with::
+
+   make eco-rtl
+   make -f eco/bench.mk eco-bench
+   make -f eco/bench.mk eco-lanes
+
+``eco-bench`` runs the twelve runs of ``designs/epd_engine_stop.json`` at 10
+lanes, reading their plusargs from that file. ``eco-lanes`` builds the
+patched top with ``LANES`` = 5, writes the release 1.2 vectors for 5 lanes
+with ``model/gen_vectors.py --release 1.2 --lanes 5`` and runs the stop tests
+alone. Both print one line per run, with its verdict and time, and refuse a
+patched copy that is older than a patch in ``eco/``.
+
+Changes to the release 1.1 runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every release 1.1 run still runs with its own plusargs and checks, with
+these changes on purpose:
+
+- In ``test=registers`` a ``CMD`` write of 8 is a stop while idle, which ends
+  without error and changes nothing (``STATUS`` reads 0 under mask 0x1F).
+  Writes of 0x9, 0xC and 0xF are refused. A write of 0x18 is a stop, because
+  ``CMD`` bits above bit 3 are ignored like every field that is not listed.
+- The vector runs read ``tests/cases_stop`` (``+vectors`` still overrides it).
+  Of its release 1.1 scenarios only ``apb.vec`` differs, in the same write of
+  8. The vector player also reads the ``until`` command of those files.
+- ``STATUS`` masks that take bit 4 now check ``STOPPED`` as well.
+
+A plusarg ``+then=NAME`` runs further tests in the same simulation after the
+first one, separated by ``+`` (``+then=stop_cdc+stop_wait``). Before each of
+them both resets are pulsed for their minimum length, so each starts from a
+known state whatever the first test left. ``FIGURE pass_cycles`` is still
+printed by the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 48
+
+   * - Run
+     - ``pclk``
+     - Stop test behind it
+   * - ``test=workload``
+     - 40 ns
+     - ``stop_sweep``
+   * - ``test=strobes``
+     - 40 ns
+     - ``stop_retry``
+   * - ``test=rects``
+     - 40 ns
+     - ``stop_force``
+   * - ``test=apb``
+     - 40 ns
+     - ``stop`` (vectors ``tests/cases_stop/stop.vec``)
+   * - ``test=resets``
+     - 40 ns
+     - ``stop_wait``
+   * - ``test=registers``
+     - 40 ns
+     - ``stop_resets``
+   * - ``test=update``
+     - 37.3 ns
+     - ``stop_retry``
+   * - ``test=reset_traffic``
+     - 37.3 ns
+     - ``stop_resets``
+   * - ``test=cdc_reset +seed=1`` and ``2``
+     - 37.3, 40 ns
+     - ``stop_cdc``
+   * - ``test=cdc_reset +seed=3`` and ``4``
+     - 41.7, 38.9 ns
+     - ``stop_cdc``, then ``stop_wait`` and ``stop_force``
+
+Stop tests
+~~~~~~~~~~
+
+The directed stop tests use the reference state of the directed runs, which
+gains a held stop and ``STOPPED``. A stop is held when it is taken while an
+update lasts (pending or running). A held stop ends a pending update at its
+first frame strobe with no row read, and a running one at the next frame
+strobe, clean or not. ``STOPPED`` is set unless that frame was clean, and a
+start or a ``clk`` reset clears both. Except in the sweeps, every stop is
+written at least one whole transfer away from any frame strobe, so the
+reference does not depend on the edge at which it is decided.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - Stimulus and check
+   * - ``stop_sweep``
+     - The stop's decision swept across the first frame strobe of an update,
+       then across a later frame strobe's decision (below). Needs ``pclk`` at
+       exactly 40 ns
+   * - ``stop_retry``
+     - Each update is stopped after its arm frame, and ``CMD.START`` is
+       retried until taken, with a ``STATUS`` read after every refusal. A
+       refused start after a ``STATUS`` read with ``UPDATE`` at 0 fails the
+       run. The new update must drive all 300 rows (12,000 groups) and match
+       the reference. ``STATUS`` shows ``UPDATE`` at 1 and ``STOPPED`` at 0
+       after the accepted start
+   * - ``stop_wait``
+     - A stop in the preparation of a start and one while the update waits
+       for its first frame strobe, with ``CMD.START``, ``CMD.FILL``,
+       ``CMD.LOAD``, a ``WAVE`` read and a ``WAVE`` write refused and a
+       second stop taken in between. Then a frame strobe with a line strobe
+       3 cycles behind it and three more rows: no valid group, ``UPDATE``
+       falls, ``DONE`` is set, ``COUNTS`` stays 0 and no error flag is set.
+       The same with a stop after row 99 of a running update, where the
+       short frame's own frame error counts and the line strobe 3 cycles
+       behind does not. Then stops while idle, during a fill and during a
+       load, which change nothing (the fill and the load go on and
+       ``STOPPED`` keeps its value), an update after them that runs to its
+       clean end, and a stop held in the clean frame that ends an update
+       (``STOPPED`` stays 0)
+   * - ``stop_force``
+     - An update of length 15 without ``FORCE`` stopped after three frames,
+       which leaves about 980 pixels in the middle of their waveform. A
+       forced update of length 3 over the same rectangle must then drive
+       them from their old displayed gray to their target, and an update
+       without ``FORCE`` after it must arm nothing
+   * - ``stop_resets``
+     - ``STOPPED`` read again after ``apb_presetn`` alone, a ``CMD.STOP``
+       refused while the ``clk`` domain is in reset, ``STOPPED`` cleared by
+       ``rst_n``, and ``rst_n`` while a stopped update waits for its frame
+       strobe, after which an update must run to its clean end
+   * - ``stop_cdc``
+     - As the ``CMD.START`` trials of ``cdc_reset``, with ``CMD.STOP`` in a
+       running update of length 15: each reset kind in each of ten ``pclk``
+       cycles of the transfer. Then a short frame and three rows. Either the
+       update ended at that frame strobe with ``STOPPED`` set, or it runs on
+       with the reference's codes. A stop that ended without error must have
+       ended it, ``rst_n`` must leave no update, ``STOPPED`` and ``DONE`` at
+       0, and ``apb_presetn`` alone must never refuse the stop
+   * - ``stop``
+     - The vectors of the model (see *Test vectors*)
+
+Every ``STATUS`` read of these tests is checked against the final
+``STOPPED`` of the update in hand: a read that shows ``UPDATE`` at 0 must show
+it. After each stopped update the bench reads ``STATUS`` back to back from
+the frame strobe that ends it until ``UPDATE`` reads 0, then requires
+``IRQ_STATUS.DONE`` in the next transfer, and after 64 cycles ``STATUS``,
+``COUNTS`` and the error flags against the reference.
+
+Facts inside the engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench reaches nothing inside ``dut``, as the sign-off command requires.
+Three rules of the plan are about internal registers, so the bench checks
+what each of them shows at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Rule
+     - Seen at the ports
+   * - The stop hold is 0 whenever the sequencer is idle
+     - Every update that follows a stopped one, a stop while idle, during a
+       fill or a load, or a ``clk`` reset with a held stop reads its whole
+       arm frame and matches the reference. A hold left over would end it
+       at its first frame strobe with no row read. ``stop_retry`` does this
+       with the start taken on every cycle of the retry period after idle
+   * - RUN is never entered with the stop held
+     - In every sweep trial before the switch and in ``stop_wait``, no valid
+       group follows the first frame strobe, and ``COUNTS`` stays 0 under a
+       line strobe 3 cycles behind it
+   * - ``STOPPED`` changes before the register that carries ``UPDATE``
+       falls
+     - No ``STATUS`` read shows ``UPDATE`` at 0 with a ``STOPPED`` other than
+       the final one, over back-to-back reads around every end, with the
+       ``pclk`` phase moved by one ``clk`` cycle from trial to trial
+
+The first rule can't be fully seen: a hold that is set while idle is cleared
+by the next accepted ``CMD.START`` before it can act, so that case is
+invisible at the ports (see the mutant table below).
+
+Sweeps
+~~~~~~
+
+The exact edge at which the ``clk`` domain decides a ``CMD`` write is not
+visible at the ports. The sweeps therefore run with ``pclk`` at exactly four
+``clk`` periods, where the crossing takes the same number of edges in every
+trial. Each trial takes a reference edge just after a ``pclk`` edge, drives
+the setup phase of ``CMD.STOP`` after the fourth ``pclk`` edge from it and
+launches a frame strobe g cycles after it. One step of g moves the stop's
+decision by one edge against the strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Sweep
+     - g
+     - Required outcome
+   * - First frame strobe
+     - 10 to 29
+     - The whole arm frame (3,000 groups per slice, equal to the reference)
+       and an end at the next frame strobe for small g, no row at all for
+       large g, with exactly one switch and at least 9 trials before it and
+       3 after it. ``STOPPED`` and ``DONE`` are set in every trial
+   * - Later frame strobe
+     - 16 trials around the first switch less 6
+     - Rows read after the strobe for small g (and an end at the next
+       frame strobe, whose short frame counts one frame error), an end at
+       that strobe for large g, with exactly one switch, exactly 6 cycles
+       of g before the first sweep's switch, because a later strobe is
+       decided 6 edges after it is sampled
+   * - Retry (``stop_retry``)
+     - one retry period
+     - The frame strobe that ends the stopped update moves by one cycle per
+       trial against a fixed retry schedule (one try every 36 cycles at
+       ``pclk`` 40 ns). The accepted starts must then fall on every cycle of
+       the period exactly once, so the earliest one is taken 1 cycle after
+       idle and the others 2 to 36 cycles after it
+
+In the last run the first sweep switched between g = 21 and 22 (12 trials
+with the arm frame read, 8 without) and the second between g = 15 and 16. By
+the interface's edge counts a stop decided at edge A ends the update at the
+first strobe when A <= S-1, and at a later strobe when A <= S+5. So g = 22
+puts A at S-1, and the trials cover A from S+11 (g = 10) down to S-8
+(g = 29), which holds the 3 edges before and 8 after the strobe that the
+plan asks for. The retry trials took the start 1
+to 36 cycles after idle. ``IRQ_STATUS.DONE`` was set in each of them,
+including those where the start was taken 1 or 2 cycles after idle, where
+``UPDATE`` is low for only 2 ``clk`` cycles. The bench requires ``DONE`` only
+after a ``STATUS`` read has shown ``UPDATE`` at 0, as the interface does.
+With ``pclk`` at 37.3 ns the retry test runs 12 trials at a drifting phase
+and checks the same outcome, but not the spread of the acceptance.
+
+Results of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from these commands, run on the patched RTL and bench
+of ``make eco-rtl``, in Verilator 5 on RTL only. No gate-level run of the
+release 1.2 bench has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Command
+     - Result
+   * - ``make -f eco/bench.mk eco-bench``
+     - 12 of 12 runs pass, 19.9 s together. ``FIGURE pass_cycles 3004``.
+       The slowest are ``test=update`` with ``stop_retry`` (3.4 s) and
+       ``test=workload`` with ``stop_sweep`` (2.8 s)
+   * - ``make -f eco/bench.mk eco-lanes``
+     - 9 of 9 stop runs pass at ``LANES`` = 5, 9.3 s together, with the
+       same switches (g = 22 and 16) and acceptance 1 to 36 cycles after
+       idle
+   * - ``signoff run signoff/epd_engine_stop.toml --only lock,design,bench -j 4``
+     - lock, design and bench pass (16 of 16 items, 33 s, of which
+       17.35 s of simulation), ``bench_pass_cycles`` 3004
+   * - ``signoff run signoff/epd_engine_stop.toml --only coverage -j 4``
+     - 99.494% of lines (1,179 of 1,185) and 98.842% of branches (512 of
+       518), 45 s. Every line and branch of the stop logic is reached, and
+       no exclusion is needed
+   * - ``signoff run signoff/epd_engine_stop.toml --only mutants -j 4``
+     - 29 of 30 caught in all and 20 of 20 in control, 247 s. Mutant 23 was
+       proved equivalent, 12 and 21 were set aside by rule, and 11 (the pace
+       counter of ``cdc_gray_count``) survived, as in release 1.1
+
+With the first version of ``eco/stop_rtl.patch`` the runs ``test=apb`` with
+``stop`` and ``test=resets`` with ``stop_wait`` failed, for example with
+``stop in the middle of an update: overrun and frame error counts: read 014
+= 00000101, expected 00000100``. An overrun held for the decision of the
+frame strobe that ended a stopped update was still counted at that decision.
+The current patch settles held errors only when the decision does not end
+the update, and both runs pass.
+
+Stop-logic mutants by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw of the sign-off mutant check held no mutant in the stop logic. Each
+mutant below was therefore applied by hand to a copy of the patched RTL
+outside the repository and run through the twelve runs, stopping at the first
+failing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Mutant
+     - Outcome
+   * - ``stop_held`` set without ``update_busy``, or never set; ``stop_accept``
+       stuck at 0; STOP refused always or while busy; ``command_stop``
+       constant bit 0 inverted; ``request_command`` bit 3 stuck at 0
+     - Caught by ``stop_sweep`` or by the first ``CMD.STOP`` of it
+   * - ``WAIT_FRAME`` leaves for idle without the held stop, or
+       ``stop_first`` without the ``WAIT_FRAME`` state; ``update_ended``
+       without ``stop_held``, or with ``stop_held`` in place of ``decide``
+     - Caught by ``stop_sweep``
+   * - ``STOPPED`` not cleared by a start, not set at the first strobe, or
+       set at a clean end; ``STATUS`` bit 4 stuck at 0 or taken from
+       ``UPDATE``
+     - Caught by ``stop_sweep``, except the clean end, caught by a
+       ``STATUS`` read of ``workload.vec``
+   * - Held errors settled at every decision that is not clean (the first
+       version of the patch)
+     - Caught by ``stop.vec`` and by ``stop_wait``
+   * - ``stopped`` never reset
+     - Caught by ``stop.vec`` (``STATUS`` after ``rst_n``)
+   * - ``STOPPED`` crossing from a copy 2 ``clk`` edges late
+     - Caught by ``stop_retry``: ``STATUS 00000100 shows UPDATE 0 with
+       STOPPED 0, expected 1``
+   * - ``stop_held`` set while idle (``update_busy`` stuck at 1); not
+       cleared at the end of RUN, at the first strobe or by a start;
+       never reset
+     - Survive. Each leaves the hold at 1 while idle, or removes one of two
+       clears where the other acts first. The only way from idle into an
+       update is an accepted ``CMD.START``, which clears the hold, so no
+       port can show the difference
+   * - ``STOPPED`` crossing from a copy 1 ``clk`` edge late
+     - Survives. ``STOPPED`` and ``UPDATE`` then change on the same edge
+       and cross through equal synchronizers, so in zero-delay simulation
+       every ``pclk`` edge samples both alike. The one-edge margin guards
+       synchronizers that resolve differently, which the RTL bench cannot
+       model
+
+Not covered in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The register of the stop hold and the order of ``STOPPED`` and ``UPDATE``
+  are checked only as far as the ports show them (see the survivors above).
+  A hold left at 1 while idle is not detected.
+- The acceptance edge of a stop is inferred from the sweeps with ``pclk`` at
+  40 ns. At other ``pclk`` periods the retry runs check the outcome only.
+- The stop tests run at 5 lanes only in RTL, through ``make -f eco/bench.mk
+  eco-lanes``. The 5-lane runs of release 1.1 (``tb/lanes.mk``) are not run
+  on the patched bench.
+- A ``clk`` reset while a row is in flight, and scan, as in release 1.1.
+
+Decisions for release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``CMD`` bits above bit 3 are ignored, so 0x18 is a stop.
+- The tests that follow ``+then`` start from both resets, so that a stop test
+  never depends on what the first test left.
+- The bench requires ``IRQ_STATUS.DONE`` after a stopped update only once a
+  ``STATUS`` read has shown ``UPDATE`` at 0, as for an update that ends by
+  itself. A start taken 1 or 2 cycles after idle can hide the fall of
+  ``UPDATE`` from ``pclk``.
+- The plan says that a later strobe sampled up to six edges before the
+  stop's acceptance can end the update. The bench reads this as six edges
+  more than at the first frame strobe, which agrees with the interface's
+  counts (A <= S-1 at the first strobe, A <= S+5 at a later one) and is what
+  the two sweeps check.

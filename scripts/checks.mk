@@ -26,6 +26,9 @@ SLICE_SYNTH_NETLIST ?=
 TOP_SYNTH_NETLIST ?=
 SLICE_REPORT ?=
 TOP_REPORT ?=
+SLICE_PARASITICS ?=
+TOP_PARASITICS ?=
+LANE_RTL ?=
 PARASITICS ?= 1
 
 option = $(if $(2),$(1) $(2))
@@ -56,7 +59,8 @@ checks:
 # Flat timing and clocks, one sta session per mode and corner
 flat_timing clock_report:
 	@$(call guard,cd $(CHECKS_ROOT) && FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
-	  FLAT_PARASITICS=$(PARASITICS) sta -no_init -no_splash -exit scripts/$@.tcl)
+	  FLAT_TOP_PARASITICS=$(TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(SLICE_PARASITICS) \
+	  FLAT_PARASITICS=$(PARASITICS) FLAT_OUT=$(CHECKS_OUT) sta -no_init -no_splash -exit scripts/$@.tcl)
 
 # Layout figures from the databases
 hold_buffers utilization:
@@ -68,23 +72,66 @@ tm2_spacing:
 # Antenna ratios across the slice boundary in the top's GDS, by the kit's
 # deck in a stricter form (scripts/antenna_strict.py)
 TOP_GDS ?=
+ANTENNA_THREADS ?=
 antenna_strict:
-	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/antenna_strict.py $(TOP_GDS))
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/antenna_strict.py --out $(CHECKS_OUT)/$@ \
+	  $(call option,--threads,$(ANTENNA_THREADS)) $(TOP_GDS))
 
 ir_split:
 	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/ir_split.py $(call option,--slice,$(SLICE_REPORT)) $(call option,--top,$(TOP_REPORT)))
 
 # Gate-level simulations
 xcheck_reset:
-	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/xcheck_reset.py $(call option,--slice,$(SLICE_SYNTH_NETLIST)) $(call option,--top,$(TOP_SYNTH_NETLIST)))
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/xcheck_reset.py --out $(CHECKS_OUT)/$@ \
+	  $(call option,--slice,$(SLICE_SYNTH_NETLIST)) $(call option,--top,$(TOP_SYNTH_NETLIST)))
+
+# The same reset simulation on the final netlists, run on the ECO
+xcheck_reset_final:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/xcheck_reset.py --name $@ --out $(CHECKS_OUT)/$@ \
+	  --slice $(or $(SLICE_NETLIST),build/signoff/epd_slice/layout/final.v) \
+	  --top $(or $(TOP_NETLIST),build/signoff/epd_engine/layout/final.v))
 
 scan_shift:
-	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py $(call option,--slice,$(SLICE_NETLIST)) $(call option,--top,$(TOP_NETLIST)))
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/scan_shift.py --out $(CHECKS_OUT)/$@ \
+	  $(call option,--slice,$(SLICE_NETLIST)) $(call option,--top,$(TOP_NETLIST)))
 
 # Timing exceptions of the routed top and the endpoints under each
 exceptions:
-	@$(call guard,cd $(CHECKS_ROOT) && EXCEPTIONS_ODB=$(TOP_ODB) openroad -no_init -no_splash -threads 2 -exit scripts/exceptions.tcl)
+	@$(call guard,cd $(CHECKS_ROOT) && EXCEPTIONS_ODB=$(TOP_ODB) EXCEPTIONS_OUT=$(CHECKS_OUT)/$@ openroad -no_init -no_splash -threads 2 -exit scripts/exceptions.tcl)
 
 # The lane's RTL against the frozen RTL of 065da8d, from git (doc/checks.rst)
 rtl_equiv:
-	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/rtl_equiv.py --file rtl/pixel_lane.sv --module pixel_lane --commit 065da8d)
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/rtl_equiv.py --file rtl/pixel_lane.sv --module pixel_lane --commit 065da8d \
+	  $(call option,--revised,$(LANE_RTL)))
+
+# Stop command ECO of release 1.2
+# The slices are release 1.1's, so their inputs keep the defaults above.
+ECO_RESULTS := $(CHECKS_ROOT)/build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base
+ECO_SIGNOFF := $(CHECKS_ROOT)/build/signoff/epd_engine_stop
+ECO_OUT ?= $(CHECKS_ROOT)/build/scripts_eco
+ECO_TOP_NETLIST ?= $(ECO_SIGNOFF)/layout/final.v
+ECO_TOP_PARASITICS ?= $(ECO_SIGNOFF)/parasitics
+ECO_TOP_SYNTH_NETLIST ?= $(ECO_RESULTS)/1_2_yosys.v
+ECO_TOP_ODB ?= $(ECO_RESULTS)/6_final.odb
+ECO_TOP_GDS ?= $(ECO_RESULTS)/6_final.gds
+ECO_TOP_REPORT ?= $(ECO_SIGNOFF)/report.json
+ECO_LANE_RTL ?= $(CHECKS_ROOT)/build/eco/src/rtl/pixel_lane.sv
+BASE_CLOCKS ?= $(CHECKS_ROOT)/build/scripts/clock_report
+
+ECO_CHECKS := $(CHECKS) xcheck_reset_final clock_compare
+ECO_SETTINGS = CHECKS_OUT=$(ECO_OUT) TOP_NETLIST=$(ECO_TOP_NETLIST) TOP_PARASITICS=$(ECO_TOP_PARASITICS) \
+  TOP_SYNTH_NETLIST=$(ECO_TOP_SYNTH_NETLIST) TOP_ODB=$(ECO_TOP_ODB) TOP_LAYOUT=$(ECO_TOP_ODB) TOP_GDS=$(ECO_TOP_GDS) \
+  TOP_REPORT=$(ECO_TOP_REPORT) LANE_RTL=$(ECO_LANE_RTL)
+.PHONY: checks-eco xcheck_reset_final clock_compare
+
+checks-eco:
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MK) $(ECO_SETTINGS) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL checks-eco:$$failed"; exit 1; fi; \
+	echo "PASS checks-eco"
+
+# Slice clock pins and trunk arms of this clock report against release 1.1's
+clock_compare:
+	@$(call guard,cd $(CHECKS_ROOT) && $(PYTHON) scripts/clock_compare.py --before $(BASE_CLOCKS) --after $(CHECKS_OUT)/clock_report)

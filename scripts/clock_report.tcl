@@ -11,6 +11,7 @@ set insertion_limit 5.1
 # Drive one session per mode and corner
 if {![info exists ::env(FLAT_MODE)]} {
     puts "clock_report: modes $flat_modes, corners $flat_corners"
+    file delete {*}[glob -nocomplain $flat_out/clock_report/*_trunk.csv]
     lassign [flat_sessions [file normalize [info script]] clock_report] results failures
 
     puts [format "clock_report: %-6s %-5s %-5s %-14s %6s %8s %8s %8s" mode corner clock group sinks "min ns" "max ns" "spread"]
@@ -80,7 +81,7 @@ flat_read clock_report $mode $corner
 
 # Propagate every clock, also where no tree is built yet, so that the figures are never ideal.
 set_propagated_clock [all_clocks]
-set table [open $flat_root/build/scripts/clock_report/${mode}_$corner.csv w]
+set table [open $flat_out/clock_report/${mode}_$corner.csv w]
 puts $table "clock,group,pin,arrival_ns"
 
 set srams {}
@@ -158,4 +159,31 @@ foreach clock_object [all_clocks] {
     }
 }
 close $table
+
+# Record the slice clock pins and the trunk arms
+# A hierarchical pin carries no arrival, so each slice pin is read at the earliest load of its net inside the slice.
+set trunk [open $flat_out/clock_report/${mode}_${corner}_trunk.csv w]
+puts $trunk "kind,name,pin,arrival_ns"
+foreach slice $flat_slices {
+    set earliest {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/clk] -filter "direction == input"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6
+            && ($earliest eq {} || $arrival < [lindex $earliest 1])} {
+            set earliest [list [get_full_name $pin] $arrival]
+        }
+    }
+    if {$earliest ne {}} {
+        puts $trunk "slice_pin,$slice.clk,[join $earliest ,]"
+    }
+}
+foreach side {west east} {
+    set pin [get_pins -quiet clk_trunk_${side}_buffer/X]
+    if {[llength $pin] != 1} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        puts $trunk "arm,$side,[get_full_name $pin],$arrival"
+    }
+}
+close $trunk
 puts DONE

@@ -18,7 +18,7 @@ set register_clock [setting EXCEPTIONS_CLOCK clk]
 set test_ports [setting EXCEPTIONS_TEST_PORTS {scan_mode scan_en}]
 set listed_paths [setting EXCEPTIONS_LISTED 10]
 set threads [setting EXCEPTIONS_THREADS 2]
-set folder $root/build/scripts/exceptions
+set folder [setting EXCEPTIONS_OUT $root/build/scripts/exceptions]
 
 # Drive one session per mode
 if {![info exists ::env(EXCEPTIONS_MODE)]} {

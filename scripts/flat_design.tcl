@@ -19,6 +19,7 @@ set flat_modes [flat_setting FLAT_MODES {func shift}]
 set flat_corners [flat_setting FLAT_CORNERS {slow fast}]
 set flat_threads [flat_setting FLAT_THREADS 2]
 set flat_slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set flat_out [flat_setting FLAT_OUT $flat_root/build/scripts]
 
 # Corner names of the kit views and of the sign-off parasitics
 set flat_cell_corner(slow) slow_1p08V_125C
@@ -138,8 +139,8 @@ proc flat_check_annotation {tag} {
 
 # Run one session per mode and corner and collect their RESULT lines
 proc flat_sessions {script tag} {
-    global flat_root flat_modes flat_corners flat_threads
-    set folder $flat_root/build/scripts/$tag
+    global flat_out flat_modes flat_corners flat_threads
+    set folder $flat_out/$tag
     file mkdir $folder
     set results {}
     set failures {}

@@ -33,7 +33,7 @@ if {![info exists ::env(FLAT_MODE)]} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 flat_read flat_timing $mode $corner
-set report $flat_root/build/scripts/flat_timing/${mode}_$corner.rpt
+set report $flat_out/flat_timing/${mode}_$corner.rpt
 file delete $report
 
 set slice_inputs [get_pins -of_objects [get_cells $flat_slices] -filter "direction == input"]

@@ -12,6 +12,7 @@ from gds_compare import records
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 SLICE = "build/flow/epd_slice"
 TOP = "build/flow/epd_engine"
+ECO = "build/eco/flow/epd_engine"
 
 # Views that are built and not committed, by level
 VIEWS = {
@@ -38,6 +39,18 @@ VIEWS = {
         f"{TOP}/views/epd_engine_slow.lib",
         f"{TOP}/views/epd_engine_typ.lib",
         f"{TOP}/views/epd_engine_fast.lib",
+    ],
+    "epd_engine_stop": [
+        f"{ECO}/views/epd_engine.gds",
+        f"{ECO}/views/epd_engine.v",
+        f"{ECO}/views/epd_engine.physical.v",
+        f"{ECO}/views/epd_engine_slow.spef",
+        f"{ECO}/views/epd_engine_typ.spef",
+        f"{ECO}/views/epd_engine_fast.spef",
+        f"{ECO}/views/epd_engine.lef",
+        f"{ECO}/views/epd_engine_slow.lib",
+        f"{ECO}/views/epd_engine_typ.lib",
+        f"{ECO}/views/epd_engine_fast.lib",
     ],
 }
 
@@ -112,6 +125,8 @@ def main():
     parser.add_argument("--level", action="append", choices=sorted(VIEWS),
                         help="stamp only this level's views with the run (repeatable); the other levels' entries "
                              "are kept from the manifest, and each must still match its view")
+    parser.add_argument("--check-base", help="an earlier release's manifest, whose slice and top views must "
+                                             "have the same checksums as the ones just built")
     args = parser.parse_args()
     levels = args.level or list(VIEWS)
 
@@ -163,6 +178,23 @@ def main():
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"PASS manifest: {len(lines) - len(HEADER) - 1} views in {os.path.relpath(args.out, ROOT)}")
+
+    # Compare the rebuilt release with an earlier one's manifest
+    if args.check_base:
+        try:
+            base = read_kept(args.check_base)
+        except ValueError as error:
+            print(f"FAIL manifest base: {error}")
+            return 1
+        built = {line.split("\t")[1]: line.split("\t") for line in lines[len(HEADER) + 1:]}
+        compared = [path for path, entry in base.items() if entry[0] in ("epd_slice", "epd_engine")]
+        differ = [path for path in compared if path not in built or built[path][3] != base[path][3]]
+        for path in differ:
+            print(f"manifest base: {path} differs from {os.path.relpath(args.check_base, ROOT)}")
+        if not compared or differ:
+            print(f"FAIL manifest base: {len(differ)} of {len(compared)} views differ from the earlier release")
+            return 1
+        print(f"PASS manifest base: {len(compared)} views equal to {os.path.relpath(args.check_base, ROOT)}")
     return 0
 
 

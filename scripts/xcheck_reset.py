@@ -19,31 +19,33 @@ def main():
     parser.add_argument("--top", default=synthesized("epd_engine"), help="top netlist")
     parser.add_argument("--slice", default=synthesized("epd_slice"), help="slice netlist")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "xcheck_reset"), help="work folder")
+    parser.add_argument("--name", default="xcheck_reset", help="check name in the verdict line")
     arguments = parser.parse_args()
+    name = arguments.name
 
     try:
         os.makedirs(arguments.out, exist_ok=True)
         bench = require(os.path.join(os.path.dirname(os.path.abspath(__file__)), "xcheck_reset_tb.v"), "bench")
         netlists = [require(arguments.top, "top netlist"), require(arguments.slice, "slice netlist")]
-        print(f"xcheck_reset: top {arguments.top}", flush=True)
-        print(f"xcheck_reset: slice {arguments.slice}", flush=True)
+        print(f"{name}: top {arguments.top}", flush=True)
+        print(f"{name}: slice {arguments.slice}", flush=True)
 
         # Compile the design with kit models
         cells = delayed_cells(arguments.out)
         image = os.path.join(arguments.out, "xcheck_reset.vvp")
-        run("xcheck_reset", ["iverilog", "-g2012", "-s", "xcheck_reset_tb", "-o", image, bench, *netlists,
-                             cells, require(PRIMITIVES, "cell primitives"), *sram_models()],
+        run(name, ["iverilog", "-g2012", "-s", "xcheck_reset_tb", "-o", image, bench, *netlists,
+                   cells, require(PRIMITIVES, "cell primitives"), *sram_models()],
             os.path.join(arguments.out, "compile.log"), 1800)
 
         # Simulate and read the bench lines
-        text = run("xcheck_reset", ["vvp", "-n", image], os.path.join(arguments.out, "simulate.log"), 1800)
+        text = run(name, ["vvp", "-n", image], os.path.join(arguments.out, "simulate.log"), 1800)
     except CheckFailed as error:
-        finish("xcheck_reset", [str(error)])
+        finish(name, [str(error)])
 
     failures, done = [], None
     for line in text.splitlines():
         if line.startswith("XCHECK"):
-            print(f"xcheck_reset: {line[7:]}")
+            print(f"{name}: {line[7:]}")
             done = re.match(r"XCHECK DONE checks=(\d+) failures=(\d+)", line) or done
             if line.startswith("XCHECK TIMEOUT"):
                 failures.append("the bench timed out")
@@ -53,7 +55,7 @@ def main():
         failures.append("the bench checked nothing")
     elif int(done.group(2)) > 0:
         failures.append(f"{done.group(2)} of {done.group(1)} output samples unknown after reset")
-    finish("xcheck_reset", failures)
+    finish(name, failures)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,529 @@
+#!/usr/bin/env python3
+# Functional patch between a routed database and a new netlist
+
+import argparse
+import fnmatch
+import hashlib
+import json
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 8192
+MASK = (1 << WIDTH) - 1
+
+
+class PatchError(Exception):
+    pass
+
+
+def leaf_value(key):
+    """Random bits for a leaf, the same in both netlists for the same name."""
+    digest = b""
+    counter = 0
+    while len(digest) * 8 < WIDTH:
+        digest += hashlib.sha256(f"{key}#{counter}".encode()).digest()
+        counter += 1
+    return int.from_bytes(digest[:WIDTH // 8], "little")
+
+
+# Liberty functions
+
+def read_liberty(path):
+    with open(path) as stream:
+        text = stream.read()
+    cells = {}
+    for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        start = match.end()
+        depth = 1
+        position = start
+        while depth:
+            brace = re.compile(r"[{}]").search(text, position)
+            depth += 1 if brace.group() == "{" else -1
+            position = brace.end()
+        body = text[start:position]
+        sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(", body))
+        pins = {}
+        functions = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            chunk = body[pin.end():pin.end() + 4000]
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", chunk)
+            pins[pin.group(1)] = direction.group(1) if direction else "input"
+            head = chunk.split("timing")[0].split("internal_power")[0]
+            function = re.search(r'function\s*:\s*"([^"]*)"', head)
+            if function and pins[pin.group(1)] == "output":
+                functions[pin.group(1)] = function.group(1)
+        cells[name] = {"pins": pins, "functions": functions, "sequential": sequential}
+    return cells
+
+
+def compile_function(expression):
+    text = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    text = re.sub(r"\b1\b", "MASK", text)
+    text = re.sub(r"\b0\b", "ZERO", text)
+    names = sorted(set(re.findall(r"[A-Za-z_]\w*", text)) - {"MASK", "ZERO"})
+    code = compile(text, expression, "eval")
+    return names, code
+
+
+# Netlists
+
+class Netlist:
+    def __init__(self):
+        self.insts = {}          # name -> (master, {pin: net})
+        self.directions = {}     # name -> {pin: "input" or "output"}
+        self.ports = {}          # name -> (direction, net)
+        self.drivers = {}        # net -> (inst, pin) or ("port", name) or ("const", value)
+
+    def add_driver(self, net, driver):
+        if net in self.drivers and self.drivers[net] != driver:
+            raise PatchError(f"net {net} has two drivers: {self.drivers[net]} and {driver}")
+        self.drivers[net] = driver
+
+
+def register_name(inst):
+    """A register's name without the cell kind that synthesis appends."""
+    return re.sub(r"\$_[A-Z0-9_]+$", "", inst)
+
+
+def unescape(name):
+    return name.replace("\\[", "[").replace("\\]", "]").replace("\\/", "/")
+
+
+def escape(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_db_dump(path, cells):
+    netlist = Netlist()
+    netlist.raw = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "I":
+                _, inst, master, pin, direction, net = fields
+                netlist.raw[unescape(inst)] = inst
+                netlist.raw[unescape(net)] = net
+                inst, net = unescape(inst), unescape(net)
+                entry = netlist.insts.setdefault(inst, (master, {}))
+                netlist.directions.setdefault(inst, {})[pin] = direction.lower()
+                if net != "-":
+                    entry[1][pin] = net
+            elif fields[0] == "P":
+                _, name, direction, net = fields
+                netlist.raw[unescape(net)] = net
+                netlist.ports[name] = (direction, unescape(net))
+            elif not line.startswith("#"):
+                raise PatchError(f"{path}: unparsed line {line.strip()}")
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "INPUT":
+            netlist.add_driver(net, ("port", name))
+    for inst, (master, pins) in netlist.insts.items():
+        for pin, net in pins.items():
+            if netlist.directions[inst].get(pin) == "output":
+                netlist.add_driver(net, (inst, pin))
+    return netlist
+
+
+def read_yosys_json(path, top, cells):
+    with open(path) as stream:
+        design = json.load(stream)
+    modules = design["modules"]
+    netlist = Netlist()
+    parent = {}
+
+    def find(net):
+        while parent.get(net, net) != net:
+            net = parent[net]
+        return net
+
+    def join(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            if isinstance(second, str) and second.startswith("const:"):
+                first, second = second, first
+            parent[second] = first
+
+    def bit_net(prefix, bit):
+        if isinstance(bit, str):
+            return f"const:{bit}" if bit in ("0", "1") else f"const:x:{prefix}"
+        return f"{prefix}#{bit}"
+
+    connections = []
+
+    def walk(module_name, prefix):
+        module = modules[module_name]
+        for cell_name, cell in module["cells"].items():
+            kind = cell["type"]
+            path = f"{prefix}{cell_name}"
+            if kind in modules and kind not in cells and "blackbox" not in modules[kind].get("attributes", {}):
+                child = modules[kind]
+                for port, bits in cell["connections"].items():
+                    child_bits = child["ports"][port]["bits"]
+                    for outer, inner in zip(bits, child_bits):
+                        join(bit_net(prefix or "/", outer), bit_net(f"{path}/", inner))
+                walk(kind, f"{path}/")
+            else:
+                pins = {}
+                for port, bits in cell["connections"].items():
+                    if len(bits) == 1:
+                        pins[port] = bit_net(prefix or "/", bits[0])
+                    else:
+                        for index, bit in enumerate(bits):
+                            pins[f"{port}[{index}]"] = bit_net(prefix or "/", bit)
+                directions = {}
+                for port, direction in cell.get("port_directions", {}).items():
+                    width = len(cell["connections"].get(port, []))
+                    if width == 1:
+                        directions[port] = direction
+                    else:
+                        for index in range(width):
+                            directions[f"{port}[{index}]"] = direction
+                netlist.directions[path] = directions
+                connections.append((path, kind, pins))
+
+    walk(top, "")
+    for name, port in modules[top]["ports"].items():
+        bits = port["bits"]
+        for index, bit in enumerate(bits):
+            port_name = name if len(bits) == 1 else f"{name}[{index}]"
+            netlist.ports[port_name] = (port["direction"].upper(), find(bit_net("/", bit)))
+    for path, kind, pins in connections:
+        netlist.insts[path] = (kind, {pin: find(net) for pin, net in pins.items()})
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "INPUT":
+            netlist.add_driver(net, ("port", name))
+    for inst, (master, pins) in netlist.insts.items():
+        for pin, net in pins.items():
+            if netlist.directions[inst].get(pin) == "output" and not net.startswith("const:"):
+                netlist.add_driver(net, (inst, pin))
+    for net in list(netlist.drivers) + [n for _, (_, pins) in netlist.insts.items() for n in pins.values()]:
+        if net.startswith("const:"):
+            netlist.drivers[net] = ("const", net.split(":")[1])
+    return netlist
+
+
+# Simulation
+
+class Simulator:
+    def __init__(self, netlist, cells, alias=None):
+        self.netlist = netlist
+        self.cells = cells
+        self.alias = alias or {}
+        self.values = {}
+        self.visiting = set()
+        self.compiled = {}
+
+    def is_combinational(self, master):
+        info = self.cells.get(master)
+        return bool(info) and not info["sequential"] and bool(info["functions"])
+
+    def leaf(self, inst, pin):
+        master = self.netlist.insts[inst][0]
+        info = self.cells.get(master)
+        if info and info["sequential"]:
+            function = info["functions"].get(pin, "")
+            name = self.alias.get(register_name(inst), register_name(inst))
+            if function == "IQN":
+                return ~leaf_value(f"{name}/IQ") & MASK
+            if function == "IQ":
+                return leaf_value(f"{name}/IQ")
+        return leaf_value(f"{inst}/{pin}")
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        if net in self.visiting:
+            raise PatchError(f"combinational loop through net {net}")
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            result = leaf_value(f"undriven:{net}")
+        elif driver[0] == "port":
+            result = leaf_value(f"port:{driver[1]}")
+        elif driver[0] == "const":
+            result = MASK if driver[1] == "1" else 0
+        else:
+            inst, pin = driver
+            master, pins = self.netlist.insts[inst]
+            if not self.is_combinational(master):
+                result = self.leaf(inst, pin)
+            else:
+                key = (master, pin)
+                if key not in self.compiled:
+                    self.compiled[key] = compile_function(self.cells[master]["functions"][pin])
+                names, code = self.compiled[key]
+                self.visiting.add(net)
+                scope = {"MASK": MASK, "ZERO": 0}
+                for name in names:
+                    scope[name] = self.value(pins[name]) if name in pins else leaf_value(f"open:{inst}/{name}")
+                self.visiting.discard(net)
+                result = eval(code, {}, scope) & MASK
+        self.values[net] = result
+        return result
+
+
+def sinks(netlist, cells):
+    """Input pins of registers, clock gates and macros, and output ports."""
+    result = {}
+    for inst, (master, pins) in netlist.insts.items():
+        info = cells.get(master)
+        if info and not info["sequential"]:
+            continue
+        for pin, net in pins.items():
+            if netlist.directions[inst].get(pin) == "input":
+                result[(register_name(inst) if info else inst, pin)] = net
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "OUTPUT":
+            result[("port", name)] = net
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", required=True, help="connectivity dump of the routed database")
+    parser.add_argument("--new", required=True, help="Yosys JSON of the new synthesized netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--scan-map", action="append", default=[], help="SYNTH_MASTER=DB_MASTER for new registers")
+    parser.add_argument("--inserted", action="append", default=[], help="output ports that only the database drives")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+
+    print("eco_patch: reading the database dump")
+    old = read_db_dump(args.db, cells)
+    print(f"eco_patch: {len(old.insts)} instances, {len(old.ports)} ports in the database")
+    print("eco_patch: reading the new netlist")
+    new = read_yosys_json(args.new, args.top, cells)
+    print(f"eco_patch: {len(new.insts)} instances, {len(new.ports)} ports in the new netlist")
+
+    unknown = sorted({inst for inst in new.insts if not new.directions.get(inst)})
+    if unknown:
+        raise PatchError(f"new netlist has cells without pin directions: {unknown[:5]}")
+    for supply in [p for p in old.ports if p not in new.ports and p in ("VDD", "VSS")]:
+        del old.ports[supply]
+    if set(new.ports) != set(old.ports):
+        raise PatchError(f"ports differ: {sorted(set(new.ports) ^ set(old.ports))[:10]}")
+
+    old_sim = Simulator(old, cells)
+    new_sim = Simulator(new, cells)
+
+    # Random simulation can miss a change that shows under rare inputs, such
+    # as one address of a decoder, so a sink that a new register reaches is
+    # taken as changed whatever its values
+    reach = {}
+
+    def reaches_new(net):
+        if net in reach:
+            return reach[net]
+        reach[net] = False
+        driver = new.drivers.get(net)
+        result = False
+        if driver and driver[0] not in ("port", "const"):
+            inst, pin = driver
+            master, pins = new.insts[inst]
+            if new_sim.is_combinational(master):
+                result = any(reaches_new(n) for p, n in pins.items() if new.directions[inst].get(p) == "input")
+            else:
+                key = register_name(inst) if cells.get(master, {}).get("sequential") else inst
+                result = key in new_registers
+        reach[net] = result
+        return result
+
+    # Compare every sink of the new netlist with the database's
+    new_sinks = sinks(new, cells)
+    old_sinks = sinks(old, cells)
+    changed = []
+
+    def full_names(netlist):
+        names = {}
+        for inst, (master, _) in netlist.insts.items():
+            info = cells.get(master)
+            names[register_name(inst) if info and info["sequential"] else inst] = inst
+        return names
+
+    old_full = full_names(old)
+    new_full = full_names(new)
+    new_registers = sorted({inst for inst, _ in new_sinks if inst != "port" and inst not in old_full})
+
+    # Take a new register as an existing one where both take the same inputs,
+    # since synthesis merges equal registers and may keep either name
+    alias = {}
+    for register in new_registers:
+        pins = {pin: net for (inst, pin), net in new_sinks.items() if inst == register}
+        if set(pins) != {"CLK", "D", "RESET_B"}:
+            continue
+        clock = new_sim.value(pins["CLK"])
+        reset = new_sim.value(pins["RESET_B"])
+        for candidate in sorted(old_full):
+            master = old.insts[old_full[candidate]][0]
+            if not cells.get(master, {}).get("sequential") or "IQ" not in cells[master]["functions"].values():
+                continue
+            if (candidate, "D") not in old_sinks or (candidate, "RESET_B") not in old_sinks:
+                continue
+            if old_sim.value(old_sinks[(candidate, "CLK")]) != clock:
+                continue
+            if old_sim.value(old_sinks[(candidate, "RESET_B")]) != reset:
+                continue
+            trial = Simulator(new, cells, {register: candidate})
+            if trial.value(pins["D"]) == old_sim.value(old_sinks[(candidate, "D")]):
+                alias[register] = candidate
+                print(f"eco_patch: new register {register} is the database's {candidate}")
+                break
+    if alias:
+        new_sim = Simulator(new, cells, alias)
+        new_registers = [register for register in new_registers if register not in alias]
+    for key, net in sorted(new_sinks.items()):
+        inst, pin = key
+        if inst == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.inserted):
+            continue
+        if inst in new_registers:
+            changed.append(key)
+            continue
+        if inst in alias:
+            continue
+        if reaches_new(net):
+            changed.append(key)
+            continue
+        if key not in old_sinks:
+            old_pins = old.insts[old_full[inst]][1] if inst in old_full else {}
+            if inst != "port" and pin not in old_pins:
+                # An unconnected pin in the database reads as its own leaf
+                changed.append(key)
+                continue
+            raise PatchError(f"sink {inst}/{pin} of the new netlist is missing in the database")
+        if new_sim.value(net) != old_sim.value(old_sinks[key]):
+            changed.append(key)
+    print(f"eco_patch: {len(changed)} sinks changed, {len(new_registers)} new registers")
+
+    # Index the database's nets by function
+    by_value = defaultdict(list)
+    for net in old.drivers:
+        by_value[old_sim.value(net)].append(net)
+
+    def root_of(candidates):
+        """The candidate whose driver is not fed by another candidate."""
+        chosen = []
+        for net in candidates:
+            driver = old.drivers.get(net)
+            if driver and driver[0] not in ("port", "const"):
+                master, pins = old.insts[driver[0]]
+                inputs = [n for p, n in pins.items() if cells.get(master, {}).get("pins", {}).get(p) == "input"]
+                if any(n in candidates for n in inputs):
+                    continue
+            chosen.append(net)
+        return sorted(chosen)[0] if chosen else sorted(candidates)[0]
+
+    # Build the patch from the new netlist's cones
+    added = {}
+    resolved = {}
+    register_masters = dict(item.split("=") for item in args.scan_map)
+
+    def db_inst(key):
+        if key in old_full:
+            return old.raw[old_full[key]]
+        return escape(new_full[key])
+
+    def key_of(netlist, inst):
+        info = cells.get(netlist.insts[inst][0])
+        return register_name(inst) if info and info["sequential"] else inst
+
+    def resolve(net):
+        """A reference to the net that carries this function after the patch."""
+        if net in resolved:
+            return resolved[net]
+        value = new_sim.value(net)
+        driver = new.drivers.get(net)
+        if driver and driver[0] not in ("port", "const") and key_of(new, driver[0]) in new_registers:
+            reference = ("pin", db_inst(key_of(new, driver[0])), driver[1])
+        elif value in by_value:
+            reference = ("net", old.raw[root_of(by_value[value])], "-")
+        elif driver is None or driver[0] in ("port", "const"):
+            raise PatchError(f"net {net} has no driver that the database knows")
+        else:
+            inst, pin = driver
+            master, pins = new.insts[inst]
+            if not new_sim.is_combinational(master):
+                key = alias.get(key_of(new, inst), key_of(new, inst))
+                if key not in old_full:
+                    raise PatchError(f"{inst} drives {net} but is not in the database")
+                reference = ("pin", db_inst(key), pin)
+            else:
+                reference = ("new", f"eco_net_{len(added)}", "-")
+                resolved[net] = reference
+                # A new gate's name may be a net's name in the database, which
+                # a Verilog netlist cannot hold, so every new gate is renamed
+                name = escape(inst) + "_eco"
+                added[name] = [master, {}]
+                for cell_pin, cell_net in sorted(pins.items()):
+                    if new.directions[inst].get(cell_pin) == "output":
+                        if cell_net == net:
+                            added[name][1][cell_pin] = reference
+                    else:
+                        added[name][1][cell_pin] = resolve(cell_net)
+                return reference
+        resolved[net] = reference
+        return reference
+
+    actions = []
+    for key in changed:
+        inst, pin = key
+        if inst == "port":
+            raise PatchError(f"output port {pin} changed; the patch does not cover ports")
+        net = new_sinks[key]
+        if inst in new_registers and pin == "CLK":
+            driver = new.drivers.get(net)
+            if not driver or driver[0] != "port":
+                raise PatchError(f"new register {inst} is not clocked from a port")
+            actions.append(("clock", db_inst(inst), pin, "port", driver[1], "-"))
+            continue
+        if inst in new_registers and pin == "RESET_B":
+            candidates = sorted(old.raw[n] for n in by_value.get(new_sim.value(net), []))
+            if not candidates:
+                raise PatchError(f"no net of the database carries the reset of {inst}")
+            actions.append(("reset", db_inst(inst), pin, "nets", " ".join(candidates), "-"))
+            continue
+        actions.append(("sink", db_inst(inst), pin) + resolve(net))
+
+    with open(args.out, "w") as stream:
+        stream.write("# Generated by flow/common/eco_patch.py\n")
+        for inst in new_registers:
+            master = new.insts[new_full[inst]][0]
+            stream.write(f"register\t{db_inst(inst)}\t{register_masters.get(master, master)}\n")
+        for name, (master, pins) in sorted(added.items()):
+            stream.write(f"cell\t{name}\t{master}\n")
+        for name, (master, pins) in sorted(added.items()):
+            for pin, reference in sorted(pins.items()):
+                stream.write("\t".join(("sink", name, pin) + reference) + "\n")
+        for action in actions:
+            stream.write("\t".join(action) + "\n")
+
+    with open(args.report, "w") as stream:
+        stream.write(f"changed sinks {len(changed)}\n")
+        for inst, pin in changed:
+            stream.write(f"  {inst}/{pin}\n")
+        stream.write(f"registers taken as existing ones {len(alias)}\n")
+        for register, candidate in sorted(alias.items()):
+            stream.write(f"  {register} = {candidate}\n")
+        stream.write(f"new registers {len(new_registers)}\n")
+        for inst in new_registers:
+            stream.write(f"  {new_full[inst]} {new.insts[new_full[inst]][0]}\n")
+        stream.write(f"cells added {len(added)}\n")
+        counts = defaultdict(int)
+        for master, _ in added.values():
+            counts[master] += 1
+        for master, count in sorted(counts.items()):
+            stream.write(f"  {master} {count}\n")
+    print(f"eco_patch: {len(changed)} changed sinks, {len(new_registers)} new registers, {len(added)} new gates")
+
+
+if __name__ == "__main__":
+    sys.setrecursionlimit(100000)
+    try:
+        main()
+    except PatchError as error:
+        print(f"eco_patch: FAIL {error}", file=sys.stderr)
+        sys.exit(1)

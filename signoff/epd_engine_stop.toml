@@ -1,0 +1,164 @@
+include = "signoff/epd_engine.limits.toml"
+design = "designs/epd_engine_stop.json"
+
+# Release 1.2: the stop command as a functional ECO on release 1.1's routed
+# top (flow/epd_engine/eco_stop.mk). The top holds four slices and about
+# 14,000 cells of its own.
+patience = 4
+
+[files]
+synth = "build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/1_2_yosys.v"
+odb = "build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.odb"
+gds = "build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epd_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epd_engine.shift.sdc"]
+
+# Ports that the locked limits leave out
+# In func the scan ports get 3 ns, and the clock and reset inputs only a driver.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+# In shift every port gets 16 ns, 40% of the 40 ns period, with the func drivers and loads.
+[[timing.port]]
+name = ["panel_*", "clk"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 50.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+# APB inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word addresses; the interface specification ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "apb_regs starts a transfer in the setup phase, when psel is high and address, direction and data are valid, and ends it with a registered pready that can first be 1 in the access phase, so penable adds nothing to its decisions"
+
+# Kit SRAMs: the slices' banks, the overlay buffers and the waveform table
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Hardened slice, placed four times, on the routed slice's committed views
+[[macro]]
+name = "epd_slice"
+lef = "views/epd_slice/epd_slice.lef"
+gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
+lib = { slow = "views/epd_slice/epd_slice_slow.lib", typical = "views/epd_slice/epd_slice_typ.lib", fast = "views/epd_slice/epd_slice_fast.lib" }
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset port is asserted at any time and released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives both resets straight from the pins while the clocks are stopped"
+
+# Each reset into the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_reset.clk_reset_flag", "u_cdc_reset.pclk_reset_flag"]
+reason = "a flag that is 1 while its own domain is in reset, taken into the other domain by a two-flop synchronizer"
+
+# Restart of the clk totals, held until pclk answers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_reset.clk_fresh", "u_cdc_reset.u_clk_fresh_sync.q"]
+reason = "a level set by each clk reset and cleared in clk only after its two-flop copy in pclk has come back through a two-flop synchronizer"
+
+# Command and waveform window handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "request and acknowledge levels of a four-phase handshake between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_wave", "request_write", "request_command", "request_address", "request_data", "request_overlay", "request_force", "request_band", "request_length", "request_fill_gray", "request_load_first", "request_load_last", "request_rect_enable", "rect_x0", "rect_x1", "rect_y0", "rect_y1"]
+reason = "pclk registers held from request until acknowledge, read in clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["answer_error", "answer_data"]
+reason = "clk registers held while acknowledge is high, read in pclk only after the synchronized acknowledge"
+
+# Status levels into pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["update_busy_held", "fill_running", "load_open", "u_sequencer.stopped"]
+reason = "single-bit status levels of the clk domain, read by the APB status register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rect_count"]
+reason = "changes once per start, and apb_regs shows the value only when two successive pclk samples agree"
+
+# Event counts into pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_overrun_count.gray", "u_frame_error_count.gray", "u_stream_count.gray"]
+reason = "Gray-coded counts that step at most once in 8 clk cycles, so pclk sees every step"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched after placement; the RTL ties scan_out low"
+
+# Hand-off views of the top after the ECO. Pins and outline are kept, so the
+# LEF must equal release 1.1's.
+[[rebuilt]]
+committed = "views/epd_engine/*.lef"
+built = "build/eco/flow/epd_engine/views/*.lef"
+
+[[rebuilt]]
+committed = "views/epd_engine_stop/*.lib"
+built = "build/eco/flow/epd_engine/views/*.lib"
+
+[[rebuilt]]
+committed = "constraints/epd_engine.*.sdc"
+built = "build/eco/flow/epd_engine/views/epd_engine.*.sdc"
