@@ -26,7 +26,7 @@ help:
 	@echo "release       release 1.2 from an empty build, with release runs of the slice and the ECO"
 	@echo "release-1.1   release 1.1 alone, with release runs of the slice and the top"
 
-ci: model-tests assertions lanes bench coverage mutants flow-placed early
+ci: model-tests assertions lanes lanes-eco bench bench-eco coverage coverage-eco mutants mutants-eco flow-placed early
 
 # Release 1.2 stop command: the frozen RTL and bench of release 1.1 with the
 # ECO's patches, in a copy under build/
@@ -55,6 +55,11 @@ lanes:
 	@echo "make: bench runs at 5 lanes"
 	$(MAKE) -f tb/lanes.mk lanes LANES=5
 
+# Release 1.2 stop runs at 5 lanes, on the patched copy
+lanes-eco: eco-rtl
+	@echo "make: release 1.2 stop runs at 5 lanes"
+	$(MAKE) -f eco/bench.mk eco-lanes ECO_LANES=5
+
 # Testbench and mutants through the sign-off command, one output folder each
 bench:
 	@for level in $(LEVELS); do \
@@ -68,6 +73,17 @@ coverage:
 	  signoff run signoff/$$level.toml --only coverage --out $(SIGNOFF_OUT)/$$level.coverage || exit 1; \
 	done
 
+# The same checks on the release 1.2 configuration, which reads the patched copy
+.PHONY: lanes-eco bench-eco coverage-eco mutants-eco
+
+bench-eco: eco-rtl
+	@echo "make: signoff lock, design and bench of epd_engine_stop"
+	signoff run signoff/epd_engine_stop.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epd_engine_stop.bench
+
+coverage-eco: eco-rtl
+	@echo "make: signoff coverage of epd_engine_stop"
+	signoff run signoff/epd_engine_stop.toml --only coverage --out $(SIGNOFF_OUT)/epd_engine_stop.coverage
+
 # Both levels. The top's check took up to 44 GB in each of its two proof
 # steps until the lane's waveform select was narrowed (doc/verification.rst,
 # Mutant check); it now takes about 6 minutes in little memory.
@@ -80,6 +96,10 @@ mutants-slice:
 mutants-top:
 	@echo "make: signoff mutants of epd_engine"
 	signoff run signoff/epd_engine.toml --only mutants --out $(SIGNOFF_OUT)/epd_engine.mutants
+
+mutants-eco: eco-rtl
+	@echo "make: signoff mutants of epd_engine_stop"
+	signoff run signoff/epd_engine_stop.toml --only mutants --out $(SIGNOFF_OUT)/epd_engine_stop.mutants
 
 # Both levels through placement, held to the floorplan and scan targets. The
 # top reads the routed slice's committed views, so it needs no slice build.
@@ -148,13 +168,14 @@ signoff: eco-rtl
 	@python3 scripts/verdicts.py build/signoff $(if $(filter 1,$(SIGNOFF_TOP)),epd_slice epd_engine epd_engine_stop checks checks-eco,epd_slice epd_engine_stop checks-eco)
 
 # Release 1.2 from a clean checkout with an empty build/: release 1.1's
-# slice and top rebuilt, the ECO built on that top, release runs of the slice
-# and of the ECO's configuration in place of the recorded ones (signoff
-# refuses --release with --record), the project's checks on the ECO
-# database and the hand-off views. The base top's dateless checksums must
-# equal release 1.1's manifest.
+# slice and top rebuilt, the ECO built on that top, release runs of the
+# slice, the top and the ECO's configuration in place of the recorded ones
+# (signoff refuses --release with --record), the project's checks on both
+# tops (the ECO's clock comparison reads the base top's clock report) and the
+# hand-off views. The base top's dateless checksums must equal release 1.1's
+# manifest.
 release:
-	$(MAKE) signoff RUN=$(RUN) SIGNOFF_FLAGS=--release SIGNOFF_TOP=0
+	$(MAKE) signoff RUN=$(RUN) SIGNOFF_FLAGS=--release
 	python3 scripts/manifest.py --run $(RUN) --check-base views/manifest_1.1.tsv
 	@echo "make: release 1.2 passed"
 

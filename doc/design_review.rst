@@ -249,3 +249,113 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        request.
      - Now: ``signoff`` crossings (qualified entry of the request data) and
        the bench.
+
+Release 1.2: stop command
+-------------------------
+
+The plan's section on the stop command was reviewed by a reader who had no
+part in it and was given the requirements, that section, the released
+interface specification and the released RTL of the sequencer, request unit,
+APB registers and top. The rows below keep the numbers of that review, which
+are its own and not those of the table above. Each fix is in
+:doc:`specification` (Release 1.2: stop command) and :doc:`interface` (Stop),
+and no requirement was eased. The bench runs named below are the ``+then=``
+tests of ``eco/stop_tb.patch`` (:doc:`verification`, Release 1.2: stop
+command).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 15
+     - The frame strobe that begins an update has no clean-frame decision.
+       A stop taken in PREPARE or WAIT_FRAME ended the update only a whole
+       arm frame later, while one taken 3 edges after the first strobe ended
+       it before row 0, so moving the acceptance by four edges switched
+       between no row and 300 armed rows.
+     - serious
+     - A stop held when the first frame strobe is sampled returns the
+       sequencer from waiting to idle on that edge, with no row read or
+       armed. A stop taken after that strobe ends the update at the next
+       frame strobe's decision.
+     - ``stop_wait`` (a stop in PREPARE and one in WAIT_FRAME, then a frame
+       strobe with a line strobe 3 cycles behind: no ``panel_valid``,
+       ``UPDATE`` falls, ``DONE`` set, ``COUNTS`` unchanged) and
+       ``stop_sweep`` (acceptance swept across the first strobe, one
+       switch). RUN entered with the stop held is checked at the ports (no
+       row read after a held stop), because the bench may not look inside the
+       design.
+   * - 16
+     - The update's span was tied to ``STATUS.UPDATE``, a ``pclk`` view. A
+       stopped update followed by a ``CMD.START`` accepted one cycle after
+       idle kept the stop held, and the new update ended at its first strobe
+       with no row driven.
+     - serious
+     - For the stop, an update lasts from the accepted ``CMD.START`` until
+       the sequencer returns to idle. The hold clears at idle and at every
+       accepted start, and ``STOPPED`` is set only from a held stop.
+     - ``stop_retry`` (start retried until accepted, with the ``pclk``
+       phase swept so that acceptance lands 1 to 36 ``clk`` cycles after
+       idle; every new update reads all 300 rows). The hold's value while
+       idle cannot be seen at the ports, and five mutants of its clears
+       survive for that reason (:doc:`verification`).
+   * - 17
+     - New flops placed next to their fan-in and hooked to the nearest leaf
+       and chain put the ``pclk`` synchronizer on a ``clk`` leaf or in a
+       ``clk`` chain, split its two stages, and could give a leaf a ninth
+       sink or a new leaf buffer.
+     - serious
+     - Each new flop joins a leaf of its own clock that then drives at most
+       seven sinks and a chain of its own clock. The synchronizer's stages
+       sit beside ``u_update_sync`` and enter the ``pclk`` chain as a pair.
+       New scan-enable pins get a leaf buffer of their own, since every leaf
+       of that tree drives its limit of eight.
+     - ``signoff`` on ``signoff/epd_engine_stop.toml`` (crossings, equiv,
+       electrical, frozen), ``scan_shift`` on the ECO netlist, and the ECO
+       patch report (each new register's clock root against its RTL clock,
+       the widest clock leaf)
+   * - 18
+     - The router moves neighbouring wires and the clock trunks, and the
+       changes sit next to the trunk's split.
+     - serious
+     - The changed nets are routed with every other net held as special
+       wiring. Held nets whose lowest wires cross a new cell or a changed
+       pin, or that remain in a round's violations, are released and listed.
+       The splice fails unless the nets routed are exactly the changed and
+       released ones.
+     - ``[frozen]`` ``nets_rerouted`` against the list of changed and
+       released nets, and ``clock_compare`` in ``make -f scripts/checks.mk
+       checks-eco`` (slice ``clk`` pins and trunk arms against release 1.1
+       at both corners)
+   * - 19
+     - A fill after a stop records the fill gray for a pixel that the panel
+       shows at an in-between gray, and no later update arms it.
+     - minor
+     - :doc:`interface` tells you to end a stop with a forced update over
+       the cut rectangles.
+     - :doc:`interface` (Stop) and ``stop_force`` against the model
+   * - 20
+     - A status bit set at acceptance did not precede the fall of
+       ``UPDATE``'s crossing register for a stop taken within six edges of
+       the decision, and a ``clk`` reset cleared both on one edge.
+     - minor
+     - ``STOPPED`` is set on the sequencer's return to idle, one ``clk``
+       edge before ``update_busy_held`` falls. The claim excludes a ``clk``
+       reset.
+     - The STATUS reads of every stop test (a read that shows ``UPDATE`` at
+       0 shows the final ``STOPPED``). ``STOPPED`` moved onto the same edge
+       as ``update_busy_held`` cannot be told apart in a zero-delay
+       simulation, and that mutant survives.
+   * - 21
+     - Copying whole fan-in cones adds far more than the change's own
+       logic.
+     - minor
+     - The cone copy stops at every net whose function the routed top
+       already carries, and the bound on cells added is set from a trial
+       copy.
+     - ``[[goal]]`` ``cells_added`` of ``signoff/epd_engine_stop.toml``

@@ -1237,9 +1237,13 @@ reruns only when the content of its inputs changes.
        cell or a changed pin on Metal1 or Metal2 is released and routed
        again, because the router cannot reach the pin past fixed metal. A
        round that ends with violations releases the held nets in them for
-       the next round, in up to five rounds. The routes are spliced
+       the next round, in up to eight rounds. Antenna ratios of the new
+       guides are mended with layer jumpers, since a diode would be a new
+       cell of the routing session. The routes are spliced
        into the patched DEF, and ``flow/common/def_splice.py`` fails unless
-       the nets routed are exactly the changed and released nets.
+       the nets routed are exactly the changed and released nets. Their
+       wiring is then encoded into the patched database itself, because a
+       database read back from DEF loses the design's hierarchy.
    * - Final
      - ``flow/epd_engine/eco_stop_repair.tcl`` checks antennas, extracts
        the block as sign-off does and times it at both corners, and writes

@@ -162,3 +162,105 @@ built = "build/eco/flow/epd_engine/views/*.lib"
 [[rebuilt]]
 committed = "constraints/epd_engine.*.sdc"
 built = "build/eco/flow/epd_engine/views/epd_engine.*.sdc"
+
+# Release 1.1's routed top, which make rebuilds, against the ECO's. The
+# exceptions are the five new registers, which are new sinks of the clock
+# tree, and the 74 gates that the patch removed because the new cones left
+# them without load (the "removed" lines of the patch report,
+# flow/epd_engine/eco_stop_patch.tcl). No other cell may move or go, and
+# pins, pin order, outline and the clock tree's cells stay.
+[frozen]
+start = "build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_request_unit.stop_accept$_DFF_PN0_",
+  "u_sequencer.stop_held$_DFFE_PN0P_",
+  "u_sequencer.stopped$_DFFE_PN0P_",
+  "u_stopped_sync.q$_DFF_PN0_",
+  "u_stopped_sync.stage1$_DFF_PN0_",
+  "u_request_unit._225_",
+  "u_request_unit._226_",
+  "u_request_unit._252_",
+  "u_request_unit._256_",
+  "u_request_unit._258_",
+  "u_request_unit._260_",
+  "u_request_unit._262_",
+  "u_request_unit._264_",
+  "u_request_unit._266_",
+  "u_request_unit._268_",
+  "u_request_unit._271_",
+  "u_request_unit._274_",
+  "u_request_unit._276_",
+  "u_request_unit._278_",
+  "u_request_unit._280_",
+  "u_request_unit._282_",
+  "u_request_unit._284_",
+  "u_request_unit._286_",
+  "u_request_unit._288_",
+  "u_request_unit._290_",
+  "u_request_unit._292_",
+  "u_request_unit._294_",
+  "u_request_unit._296_",
+  "u_request_unit._298_",
+  "u_request_unit._300_",
+  "u_request_unit._302_",
+  "u_request_unit._304_",
+  "u_request_unit._306_",
+  "u_request_unit._308_",
+  "u_request_unit._310_",
+  "u_request_unit._312_",
+  "u_request_unit._314_",
+  "u_request_unit._316_",
+  "u_request_unit._318_",
+  "u_request_unit._360_",
+  "u_request_unit._361_",
+  "u_request_unit._362_",
+  "u_request_unit._363_",
+  "u_request_unit.fanout3083",
+  "u_request_unit.fanout3085",
+  "u_request_unit.fanout3211",
+  "u_sequencer._2238_",
+  "u_sequencer._2240_",
+  "u_sequencer._2267_",
+  "u_sequencer._2268_",
+  "u_sequencer._2291_",
+  "u_sequencer._2292_",
+  "u_sequencer._2293_",
+  "u_sequencer._2301_",
+  "u_sequencer._2302_",
+  "u_sequencer._2303_",
+  "u_sequencer._2337_",
+  "u_sequencer._2338_",
+  "u_sequencer._2346_",
+  "u_sequencer._2347_",
+  "u_sequencer._2357_",
+  "u_sequencer._2364_",
+  "u_sequencer._2376_",
+  "u_sequencer._2377_",
+  "u_sequencer._2378_",
+  "u_sequencer._2379_",
+  "u_sequencer._3220_",
+  "u_sequencer._3221_",
+  "u_sequencer._3224_",
+  "u_sequencer._3225_",
+  "u_sequencer._3226_",
+  "u_sequencer._3687_",
+  "u_sequencer._3688_",
+  "u_sequencer._3691_",
+  "u_sequencer._3692_",
+  "u_sequencer._3693_",
+  "u_sequencer._3694_",
+  "u_sequencer._3998_",
+  "u_sequencer._3999_",
+]
+reason = "u_request_unit.stop_accept, u_sequencer.stop_held, u_sequencer.stopped and the two u_stopped_sync stages are the stop command's new registers, each on a leaf of its own clock; the other names are gates of the old cones of the changed registers, removed by the ECO because the new cones left them without load"
+
+# The ECO's own goals. The bound on cells added is the trial cone copy on
+# release 1.1's top: 110 gates, 5 registers and the scan-enable leaf buffer.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 116

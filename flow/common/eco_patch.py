@@ -98,6 +98,7 @@ def escape(name):
 def read_db_dump(path, cells):
     netlist = Netlist()
     netlist.raw = {}
+    netlist.locations = {}
     with open(path) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
@@ -110,6 +111,9 @@ def read_db_dump(path, cells):
                 netlist.directions.setdefault(inst, {})[pin] = direction.lower()
                 if net != "-":
                     entry[1][pin] = net
+            elif fields[0] == "L":
+                _, inst, x, y = fields
+                netlist.locations[unescape(inst)] = (int(x), int(y))
             elif fields[0] == "P":
                 _, name, direction, net = fields
                 netlist.raw[unescape(net)] = net
@@ -287,6 +291,9 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--scan-map", action="append", default=[], help="SYNTH_MASTER=DB_MASTER for new registers")
     parser.add_argument("--inserted", action="append", default=[], help="output ports that only the database drives")
+    parser.add_argument("--anchor", action="append", default=[],
+                        help="NEW=OLD: place a new module's cones by an existing module's cells")
+    parser.add_argument("--fanout", type=int, default=8, help="most loads that a reused net may drive")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -431,15 +438,60 @@ def main():
         info = cells.get(netlist.insts[inst][0])
         return register_name(inst) if info and info["sequential"] else inst
 
-    def resolve(net):
+    # Loads of each database net, diodes aside, and the middle of each module
+    loads = defaultdict(int)
+    for inst, (master, pins) in old.insts.items():
+        if master == "sg13g2_antennanp":
+            continue
+        for pin, net in pins.items():
+            if old.directions[inst].get(pin) == "input":
+                loads[net] += 1
+    for name, (direction, net) in old.ports.items():
+        if direction == "OUTPUT":
+            loads[net] += 1
+    anchors = dict(item.split("=") for item in args.anchor)
+    middles = {}
+
+    def middle_of(inst):
+        prefix = inst.rsplit("/", 1)[0] if "/" in inst else ""
+        prefix = anchors.get(prefix, prefix)
+        if prefix not in middles:
+            places = [place for name, place in old.locations.items() if name.startswith(prefix + "/")]
+            if not places:
+                raise PatchError(f"no placed cell of {prefix or 'the top'} to place a cone by")
+            middles[prefix] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        return middles[prefix]
+
+    def nearest(candidates, near):
+        """The candidate with room whose driver lies nearest, if any."""
+        best = None
+        for candidate in sorted(candidates):
+            if loads[candidate] >= args.fanout:
+                continue
+            driver = old.drivers.get(candidate)
+            place = old.locations.get(driver[0]) if driver and driver[0] not in ("port", "const") else None
+            distance = abs(place[0] - near[0]) + abs(place[1] - near[1]) if place else float("inf")
+            if best is None or distance < best[0]:
+                best = (distance, candidate)
+        return best[1] if best else None
+
+    def resolve(net, near):
         """A reference to the net that carries this function after the patch."""
         if net in resolved:
-            return resolved[net]
+            reference = resolved[net]
+            if reference[0] == "net":
+                loads[unescape(reference[1])] += 1
+            return reference
         value = new_sim.value(net)
         driver = new.drivers.get(net)
+        reused = nearest(by_value[value], near) if value in by_value else None
+        combinational = driver and driver[0] not in ("port", "const") and new_sim.is_combinational(new.insts[driver[0]][0])
         if driver and driver[0] not in ("port", "const") and key_of(new, driver[0]) in new_registers:
             reference = ("pin", db_inst(key_of(new, driver[0])), driver[1])
-        elif value in by_value:
+        elif reused is not None:
+            reference = ("net", old.raw[reused], "-")
+            loads[reused] += 1
+        elif value in by_value and not combinational:
             reference = ("net", old.raw[root_of(by_value[value])], "-")
         elif driver is None or driver[0] in ("port", "const"):
             raise PatchError(f"net {net} has no driver that the database knows")
@@ -463,7 +515,7 @@ def main():
                         if cell_net == net:
                             added[name][1][cell_pin] = reference
                     else:
-                        added[name][1][cell_pin] = resolve(cell_net)
+                        added[name][1][cell_pin] = resolve(cell_net, near)
                 return reference
         resolved[net] = reference
         return reference
@@ -486,7 +538,8 @@ def main():
                 raise PatchError(f"no net of the database carries the reset of {inst}")
             actions.append(("reset", db_inst(inst), pin, "nets", " ".join(candidates), "-"))
             continue
-        actions.append(("sink", db_inst(inst), pin) + resolve(net))
+        near = old.locations.get(old_full[inst]) if inst in old_full else middle_of(new_full[inst])
+        actions.append(("sink", db_inst(inst), pin) + resolve(net, near))
 
     with open(args.out, "w") as stream:
         stream.write("# Generated by flow/common/eco_patch.py\n")

@@ -11,6 +11,8 @@ foreach bterm [$block getBTerms] {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  puts $out "L\t[$inst getName]\t[expr {([$box xMin] + [$box xMax]) / 2}]\t[expr {([$box yMin] + [$box yMax]) / 2}]"
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]

@@ -239,10 +239,16 @@ foreach net [$block getNets] {
 puts "eco_stop: $routed changed nets to route"
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_2_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Mend antenna ratios by layer jumpers on the new guides. Diodes would be new
+# cells in this session, which the splice does not carry over.
+repair_antennas -jumper_only -iterations 3
 set end_iteration [expr {[info exists ::env(EPD_ECO_DRT_ITERATIONS)] ? $::env(EPD_ECO_DRT_ITERATIONS) : 64}]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_2_route_drc.rpt -droute_end_iter $end_iteration -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco_stop: the detailed route left $violations violations"
+set antenna_faults [check_antennas -report_file $::env(REPORTS_DIR)/eco_2_antennas.log]
+puts "eco_stop: $antenna_faults rerouted nets break the antenna rule"
 set stream [open $::env(RESULTS_DIR)/eco_2_violations.txt w]
 puts $stream $violations
 close $stream
