@@ -607,3 +607,9 @@ specification's 0 to 0.2 ns. In flat timing it is 0.137 to 0.139 ns slow and
 0.063 to 0.065 ns fast, but the slice alone gives 0.042 and 0.045 ns at the
 fast corner for ``u_state0`` and ``u_state2``, because the banks' branches
 scale with the corner differently from the flops' (runs/r20_clock_plan.rst).
+
+Release 1.2 (the stop command, :doc:`interface`) is in progress and not
+released. Its top keeps release 1.1's pins, outline, LEF and slices, so an
+integration on release 1.1's views stays valid for placement and routing.
+Its Liberty views (``views/epd_engine_stop``) are not signed off yet
+(runs/r22_stop_eco.rst).

@@ -2,8 +2,38 @@ Release notes
 =============
 
 The release of the block is release 1.1, built from commit ``054edfc`` (RTL
-``9d6be81``) by one ``make release`` from an empty build. The sections after
-it record release 1.0 and the attempts before it.
+``9d6be81``) by one ``make release`` from an empty build (``make release-1.1``
+since release 1.2's work began). Release 1.2 is in progress. The sections
+after release 1.1 record release 1.0 and the attempts before it.
+
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 adds the stop command as a functional ECO on release 1.1's
+routed top (:doc:`specification`, Release 1.2: stop command). It has not been
+released. Run r22 (runs/r22_stop_eco.rst) built the ECO on release 1.1's top
+of run r21 and made one sign-off run of an early trial, which failed on
+antennas, fanout and a fill enable that the patch had tied low, and was
+stopped. ``make release`` of release 1.2 has not been run.
+
+Items open for release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - Sign-off run of the fixed ECO
+     - The patch's simulation and fanout fixes came after the trial's run.
+   * - Antennas of rerouted nets
+     - Four nets at up to 229.3 against 200 in the trial. The route's
+       jumpers mend only the global route's estimate, and diodes added in
+       the routing session are not yet carried into the database.
+   * - Clock comparison, flat timing and IR split of the ECO
+     - They read the sign-off run's netlist and parasitics.
+   * - ``make release`` from an empty build
+     - Not run.
 
 Release 1.1 (run r21)
 ---------------------

@@ -482,6 +482,16 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 0
      - 541,462
+   * - :doc:`r22_stop_eco`
+     - epd_engine
+     - ``eco/stop_rtl.patch`` on RTL ``9d6be81``; stop ECO on r21's top
+     - ECO trials through GDS and views; one sign-off run stopped early
+     - +0.043
+     - 0.000
+     - +0.064
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -509,3 +519,4 @@ and holds the main figures of the last recorded run of each level.
    r19_antenna_rounds
    r20_clock_plan
    r21_release
+   r22_stop_eco

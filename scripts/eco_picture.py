@@ -62,4 +62,5 @@ def main():
     print(f"eco_picture: wrote {png_path}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -111,4 +111,5 @@ def main():
     print(f"layout_picture: wrote {png_path}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -165,7 +165,7 @@ built = "build/eco/flow/epd_engine/views/epd_engine.*.sdc"
 
 # Release 1.1's routed top, which make rebuilds, against the ECO's. The
 # exceptions are the five new registers, which are new sinks of the clock
-# tree, and the 74 gates that the patch removed because the new cones left
+# tree, and the 112 gates that the patch removed because the new cones left
 # them without load (the "removed" lines of the patch report,
 # flow/epd_engine/eco_stop_patch.tcl). No other cell may move or go, and
 # pins, pin order, outline and the clock tree's cells stay.
@@ -178,8 +178,46 @@ except = [
   "u_sequencer.stopped$_DFFE_PN0P_",
   "u_stopped_sync.q$_DFF_PN0_",
   "u_stopped_sync.stage1$_DFF_PN0_",
-  "u_request_unit._225_",
+  "u_apb_regs._3295_",
+  "u_apb_regs._3299_",
+  "u_apb_regs._3300_",
+  "u_apb_regs._3301_",
+  "u_apb_regs._3302_",
+  "u_apb_regs._3303_",
+  "u_apb_regs._3304_",
+  "u_apb_regs._3305_",
+  "u_apb_regs._3306_",
+  "u_apb_regs._3307_",
+  "u_apb_regs._3308_",
+  "u_apb_regs._3309_",
+  "u_apb_regs._3310_",
+  "u_apb_regs._3311_",
+  "u_apb_regs._3312_",
+  "u_apb_regs._3313_",
+  "u_apb_regs._3314_",
+  "u_apb_regs._3315_",
+  "u_apb_regs._3316_",
+  "u_apb_regs._3319_",
+  "u_apb_regs._3322_",
+  "u_apb_regs._3323_",
+  "u_apb_regs._3324_",
+  "u_apb_regs._3325_",
+  "u_apb_regs._3326_",
+  "u_apb_regs._3327_",
+  "u_apb_regs._3328_",
+  "u_apb_regs._3329_",
+  "u_apb_regs._3331_",
+  "u_apb_regs._3332_",
+  "u_apb_regs._3333_",
+  "u_apb_regs._3334_",
+  "u_apb_regs._3338_",
+  "u_apb_regs._3339_",
+  "u_apb_regs._3340_",
+  "u_apb_regs._3341_",
+  "u_apb_regs._3342_",
+  "u_apb_regs._3343_",
   "u_request_unit._226_",
+  "u_request_unit._227_",
   "u_request_unit._252_",
   "u_request_unit._256_",
   "u_request_unit._258_",
@@ -256,11 +294,12 @@ except = [
 reason = "u_request_unit.stop_accept, u_sequencer.stop_held, u_sequencer.stopped and the two u_stopped_sync stages are the stop command's new registers, each on a leaf of its own clock; the other names are gates of the old cones of the changed registers, removed by the ECO because the new cones left them without load"
 
 # The ECO's own goals. The bound on cells added is the trial cone copy on
-# release 1.1's top: 110 gates, 5 registers and the scan-enable leaf buffer.
+# release 1.1's top (run r22): 149 gates, 8 buffers that split new nets over
+# eight loads, 5 registers and the scan-enable leaf buffer.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 116
+max = 163

@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 8192
+WIDTH = 3 * 4096
 MASK = (1 << WIDTH) - 1
 
 
@@ -17,14 +17,28 @@ class PatchError(Exception):
     pass
 
 
-def leaf_value(key):
-    """Random bits for a leaf, the same in both netlists for the same name."""
+def random_bits(key, width):
     digest = b""
     counter = 0
-    while len(digest) * 8 < WIDTH:
+    while len(digest) * 8 < width:
         digest += hashlib.sha256(f"{key}#{counter}".encode()).digest()
         counter += 1
-    return int.from_bytes(digest[:WIDTH // 8], "little")
+    return int.from_bytes(digest[:width // 8], "little")
+
+
+def leaf_value(key):
+    """Random bits for a leaf, the same in both netlists for the same name.
+
+    A third of the bits are 1 with a probability of one half, a third with one
+    eighth and a third with seven eighths, so that wide AND and OR terms,
+    such as a command decode under a handshake, come out 1 and 0 often
+    enough to be told apart."""
+    third = WIDTH // 3
+    even = random_bits(f"{key}/even", third)
+    low = random_bits(f"{key}/a", third) & random_bits(f"{key}/b", third) & random_bits(f"{key}/c", third)
+    high = random_bits(f"{key}/d", third) | random_bits(f"{key}/e", third) | random_bits(f"{key}/f", third)
+    rest = random_bits(f"{key}/rest", WIDTH - 3 * third)
+    return even | low << third | high << 2 * third | rest << 3 * third
 
 
 # Liberty functions
@@ -484,14 +498,21 @@ def main():
             return reference
         value = new_sim.value(net)
         driver = new.drivers.get(net)
-        reused = nearest(by_value[value], near) if value in by_value else None
+        # A net that reads constant in the simulation is reused only for a
+        # constant of the new netlist: a rare function can read 0 on every
+        # random input
+        constant = value in (0, MASK)
+        tied = driver is None or driver[0] == "const" or (
+            driver[0] != "port" and not any(d == "input" for d in new.directions[driver[0]].values()))
+        reusable = value in by_value and (tied or not constant)
+        reused = nearest(by_value[value], near) if reusable else None
         combinational = driver and driver[0] not in ("port", "const") and new_sim.is_combinational(new.insts[driver[0]][0])
         if driver and driver[0] not in ("port", "const") and key_of(new, driver[0]) in new_registers:
             reference = ("pin", db_inst(key_of(new, driver[0])), driver[1])
         elif reused is not None:
             reference = ("net", old.raw[reused], "-")
             loads[reused] += 1
-        elif value in by_value and not combinational:
+        elif reusable and not combinational:
             reference = ("net", old.raw[root_of(by_value[value])], "-")
         elif driver is None or driver[0] in ("port", "const"):
             raise PatchError(f"net {net} has no driver that the database knows")

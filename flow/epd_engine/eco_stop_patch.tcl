@@ -175,6 +175,35 @@ foreach item $removed {
   puts $report "  removed [lindex $item 0] [lindex $item 1]"
 }
 
+# Split the loads of a new net over buffers where they pass the kit's
+# fanout limit of eight: synthesis leaves that to the flow's repair, which
+# the ECO does not run
+set split 0
+foreach inst [lrange $added 0 end] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set loads [lsearch -all -inline -not -exact [lmap other [$net getITerms] {expr {[eco_is_load $other] ? $other : ""}}] ""]
+    if {[llength $loads] + [llength [$net getBTerms]] <= 8} continue
+    set index 0
+    for {set first 0} {$first < [llength $loads]} {incr first 7} {
+      set buffer [odb::dbInst_create $block [eco_master sg13g2_buf_2] "[$inst getName]_split$index"]
+      set out [odb::dbNet_create $block "[$net getName]_split$index"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      foreach load [lrange $loads $first [expr {$first + 6}]] {
+        $load disconnect
+        $load connect $out
+      }
+      lappend added $buffer
+      dict set ::changed_nets [$out getName] $out
+      incr index
+      incr split
+    }
+  }
+}
+puts $report "fanout: $split buffers split new nets over eight loads"
+
 # Place each new cell at the mean of the pins it meets, and the STOPPED
 # synchronizer beside UPDATE's, in the APB area on pclk
 set placed_pins [dict create]

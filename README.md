@@ -39,6 +39,20 @@ versions of the RTL:
   every project check passed, and the layouts and views came out equal to
   r20's.
 
+Release 1.2 adds a stop command (`CMD.STOP`, `STATUS.STOPPED`) as a
+functional ECO on release 1.1's routed top (doc/specification.rst, Release
+1.2: stop command). It is not signed off. The RTL and bench patches in
+`eco/` pass the bench (12 runs, and the stop runs at 5 lanes), coverage
+(99.5% lines, 98.8% branches) and the mutant check (29 of 30, 20 of 20 in
+control), and run in CI. The ECO flow (`make eco`) builds the patched top
+from release 1.1's routed top to GDS and views with every routed cell
+locked. Its one sign-off run so far, on an early trial in run r22
+(runs/r22_stop_eco.rst), failed on antennas, fanout and a fill enable that
+the patch had tied low, and was stopped. The patch has been fixed for the
+last two, and the antennas of rerouted nets are open. `make release` of
+release 1.2 has not been run. Release 1.1 stays the released block and
+builds alone with `make release-1.1`.
+
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
 from nothing and gave the same figures in its release runs and checks.
@@ -177,6 +191,11 @@ Closed in run r15:
 
 Open:
 
+- Release 1.2 (runs/r22_stop_eco.rst): a sign-off run of the fixed ECO,
+  antenna ratios of rerouted nets (four nets at up to 229 in the trial,
+  since diodes added in the ECO's routing session are not yet carried into
+  the database), the clock comparison with release 1.1 and `make release`
+  from an empty build.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -186,7 +205,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r21_release.rst the latest.
+runs/ records each run; runs/r22_stop_eco.rst the latest.
 
 ## Using the repository
 
@@ -207,11 +226,19 @@ with the floorplan checks (the top on the slice's committed views), and
 builds both levels to GDS and runs the whole sign-off and the project's
 checks (the slice's sign-off beside the top's flow); from an empty `build/`
 it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of CI.
+`make signoff` also builds release 1.2's ECO on the top (`make eco`) and
+signs it off with `signoff/epd_engine_stop.toml` and the project's checks
+on its database (`make -f scripts/checks.mk checks-eco`); every run and
+check goes to its end, each verdict is printed, and make fails if a run
+ends SIGNOFF FAIL or ERROR or a check fails (`scripts/verdicts.py`).
 `make release` runs the same build and checks with release runs
 (`--release`) in place of the recorded ones, which compare their figures
-with `runs/signoff.csv`, then `make views`, and fails unless both levels
-end SIGNOFF PASS; from an empty `build/` it took 2 h 23 min in run r21 at
-8 threads. The top's detailed route
+with `runs/signoff.csv`, and checks that the rebuilt release 1.1 views
+equal `views/manifest_1.1.tsv`; it has not been run for release 1.2.
+`make release-1.1` builds and releases release 1.1 alone, as run r21 did
+in 2 h 23 min from an empty `build/` at 8 threads. CI also runs the ECO
+configuration's bench, coverage and mutant checks and the stop runs at 5
+lanes, after `make eco-rtl` has applied the patches. The top's detailed route
 and ECO stop with exit 124 after 20 minutes without output
 (`flow/common/watchdog.py`). `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
