@@ -12,9 +12,10 @@ Release 1.2 (not released)
 Release 1.2 adds the stop command as a functional ECO on release 1.1's
 routed top (:doc:`specification`, Release 1.2: stop command). It has not been
 released. Run r22 (runs/r22_stop_eco.rst) built the ECO on release 1.1's top
-of run r21 and made one sign-off run of an early trial, which failed on
-antennas, fanout and a fill enable that the patch had tied low, and was
-stopped. ``make release`` of release 1.2 has not been run.
+of run r21 in several trials. The sign-off run of the last trial passed
+frozen, crossings, slack and placement and failed gate-level simulation of
+the final netlist, fanout and antennas. ``make release`` of release 1.2 has
+not been run.
 
 Items open for release 1.2:
 
@@ -24,10 +25,15 @@ Items open for release 1.2:
 
    * - Item
      - Reason
-   * - Sign-off run of the fixed ECO
-     - The patch's simulation and fanout fixes came after the trial's run.
+   * - Gate-level simulation of the ECO's final netlist
+     - A fill is refused and a load accepted that must be refused. The
+       patch's comparison by random simulation probably missed a decode
+       change, and needs a proof where the cone meets the changed logic.
+   * - Fanout of reused nets
+     - Three pins over 8 in the last trial; fixed in the patch script and
+       not yet rebuilt.
    * - Antennas of rerouted nets
-     - Four nets at up to 229.3 against 200 in the trial. The route's
+     - Six nets over 200 in the last trial. The route's
        jumpers mend only the global route's estimate, and diodes added in
        the routing session are not yet carried into the database.
    * - Clock comparison, flat timing and IR split of the ECO

@@ -5,8 +5,8 @@ Run r22 built the first versions of the stop command's ECO
 (:doc:`../doc/specification`, Release 1.2: stop command) on release 1.1's
 routed top of run r21, whose database, slice views and sign-off runs were
 copied into the working build unchanged. It covers the RTL and bench patches,
-the ECO flow through GDS and views, one whole sign-off run on an early
-trial, and the fixes that the trials called for. It does not include a
+the ECO flow through GDS and views, a sign-off run on an early trial, the
+fixes that the trials called for, and the sign-off run of the last trial. It does not include a
 ``make release`` of release 1.2 from an empty build.
 
 Patch
@@ -38,14 +38,30 @@ report (``eco_0_patch.rpt``, ``eco_1_patch.rpt``) of the last trial:
    * - Gates removed without load
      - 112
    * - Fill cells taken by new cells
-     - 161 (put back in the gaps around them)
+     - 220 (127 put back in the gaps around them)
    * - Nets whose pins changed
      - 376
+   * - Nets routed again
+     - 1,192: the 376 changed nets, and 816 held nets released because
+       their Metal1 or Metal2 wires crossed a new cell or a changed pin, or
+       stayed in a round's violations (rounds left 91, 18, 7, 1 and 0)
+   * - Timing after the ECO, extracted as sign-off does
+     - setup +0.045 ns slow, hold +0.064 ns fast, +0.256 ns slow; no slew
+       or capacitance violator (release 1.1: +0.043, +0.064, +0.256 ns)
+   * - Antenna check on the rerouted nets
+     - 6 nets over the ratio (``request_data[3]``, ``request_write``,
+       ``scan_chain8_in``, ``scan_in[1]``, ``u_apb_regs/_0273_``,
+       ``u_apb_regs/net3931``)
 
 The synchronizer's stages went into the ``apb_pclk`` chain as a pair after
 ``u_overrun_count/g_sync[6].u_sync/q``, beside ``u_update_sync``. The
 ``clk`` registers went in after the nearest ``clk`` register of a ``clk``
-chain.
+chain. The picture ``runs/top_eco_r22.png`` shows the 163 new cells in red
+in a window of 1,312 x 289 um of the top strip.
+
+.. image:: top_eco_r22.png
+   :width: 700
+
 
 Trials and fixes
 ----------------
@@ -127,6 +143,49 @@ now split over buffers of seven.
 The run was stopped after these checks, before its record could be written,
 and ``runs/signoff.csv`` holds no row of the ECO configuration.
 
+Sign-off of the last trial
+--------------------------
+
+``signoff run signoff/epd_engine_stop.toml -j 10 --record`` on the last
+trial (biased simulation, fanout split) gave, in the first 12 minutes, before
+this record was written:
+
+.. code-block:: text
+
+   PASS  rebuilt, lock, design, size, placement, structure, grid, parasitics,
+         slack, crossings, corners, bench, clocks, constrained, exceptions,
+         sdc, frozen, macros
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 3 pins over; worst
+           u_apb_regs/fanout3506/X 11 (at most 8), u_apb_regs/fanout3477/X 9
+   FAIL  gatesim      22 of 24 items passed
+           fail final/test=apb,pclk_ns=40,then=stop: ... stop.vec:17: APB write
+           004 <= 00000002 gave err
+           fail final/test=registers,pclk_ns=40,then=stop_resets: ... nothing runs
+           after refusals: read 008 = 00000004, expected 00000000
+
+The crossing failure of the first trial is gone, ``frozen`` passes (cells
+moved 0), and setup and hold are met. Two faults remain in the patch:
+
+- Gate level: the resynthesized netlist passes every run, and the ECO's
+  final netlist refuses a fill and accepts a load that it must refuse. The
+  probable cause, not yet confirmed, is the sink comparison: a load decode
+  that now also requires ``CMD`` bit 3 at 0 differs from release 1.1's only
+  when that bit is 1 under a request of a few other conditions, which the
+  random simulation did not reach, so ``load_accept`` was taken as
+  unchanged. The comparison needs a proof for every sink whose cone meets
+  the changed logic, not random values alone.
+- Fanout: a net that the patch had chosen for one load was reused for
+  more loads without the fanout test. That is fixed in
+  ``flow/common/eco_patch.py`` after the run (a full net is chosen again),
+  and not yet rebuilt.
+
+The project's checks on this trial's flow results, with the ECO inputs:
+``hold_buffers``, ``utilization``, ``tm2_spacing``, ``exceptions`` and
+``scan_shift`` pass, and ``antenna_strict`` fails (380.5 over 220 at
+(3494.5, 2081.4) in the APB area, and 277.8), in line with the six nets of
+the route's own antenna check.
+
 Checks on the trial's database
 ------------------------------
 
@@ -165,12 +224,12 @@ trial's flow results (not yet on a sign-off netlist):
 Not run or open
 ---------------
 
-- The last trial (biased simulation, fanout split) was being routed when this
-  record was written, and no sign-off run has been made on it.
 - Antenna ratios of rerouted nets: the route's jumpers mend the global
-  route's estimate, but four nets of the trial stayed over 200 after the
-  detailed route. Diodes added in the routing session are not yet carried
-  into the patched database.
+  route's estimate, but four nets of the first trial and six of the last
+  stayed over 200 after the detailed route. Diodes added in the routing
+  session are not yet carried into the patched database.
 - ``make release`` of release 1.2 from an empty build has not been run.
 - The clock comparison against release 1.1 (slice ``clk`` pins and trunk
-  arms), flat timing and the IR split need a sign-off run of the ECO.
+  arms), flat timing and the IR split need a finished sign-off run of the
+  ECO. The last trial's run was still in its equivalence, DRC and LVS
+  checks when this record was written, and its results are not recorded.

@@ -493,9 +493,12 @@ def main():
         """A reference to the net that carries this function after the patch."""
         if net in resolved:
             reference = resolved[net]
-            if reference[0] == "net":
+            if reference[0] != "net":
+                return reference
+            if loads[unescape(reference[1])] < args.fanout:
                 loads[unescape(reference[1])] += 1
-            return reference
+                return reference
+            # The net chosen before is full: choose again for this load
         value = new_sim.value(net)
         driver = new.drivers.get(net)
         # A net that reads constant in the simulation is reused only for a

@@ -46,12 +46,22 @@ functional ECO on release 1.1's routed top (doc/specification.rst, Release
 (99.5% lines, 98.8% branches) and the mutant check (29 of 30, 20 of 20 in
 control), and run in CI. The ECO flow (`make eco`) builds the patched top
 from release 1.1's routed top to GDS and views with every routed cell
-locked. Its one sign-off run so far, on an early trial in run r22
-(runs/r22_stop_eco.rst), failed on antennas, fanout and a fill enable that
-the patch had tied low, and was stopped. The patch has been fixed for the
-last two, and the antennas of rerouted nets are open. `make release` of
+locked. In run r22 (runs/r22_stop_eco.rst) its sign-off run on the last
+trial passed frozen (no cell moved), crossings, slack and placement, and
+failed gate-level simulation of the final netlist (a fill refused and a load
+accepted, probably a decode change that the patch's comparison by random
+simulation missed), fanout (three pins, fixed in the patch since) and
+antennas of rerouted nets. `make release` of
 release 1.2 has not been run. Release 1.1 stays the released block and
 builds alone with `make release-1.1`.
+
+| Release 1.2 figure (run r22, last trial) | Measured |
+|---|---|
+| Cells added (goal at most 163, from this trial's cone copy) | 163: 149 gates, 8 fanout buffers, 5 registers, 1 scan-enable leaf buffer |
+| Cells moved, cells removed | 0 moved (frozen passes); 112 gates removed without load |
+| Nets routed again | 1,192 (376 changed, 816 held nets released) |
+| Setup, hold (sign-off extraction, ECO stage) | +0.045 ns slow; +0.064 ns fast, +0.256 ns slow |
+| Clock spread on the ECO database | not measured yet (needs a finished sign-off run) |
 
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
@@ -191,11 +201,12 @@ Closed in run r15:
 
 Open:
 
-- Release 1.2 (runs/r22_stop_eco.rst): a sign-off run of the fixed ECO,
-  antenna ratios of rerouted nets (four nets at up to 229 in the trial,
-  since diodes added in the ECO's routing session are not yet carried into
-  the database), the clock comparison with release 1.1 and `make release`
-  from an empty build.
+- Release 1.2 (runs/r22_stop_eco.rst): the patch's comparison needs a
+  proof where random simulation can miss a change (gate-level failure of
+  the final netlist), antenna ratios of rerouted nets (six nets in the last
+  trial, since diodes added in the ECO's routing session are not yet carried
+  into the database), a finished sign-off run of the ECO, the clock
+  comparison with release 1.1 and `make release` from an empty build.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
