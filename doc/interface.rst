@@ -79,11 +79,13 @@ Ports
    * - ``panel_line_start``
      - in
      - ``clk``
-     - Line strobe, one cycle high for each row
+     - Line strobe, one cycle high for each row. Each ``clk`` cycle in which
+       the pin is 1 is one strobe
    * - ``panel_frame_start``
      - in
      - ``clk``
-     - Frame strobe, one cycle high for each frame
+     - Frame strobe, one cycle high for each frame. Each ``clk`` cycle in
+       which the pin is 1 is one strobe
    * - ``panel_drive[79:0]``
      - out
      - ``clk``
@@ -207,10 +209,11 @@ counted as an error.
 
 For a row that is read, slice p drives its 10 groups in column order, one group
 in each valid cycle. With 10 lanes the 10 groups come in 10 or 11 cycles, and
-with 5 lanes one group in every second cycle. The first group is launched 4 cycles
-after the edge at which the engine samples the line strobe, or 5 when the row
-waits for a write-back, so that a panel that launches the strobe on one edge
-captures the first codes no more than 7 edges later. ``panel_valid[p]`` is 0 and the codes are 0 in
+with 5 lanes one group in every second cycle. The first group comes 4 or 5
+cycles after the sampling edge, and with 10 lanes at most one idle cycle falls
+anywhere between a row's groups. Which of these a row takes is free. A panel
+that launches the strobe on one edge therefore captures the first codes no
+more than 7 edges later. ``panel_valid[p]`` is 0 and the codes are 0 in
 every other cycle.
 
 Update
@@ -248,7 +251,9 @@ Frame fill
 
 ``CMD.FILL`` sets the displayed gray of every pixel to ``CTRL.FILL_GRAY``. It
 writes the 938 frame-bank words of each slice and takes about 1,000 cycles,
-after which ``STATUS.FILL`` returns to 0 and ``IRQ_STATUS.FILL`` is set. The
+after which ``STATUS.FILL`` returns to 0 and ``IRQ_STATUS.FILL`` is set.
+``STATUS.FILL`` reads 0 within 1,000 cycles after the ``CMD.FILL`` transfer
+ends. The
 displayed gray is unknown at power-up and after a ``clk`` reset during an
 update or a fill, until the next fill.
 
@@ -266,7 +271,11 @@ and has no effect. A stop behind a stop that is already held changes nothing.
 Edge counts in this section use two reference edges of ``clk``. S is the edge
 at which the engine samples a frame strobe, that is the first rising edge at
 which ``panel_frame_start`` is 1. A is the edge at which the ``clk`` domain
-decides a request. A request decided at A sees the state that edge A-1 left.
+decides a request. A is the third ``clk`` edge after the ``pclk`` edge that
+samples the request's setup phase (after ``apb_presetn``, the edge that
+decodes it), or one edge later where that ``pclk`` edge falls within a
+synchronizer's window, for every command and ``WAVE`` access. A request
+decided at A sees the state that edge A-1 left.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +322,10 @@ pixel of every row that it reads.
 The engine returns to idle at edge S+1 or S+7 of the frame strobe that ends
 the update. A ``CMD.START``, ``CMD.FILL``, ``CMD.LOAD`` or ``WAVE`` request
 decided at S+2 or later (stop at the first strobe), or at S+8 or later (stop
-or clean frame at a later strobe), finds it idle. One decided earlier is
+or clean frame at a later strobe), finds it idle. Where overruns or frame
+errors of the update are still crossing to ``pclk`` then, because several
+came in one cycle, the update lasts one edge more for each step still
+crossing. One decided earlier is
 refused, so after a stop you either retry a refused ``CMD.START`` or wait
 until ``STATUS.UPDATE`` reads 0 before you write it. The accepted ``CMD.START`` clears the held stop,
 and the new update reads all 300 rows.
@@ -334,7 +346,8 @@ for it.
    * - Offset
      - Register
      - Access
-     - Fields (reset value 0 unless noted)
+     - Fields (reset value 0 unless noted; for ``COUNTS``, after a ``clk``
+       reset)
    * - 0x000
      - ``CTRL``
      - RW
@@ -361,7 +374,9 @@ for it.
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - The same bits; ``irq`` is 1 while any enabled status bit is 1
+     - The same bits. ``irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` one
+       ``pclk`` edge after they change, which for a write is the edge that
+       ends the transfer
    * - 0x014
      - ``COUNTS``
      - RO
@@ -391,15 +406,19 @@ for it.
 A rectangle covers columns ``X0`` to ``X1`` and rows ``Y0`` to ``Y1``,
 inclusive. At the start it is clipped to the panel (columns 0 to 399, rows 0
 to 299). One that then covers nothing, because ``X0`` > ``X1`` or ``Y0`` >
-``Y1``, is dropped and does not count in ``STATUS.RECTS``. The rectangle registers have no
-reset, so you must program every rectangle that you enable.
+``Y1``, is dropped and does not count in ``STATUS.RECTS``. Rectangles that
+neither overlap nor touch are never merged. Where enabled rectangles overlap
+or touch, ``RECTS`` is free between 1 and their number, and the armed pixels
+are exactly their union. The rectangle registers have no reset, so you must
+program every rectangle that you enable.
 
 Commands and the waveform window
 --------------------------------
 
 A write to ``CMD`` or an access to ``WAVE`` is carried to the ``clk`` domain,
-decided there, and ends when the answer returns, some 5 to 8 ``pclk`` cycles
-later. The ``clk`` domain refuses the request, with ``apb_pslverr`` and no
+decided there, and ends when the answer returns, 5 to 8 ``pclk`` cycles
+from its setup cycle to the cycle in which ``apb_pready`` is 1, both
+included. The ``clk`` domain refuses the request, with ``apb_pslverr`` and no
 effect, in the cases below, and carries it out otherwise.
 
 .. list-table::
@@ -466,16 +485,24 @@ command table), a load, a fill and an update never run at the same time.
    * - Rectangle or ``CTRL`` write against the snapshot of a ``CMD.START``
      - Cannot meet, because the snapshot is taken before the ``CMD.START``
        transfer ends. A write after that transfer belongs to the next start
-   * - ``IRQ_ENABLE`` write
-     - ``irq`` follows the new enables from the ``pclk`` edge that ends the
-       transfer
    * - ``IRQ_STATUS`` write of 1 to a bit in the ``pclk`` cycle in which its
        event is recorded
      - The bit stays 1
    * - ``STATUS`` or ``COUNTS`` read during any operation
      - Ends without wait states. ``COUNTS`` shows a count from before or
        after an event that comes in the same cycles, never a mixture of the
-       two
+       two. A change that the ``clk`` domain makes at edge C shows from the
+       third ``pclk`` edge after C in ``STATUS`` and ``COUNTS``, and from the
+       fifth in ``IRQ_STATUS``. The ``clk`` domain makes the end of an
+       update at edge S+2 of the frame strobe that ends it (a stop at the
+       first frame strobe) or S+8, the end of a fill at the edge at which
+       the last slice has finished, an overrun or a line strobe's frame
+       error at edge L+5 of the edge L that samples its line strobe, a frame
+       strobe's frame error at S+6 (or S+9 of the later strobe whose
+       decision held it), and a stream error at edge W+2 of the edge W at
+       which its host word moves. Each comes one edge later for every other
+       count step that is still crossing, and the end of an update waits
+       for those steps
    * - ``STATUS`` read after a ``CMD`` transfer that ended without error
      - Shows the new ``UPDATE``, ``FILL`` or ``LOAD`` bit at 1. After an
        accepted ``CMD.START``, ``STATUS.RECTS`` shows the new count from the
@@ -601,21 +628,26 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
      - Stops any update, fill or load; the slices read nothing more and drive
        nothing. The memories keep their contents, so the waveform table and
        the targets survive, but after a reset during an update the phases are
-       stale and the displayed gray is unknown until the next fill. The
-       counters clear, and in release 1.2 so do a held stop and
+       stale and the displayed gray is unknown until the next fill. A
+       ``rst_n`` during a load leaves the targets of that load's rows unknown
+       until they are loaded again. The counters clear, and in release 1.2 so do a held stop and
        ``STATUS.STOPPED``. APB registers keep their values. ``CMD`` and ``WAVE``
        accesses end at once with ``apb_pslverr`` while the ``pclk`` domain
        sees the reset (``STATUS.CLK_RESET`` = 1), until the edge given in the
-       table below.
+       table below. ``STATUS.RECTS`` reads 0 until the next ``CMD.START``
+       sets it.
    * - ``apb_presetn`` alone
      - Clears the APB registers that have a reset value, ``irq`` and any
        request in flight. A request in flight is carried out in full or not at
        all. The ``clk`` domain goes on: an update, fill or load that runs
        continues, and events that occur during the reset are not recorded in
-       ``IRQ_STATUS``. A held stop stays held. ``STATUS.UPDATE`` and, in
-       release 1.2, ``STATUS.STOPPED`` read 0 in a ``STATUS`` read sampled
-       before the fifth ``pclk`` edge after ``apb_presetn`` rises, and the
-       ``clk`` domain's values from that edge on.
+       ``IRQ_STATUS``. A held stop stays held. ``COUNTS`` keeps counting
+       from the last ``CMD.START``, and ``STATUS.RECTS`` keeps its value.
+       ``STATUS.UPDATE`` and, in release 1.2, ``STATUS.STOPPED`` read 0 in a
+       ``STATUS`` read sampled before the fifth ``pclk`` edge after
+       ``apb_presetn`` rises, and the ``clk`` domain's values from that edge
+       on. Before that edge the other ``STATUS`` fields and ``COUNTS`` are
+       not valid.
    * - both
      - Both of the above. ``COUNTS`` reads 0 from the fourth ``pclk`` cycle
        after the later of the two resets ends, also when both end together,
