@@ -19,7 +19,7 @@ help:
 	@echo "flow-placed   both levels through placement, with the floorplan checks"
 	@echo "early         signoff --early on both placed levels"
 	@echo "checks        the project's own checks on the latest databases"
-	@echo "eco-rtl       the patched RTL and bench of release 1.2 in build/eco/src"
+	@echo "eco-rtl       the patched RTL and bench of release 1.2 in $(ECO_SRC)"
 	@echo "eco           release 1.2's stop command as an ECO on the routed top, with its views"
 	@echo "views         both levels and the ECO to GDS, with the hand-off views of each"
 	@echo "signoff       both levels and the ECO to GDS, then signoff of each and the project's checks"
@@ -29,12 +29,16 @@ help:
 ci: model-tests assertions lanes lanes-eco bench bench-eco coverage coverage-eco mutants mutants-eco flow-placed early
 
 # Release 1.2 stop command: the frozen RTL and bench of release 1.1 with the
-# ECO's patches, in a copy under build/
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECO's patches, in a copy under build/. The patches are applied in the order
+# listed, and a listed patch that is missing stops the target.
+ECO_SRC ?= build/eco/src
+ECO_PATCHES ?= eco/stop_rtl.patch eco/stop_tb.patch eco/mend_rtl.patch eco/mend_tb.patch
 
 eco-rtl:
-	@echo "make: patched RTL and bench in $(ECO_SRC)"
+	@echo "make: patched RTL and bench in $(ECO_SRC) from $(ECO_PATCHES)"
+	@for patch in $(ECO_PATCHES); do \
+	  test -f $$patch || { echo "make: $$patch does not exist"; exit 1; }; \
+	done
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/

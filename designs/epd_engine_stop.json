@@ -63,10 +63,10 @@
     "plusargs": [
       "+test=workload +pclk_ns=40 +then=stop_sweep",
       "+test=strobes +pclk_ns=40 +then=stop_retry",
-      "+test=rects +pclk_ns=40 +then=stop_force",
+      "+test=rects +pclk_ns=40 +then=stop_force+fill_retry",
       "+test=apb +pclk_ns=40 +then=stop",
-      "+test=resets +pclk_ns=40 +then=stop_wait",
-      "+test=registers +pclk_ns=40 +then=stop_resets",
+      "+test=resets +pclk_ns=40 +then=stop_wait+counts_stop",
+      "+test=registers +pclk_ns=40 +then=stop_resets+answer_reset",
       "+test=update +pclk_ns=37.3 +then=stop_retry",
       "+test=reset_traffic +pclk_ns=37.3 +then=stop_resets",
       "+test=cdc_reset +seed=1 +pclk_ns=37.3 +then=stop_cdc",

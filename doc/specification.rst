@@ -1141,6 +1141,12 @@ in the middle of their waveform. What you see at the ports and registers is
 specified in :doc:`interface` (Stop). A user needs the command when the host
 must show a new image before a long waveform has finished.
 
+Release 1.2 also mends three crossing defects that release 1.1 has. ``COUNTS``
+now keeps up with bursts of events and holds no events of the previous update
+after a start, a request decided just before a ``clk`` reset keeps its
+answer, and the end of a fill or update is recorded in ``IRQ_STATUS`` also
+when a new command starts right behind it.
+
 The change is small and lies in four units of the top, while the slices, the
 outline, the pins and the clock tree are signed off and handed off. It is
 therefore made as a functional ECO on the routed top of release 1.1, and not
@@ -1149,9 +1155,9 @@ by a new pass through the flow:
 * ``rtl/*.sv``, ``tb/epd_tb.sv`` and ``tb/models/`` stay those of release 1.1,
   and make still rebuilds release 1.1's databases from them
   (``make release-1.1``).
-* The RTL change is ``eco/stop_rtl.patch`` and the testbench change
-  ``eco/stop_tb.patch``. ``make eco-rtl`` applies them to a copy in
-  ``build/eco/src``.
+* The RTL changes are ``eco/stop_rtl.patch`` and ``eco/mend_rtl.patch``,
+  and the testbench changes ``eco/stop_tb.patch`` and ``eco/mend_tb.patch``.
+  ``make eco-rtl`` applies them in that order to a copy in ``build/eco/src``.
 * The slices do not change. Their layouts and views stay release 1.1's.
 * ``flow/epd_engine/eco_stop.mk`` builds the ECO from release 1.1's routed
   top (``make eco``), and ``signoff/epd_engine_stop.toml`` signs it off with
@@ -1185,7 +1191,27 @@ Units
    * - ``epd_engine``
      - ``u_stopped_sync`` carries ``stopped`` into ``pclk`` by two
        registers, as ``u_update_sync`` carries ``UPDATE``. ``stopped`` is
-       set one ``clk`` edge before ``update_busy_held`` falls.
+       set at least one ``clk`` edge before ``update_busy_held`` falls.
+       ``update_busy_held`` stays high until both count crossings have
+       settled, and the request unit refuses on the same level, so
+       ``COUNTS`` is final once ``STATUS`` shows the end and a start takes
+       count bases that ``pclk`` already shows. ``update_end`` and
+       ``fill_end`` toggle at each end and cross through their own
+       synchronizers, so that a command taken right behind an end cannot
+       hide it from ``IRQ_STATUS``.
+   * - ``cdc_gray_count``
+     - The crossing copy steps by one on every ``clk`` cycle in place of
+       once in eight, and ``settled`` tells when it holds every event
+       counted.
+   * - ``request_unit``, ``cdc_handshake``
+     - ``acknowledge`` and the accept pulses have no asynchronous reset and
+       take the registered ``clk`` reset as data. During a ``clk`` reset the
+       acknowledge holds until the request falls, and the request's
+       synchronizer is out of that reset, so a request decided on the edge
+       before the reset keeps its answer and its effect.
+   * - ``apb_regs``
+     - Takes an answer ahead of a ``clk`` reset, and records ``DONE`` and
+       ``FILL`` from the end toggles.
 
 The request command is held from the request until the answer returns, so
 its fourth bit crosses with the request handshake and needs no synchronizer
@@ -1216,7 +1242,12 @@ reruns only when the content of its inputs changes.
        reaches is taken as changed whatever the simulation shows, because
        random values can miss a change under rare inputs (an address
        decode). A new register whose inputs equal an existing one's is taken
-       as that register, since synthesis merges equal registers.
+       as that register, since synthesis merges equal registers. The
+       simulation only proposes: Yosys then proves the patched database
+       equal to the new netlist at every sink and at every net that the
+       patch reuses, with registers as cut points. A sink that is not
+       proven is patched, and a reuse or register match that is not proven
+       is barred, until every sink is proven.
        ``flow/epd_engine/eco_stop_patch.tcl`` then creates the cells,
        connects the changed pins, removes the gates left without load with
        their antenna diodes, and places the new cells beside their fan-in
@@ -1239,7 +1270,9 @@ reruns only when the content of its inputs changes.
        round that ends with violations releases the held nets in them for
        the next round, in up to eight rounds. Antenna ratios of the new
        guides are mended with layer jumpers, since a diode would be a new
-       cell of the routing session. The routes are spliced
+       cell of the routing session. The patch therefore places a diode
+       beside each gate of every net that an earlier route of the ECO left
+       over the ratio, from the list ``flow/epd_engine/eco_stop_diodes.txt``. The routes are spliced
        into the patched DEF, and ``flow/common/def_splice.py`` fails unless
        the nets routed are exactly the changed and released nets. Their
        wiring is then encoded into the patched database itself, because a

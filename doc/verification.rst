@@ -599,13 +599,22 @@ Release 1.2: stop command
 
 Release 1.2 adds ``CMD.STOP`` and ``STATUS.STOPPED``. The testbench of
 release 1.1 stays as it is in ``tb/epd_tb.sv``. The release 1.2 bench is
-that file with ``eco/stop_tb.patch`` applied, which ``make eco-rtl`` writes
-to ``build/eco/src/tb/epd_tb.sv`` beside the patched RTL. You build and run
-it with::
+that file with ``eco/stop_tb.patch`` and ``eco/mend_tb.patch`` applied, which
+``make eco-rtl`` writes to ``build/eco/src/tb/epd_tb.sv`` beside the patched
+RTL. You build and run it with::
 
    make eco-rtl
    make -f eco/bench.mk eco-bench
    make -f eco/bench.mk eco-lanes
+
+``make eco-rtl`` applies the patches of ``ECO_PATCHES`` in the order listed
+(``stop_rtl``, ``stop_tb``, ``mend_rtl``, ``mend_tb``) and fails when one of
+them is missing. To see the tests of the RTL mend fail, you build a copy
+without ``eco/mend_rtl.patch`` in a folder of its own::
+
+   make eco-rtl ECO_SRC=build/eco/src_before \
+     ECO_PATCHES="eco/stop_rtl.patch eco/stop_tb.patch eco/mend_tb.patch"
+   make -f eco/bench.mk eco-bench ECO_SRC=build/eco/src_before ECO_BENCH_DIR=build/eco_bench_before
 
 ``eco-bench`` runs the twelve runs of ``designs/epd_engine_stop.json`` at 10
 lanes, reading their plusargs from that file. ``eco-lanes`` builds the
@@ -650,16 +659,16 @@ printed by the workload run.
      - ``stop_retry``
    * - ``test=rects``
      - 40 ns
-     - ``stop_force``
+     - ``stop_force``, then ``fill_retry``
    * - ``test=apb``
      - 40 ns
      - ``stop`` (vectors ``tests/cases_stop/stop.vec``)
    * - ``test=resets``
      - 40 ns
-     - ``stop_wait``
+     - ``stop_wait``, then ``counts_stop``
    * - ``test=registers``
      - 40 ns
-     - ``stop_resets``
+     - ``stop_resets``, then ``answer_reset``
    * - ``test=update``
      - 37.3 ns
      - ``stop_retry``
@@ -701,7 +710,8 @@ reference does not depend on the edge at which it is decided.
        refused start after a ``STATUS`` read with ``UPDATE`` at 0 fails the
        run. The new update must drive all 300 rows (12,000 groups) and match
        the reference. ``STATUS`` shows ``UPDATE`` at 1 and ``STOPPED`` at 0
-       after the accepted start
+       after the accepted start, and ``IRQ_STATUS.DONE`` is set after every
+       accepted start, also one taken 1 or 2 cycles after idle
    * - ``stop_wait``
      - A stop in the preparation of a start and one while the update waits
        for its first frame strobe, with ``CMD.START``, ``CMD.FILL``,
@@ -737,6 +747,39 @@ reference does not depend on the edge at which it is decided.
        0, and ``apb_presetn`` alone must never refuse the stop
    * - ``stop``
      - The vectors of the model (see *Test vectors*)
+   * - ``counts_stop``
+     - A forced update of length 4 over the whole panel, with 40 line
+       strobes 2 cycles apart behind its first frame strobe (40 overruns), a
+       stop written 10 cycles after that strobe and a frame strobe 62 cycles
+       after the last line strobe (one frame error). ``COUNTS`` must read
+       0x0128 in the transfer after the ``STATUS`` read that shows ``UPDATE``
+       at 0. A ``CMD.START`` follows at once, with no strobe: ``COUNTS`` must
+       read 0 in six reads over 1,500 cycles, and ``OVERRUN`` and
+       ``FRAME_ERR``, cleared before the start, must stay 0. Then the same
+       with 200 overruns (0x01C8)
+   * - ``answer_reset``
+     - A ``WAVE`` write whose setup phase is sampled at ``pclk`` edge P0,
+       with ``rst_n`` falling 0.2, 0.5 or 0.8 of a cycle after each ``clk``
+       edge from A-2 to A+4, where A is the third ``clk`` edge after P0, at
+       which the write is decided. The write must end with ``apb_pslverr``
+       and leave the old value, or end without error with the new one, and
+       both outcomes must occur. The same for ``CMD.FILL``, where a fill that
+       ends with ``apb_pslverr`` must have written no frame word (rows 0 to
+       2 read back by a forced update of length 1). Both sweeps run at four
+       phases of ``pclk`` against ``clk``, a quarter cycle apart. Needs
+       ``pclk`` at exactly 40 ns
+   * - ``fill_retry``
+     - ``CMD.FILL`` with its setup phase at ``pclk`` edge P0, then
+       ``CMD.FILL`` retried every 7 ``pclk`` cycles from P0+228 or P0+229
+       until taken, with ``pclk`` moved 0 to 3 ``clk`` cycles later during
+       the first fill. ``IRQ_STATUS`` must read 0x08 at P0+325, while the
+       second fill runs. No try may be refused after the earliest taken
+       one, and the taken tries must cover four edges in a row from it, so
+       the second fill is taken 1, 2, 3 and 4 edges after the first one ends
+
+``answer_reset`` and ``fill_retry`` move ``pclk`` against ``clk`` by holding
+one ``pclk`` cycle high for longer. Every other cycle stays at 40 ns, and
+both tests put ``pclk`` back on its first phase before they end.
 
 Every ``STATUS`` read of these tests is checked against the final
 ``STOPPED`` of the update in hand: a read that shows ``UPDATE`` at 0 must show
@@ -826,8 +869,8 @@ puts A at S-1, and the trials cover A from S+11 (g = 10) down to S-8
 plan asks for. The retry trials took the start 1
 to 36 cycles after idle. ``IRQ_STATUS.DONE`` was set in each of them,
 including those where the start was taken 1 or 2 cycles after idle, where
-``UPDATE`` is low for only 2 ``clk`` cycles. The bench requires ``DONE`` only
-after a ``STATUS`` read has shown ``UPDATE`` at 0, as the interface does.
+``UPDATE`` is low for only 2 ``clk`` cycles. The bench now requires ``DONE``
+after every accepted start of the retry test.
 With ``pclk`` at 37.3 ns the retry test runs 12 trials at a drifting phase
 and checks the same outcome, but not the spread of the acceptance.
 
@@ -845,11 +888,11 @@ release 1.2 bench has been made.
    * - Command
      - Result
    * - ``make -f eco/bench.mk eco-bench``
-     - 12 of 12 runs pass, 19.9 s together. ``FIGURE pass_cycles 3004``.
-       The slowest are ``test=update`` with ``stop_retry`` (3.4 s) and
-       ``test=workload`` with ``stop_sweep`` (2.8 s)
+     - 12 of 12 runs pass, 27.3 s together. ``FIGURE pass_cycles 3004``.
+       The slowest are ``test=update`` with ``stop_retry`` (4.1 s) and
+       ``test=strobes`` with ``stop_retry`` (3.5 s)
    * - ``make -f eco/bench.mk eco-lanes``
-     - 9 of 9 stop runs pass at ``LANES`` = 5, 9.3 s together, with the
+     - 12 of 12 stop runs pass at ``LANES`` = 5, 12.9 s together, with the
        same switches (g = 22 and 16) and acceptance 1 to 36 cycles after
        idle
    * - ``signoff run signoff/epd_engine_stop.toml --only lock,design,bench -j 4``
@@ -863,6 +906,72 @@ release 1.2 bench has been made.
      - 29 of 30 caught in all and 20 of 20 in control, 247 s. Mutant 23 was
        proved equivalent, 12 and 21 were set aside by rule, and 11 (the pace
        counter of ``cdc_gray_count``) survived, as in release 1.1
+
+The first two rows were run with the RTL mend (``eco/mend_rtl.patch``) and
+the bench of ``eco/mend_tb.patch``. The three sign-off rows were run before
+both and have not been run again. The same stop runs at 10 lanes also pass
+(12 of 12, 10.8 s).
+
+Tests of the RTL mend
+~~~~~~~~~~~~~~~~~~~~~
+
+``eco/mend_rtl.patch`` mends three faults of the release 1.2 RTL. ``COUNTS``
+lagged a burst of events, because the count crossing stepped once every 8
+cycles, and a start took its bases from the ``clk`` totals while ``pclk``
+still showed the older counts. A ``WAVE`` write decided on the edge before
+the ``clk`` reset asserted was carried out, but its acknowledge was cleared
+by the reset before ``pclk`` saw it, so it ended with ``apb_pslverr``. A
+fill that ended 1 or 2 cycles before the next fill was taken left the
+crossing of ``STATUS.FILL`` low for too short a time for ``pclk``, so
+``IRQ_STATUS.FILL`` was lost. The mend carries the end of every fill and
+update to ``pclk`` as a toggle. ``counts_stop``, ``answer_reset`` and
+``fill_retry`` test these faults at the ports. Each was run alone with
+``pclk`` at 40 ns, on a copy without the mend (``stop_rtl``, ``stop_tb`` and
+``mend_tb``) and on the copy with all four patches, at 10 and at 5 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 20 16
+
+   * - Test
+     - Without the mend, 10 and 5 lanes alike
+     - With the mend
+     - Simulated, wall clock
+   * - ``counts_stop``
+     - ``COUNTS 0113 when STATUS shows the end, expected 0128`` (0x013B
+       instead of 0x01C8 after 200 overruns), ``COUNTS 00f4 12 cycles after
+       the next start``, and ``OVERRUN`` set again after the start, 13
+       failures
+     - pass at both lane counts, 0x0128 and 0x01C8, then 0 in every read
+     - 369 us, 0.4 to 0.5 s
+   * - ``answer_reset``
+     - ``err with entry 03223a6c (old 566b3ba0, new 03223a6c)`` whenever
+       ``rst_n`` falls between edges A and A+1, at every ``pclk`` phase, 12
+       failures. Refused fills wrote no frame word
+     - pass at both lane counts. Only a fall between A-2 and A-1 is refused
+     - 1.15 ms, 1.1 to 1.4 s
+   * - ``fill_retry``
+     - ``IRQ_STATUS`` reads 0x00 while the second fill runs when it was taken
+       1 or 2 edges after the first fill ended, 2 failures
+     - pass at both lane counts, taken 1 to 4 and 25 to 28 edges after the
+       end
+     - 161 us, 0.2 s
+
+The ``DONE`` check that ``stop_retry`` gained passes with and without the
+mend, at 40 ns and at 37.3 ns. Without the mend ``UPDATE`` crosses from a
+register one edge behind the sequencer, so a start taken 1 cycle after idle
+still leaves it low for 2 ``clk`` cycles, and by the RTL the ``pclk`` edge
+after the start's decision falls inside them unless ``pclk`` is slower than
+40 ns. ``stop_retry`` alone at 41.7, 43.1 and 44.9 ns without the mend also
+passed, but its 12 trials at a drifting phase need not meet that edge.
+
+Without the mend ``make -f eco/bench.mk eco-bench`` fails exactly the three
+runs that carry these tests (``test=rects``, ``resets`` and ``registers``),
+and the other nine pass. With the mend no existing run changed its outcome, and no exact edge count
+of the stop tests moved: the switches stayed at g = 22 and 16, the retried
+starts still fill 1 to 36 cycles after idle, and ``STATUS`` showed the end of
+the stopped updates of ``counts_stop`` 34 cycles after the frame strobe, as
+without the mend.
 
 With the first version of ``eco/stop_rtl.patch`` the runs ``test=apb`` with
 ``stop`` and ``test=resets`` with ``stop_wait`` failed, for example with
@@ -932,6 +1041,9 @@ Not covered in release 1.2
 - The stop tests run at 5 lanes only in RTL, through ``make -f eco/bench.mk
   eco-lanes``. The 5-lane runs of release 1.1 (``tb/lanes.mk``) are not run
   on the patched bench.
+- ``answer_reset`` and ``fill_retry`` run with ``pclk`` at 40 ns only. No
+  test retries a start behind an update's end with a slower ``pclk``, where
+  the level crossing without the mend could lose ``DONE``.
 - A ``clk`` reset while a row is in flight, and scan, as in release 1.1.
 
 Decisions for release 1.2
@@ -940,10 +1052,14 @@ Decisions for release 1.2
 - ``CMD`` bits above bit 3 are ignored, so 0x18 is a stop.
 - The tests that follow ``+then`` start from both resets, so that a stop test
   never depends on what the first test left.
-- The bench requires ``IRQ_STATUS.DONE`` after a stopped update only once a
-  ``STATUS`` read has shown ``UPDATE`` at 0, as for an update that ends by
-  itself. A start taken 1 or 2 cycles after idle can hide the fall of
-  ``UPDATE`` from ``pclk``.
+- ``IRQ_STATUS.DONE`` must be set for every update that ended and
+  ``IRQ_STATUS.FILL`` for every fill, also when a start or fill taken 1 or 2
+  cycles after the end hides the fall of ``UPDATE`` or ``FILL`` from
+  ``pclk``.
+- In ``answer_reset`` a ``WAVE`` write that ends with ``apb_pslverr`` must
+  leave the entry unchanged, as for any refusal. The ``WAVE`` trials of
+  ``cdc_reset`` keep the looser rule of release 1.1 (see *Decisions*),
+  which accepts the new value after an error.
 - The plan says that a later strobe sampled up to six edges before the
   stop's acceptance can end the update. The bench reads this as six edges
   more than at the first frame strobe, which agrees with the interface's
