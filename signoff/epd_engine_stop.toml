@@ -11,13 +11,18 @@ synth = "build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/1_2_yosys.
 odb = "build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.odb"
 gds = "build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.gds"
 
+# Time the arcs from asynchronous clears to Q, which OpenSTA leaves out by
+# default, because the internal clk reset reaches SRAM pins and their pin
+# registers through cleared flops
 [[mode]]
 name = "func"
 sdc = ["constraints/epd_engine.func.sdc"]
+vars = { sta_preset_clear_arcs_enabled = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/epd_engine.shift.sdc"]
+vars = { sta_preset_clear_arcs_enabled = "1" }
 
 # Ports that the locked limits leave out
 # In func the scan ports get 3 ns, and the clock and reset inputs only a driver.
@@ -133,6 +138,11 @@ reason = "single-bit status levels of the clk domain, read by the APB status reg
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["update_end", "fill_end"]
+reason = "levels that toggle once at the end of each update or fill, which last hundreds of clk cycles, so pclk sees every toggle as an event"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["rect_count"]
 reason = "changes once per start, and apb_regs shows the value only when two successive pclk samples agree"
 
@@ -140,7 +150,7 @@ reason = "changes once per start, and apb_regs shows the value only when two suc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_overrun_count.gray", "u_frame_error_count.gray", "u_stream_count.gray"]
-reason = "Gray-coded counts that step at most once in 8 clk cycles, so pclk sees every step"
+reason = "Gray-coded counts that step by one at most once a clk cycle under a 10 ns bound, so every pclk sample is a count that the clk side held"
 
 # Scan
 [[inserted]]

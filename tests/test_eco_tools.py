@@ -155,3 +155,72 @@ def test_patch_fails_on_other_ports(tmp_path):
                  "--liberty", LIBERTY, "--out", tmp_path / "patch.tsv", "--report", tmp_path / "patch.rpt")
     assert result.returncode != 0
     assert "ports differ" in result.stderr
+
+
+# A register whose new input differs from the database's on one input
+# pattern of twenty, which the random simulation does not meet
+
+def rare_netlists():
+    ports = [f"in{index}" for index in range(20)]
+    dump = ["# dump", "P\tclk\tINPUT\tclk", "P\tout\tOUTPUT\tq2"]
+    dump += [f"P\t{port}\tINPUT\t{port}" for port in ports]
+    dump += [
+        "I\tt1\tsg13g2_tielo\tL_LO\tOUTPUT\tzero",
+        "I\tt2\tsg13g2_tiehi\tL_HI\tOUTPUT\tone",
+        "I\tr2\tsg13g2_dfrbp_1\tCLK\tINPUT\tclk",
+        "I\tr2\tsg13g2_dfrbp_1\tD\tINPUT\tzero",
+        "I\tr2\tsg13g2_dfrbp_1\tRESET_B\tINPUT\tone",
+        "I\tr2\tsg13g2_dfrbp_1\tQ\tOUTPUT\tq2",
+        "I\tr2\tsg13g2_dfrbp_1\tQ_N\tOUTPUT\t-",
+    ]
+    bits = {port: 10 + index for index, port in enumerate(ports)}
+    cells = {}
+    terms = []
+    for group in range(3):
+        cells[f"a{group}"] = {"type": "sg13g2_and4_1",
+                              "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "X": "output"},
+                              "connections": {pin: [bits[ports[4 * group + k]]] for k, pin in enumerate("ABCD")} | {"X": [40 + group]}}
+        terms.append(40 + group)
+    for group in range(2):
+        cells[f"n{group}"] = {"type": "sg13g2_nor4_1",
+                              "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Y": "output"},
+                              "connections": {pin: [bits[ports[12 + 4 * group + k]]] for k, pin in enumerate("ABCD")} | {"Y": [43 + group]}}
+        terms.append(43 + group)
+    cells["b0"] = {"type": "sg13g2_and4_1",
+                   "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "X": "output"},
+                   "connections": {"A": [terms[0]], "B": [terms[1]], "C": [terms[2]], "D": [terms[3]], "X": [50]}}
+    cells["b1"] = {"type": "sg13g2_and2_1", "port_directions": {"A": "input", "B": "input", "X": "output"},
+                   "connections": {"A": [50], "B": [terms[4]], "X": [51]}}
+    flop = {"CLK": "input", "D": "input", "RESET_B": "input", "Q": "output", "Q_N": "output"}
+    cells["r2$_DFF_PN0_"] = {"type": "sg13g2_dfrbp_1", "port_directions": flop,
+                             "connections": {"CLK": [2], "D": [51], "RESET_B": ["1"], "Q": [4], "Q_N": [9]}}
+    module_ports = {"clk": {"direction": "input", "bits": [2]}, "out": {"direction": "output", "bits": [4]}}
+    module_ports |= {port: {"direction": "input", "bits": [bit]} for port, bit in bits.items()}
+    new = {"modules": {"top": {"ports": module_ports, "cells": cells, "netnames": {}}}}
+    return "\n".join(dump) + "\n", new
+
+
+@pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="needs the platform's Liberty")
+def test_proof_patches_a_change_that_simulation_misses(tmp_path):
+    dump, new = rare_netlists()
+    (tmp_path / "new.json").write_text(json.dumps(new))
+    result = run("eco_patch.py", "--db", write(tmp_path / "db.tsv", dump), "--new", tmp_path / "new.json",
+                 "--top", "top", "--liberty", LIBERTY, "--out", tmp_path / "patch.tsv", "--report", tmp_path / "patch.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "proof round 1: 0 changed sinks, 1 sinks" in result.stdout
+    assert "1 changed sinks" in result.stdout
+    lines = (tmp_path / "patch.tsv").read_text().splitlines()
+    assert any(line.startswith("sink\tr2\tD\tnew\t") for line in lines)
+    assert "proof rounds 2" in (tmp_path / "patch.rpt").read_text()
+
+
+@pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="needs the platform's Liberty")
+def test_proof_fails_without_yosys(tmp_path):
+    dump, new = rare_netlists()
+    (tmp_path / "new.json").write_text(json.dumps(new))
+    result = subprocess.run([sys.executable, os.path.join(COMMON, "eco_patch.py"), "--db", write(tmp_path / "db.tsv", dump),
+                             "--new", tmp_path / "new.json", "--top", "top", "--liberty", LIBERTY,
+                             "--out", tmp_path / "patch.tsv", "--report", tmp_path / "patch.rpt"],
+                            capture_output=True, text=True, env=dict(os.environ, PATH="/nonexistent"))
+    assert result.returncode != 0
+    assert "proof did not run" in result.stderr

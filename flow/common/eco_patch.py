@@ -5,7 +5,9 @@ import argparse
 import fnmatch
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -281,6 +283,180 @@ class Simulator:
         return result
 
 
+# Proof of the patch
+
+class Cone:
+    """BLIF gates of one side of the proof, with leaves shared by name."""
+
+    tables = {}
+
+    def __init__(self, tag, netlist, cells, alias, leaves):
+        self.tag = tag
+        self.netlist = netlist
+        self.cells = cells
+        self.alias = alias
+        self.leaves = leaves
+        self.lines = []
+        self.memo = {}
+        self.count = 0
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = f"i{len(self.leaves)}"
+        return self.leaves[key]
+
+    def fresh(self):
+        self.count += 1
+        return f"{self.tag}{self.count}"
+
+    def table(self, function, inputs):
+        if function not in Cone.tables:
+            names, code = compile_function(function)
+            rows = []
+            for combination in range(1 << len(names)):
+                scope = {"MASK": 1, "ZERO": 0}
+                for index, name in enumerate(names):
+                    scope[name] = combination >> index & 1
+                if eval(code, {}, scope) & 1:
+                    rows.append("".join(str(combination >> index & 1) for index in range(len(names))))
+            Cone.tables[function] = (names, rows)
+        names, rows = Cone.tables[function]
+        output = self.fresh()
+        self.lines.append(".names " + " ".join([inputs(name) for name in names] + [output]))
+        for row in rows:
+            self.lines.append(f"{row} 1" if names else "1")
+        return output
+
+    def invert(self, signal):
+        output = self.fresh()
+        self.lines.append(f".names {signal} {output}")
+        self.lines.append("0 1")
+        return output
+
+    def pin(self, netlist, alias, inst, pin):
+        master = netlist.insts[inst][0]
+        info = self.cells.get(master)
+        if info and info["sequential"]:
+            function = info["functions"].get(pin, "")
+            name = alias.get(register_name(inst), register_name(inst))
+            if function == "IQN":
+                return self.invert(self.leaf(f"{name}/IQ"))
+            if function == "IQ":
+                return self.leaf(f"{name}/IQ")
+        return self.leaf(f"{inst}/{pin}")
+
+    def net(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            signal = self.leaf(f"undriven:{net}")
+        elif driver[0] == "port":
+            signal = self.leaf(f"port:{driver[1]}")
+        elif driver[0] == "const":
+            signal = self.table("1" if driver[1] == "1" else "0", None)
+        else:
+            inst, pin = driver
+            master, pins = self.netlist.insts[inst]
+            info = self.cells.get(master)
+            if info and not info["sequential"] and info["functions"]:
+                signal = self.table(info["functions"][pin],
+                                    lambda name: self.net(pins[name]) if name in pins else self.leaf(f"open:{inst}/{name}"))
+            else:
+                signal = self.pin(self.netlist, self.alias, inst, pin)
+        self.memo[net] = signal
+        return signal
+
+
+def prove(args, cells, old, new, result, new_sinks, old_sinks, round_number):
+    """Sinks, reused nets and aliases that the proof does not show equal."""
+    leaves = {}
+    gold = Cone("g", new, cells, result["alias"], leaves)
+    gate = Cone("h", old, cells, {}, leaves)
+    producers = {}
+    for name, (master, pins) in result["added"].items():
+        for cell_pin, reference in pins.items():
+            if reference[0] == "new" and cells[master]["pins"].get(cell_pin) == "output":
+                producers[reference[1]] = (name, master, pins)
+    made = {}
+
+    def reference_signal(reference):
+        kind, first, second = reference
+        if kind == "net":
+            return gate.net(unescape(first))
+        if kind == "pin":
+            inst = unescape(first)
+            if inst in old.insts:
+                return gate.pin(old, {}, inst, second)
+            return gate.pin(new, {}, inst, second)
+        if kind == "new":
+            if first not in made:
+                name, master, pins = producers[first]
+                output = [p for p, r in pins.items() if r == reference][0]
+                made[first] = gate.table(cells[master]["functions"][output],
+                                         lambda pin: reference_signal(pins[pin]))
+            return made[first]
+        raise PatchError(f"unknown reference {reference}")
+
+    pairs = []
+    for key, net in sorted(new_sinks.items()):
+        inst, pin = key
+        if inst == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.inserted):
+            continue
+        action = result["action_of"].get(key)
+        if action is not None:
+            if action[0] == "sink":
+                pairs.append((("sinks", key), gold.net(net), reference_signal(action[3:])))
+            elif action[0] == "clock":
+                pairs.append((("sinks", key), gold.net(net), gate.leaf(f"port:{action[4]}")))
+            continue
+        if inst in result["alias"]:
+            candidate = result["alias"][inst]
+            if (candidate, pin) in old_sinks:
+                pairs.append((("alias", (inst, candidate)), gold.net(net), gate.net(old_sinks[(candidate, pin)])))
+            continue
+        if key in old_sinks:
+            pairs.append((("sinks", key), gold.net(net), gate.net(old_sinks[key])))
+    for net, chosen in sorted(set(result["reused"])):
+        pairs.append((("reused", (net, chosen)), gold.net(net), gate.net(chosen)))
+
+    folder = os.path.dirname(os.path.abspath(args.report))
+    inputs = " ".join(sorted(leaves.values(), key=lambda name: int(name[1:])))
+    outputs = " ".join(f"o{index}" for index in range(len(pairs)))
+    for cone, side, model in ((gold, 1, "gold"), (gate, 2, "gate")):
+        with open(os.path.join(folder, f"eco_proof_{model}.blif"), "w") as stream:
+            stream.write(f"# Generated by flow/common/eco_patch.py\n.model {model}\n.inputs {inputs}\n.outputs {outputs}\n")
+            stream.write("\n".join(cone.lines) + "\n")
+            for index, pair in enumerate(pairs):
+                stream.write(f".names {pair[side]} o{index}\n1 1\n")
+            stream.write(".end\n")
+    log = os.path.join(folder, f"eco_proof_{round_number}.log")
+    command = ["yosys", "-q", "-l", log, "-p",
+               "read_blif eco_proof_gold.blif; read_blif eco_proof_gate.blif; equiv_make gold gate equiv; "
+               "hierarchy -top equiv; equiv_simple; equiv_status"]
+    print(f"eco_patch: proof round {round_number}: {len(pairs)} pairs, {len(leaves)} leaves, "
+          f"{len(gold.lines) + len(gate.lines)} BLIF lines")
+    try:
+        run = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=args.proof_timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise PatchError(f"proof did not run: {error}")
+    with open(log) as stream:
+        text = stream.read()
+    found = re.search(r"Found (\d+) \$equiv cells in equiv:\s*\n\s*Of those cells (\d+) are proven and (\d+) are unproven", text)
+    if run.returncode != 0 or not found:
+        raise PatchError(f"proof ended without a verdict (exit {run.returncode}), see {log}")
+    total, proven, unproven = (int(group) for group in found.groups())
+    unproven_outputs = set(int(index) for index in re.findall(r"Unproven \$equiv .*?\\o(\d+)_gold", text))
+    if total < len(pairs) or len(unproven_outputs) != unproven:
+        raise PatchError(f"proof counts {total} cells and {unproven} unproven for {len(pairs)} pairs, "
+                         f"{len(unproven_outputs)} named, see {log}")
+    failed = {"sinks": [], "reused": [], "alias": []}
+    for index in sorted(unproven_outputs):
+        kind, item = pairs[index][0]
+        failed[kind].append(item)
+    return failed
+
+
 def sinks(netlist, cells):
     """Input pins of registers, clock gates and macros, and output ports."""
     result = {}
@@ -306,8 +482,10 @@ def main():
     parser.add_argument("--scan-map", action="append", default=[], help="SYNTH_MASTER=DB_MASTER for new registers")
     parser.add_argument("--inserted", action="append", default=[], help="output ports that only the database drives")
     parser.add_argument("--anchor", action="append", default=[],
-                        help="NEW=OLD: place a new module's cones by an existing module's cells")
+                        help="NEW=OLD: place a new module's or register's cones by an existing module's cells or register")
     parser.add_argument("--fanout", type=int, default=8, help="most loads that a reused net may drive")
+    parser.add_argument("--rounds", type=int, default=8, help="most rounds of patch and proof")
+    parser.add_argument("--proof-timeout", type=int, default=1800, help="seconds for each proof")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -330,34 +508,10 @@ def main():
         raise PatchError(f"ports differ: {sorted(set(new.ports) ^ set(old.ports))[:10]}")
 
     old_sim = Simulator(old, cells)
-    new_sim = Simulator(new, cells)
-
-    # Random simulation can miss a change that shows under rare inputs, such
-    # as one address of a decoder, so a sink that a new register reaches is
-    # taken as changed whatever its values
-    reach = {}
-
-    def reaches_new(net):
-        if net in reach:
-            return reach[net]
-        reach[net] = False
-        driver = new.drivers.get(net)
-        result = False
-        if driver and driver[0] not in ("port", "const"):
-            inst, pin = driver
-            master, pins = new.insts[inst]
-            if new_sim.is_combinational(master):
-                result = any(reaches_new(n) for p, n in pins.items() if new.directions[inst].get(p) == "input")
-            else:
-                key = register_name(inst) if cells.get(master, {}).get("sequential") else inst
-                result = key in new_registers
-        reach[net] = result
-        return result
 
     # Compare every sink of the new netlist with the database's
     new_sinks = sinks(new, cells)
     old_sinks = sinks(old, cells)
-    changed = []
 
     def full_names(netlist):
         names = {}
@@ -368,62 +522,41 @@ def main():
 
     old_full = full_names(old)
     new_full = full_names(new)
-    new_registers = sorted({inst for inst, _ in new_sinks if inst != "port" and inst not in old_full})
+    all_new_registers = sorted({inst for inst, _ in new_sinks if inst != "port" and inst not in old_full})
 
-    # Take a new register as an existing one where both take the same inputs,
-    # since synthesis merges equal registers and may keep either name
-    alias = {}
-    for register in new_registers:
-        pins = {pin: net for (inst, pin), net in new_sinks.items() if inst == register}
-        if set(pins) != {"CLK", "D", "RESET_B"}:
+    # Loads of each database net, diodes aside
+    base_loads = defaultdict(int)
+    for inst, (master, pins) in old.insts.items():
+        if master == "sg13g2_antennanp":
             continue
-        clock = new_sim.value(pins["CLK"])
-        reset = new_sim.value(pins["RESET_B"])
-        for candidate in sorted(old_full):
-            master = old.insts[old_full[candidate]][0]
-            if not cells.get(master, {}).get("sequential") or "IQ" not in cells[master]["functions"].values():
-                continue
-            if (candidate, "D") not in old_sinks or (candidate, "RESET_B") not in old_sinks:
-                continue
-            if old_sim.value(old_sinks[(candidate, "CLK")]) != clock:
-                continue
-            if old_sim.value(old_sinks[(candidate, "RESET_B")]) != reset:
-                continue
-            trial = Simulator(new, cells, {register: candidate})
-            if trial.value(pins["D"]) == old_sim.value(old_sinks[(candidate, "D")]):
-                alias[register] = candidate
-                print(f"eco_patch: new register {register} is the database's {candidate}")
-                break
-    if alias:
-        new_sim = Simulator(new, cells, alias)
-        new_registers = [register for register in new_registers if register not in alias]
-    for key, net in sorted(new_sinks.items()):
-        inst, pin = key
-        if inst == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.inserted):
-            continue
-        if inst in new_registers:
-            changed.append(key)
-            continue
-        if inst in alias:
-            continue
-        if reaches_new(net):
-            changed.append(key)
-            continue
-        if key not in old_sinks:
-            old_pins = old.insts[old_full[inst]][1] if inst in old_full else {}
-            if inst != "port" and pin not in old_pins:
-                # An unconnected pin in the database reads as its own leaf
-                changed.append(key)
-                continue
-            raise PatchError(f"sink {inst}/{pin} of the new netlist is missing in the database")
-        if new_sim.value(net) != old_sim.value(old_sinks[key]):
-            changed.append(key)
-    print(f"eco_patch: {len(changed)} sinks changed, {len(new_registers)} new registers")
+        for pin, net in pins.items():
+            if old.directions[inst].get(pin) == "input":
+                base_loads[net] += 1
+    for name, (direction, net) in old.ports.items():
+        if direction == "OUTPUT":
+            base_loads[net] += 1
 
     # Index the database's nets by function
     by_value = defaultdict(list)
     for net in old.drivers:
         by_value[old_sim.value(net)].append(net)
+
+    anchors = dict(item.split("=") for item in args.anchor)
+    register_masters = dict(item.split("=") for item in args.scan_map)
+    middles = {}
+
+    def middle_of(inst):
+        target = anchors.get(register_name(inst))
+        if target is not None and target in old_full:
+            return old.locations[old_full[target]]
+        prefix = inst.rsplit("/", 1)[0] if "/" in inst else ""
+        prefix = anchors.get(prefix, prefix)
+        if prefix not in middles:
+            places = [place for name, place in old.locations.items() if name.startswith(prefix + "/")]
+            if not places:
+                raise PatchError(f"no placed cell of {prefix or 'the top'} to place a cone by")
+            middles[prefix] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+        return middles[prefix]
 
     def root_of(candidates):
         """The candidate whose driver is not fed by another candidate."""
@@ -438,132 +571,229 @@ def main():
             chosen.append(net)
         return sorted(chosen)[0] if chosen else sorted(candidates)[0]
 
-    # Build the patch from the new netlist's cones
-    added = {}
-    resolved = {}
-    register_masters = dict(item.split("=") for item in args.scan_map)
-
-    def db_inst(key):
-        if key in old_full:
-            return old.raw[old_full[key]]
-        return escape(new_full[key])
-
     def key_of(netlist, inst):
         info = cells.get(netlist.insts[inst][0])
         return register_name(inst) if info and info["sequential"] else inst
 
-    # Loads of each database net, diodes aside, and the middle of each module
-    loads = defaultdict(int)
-    for inst, (master, pins) in old.insts.items():
-        if master == "sg13g2_antennanp":
-            continue
-        for pin, net in pins.items():
-            if old.directions[inst].get(pin) == "input":
-                loads[net] += 1
-    for name, (direction, net) in old.ports.items():
-        if direction == "OUTPUT":
-            loads[net] += 1
-    anchors = dict(item.split("=") for item in args.anchor)
-    middles = {}
+    def decide(forced, banned, banned_alias):
+        """Changed sinks, aliases and the patch for one round of the proof."""
+        new_registers = list(all_new_registers)
 
-    def middle_of(inst):
-        prefix = inst.rsplit("/", 1)[0] if "/" in inst else ""
-        prefix = anchors.get(prefix, prefix)
-        if prefix not in middles:
-            places = [place for name, place in old.locations.items() if name.startswith(prefix + "/")]
-            if not places:
-                raise PatchError(f"no placed cell of {prefix or 'the top'} to place a cone by")
-            middles[prefix] = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
-        return middles[prefix]
-
-    def nearest(candidates, near):
-        """The candidate with room whose driver lies nearest, if any."""
-        best = None
-        for candidate in sorted(candidates):
-            if loads[candidate] >= args.fanout:
+        # Take a new register as an existing one where both take the same
+        # inputs, since synthesis merges equal registers and may keep either name
+        alias = {}
+        plain_sim = Simulator(new, cells)
+        for register in new_registers:
+            pins = {pin: net for (inst, pin), net in new_sinks.items() if inst == register}
+            if set(pins) != {"CLK", "D", "RESET_B"}:
                 continue
-            driver = old.drivers.get(candidate)
-            place = old.locations.get(driver[0]) if driver and driver[0] not in ("port", "const") else None
-            distance = abs(place[0] - near[0]) + abs(place[1] - near[1]) if place else float("inf")
-            if best is None or distance < best[0]:
-                best = (distance, candidate)
-        return best[1] if best else None
+            clock = plain_sim.value(pins["CLK"])
+            reset = plain_sim.value(pins["RESET_B"])
+            for candidate in sorted(old_full):
+                if (register, candidate) in banned_alias:
+                    continue
+                master = old.insts[old_full[candidate]][0]
+                if not cells.get(master, {}).get("sequential") or "IQ" not in cells[master]["functions"].values():
+                    continue
+                if (candidate, "D") not in old_sinks or (candidate, "RESET_B") not in old_sinks:
+                    continue
+                if old_sim.value(old_sinks[(candidate, "CLK")]) != clock:
+                    continue
+                if old_sim.value(old_sinks[(candidate, "RESET_B")]) != reset:
+                    continue
+                trial = Simulator(new, cells, {register: candidate})
+                if trial.value(pins["D"]) == old_sim.value(old_sinks[(candidate, "D")]):
+                    alias[register] = candidate
+                    print(f"eco_patch: new register {register} is the database's {candidate}")
+                    break
+        new_sim = Simulator(new, cells, alias) if alias else plain_sim
+        new_registers = [register for register in new_registers if register not in alias]
 
-    def resolve(net, near):
-        """A reference to the net that carries this function after the patch."""
-        if net in resolved:
-            reference = resolved[net]
-            if reference[0] != "net":
-                return reference
-            if loads[unescape(reference[1])] < args.fanout:
-                loads[unescape(reference[1])] += 1
-                return reference
-            # The net chosen before is full: choose again for this load
-        value = new_sim.value(net)
-        driver = new.drivers.get(net)
-        # A net that reads constant in the simulation is reused only for a
-        # constant of the new netlist: a rare function can read 0 on every
-        # random input
-        constant = value in (0, MASK)
-        tied = driver is None or driver[0] == "const" or (
-            driver[0] != "port" and not any(d == "input" for d in new.directions[driver[0]].values()))
-        reusable = value in by_value and (tied or not constant)
-        reused = nearest(by_value[value], near) if reusable else None
-        combinational = driver and driver[0] not in ("port", "const") and new_sim.is_combinational(new.insts[driver[0]][0])
-        if driver and driver[0] not in ("port", "const") and key_of(new, driver[0]) in new_registers:
-            reference = ("pin", db_inst(key_of(new, driver[0])), driver[1])
-        elif reused is not None:
-            reference = ("net", old.raw[reused], "-")
-            loads[reused] += 1
-        elif reusable and not combinational:
-            reference = ("net", old.raw[root_of(by_value[value])], "-")
-        elif driver is None or driver[0] in ("port", "const"):
-            raise PatchError(f"net {net} has no driver that the database knows")
-        else:
-            inst, pin = driver
-            master, pins = new.insts[inst]
-            if not new_sim.is_combinational(master):
-                key = alias.get(key_of(new, inst), key_of(new, inst))
-                if key not in old_full:
-                    raise PatchError(f"{inst} drives {net} but is not in the database")
-                reference = ("pin", db_inst(key), pin)
-            else:
-                reference = ("new", f"eco_net_{len(added)}", "-")
-                resolved[net] = reference
-                # A new gate's name may be a net's name in the database, which
-                # a Verilog netlist cannot hold, so every new gate is renamed
-                name = escape(inst) + "_eco"
-                added[name] = [master, {}]
-                for cell_pin, cell_net in sorted(pins.items()):
-                    if new.directions[inst].get(cell_pin) == "output":
-                        if cell_net == net:
-                            added[name][1][cell_pin] = reference
-                    else:
-                        added[name][1][cell_pin] = resolve(cell_net, near)
-                return reference
-        resolved[net] = reference
-        return reference
+        # Random simulation can miss a change that shows under rare inputs,
+        # such as one address of a decoder, so a sink that a new register
+        # reaches is taken as changed whatever its values. The proof below
+        # settles the rest.
+        reach = {}
 
-    actions = []
-    for key in changed:
-        inst, pin = key
-        if inst == "port":
-            raise PatchError(f"output port {pin} changed; the patch does not cover ports")
-        net = new_sinks[key]
-        if inst in new_registers and pin == "CLK":
+        def reaches_new(net):
+            if net in reach:
+                return reach[net]
+            reach[net] = False
             driver = new.drivers.get(net)
-            if not driver or driver[0] != "port":
-                raise PatchError(f"new register {inst} is not clocked from a port")
-            actions.append(("clock", db_inst(inst), pin, "port", driver[1], "-"))
-            continue
-        if inst in new_registers and pin == "RESET_B":
-            candidates = sorted(old.raw[n] for n in by_value.get(new_sim.value(net), []))
-            if not candidates:
-                raise PatchError(f"no net of the database carries the reset of {inst}")
-            actions.append(("reset", db_inst(inst), pin, "nets", " ".join(candidates), "-"))
-            continue
-        near = old.locations.get(old_full[inst]) if inst in old_full else middle_of(new_full[inst])
-        actions.append(("sink", db_inst(inst), pin) + resolve(net, near))
+            result = False
+            if driver and driver[0] not in ("port", "const"):
+                inst, pin = driver
+                master, pins = new.insts[inst]
+                if new_sim.is_combinational(master):
+                    result = any(reaches_new(n) for p, n in pins.items() if new.directions[inst].get(p) == "input")
+                else:
+                    key = register_name(inst) if cells.get(master, {}).get("sequential") else inst
+                    result = key in new_registers
+            reach[net] = result
+            return result
+
+        changed = []
+        for key, net in sorted(new_sinks.items()):
+            inst, pin = key
+            if inst == "port" and any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.inserted):
+                continue
+            if inst in alias:
+                continue
+            if inst in new_registers or key in forced or reaches_new(net):
+                changed.append(key)
+                continue
+            if key not in old_sinks:
+                old_pins = old.insts[old_full[inst]][1] if inst in old_full else {}
+                if inst != "port" and pin not in old_pins:
+                    # An unconnected pin in the database reads as its own leaf
+                    changed.append(key)
+                    continue
+                raise PatchError(f"sink {inst}/{pin} of the new netlist is missing in the database")
+            if new_sim.value(net) != old_sim.value(old_sinks[key]):
+                changed.append(key)
+
+        # Build the patch from the new netlist's cones
+        added = {}
+        resolved = {}
+        reused = []
+        loads = defaultdict(int, base_loads)
+
+        def db_inst(key):
+            if key in old_full:
+                return old.raw[old_full[key]]
+            return escape(new_full[key])
+
+        def nearest(candidates, near, net):
+            """The candidate with room whose driver lies nearest, if any."""
+            best = None
+            for candidate in sorted(candidates):
+                if loads[candidate] >= args.fanout or (net, candidate) in banned:
+                    continue
+                driver = old.drivers.get(candidate)
+                place = old.locations.get(driver[0]) if driver and driver[0] not in ("port", "const") else None
+                distance = abs(place[0] - near[0]) + abs(place[1] - near[1]) if place else float("inf")
+                if best is None or distance < best[0]:
+                    best = (distance, candidate)
+            return best[1] if best else None
+
+        def resolve(net, near):
+            """A reference to the net that carries this function after the patch."""
+            if net in resolved:
+                reference = resolved[net]
+                if reference[0] != "net":
+                    return reference
+                if loads[unescape(reference[1])] < args.fanout:
+                    loads[unescape(reference[1])] += 1
+                    return reference
+                # The net chosen before is full: choose again for this load
+            value = new_sim.value(net)
+            driver = new.drivers.get(net)
+            # A net that reads constant in the simulation is reused only for a
+            # constant of the new netlist: a rare function can read 0 on every
+            # random input
+            constant = value in (0, MASK)
+            tied = driver is None or driver[0] == "const" or (
+                driver[0] != "port" and not any(d == "input" for d in new.directions[driver[0]].values()))
+            reusable = value in by_value and (tied or not constant)
+            chosen = nearest(by_value[value], near, net) if reusable else None
+            combinational = driver and driver[0] not in ("port", "const") and new_sim.is_combinational(new.insts[driver[0]][0])
+            root = root_of(by_value[value]) if reusable and not combinational else None
+            if driver and driver[0] not in ("port", "const") and key_of(new, driver[0]) in new_registers:
+                reference = ("pin", db_inst(key_of(new, driver[0])), driver[1])
+            elif chosen is not None:
+                reference = ("net", old.raw[chosen], "-")
+                loads[chosen] += 1
+                reused.append((net, chosen))
+            elif root is not None and (net, root) not in banned:
+                reference = ("net", old.raw[root], "-")
+                reused.append((net, root))
+            elif driver is None or driver[0] in ("port", "const"):
+                raise PatchError(f"net {net} has no driver that the database knows")
+            else:
+                inst, pin = driver
+                master, pins = new.insts[inst]
+                if not new_sim.is_combinational(master):
+                    key = alias.get(key_of(new, inst), key_of(new, inst))
+                    if key not in old_full:
+                        raise PatchError(f"{inst} drives {net} but is not in the database")
+                    reference = ("pin", db_inst(key), pin)
+                else:
+                    reference = ("new", f"eco_net_{len(added)}", "-")
+                    resolved[net] = reference
+                    # A new gate's name may be a net's name in the database,
+                    # which a Verilog netlist cannot hold, so every new gate
+                    # is renamed
+                    name = escape(inst) + "_eco"
+                    added[name] = [master, {}]
+                    for cell_pin, cell_net in sorted(pins.items()):
+                        if new.directions[inst].get(cell_pin) == "output":
+                            if cell_net == net:
+                                added[name][1][cell_pin] = reference
+                        else:
+                            added[name][1][cell_pin] = resolve(cell_net, near)
+                    return reference
+            resolved[net] = reference
+            return reference
+
+        actions = []
+        action_of = {}
+        for key in changed:
+            inst, pin = key
+            if inst == "port":
+                raise PatchError(f"output port {pin} changed; the patch does not cover ports")
+            net = new_sinks[key]
+            if inst in new_registers and pin == "CLK":
+                driver = new.drivers.get(net)
+                if not driver or driver[0] != "port":
+                    raise PatchError(f"new register {inst} is not clocked from a port")
+                actions.append(("clock", db_inst(inst), pin, "port", driver[1], "-"))
+                action_of[key] = actions[-1]
+                continue
+            if inst in new_registers and pin == "RESET_B":
+                candidates = sorted(n for n in by_value.get(new_sim.value(net), []) if (net, n) not in banned)
+                if not candidates:
+                    raise PatchError(f"no net of the database carries the reset of {inst}")
+                reused.extend((net, n) for n in candidates)
+                actions.append(("reset", db_inst(inst), pin, "nets", " ".join(old.raw[n] for n in candidates), "-"))
+                action_of[key] = actions[-1]
+                continue
+            near = old.locations.get(old_full[inst]) if inst in old_full else middle_of(new_full[inst])
+            actions.append(("sink", db_inst(inst), pin) + resolve(net, near))
+            action_of[key] = actions[-1]
+
+        return {"changed": changed, "alias": alias, "new_registers": new_registers, "new_sim": new_sim,
+                "added": added, "actions": actions, "action_of": action_of, "reused": reused, "db_inst": db_inst}
+
+    # Prove the patched database equal to the new netlist at every sink and
+    # at every reused net, registers taken as cut points; a sink that fails is
+    # patched and a reuse or alias that fails is barred, until all are proven
+    forced = set()
+    banned = set()
+    banned_alias = set()
+    for round_number in range(1, args.rounds + 1):
+        result = decide(forced, banned, banned_alias)
+        failed = prove(args, cells, old, new, result, new_sinks, old_sinks, round_number)
+        print(f"eco_patch: proof round {round_number}: {len(result['changed'])} changed sinks, "
+              f"{len(failed['sinks'])} sinks, {len(failed['reused'])} reused nets and "
+              f"{len(failed['alias'])} aliases not proven")
+        if not any(failed.values()):
+            break
+        stuck = [key for key in failed["sinks"] if key in result["changed"]]
+        if stuck and not failed["reused"] and not failed["alias"]:
+            raise PatchError(f"patched sinks not proven equal: {sorted(stuck)[:5]}")
+        forced |= set(failed["sinks"])
+        banned |= set(failed["reused"])
+        banned_alias |= set(failed["alias"])
+    else:
+        raise PatchError(f"patch not proven equal after {args.rounds} rounds")
+    proof_rounds = round_number
+
+    changed = result["changed"]
+    alias = result["alias"]
+    new_registers = result["new_registers"]
+    added = result["added"]
+    actions = result["actions"]
+    db_inst = result["db_inst"]
 
     with open(args.out, "w") as stream:
         stream.write("# Generated by flow/common/eco_patch.py\n")
@@ -579,6 +809,7 @@ def main():
             stream.write("\t".join(action) + "\n")
 
     with open(args.report, "w") as stream:
+        stream.write(f"proof rounds {proof_rounds}, every sink and reused net proven equal\n")
         stream.write(f"changed sinks {len(changed)}\n")
         for inst, pin in changed:
             stream.write(f"  {inst}/{pin}\n")

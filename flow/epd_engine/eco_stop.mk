@@ -20,7 +20,7 @@ ECO_RTL = $(addprefix $(ECO_ROOT)/,$(filter-out $(addprefix build/eco/src/rtl/,$
 
 ECO_SYNTH_INPUTS = $(ECO_RTL) $(TOP_SYNTH_INPUTS)
 ECO_PATCH_INPUTS = $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_ROOT)/flow/common/eco_patch.py \
-                   $(ECO_DIR)/eco_stop_patch.tcl $(ECO_DIR)/eco_stop_dump.tcl
+                   $(ECO_DIR)/eco_stop_patch.tcl $(ECO_DIR)/eco_stop_dump.tcl $(ECO_DIR)/eco_stop_diodes.txt
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/eco_1_patch.odb $(ECO_DIR)/eco_stop_hold.tcl $(ECO_DIR)/eco_stop_splice.tcl \
                    $(ECO_ROOT)/flow/common/def_splice.py $(ECO_ROOT)/flow/common/def_rects.py \
                    $(ECO_ROOT)/flow/common/drc_nets.py $(ECO_ROOT)/flow/common/def_wires.py
@@ -81,8 +81,9 @@ $(ECO_STAMPS)/patch.done: $(ECO_STAMPS)/patch.sum
 	python3 $(ECO_ROOT)/flow/common/eco_patch.py --db $(ECO_RESULTS)/eco_0_start.tsv --new $(ECO_RESULTS)/eco_0_new.json \
 	  --top epd_engine --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --scan-map sg13g2_dfrbp_1=sg13g2_sdfrbp_1 --inserted 'scan_out*' --anchor u_stopped_sync=u_update_sync \
+	  --anchor u_update_end_sync=u_update_sync --anchor u_fill_end_sync=u_fill_sync --anchor update_end=update_busy_held --anchor fill_end=fill_running \
 	  --out $(ECO_RESULTS)/eco_patch.tsv --report $(ECO_REPORTS)/eco_0_patch.rpt
-	$(ECO_ORFS) EPD_ECO_PATCH=$(ECO_RESULTS)/eco_patch.tsv run RUN_SCRIPT=$(ECO_DIR)/eco_stop_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch
+	$(ECO_ORFS) EPD_ECO_PATCH=$(ECO_RESULTS)/eco_patch.tsv EPD_ECO_DIODE_NETS=$(ECO_DIR)/eco_stop_diodes.txt run RUN_SCRIPT=$(ECO_DIR)/eco_stop_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch
 	test -s $(ECO_RESULTS)/eco_1_patch.odb
 	touch $@
 

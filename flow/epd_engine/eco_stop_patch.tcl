@@ -204,8 +204,8 @@ foreach inst [lrange $added 0 end] {
 }
 puts $report "fanout: $split buffers split new nets over eight loads"
 
-# Place each new cell at the mean of the pins it meets, and the STOPPED
-# synchronizer beside UPDATE's, in the APB area on pclk
+# Place each new cell at the mean of the pins it meets, and the new
+# synchronizers beside UPDATE's and FILL's, in the APB area on pclk
 set placed_pins [dict create]
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
@@ -231,13 +231,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
     $inst setPlacementStatus PLACED
   }
 }
-set anchor [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_update_sync/stage1*}] 0]
-if {$anchor eq ""} { eco_fail "no u_update_sync first stage to place the STOPPED synchronizer beside" }
-lassign [eco_center [$block findInst $anchor]] anchor_x anchor_y
-foreach inst $added {
-  if {[string match {u_stopped_sync/*} [$inst getName]]} {
-    $inst setLocation $anchor_x $anchor_y
-    $inst setPlacementStatus PLACED
+set names [lmap inst [$block getInsts] {$inst getName}]
+foreach {new old} {u_stopped_sync u_update_sync u_update_end_sync u_update_sync u_fill_end_sync u_fill_sync} {
+  set anchor [lindex [lsearch -all -inline -glob $names $old/stage1*] 0]
+  if {$anchor eq ""} { eco_fail "no $old first stage to place $new beside" }
+  lassign [eco_center [$block findInst $anchor]] anchor_x anchor_y
+  foreach inst $added {
+    if {[string match $new/* [$inst getName]]} {
+      $inst setLocation $anchor_x $anchor_y
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 foreach inst $added {
@@ -419,6 +422,39 @@ foreach unit $units {
   dict set ::changed_nets [$out getName] $out
   puts $report "scan: [join [lmap r $unit {$r getName}] {, }] after [$best getName] on the $root chain"
 }
+
+# Put a diode beside each gate of the nets that an earlier route of this ECO
+# left over the antenna ratio. The route runs in a session of its own, whose
+# new cells the splice does not carry back, so its antenna repair has only
+# jumpers.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} { eco_fail "no sg13g2_antennanp" }
+set diode_nets {}
+if {[info exists ::env(EPD_ECO_DIODE_NETS)] && $::env(EPD_ECO_DIODE_NETS) ne ""} {
+  set stream [open $::env(EPD_ECO_DIODE_NETS)]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend diode_nets $line
+  }
+  close $stream
+}
+set diodes 0
+foreach name $diode_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { eco_fail "no net $name to put diodes on" }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} continue
+    lassign [eco_center [$iterm getInst]] x y
+    set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {round($x)}] [expr {round($y)}]
+    $diode setPlacementStatus PLACED
+    lappend added $diode
+    dict set ::changed_nets $name $net
+    incr diodes
+  }
+}
+puts $report "diodes: $diodes beside the gates of [llength $diode_nets] nets"
 
 # Join the region that holds a new cell's place
 foreach inst $added {
