@@ -138,8 +138,12 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - Registers that drive SRAM pins have no reset (see also row 16).
      - ``+test=cdc_reset`` (each reset in each cycle of a ``WAVE`` write, on
        the RTL and, through ``signoff`` gatesim, on both netlists), and
-       ``signoff`` slack, which times the registered reset into the SRAM pin
-       registers' inputs like any data path.
+       ``signoff`` slack with the arcs from asynchronous clears to Q timed
+       (``sta_preset_clear_arcs_enabled`` in each mode of the sign-off
+       configurations) and ``scripts/flat_timing.tcl``, which time the
+       registered reset through the cleared flops into the SRAM pins and
+       their pin registers. Open: the slice misses that setup at the slow
+       corner (see row 16).
    * - 13
      - One single-port overlay buffer cannot give the two words that a
        background word needs in one cycle, so a load took 120,000 cycles.
@@ -179,7 +183,13 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        timed like any data path.
      - ``+test=cdc_reset`` with each reset in each cycle of a ``WAVE``
        write, ``scripts/xcheck_reset.py``, and ``signoff`` slack (setup, hold,
-       recovery and removal of the registered reset).
+       recovery and removal of the registered reset, and setup and hold
+       through the asynchronous clears to the SRAM pins, with the clear arcs
+       timed), also in ``scripts/flat_timing.tcl``. Open: ``state_rmw``
+       drives ``A_REN`` and ``A_MEN`` of the state banks from cleared flops
+       through ``start_now``, and with those arcs timed the slice misses
+       setup at the slow corner by up to 2.23 ns at ``A_MEN`` and 5.55 ns at
+       ``addr_q`` (run r23). The mend needs a slice RTL change.
    * - 17
      - An APB reset cleared command data that the ``clk`` domain was still
        using (rectangles, waveform-window address and data, the waveform

@@ -107,6 +107,24 @@ Items open at release 1.1:
    * - Setup margin of the top
      - +0.043 ns at the slow corner, met with little margin.
 
+Release 1.1 carries four defects that were found after it was released.
+Release 1.2 mends the first three in its ECO, and the fourth is open in both:
+
+* ``COUNTS`` lags bursts of events by up to 8 ``clk`` cycles each, and
+  after a ``CMD.START`` it can show, and raise ``IRQ_STATUS.OVERRUN`` or
+  ``FRAME_ERR`` for, events of the previous update.
+* A ``WAVE`` write (or ``CMD`` write) that ``rst_n`` meets on the edge after
+  its decision is carried out and still ends with ``apb_pslverr``.
+* ``IRQ_STATUS.FILL`` (or ``DONE``) is lost when a ``CMD.FILL`` (or
+  ``CMD.START``) is taken one or two ``clk`` edges after the end of a fill
+  (or update).
+* The internal ``clk`` reset reaches the slices' SRAM pins and their pin
+  registers through asynchronous clears, on paths that release 1.1's
+  sign-off did not time. Timed, they miss setup at the slow corner by up to
+  2.23 ns at ``A_MEN`` of the state banks and 5.55 ns at ``addr_q`` of
+  ``state_rmw`` (slice run of run r23), so a ``rst_n`` during an update can
+  write a state word at a wrong address.
+
 Attempt on RTL ``065da8d`` (run r17)
 ------------------------------------
 

@@ -22,7 +22,7 @@ epd_slice,exceptions,3
 epd_slice,hold_slack_ns,0.047488
 epd_slice,period_ns,10
 epd_slice,power_mw,22.3723
-epd_slice,setup_slack_ns,0.148352
+epd_slice,setup_slack_ns,-6.87151
 epd_slice,synth_cells,20805
 epd_slice,timed_endpoints,13399
 epd_slice,wire_length_um,2.18383e+06

@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# Time the arcs from asynchronous clears to Q, which OpenSTA leaves out by
+# default. The internal clk reset reaches SRAM pins through cleared flops.
+set sta_preset_clear_arcs_enabled 1
+
 # Drive one session per mode and corner
 if {![info exists ::env(FLAT_MODE)]} {
     puts "flat_timing: modes $flat_modes, corners $flat_corners"
@@ -9,6 +13,7 @@ if {![info exists ::env(FLAT_MODE)]} {
 
     puts [format "flat_timing: %-6s %-5s %-6s %10s %12s" mode corner check "WNS (ns)" "TNS (ns)"]
     set counted 0
+    set clears 0
     foreach result $results {
         lassign $result kind mode corner check first second third
         if {$kind eq "slack"} {
@@ -19,12 +24,21 @@ if {![info exists ::env(FLAT_MODE)]} {
             }
         } elseif {$kind eq "boundary"} {
             puts [format "flat_timing: %-6s %-5s %-6s boundary %-4s worst %8.3f ns, %s" $mode $corner $check $first $second $third]
+        } elseif {$kind eq "clear"} {
+            incr clears
+            puts [format "flat_timing: %-6s %-5s %-6s clear path %8.3f ns, %s" $mode $corner $check $first $second]
+            if {$first < 0} {
+                lappend failures "$check $mode $corner through a clear [format %.3f $first] ns"
+            }
         } elseif {$kind eq "worst"} {
             puts [format "flat_timing: %-6s %-5s %-6s worst path %8.3f ns, %s" $mode $corner $check $first $second]
         }
     }
     if {$counted != 2 * [llength $flat_modes] * [llength $flat_corners]} {
         lappend failures "expected setup and hold figures of every mode and corner, found $counted"
+    }
+    if {$clears != 2 * [llength $flat_modes] * [llength $flat_corners]} {
+        lappend failures "expected paths through asynchronous clears in every mode and corner, found $clears"
     }
     flat_finish flat_timing $failures
 }
@@ -71,6 +85,19 @@ foreach {check delay} {setup max hold min} {
         report_checks -through $pins -path_delay $delay -group_path_count 10 -format end >> $report
         report_checks -through $pins -path_delay $delay -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
     }
+}
+# Report the worst paths that pass a flop's clear on to its output
+set clear_pins [get_pins -hierarchical */RESET_B]
+puts "flat_timing: [llength $clear_pins] asynchronous clear pins"
+foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -through $clear_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+        error "no $check path through an asynchronous clear"
+    }
+    set worst [lindex $paths 0]
+    puts "RESULT clear $mode $corner $check [get_property $worst slack] {[get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]}"
+    report_checks -through $clear_pins -path_delay $delay -group_path_count 10 -format end >> $report
+    report_checks -through $clear_pins -path_delay $delay -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
 }
 report_tns >> $report
 report_wns >> $report
