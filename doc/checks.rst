@@ -81,8 +81,11 @@ here.
    * - ``flat_timing``
      - Setup and hold WNS and TNS of the flat design in ``func`` and
        ``shift`` at the slow and fast corners, and the worst paths into and
-       out of the slices
-     - any WNS is negative
+       out of the slices. Then, with the arcs from asynchronous clears to Q
+       timed, the worst setup and hold paths through a clear into an SRAM
+       input pin or into a register without a clear that feeds one
+     - any WNS or clear path is negative, or no setup path through a clear
+       is found
    * - ``clock_report``
      - Clock arrival at every register clock pin and SRAM ``A_CLK`` pin,
        per slice, per macro group and over both levels

@@ -10,12 +10,17 @@ Release 1.2 (not released)
 --------------------------
 
 Release 1.2 adds the stop command as a functional ECO on release 1.1's
-routed top (:doc:`specification`, Release 1.2: stop command). It has not been
-released. Run r22 (runs/r22_stop_eco.rst) built the ECO on release 1.1's top
-of run r21 in several trials. The sign-off run of the last trial passed
-frozen, crossings, slack and placement and failed gate-level simulation of
-the final netlist, fanout and antennas. ``make release`` of release 1.2 has
-not been run.
+routed top (:doc:`specification`, Release 1.2: stop command), and mends
+three of the four defects that release 1.1 carries (below). It has not been
+released. Run r23 (runs/r23_mends.rst) rebuilt release 1.1's slice and top
+from an empty build, stage by stage, and built the ECO on that top with the
+mends. Its sign-off run, and the reruns that followed the fixes of the
+bench copy and of the fill, passed rebuilt, lock, design, size, placement,
+parasitics, bench, grid, corners, structure, coverage, crossings, clocks,
+constrained, exceptions, sdc, frozen, macros, mutants, gate-level
+simulation of both netlists, power, IR, routing, equivalence, RTL
+comparison, LVS and goals. ``make release`` of release 1.2 has not been
+run.
 
 Items open for release 1.2:
 
@@ -25,19 +30,17 @@ Items open for release 1.2:
 
    * - Item
      - Reason
-   * - Gate-level simulation of the ECO's final netlist
-     - A fill is refused and a load accepted that must be refused. The
-       patch's comparison by random simulation probably missed a decode
-       change, and needs a proof where the cone meets the changed logic.
-   * - Fanout of reused nets
-     - Three pins over 8 in the last trial; fixed in the patch script and
-       not yet rebuilt.
    * - Antennas of rerouted nets
-     - Six nets over 200 in the last trial. The route's
-       jumpers mend only the global route's estimate, and diodes added in
-       the routing session are not yet carried into the database.
-   * - Clock comparison, flat timing and IR split of the ECO
-     - They read the sign-off run's netlist and parasitics.
+     - 21 nets over the ratio (worst 342.3). The route's jumpers mend only
+       the global route's estimate. The next run puts diodes beside their
+       gates in the patch, from ``flow/epd_engine/eco_stop_diodes.txt``.
+   * - Slew of two new gates
+     - 3.036 ns against 2.507 ns at the slow corner, on gates that the
+       legalizer placed up to 160 um from the mean of their pins.
+   * - The internal reset through the slices' asynchronous clears
+     - Timed with the clear arcs, the slices' state banks miss setup at the
+       slow corner (``A_MEN`` -2.229 ns, ``addr_q`` -5.552 ns). The mend
+       needs a change of ``state_rmw`` and an ECO of the routed slice.
    * - ``make release`` from an empty build
      - Not run.
 

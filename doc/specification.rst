@@ -1278,7 +1278,9 @@ reruns only when the content of its inputs changes.
        wiring is then encoded into the patched database itself, because a
        database read back from DEF loses the design's hierarchy.
    * - Final
-     - ``flow/epd_engine/eco_stop_repair.tcl`` checks antennas, extracts
+     - ``flow/epd_engine/eco_stop_repair.tcl`` fills the sites that the
+       removed gates left empty, since a gap of one or two sites breaks the
+       well and implant spacing, checks antennas, extracts
        the block as sign-off does and times it at both corners, and writes
        the final database, netlist and DEF. GDS and views follow as for
        release 1.1.

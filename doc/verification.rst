@@ -895,21 +895,21 @@ release 1.2 bench has been made.
      - 12 of 12 stop runs pass at ``LANES`` = 5, 12.9 s together, with the
        same switches (g = 22 and 16) and acceptance 1 to 36 cycles after
        idle
-   * - ``signoff run signoff/epd_engine_stop.toml --only lock,design,bench -j 4``
-     - lock, design and bench pass (16 of 16 items, 33 s, of which
-       17.35 s of simulation), ``bench_pass_cycles`` 3004
-   * - ``signoff run signoff/epd_engine_stop.toml --only coverage -j 4``
-     - 99.494% of lines (1,179 of 1,185) and 98.842% of branches (512 of
-       518), 45 s. Every line and branch of the stop logic is reached, and
-       no exclusion is needed
-   * - ``signoff run signoff/epd_engine_stop.toml --only mutants -j 4``
-     - 29 of 30 caught in all and 20 of 20 in control, 247 s. Mutant 23 was
-       proved equivalent, 12 and 21 were set aside by rule, and 11 (the pace
-       counter of ``cdc_gray_count``) survived, as in release 1.1
+   * - ``signoff run signoff/epd_engine_stop.toml --only lock,design,bench``
+     - design and bench pass (16 of 16 items of the bench),
+       ``bench_pass_cycles`` 3004. That clone had no lock beside it, so lock
+       compared nothing
+   * - ``signoff run signoff/epd_engine_stop.toml --only coverage``
+     - 99.495% of lines and 98.853% of branches. Every line and branch of
+       the stop logic is reached, and no exclusion is needed
+   * - ``signoff run signoff/epd_engine_stop.toml --only mutants``
+     - 30 of 30 caught in all and 20 of 20 in control. Mutants 11 and 21
+       were set aside by rule. The pace counter of ``cdc_gray_count``, whose
+       mutant survived in release 1.1, is gone with the mend
 
-The first two rows were run with the RTL mend (``eco/mend_rtl.patch``) and
-the bench of ``eco/mend_tb.patch``. The three sign-off rows were run before
-both and have not been run again. The same stop runs at 10 lanes also pass
+All five rows were run with the RTL mend (``eco/mend_rtl.patch``) and the
+bench of ``eco/mend_tb.patch``, the three sign-off rows in the CI run of
+commit ``867adc5`` (run r23). The same stop runs at 10 lanes also pass
 (12 of 12, 10.8 s).
 
 Tests of the RTL mend

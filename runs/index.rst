@@ -492,6 +492,18 @@ and holds the main figures of the last recorded run of each level.
      - 
      - 
      - 
+   * - :doc:`r23_mends`
+     - epd_engine
+     - ``eco/stop_rtl.patch`` and ``eco/mend_rtl.patch`` on RTL ``9d6be81``;
+       ECO with a proven patch on a rebuilt r21 top
+     - ECO through GDS and views; sign-off run and reruns; 21 antenna nets,
+       2 slew pins
+     - +0.035
+     - 0.000
+     - +0.063
+     - 
+     - 
+     - 543,549
 
 .. toctree::
    :hidden:
@@ -520,3 +532,4 @@ and holds the main figures of the last recorded run of each level.
    r20_clock_plan
    r21_release
    r22_stop_eco
+   r23_mends

@@ -2,10 +2,6 @@
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# Time the arcs from asynchronous clears to Q, which OpenSTA leaves out by
-# default. The internal clk reset reaches SRAM pins through cleared flops.
-set sta_preset_clear_arcs_enabled 1
-
 # Drive one session per mode and corner
 if {![info exists ::env(FLAT_MODE)]} {
     puts "flat_timing: modes $flat_modes, corners $flat_corners"
@@ -24,6 +20,9 @@ if {![info exists ::env(FLAT_MODE)]} {
             }
         } elseif {$kind eq "boundary"} {
             puts [format "flat_timing: %-6s %-5s %-6s boundary %-4s worst %8.3f ns, %s" $mode $corner $check $first $second $third]
+        } elseif {$kind eq "clear" && $first eq "none"} {
+            incr clears
+            puts [format "flat_timing: %-6s %-5s %-6s clear path none" $mode $corner $check]
         } elseif {$kind eq "clear"} {
             incr clears
             puts [format "flat_timing: %-6s %-5s %-6s clear path %8.3f ns, %s" $mode $corner $check $first $second]
@@ -86,20 +85,44 @@ foreach {check delay} {setup max hold min} {
         report_checks -through $pins -path_delay $delay -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
     }
 }
-# Report the worst paths that pass a flop's clear on to its output
+
+# Time the resets' assertion through asynchronous clears into the SRAM pins
+# and the registers without a clear of their own that feed them. OpenSTA
+# leaves the arcs from a clear to Q out by default. Registers that the same
+# reset clears are left out, since they are held in reset meanwhile.
+report_tns >> $report
+report_wns >> $report
+set sta_preset_clear_arcs_enabled 1
 set clear_pins [get_pins -hierarchical */RESET_B]
-puts "flat_timing: [llength $clear_pins] asynchronous clear pins"
+set sram_pins [get_pins -hierarchical -filter "direction == input" */u_macro/A_*]
+set unreset {}
+foreach start [get_fanin -to $sram_pins -startpoints_only -flat] {
+    set cell [get_cells -of_objects $start]
+    set reset [get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESET_B"]
+    if {[llength $reset] == 0} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $reset] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tiehi"} {
+        lappend unreset {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+}
+set targets [concat $sram_pins $unreset]
+puts "flat_timing: [llength $clear_pins] asynchronous clear pins, [llength $sram_pins] SRAM input pins, [llength $unreset] registers without a clear that feed them"
+if {[llength $sram_pins] == 0 || [llength $unreset] == 0} {
+    error "no SRAM input pin or unreset register found"
+}
 foreach {check delay} {setup max hold min} {
-    set paths [find_timing_paths -through $clear_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -through $clear_pins -to $targets -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
-        error "no $check path through an asynchronous clear"
+        if {$check eq "setup"} {
+            error "no setup path through an asynchronous clear to an SRAM pin or unreset register"
+        }
+        puts "RESULT clear $mode $corner $check none {no path}"
+        continue
     }
     set worst [lindex $paths 0]
     puts "RESULT clear $mode $corner $check [get_property $worst slack] {[get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]}"
-    report_checks -through $clear_pins -path_delay $delay -group_path_count 10 -format end >> $report
-    report_checks -through $clear_pins -path_delay $delay -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
+    report_checks -through $clear_pins -to $targets -path_delay $delay -group_path_count 10 -format end >> $report
+    report_checks -through $clear_pins -to $targets -path_delay $delay -format full_clock_expanded -fields {net fanout} -digits 3 >> $report
 }
-report_tns >> $report
-report_wns >> $report
 puts "flat_timing: paths in $report"
 puts DONE

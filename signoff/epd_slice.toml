@@ -7,18 +7,13 @@ synth = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/1_2_yosys.v"
 odb = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.odb"
 gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
 
-# Time the arcs from asynchronous clears to Q, which OpenSTA leaves out by
-# default, because the internal clk reset reaches SRAM pins and their pin
-# registers through cleared flops
 [[mode]]
 name = "func"
 sdc = ["constraints/epd_slice.func.sdc"]
-vars = { sta_preset_clear_arcs_enabled = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/epd_slice.shift.sdc"]
-vars = { sta_preset_clear_arcs_enabled = "1" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -18,6 +18,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
+# Fill the sites that the removed gates left empty. A gap of one or two
+# sites between cells breaks the well and implant spacing (NW.b, pSD.b).
+set before [llength [$block getInsts]]
+filler_placement -prefix FILLER_ECO_GAP_ $::env(FILL_CELLS)
+global_connect
+puts "eco_stop: [expr {[llength [$block getInsts]] - $before}] fill cells put in the sites left empty"
+
 # Read the rerouted nets
 set rerouted {}
 set stream [open $::env(RESULTS_DIR)/eco_rerouted_nets.txt]

@@ -41,27 +41,33 @@ versions of the RTL:
 
 Release 1.2 adds a stop command (`CMD.STOP`, `STATUS.STOPPED`) as a
 functional ECO on release 1.1's routed top (doc/specification.rst, Release
-1.2: stop command). It is not signed off. The RTL and bench patches in
-`eco/` pass the bench (12 runs, and the stop runs at 5 lanes), coverage
-(99.5% lines, 98.8% branches) and the mutant check (29 of 30, 20 of 20 in
-control), and run in CI. The ECO flow (`make eco`) builds the patched top
-from release 1.1's routed top to GDS and views with every routed cell
-locked. In run r22 (runs/r22_stop_eco.rst) its sign-off run on the last
-trial passed frozen (no cell moved), crossings, slack and placement, and
-failed gate-level simulation of the final netlist (a fill refused and a load
-accepted, probably a decode change that the patch's comparison by random
-simulation missed), fanout (three pins, fixed in the patch since) and
-antennas of rerouted nets. `make release` of
+1.2: stop command), and mends three crossing defects that release 1.1
+carries (`COUNTS` behind bursts and after a start, an answer lost to
+`rst_n`, `IRQ_STATUS.FILL` or `DONE` lost behind a new command). It is not
+signed off. The RTL and bench patches in `eco/` pass the bench (12 runs,
+and the stop runs at 5 lanes), coverage (99.5% lines, 98.9% branches) and
+the mutant check (30 of 30, 20 of 20 in control), and run in CI. The ECO
+flow (`make eco`) builds the patched top from release 1.1's routed top to
+GDS and views with every routed cell locked, and its patch is now proven
+equal to the resynthesized netlist at every register input. In run r23
+(runs/r23_mends.rst) the ECO's sign-off run passed equivalence, LVS,
+routing, frozen (no cell moved), placement, power and IR, and the gate-level
+simulation of the final netlist passed every run that the bench copy held;
+21 rerouted nets break the antenna rule and two new gates the slew limit
+(both in `signoff/pending`). A fourth defect, the internal reset's path
+through the slices' asynchronous clears to their SRAM pins, is open: timed,
+it misses setup at the slow corner by up to 2.23 ns at the state banks'
+`A_MEN`, and its mend needs a change of the slice. `make release` of
 release 1.2 has not been run. Release 1.1 stays the released block and
 builds alone with `make release-1.1`.
 
-| Release 1.2 figure (run r22, last trial) | Measured |
+| Release 1.2 figure (run r23) | Measured |
 |---|---|
-| Cells added (goal at most 163, from this trial's cone copy) | 163: 149 gates, 8 fanout buffers, 5 registers, 1 scan-enable leaf buffer |
-| Cells moved, cells removed | 0 moved (frozen passes); 112 gates removed without load |
-| Nets routed again | 1,192 (376 changed, 816 held nets released) |
-| Setup, hold (sign-off extraction, ECO stage) | +0.045 ns slow; +0.064 ns fast, +0.256 ns slow |
-| Clock spread on the ECO database | not measured yet (needs a finished sign-off run) |
+| Cells added (goal at most 602, from this run's cone copy) | 602: 567 gates, 22 fanout buffers, 12 registers, 1 scan-enable leaf buffer |
+| Cells moved, cells removed | 0 moved (frozen passes); 476 cells removed without load |
+| Nets routed again | 3,370 (1,329 changed, 2,041 held nets released); route rounds left 234, 32, 10, 3 and 0 violations |
+| Setup, hold (sign-off extraction, ECO stage) | +0.035 ns slow; +0.063 ns fast, +0.256 ns slow |
+| Clock spread on the ECO database (flat, sign-off parasitics) | all clk sinks 0.529 ns slow, 0.270 ns fast (release 1.1: 0.517, 0.266); flops 0.390 and 0.207 ns; slices' earliest flops 0.090 and 0.039 ns apart (0.078, 0.035) |
 
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
@@ -201,12 +207,12 @@ Closed in run r15:
 
 Open:
 
-- Release 1.2 (runs/r22_stop_eco.rst): the patch's comparison needs a
-  proof where random simulation can miss a change (gate-level failure of
-  the final netlist), antenna ratios of rerouted nets (six nets in the last
-  trial, since diodes added in the ECO's routing session are not yet carried
-  into the database), a finished sign-off run of the ECO, the clock
-  comparison with release 1.1 and `make release` from an empty build.
+- Release 1.2 (runs/r23_mends.rst): antenna ratios of 21 rerouted nets
+  (the next run puts diodes on them from
+  `flow/epd_engine/eco_stop_diodes.txt`), two new gates over the slew limit,
+  the internal reset's path through the slices' asynchronous clears to
+  their SRAM pins (a change of `state_rmw` and an ECO of the routed slice),
+  and `make release` from an empty build.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -216,7 +222,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r22_stop_eco.rst the latest.
+runs/ records each run; runs/r23_mends.rst the latest.
 
 ## Using the repository
 
