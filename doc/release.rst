@@ -19,7 +19,7 @@ bench copy and of the fill, passed rebuilt, lock, design, size, placement,
 parasitics, bench, grid, corners, structure, coverage, crossings, clocks,
 constrained, exceptions, sdc, frozen, macros, mutants, gate-level
 simulation of both netlists, power, IR, routing, equivalence, RTL
-comparison, LVS and goals. ``make release`` of release 1.2 has not been
+comparison, DRC, LVS and goals. ``make release`` of release 1.2 has not been
 run.
 
 Items open for release 1.2:

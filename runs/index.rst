@@ -502,7 +502,7 @@ and holds the main figures of the last recorded run of each level.
      - 0.000
      - +0.063
      - 
-     - 
+     - 0
      - 543,549
 
 .. toctree::

@@ -181,9 +181,11 @@ Reruns with their own output folders, on the same layout or the filled one:
        pending row for r22's failure was removed)
    * - ``--only drc,lvs,antenna,placement,frozen,goals,routing,electrical,slack,rebuilt,macros,structure,grid``
        on the filled layout
-     - DRC had not ended when this record was written; slack 39 of 39 (setup +0.035 ns slow, hold +0.063 ns
+     - DRC pass (3 of 3, 55 min); slack 39 of 39 (setup +0.035 ns slow, hold +0.063 ns
        fast), frozen, placement, goals, LVS and routing pass; antenna 21
-       nets and slew 2 pins open
+       nets and slew 2 pins open; goals ended in error only for want of
+       ``bench_pass_cycles``, which this rerun did not measure (the first
+       run's goals passed 4 of 4)
    * - ``--only levels`` after the slice's run
      - pass
 
