@@ -83,9 +83,12 @@ here.
        ``shift`` at the slow and fast corners, and the worst paths into and
        out of the slices. Then, with the arcs from asynchronous clears to Q
        timed, the worst setup and hold paths through a clear into an SRAM
-       input pin or into a register without a clear that feeds one
-     - any WNS or clear path is negative, or no setup path through a clear
-       is found
+       input pin or into a register without a clear that feeds one ("none"
+       where no such path exists), and, printed only, the worst path through
+       a clear to any endpoint, which shows that clear arcs are traced
+     - any WNS or clear path is negative, the design has no asynchronous
+       clear, SRAM input pin or unreset register that feeds one, or no path
+       through a clear to any endpoint is found
    * - ``clock_report``
      - Clock arrival at every register clock pin and SRAM ``A_CLK`` pin,
        per slice, per macro group and over both levels

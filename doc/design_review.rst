@@ -138,12 +138,10 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - Registers that drive SRAM pins have no reset (see also row 16).
      - ``+test=cdc_reset`` (each reset in each cycle of a ``WAVE`` write, on
        the RTL and, through ``signoff`` gatesim, on both netlists), and
-       ``signoff`` slack with the arcs from asynchronous clears to Q timed
-       (``sta_preset_clear_arcs_enabled`` in each mode of the sign-off
-       configurations) and ``scripts/flat_timing.tcl``, which time the
-       registered reset through the cleared flops into the SRAM pins and
-       their pin registers. Open: the slice misses that setup at the slow
-       corner (see row 16).
+       ``scripts/flat_timing.tcl``, which times the registered reset with the
+       arcs from asynchronous clears to Q through the cleared flops into the
+       SRAM pins and the unreset registers that feed them. ``signoff``'s own
+       slack does not time those arcs (see row 16).
    * - 13
      - One single-port overlay buffer cannot give the two words that a
        background word needs in one cycle, so a load took 120,000 cycles.
@@ -180,16 +178,21 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - The internal ``clk`` reset asserts and releases on clock edges (reset
        synchronizer, then one register, then the scan bypass). Everything that
        feeds an SRAM pin register changes only after a clock edge and is
-       timed like any data path.
+       timed like any data path. In the slices, the registers that reach a
+       bank pin or a bank pin register within a cycle take the reset
+       synchronously (release 1.2), so the reset reaches the banks only
+       through data paths. The top's registers that feed its SRAM pins and
+       the slices' load inputs keep their asynchronous clear.
      - ``+test=cdc_reset`` with each reset in each cycle of a ``WAVE``
-       write, ``scripts/xcheck_reset.py``, and ``signoff`` slack (setup, hold,
-       recovery and removal of the registered reset, and setup and hold
-       through the asynchronous clears to the SRAM pins, with the clear arcs
-       timed), also in ``scripts/flat_timing.tcl``. Open: ``state_rmw``
-       drives ``A_REN`` and ``A_MEN`` of the state banks from cleared flops
-       through ``start_now``, and with those arcs timed the slice misses
-       setup at the slow corner by up to 2.23 ns at ``A_MEN`` and 5.55 ns at
-       ``addr_q`` (run r23). The mend needs a slice RTL change.
+       write, ``scripts/xcheck_reset.py``, ``signoff`` slack (setup, hold,
+       recovery and removal of the registered reset), and setup and hold
+       through the remaining asynchronous clears into the SRAM pins and
+       the unreset registers that feed them, with the clear arcs timed, in
+       ``scripts/flat_timing.tcl``. Open: the sign-off configurations do
+       not set ``sta_preset_clear_arcs_enabled``, because with it every
+       path from a reset's assertion is timed, also into registers and
+       outputs that the same reset clears, and those paths would need
+       exceptions with a proof that the project does not have.
    * - 17
      - An APB reset cleared command data that the ``clk`` domain was still
        using (rectangles, waveform-window address and data, the waveform

@@ -28,4 +28,5 @@ FORCE:
 include $(FLOW)/epd_slice/block.mk
 -include $(FLOW)/epd_engine/block.mk
 include $(FLOW)/rc/rc.mk
+-include $(FLOW)/epd_slice/eco_reset.mk
 -include $(FLOW)/epd_engine/eco_stop.mk

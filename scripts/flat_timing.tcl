@@ -107,15 +107,21 @@ foreach start [get_fanin -to $sram_pins -startpoints_only -flat] {
 }
 set targets [concat $sram_pins $unreset]
 puts "flat_timing: [llength $clear_pins] asynchronous clear pins, [llength $sram_pins] SRAM input pins, [llength $unreset] registers without a clear that feed them"
-if {[llength $sram_pins] == 0 || [llength $unreset] == 0} {
-    error "no SRAM input pin or unreset register found"
+if {[llength $sram_pins] == 0 || [llength $unreset] == 0 || [llength $clear_pins] == 0} {
+    error "no SRAM input pin, unreset register or asynchronous clear found"
 }
+# A design whose SRAM pins depend on no clear has no such path. The search
+# is then shown to trace clear arcs at all by the worst path through a clear
+# to any endpoint, which must exist.
+set traced [find_timing_paths -through $clear_pins -path_delay max -group_path_count 1 -sort_by_slack]
+if {[llength $traced] == 0} {
+    error "no path through an asynchronous clear at all: the clear arcs are not traced"
+}
+set worst [lindex $traced 0]
+puts "flat_timing: worst path through a clear to any endpoint [format %.3f [get_property $worst slack]] ns, [get_full_name [get_property $worst startpoint]] -> [get_full_name [get_property $worst endpoint]]"
 foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -through $clear_pins -to $targets -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
-        if {$check eq "setup"} {
-            error "no setup path through an asynchronous clear to an SRAM pin or unreset register"
-        }
         puts "RESULT clear $mode $corner $check none {no path}"
         continue
     }

@@ -77,12 +77,15 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Hardened slice, placed four times, on the routed slice's committed views
+# Hardened slice, placed four times: the slice's ECO of release 1.2
+# (flow/epd_slice/eco_reset.mk) on its committed views, judged by its own run
+# of signoff/epd_slice_reset.toml
 [[macro]]
 name = "epd_slice"
-lef = "views/epd_slice/epd_slice.lef"
-gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
-lib = { slow = "views/epd_slice/epd_slice_slow.lib", typical = "views/epd_slice/epd_slice_typ.lib", fast = "views/epd_slice/epd_slice_fast.lib" }
+lef = "views/epd_slice_reset/epd_slice.lef"
+gds = "build/eco/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
+lib = { slow = "views/epd_slice_reset/epd_slice_slow.lib", typical = "views/epd_slice_reset/epd_slice_typ.lib", fast = "views/epd_slice_reset/epd_slice_fast.lib" }
+report = "build/signoff/epd_slice_reset/report.json"
 
 # Resets
 [[crossing]]

@@ -224,3 +224,75 @@ def test_proof_fails_without_yosys(tmp_path):
                             capture_output=True, text=True, env=dict(os.environ, PATH="/nonexistent"))
     assert result.returncode != 0
     assert "proof did not run" in result.stderr
+
+
+@pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="needs the platform's Liberty")
+def test_patch_leaves_out_cells_without_load(tmp_path):
+    new = netlist("sg13g2_nand2_1")
+    flop = {"CLK": "input", "D": "input", "RESET_B": "input", "Q": "output", "Q_N": "output"}
+    new["modules"]["top"]["cells"]["r3$_DFF_PN0_"] = {
+        "type": "sg13g2_dfrbp_1", "port_directions": flop,
+        "connections": {"CLK": [2], "D": [3], "RESET_B": ["1"], "Q": [20], "Q_N": [21]}}
+    (tmp_path / "new.json").write_text(json.dumps(new))
+    result = run("eco_patch.py", "--db", write(tmp_path / "db.tsv", DUMP), "--new", tmp_path / "new.json",
+                 "--top", "top", "--liberty", LIBERTY, "--out", tmp_path / "patch.tsv", "--report", tmp_path / "patch.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 cells without load removed" in result.stdout
+    assert "0 changed sinks, 0 new registers" in result.stdout
+
+
+# A register with an asynchronous set, held inverted in a cell with a clear
+# and read from Q_N, that the new netlist sets synchronously and reads from Q
+
+FLIP_DUMP = "\n".join([
+    "# dump",
+    "P\tclk\tINPUT\tclk",
+    "P\tin\tINPUT\tin",
+    "P\tout\tOUTPUT\tq2",
+    "I\ti1\tsg13g2_inv_1\tA\tINPUT\tin",
+    "I\ti1\tsg13g2_inv_1\tY\tOUTPUT\tnin",
+    "I\tr1$_DFF_PN1_\tsg13g2_dfrbp_1\tCLK\tINPUT\tclk",
+    "I\tr1$_DFF_PN1_\tsg13g2_dfrbp_1\tD\tINPUT\tnin",
+    "I\tr1$_DFF_PN1_\tsg13g2_dfrbp_1\tRESET_B\tINPUT\tone",
+    "I\tr1$_DFF_PN1_\tsg13g2_dfrbp_1\tQ\tOUTPUT\t-",
+    "I\tr1$_DFF_PN1_\tsg13g2_dfrbp_1\tQ_N\tOUTPUT\tq1",
+    "I\tg1\tsg13g2_nand2_1\tA\tINPUT\tq1",
+    "I\tg1\tsg13g2_nand2_1\tB\tINPUT\tin",
+    "I\tg1\tsg13g2_nand2_1\tY\tOUTPUT\tn1",
+    "I\tt1\tsg13g2_tiehi\tL_HI\tOUTPUT\tone",
+    "I\tr2\tsg13g2_dfrbp_1\tCLK\tINPUT\tclk",
+    "I\tr2\tsg13g2_dfrbp_1\tD\tINPUT\tn1",
+    "I\tr2\tsg13g2_dfrbp_1\tRESET_B\tINPUT\tone",
+    "I\tr2\tsg13g2_dfrbp_1\tQ\tOUTPUT\tq2",
+    "I\tr2\tsg13g2_dfrbp_1\tQ_N\tOUTPUT\t-",
+]) + "\n"
+
+
+def flip_netlist(name):
+    new = netlist("sg13g2_nand2_1")
+    cells = new["modules"]["top"]["cells"]
+    cells[name] = cells.pop("r1$_DFF_PN0_")
+    return new
+
+
+@pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="needs the platform's Liberty")
+def test_patch_swaps_a_register_that_now_holds_the_true_value(tmp_path):
+    (tmp_path / "new.json").write_text(json.dumps(flip_netlist("r1$_SDFF_PN1_")))
+    result = run("eco_patch.py", "--db", write(tmp_path / "db.tsv", FLIP_DUMP), "--new", tmp_path / "new.json",
+                 "--top", "top", "--liberty", LIBERTY, "--out", tmp_path / "patch.tsv", "--report", tmp_path / "patch.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = (tmp_path / "patch.tsv").read_text().splitlines()
+    assert "swap\tr1$_DFF_PN1_\tQ\tQ_N\t-\t-" in lines
+    assert "sink\tr1$_DFF_PN1_\tD\tnet\tin\t-" in lines
+    assert not any(line.startswith("sink\tr2\t") or line.startswith("cell\t") for line in lines)
+
+
+@pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="needs the platform's Liberty")
+def test_patch_keeps_a_register_that_stays_inverted(tmp_path):
+    (tmp_path / "new.json").write_text(json.dumps(flip_netlist("r1$_DFF_PN1_")))
+    result = run("eco_patch.py", "--db", write(tmp_path / "db.tsv", FLIP_DUMP), "--new", tmp_path / "new.json",
+                 "--top", "top", "--liberty", LIBERTY, "--out", tmp_path / "patch.tsv", "--report", tmp_path / "patch.rpt")
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = (tmp_path / "patch.tsv").read_text().splitlines()
+    assert not any(line.startswith("swap\t") for line in lines)
+    assert any(line.startswith("sink\tr2\tD\t") for line in lines)

@@ -224,13 +224,45 @@ def read_yosys_json(path, top, cells):
     return netlist
 
 
+def sweep_dead(netlist):
+    """Remove the cells whose outputs drive nothing, as the flow's floorplan
+    step does (eliminate_dead_logic), until none is left; return their names."""
+    loads = defaultdict(int)
+    for inst, (master, pins) in netlist.insts.items():
+        for pin, net in pins.items():
+            if netlist.directions[inst].get(pin) == "input":
+                loads[net] += 1
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "OUTPUT":
+            loads[net] += 1
+    removed = []
+    changed = True
+    while changed:
+        changed = False
+        for inst in sorted(netlist.insts):
+            master, pins = netlist.insts[inst]
+            outputs = [net for pin, net in pins.items() if netlist.directions[inst].get(pin) == "output"]
+            if not outputs or any(loads[net] > 0 for net in outputs):
+                continue
+            for pin, net in pins.items():
+                if netlist.directions[inst].get(pin) == "input":
+                    loads[net] -= 1
+                elif netlist.drivers.get(net) == (inst, pin):
+                    del netlist.drivers[net]
+            del netlist.insts[inst]
+            removed.append(inst)
+            changed = True
+    return removed
+
+
 # Simulation
 
 class Simulator:
-    def __init__(self, netlist, cells, alias=None):
+    def __init__(self, netlist, cells, alias=None, flips=()):
         self.netlist = netlist
         self.cells = cells
         self.alias = alias or {}
+        self.flips = set(flips)
         self.values = {}
         self.visiting = set()
         self.compiled = {}
@@ -245,6 +277,8 @@ class Simulator:
         if info and info["sequential"]:
             function = info["functions"].get(pin, "")
             name = self.alias.get(register_name(inst), register_name(inst))
+            if register_name(inst) in self.flips:
+                function = {"IQ": "IQN", "IQN": "IQ"}.get(function, function)
             if function == "IQN":
                 return ~leaf_value(f"{name}/IQ") & MASK
             if function == "IQ":
@@ -290,7 +324,8 @@ class Cone:
 
     tables = {}
 
-    def __init__(self, tag, netlist, cells, alias, leaves):
+    def __init__(self, tag, netlist, cells, alias, leaves, flips=()):
+        self.flips = set(flips)
         self.tag = tag
         self.netlist = netlist
         self.cells = cells
@@ -339,6 +374,8 @@ class Cone:
         if info and info["sequential"]:
             function = info["functions"].get(pin, "")
             name = alias.get(register_name(inst), register_name(inst))
+            if netlist is self.netlist and register_name(inst) in self.flips:
+                function = {"IQ": "IQN", "IQN": "IQ"}.get(function, function)
             if function == "IQN":
                 return self.invert(self.leaf(f"{name}/IQ"))
             if function == "IQ":
@@ -372,7 +409,7 @@ def prove(args, cells, old, new, result, new_sinks, old_sinks, round_number):
     """Sinks, reused nets and aliases that the proof does not show equal."""
     leaves = {}
     gold = Cone("g", new, cells, result["alias"], leaves)
-    gate = Cone("h", old, cells, {}, leaves)
+    gate = Cone("h", old, cells, {}, leaves, result["flips"])
     producers = {}
     for name, (master, pins) in result["added"].items():
         for cell_pin, reference in pins.items():
@@ -387,6 +424,9 @@ def prove(args, cells, old, new, result, new_sinks, old_sinks, round_number):
         if kind == "pin":
             inst = unescape(first)
             if inst in old.insts:
+                # A reference names the pin after the patch's swaps
+                if register_name(inst) in result["flips"]:
+                    second = {"Q": "Q_N", "Q_N": "Q"}.get(second, second)
                 return gate.pin(old, {}, inst, second)
             return gate.pin(new, {}, inst, second)
         if kind == "new":
@@ -497,7 +537,9 @@ def main():
     print(f"eco_patch: {len(old.insts)} instances, {len(old.ports)} ports in the database")
     print("eco_patch: reading the new netlist")
     new = read_yosys_json(args.new, args.top, cells)
-    print(f"eco_patch: {len(new.insts)} instances, {len(new.ports)} ports in the new netlist")
+    dead = sweep_dead(new)
+    print(f"eco_patch: {len(new.insts)} instances, {len(new.ports)} ports in the new netlist, "
+          f"{len(dead)} cells without load removed from it")
 
     unknown = sorted({inst for inst in new.insts if not new.directions.get(inst)})
     if unknown:
@@ -506,12 +548,6 @@ def main():
         del old.ports[supply]
     if set(new.ports) != set(old.ports):
         raise PatchError(f"ports differ: {sorted(set(new.ports) ^ set(old.ports))[:10]}")
-
-    old_sim = Simulator(old, cells)
-
-    # Compare every sink of the new netlist with the database's
-    new_sinks = sinks(new, cells)
-    old_sinks = sinks(old, cells)
 
     def full_names(netlist):
         names = {}
@@ -522,6 +558,21 @@ def main():
 
     old_full = full_names(old)
     new_full = full_names(new)
+
+    # A register with an asynchronous set is built from a cell with a clear
+    # that holds the inverted value, its readers taking Q_N for Q. Where the
+    # new netlist sets the register synchronously instead, the cell holds the
+    # true value: the patch swaps the nets on Q and Q_N, so that every reader
+    # keeps its value, and the register takes the new D.
+    async_set = re.compile(r"\$_DFFE?_[PN]N1[PN]?_$")
+    flips = sorted(key for key, inst in old_full.items()
+                   if key in new_full and async_set.search(inst) and not async_set.search(new_full[key]))
+
+    old_sim = Simulator(old, cells, flips=flips)
+
+    # Compare every sink of the new netlist with the database's
+    new_sinks = sinks(new, cells)
+    old_sinks = sinks(old, cells)
     all_new_registers = sorted({inst for inst, _ in new_sinks if inst != "port" and inst not in old_full})
 
     # Loads of each database net, diodes aside
@@ -735,7 +786,7 @@ def main():
             resolved[net] = reference
             return reference
 
-        actions = []
+        actions = [("swap", db_inst(key), "Q", "Q_N", "-", "-") for key in flips]
         action_of = {}
         for key in changed:
             inst, pin = key
@@ -761,7 +812,7 @@ def main():
             actions.append(("sink", db_inst(inst), pin) + resolve(net, near))
             action_of[key] = actions[-1]
 
-        return {"changed": changed, "alias": alias, "new_registers": new_registers, "new_sim": new_sim,
+        return {"changed": changed, "alias": alias, "new_registers": new_registers, "new_sim": new_sim, "flips": flips,
                 "added": added, "actions": actions, "action_of": action_of, "reused": reused, "db_inst": db_inst}
 
     # Prove the patched database equal to the new netlist at every sink and
@@ -810,6 +861,12 @@ def main():
 
     with open(args.report, "w") as stream:
         stream.write(f"proof rounds {proof_rounds}, every sink and reused net proven equal\n")
+        stream.write(f"registers with Q and Q_N swapped {len(flips)}\n")
+        for key in flips:
+            stream.write(f"  {old_full[key]}\n")
+        stream.write(f"cells without load in the new netlist, left out {len(dead)}\n")
+        for inst in dead:
+            stream.write(f"  {inst}\n")
         stream.write(f"changed sinks {len(changed)}\n")
         for inst, pin in changed:
             stream.write(f"  {inst}/{pin}\n")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Frozen exceptions of the stop ECO from its patch report
+# Frozen exceptions of an ECO (the top's or the slice's) from its patch report
 
 import re
 import sys
@@ -26,10 +26,12 @@ def main():
                 removed.append(fields[1])
             elif section == "registers" and len(fields) > 2 and fields[1] == "clock":
                 registers.append(fields[0])
-    count = re.search(r"^removed: (\d+) cells", open(sys.argv[1]).read(), re.M)
-    if not registers or not count or int(count.group(1)) != len(removed):
-        sys.exit(f"eco_frozen: {len(registers)} registers and {len(removed)} removed cells read, "
-                 f"the report counts {count.group(1) if count else 'none'}")
+    text = open(sys.argv[1]).read()
+    count = re.search(r"^removed: (\d+) cells", text, re.M)
+    added = re.search(r"^added: (\d+) registers", text, re.M)
+    if not count or not added or int(count.group(1)) != len(removed) or int(added.group(1)) != len(registers):
+        sys.exit(f"eco_frozen: {len(registers)} registers and {len(removed)} removed cells read, the report counts "
+                 f"{added.group(1) if added else 'none'} and {count.group(1) if count else 'none'}")
     print(f"# {len(registers)} new registers and {len(removed)} removed cells")
     print("except = [")
     for name in registers + sorted(removed):

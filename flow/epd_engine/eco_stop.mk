@@ -10,8 +10,14 @@ ECO_CORES ?= 8
 
 # The start is the routed top that make rebuilds for release 1.1
 ECO_START := $(ECO_ROOT)/build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.odb
+# The slices are release 1.2's, after the reset ECO of the routed slice
+# (flow/epd_slice/eco_reset.mk): its committed views and its GDS
+ECO_SLICE_VIEWS := $(ECO_ROOT)/views/epd_slice_reset
+ECO_SLICE_VIEW_FILES = $(ECO_SLICE_VIEWS)/epd_slice.lef $(foreach corner,slow typ fast,$(ECO_SLICE_VIEWS)/epd_slice_$(corner).lib)
+# The patch and the route read only the slice's LEF; timing from the final stage on
+ECO_SLICE_GDS := $(ECO_ROOT)/build/eco/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_DIR)/config.mk \
-             WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) EPD_SLICE_ABSTRACT=$(ECO_ROOT)/views/epd_slice
+             WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) EPD_SLICE_ABSTRACT=$(ECO_SLICE_VIEWS)
 
 # The patched RTL from make eco-rtl, without the slice's own units
 ECO_SLICE_RTL = epd_slice.sv state_rmw.sv frame_port.sv pixel_lane.sv wave_copy.sv drive_out.sv slice_%.sv
@@ -20,12 +26,13 @@ ECO_RTL = $(addprefix $(ECO_ROOT)/,$(filter-out $(addprefix build/eco/src/rtl/,$
 
 ECO_SYNTH_INPUTS = $(ECO_RTL) $(TOP_SYNTH_INPUTS)
 ECO_PATCH_INPUTS = $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_ROOT)/flow/common/eco_patch.py \
-                   $(ECO_DIR)/eco_stop_patch.tcl $(ECO_DIR)/eco_stop_dump.tcl $(ECO_DIR)/eco_stop_diodes.txt
+                   $(ECO_DIR)/eco_stop_patch.tcl $(ECO_DIR)/eco_stop_dump.tcl $(ECO_DIR)/eco_stop_diodes.txt \
+                   $(ECO_SLICE_VIEWS)/epd_slice.lef
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/eco_1_patch.odb $(ECO_DIR)/eco_stop_hold.tcl $(ECO_DIR)/eco_stop_splice.tcl \
                    $(ECO_ROOT)/flow/common/def_splice.py $(ECO_ROOT)/flow/common/def_rects.py \
                    $(ECO_ROOT)/flow/common/drc_nets.py $(ECO_ROOT)/flow/common/def_wires.py
-ECO_FINAL_INPUTS = $(ECO_RESULTS)/eco_2_route.odb $(ECO_DIR)/eco_stop_repair.tcl
-ECO_VIEW_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/views.tcl $(ECO_ROOT)/constraints/epd_engine.func.sdc
+ECO_FINAL_INPUTS = $(ECO_RESULTS)/eco_2_route.odb $(ECO_DIR)/eco_stop_repair.tcl $(ECO_SLICE_VIEW_FILES)
+ECO_VIEW_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/views.tcl $(ECO_ROOT)/constraints/epd_engine.func.sdc $(ECO_SLICE_VIEW_FILES)
 
 .PHONY: eco-synth eco-patch eco-route eco-final eco-views FORCE_ECO
 
@@ -55,7 +62,7 @@ $(ECO_STAMPS)/final.sum: FORCE_ECO | $(ECO_STAMPS)/route.done
 	@$(call eco_digest,$(ECO_FINAL_INPUTS))
 
 $(ECO_STAMPS)/gds.sum: FORCE_ECO | $(ECO_STAMPS)/final.done
-	@$(call eco_digest,$(ECO_RESULTS)/6_final.odb $(TOP_SLICE_GDS))
+	@$(call eco_digest,$(ECO_RESULTS)/6_final.odb $(ECO_SLICE_GDS))
 
 $(ECO_STAMPS)/views.sum: FORCE_ECO | $(ECO_STAMPS)/gds.done
 	@$(call eco_digest,$(ECO_VIEW_INPUTS))
@@ -137,7 +144,8 @@ $(ECO_STAMPS)/gds.done: $(ECO_STAMPS)/gds.sum
 	@echo "eco: GDS"
 	rm -f $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-gds
+	test -s $(ECO_SLICE_GDS)
+	$(ECO_ORFS) ADDITIONAL_GDS="$(foreach m,512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds) $(ECO_SLICE_GDS)" do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 	touch $@
 
@@ -159,7 +167,7 @@ $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.sum
 
 ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(foreach m,512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_typ_1p20V_25C.lib) \
-           $(ECO_ROOT)/views/epd_slice/epd_slice_typ.lib
+           $(ECO_SLICE_VIEWS)/epd_slice_typ.lib
 
 # Copy the ECO top's Liberty into views/, where its sign-off compares them
 # with the ones just built. The LEF is compared with release 1.1's.

@@ -62,7 +62,7 @@ foreach line $lines {
       lappend added $inst
       if {$kind eq "register"} { lappend registers $inst }
     }
-    sink - clock - reset {}
+    sink - clock - reset - swap {}
     default { eco_fail "unparsed patch line: $line" }
   }
 }
@@ -97,6 +97,33 @@ proc eco_net {kind name pin} {
   dict set ::changed_nets [$net getName] $net
   return $net
 }
+
+# Swap the nets on Q and Q_N of the registers that now hold the true value
+# in place of the inverted one, ahead of the sinks, which name the pins as
+# they are after the swap
+set swaps 0
+foreach line $lines {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] ne "swap"} continue
+  lassign $fields kind name first second
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { eco_fail "no instance $name to swap" }
+  set a [$inst findITerm $first]
+  set b [$inst findITerm $second]
+  if {$a eq "NULL" || $b eq "NULL"} { eco_fail "no pins $first and $second on $name" }
+  set net_a [$a getNet]
+  set net_b [$b getNet]
+  foreach iterm [list $a $b] net [list $net_a $net_b] {
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      dict set ::changed_nets [$net getName] $net
+    }
+  }
+  if {$net_b ne "NULL"} { $a connect $net_b }
+  if {$net_a ne "NULL"} { $b connect $net_a }
+  incr swaps
+}
+puts $report "swapped: $swaps registers with Q and Q_N exchanged"
 
 # Connect the sinks; a pin's old net is a candidate for the sweep
 set swept_candidates {}
@@ -231,8 +258,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
     $inst setPlacementStatus PLACED
   }
 }
+# EPD_ECO_BESIDE lists pairs of a new unit and the existing unit whose first
+# stage it goes beside; the slice's reset ECO has none.
+set beside {u_stopped_sync u_update_sync u_update_end_sync u_update_sync u_fill_end_sync u_fill_sync}
+if {[info exists ::env(EPD_ECO_BESIDE)]} { set beside $::env(EPD_ECO_BESIDE) }
 set names [lmap inst [$block getInsts] {$inst getName}]
-foreach {new old} {u_stopped_sync u_update_sync u_update_end_sync u_update_sync u_fill_end_sync u_fill_sync} {
+foreach {new old} $beside {
   set anchor [lindex [lsearch -all -inline -glob $names $old/stage1*] 0]
   if {$anchor eq ""} { eco_fail "no $old first stage to place $new beside" }
   lassign [eco_center [$block findInst $anchor]] anchor_x anchor_y
@@ -341,24 +372,27 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm A] getNet]
   dict set enable_levels [$net getName] $net
 }
-set first [lindex $registers 0]
-set xs [lmap r $registers {lindex [eco_center $r] 0}]
-set ys [lmap r $registers {lindex [eco_center $r] 1}]
-set enable_buffer [odb::dbInst_create $block [eco_master sg13g2_buf_2] scan_en_buffer_eco]
-$enable_buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-$enable_buffer setPlacementStatus PLACED
-lappend added $enable_buffer
-set upper [eco_nearest $enable_buffer [dict values $enable_levels] 8]
-if {$upper eq "NULL"} { eco_fail "no net of the scan-enable tree has room for a new leaf" }
-[$enable_buffer findITerm A] connect $upper
-dict set ::changed_nets [$upper getName] $upper
-set enable_net [odb::dbNet_create $block scan_en_eco]
-[$enable_buffer findITerm X] connect $enable_net
-dict set ::changed_nets scan_en_eco $enable_net
-foreach inst $registers {
-  [$inst findITerm SCE] connect $enable_net
+if {[llength $registers] > 0} {
+  set xs [lmap r $registers {lindex [eco_center $r] 0}]
+  set ys [lmap r $registers {lindex [eco_center $r] 1}]
+  set enable_buffer [odb::dbInst_create $block [eco_master sg13g2_buf_2] scan_en_buffer_eco]
+  $enable_buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $enable_buffer setPlacementStatus PLACED
+  lappend added $enable_buffer
+  set upper [eco_nearest $enable_buffer [dict values $enable_levels] 8]
+  if {$upper eq "NULL"} { eco_fail "no net of the scan-enable tree has room for a new leaf" }
+  [$enable_buffer findITerm A] connect $upper
+  dict set ::changed_nets [$upper getName] $upper
+  set enable_net [odb::dbNet_create $block scan_en_eco]
+  [$enable_buffer findITerm X] connect $enable_net
+  dict set ::changed_nets scan_en_eco $enable_net
+  foreach inst $registers {
+    [$inst findITerm SCE] connect $enable_net
+  }
+  puts $report "scan enable: [llength $registers] registers on scan_en_buffer_eco, which hangs on [$upper getName] ([eco_loads $upper] sinks)"
+} else {
+  puts $report "scan enable: no new register"
 }
-puts $report "scan enable: [llength $registers] registers on scan_en_buffer_eco, which hangs on [$upper getName] ([eco_loads $upper] sinks)"
 
 # Stitch the new registers into a chain of their own clock: each goes in
 # after the nearest scan flop of that clock whose successor is of the same
@@ -439,9 +473,13 @@ if {[info exists ::env(EPD_ECO_DIODE_NETS)] && $::env(EPD_ECO_DIODE_NETS) ne ""}
   close $stream
 }
 set diodes 0
+set missing {}
 foreach name $diode_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL"} { eco_fail "no net $name to put diodes on" }
+  if {$net eq "NULL"} {
+    lappend missing $name
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} continue
     lassign [eco_center [$iterm getInst]] x y
@@ -454,7 +492,10 @@ foreach name $diode_nets {
     incr diodes
   }
 }
-puts $report "diodes: $diodes beside the gates of [llength $diode_nets] nets"
+puts $report "diodes: $diodes beside the gates of [expr {[llength $diode_nets] - [llength $missing]}] nets, [llength $missing] listed nets not in the patched database"
+foreach name $missing {
+  puts $report "  no net $name"
+}
 
 # Join the region that holds a new cell's place
 foreach inst $added {
