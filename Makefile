@@ -32,7 +32,7 @@ ci: model-tests assertions lanes lanes-eco bench bench-eco coverage coverage-eco
 # ECO's patches, in a copy under build/. The patches are applied in the order
 # listed, and a listed patch that is missing stops the target.
 ECO_SRC ?= build/eco/src
-ECO_PATCHES ?= eco/stop_rtl.patch eco/stop_tb.patch eco/mend_rtl.patch eco/mend_tb.patch eco/reset_rtl.patch
+ECO_PATCHES ?= eco/stop_rtl.patch eco/stop_tb.patch eco/mend_rtl.patch eco/mend_tb.patch
 
 eco-rtl:
 	@echo "make: patched RTL and bench in $(ECO_SRC) from $(ECO_PATCHES)"
@@ -132,19 +132,15 @@ views:
 	$(MAKE) eco
 	python3 scripts/manifest.py --run $(RUN)
 
-# Release 1.2: the patched slice RTL synthesized and patched into release
-# 1.1's routed slice (flow/epd_slice/eco_reset.mk), then the patched top RTL
-# into release 1.1's routed top on the new slice's views
-# (flow/epd_engine/eco_stop.mk), each with its views
+# Release 1.2's stop command: the patched RTL synthesized and patched into
+# release 1.1's routed top (flow/epd_engine/eco_stop.mk), with its views
 eco: eco-rtl
-	$(MAKE) -C flow reset-final reset-views reset-views-commit
 	$(MAKE) -C flow eco-final eco-views eco-views-commit
 
 # The whole sign-off: the slice first, since the top's check of its levels
 # needs the slice's own passing run. The slice's sign-off runs while the top
-# is built on its views, and the top's once both are done; then the ECOs of
-# the slice and of the top are built and signed off with their own
-# configurations, the slice's first. Every run and
+# is built on its views, and the top's once both are done; then the ECO is
+# built on the top and signed off with its own configuration. Every run and
 # check goes to its end, each verdict is printed, and make fails if a run
 # ends SIGNOFF FAIL or ERROR or a check fails.
 # The slice runs on 2 cores: at 8 its rtl check's Yosys step was killed for
@@ -159,7 +155,6 @@ signoff: eco-rtl
 	{ signoff run signoff/epd_slice.toml -j 2 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice \
 	    > build/signoff/epd_slice.log 2>&1; echo $$? > build/signoff/epd_slice.status; } & \
 	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; \
-	if [ $$status -eq 0 ]; then $(MAKE) -C flow reset-final reset-views reset-views-commit; status=$$?; fi; \
 	if [ $$status -eq 0 ]; then $(MAKE) -C flow eco-final eco-views eco-views-commit; status=$$?; fi; \
 	wait; tail -n 3 build/signoff/epd_slice.log; exit $$status
 	python3 scripts/manifest.py --run $(RUN)
@@ -167,8 +162,6 @@ signoff: eco-rtl
 	  { signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine; \
 	    echo $$? > build/signoff/epd_engine.status; } 2>&1 | tee build/signoff/epd_engine.log; \
 	fi
-	{ signoff run signoff/epd_slice_reset.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice_reset; \
-	  echo $$? > build/signoff/epd_slice_reset.status; } 2>&1 | tee build/signoff/epd_slice_reset.log
 	{ signoff run signoff/epd_engine_stop.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine_stop; \
 	  echo $$? > build/signoff/epd_engine_stop.status; } 2>&1 | tee build/signoff/epd_engine_stop.log
 	if [ "$(SIGNOFF_TOP)" = 1 ]; then \
@@ -176,7 +169,7 @@ signoff: eco-rtl
 	fi
 	{ $(MAKE) -f scripts/checks.mk checks-eco; echo $$? > build/signoff/checks-eco.status; } 2>&1 | tee build/signoff/checks-eco.log
 	@echo "make: signoff ended $$(date -u '+%F %T')"
-	@python3 scripts/verdicts.py build/signoff $(if $(filter 1,$(SIGNOFF_TOP)),epd_slice epd_engine epd_slice_reset epd_engine_stop checks checks-eco,epd_slice epd_slice_reset epd_engine_stop checks-eco)
+	@python3 scripts/verdicts.py build/signoff $(if $(filter 1,$(SIGNOFF_TOP)),epd_slice epd_engine epd_engine_stop checks checks-eco,epd_slice epd_engine_stop checks-eco)
 
 # Release 1.2 from a clean checkout with an empty build/: release 1.1's
 # slice and top rebuilt, the ECO built on that top, release runs of the

@@ -178,21 +178,23 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - The internal ``clk`` reset asserts and releases on clock edges (reset
        synchronizer, then one register, then the scan bypass). Everything that
        feeds an SRAM pin register changes only after a clock edge and is
-       timed like any data path. In the slices, the registers that reach a
-       bank pin or a bank pin register within a cycle take the reset
-       synchronously (release 1.2), so the reset reaches the banks only
-       through data paths. The top's registers that feed its SRAM pins and
-       the slices' load inputs keep their asynchronous clear.
+       timed like any data path.
      - ``+test=cdc_reset`` with each reset in each cycle of a ``WAVE``
        write, ``scripts/xcheck_reset.py``, ``signoff`` slack (setup, hold,
        recovery and removal of the registered reset), and setup and hold
-       through the remaining asynchronous clears into the SRAM pins and
-       the unreset registers that feed them, with the clear arcs timed, in
-       ``scripts/flat_timing.tcl``. Open: the sign-off configurations do
-       not set ``sta_preset_clear_arcs_enabled``, because with it every
-       path from a reset's assertion is timed, also into registers and
-       outputs that the same reset clears, and those paths would need
-       exceptions with a proof that the project does not have.
+       through the asynchronous clears into the SRAM pins and the unreset
+       registers that feed them, with the clear arcs timed, in
+       ``scripts/flat_timing.tcl``. Open: ``slice_strobe``, ``frame_port``
+       and ``state_rmw`` reach the banks' pins and pin registers from
+       cleared flops, and with the clear arcs timed the slice misses setup
+       at the slow corner (flat -4.296 ns at ``addr_q``, run r23). The mend,
+       synchronous reset of those registers (``eco/reset_rtl.patch``), is
+       written, and its ECO of the routed slice did not route (run r24). The
+       sign-off configurations do not set ``sta_preset_clear_arcs_enabled``,
+       because with it every path from a reset's assertion is timed, also
+       into registers and outputs that the same reset clears, and those
+       paths would need exceptions with a proof that the project does not
+       have.
    * - 17
      - An APB reset cleared command data that the ``clk`` domain was still
        using (rectangles, waveform-window address and data, the waveform

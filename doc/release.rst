@@ -31,16 +31,22 @@ Items open for release 1.2:
    * - Item
      - Reason
    * - Antennas of rerouted nets
-     - 21 nets over the ratio (worst 342.3). The route's jumpers mend only
-       the global route's estimate. The next run puts diodes beside their
-       gates in the patch, from ``flow/epd_engine/eco_stop_diodes.txt``.
+     - 21 nets over the ratio in run r23 (worst 342.3). In run r24 the patch
+       put 49 diodes beside the gates of the 12 of them that it still has
+       (``flow/epd_engine/eco_stop_diodes.txt``), and the ECO's final stage
+       still counted 14 nets over the ratio, five of them among the listed
+       ones. The route's jumpers mend only the global route's estimate.
    * - Slew of two new gates
      - 3.036 ns against 2.507 ns at the slow corner, on gates that the
        legalizer placed up to 160 um from the mean of their pins.
    * - The internal reset through the slices' asynchronous clears
      - Timed with the clear arcs, the slices' state banks miss setup at the
-       slow corner (``A_MEN`` -2.229 ns, ``addr_q`` -5.552 ns). The mend
-       needs a change of ``state_rmw`` and an ECO of the routed slice.
+       slow corner (``A_MEN`` -2.229 ns, ``addr_q`` -5.552 ns, run r23). The
+       mend, synchronous reset of the registers of ``slice_strobe``,
+       ``frame_port`` and ``state_rmw`` that reach the banks
+       (``eco/reset_rtl.patch``), passes the bench, and its patch of the
+       routed slice is proven, but its route did not converge in run r24
+       (``flow/epd_slice/eco_reset.mk``, runs/r24_reset.rst).
    * - ``make release`` from an empty build
      - Not run.
 
@@ -111,7 +117,9 @@ Items open at release 1.1:
      - +0.043 ns at the slow corner, met with little margin.
 
 Release 1.1 carries four defects that were found after it was released.
-Release 1.2 mends the first three in its ECO, and the fourth is open in both:
+Release 1.2 mends the first three in its ECO, and the fourth is open in both
+(its RTL change is written, and its ECO of the routed slice did not route in
+run r24):
 
 * ``COUNTS`` lags bursts of events by up to 8 ``clk`` cycles each, and
   after a ``CMD.START`` it can show, and raise ``IRQ_STATUS.OVERRUN`` or

@@ -127,13 +127,7 @@ The register makes the internal ``clk`` reset both assert and release on a clock
 edge. Everything that feeds an SRAM pin register therefore changes only after a
 clock edge and is timed like any other data path. A reset edge just before a
 clock edge cannot clear part of an address while a write enable is still
-captured. In the slices, the registers that reach a bank pin or a bank pin
-register within a cycle take the reset synchronously (release 1.2), so the
-reset reaches the banks only through timed data paths. At the top, the
-registers that feed the overlay buffers, the waveform table and the slices'
-load inputs keep their asynchronous clear, and the path from the reset
-register through those clears is timed by flat timing with the clear arcs
-(Project checks, ``flat_timing``). The same internal reset drives the top's ``clk`` registers and the
+captured. The same internal reset drives the top's ``clk`` registers and the
 slices' ``rst_n``, so all ``clk`` registers of the design leave reset in the
 same cycle. The bypass sits after the register, so the register can sit in a
 chain and a scan shift cannot pulse a slice reset while the tester holds
@@ -1151,35 +1145,29 @@ Release 1.2 also mends three crossing defects that release 1.1 has. ``COUNTS``
 now keeps up with bursts of events and holds no events of the previous update
 after a start, a request decided just before a ``clk`` reset keeps its
 answer, and the end of a fill or update is recorded in ``IRQ_STATUS`` also
-when a new command starts right behind it. In the slices, the registers that
-feed a bank pin or a bank pin register within a cycle take the ``clk`` reset
-synchronously: in release 1.1 the reset reached the state banks' enables and
-the pin registers through asynchronous clears, on a path that no timing check
-covered and that misses setup at the slow corner.
+when a new command starts right behind it. A fourth change, which makes the
+slices' registers that reach a bank pin or a bank pin register within a
+cycle take the ``clk`` reset synchronously, is written
+(``eco/reset_rtl.patch``, with ``flow/epd_slice/eco_reset.mk`` for an ECO of
+the routed slice) but not yet in release 1.2: the ECO of the slice has not
+been routed, so ``make eco-rtl`` does not apply it.
 
-The change is small and lies in six units of the top and three of the
-slice, while the outlines, the pins and the clock trees are signed off and
-handed off. It is therefore made as functional ECOs on the routed slice and
-the routed top of release 1.1, and not by a new pass through the flow:
+The change is small and lies in four units of the top, while the slices, the
+outline, the pins and the clock tree are signed off and handed off. It is
+therefore made as a functional ECO on the routed top of release 1.1, and not
+by a new pass through the flow:
 
 * ``rtl/*.sv``, ``tb/epd_tb.sv`` and ``tb/models/`` stay those of release 1.1,
   and make still rebuilds release 1.1's databases from them
   (``make release-1.1``).
-* The RTL changes are ``eco/stop_rtl.patch``, ``eco/mend_rtl.patch`` and
-  ``eco/reset_rtl.patch``, and the testbench changes ``eco/stop_tb.patch``
-  and ``eco/mend_tb.patch``. ``make eco-rtl`` applies them in the order
-  stop, mend, reset to a copy in ``build/eco/src``.
-* ``flow/epd_slice/eco_reset.mk`` builds the slice's ECO from release 1.1's
-  routed slice with the top ECO's scripts and copies its views into
-  ``views/epd_slice_reset``, and ``signoff/epd_slice_reset.toml`` signs it
-  off with the slice's locked limits, a ``[frozen]`` table against release
-  1.1's routed slice and goals of its own. The slice's outline, pins and
-  clock tree stay release 1.1's.
-* ``flow/epd_engine/eco_stop.mk`` builds the top's ECO from release 1.1's
-  routed top on the slice's new views and GDS (``make eco``), and
-  ``signoff/epd_engine_stop.toml`` signs it off with the top's locked limits,
-  a ``[frozen]`` table against release 1.1's routed top and goals of its
-  own.
+* The RTL changes are ``eco/stop_rtl.patch`` and ``eco/mend_rtl.patch``,
+  and the testbench changes ``eco/stop_tb.patch`` and ``eco/mend_tb.patch``.
+  ``make eco-rtl`` applies them in that order to a copy in ``build/eco/src``.
+* The slices do not change. Their layouts and views stay release 1.1's.
+* ``flow/epd_engine/eco_stop.mk`` builds the ECO from release 1.1's routed
+  top (``make eco``), and ``signoff/epd_engine_stop.toml`` signs it off with
+  the top's locked limits, a ``[frozen]`` table against release 1.1's routed
+  top and goals of its own.
 
 Units
 ~~~~~
@@ -1229,23 +1217,6 @@ Units
    * - ``apb_regs``
      - Takes an answer ahead of a ``clk`` reset, and records ``DONE`` and
        ``FILL`` from the end toggles.
-   * - ``state_rmw`` (slice)
-     - ``start_pending_q``, the read sequencer (``seq_left_q`` and, at five
-       lanes, ``seq_space_q``), ``sched_q``, ``sched_last_q``,
-       ``read_prev_q``, ``post_valid_q`` and ``held_valid_q`` take the reset
-       synchronously. They drive ``A_REN`` and ``A_MEN`` through
-       ``start_now`` and the inputs of the bank pin registers. The read and
-       capture stages keep their asynchronous clear.
-   * - ``frame_port`` (slice)
-     - Every register with a reset takes it synchronously: the fill
-       (``fill_busy``, ``fill_addr_q``, ``fill_gray_q``), the lane flags, the
-       pending write and the prefetch, all of which reach the frame bank's
-       pin registers within a cycle.
-   * - ``slice_strobe`` (slice)
-     - The port registers, the gap counts and the held row take the reset
-       synchronously, since ``taken_now`` and the row address reach the
-       state banks' pins. The strobe reports to the top keep their
-       asynchronous clear.
 
 The request command is held from the request until the answer returns, so
 its fourth bit crosses with the request handshake and needs no synchronizer
@@ -1287,7 +1258,7 @@ reruns only when the content of its inputs changes.
        from a cell with a clear that holds the inverted value; where the new
        netlist sets it synchronously, the cell holds the true value, and the
        patch swaps the nets on its ``Q`` and ``Q_N`` so that its readers keep
-       their values (the slice's gap counts, six registers).
+       their values.
        ``flow/epd_engine/eco_stop_patch.tcl`` then creates the cells,
        connects the changed pins, removes the gates left without load with
        their antenna diodes, and places the new cells beside their fan-in

@@ -609,7 +609,11 @@ RTL. You build and run it with::
 
 ``make eco-rtl`` applies the patches of ``ECO_PATCHES`` in the order listed
 (``stop_rtl``, ``stop_tb``, ``mend_rtl``, ``mend_tb``) and fails when one of
-them is missing. To see the tests of the RTL mend fail, you build a copy
+them is missing. ``eco/reset_rtl.patch``, the slice's synchronous reset of
+the registers that reach its banks, is not in that list, since its ECO of
+the routed slice did not route; the bench passed with it applied after the
+other four, at 10 and at 5 lanes (run r24). To see the tests of the RTL mend
+fail, you build a copy
 without ``eco/mend_rtl.patch`` in a folder of its own::
 
    make eco-rtl ECO_SRC=build/eco/src_before \

@@ -504,6 +504,18 @@ and holds the main figures of the last recorded run of each level.
      - 
      - 0
      - 543,549
+   * - :doc:`r24_reset`
+     - epd_slice, epd_engine
+     - ``eco/reset_rtl.patch`` on the slice (not applied in the end); the
+       top's ECO on r23's patches with the antenna diode list
+     - slice: proven patch, route stalled at about 70 violations; top: ECO
+       through GDS and views, sign-off run
+     - +0.020
+     - 0.000
+     - +0.063
+     - 0
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -533,3 +545,4 @@ and holds the main figures of the last recorded run of each level.
    r21_release
    r22_stop_eco
    r23_mends
+   r24_reset

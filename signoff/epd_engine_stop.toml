@@ -77,15 +77,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Hardened slice, placed four times: the slice's ECO of release 1.2
-# (flow/epd_slice/eco_reset.mk) on its committed views, judged by its own run
-# of signoff/epd_slice_reset.toml
+# Hardened slice, placed four times, on the views that the ECO reads
+# (views/epd_slice_reset, links to release 1.1's slice views until the
+# slice's reset ECO is routed) and release 1.1's routed slice
 [[macro]]
 name = "epd_slice"
 lef = "views/epd_slice_reset/epd_slice.lef"
-gds = "build/eco/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
+gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
 lib = { slow = "views/epd_slice_reset/epd_slice_slow.lib", typical = "views/epd_slice_reset/epd_slice_typ.lib", fast = "views/epd_slice_reset/epd_slice_fast.lib" }
-report = "build/signoff/epd_slice_reset/report.json"
 
 # Resets
 [[crossing]]
@@ -175,9 +174,9 @@ built = "build/eco/flow/epd_engine/views/epd_engine.*.sdc"
 # exceptions are the ECO's 12 new registers, which are new sinks of the clock
 # tree, and the 476 cells that the patch removed because the new cones left
 # them without load, with their antenna diodes. The list is printed by
-# flow/epd_engine/eco_frozen.py from the patch report of run r23. No other
-# cell may move or go, and pins, pin order, outline and the clock tree's
-# cells stay.
+# flow/epd_engine/eco_frozen.py from the patch report of run r23 (run r24's
+# report gives the same list). No other cell may move or go, and pins, pin
+# order, outline and the clock tree's cells stay.
 [frozen]
 start = "build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -673,13 +672,15 @@ except = [
 ]
 reason = "the new registers are the stop command's (u_request_unit.stop_accept, u_sequencer.stop_held, u_sequencer.stopped, u_stopped_sync), the end toggles and their synchronizers (update_end, fill_end, u_update_end_sync, u_fill_end_sync) and u_stream_count.shown[3], which release 1.1's synthesis merged with the equal gray[3], each on a leaf of its own clock; the other names are cells of the old cones of the changed registers, the pace counters among them, removed by the ECO because the new cones left them without load"
 
-# The ECO's own goals. The bound on cells added is run r23's cone copy on
+# The ECO's own goals. The bound on cells added is run r24's cone copy on
 # release 1.1's top: 567 gates, 22 buffers that split new nets over eight
-# loads, 12 registers and the scan-enable leaf buffer.
+# loads, 12 registers, the scan-enable leaf buffer, and 49 antenna diodes
+# beside the gates of the 12 nets of flow/epd_engine/eco_stop_diodes.txt that
+# the patch has.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 602
+max = 651

@@ -1,7 +1,9 @@
 # epd_slice of release 1.2: the registers that feed a bank pin or a bank pin
 # register within a cycle reset synchronously (eco/reset_rtl.patch), made as
 # an ECO of release 1.1's routed slice (flow/epd_slice/eco_reset.mk). The
-# bench is release 1.2's, with the slice as the instance under test.
+# bench is release 1.2's, with the slice as the instance under test. Not run:
+# the ECO's route did not converge in run r24, so it has no layout yet, and
+# neither make nor CI runs this configuration.
 include = "signoff/epd_slice.limits.toml"
 design = "designs/epd_slice_reset.json"
 

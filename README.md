@@ -58,8 +58,14 @@ simulation of the final netlist passed every run;
 (both in `signoff/pending`). A fourth defect, the internal reset's path
 through the slices' asynchronous clears to their SRAM pins, is open: timed,
 it misses setup at the slow corner by up to 2.23 ns at the state banks'
-`A_MEN`, and its mend needs a change of the slice. `make release` of
-release 1.2 has not been run. Release 1.1 stays the released block and
+`A_MEN`. In run r24 (runs/r24_reset.rst) its mend, a synchronous reset of
+the slice registers that reach the banks (`eco/reset_rtl.patch`), passed the
+bench at 10 and 5 lanes and its patch of the routed slice was proven, but the
+slice's route (`flow/epd_slice/eco_reset.mk`) stalled at about 70
+violations, so the patch is not applied and release 1.2 keeps release 1.1's
+slice. Run r24 also rebuilt the top's ECO with antenna diodes on r23's
+antenna nets (14 nets still over the ratio) and ran its sign-off again.
+`make release` of release 1.2 has not been run. Release 1.1 stays the released block and
 builds alone with `make release-1.1`.
 
 | Release 1.2 figure (run r23) | Measured |
@@ -208,12 +214,15 @@ Closed in run r15:
 
 Open:
 
-- Release 1.2 (runs/r23_mends.rst): antenna ratios of 21 rerouted nets
-  (the next run puts diodes on them from
-  `flow/epd_engine/eco_stop_diodes.txt`), two new gates over the slew limit,
-  the internal reset's path through the slices' asynchronous clears to
-  their SRAM pins (a change of `state_rmw` and an ECO of the routed slice),
-  and `make release` from an empty build.
+- Release 1.2 (runs/r24_reset.rst): antenna ratios of 14 rerouted nets
+  after the diodes of `flow/epd_engine/eco_stop_diodes.txt`, two new gates
+  over the slew limit, the internal reset's path through the slices'
+  asynchronous clears to their SRAM pins (the slice's ECO of
+  `eco/reset_rtl.patch` did not route; `flow/epd_slice/eco_reset.mk`,
+  `signoff/epd_slice_reset.toml` and `designs/epd_slice_reset.json` wait for
+  it outside the build and CI), `signoff`'s own timing of clear arcs, which
+  the sign-off configurations leave off, and `make release` from an empty
+  build.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -223,7 +232,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r23_mends.rst the latest.
+runs/ records each run; runs/r24_reset.rst the latest.
 
 ## Using the repository
 
