@@ -19,8 +19,10 @@ bench copy and of the fill, passed rebuilt, lock, design, size, placement,
 parasitics, bench, grid, corners, structure, coverage, crossings, clocks,
 constrained, exceptions, sdc, frozen, macros, mutants, gate-level
 simulation of both netlists, power, IR, routing, equivalence, RTL
-comparison, DRC, LVS and goals. ``make release`` of release 1.2 has not been
-run.
+comparison, DRC, LVS and goals. Run r24 (runs/r24_reset.rst) built the
+ECO's top again with antenna diodes on r23's antenna nets, and tried the
+fourth defect's mend as an ECO of the routed slice, whose route did not
+converge. ``make release`` of release 1.2 has not been run.
 
 Items open for release 1.2:
 

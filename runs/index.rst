@@ -514,8 +514,8 @@ and holds the main figures of the last recorded run of each level.
      - 0.000
      - +0.063
      - 0
-     - 
-     - 
+     - 0
+     - 543,816
 
 .. toctree::
    :hidden:

@@ -172,4 +172,58 @@ database. From the route and final stages' logs:
      - 2
      - 2
 
-{{SIGNOFF}}
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/epd_engine_stop.toml -j 12 --record`` on this layout
+(bench copy of ``make eco-rtl`` with the four patches of release 1.2):
+
+.. code-block:: text
+
+   PASS  rebuilt, lock, design, size, structure, placement, parasitics,
+         bench, grid, slack, corners, crossings, constrained, clocks,
+         exceptions, sdc, frozen, macros, gatesim, power, mutants, routing,
+         coverage, ir, equiv, rtl, lvs, drc (3 of 3, 59 min), levels, goals
+   OPEN  antenna     14 nets, worst 474.11 on _0636_ (Metal3)
+   OPEN  electrical  2 pins over the slew limit, worst _2180__eco/B 3.022 ns
+   SIGNOFF OPEN epd_engine_stop (not signed off): 30 passed
+
+Setup +0.020035 ns and hold +0.063343 ns (figures of ``runs/signoff.csv``).
+The ECO layout is in ``runs/top_eco_r24.png`` (new cells in red).
+
+Project checks on the ECO
+-------------------------
+
+``make -f scripts/checks.mk checks-eco`` on this layout, with release 1.1's
+slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock_report, hold_buffers, exceptions, utilization, tm2_spacing,
+       xcheck_reset, scan_shift, rtl_equiv, xcheck_reset_final
+     - pass. All ``clk`` sinks spread 0.525 ns slow and 0.268 ns fast, flops
+       0.386 and 0.205 ns, the slices' earliest flops 0.086 and 0.037 ns
+   * - ir_split
+     - failed in the whole run, which it ran before the sign-off report
+       existed; run again alone after it: pass (VDD 0.282%, VSS 0.235%)
+   * - flat_timing
+     - fail on the clear paths alone: setup -4.266 ns (func) and -3.822 ns
+       (shift) at the slow corner, ``clk_rst_held_n`` through the clears of
+       ``u_slice1/u_state_rmw`` to ``addr_q[2][7]``. Without the clear arcs
+       every mode and corner meets: setup +0.020 ns slow, hold +0.051 ns
+       fast, boundary setup +0.985 ns in and +1.744 ns out
+   * - antenna_strict
+     - fail: 30 gates over 200 (46 in r23), worst 480.0
+   * - clock_compare
+     - fail: slice ``clk`` pins moved by up to +0.0138 ns and the trunk's
+       arms by up to +0.0114 ns against release 1.1, over 0.005 ns
+
+Open after this run: the slices' reset path through their clears (the
+slice's ECO route), ``signoff``'s own timing of clear arcs, the antenna and
+slew faults of the top ECO's new wiring and gates, the clock movement at the
+slices, and ``make release`` of release 1.2 from an empty build. The CI run
+of commit ``262fc5c`` (``.ci/run`` in a fresh clone, empty ``HOME``)
+passed.

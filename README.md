@@ -64,17 +64,19 @@ bench at 10 and 5 lanes and its patch of the routed slice was proven, but the
 slice's route (`flow/epd_slice/eco_reset.mk`) stalled at about 70
 violations, so the patch is not applied and release 1.2 keeps release 1.1's
 slice. Run r24 also rebuilt the top's ECO with antenna diodes on r23's
-antenna nets (14 nets still over the ratio) and ran its sign-off again.
+antenna nets and ran its sign-off again: SIGNOFF OPEN, 30 checks passed
+(DRC, LVS, slack, frozen, gate-level simulation among them), with antenna
+(14 nets) and slew (2 pins) open as listed in `signoff/pending`.
 `make release` of release 1.2 has not been run. Release 1.1 stays the released block and
 builds alone with `make release-1.1`.
 
-| Release 1.2 figure (run r23) | Measured |
+| Release 1.2 figure (run r24) | Measured |
 |---|---|
-| Cells added (goal at most 602, from this run's cone copy) | 602: 567 gates, 22 fanout buffers, 12 registers, 1 scan-enable leaf buffer |
+| Cells added (goal at most 651, from this run's cone copy) | 651: 567 gates, 22 fanout buffers, 12 registers, 1 scan-enable leaf buffer, 49 antenna diodes |
 | Cells moved, cells removed | 0 moved (frozen passes); 476 cells removed without load |
-| Nets routed again | 3,370 (1,329 changed, 2,041 held nets released); route rounds left 234, 32, 10, 3 and 0 violations |
-| Setup, hold (sign-off extraction, ECO stage) | +0.035 ns slow; +0.063 ns fast, +0.256 ns slow |
-| Clock spread on the ECO database (flat, sign-off parasitics) | all clk sinks 0.529 ns slow, 0.270 ns fast (release 1.1: 0.517, 0.266); flops 0.390 and 0.207 ns; slices' earliest flops 0.090 and 0.039 ns apart (0.078, 0.035) |
+| Nets routed again | 3,430; route rounds left 248, 32, 5, 2 and 0 violations |
+| Setup, hold (ECO stage; flat timing on the sign-off extraction) | +0.020 ns slow; +0.063 ns fast, +0.256 ns slow; flat +0.020 ns setup, +0.051 ns hold |
+| Clock spread on the ECO database (flat, sign-off parasitics) | all clk sinks 0.525 ns slow, 0.268 ns fast (release 1.1: 0.517, 0.266); flops 0.386 and 0.205 ns; slices' earliest flops 0.086 and 0.037 ns apart (0.078, 0.035) |
 
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
