@@ -137,11 +137,9 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - minor
      - Registers that drive SRAM pins have no reset (see also row 16).
      - ``+test=cdc_reset`` (each reset in each cycle of a ``WAVE`` write, on
-       the RTL and, through ``signoff`` gatesim, on both netlists), and
-       ``scripts/flat_timing.tcl``, which times the registered reset with the
-       arcs from asynchronous clears to Q through the cleared flops into the
-       SRAM pins and the unreset registers that feed them. ``signoff``'s own
-       slack does not time those arcs (see row 16).
+       the RTL and, through ``signoff`` gatesim, on both netlists). The path
+       through the cleared flops is timed only by
+       ``scripts/flat_timing.tcl``, and it fails there (row 16).
    * - 13
      - One single-port overlay buffer cannot give the two words that a
        background word needs in one cycle, so a load took 120,000 cycles.
@@ -181,13 +179,13 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        timed like any data path.
      - ``+test=cdc_reset`` with each reset in each cycle of a ``WAVE``
        write, ``scripts/xcheck_reset.py``, ``signoff`` slack (setup, hold,
-       recovery and removal of the registered reset), and setup and hold
-       through the asynchronous clears into the SRAM pins and the unreset
-       registers that feed them, with the clear arcs timed, in
-       ``scripts/flat_timing.tcl``. Open: ``slice_strobe``, ``frame_port``
-       and ``state_rmw`` reach the banks' pins and pin registers from
-       cleared flops, and with the clear arcs timed the slice misses setup
-       at the slow corner (flat -4.296 ns at ``addr_q``, run r23). The mend,
+       recovery and removal of the registered reset). Setup and hold from
+       the asynchronous clears through the cleared flops into the SRAM pins
+       and the unreset registers that feed them are timed only by
+       ``scripts/flat_timing.tcl``, which fails: ``slice_strobe``,
+       ``frame_port`` and ``state_rmw`` reach the banks' pins and pin
+       registers from cleared flops, and the slice misses setup at the slow
+       corner (flat -4.266 ns, run r24). The mend,
        synchronous reset of those registers (``eco/reset_rtl.patch``), is
        written, and its ECO of the routed slice did not route (run r24). The
        sign-off configurations do not set ``sta_preset_clear_arcs_enabled``,

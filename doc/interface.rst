@@ -274,7 +274,10 @@ which ``panel_frame_start`` is 1. A is the edge at which the ``clk`` domain
 decides a request. A is the third ``clk`` edge after the ``pclk`` edge that
 samples the request's setup phase (after ``apb_presetn``, the edge that
 decodes it), or one edge later where that ``pclk`` edge falls within a
-synchronizer's window, for every command and ``WAVE`` access. A request
+synchronizer's window, for every command and ``WAVE`` access. Where that
+``pclk`` edge is the first after the end of an earlier ``CMD`` or ``WAVE``
+transfer, count from the next ``pclk`` edge instead, or from the one after
+it where the earlier acknowledge meets a synchronizer's window. A request
 decided at A sees the state that edge A-1 left.
 
 .. list-table::
@@ -497,9 +500,12 @@ command table), a load, a fill and an update never run at the same time.
        update at edge S+2 of the frame strobe that ends it (a stop at the
        first frame strobe) or S+8, the end of a fill at the edge at which
        the last slice has finished, an overrun or a line strobe's frame
-       error at edge L+5 of the edge L that samples its line strobe, a frame
-       strobe's frame error at S+6 (or S+9 of the later strobe whose
-       decision held it), and a stream error at edge W+2 of the edge W at
+       error at edge L+5 of the edge L that samples its line strobe, except
+       an overrun whose line strobe comes 1 to 4 edges after a frame strobe
+       S of the update other than its first, which is made at S+9, or not
+       at all where the update ends at S; a frame strobe's frame error at
+       S+6, or at S'+9 where an earlier frame strobe S' came 1 to 3 edges
+       before it; and a stream error at edge W+2 of the edge W at
        which its host word moves. Each comes one edge later for every other
        count step that is still crossing, and the end of an update waits
        for those steps
@@ -647,7 +653,8 @@ cycles and 4 ``clk`` cycles. Both clocks must run during a reset.
        ``STATUS`` read sampled before the fifth ``pclk`` edge after
        ``apb_presetn`` rises, and the ``clk`` domain's values from that edge
        on. Before that edge the other ``STATUS`` fields and ``COUNTS`` are
-       not valid.
+       not valid, and ``STATUS.RECTS`` not before the seventh ``pclk``
+       edge.
    * - both
      - Both of the above. ``COUNTS`` reads 0 from the fourth ``pclk`` cycle
        after the later of the two resets ends, also when both end together,
