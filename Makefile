@@ -26,13 +26,13 @@ help:
 	@echo "release       release 1.2 from an empty build, with release runs of the slice and the ECO"
 	@echo "release-1.1   release 1.1 alone, with release runs of the slice and the top"
 
-ci: model-tests assertions lanes lanes-eco bench bench-eco coverage coverage-eco mutants mutants-eco flow-placed early
+ci: model-tests assertions lanes lanes-eco xcheck-eco bench bench-eco coverage coverage-eco mutants mutants-eco flow-placed early
 
 # Release 1.2 stop command: the frozen RTL and bench of release 1.1 with the
 # ECO's patches, in a copy under build/. The patches are applied in the order
 # listed, and a listed patch that is missing stops the target.
 ECO_SRC ?= build/eco/src
-ECO_PATCHES ?= eco/stop_rtl.patch eco/stop_tb.patch eco/mend_rtl.patch eco/mend_tb.patch
+ECO_PATCHES ?= eco/stop_rtl.patch eco/stop_tb.patch eco/mend_rtl.patch eco/mend_tb.patch eco/reset_rtl.patch
 
 eco-rtl:
 	@echo "make: patched RTL and bench in $(ECO_SRC) from $(ECO_PATCHES)"
@@ -64,6 +64,13 @@ lanes-eco: eco-rtl
 	@echo "make: release 1.2 stop runs at 5 lanes"
 	$(MAKE) -f eco/bench.mk eco-lanes ECO_LANES=5
 
+# Release 1.2 four-state reset check of the patched RTL, in every reset
+# order, at 10 and 5 lanes (eco/bench.mk), since the bench is two-state
+xcheck-eco: eco-rtl
+	@echo "make: release 1.2 four-state reset check of the RTL"
+	$(MAKE) -f eco/bench.mk eco-xcheck ECO_XCHECK_LANES=10
+	$(MAKE) -f eco/bench.mk eco-xcheck ECO_XCHECK_LANES=5
+
 # Testbench and mutants through the sign-off command, one output folder each
 bench:
 	@for level in $(LEVELS); do \
@@ -78,7 +85,7 @@ coverage:
 	done
 
 # The same checks on the release 1.2 configuration, which reads the patched copy
-.PHONY: lanes-eco bench-eco coverage-eco mutants-eco
+.PHONY: lanes-eco xcheck-eco bench-eco coverage-eco mutants-eco
 
 bench-eco: eco-rtl
 	@echo "make: signoff lock, design and bench of epd_engine_stop"
@@ -132,9 +139,12 @@ views:
 	$(MAKE) eco
 	python3 scripts/manifest.py --run $(RUN)
 
-# Release 1.2's stop command: the patched RTL synthesized and patched into
-# release 1.1's routed top (flow/epd_engine/eco_stop.mk), with its views
+# Release 1.2: the slice's reset ECO on release 1.1's routed slice
+# (flow/epd_slice/eco_reset.mk), then the patched RTL synthesized and patched
+# into release 1.1's routed top on that slice's views
+# (flow/epd_engine/eco_stop.mk), each with its views
 eco: eco-rtl
+	$(MAKE) -C flow reset-final reset-views reset-views-commit
 	$(MAKE) -C flow eco-final eco-views eco-views-commit
 
 # The whole sign-off: the slice first, since the top's check of its levels
@@ -155,8 +165,12 @@ signoff: eco-rtl
 	{ signoff run signoff/epd_slice.toml -j 2 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice \
 	    > build/signoff/epd_slice.log 2>&1; echo $$? > build/signoff/epd_slice.status; } & \
 	$(MAKE) -C flow top-final top-views top-views-commit; status=$$?; \
-	if [ $$status -eq 0 ]; then $(MAKE) -C flow eco-final eco-views eco-views-commit; status=$$?; fi; \
+	if [ $$status -eq 0 ]; then $(MAKE) -C flow reset-final reset-views reset-views-commit; status=$$?; fi; \
 	wait; tail -n 3 build/signoff/epd_slice.log; exit $$status
+	{ signoff run signoff/epd_slice_reset.toml -j 2 $(SIGNOFF_FLAGS) --out build/signoff/epd_slice_reset \
+	    > build/signoff/epd_slice_reset.log 2>&1; echo $$? > build/signoff/epd_slice_reset.status; } & \
+	$(MAKE) -C flow eco-final eco-views eco-views-commit; status=$$?; \
+	wait; tail -n 3 build/signoff/epd_slice_reset.log; exit $$status
 	python3 scripts/manifest.py --run $(RUN)
 	if [ "$(SIGNOFF_TOP)" = 1 ]; then \
 	  { signoff run signoff/epd_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/epd_engine; \
@@ -169,7 +183,7 @@ signoff: eco-rtl
 	fi
 	{ $(MAKE) -f scripts/checks.mk checks-eco; echo $$? > build/signoff/checks-eco.status; } 2>&1 | tee build/signoff/checks-eco.log
 	@echo "make: signoff ended $$(date -u '+%F %T')"
-	@python3 scripts/verdicts.py build/signoff $(if $(filter 1,$(SIGNOFF_TOP)),epd_slice epd_engine epd_engine_stop checks checks-eco,epd_slice epd_engine_stop checks-eco)
+	@python3 scripts/verdicts.py build/signoff $(if $(filter 1,$(SIGNOFF_TOP)),epd_slice epd_engine epd_slice_reset epd_engine_stop checks checks-eco,epd_slice epd_slice_reset epd_engine_stop checks-eco)
 
 # Release 1.2 from a clean checkout with an empty build/: release 1.1's
 # slice and top rebuilt, the ECO built on that top, release runs of the

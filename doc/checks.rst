@@ -118,9 +118,11 @@ here.
      - Static drop of each supply net from both sign-off reports
      - the slice exceeds 1.0%, the top 1.5%, or their sum 2.5%
    * - ``xcheck_reset``
-     - Control outputs after both resets, from an unknown start
+     - Control outputs after both resets, from an unknown start, with the
+       resets together and in either order
      - any bit of ``apb_pready``, ``apb_pslverr``, ``irq``, ``host_ready``,
-       ``panel_valid``, ``panel_drive`` or ``apb_prdata`` is X or Z
+       ``panel_valid``, ``panel_drive`` or ``apb_prdata`` is X or Z, or a
+       transfer gets no ``apb_pready`` within 32 ``pclk`` cycles
    * - ``scan_shift``
      - Every chain of both levels, traced in the netlist and then shifted
      - a chain is missing or broken, the pattern does not appear at
@@ -256,11 +258,22 @@ the cell models under ``build/scripts/`` in which every register output
 switches 0.1 ns after its clock.
 
 ``xcheck_reset`` simulates the synthesized netlists with ``clk`` at 10 ns and
-``pclk`` at 40 ns. Every input starts unknown. Both resets are asserted after
-2 ns and held for 4 ``pclk`` cycles, the minimum length of the interface for
-each of them, while the control inputs are 0 and the data inputs stay
-unknown. The scan inputs are 0 throughout. After both domains leave reset,
-the outputs are sampled in 64 ``clk`` cycles.
+``pclk`` at 40 ns, once for each of three reset orders. Every input starts
+unknown. After 2 ns the control inputs are 0 and the data inputs stay
+unknown; the scan inputs are 0 throughout. Each reset is held for 4 ``pclk``
+cycles, the minimum length of the interface for each of them. In the order
+``together`` both resets are asserted at 2 ns and released together. In
+``clk_first``, ``apb_presetn`` is high from 2 ns, ``rst_n`` is pulsed and
+released, and only then is ``apb_presetn`` asserted for the first time;
+``apb_first`` is the other way round. After both domains leave reset, the
+outputs are sampled in 64 ``clk`` cycles, and the ``pclk`` outputs at every
+falling ``pclk`` edge, while the bench writes ``CMD`` with 0, with ``START``
+at ``LENGTH`` 0 and with ``STOP``, writes ``WAVE`` entry 0 and reads it back.
+
+``make xcheck-eco`` (in CI) runs the same bench on release 1.2's patched RTL,
+synthesized to generic gates by Yosys, at 10 and at 5 lanes
+(``eco/bench.mk``, target ``eco-xcheck``), because the testbench runs in
+Verilator, which has no unknown value.
 
 ``scan_shift`` traces each chain from ``scan_in[k]`` through the ``SCD`` pin
 of each scan flop to ``scan_out[k]``. Buffers, inverters, delay cells and
@@ -277,8 +290,8 @@ no chain and fails.
 Stop command ECO
 ----------------
 
-Release 1.2 adds the stop command as an ECO on release 1.1's routed top, and
-the slices stay as they are. You run the checks on the ECO's database with::
+Release 1.2 adds the stop command as an ECO on release 1.1's routed top, on
+the slice's reset ECO. You run the checks on the ECO's database with::
 
     make -f scripts/checks.mk checks-eco
 
@@ -287,9 +300,9 @@ release 1.1's, then ``xcheck_reset_final`` and ``clock_compare``. It ends with
 ``PASS checks-eco``, or with ``FAIL checks-eco:`` and the names of the checks
 that failed, and a non-zero exit. Work files and logs go to
 ``build/scripts_eco/`` (``ECO_OUT``), so release 1.1's outputs in
-``build/scripts/`` stay. Every slice input keeps its default. The top's inputs
-are these, where the flow results are those of
-``build/eco/flow/epd_engine``:
+``build/scripts/`` stay. The inputs are these, where the top's flow results
+are those of ``build/eco/flow/epd_engine`` and the slice's those of
+``build/eco/flow/epd_slice``:
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +327,11 @@ are these, where the flow results are those of
      - ``build/eco/src/rtl/pixel_lane.sv``, written by ``make eco-rtl``
    * - ``BASE_CLOCKS``
      - ``build/scripts/clock_report``, the clock report of release 1.1
+   * - ``ECO_SLICE_ODB``, ``ECO_SLICE_SYNTH_NETLIST``
+     - ``6_final.odb`` and ``1_2_yosys.v`` of the slice's ECO flow
+   * - ``ECO_SLICE_NETLIST``, ``ECO_SLICE_PARASITICS``, ``ECO_SLICE_REPORT``
+     - ``layout/final.v``, ``parasitics`` and ``report.json`` of
+       ``build/signoff/epd_slice_reset``
 
 The ECO copies the fan-in cones of the changed registers into the routed
 netlist, so the final netlist is not the one that synthesis wrote. The reset

@@ -1145,29 +1145,33 @@ Release 1.2 also mends three crossing defects that release 1.1 has. ``COUNTS``
 now keeps up with bursts of events and holds no events of the previous update
 after a start, a request decided just before a ``clk`` reset keeps its
 answer, and the end of a fill or update is recorded in ``IRQ_STATUS`` also
-when a new command starts right behind it. A fourth change, which makes the
-slices' registers that reach a bank pin or a bank pin register within a
-cycle take the ``clk`` reset synchronously, is written
-(``eco/reset_rtl.patch``, with ``flow/epd_slice/eco_reset.mk`` for an ECO of
-the routed slice) but not yet in release 1.2: the ECO of the slice has not
-been routed, so ``make eco-rtl`` does not apply it.
+when a new command starts right behind it. The slices' registers that reach a
+bank pin or a bank pin register within a cycle take the ``clk`` reset
+synchronously, so that the reset reaches the banks only through timed data
+paths.
 
-The change is small and lies in four units of the top, while the slices, the
-outline, the pins and the clock tree are signed off and handed off. It is
-therefore made as a functional ECO on the routed top of release 1.1, and not
-by a new pass through the flow:
+The changes are small and lie in four units of the top and three of the
+slice, while the outline, the pins and the clock trees are signed off and
+handed off. They are therefore made as functional ECOs on the routed slice
+and the routed top of release 1.1, and not by a new pass through the flow:
 
 * ``rtl/*.sv``, ``tb/epd_tb.sv`` and ``tb/models/`` stay those of release 1.1,
   and make still rebuilds release 1.1's databases from them
   (``make release-1.1``).
-* The RTL changes are ``eco/stop_rtl.patch`` and ``eco/mend_rtl.patch``,
-  and the testbench changes ``eco/stop_tb.patch`` and ``eco/mend_tb.patch``.
-  ``make eco-rtl`` applies them in that order to a copy in ``build/eco/src``.
-* The slices do not change. Their layouts and views stay release 1.1's.
-* ``flow/epd_engine/eco_stop.mk`` builds the ECO from release 1.1's routed
-  top (``make eco``), and ``signoff/epd_engine_stop.toml`` signs it off with
-  the top's locked limits, a ``[frozen]`` table against release 1.1's routed
-  top and goals of its own.
+* The RTL changes are ``eco/stop_rtl.patch``, ``eco/mend_rtl.patch`` and
+  ``eco/reset_rtl.patch``, and the testbench changes ``eco/stop_tb.patch``
+  and ``eco/mend_tb.patch``. ``make eco-rtl`` applies them in the order
+  ``stop_rtl``, ``stop_tb``, ``mend_rtl``, ``mend_tb``, ``reset_rtl`` to a
+  copy in ``build/eco/src``.
+* ``flow/epd_slice/eco_reset.mk`` builds the slice's ECO from release 1.1's
+  routed slice and commits its views to ``views/epd_slice_reset``, and
+  ``signoff/epd_slice_reset.toml`` signs it off with the slice's limits and
+  a ``[frozen]`` table against release 1.1's routed slice.
+* ``flow/epd_engine/eco_stop.mk`` builds the top's ECO from release 1.1's
+  routed top on those views (``make eco`` builds both), and
+  ``signoff/epd_engine_stop.toml`` signs it off with the top's locked
+  limits, a ``[frozen]`` table against release 1.1's routed top and goals of
+  its own.
 
 Units
 ~~~~~
@@ -1213,10 +1217,19 @@ Units
        take the registered ``clk`` reset as data. During a ``clk`` reset the
        acknowledge holds until the request falls, and the request's
        synchronizer is out of that reset, so a request decided on the edge
-       before the reset keeps its answer and its effect.
+       before the reset keeps its answer and its effect. Where no decision
+       and no read answer is made, the next acknowledge is the product of
+       the acknowledge, the request and the inverted ``pclk`` reset flag, so
+       that it is 0 once the request is 0 also from an unknown start, as
+       after a ``clk`` reset that ends before ``apb_presetn`` is first
+       asserted.
    * - ``apb_regs``
      - Takes an answer ahead of a ``clk`` reset, and records ``DONE`` and
        ``FILL`` from the end toggles.
+   * - ``slice_strobe``, ``frame_port``, ``state_rmw``
+     - The registers that reach a bank pin or a bank pin register within a
+       cycle take the slice's ``clk`` reset synchronously, in place of an
+       asynchronous clear or set.
 
 The request command is held from the request until the answer returns, so
 its fourth bit crosses with the request handshake and needs no synchronizer
@@ -1295,6 +1308,19 @@ reruns only when the content of its inputs changes.
        the block as sign-off does and times it at both corners, and writes
        the final database, netlist and DEF. GDS and views follow as for
        release 1.1.
+
+The slice's ECO (``flow/epd_slice/eco_reset.mk``, under
+``build/eco/flow/epd_slice``) runs the synthesis, patch and final steps on
+release 1.1's routed slice with the same scripts, without a diode list and
+without new registers. Its route differs: ``flow/epd_slice/eco_strip.tcl``
+takes the wiring off every net that is not a supply, clock nets included,
+and takes out the fill, and the flow's own global route (the slice's
+capacities, ``flow/epd_slice/eco_route_layers.tcl``, no repair), detailed
+route with one antenna round, and fill then route the whole slice again on
+the patched placement. The cells, the clock tree's cells and the power grid
+stay. A route of the changed nets with every other net held left
+violations that the router did not clear. The hand-off views follow as for
+release 1.1's slice.
 
 Estimates
 ---------

@@ -305,13 +305,13 @@
 +      if (decide && !refused && request_wave) begin
 +        waiting <= ~request_write;
 +      end
-+
+ 
 +      if (waiting && wave_read_valid) begin
 +        waiting <= 1'b0;
 +      end
 +    end
 +  end
- 
++
 +  // Keep the acknowledge and the accept pulses out of the clk reset, whose
 +  // registered level they take as data instead. A request decided on the
 +  // edge before the reset then keeps its answer until pclk drops the
@@ -335,7 +335,7 @@
            acknowledge <= request_write;
          end else begin
            acknowledge  <= 1'b1;
-@@ -97,7 +108,6 @@
+@@ -97,12 +108,14 @@
        end
  
        if (waiting && wave_read_valid) begin
@@ -343,3 +343,13 @@
          acknowledge <= request & ~pclk_reset;
        end
  
+-      if (acknowledge && (!request || pclk_reset)) begin
+-        acknowledge <= 1'b0;
++      // Otherwise hold the acknowledge while the request stands, as a
++      // product that is 0 once the request has fallen, also from an
++      // unknown start
++      if (!decide && !(waiting && wave_read_valid)) begin
++        acknowledge <= acknowledge & request & ~pclk_reset;
+       end
+     end
+   end

@@ -105,7 +105,7 @@ rtl_equiv:
 	  $(call option,--revised,$(LANE_RTL)))
 
 # Stop command ECO of release 1.2
-# The slices are release 1.1's, so their inputs keep the defaults above.
+# The slices are the slice's reset ECO (flow/epd_slice/eco_reset.mk) and its sign-off run.
 ECO_RESULTS := $(CHECKS_ROOT)/build/eco/flow/epd_engine/results/ihp-sg13g2/epd_engine/base
 ECO_SIGNOFF := $(CHECKS_ROOT)/build/signoff/epd_engine_stop
 ECO_OUT ?= $(CHECKS_ROOT)/build/scripts_eco
@@ -116,12 +116,20 @@ ECO_TOP_ODB ?= $(ECO_RESULTS)/6_final.odb
 ECO_TOP_GDS ?= $(ECO_RESULTS)/6_final.gds
 ECO_TOP_REPORT ?= $(ECO_SIGNOFF)/report.json
 ECO_LANE_RTL ?= $(CHECKS_ROOT)/build/eco/src/rtl/pixel_lane.sv
+ECO_SLICE_RESULTS := $(CHECKS_ROOT)/build/eco/flow/epd_slice/results/ihp-sg13g2/epd_slice/base
+ECO_SLICE_SIGNOFF := $(CHECKS_ROOT)/build/signoff/epd_slice_reset
+ECO_SLICE_ODB ?= $(ECO_SLICE_RESULTS)/6_final.odb
+ECO_SLICE_NETLIST ?= $(ECO_SLICE_SIGNOFF)/layout/final.v
+ECO_SLICE_SYNTH_NETLIST ?= $(ECO_SLICE_RESULTS)/1_2_yosys.v
+ECO_SLICE_PARASITICS ?= $(ECO_SLICE_SIGNOFF)/parasitics
+ECO_SLICE_REPORT ?= $(ECO_SLICE_SIGNOFF)/report.json
 BASE_CLOCKS ?= $(CHECKS_ROOT)/build/scripts/clock_report
 
 ECO_CHECKS := $(CHECKS) xcheck_reset_final clock_compare
 ECO_SETTINGS = CHECKS_OUT=$(ECO_OUT) TOP_NETLIST=$(ECO_TOP_NETLIST) TOP_PARASITICS=$(ECO_TOP_PARASITICS) \
   TOP_SYNTH_NETLIST=$(ECO_TOP_SYNTH_NETLIST) TOP_ODB=$(ECO_TOP_ODB) TOP_LAYOUT=$(ECO_TOP_ODB) TOP_GDS=$(ECO_TOP_GDS) \
-  TOP_REPORT=$(ECO_TOP_REPORT) LANE_RTL=$(ECO_LANE_RTL)
+  TOP_REPORT=$(ECO_TOP_REPORT) LANE_RTL=$(ECO_LANE_RTL) SLICE_ODB=$(ECO_SLICE_ODB) SLICE_NETLIST=$(ECO_SLICE_NETLIST) \
+  SLICE_SYNTH_NETLIST=$(ECO_SLICE_SYNTH_NETLIST) SLICE_PARASITICS=$(ECO_SLICE_PARASITICS) SLICE_REPORT=$(ECO_SLICE_REPORT)
 .PHONY: checks-eco xcheck_reset_final clock_compare
 
 checks-eco:

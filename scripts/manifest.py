@@ -13,6 +13,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 SLICE = "build/flow/epd_slice"
 TOP = "build/flow/epd_engine"
 ECO = "build/eco/flow/epd_engine"
+RESET = "build/eco/flow/epd_slice"
 
 # Views that are built and not committed, by level
 VIEWS = {
@@ -39,6 +40,17 @@ VIEWS = {
         f"{TOP}/views/epd_engine_slow.lib",
         f"{TOP}/views/epd_engine_typ.lib",
         f"{TOP}/views/epd_engine_fast.lib",
+    ],
+    "epd_slice_reset": [
+        f"{RESET}/results/ihp-sg13g2/epd_slice/base/6_final.gds",
+        f"{RESET}/abstract/epd_slice.v",
+        f"{RESET}/abstract/epd_slice_slow.spef",
+        f"{RESET}/abstract/epd_slice_typ.spef",
+        f"{RESET}/abstract/epd_slice_fast.spef",
+        f"{RESET}/abstract/epd_slice.lef",
+        f"{RESET}/abstract/epd_slice_slow.lib",
+        f"{RESET}/abstract/epd_slice_typ.lib",
+        f"{RESET}/abstract/epd_slice_fast.lib",
     ],
     "epd_engine_stop": [
         f"{ECO}/views/epd_engine.gds",

@@ -10,6 +10,11 @@ from cell_models import PRIMITIVES, delayed_cells, require, run, sram_models
 from layout_common import ROOT, CheckFailed, finish
 
 
+# Reset orders of the bench: both together, rst_n pulsed and released before
+# apb_presetn is first asserted, and the other way round
+ORDERS = ("together", "clk_first", "apb_first")
+
+
 def synthesized(level):
     return os.path.join(ROOT, "build", "flow", level, "results", "ihp-sg13g2", level, "base", "1_2_yosys.v")
 
@@ -17,7 +22,8 @@ def synthesized(level):
 def main():
     parser = argparse.ArgumentParser(description="no control output is unknown after both resets")
     parser.add_argument("--top", default=synthesized("epd_engine"), help="top netlist")
-    parser.add_argument("--slice", default=synthesized("epd_slice"), help="slice netlist")
+    parser.add_argument("--slice", default=synthesized("epd_slice"),
+                        help="slice netlist, or an empty string where the top netlist holds the slice")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "scripts", "xcheck_reset"), help="work folder")
     parser.add_argument("--name", default="xcheck_reset", help="check name in the verdict line")
     arguments = parser.parse_args()
@@ -26,9 +32,13 @@ def main():
     try:
         os.makedirs(arguments.out, exist_ok=True)
         bench = require(os.path.join(os.path.dirname(os.path.abspath(__file__)), "xcheck_reset_tb.v"), "bench")
-        netlists = [require(arguments.top, "top netlist"), require(arguments.slice, "slice netlist")]
+        netlists = [require(arguments.top, "top netlist")]
         print(f"{name}: top {arguments.top}", flush=True)
-        print(f"{name}: slice {arguments.slice}", flush=True)
+        if arguments.slice:
+            netlists.append(require(arguments.slice, "slice netlist"))
+            print(f"{name}: slice {arguments.slice}", flush=True)
+        else:
+            print(f"{name}: slice in the top netlist", flush=True)
 
         # Compile the design with kit models
         cells = delayed_cells(arguments.out)
@@ -37,24 +47,30 @@ def main():
                    cells, require(PRIMITIVES, "cell primitives"), *sram_models()],
             os.path.join(arguments.out, "compile.log"), 1800)
 
-        # Simulate and read the bench lines
-        text = run(name, ["vvp", "-n", image], os.path.join(arguments.out, "simulate.log"), 1800)
+        # Simulate each reset order and read the bench lines
+        texts = {}
+        for order in ORDERS:
+            texts[order] = run(name, ["vvp", "-n", image, f"+order={order}"],
+                               os.path.join(arguments.out, f"simulate_{order}.log"), 1800)
     except CheckFailed as error:
         finish(name, [str(error)])
 
-    failures, done = [], None
-    for line in text.splitlines():
-        if line.startswith("XCHECK"):
-            print(f"{name}: {line[7:]}")
-            done = re.match(r"XCHECK DONE checks=(\d+) failures=(\d+)", line) or done
-            if line.startswith("XCHECK TIMEOUT"):
-                failures.append("the bench timed out")
-    if done is None:
-        failures.append("the bench did not finish")
-    elif int(done.group(1)) == 0:
-        failures.append("the bench checked nothing")
-    elif int(done.group(2)) > 0:
-        failures.append(f"{done.group(2)} of {done.group(1)} output samples unknown after reset")
+    failures = []
+    for order, text in texts.items():
+        done = None
+        for line in text.splitlines():
+            if line.startswith("XCHECK"):
+                print(f"{name}: {order}: {line[7:]}")
+                done = re.match(r"XCHECK DONE checks=(\d+) failures=(\d+)", line) or done
+                if line.startswith("XCHECK TIMEOUT"):
+                    failures.append(f"{order}: the bench timed out")
+        if done is None:
+            failures.append(f"{order}: the bench did not finish")
+        elif int(done.group(1)) == 0:
+            failures.append(f"{order}: the bench checked nothing")
+        elif int(done.group(2)) > 0:
+            failures.append(f"{order}: {done.group(2)} of {done.group(1)} output samples unknown after reset "
+                            "or transfers without apb_pready")
     finish(name, failures)
 
 

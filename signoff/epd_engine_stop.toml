@@ -77,13 +77,12 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Hardened slice, placed four times, on the views that the ECO reads
-# (views/epd_slice_reset, links to release 1.1's slice views until the
-# slice's reset ECO is routed) and release 1.1's routed slice
+# Hardened slice, placed four times: the slice's reset ECO, its views
+# (views/epd_slice_reset) and its GDS
 [[macro]]
 name = "epd_slice"
 lef = "views/epd_slice_reset/epd_slice.lef"
-gds = "build/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
+gds = "build/eco/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds"
 lib = { slow = "views/epd_slice_reset/epd_slice_slow.lib", typical = "views/epd_slice_reset/epd_slice_typ.lib", fast = "views/epd_slice_reset/epd_slice_fast.lib" }
 
 # Resets

@@ -11,13 +11,12 @@ ECO_CORES ?= 8
 # The start is the routed top that make rebuilds for release 1.1
 ECO_START := $(ECO_ROOT)/build/flow/epd_engine/results/ihp-sg13g2/epd_engine/base/6_final.odb
 # The slice views that the ECO reads, from views/epd_slice_reset, where the
-# slice's reset ECO (flow/epd_slice/eco_reset.mk) is to put its own. That ECO
-# has not been routed (run r24), so these are links to release 1.1's views
-# in views/epd_slice, and the GDS is release 1.1's slice.
+# slice's reset ECO (flow/epd_slice/eco_reset.mk) commits its own, and that
+# ECO's GDS
 ECO_SLICE_VIEWS := $(ECO_ROOT)/views/epd_slice_reset
 ECO_SLICE_VIEW_FILES = $(ECO_SLICE_VIEWS)/epd_slice.lef $(foreach corner,slow typ fast,$(ECO_SLICE_VIEWS)/epd_slice_$(corner).lib)
 # The patch and the route read only the slice's LEF; timing from the final stage on
-ECO_SLICE_GDS := $(TOP_SLICE_GDS)
+ECO_SLICE_GDS := $(ECO_ROOT)/build/eco/flow/epd_slice/results/ihp-sg13g2/epd_slice/base/6_final.gds
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_DIR)/config.mk \
              WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) EPD_SLICE_ABSTRACT=$(ECO_SLICE_VIEWS)
 

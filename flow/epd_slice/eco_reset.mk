@@ -5,10 +5,9 @@
 # reset reaches the banks only through timed data paths. This makes that
 # change on the routed slice with the scripts of the top's ECO
 # (flow/epd_engine/eco_stop_*.tcl): patch proven by flow/common/eco_patch.py,
-# new cells placed with every routed cell locked, every signal net routed
-# again with the clock nets and the power grid held, then the hand-off views
-# that the top's ECO reads. The route has not converged (run r24), so make eco
-# does not call these targets and eco/reset_rtl.patch is not in ECO_PATCHES.
+# new cells placed with every routed cell locked, every net routed again with
+# the cells and the power grid held, then the hand-off views that the top's
+# ECO reads.
 
 RESET_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RESET_DIR := $(RESET_ROOT)/flow/epd_slice
@@ -35,10 +34,8 @@ RESET_LIBS = $(RESET_LIB_TYP) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM
 RESET_SYNTH_INPUTS = $(RESET_RTL) $(RESET_DIR)/config.mk $(RESET_ROOT)/constraints/epd_slice.func.sdc
 RESET_PATCH_INPUTS = $(RESET_RESULTS)/1_2_yosys.v $(RESET_START) $(RESET_ROOT)/flow/common/eco_patch.py \
                      $(RESET_SCRIPTS)/eco_stop_patch.tcl $(RESET_SCRIPTS)/eco_stop_dump.tcl
-RESET_ROUTE_INPUTS = $(RESET_RESULTS)/eco_1_patch.odb $(RESET_SCRIPTS)/eco_stop_hold.tcl $(RESET_SCRIPTS)/eco_stop_splice.tcl \
-                     $(RESET_DIR)/eco_fastroute.tcl $(RESET_ROOT)/flow/common/fastroute.tcl $(RESET_DIR)/eco_signal_nets.py \
-                     $(RESET_ROOT)/flow/common/def_splice.py $(RESET_ROOT)/flow/common/def_rects.py \
-                     $(RESET_ROOT)/flow/common/drc_nets.py $(RESET_ROOT)/flow/common/def_wires.py
+RESET_ROUTE_INPUTS = $(RESET_RESULTS)/eco_1_patch.odb $(RESET_DIR)/eco_strip.tcl $(RESET_DIR)/eco_route_layers.tcl \
+                     $(RESET_ROOT)/flow/common/fastroute.tcl $(RESET_DIR)/route.mk $(RESET_DIR)/config.mk
 RESET_FINAL_INPUTS = $(RESET_RESULTS)/eco_2_route.odb $(RESET_SCRIPTS)/eco_stop_repair.tcl
 RESET_VIEW_INPUTS = $(RESET_RESULTS)/6_final.odb $(RESET_ROOT)/flow/common/abstract.tcl \
                     $(RESET_ROOT)/constraints/epd_slice.func.sdc $(RESET_ROOT)/constraints/epd_slice.shift.sdc
@@ -104,51 +101,26 @@ $(RESET_STAMPS)/patch.done: $(RESET_STAMPS)/patch.sum
 	test -s $(RESET_RESULTS)/eco_1_patch.odb
 	touch $@
 
-# Route every signal net again, with the cells, the clock nets and the power
-# grid held, then splice the wiring into the patched database. The route
-# first held every net that the patch left alone, as the top's ECO does, and
-# released in later rounds the held nets of a round's violations: four rounds
-# of run r24 stalled between 162 and 211 violations, nearly all over the
-# banks among rerouted nets, and 40 iterations in one round only took 162 to
-# 123. Over a bank's inside only Metal5 and TopMetal1 are free for signals,
-# and the held nets left the changed nets that now cross the banks too few
-# tracks there; with also the 214 nets that release 1.1 routed across the
-# banks released, the first round still had 1,058 violations after 8
-# iterations. Release 1.1's own route of every signal net reached none in 12
-# iterations. The rounds and their release of held nets stay, for any
-# violation that the first round leaves.
-RESET_ROUND_ITERATIONS ?= 64
-RESET_HOLD_ARGS = EPD_ECO_DEF=$(RESET_RESULTS)/eco_1_patch.def EPD_ECO_RECTS=$(RESET_RESULTS)/eco_1_rects.tsv \
-  EPD_ECO_CHANGED=$(RESET_RESULTS)/eco_changed_nets.txt EPD_ECO_NEW_CELLS=$(RESET_RESULTS)/eco_new_cells.txt \
-  EPD_ECO_RELEASED=$(RESET_RESULTS)/eco_released_nets.txt EPD_ECO_ROUTED_DEF=$(RESET_RESULTS)/eco_2_routed_nets.def \
-  FASTROUTE_TCL=$(RESET_DIR)/eco_fastroute.tcl
+# Route every net again, clock nets included, on the patched placement, with
+# release 1.1's route settings: global route with the slice's capacities and
+# no repair (the patch adds no repair's cells), detailed route with one
+# antenna round, fill. The cells, the clock tree's cells and the power grid
+# stay. A route of only the changed nets, with every other net held as fixed
+# wiring (the top's ECO route), stalled in run r24 between 162 and 211
+# violations in four rounds, and a route of every signal net with the clock
+# nets held stalled at about 70 after 43 iterations; release 1.1's own route
+# of the whole slice reached none in 12 iterations.
 $(RESET_STAMPS)/route.done: $(RESET_STAMPS)/route.sum
-	@echo "reset: route of the changed nets"
-	python3 $(RESET_ROOT)/flow/common/def_rects.py $(RESET_RESULTS)/eco_1_patch.def $(RESET_RESULTS)/eco_1_rects.tsv
-	python3 $(RESET_DIR)/eco_signal_nets.py --def $(RESET_RESULTS)/eco_1_patch.def --out $(RESET_RESULTS)/eco_extra_release.txt
-	for round in 1 2 3 4 5 6 7 8; do \
-	  rm -f $(RESET_RESULTS)/eco_2_routed_nets.def $(RESET_RESULTS)/eco_2_violations.txt; \
-	  $(RESET_ORFS) $(RESET_HOLD_ARGS) EPD_ECO_TRIAL_ROUND=1 EPD_ECO_DRT_ITERATIONS=$(RESET_ROUND_ITERATIONS) \
-	    EPD_ECO_EXTRA_RELEASE=$(RESET_RESULTS)/eco_extra_release.txt \
-	    run RUN_SCRIPT=$(RESET_SCRIPTS)/eco_stop_hold.tcl RUN_LOG_NAME_STEM=eco_2_hold_$$round || exit 1; \
-	  violations=$$(cat $(RESET_RESULTS)/eco_2_violations.txt); \
-	  echo "reset: route round $$round left $$violations violations"; \
-	  cp $(RESET_REPORTS)/eco_2_route_drc.rpt $(RESET_REPORTS)/eco_2_route_drc_$$round.rpt; \
-	  [ "$$violations" = 0 ] && break; \
-	  cat $(RESET_RESULTS)/eco_changed_nets.txt $(RESET_RESULTS)/eco_released_nets.txt > $(RESET_RESULTS)/eco_round_nets.txt; \
-	  python3 $(RESET_ROOT)/flow/common/drc_nets.py $(RESET_REPORTS)/eco_2_route_drc_$$round.rpt \
-	    $(RESET_RESULTS)/eco_round_nets.txt $(RESET_RESULTS)/eco_extra_release.txt || exit 1; \
-	done; \
-	test "$$(cat $(RESET_RESULTS)/eco_2_violations.txt)" = 0 || { echo "reset: the route left violations after eight rounds"; exit 1; }
-	test -s $(RESET_RESULTS)/eco_2_routed_nets.def
-	cat $(RESET_RESULTS)/eco_changed_nets.txt $(RESET_RESULTS)/eco_released_nets.txt > $(RESET_RESULTS)/eco_rerouted_nets.txt
-	python3 $(RESET_ROOT)/flow/common/def_splice.py --base $(RESET_RESULTS)/eco_1_patch.def \
-	  --routed $(RESET_RESULTS)/eco_2_routed_nets.def --changed $(RESET_RESULTS)/eco_rerouted_nets.txt \
-	  --out $(RESET_RESULTS)/eco_2_route.def
-	python3 $(RESET_ROOT)/flow/common/def_wires.py --def $(RESET_RESULTS)/eco_2_route.def \
-	  --nets $(RESET_RESULTS)/eco_rerouted_nets.txt --out $(RESET_RESULTS)/eco_2_wires.tsv
-	$(RESET_ORFS) EPD_ECO_WIRES=$(RESET_RESULTS)/eco_2_wires.tsv run RUN_SCRIPT=$(RESET_SCRIPTS)/eco_stop_splice.tcl RUN_LOG_NAME_STEM=eco_2_splice
-	test -s $(RESET_RESULTS)/eco_2_route.odb
+	@echo "reset: route of every net"
+	rm -f $(RESET_RESULTS)/4_cts.odb $(RESET_RESULTS)/5_*.odb $(RESET_RESULTS)/eco_2_route.odb
+	cp $(RESET_RESULTS)/eco_0_start.sdc $(RESET_RESULTS)/4_cts.sdc
+	$(RESET_ORFS) run RUN_SCRIPT=$(RESET_DIR)/eco_strip.tcl RUN_LOG_NAME_STEM=eco_2_strip
+	test -s $(RESET_RESULTS)/4_cts.odb
+	$(RESET_ORFS) PRE_GLOBAL_ROUTE_TCL=$(RESET_DIR)/eco_route_layers.tcl POST_GLOBAL_ROUTE_TCL= \
+	  do-5_1_grt do-5_2_route do-5_3_fillcell
+	test -s $(RESET_RESULTS)/5_3_fillcell.odb
+	cp $(RESET_RESULTS)/5_3_fillcell.odb $(RESET_RESULTS)/eco_2_route.odb
+	grep -v '^#' $(RESET_RESULTS)/eco_changed_nets.txt > $(RESET_RESULTS)/eco_rerouted_nets.txt
 	touch $@
 
 # Checks, fill of the sites that removed gates left, the final database and
