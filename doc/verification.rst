@@ -608,17 +608,31 @@ RTL. You build and run it with::
    make -f eco/bench.mk eco-lanes
 
 ``make eco-rtl`` applies the patches of ``ECO_PATCHES`` in the order listed
-(``stop_rtl``, ``stop_tb``, ``mend_rtl``, ``mend_tb``) and fails when one of
-them is missing. ``eco/reset_rtl.patch``, the slice's synchronous reset of
-the registers that reach its banks, is not in that list, since its ECO of
-the routed slice did not route; the bench passed with it applied after the
-other four, at 10 and at 5 lanes (run r24). To see the tests of the RTL mend
-fail, you build a copy
-without ``eco/mend_rtl.patch`` in a folder of its own::
+(``stop_rtl``, ``stop_tb``, ``mend_rtl``, ``mend_tb``, ``reset_rtl``) and
+fails when one of them is missing. ``eco/reset_rtl.patch`` is the slice's
+synchronous reset of the registers that reach its banks. To see the tests of
+the RTL mend fail, you build a copy without ``eco/mend_rtl.patch`` in a
+folder of its own::
 
    make eco-rtl ECO_SRC=build/eco/src_before \
      ECO_PATCHES="eco/stop_rtl.patch eco/stop_tb.patch eco/mend_tb.patch"
    make -f eco/bench.mk eco-bench ECO_SRC=build/eco/src_before ECO_BENCH_DIR=build/eco_bench_before
+
+The bench runs in Verilator, which has two states, so it cannot show an
+output that stays unknown after reset. ``make xcheck-eco`` (in CI) runs the
+project's four-state reset bench (``scripts/xcheck_reset_tb.v``, see
+:doc:`checks`) on the patched RTL, synthesized to generic gates by Yosys,
+at 10 and at 5 lanes, with the resets together, ``rst_n`` pulsed and
+released before ``apb_presetn`` is first asserted, and the other way round,
+each followed by ``CMD`` writes and a ``WAVE`` write and read. On the request
+unit of ``eco/mend_rtl.patch`` at ``f9930b7``, whose acknowledge stayed
+unknown when ``rst_n`` ended before ``apb_presetn`` began, the second order
+fails at both lane counts; you repeat that with::
+
+   git show f9930b7:eco/mend_rtl.patch > build/mend_rtl_f9930b7.patch
+   make eco-rtl ECO_SRC=build/eco/src_f9930b7 ECO_PATCHES="eco/stop_rtl.patch \
+     eco/stop_tb.patch build/mend_rtl_f9930b7.patch eco/mend_tb.patch eco/reset_rtl.patch"
+   make -f eco/bench.mk eco-xcheck ECO_SRC=build/eco/src_f9930b7 ECO_XCHECK_DIR=build/eco_xcheck_f9930b7
 
 ``eco-bench`` runs the twelve runs of ``designs/epd_engine_stop.json`` at 10
 lanes, reading their plusargs from that file. ``eco-lanes`` builds the

@@ -1,9 +1,8 @@
 # epd_slice of release 1.2: the registers that feed a bank pin or a bank pin
 # register within a cycle reset synchronously (eco/reset_rtl.patch), made as
 # an ECO of release 1.1's routed slice (flow/epd_slice/eco_reset.mk). The
-# bench is release 1.2's, with the slice as the instance under test. Not run:
-# the ECO's route did not converge in run r24, so it has no layout yet, and
-# neither make nor CI runs this configuration.
+# bench is release 1.2's, with the slice as the instance under test. make
+# signoff and make release run it before the top's ECO is signed off.
 include = "signoff/epd_slice.limits.toml"
 design = "designs/epd_slice_reset.json"
 
