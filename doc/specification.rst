@@ -1317,10 +1317,17 @@ takes the wiring off every net that is not a supply, clock nets included,
 and takes out the fill, and the flow's own global route (the slice's
 capacities, ``flow/epd_slice/eco_route_layers.tcl``, no repair), detailed
 route with one antenna round, and fill then route the whole slice again on
-the patched placement. The cells, the clock tree's cells and the power grid
-stay. A route of the changed nets with every other net held left
-violations that the router did not clear. The hand-off views follow as for
-release 1.1's slice.
+the patched placement. Before it, the same script places the patch's new
+cells again, each at the mean of the centres of its nets that span at most
+200 um, since the patch's mean of every pin put gates on reset leaves far
+from their registers, and repairs setup on placement parasitics with every
+unchanged cell marked do-not-touch. Every other cell, the clock tree's cells
+and the power grid stay. The routed slice then goes through release 1.1's
+routed ECO (``flow/epd_slice/eco.tcl``: bank clock trim, electrical, setup
+and hold repair, antenna rounds, fill), because the whole route undoes the
+timing that this ECO had closed on unchanged nets. A route of the changed
+nets with every other net held left violations that the router did not
+clear. The hand-off views follow as for release 1.1's slice.
 
 Estimates
 ---------

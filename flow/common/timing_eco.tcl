@@ -137,6 +137,11 @@ proc eco_insert_after {pin cell reason} {
   set net [get_nets -of_objects $pin]
   set db_net [sta::sta_to_db_net $net]
   set loads [get_pins -of_objects $net -filter "direction == input"]
+  # A driver of a block port alone has no cell input to move behind a buffer
+  if {[llength $loads] == 0} {
+    puts "eco: [get_full_name $pin] drives no cell input, left as it is ($reason)"
+    return
+  }
   insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [eco_pin_location $pin] \
     -buffer_name eco_cell -net_name eco_net
   set new_net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
