@@ -10,19 +10,16 @@ Release 1.2 (not released)
 --------------------------
 
 Release 1.2 adds the stop command as a functional ECO on release 1.1's
-routed top (:doc:`specification`, Release 1.2: stop command), and mends
-three of the four defects that release 1.1 carries (below). It has not been
-released. Run r23 (runs/r23_mends.rst) rebuilt release 1.1's slice and top
-from an empty build, stage by stage, and built the ECO on that top with the
-mends. Its sign-off run, and the reruns that followed the fixes of the
-bench copy and of the fill, passed rebuilt, lock, design, size, placement,
-parasitics, bench, grid, corners, structure, coverage, crossings, clocks,
-constrained, exceptions, sdc, frozen, macros, mutants, gate-level
-simulation of both netlists, power, IR, routing, equivalence, RTL
-comparison, DRC, LVS and goals. Run r24 (runs/r24_reset.rst) built the
-ECO's top again with antenna diodes on r23's antenna nets, and tried the
-fourth defect's mend as an ECO of the routed slice, whose route did not
-converge. ``make release`` of release 1.2 has not been run.
+routed top (:doc:`specification`, Release 1.2: stop command), mends the four
+defects that release 1.1 carries (below), the fourth as an ECO of release
+1.1's routed slice, and the request unit's acknowledge after a ``rst_n``
+that ends before ``apb_presetn`` begins. It has not been released. Run r23
+(runs/r23_mends.rst) built the top's ECO with the first three mends and ran
+its sign-off; run r24 (runs/r24_reset.rst) added antenna diodes and could
+not route the slice's ECO. Run r25 (runs/r25_reset_order.rst) routed the
+slice's ECO whole, closed its timing with release 1.1's routed ECO, and
+built the top's ECO again on its views with the acknowledge mend.
+``make release`` of release 1.2 has not been run.
 
 Items open for release 1.2:
 

@@ -572,6 +572,8 @@ proc eco_rebalance_clock {clock window reach} {
       if {$driver eq ""} continue
       set driver_cell [get_cells -of_objects $driver]
       if {[get_property $driver_cell ref_name] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+      # Neither the item itself nor a cell below it may feed its input
+      if {[get_full_name $driver_cell] eq [get_full_name $cell]} continue
       if {[lsearch -exact [dict get $info below] [get_full_name $driver_cell]] >= 0} continue
       set loads [get_pins -of_objects $net -filter "direction == input"]
       if {[llength $loads] >= 8} continue

@@ -1,0 +1,126 @@
+Run r25: the acknowledge after a clk reset alone, and the slice's reset ECO routed
+==================================================================================
+
+Run r25 took up two items of release 1.2 together, so that the layout is
+built once with both: the request unit's acknowledge, which
+``eco/mend_rtl.patch`` took out of reset and which then stayed unknown after a
+``rst_n`` that ends before ``apb_presetn`` is first asserted, and the fourth
+defect of release 1.1, the internal reset's path through the slices'
+asynchronous clears into their SRAM pins, whose mend (``eco/reset_rtl.patch``)
+run r24 could not route. It was built on the databases of runs r23 and r24
+(release 1.1's slice and top as make rebuilds them), stage by stage from the
+shell, in ``build/`` linked to ``/var/cache/epd/build``.
+
+The acknowledge
+---------------
+
+Cause. During a ``rst_n`` before any ``apb_presetn``, the ``pclk`` side's
+``request`` is still unknown, so ``acknowledge <= acknowledge & request``
+keeps the acknowledge unknown. Out of reset, its clear was written ``if
+(acknowledge && (!request || pclk_reset)) acknowledge <= 1'b0;``, which a
+four-state simulator, and a multiplexer of a gate netlist, cannot resolve
+from an unknown acknowledge. Every decision then waits on it.
+
+Mend (``eco/mend_rtl.patch``). Where no decision and no read answer is made,
+the next acknowledge is ``acknowledge & request & ~pclk_reset``: the same
+function in two states, and 0 once the request is 0. The other registers
+that the mend took out of reset (the accept pulses, set to 0 on every edge;
+the answer, written at each decision; the request synchronizer, known two
+edges after the request is) need no change: the run below shows no unknown
+output in any reset order.
+
+Test. The Verilator bench has two states and cannot show an unknown, so the
+test is the project's four-state reset bench, ``scripts/xcheck_reset_tb.v``,
+which now runs three reset orders (``together``, ``clk_first``: ``rst_n``
+pulsed and released before ``apb_presetn`` is first asserted,
+``apb_first``), each followed by ``CMD`` writes of 0, of ``START`` at
+``LENGTH`` 0 and of ``STOP``, a ``WAVE`` write and read, with the ``pclk``
+outputs checked at every falling ``pclk`` edge. ``make xcheck-eco`` (in CI)
+runs it on the patched RTL synthesized to generic gates by Yosys, at 10 and
+at 5 lanes (``eco/bench.mk``, ``eco-xcheck``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - 10 lanes
+     - 5 lanes
+   * - ``eco/mend_rtl.patch`` of ``f9930b7``
+     - FAIL: ``clk_first`` 689 of 1,164 samples unknown or without
+       ``apb_pready``; ``together`` and ``apb_first`` 0 of 588
+     - FAIL, the same figures
+   * - ``eco/mend_rtl.patch`` of this run
+     - PASS: 0 of 588 in each order
+     - PASS: 0 of 588 in each order
+
+On the netlists, the same bench passed on release 1.1's synthesized top and
+slice in all three orders, and also on run r24's resynthesized ECO top: the
+mapped cells resolve the clear from a 0 request, so the netlist check did not
+meet the fault. The Verilator benches of release 1.2 passed with the mend:
+``eco-bench`` 12 runs and ``eco-lanes`` 12 stop runs at 5 lanes, 0 failing.
+The CI run of ``b7e21dd`` (``.ci/run`` in a fresh clone, empty ``HOME``)
+passed in about 27 minutes, with ``xcheck-eco`` in it.
+
+The slice's route
+-----------------
+
+Run r24 routed only the changed nets, or every signal net, with the rest
+held as fixed wiring, and stalled. This run routes the whole patched slice
+again with the flow's own steps (``flow/epd_slice/eco_strip.tcl`` takes the
+wiring off every net but the supplies, clock nets included, and takes out the
+fill; then the flow's global route with the slice's capacities and no
+repair, detailed route with one antenna round, fill).
+
+First trial, on the patch's placement: global route without overflow,
+detailed route 24,784 violations at iteration 0, 2 from iteration 17 to 39
+(a Metal2 spacing between ``clk`` and a lane net at 878.7, 969.6 um), 0 at
+iteration 40, 154 diodes, 0 after the antenna round. Extracted as sign-off
+does: setup -4.377 ns at the slow corner (TNS -41.1 ns), hold +0.004 ns
+fast and -0.008 ns slow. The worst path ran from ``line_start`` through the
+input buffer to two new gates 900 um away and back to ``u_strobe/line_q``:
+the patch had put each new cell at the mean of every pin it meets, and the
+gates on reset leaves, whose pins spread over the slice, went to the middle.
+
+Placement of the new cells, judged on global-route parasitics before any
+detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cells placed at
+     - Worst setup (slow, global route)
+   * - The patch's mean of every pin
+     - -4.35 ns (``line_q``)
+   * - Mean of the centres of their nets of at most 15 other pins
+     - -4.83 ns: a reset leaf of five pins still pulled them
+   * - Mean of the centres of their nets whose other pins span at most 200 um
+     - -4.14 ns (``pf_read1_q``); ``line_q`` -2.43 ns
+   * - The same, then ``repair_timing`` with every unchanged cell marked
+       do-not-touch (11 buffers, 10 new gates sized)
+     - +0.35 ns on placement parasitics; on global-route parasitics some
+       paths of unchanged cells read -1.67 ns
+
+``repair_design`` could not run with the mark: it tries to buffer nets of
+unchanged cells and stops (RSZ-3006).
+
+Second route, on that placement: 0 violations at iteration 9, 296 diodes,
+0 again after the antenna round. Extracted: setup -0.679 ns slow (TNS -6.0),
+hold -0.059 ns fast into state bank 0's data pins, 1 slew and 27
+capacitance violators. The whole route changes nets whose timing release
+1.1's routed ECO had closed, and state bank 0's clock now lagged its
+earliest flop by 0.051 ns slow and 0.060 ns fast.
+
+The closure stage (``make -C flow reset-repair``) therefore runs release
+1.1's routed ECO (``flow/epd_slice/eco.tcl``) on the routed slice. Its first
+trial stopped in the electrical repair on ``output3355/X``, whose net reaches
+only a block port (a buffer insertion with no load pins); the repair now
+leaves such a driver as it is. The second trial ended at setup +0.345 ns,
+hold +0.027 ns fast, no antenna net, one capacitance miss (``output3355/X``,
+332.5 fF against 300 fF). The slice's sign-off run on that result then
+failed: the clock rebalance had moved ``clkbuf_leaf_94_clk_regs`` onto the
+net that it drives itself, a loop that left six registers of
+``u_frame_port`` without a clock (structure, equiv, rtl, crossings,
+constrained, gate-level simulation, power and IR all report it), and the
+bank clock trim and the rebalance changed two clock cells' places and 16
+clock connections (frozen). The rebalance now skips the net that the moved
+cell drives.

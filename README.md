@@ -41,34 +41,24 @@ versions of the RTL:
 
 Release 1.2 adds a stop command (`CMD.STOP`, `STATUS.STOPPED`) as a
 functional ECO on release 1.1's routed top (doc/specification.rst, Release
-1.2: stop command), and mends three crossing defects that release 1.1
-carries (`COUNTS` behind bursts and after a start, an answer lost to
-`rst_n`, `IRQ_STATUS.FILL` or `DONE` lost behind a new command). It is not
-signed off. The RTL and bench patches in `eco/` pass the bench (12 runs,
-and the stop runs at 5 lanes), coverage (99.5% lines, 98.9% branches) and
-the mutant check (30 of 30, 20 of 20 in control), and run in CI. The ECO
-flow (`make eco`) builds the patched top from release 1.1's routed top to
-GDS and views with every routed cell locked, and its patch is now proven
-equal to the resynthesized netlist at every register input. In run r23
-(runs/r23_mends.rst) the ECO's sign-off run and its reruns passed equivalence,
-DRC, LVS, routing, slack, frozen (no cell moved), placement, power and IR,
-and the gate-level
-simulation of the final netlist passed every run;
-21 rerouted nets break the antenna rule and two new gates the slew limit
-(both in `signoff/pending`). A fourth defect, the internal reset's path
-through the slices' asynchronous clears to their SRAM pins, is open: timed,
-it misses setup at the slow corner by up to 2.23 ns at the state banks'
-`A_MEN`. In run r24 (runs/r24_reset.rst) its mend, a synchronous reset of
-the slice registers that reach the banks (`eco/reset_rtl.patch`), passed the
-bench at 10 and 5 lanes and its patch of the routed slice was proven, but the
-slice's route (`flow/epd_slice/eco_reset.mk`) stalled at about 70
-violations, so the patch is not applied and release 1.2 keeps release 1.1's
-slice. Run r24 also rebuilt the top's ECO with antenna diodes on r23's
-antenna nets and ran its sign-off again: SIGNOFF OPEN, 30 checks passed
-(DRC, LVS, slack, frozen, gate-level simulation among them), with antenna
-(14 nets) and slew (2 pins) open as listed in `signoff/pending`.
-`make release` of release 1.2 has not been run. Release 1.1 stays the released block and
-builds alone with `make release-1.1`.
+1.2: stop command), mends three crossing defects that release 1.1 carries
+(`COUNTS` behind bursts and after a start, an answer lost to `rst_n`,
+`IRQ_STATUS.FILL` or `DONE` lost behind a new command), and makes the slice
+registers that reach the banks reset synchronously, as an ECO of release
+1.1's routed slice. It is not signed off. The RTL and bench patches in `eco/`
+pass the bench (12 runs, and the stop runs at 5 lanes), coverage and the
+mutant check, and run in CI, as does the four-state reset check of the
+patched RTL in every reset order at 10 and 5 lanes (`make xcheck-eco`). In
+run r25 (runs/r25_reset_order.rst) the request unit's acknowledge, which
+stayed unknown after a `rst_n` that ends before `apb_presetn` begins, was
+mended in `eco/mend_rtl.patch`, and the slice's ECO was routed whole for the
+first time and closed by release 1.1's routed ECO; the top's ECO was built
+again on its views. The figures and what stays open are in the run record
+and in `signoff/pending`. `make release` of release 1.2 has not been run.
+Release 1.1 stays the released block and builds alone with
+`make release-1.1`. The slice ECO's held-net route of run r24
+(`flow/epd_slice/eco_fastroute.tcl`, `flow/epd_slice/eco_signal_nets.py`)
+is no longer used and stays in the tree; it runs at commit `f9930b7`.
 
 | Release 1.2 figure (run r24) | Measured |
 |---|---|
