@@ -182,13 +182,14 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        recovery and removal of the registered reset). Setup and hold from
        the asynchronous clears through the cleared flops into the SRAM pins
        and the unreset registers that feed them are timed only by
-       ``scripts/flat_timing.tcl``, which fails: ``slice_strobe``,
-       ``frame_port`` and ``state_rmw`` reach the banks' pins and pin
-       registers from cleared flops, and the slice misses setup at the slow
-       corner (flat -4.266 ns, run r24). The mend,
-       synchronous reset of those registers (``eco/reset_rtl.patch``), is
-       written, and its ECO of the routed slice did not route (run r24). The
-       sign-off configurations do not set ``sta_preset_clear_arcs_enabled``,
+       ``scripts/flat_timing.tcl``. On release 1.1's slice it fails:
+       ``slice_strobe``, ``frame_port`` and ``state_rmw`` reach the banks'
+       pins and pin registers from cleared flops, and the slice misses
+       setup at the slow corner (flat -4.266 ns, run r24). Release 1.2
+       mends it with a synchronous reset of those registers
+       (``eco/reset_rtl.patch``), laid out as an ECO of the routed slice in
+       run r25; flat timing was not run on that layout. The sign-off
+       configurations do not set ``sta_preset_clear_arcs_enabled``,
        because with it every path from a reset's assertion is timed, also
        into registers and outputs that the same reset clears, and those
        paths would need exceptions with a proof that the project does not

@@ -516,6 +516,19 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 0
      - 543,816
+   * - :doc:`r25_reset_order`
+     - epd_slice, epd_engine
+     - the acknowledge mend in ``eco/mend_rtl.patch``; ``eco/reset_rtl.patch``
+       applied; the slice's ECO routed whole and closed by release 1.1's
+       routed ECO; the top's ECO on its views
+     - slice: ECO through GDS and views, sign-off run (FAIL: frozen,
+       electrical, goals); top: ECO through GDS and views, sign-off run
+     - -0.002
+     - -0.002
+     - +0.063
+     - 0
+     - 0
+     - 
 
 .. toctree::
    :hidden:
@@ -546,3 +559,4 @@ and holds the main figures of the last recorded run of each level.
    r22_stop_eco
    r23_mends
    r24_reset
+   r25_reset_order

@@ -124,3 +124,44 @@ constrained, gate-level simulation, power and IR all report it), and the
 bank clock trim and the rebalance changed two clock cells' places and 16
 clock connections (frozen). The rebalance now skips the net that the moved
 cell drives.
+
+The third trial, with that mend, ended as the second: setup +0.345 ns slow,
+hold +0.026 ns fast, no antenna net, the same capacitance miss. The slice's
+LEF came out equal to the second route's (the closure stage changes no wire
+at the slice's edges), which differs from release 1.1's in the extent of
+each layer's obstruction (0.815 to 1058.065 um against 0.82 to 1058.02 um).
+
+Slice sign-off (``signoff run signoff/epd_slice_reset.toml -j 5 --record``):
+**SIGNOFF FAIL**, 28 passed (DRC 3 of 3, LVS 10 of 10, antenna, slack 42
+of 42 with setup +0.305 ns and hold +0.026 ns, gate-level simulation 24 of
+24, equivalence, RTL comparison, power 27.0 mW, IR, bench, coverage,
+mutants among them); failed frozen (two clock cells of ``u_frame`` moved by
+the bank clock trim, 16 clock connections changed by the rebalance),
+electrical (``output3355/X`` 332.5 fF against 300 fF) and goals
+(``cells_moved`` 2; ``cells_added`` 242 against the bound of 239 that the
+second trial had measured, now set to 242). All three are rows of
+``signoff/pending``. The layout picture is ``runs/slice_eco_r25.png`` (the
+patch's 166 new cells in red, as placed again).
+
+The top's ECO
+-------------
+
+``make -C flow eco-route`` and ``eco-final eco-views eco-views-commit``
+(8 threads) on release 1.1's routed top with the patched RTL: the patch
+proved 206 changed sinks in four proof rounds and added 12 registers, 572
+gates, 22 fanout buffers and one scan-enable leaf buffer, removed 476 cells
+without load and moved none; the route of 3,457 changed and released nets
+left 240, 35, 7, 1 and 0 violations in five rounds. A first route had been
+started on release 1.1's slice LEF and was stopped when the slice's LEF
+changed. The final stage read the closed slice's Liberty views: setup
+-0.002 ns at the slow corner, hold +0.063 ns fast and +0.256 ns slow, 10
+slew and 1 capacitance violators, 10 nets over the antenna ratio.
+
+The route session reads the LEF files, the slice's from
+``views/epd_slice_reset``, so the changed nets were routed around the new
+slice's obstructions. The database that the patch starts from and the
+splice writes is release 1.1's routed top, and it keeps release 1.1's slice
+master; sign-off's macros check reports that difference.
+
+The project's four-state reset check on the ECO's synthesized netlists (the
+top's of this run and the slice ECO's) passed in all three orders.

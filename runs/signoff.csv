@@ -41,14 +41,15 @@ epd_slice,synth_cells,20805
 epd_slice,timed_endpoints,13399
 epd_slice,wire_length_um,2.18383e+06
 epd_slice_reset,bench_pass_cycles,3004
-epd_slice_reset,cell_area_um2,416162
+epd_slice_reset,cell_area_um2,416183
 epd_slice_reset,core_area_um2,1.88552e+06
 epd_slice_reset,die_area_um2,1.94437e+06
 epd_slice_reset,excepted_endpoints,0
 epd_slice_reset,exceptions,3
-epd_slice_reset,hold_slack_ns,0.026706
+epd_slice_reset,hold_slack_ns,0.026164
 epd_slice_reset,period_ns,10
-epd_slice_reset,setup_slack_ns,0.305372
+epd_slice_reset,power_mw,27.0094
+epd_slice_reset,setup_slack_ns,0.305108
 epd_slice_reset,synth_cells,20833
-epd_slice_reset,timed_endpoints,13205
-epd_slice_reset,wire_length_um,2.2769e+06
+epd_slice_reset,timed_endpoints,13253
+epd_slice_reset,wire_length_um,2.27696e+06

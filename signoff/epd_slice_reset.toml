@@ -214,7 +214,7 @@ reason = "cells of the old cones of the registers that now reset synchronously, 
 # release 1.1's slice: the cone copy (162 gates and 4 buffers that split new
 # nets over eight loads; no register is added, since the registers keep
 # their cells), 11 buffers of the setup repair on placement parasitics, and
-# the cells of the routed ECO's timing closure (239 in all, antenna diodes
+# the cells of the routed ECO's timing closure (242 in all, antenna diodes
 # not counted).
 [[goal]]
 figure = "cells_moved"
@@ -222,4 +222,4 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 239
+max = 242

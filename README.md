@@ -60,13 +60,14 @@ Release 1.1 stays the released block and builds alone with
 (`flow/epd_slice/eco_fastroute.tcl`, `flow/epd_slice/eco_signal_nets.py`)
 is no longer used and stays in the tree; it runs at commit `f9930b7`.
 
-| Release 1.2 figure (run r24) | Measured |
+| Release 1.2 figure (run r25) | Measured |
 |---|---|
-| Cells added (goal at most 651, from this run's cone copy) | 651: 567 gates, 22 fanout buffers, 12 registers, 1 scan-enable leaf buffer, 49 antenna diodes |
-| Cells moved, cells removed | 0 moved (frozen passes); 476 cells removed without load |
-| Nets routed again | 3,430; route rounds left 248, 32, 5, 2 and 0 violations |
-| Setup, hold (ECO stage; flat timing on the sign-off extraction) | +0.020 ns slow; +0.063 ns fast, +0.256 ns slow; flat +0.020 ns setup, +0.051 ns hold |
-| Clock spread on the ECO database (flat, sign-off parasitics) | all clk sinks 0.525 ns slow, 0.268 ns fast (release 1.1: 0.517, 0.266); flops 0.386 and 0.205 ns; slices' earliest flops 0.086 and 0.037 ns apart (0.078, 0.035) |
+| Slice ECO: setup, hold (signoff slack) | +0.305 ns slow, +0.026 ns fast |
+| Slice ECO: cells added, moved | 242 added (166 of the patch, 11 of the repair on placement, 65 of the routed closure), 2 clock cells moved |
+| Slice ECO sign-off | SIGNOFF FAIL, 28 passed (DRC, LVS, antenna, gate-level simulation among them); frozen, electrical (output3355/X 332.5 fF) and goals failed |
+| Top ECO: cells added, removed, moved | 12 registers, 572 gates, 22 fanout buffers, 1 scan-enable leaf buffer; 476 removed; 0 moved |
+| Top ECO: nets routed again | 3,457; route rounds left 240, 35, 7, 1 and 0 violations |
+| Top ECO stage: setup, hold, electrical, antennas | -0.002 ns slow; +0.063 ns fast, +0.256 ns slow; 10 slew and 1 capacitance violators; 10 nets over the ratio |
 
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
@@ -206,15 +207,16 @@ Closed in run r15:
 
 Open:
 
-- Release 1.2 (runs/r24_reset.rst): antenna ratios of 14 rerouted nets
-  after the diodes of `flow/epd_engine/eco_stop_diodes.txt`, two new gates
-  over the slew limit, the internal reset's path through the slices'
-  asynchronous clears to their SRAM pins (the slice's ECO of
-  `eco/reset_rtl.patch` did not route; `flow/epd_slice/eco_reset.mk`,
-  `signoff/epd_slice_reset.toml` and `designs/epd_slice_reset.json` wait for
-  it outside the build and CI), `signoff`'s own timing of clear arcs, which
-  the sign-off configurations leave off, and `make release` from an empty
-  build.
+- Release 1.2 (runs/r25_reset_order.rst): the top's ECO misses setup by
+  0.002 ns on a path of unchanged cells, carries slew, capacitance and
+  antenna misses of its rerouted nets, and its database keeps release 1.1's
+  slice master; the slice's ECO needed release 1.1's routed ECO to close
+  timing after its whole route, which moved two clock cells and 16 clock
+  connections, and leaves one port driver over its capacitance limit. Each
+  is a row of `signoff/pending`. The project's checks were not run on run
+  r25's layouts, so flat timing of the reset path on the new slice is not
+  measured. `signoff`'s own timing of clear arcs stays off in the sign-off
+  configurations, and `make release` from an empty build has not been run.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -224,7 +226,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r24_reset.rst the latest.
+runs/ records each run; runs/r25_reset_order.rst the latest.
 
 ## Using the repository
 
