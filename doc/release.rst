@@ -21,7 +21,7 @@ slice's ECO whole, closed its timing with release 1.1's routed ECO, and
 built the top's ECO again on its views with the acknowledge mend.
 ``make release`` of release 1.2 has not been run.
 
-Items open for release 1.2:
+Items open for release 1.2 (run r25, runs/r25_reset_order.rst):
 
 .. list-table::
    :header-rows: 1
@@ -29,23 +29,22 @@ Items open for release 1.2:
 
    * - Item
      - Reason
-   * - Antennas of rerouted nets
-     - 21 nets over the ratio in run r23 (worst 342.3). In run r24 the patch
-       put 49 diodes beside the gates of the 12 of them that it still has
-       (``flow/epd_engine/eco_stop_diodes.txt``), and the ECO's final stage
-       still counted 14 nets over the ratio, five of them among the listed
-       ones. The route's jumpers mend only the global route's estimate.
-   * - Slew of two new gates
-     - 3.036 ns against 2.507 ns at the slow corner, on gates that the
-       legalizer placed up to 160 um from the mean of their pins.
-   * - The internal reset through the slices' asynchronous clears
-     - Timed with the clear arcs, the slices' state banks miss setup at the
-       slow corner (``A_MEN`` -2.229 ns, ``addr_q`` -5.552 ns, run r23). The
-       mend, synchronous reset of the registers of ``slice_strobe``,
-       ``frame_port`` and ``state_rmw`` that reach the banks
-       (``eco/reset_rtl.patch``), passes the bench, and its patch of the
-       routed slice is proven, but its route did not converge in run r24
-       (``flow/epd_slice/eco_reset.mk``, runs/r24_reset.rst).
+   * - The top's ECO: setup, slew, capacitance, antennas
+     - The ECO stage ends at -0.002 ns of setup on a path of unchanged
+       cells in ``u_rect_unit``, with 10 slew and 1 capacitance violators
+       and 10 nets over the antenna ratio, on nets that its route changed.
+   * - The slice master in the top's database
+     - The database that the top's ECO patches is release 1.1's routed top,
+       which keeps release 1.1's slice master; the slice's ECO LEF differs
+       in the extent of its obstructions.
+   * - The slice's ECO: frozen, electrical, goals
+     - The whole route undid release 1.1's routed timing, and release 1.1's
+       routed ECO, which closed it again (setup +0.305 ns, hold +0.026 ns),
+       moved two clock cells and 16 clock connections; ``output3355/X``
+       drives 332.5 fF against 300 fF.
+   * - The reset path through the clears, timed flat
+     - ``scripts/flat_timing.tcl`` and the other project checks were not
+       run on run r25's layouts.
    * - ``make release`` from an empty build
      - Not run.
 
