@@ -42,9 +42,10 @@ Items open for release 1.2 (run r25, runs/r25_reset_order.rst):
        routed ECO, which closed it again (setup +0.305 ns, hold +0.026 ns),
        moved two clock cells and 16 clock connections; ``output3355/X``
        drives 332.5 fF against 300 fF.
-   * - The reset path through the clears, timed flat
-     - ``scripts/flat_timing.tcl`` and the other project checks were not
-       run on run r25's layouts.
+   * - Flat timing
+     - ``scripts/flat_timing.tcl`` misses setup by 0.011 ns on top paths
+       that the ECO's route changed; the reset path through the clears
+       meets on the slice's ECO (setup +0.690 ns, hold +1.088 ns).
    * - ``make release`` from an empty build
      - Not run.
 

@@ -165,3 +165,52 @@ master; sign-off's macros check reports that difference.
 
 The project's four-state reset check on the ECO's synthesized netlists (the
 top's of this run and the slice ECO's) passed in all three orders.
+
+Top sign-off (``signoff run signoff/epd_engine_stop.toml -j 8 --record``):
+**SIGNOFF FAIL**, 27 passed; DRC 3 of 3 (the slices as black boxes, judged
+by their own run), LVS 12 of 12, goals 4 of 4, frozen (no cell moved), gate-level simulation 24 of 24,
+equivalence, RTL comparison, bench, coverage, mutants, crossings, power, IR
+and routing passed; slack failed (-0.002446 ns, slow, ``u_sequencer/
+mask_restart`` to ``u_rect_unit/g_decode[1].between[13]``), macros failed
+(the database's slice master is release 1.1's), antenna (10 nets, worst
+474.11 on ``_0636_``) and electrical (10 slew pins, worst ``_2180__eco/B``
+3.02 ns; ``slice_load_data[9]`` 308 fF) stay open as before, and levels
+failed, since the slice's own run on its GDS did not pass.
+
+Project checks on the ECO (``make -f scripts/checks.mk checks-eco``, run
+beside the top's sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat_timing``
+     - FAIL: setup -0.011 ns (func, slow) from ``host_layer`` to
+       ``u_compositor/stage_final[5]``; hold +0.061 ns slow, +0.030 ns fast.
+       Through the clears (the fourth defect): setup +0.690 ns and hold
+       +3.243 ns at the slow corner, setup +6.567 ns and hold +1.088 ns at
+       the fast one, where run r24 measured -4.266 ns on release 1.1's slice.
+   * - ``clock_report``
+     - FAIL on the plan's 0.4 ns: flops of both levels 0.588 ns slow, 0.407
+       ns fast; the slices' flops now start at 3.380 to 3.470 ns, the top's
+       at 3.175 ns; SRAM pins 0.125 ns apart
+   * - ``clock_compare``
+     - FAIL: the trunk's west arm +0.0072 ns against release 1.1; the slice
+       pins' +0.17 to +0.18 ns compare different pins (the new slice's
+       first ``clk`` sink is ``input_diode_clk1/A``)
+   * - ``ir_split``
+     - PASS when run again after the top's report was written: VDD 0.281%,
+       VSS 0.234% (in the whole ``checks-eco`` run it failed, having run
+       before that report existed)
+   * - ``antenna_strict``
+     - FAIL: 22 gates over the kit's ratio of 200 (worst 480.0), on the
+       antenna row's nets
+   * - ``hold_buffers``, ``exceptions``, ``utilization``, ``tm2_spacing``,
+       ``xcheck_reset``, ``scan_shift``, ``rtl_equiv``, ``xcheck_reset_final``
+     - PASS
+
+Issue status. The acknowledge mend is in the layout built together with the
+slice's reset ECO, and its test fails before the mend and passes after it at
+10 and 5 lanes. Neither level's ECO is signed off: the open items are the
+rows of ``signoff/pending`` named above.

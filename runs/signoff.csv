@@ -14,7 +14,7 @@ epd_engine,synth_cells,22757
 epd_engine,timed_endpoints,23961
 epd_engine,wire_length_um,2.55227e+06
 epd_engine_stop,bench_pass_cycles,3004
-epd_engine_stop,cell_area_um2,543816
+epd_engine_stop,cell_area_um2,543975
 epd_engine_stop,core_area_um2,9.49802e+06
 epd_engine_stop,die_area_um2,9.54798e+06
 epd_engine_stop,excepted_endpoints,9032
@@ -22,11 +22,11 @@ epd_engine_stop,exceptions,16
 epd_engine_stop,hold_slack_ns,0.063343
 epd_engine_stop,max_delays_ns,10
 epd_engine_stop,period_ns,10
-epd_engine_stop,power_mw,123.113
-epd_engine_stop,setup_slack_ns,0.020035
-epd_engine_stop,synth_cells,22946
+epd_engine_stop,power_mw,33.6615
+epd_engine_stop,setup_slack_ns,-0.002446
+epd_engine_stop,synth_cells,22948
 epd_engine_stop,timed_endpoints,24017
-epd_engine_stop,wire_length_um,2.63055e+06
+epd_engine_stop,wire_length_um,2.63344e+06
 epd_slice,bench_pass_cycles,3004
 epd_slice,cell_area_um2,412498
 epd_slice,core_area_um2,1.88552e+06

@@ -68,6 +68,8 @@ is no longer used and stays in the tree; it runs at commit `f9930b7`.
 | Top ECO: cells added, removed, moved | 12 registers, 572 gates, 22 fanout buffers, 1 scan-enable leaf buffer; 476 removed; 0 moved |
 | Top ECO: nets routed again | 3,457; route rounds left 240, 35, 7, 1 and 0 violations |
 | Top ECO stage: setup, hold, electrical, antennas | -0.002 ns slow; +0.063 ns fast, +0.256 ns slow; 10 slew and 1 capacitance violators; 10 nets over the ratio |
+| Top ECO sign-off | SIGNOFF FAIL, 27 passed (DRC, LVS, frozen, gate-level simulation, goals among them); slack -0.002446 ns, macros and levels failed, antenna and electrical open |
+| Flat timing, reset path through the clears | setup +0.690 ns slow (r24 on release 1.1's slice: -4.266 ns); flat setup -0.011 ns elsewhere |
 
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
@@ -213,9 +215,9 @@ Open:
   slice master; the slice's ECO needed release 1.1's routed ECO to close
   timing after its whole route, which moved two clock cells and 16 clock
   connections, and leaves one port driver over its capacitance limit. Each
-  is a row of `signoff/pending`. The project's checks were not run on run
-  r25's layouts, so flat timing of the reset path on the new slice is not
-  measured. `signoff`'s own timing of clear arcs stays off in the sign-off
+  is a row of `signoff/pending`, as is flat setup -0.011 ns on top paths
+  that the ECO's route changed; the reset path through the clears meets
+  flat on the new slice (setup +0.690 ns, run r25). `signoff`'s own timing of clear arcs stays off in the sign-off
   configurations, and `make release` from an empty build has not been run.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
