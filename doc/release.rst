@@ -116,9 +116,8 @@ Items open at release 1.1:
      - +0.043 ns at the slow corner, met with little margin.
 
 Release 1.1 carries four defects that were found after it was released.
-Release 1.2 mends the first three in its ECO, and the fourth is open in both
-(its RTL change is written, and its ECO of the routed slice did not route in
-run r24):
+Release 1.2 mends the first three in the top's ECO and the fourth in the
+slice's ECO (run r25), neither of them signed off yet:
 
 * ``COUNTS`` lags bursts of events by up to 8 ``clk`` cycles each, and
   after a ``CMD.START`` it can show, and raise ``IRQ_STATUS.OVERRUN`` or
