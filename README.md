@@ -249,8 +249,9 @@ with the floorplan checks (the top on the slice's committed views), and
 builds both levels to GDS and runs the whole sign-off and the project's
 checks (the slice's sign-off beside the top's flow); from an empty `build/`
 it took 5 h 38 min (03:34 to 09:11) in run r17 at 8 threads and is not part of CI.
-`make signoff` also builds release 1.2's ECO on the top (`make eco`) and
-signs it off with `signoff/epd_engine_stop.toml` and the project's checks
+`make signoff` also builds release 1.2's ECOs on the slice and the top
+(`make eco`) and signs them off with `signoff/epd_slice_reset.toml` and
+`signoff/epd_engine_stop.toml` and the project's checks
 on its database (`make -f scripts/checks.mk checks-eco`); every run and
 check goes to its end, each verdict is printed, and make fails if a run
 ends SIGNOFF FAIL or ERROR or a check fails (`scripts/verdicts.py`).
@@ -260,8 +261,9 @@ with `runs/signoff.csv`, and checks that the rebuilt release 1.1 views
 equal `views/manifest_1.1.tsv`; it has not been run for release 1.2.
 `make release-1.1` builds and releases release 1.1 alone, as run r21 did
 in 2 h 23 min from an empty `build/` at 8 threads. CI also runs the ECO
-configuration's bench, coverage and mutant checks and the stop runs at 5
-lanes, after `make eco-rtl` has applied the patches. The top's detailed route
+configuration's bench, coverage and mutant checks, the stop runs at 5
+lanes and the four-state reset check of the patched RTL at 10 and 5 lanes
+(`make xcheck-eco`), after `make eco-rtl` has applied the patches. The top's detailed route
 and ECO stop with exit 124 after 20 minutes without output
 (`flow/common/watchdog.py`). `make help`
 lists the other targets, `make -C flow help` the flow's, and doc/flow.rst,
