@@ -1301,6 +1301,20 @@ reruns only when the content of its inputs changes.
        the nets routed are exactly the changed and released nets. Their
        wiring is then encoded into the patched database itself, because a
        database read back from DEF loses the design's hierarchy.
+   * - Closure
+     - ``flow/epd_engine/eco_stop_close.tcl`` works on the spliced route with
+       the routed ECO's procedures (``flow/common/timing_eco.tcl``): the
+       block is extracted as sign-off extracts it, and only the nets that an
+       edit changes are routed again. The four slices first take the master
+       of the LEF in the views that the ECO reads, since the database of
+       release 1.1's routed top carries the slice abstract it was read with.
+       Then a buffer goes beside the driver of each slew or capacitance miss
+       at the slow corner, setup misses are resized where the larger cell
+       fits in its own and the free sites to its right (otherwise the cell
+       keeps its size), hold misses get delay cells, and nets over the
+       antenna ratio get diodes, in up to three rounds. New cells are placed
+       by the legalizer with every other cell fixed, so no routed cell
+       moves, and no clock step runs.
    * - Final
      - ``flow/epd_engine/eco_stop_repair.tcl`` fills the sites that the
        removed gates left empty, since a gap of one or two sites breaks the
@@ -1323,11 +1337,18 @@ cells again, each at the mean of the centres of its nets that span at most
 from their registers, and repairs setup on placement parasitics with every
 unchanged cell marked do-not-touch. Every other cell, the clock tree's cells
 and the power grid stay. The routed slice then goes through release 1.1's
-routed ECO (``flow/epd_slice/eco.tcl``: bank clock trim, electrical, setup
-and hold repair, antenna rounds, fill), because the whole route undoes the
-timing that this ECO had closed on unchanged nets. A route of the changed
-nets with every other net held left violations that the router did not
-clear. The hand-off views follow as for release 1.1's slice.
+routed ECO without its clock steps (``flow/epd_slice/eco_reset_repair.tcl``
+with ``flow/common/routed_eco.tcl``: electrical, setup and hold repair,
+antenna rounds, fill), because the whole route undoes the timing that this
+ECO had closed on unchanged nets. The bank clock trim and the clock
+rebalance would change the clock tree that the ECO keeps, so neither runs;
+hold misses at the banks' pins get delay cells in the data path instead.
+Two steps of its own come first: the clock's root net, from the ``clk``
+port to the tree's first buffers, is routed again on Metal5 and TopMetal1,
+as release 1.1's route had it on TopMetal1, and an output port's driver that
+drives only the port and misses its capacitance limit is sized up in place.
+A route of the changed nets with every other net held left violations that
+the router did not clear. The hand-off views follow as for release 1.1's slice.
 
 Estimates
 ---------

@@ -32,16 +32,19 @@ ECO_PATCH_INPUTS = $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(ECO_ROOT)/flow/comm
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/eco_1_patch.odb $(ECO_DIR)/eco_stop_hold.tcl $(ECO_DIR)/eco_stop_splice.tcl \
                    $(ECO_ROOT)/flow/common/def_splice.py $(ECO_ROOT)/flow/common/def_rects.py \
                    $(ECO_ROOT)/flow/common/drc_nets.py $(ECO_ROOT)/flow/common/def_wires.py
-ECO_FINAL_INPUTS = $(ECO_RESULTS)/eco_2_route.odb $(ECO_DIR)/eco_stop_repair.tcl $(ECO_SLICE_VIEW_FILES)
+ECO_CLOSE_INPUTS = $(ECO_RESULTS)/eco_2_route.odb $(ECO_DIR)/eco_stop_close.tcl $(ECO_ROOT)/flow/common/timing_eco.tcl \
+                   $(ECO_ROOT)/flow/common/eco_extract.tcl $(ECO_SLICE_VIEW_FILES)
+ECO_FINAL_INPUTS = $(ECO_RESULTS)/eco_3_close.odb $(ECO_DIR)/eco_stop_repair.tcl $(ECO_SLICE_VIEW_FILES)
 ECO_VIEW_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/views.tcl $(ECO_ROOT)/constraints/epd_engine.func.sdc $(ECO_SLICE_VIEW_FILES)
 
-.PHONY: eco-synth eco-patch eco-route eco-final eco-views FORCE_ECO
+.PHONY: eco-synth eco-patch eco-route eco-close eco-final eco-views FORCE_ECO
 
 FORCE_ECO:
 
 eco-synth: $(ECO_STAMPS)/synth.done
 eco-patch: $(ECO_STAMPS)/patch.done
 eco-route: $(ECO_STAMPS)/route.done
+eco-close: $(ECO_STAMPS)/close.done
 eco-final: $(ECO_STAMPS)/gds.done
 eco-views: $(ECO_STAMPS)/views.done
 
@@ -59,7 +62,10 @@ $(ECO_STAMPS)/patch.sum: FORCE_ECO | $(ECO_STAMPS)/synth.done
 $(ECO_STAMPS)/route.sum: FORCE_ECO | $(ECO_STAMPS)/patch.done
 	@$(call eco_digest,$(ECO_ROUTE_INPUTS))
 
-$(ECO_STAMPS)/final.sum: FORCE_ECO | $(ECO_STAMPS)/route.done
+$(ECO_STAMPS)/close.sum: FORCE_ECO | $(ECO_STAMPS)/route.done
+	@$(call eco_digest,$(ECO_CLOSE_INPUTS))
+
+$(ECO_STAMPS)/final.sum: FORCE_ECO | $(ECO_STAMPS)/close.done
 	@$(call eco_digest,$(ECO_FINAL_INPUTS))
 
 $(ECO_STAMPS)/gds.sum: FORCE_ECO | $(ECO_STAMPS)/final.done
@@ -133,11 +139,23 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
 	test -s $(ECO_RESULTS)/eco_2_route.odb
 	touch $@
 
-# Repairs limited to what the ECO touched, the final database and its GDS
-$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sum
-	@echo "eco: checks, repairs and final database"
+# Closure on the spliced route: the slices' master from the views' LEF,
+# then buffers against slew and capacitance, setup resizing in place, hold
+# delay and antenna diodes, each routing only the nets that it changed
+# (eco_stop_close.tcl). No routed cell moves.
+$(ECO_STAMPS)/close.done: $(ECO_STAMPS)/close.sum
+	@echo "eco: closure on the routed top"
+	rm -f $(ECO_RESULTS)/eco_3_close.odb
 	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco_stop_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair
+	$(ECO_ORFS) EPD_ECO_SLICE_LEF=$(ECO_SLICE_VIEWS)/epd_slice.lef run RUN_SCRIPT=$(ECO_DIR)/eco_stop_close.tcl RUN_LOG_NAME_STEM=eco_3_close
+	test -s $(ECO_RESULTS)/eco_3_close.odb
+	touch $@
+
+# Checks, the final database and its GDS
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sum
+	@echo "eco: checks and final database"
+	cp $(ECO_RESULTS)/eco_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) EPD_ECO_FINAL_DB=eco_3_close.odb run RUN_SCRIPT=$(ECO_DIR)/eco_stop_repair.tcl RUN_LOG_NAME_STEM=eco_3_repair
 	test -s $(ECO_RESULTS)/6_final.odb
 	touch $@
 

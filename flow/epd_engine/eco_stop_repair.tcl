@@ -1,6 +1,8 @@
 # Stop command ECO: checks and repairs of what the ECO touched
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_2_route.odb eco_0_start.sdc
+# The routed database: the route's, or the one that a later repair stage wrote
+set start [expr {[info exists ::env(EPD_ECO_FINAL_DB)] ? $::env(EPD_ECO_FINAL_DB) : "eco_2_route.odb"}]
+load_design $start eco_0_start.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common timing_eco.tcl]
 file delete $::env(REPORTS_DIR)/6_1_eco_timing.rpt
@@ -39,7 +41,7 @@ set faults [check_antennas -report_file $::env(REPORTS_DIR)/eco_3_antennas.log]
 puts "eco_stop: $faults nets break the antenna rule"
 
 # Time the routed block as sign-off extracts it
-eco_extract_apart eco_final eco_2_route.odb
+eco_extract_apart eco_final $start
 eco_report "After the stop ECO"
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_3_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/eco_3_hold.rpt

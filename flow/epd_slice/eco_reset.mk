@@ -36,7 +36,7 @@ RESET_PATCH_INPUTS = $(RESET_RESULTS)/1_2_yosys.v $(RESET_START) $(RESET_ROOT)/f
                      $(RESET_SCRIPTS)/eco_stop_patch.tcl $(RESET_SCRIPTS)/eco_stop_dump.tcl
 RESET_ROUTE_INPUTS = $(RESET_RESULTS)/eco_1_patch.odb $(RESET_DIR)/eco_strip.tcl $(RESET_DIR)/eco_route_layers.tcl \
                      $(RESET_ROOT)/flow/common/fastroute.tcl $(RESET_DIR)/route.mk $(RESET_DIR)/config.mk
-RESET_REPAIR_INPUTS = $(RESET_RESULTS)/5_3_fillcell.odb $(RESET_DIR)/eco.tcl $(RESET_ROOT)/flow/common/routed_eco.tcl \
+RESET_REPAIR_INPUTS = $(RESET_RESULTS)/5_3_fillcell.odb $(RESET_DIR)/eco_reset_repair.tcl $(RESET_ROOT)/flow/common/routed_eco.tcl \
                       $(RESET_ROOT)/flow/common/timing_eco.tcl $(RESET_ROOT)/flow/common/eco_extract.tcl
 RESET_FINAL_INPUTS = $(RESET_RESULTS)/eco_2_route.odb $(RESET_SCRIPTS)/eco_stop_repair.tcl
 RESET_VIEW_INPUTS = $(RESET_RESULTS)/6_final.odb $(RESET_ROOT)/flow/common/abstract.tcl \
@@ -129,18 +129,20 @@ $(RESET_STAMPS)/route.done: $(RESET_STAMPS)/route.sum
 	grep -v '^#' $(RESET_RESULTS)/eco_changed_nets.txt > $(RESET_RESULTS)/eco_rerouted_nets.txt
 	touch $@
 
-# Timing closure on the routed slice with release 1.1's routed ECO
-# (flow/epd_slice/eco.tcl with flow/common/routed_eco.tcl): bank clock trim,
-# electrical, setup and hold repair, antenna rounds and fill, each routing
-# only the nets that it changed. The whole route of run r25 ended at -0.679 ns
-# of setup and -0.059 ns of hold (fast, into a state bank's data pins), since
-# it routes again the nets whose timing release 1.1's routed ECO had closed.
+# Timing closure on the routed slice with release 1.1's routed ECO without
+# its clock steps (flow/epd_slice/eco_reset_repair.tcl with
+# flow/common/routed_eco.tcl): port drivers sized in place, electrical, setup
+# and hold repair, antenna rounds and fill, each routing only the nets that it
+# changed. The clock tree stays release 1.1's. The whole route of run r25
+# ended at -0.679 ns of setup and -0.059 ns of hold (fast, into a state bank's
+# data pins), since it routes again the nets whose timing release 1.1's routed
+# ECO had closed.
 $(RESET_STAMPS)/repair.done: $(RESET_STAMPS)/repair.sum
 	@echo "reset: timing closure on the routed slice"
 	rm -f $(RESET_RESULTS)/6_1_fill.odb $(RESET_RESULTS)/eco_2_route.odb
 	cp $(RESET_RESULTS)/5_3_fillcell.odb $(RESET_RESULTS)/6_1_fill.odb
 	cp $(RESET_RESULTS)/eco_0_start.sdc $(RESET_RESULTS)/6_1_fill.sdc
-	$(RESET_ORFS) run RUN_SCRIPT=$(RESET_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco_2_repair
+	$(RESET_ORFS) run RUN_SCRIPT=$(RESET_DIR)/eco_reset_repair.tcl RUN_LOG_NAME_STEM=eco_2_repair
 	test -s $(RESET_RESULTS)/6_1_fill.odb
 	cp $(RESET_RESULTS)/6_1_fill.odb $(RESET_RESULTS)/eco_2_route.odb
 	touch $@
