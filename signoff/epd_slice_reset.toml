@@ -210,16 +210,18 @@ except = [
 ]
 reason = "cells of the old cones of the registers that now reset synchronously, removed by the ECO because the new cones left them without load"
 
-# The ECO's own goals. The bound on cells added is what run r25 added to
+# The ECO's own goals. The bound on cells added is what run r26 added to
 # release 1.1's slice: the cone copy (162 gates and 4 buffers that split new
 # nets over eight loads; no register is added, since the registers keep
 # their cells), 11 buffers of the setup repair on placement parasitics, and
-# the cells of the routed ECO's timing closure (242 in all, antenna diodes
-# not counted).
+# the routed closure's 38 buffers against slew and capacitance and 70 delay
+# cells against hold (285 in all, antenna diodes not counted). Without the
+# bank clock trim and the clock rebalance, which the clock tree's freeze
+# rules out, the hold misses at the banks' data pins take delay cells.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 242
+max = 285

@@ -45,31 +45,32 @@ functional ECO on release 1.1's routed top (doc/specification.rst, Release
 (`COUNTS` behind bursts and after a start, an answer lost to `rst_n`,
 `IRQ_STATUS.FILL` or `DONE` lost behind a new command), and makes the slice
 registers that reach the banks reset synchronously, as an ECO of release
-1.1's routed slice. It is not signed off. The RTL and bench patches in `eco/`
+1.1's routed slice. Both ECOs are signed off in run r26
+(runs/r26_eco_closure.rst): `signoff/epd_slice_reset.toml` and
+`signoff/epd_engine_stop.toml` each end SIGNOFF PASS, with no cell of the
+routed start moved. Release 1.2 has not been released: `make release` of
+release 1.2 has not been run, and the project's checks on the ECO that fail
+are rows of `signoff/pending`. The RTL and bench patches in `eco/`
 pass the bench (12 runs, and the stop runs at 5 lanes), coverage and the
 mutant check, and run in CI, as does the four-state reset check of the
-patched RTL in every reset order at 10 and 5 lanes (`make xcheck-eco`). In
-run r25 (runs/r25_reset_order.rst) the request unit's acknowledge, which
-stayed unknown after a `rst_n` that ends before `apb_presetn` begins, was
-mended in `eco/mend_rtl.patch`, and the slice's ECO was routed whole for the
-first time and closed by release 1.1's routed ECO; the top's ECO was built
-again on its views. The figures and what stays open are in the run record
-and in `signoff/pending`. `make release` of release 1.2 has not been run.
+patched RTL in every reset order at 10 and 5 lanes (`make xcheck-eco`). The
+slice's ECO is routed whole and closed by release 1.1's routed ECO without
+its clock steps (`flow/epd_slice/eco_reset_repair.tcl`); the top's ECO ends
+with a closure stage (`flow/epd_engine/eco_stop_close.tcl`).
 Release 1.1 stays the released block and builds alone with
 `make release-1.1`. The slice ECO's held-net route of run r24
 (`flow/epd_slice/eco_fastroute.tcl`, `flow/epd_slice/eco_signal_nets.py`)
 is no longer used and stays in the tree; it runs at commit `f9930b7`.
 
-| Release 1.2 figure (run r25) | Measured |
+| Release 1.2 figure (run r26) | Measured |
 |---|---|
-| Slice ECO: setup, hold (signoff slack) | +0.305 ns slow, +0.026 ns fast |
-| Slice ECO: cells added, moved | 242 added (166 of the patch, 11 of the repair on placement, 65 of the routed closure), 2 clock cells moved |
-| Slice ECO sign-off | SIGNOFF FAIL, 28 passed (DRC, LVS, antenna, gate-level simulation among them); frozen, electrical (output3355/X 332.5 fF) and goals failed |
-| Top ECO: cells added, removed, moved | 12 registers, 572 gates, 22 fanout buffers, 1 scan-enable leaf buffer; 476 removed; 0 moved |
-| Top ECO: nets routed again | 3,457; route rounds left 240, 35, 7, 1 and 0 violations |
-| Top ECO stage: setup, hold, electrical, antennas | -0.002 ns slow; +0.063 ns fast, +0.256 ns slow; 10 slew and 1 capacitance violators; 10 nets over the ratio |
-| Top ECO sign-off | SIGNOFF FAIL, 27 passed (DRC, LVS, frozen, gate-level simulation, goals among them); slack -0.002446 ns, macros and levels failed, antenna and electrical open |
-| Flat timing, reset path through the clears | setup +0.690 ns slow (r24 on release 1.1's slice: -4.266 ns); flat setup -0.011 ns elsewhere |
+| Slice ECO sign-off | SIGNOFF PASS, 31 passed; setup +0.109 ns slow, hold +0.044 ns fast; power 27.0 mW |
+| Slice ECO: cells added, resized, moved | 285 added (166 of the patch, 11 of the repair on placement, 38 buffers and 70 delay cells of the routed closure); 2 resized; 0 moved |
+| Top ECO sign-off | SIGNOFF PASS, 32 passed (levels among them); setup +0.073 ns slow, hold +0.063 ns fast; power 141.7 mW; IR 0.198% VDD |
+| Top ECO: cells added, removed, moved | 612 added (12 registers, 572 gates, 22 fanout buffers, 1 scan-enable leaf buffer, 5 buffers of the closure; antenna diodes not counted); 2 resized; 476 removed; 0 moved |
+| Top ECO: nets routed again | 3,716 (the route's 3,457 and the closure's) |
+| Flat timing | PASS; setup +0.073 ns slow, hold +0.047 ns fast; the reset path through the clears: setup +0.563 ns slow, hold +1.089 ns fast |
+| Clock report (plan) | FAIL: flops of both levels 0.530 ns slow against the plan's 0.4 ns (requirement 0.7 ns met) |
 
 The table gives each target against the latest measured figure and the run
 that produced it, all on RTL `9d6be81`. Run r21 rebuilt the r20 layouts
