@@ -188,8 +188,8 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
        setup at the slow corner (flat -4.266 ns, run r24). Release 1.2
        mends it with a synchronous reset of those registers
        (``eco/reset_rtl.patch``), laid out as an ECO of the routed slice in
-       run r25, where flat timing of those paths meets (setup +0.690 ns
-       slow, hold +1.088 ns fast). The sign-off
+       run r25 and closed in run r26, where flat timing of those paths
+       meets (setup +0.563 ns slow, hold +1.089 ns fast). The sign-off
        configurations do not set ``sta_preset_clear_arcs_enabled``,
        because with it every path from a reset's assertion is timed, also
        into registers and outputs that the same reset clears, and those

@@ -18,10 +18,14 @@ that ends before ``apb_presetn`` begins. It has not been released. Run r23
 its sign-off; run r24 (runs/r24_reset.rst) added antenna diodes and could
 not route the slice's ECO. Run r25 (runs/r25_reset_order.rst) routed the
 slice's ECO whole, closed its timing with release 1.1's routed ECO, and
-built the top's ECO again on its views with the acknowledge mend.
+built the top's ECO again on its views with the acknowledge mend. Run r26
+(runs/r26_eco_closure.rst) closed both ECOs with no routed cell moved: the
+slice's sign-off (``signoff/epd_slice_reset.toml``) and the top's
+(``signoff/epd_engine_stop.toml``) each end **SIGNOFF PASS** (31 and 32
+passed; setup +0.109 and +0.073 ns, hold +0.044 and +0.063 ns).
 ``make release`` of release 1.2 has not been run.
 
-Items open for release 1.2 (run r25, runs/r25_reset_order.rst):
+Items open for release 1.2 (run r26, runs/r26_eco_closure.rst):
 
 .. list-table::
    :header-rows: 1
@@ -29,23 +33,15 @@ Items open for release 1.2 (run r25, runs/r25_reset_order.rst):
 
    * - Item
      - Reason
-   * - The top's ECO: setup, slew, capacitance, antennas
-     - The ECO stage ends at -0.002 ns of setup on a path of unchanged
-       cells in ``u_rect_unit``, with 10 slew and 1 capacitance violators
-       and 10 nets over the antenna ratio, on nets that its route changed.
-   * - The slice master in the top's database
-     - The database that the top's ECO patches is release 1.1's routed top,
-       which keeps release 1.1's slice master; the slice's ECO LEF differs
-       in the extent of its obstructions.
-   * - The slice's ECO: frozen, electrical, goals
-     - The whole route undid release 1.1's routed timing, and release 1.1's
-       routed ECO, which closed it again (setup +0.305 ns, hold +0.026 ns),
-       moved two clock cells and 16 clock connections; ``output3355/X``
-       drives 332.5 fF against 300 fF.
-   * - Flat timing
-     - ``scripts/flat_timing.tcl`` misses setup by 0.011 ns on top paths
-       that the ECO's route changed; the reset path through the clears
-       meets on the slice's ECO (setup +0.690 ns, hold +1.088 ns).
+   * - Clock report (plan)
+     - Flops of both levels 0.530 ns apart at the slow corner against the
+       plan's 0.4 ns (the requirement's 0.7 ns is met). The slice's ECO
+       keeps release 1.1's clock tree and does not rebalance it after its
+       whole route, so each slice's flops spread 0.407 ns.
+   * - Clock comparison with release 1.1
+     - The slices' clock pins +0.07 ns and the trunk's arms +0.0095 and
+       +0.0125 ns, over the bound of 0.005 ns; the check's tables name
+       different pins for the two layouts.
    * - ``make release`` from an empty build
      - Not run.
 
@@ -117,7 +113,7 @@ Items open at release 1.1:
 
 Release 1.1 carries four defects that were found after it was released.
 Release 1.2 mends the first three in the top's ECO and the fourth in the
-slice's ECO (run r25), neither of them signed off yet:
+slice's ECO (run r25), both signed off in run r26:
 
 * ``COUNTS`` lags bursts of events by up to 8 ``clk`` cycles each, and
   after a ``CMD.START`` it can show, and raise ``IRQ_STATUS.OVERRUN`` or

@@ -529,6 +529,17 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 0
      - 
+   * - :doc:`r26_eco_closure`
+     - epd_slice, epd_engine
+     - the slice ECO's repair without clock steps, its clk root net on
+       TopMetal1, a port driver sized in place; the top ECO's closure stage
+     - slice: SIGNOFF PASS (31); top: SIGNOFF PASS (32)
+     - +0.073
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 544,230
 
 .. toctree::
    :hidden:
@@ -560,3 +571,4 @@ and holds the main figures of the last recorded run of each level.
    r23_mends
    r24_reset
    r25_reset_order
+   r26_eco_closure

@@ -130,9 +130,68 @@ The stage's extraction is read with warnings STA-1650 and STA-1648 (about
 found in the SPEF), so the stage's own timing of nets on those registers is
 incomplete; sign-off extracts and times the block by itself.
 
-TOP_SIGNOFF
+Top sign-off (``signoff run signoff/epd_engine_stop.toml -j 8 --record``,
+after the slice's passing run): **SIGNOFF PASS**, 32 passed (faults and
+record not applicable). Setup +0.073 ns at the slow corner and hold +0.063
+ns at the fast one; macros 15 of 15 (the database's slice master is the
+views' LEF); antenna, electrical (no slew, capacitance or fanout miss) and
+slack pass; DRC 3 of 3 (862 KLayout rules), LVS 12 of 12, frozen 6 of 6
+(``cells_added`` 612, ``cells_removed`` 476, ``cells_resized`` 2,
+``cells_moved`` 0, ``nets_rerouted`` 3,716), goals 4 of 4 (612 added
+against 651), levels (the slice's own passing run), gate-level simulation
+24 of 24, equivalence, RTL comparison, bench (``pass_cycles`` 3004),
+coverage, mutants, crossings, power 141.7 mW, IR 0.198% (VDD) and 0.130%
+(VSS). The layout picture is ``runs/top_eco_r26.png`` (the ECO's new cells
+in red).
 
 Project checks on the ECO
 -------------------------
 
-CHECKS_ECO
+``make -f scripts/checks.mk checks-eco``, started while the top's sign-off
+ran its DRC (its netlist and parasitics were written by then; ``ir_split``
+read the finished report). An earlier start before the top's sign-off read
+run r25's top netlist and was stopped; its figures are not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat_timing``
+     - PASS: setup +0.073 ns (func, slow), hold +0.047 ns (fast, into a
+       state bank's data pin); through the clears setup +0.563 ns and hold
+       +3.247 ns slow, setup +6.472 ns and hold +1.089 ns fast
+   * - ``clock_report``
+     - FAIL on the plan's 0.4 ns: flops of both levels 0.530 ns slow
+       (3.177 to 3.707 ns), 0.368 ns fast; top flops 0.210 ns, each slice's
+       0.407 ns slow (release 1.1 0.300 ns, no rebalance now); the slices'
+       earliest flops 3.211 to 3.300 ns (run r25 3.380 to 3.470 ns), 0.089
+       ns apart; SRAM pins lead their earliest flop by 0.110 ns slow and
+       0.067 ns fast
+   * - ``clock_compare``
+     - FAIL: slice pins +0.069 to +0.077 ns slow, +0.058 to +0.060 ns fast;
+       arms +0.0095 ns (west) and +0.0125 ns (east) slow. The table names
+       ``clkbuf_regs_0_clk/A`` for release 1.1 and ``input_diode_clk1/A``
+       (the far end of the same root net) for the ECO, so the pin figures
+       compare different pins; this weakness of the check is not mended.
+   * - ``antenna_strict``
+     - PASS (run r25: 22 gates over 200, worst 480.0)
+   * - ``ir_split``
+     - PASS: VDD 0.281%, VSS 0.236% of both levels together
+   * - ``hold_buffers``, ``exceptions``, ``utilization``, ``tm2_spacing``,
+       ``xcheck_reset``, ``scan_shift``, ``rtl_equiv``,
+       ``xcheck_reset_final``
+     - PASS
+
+Both failures are rows of ``signoff/pending`` with these figures; the rows
+of the items that now pass (the top's antenna, electrical, slack, macros and
+levels, the slice's frozen, electrical and goals, flat timing and
+antenna_strict) are removed.
+
+Not run
+-------
+
+``make release`` of release 1.2 was not run: it rebuilds release 1.1's
+stages whose inputs changed since run r21 (the shared routed-ECO scripts),
+which takes longer than this run had. The top's trunk was not aligned
+again to the slices' later clock pins.

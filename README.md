@@ -210,16 +210,16 @@ Closed in run r15:
 
 Open:
 
-- Release 1.2 (runs/r25_reset_order.rst): the top's ECO misses setup by
-  0.002 ns on a path of unchanged cells, carries slew, capacitance and
-  antenna misses of its rerouted nets, and its database keeps release 1.1's
-  slice master; the slice's ECO needed release 1.1's routed ECO to close
-  timing after its whole route, which moved two clock cells and 16 clock
-  connections, and leaves one port driver over its capacitance limit. Each
-  is a row of `signoff/pending`, as is flat setup -0.011 ns on top paths
-  that the ECO's route changed; the reset path through the clears meets
-  flat on the new slice (setup +0.690 ns, run r25). `signoff`'s own timing of clear arcs stays off in the sign-off
-  configurations, and `make release` from an empty build has not been run.
+- Release 1.2 (runs/r26_eco_closure.rst): both ECOs sign off, but two of
+  the project's checks on the ECO fail and are rows of `signoff/pending`:
+  `clock_report` (flops of both levels 0.530 ns apart at the slow corner
+  against the plan's 0.4 ns, since the slice's ECO keeps release 1.1's
+  clock tree without a rebalance after its whole route) and `clock_compare`
+  (the slices' clock pins +0.07 ns against release 1.1, and the check's
+  tables name different pins for the two layouts). `signoff`'s own timing
+  of clear arcs stays off in the sign-off configurations (the reset path
+  through the clears meets flat: setup +0.563 ns, run r26), and `make
+  release` of release 1.2 has not been run.
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -229,7 +229,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r25_reset_order.rst the latest.
+runs/ records each run; runs/r26_eco_closure.rst the latest.
 
 ## Using the repository
 
