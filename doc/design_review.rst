@@ -139,7 +139,7 @@ GDS. No result is recorded here. The results are kept in ``runs/``.
      - ``+test=cdc_reset`` (each reset in each cycle of a ``WAVE`` write, on
        the RTL and, through ``signoff`` gatesim, on both netlists). The path
        through the cleared flops is timed only by
-       ``scripts/flat_timing.tcl``, and it fails there (row 16).
+       ``scripts/flat_timing.tcl`` (row 16).
    * - 13
      - One single-port overlay buffer cannot give the two words that a
        background word needs in one cycle, so a load took 120,000 cycles.

@@ -609,7 +609,8 @@ fast corner for ``u_state0`` and ``u_state2``, because the banks' branches
 scale with the corner differently from the flops' (runs/r20_clock_plan.rst).
 
 Release 1.2 (the stop command, :doc:`interface`) is in progress and not
-released. Its top keeps release 1.1's pins, outline, LEF and slices, so an
-integration on release 1.1's views stays valid for placement and routing.
-Its Liberty views (``views/epd_engine_stop``) are not signed off yet
-(runs/r22_stop_eco.rst).
+released. Its top keeps release 1.1's pins, outline and LEF, so an
+integration on release 1.1's views stays valid for placement and routing;
+inside, it places the slice's reset ECO. Its Liberty views
+(``views/epd_engine_stop``) are those of run r26, and release 1.2 is not
+signed off (:doc:`release`).

@@ -113,7 +113,7 @@ Items open at release 1.1:
 
 Release 1.1 carries four defects that were found after it was released.
 Release 1.2 mends the first three in the top's ECO and the fourth in the
-slice's ECO (run r25), both signed off in run r26:
+slice's ECO (run r25), each ECO's sign-off passing in run r26:
 
 * ``COUNTS`` lags bursts of events by up to 8 ``clk`` cycles each, and
   after a ``CMD.START`` it can show, and raise ``IRQ_STATUS.OVERRUN`` or

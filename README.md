@@ -45,12 +45,12 @@ functional ECO on release 1.1's routed top (doc/specification.rst, Release
 (`COUNTS` behind bursts and after a start, an answer lost to `rst_n`,
 `IRQ_STATUS.FILL` or `DONE` lost behind a new command), and makes the slice
 registers that reach the banks reset synchronously, as an ECO of release
-1.1's routed slice. Both ECOs are signed off in run r26
-(runs/r26_eco_closure.rst): `signoff/epd_slice_reset.toml` and
-`signoff/epd_engine_stop.toml` each end SIGNOFF PASS, with no cell of the
-routed start moved. Release 1.2 has not been released: `make release` of
-release 1.2 has not been run, and the project's checks on the ECO that fail
-are rows of `signoff/pending`. The RTL and bench patches in `eco/`
+1.1's routed slice. Each ECO's sign-off run ends SIGNOFF PASS in run r26
+(runs/r26_eco_closure.rst: `signoff/epd_slice_reset.toml` and
+`signoff/epd_engine_stop.toml`, with no cell of the routed start moved).
+Release 1.2 is not signed off: `clock_report` and `clock_compare` fail
+(`signoff/pending`), and `make signoff` and `make release` have not been run
+on it. The RTL and bench patches in `eco/`
 pass the bench (12 runs, and the stop runs at 5 lanes), coverage and the
 mutant check, and run in CI, as does the four-state reset check of the
 patched RTL in every reset order at 10 and 5 lanes (`make xcheck-eco`). The
@@ -210,16 +210,14 @@ Closed in run r15:
 
 Open:
 
-- Release 1.2 (runs/r26_eco_closure.rst): both ECOs sign off, but two of
-  the project's checks on the ECO fail and are rows of `signoff/pending`:
-  `clock_report` (flops of both levels 0.530 ns apart at the slow corner
-  against the plan's 0.4 ns, since the slice's ECO keeps release 1.1's
-  clock tree without a rebalance after its whole route) and `clock_compare`
+- Release 1.2 (runs/r26_eco_closure.rst): `clock_report` (flops of both
+  levels 0.530 ns apart at the slow corner against the plan's 0.4 ns, since
+  the slice's ECO keeps release 1.1's clock tree without a rebalance after
+  its whole route) and `clock_compare`
   (the slices' clock pins +0.07 ns against release 1.1, and the check's
   tables name different pins for the two layouts). `signoff`'s own timing
   of clear arcs stays off in the sign-off configurations (the reset path
-  through the clears meets flat: setup +0.563 ns, run r26), and `make
-  release` of release 1.2 has not been run.
+  through the clears meets flat: setup +0.563 ns, run r26).
 - At the fast corner two banks of the slice alone lead by 0.042 and
   0.045 ns, under the aim of 0.05 to 0.15 ns at both corners, while the
   requirement's 0 to 0.2 ns is met. No size of the branch's last cells
@@ -259,7 +257,7 @@ ends SIGNOFF FAIL or ERROR or a check fails (`scripts/verdicts.py`).
 `make release` runs the same build and checks with release runs
 (`--release`) in place of the recorded ones, which compare their figures
 with `runs/signoff.csv`, and checks that the rebuilt release 1.1 views
-equal `views/manifest_1.1.tsv`; it has not been run for release 1.2.
+equal `views/manifest_1.1.tsv`.
 `make release-1.1` builds and releases release 1.1 alone, as run r21 did
 in 2 h 23 min from an empty `build/` at 8 threads. CI also runs the ECO
 configuration's bench, coverage and mutant checks, the stop runs at 5
