@@ -346,14 +346,21 @@ ECO's patches do not touch ``pixel_lane.sv``, so this is the proof of release
 ``clock_compare`` reads the trunk tables of release 1.1 (``BASE_CLOCKS``) and
 of the ECO in both modes and at both corners. It prints the arrival before and
 after and the difference for each slice pin, each arm and the arm offset (the
-mean of the east arm's two slice pins less that of the west arm's). It fails
-when a difference reaches 0.005 ns, or when a table, row or value is missing.
+mean of the east arm's two slice pins less that of the west arm's). A slice
+pin has no arrival of its own, so ``clock_report`` lists every load of the
+slice's ``clk`` net (``slice_load`` rows), and each slice pin is read, in both
+layouts, at the load that release 1.1's table names (its earliest). It fails
+when a difference reaches 0.005 ns, or when a table, row or value is missing,
+the ECO's table among them with no ``slice_load`` rows or no arrival at that
+load; on copies so cut of the ECO's tables (run r27, on run r26's layouts),
+it failed on each, and on an uncut copy it passed.
 Release 1.1 leaves 0.022 ns below the 0.4 ns flop spread (0.378 ns) and below
 the 0.1 ns limit between the slices' earliest flops (0.078 ns), both at the
 slow corner. Two slice pins that move 0.005 ns in opposite directions use
 0.010 ns of it, less than half. The ECO holds every trunk net as special
 wiring, so a larger move means that the trunk was disturbed, and the arm
-alignment must then be run again. Run against a copy of release 1.1's tables
+alignment must then be run again. Before the ``slice_load`` rows were added,
+run against a copy of release 1.1's tables
 in which the pin of ``u_slice2`` arrived 0.006 ns later in ``func`` at the slow
 corner, ``clock_compare`` failed on that pin alone, and it failed on a table
 with an ``-INF`` arrival and on a missing table. With release 1.1's database

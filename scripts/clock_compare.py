@@ -1,4 +1,9 @@
 # Slice clock pins and trunk arms against release 1.1
+#
+# Each slice pin is read at the load of its net inside the slice that release
+# 1.1's table names (its earliest), in both layouts: in run r26 the ECO's
+# earliest load was another pin (a diode at the far end of the net), so the
+# two figures were of different pins.
 
 import argparse
 import csv
@@ -22,7 +27,7 @@ def read_table(folder, mode, corner):
     path = os.path.join(folder, f"{mode}_{corner}_trunk.csv")
     if not os.path.isfile(path):
         raise CheckFailed(f"no trunk table at {path}, so the clock report did not run there")
-    rows = {}
+    rows, loads = {}, {}
     with open(path) as stream:
         lines = list(csv.reader(stream))
     if not lines or lines[0] != ["kind", "name", "pin", "arrival_ns"]:
@@ -33,7 +38,10 @@ def read_table(folder, mode, corner):
             value = float(arrival)
             if not math.isfinite(value):
                 raise ValueError
-            rows[name] = (pin, value)
+            if kind == "slice_load":
+                loads.setdefault(name, {})[pin] = value
+            else:
+                rows[name] = (pin, value)
         except ValueError:
             raise CheckFailed(f"unreadable line {number} of {path}: {','.join(fields)}")
 
@@ -44,7 +52,22 @@ def read_table(folder, mode, corner):
         raise CheckFailed(f"{path} lacks {', '.join(missing)}")
     means = {side: sum(rows[f"{slice_name}.clk"][1] for slice_name in pair) / 2 for side, pair in ARMS.items()}
     rows["east-west"] = ("mean slice pins", means["east"] - means["west"])
-    return rows
+    return rows, loads
+
+
+def same_pin(before, after, after_loads, path):
+    """Each slice pin of the after table read at the load that the before table names"""
+    for slice_name in SLICES:
+        name = f"{slice_name}.clk"
+        pin = before[name][0]
+        if name not in after_loads:
+            raise CheckFailed(f"{path} lists no loads of {name} (slice_load rows), so the clock report there "
+                              "is older than this check: run it again")
+        if pin not in after_loads[name]:
+            raise CheckFailed(f"{path} has no arrival at {pin}, the load of {name} that release 1.1 is read at")
+        after[name] = (pin, after_loads[name][pin])
+    means = {side: sum(after[f"{slice_name}.clk"][1] for slice_name in pair) / 2 for side, pair in ARMS.items()}
+    after["east-west"] = ("mean slice pins", means["east"] - means["west"])
 
 
 def main():
@@ -67,8 +90,9 @@ def main():
     for mode in arguments.modes.split(","):
         for corner in arguments.corners.split(","):
             try:
-                before = read_table(arguments.before, mode, corner)
-                after = read_table(arguments.after, mode, corner)
+                before, _ = read_table(arguments.before, mode, corner)
+                after, after_loads = read_table(arguments.after, mode, corner)
+                same_pin(before, after, after_loads, os.path.join(arguments.after, f"{mode}_{corner}_trunk.csv"))
             except CheckFailed as error:
                 print(f"{NAME}: {error}")
                 failures.append(str(error))

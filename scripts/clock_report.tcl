@@ -162,19 +162,26 @@ close $table
 
 # Record the slice clock pins and the trunk arms
 # A hierarchical pin carries no arrival, so each slice pin is read at the earliest load of its net inside the slice.
+# Every load is listed too (slice_load), so that a comparison can read two layouts at the same load.
 set trunk [open $flat_out/clock_report/${mode}_${corner}_trunk.csv w]
 puts $trunk "kind,name,pin,arrival_ns"
 foreach slice $flat_slices {
     set earliest {}
+    set loads {}
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $slice/clk] -filter "direction == input"] {
         set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6
-            && ($earliest eq {} || $arrival < [lindex $earliest 1])} {
-            set earliest [list [get_full_name $pin] $arrival]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend loads "slice_load,$slice.clk,[get_full_name $pin],$arrival"
+            if {$earliest eq {} || $arrival < [lindex $earliest 1]} {
+                set earliest [list [get_full_name $pin] $arrival]
+            }
         }
     }
     if {$earliest ne {}} {
         puts $trunk "slice_pin,$slice.clk,[join $earliest ,]"
+    }
+    foreach line [lsort $loads] {
+        puts $trunk $line
     }
 }
 foreach side {west east} {
