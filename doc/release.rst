@@ -36,12 +36,12 @@ Items open for release 1.2 (run r26, runs/r26_eco_closure.rst):
    * - Clock report (plan)
      - Flops of both levels 0.530 ns apart at the slow corner against the
        plan's 0.4 ns (the requirement's 0.7 ns is met). The slice's ECO
-       keeps release 1.1's clock tree and does not rebalance it after its
-       whole route, so each slice's flops spread 0.407 ns.
+       keeps release 1.1's clock cells but routes their wires again, so each
+       slice's flops spread 0.407 ns (runs/r27_clock_wires.rst).
    * - Clock comparison with release 1.1
-     - The slices' clock pins +0.07 ns and the trunk's arms +0.0095 and
-       +0.0125 ns, over the bound of 0.005 ns; the check's tables name
-       different pins for the two layouts.
+     - The slices' clock pins +0.082 to +0.090 ns (read at the same load
+       since run r27) and the trunk's arms +0.0095 and +0.0125 ns, over the
+       bound of 0.005 ns.
    * - ``make release`` from an empty build
      - Not run.
 

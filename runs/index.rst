@@ -540,6 +540,18 @@ and holds the main figures of the last recorded run of each level.
      - 0
      - 0
      - 544,230
+   * - :doc:`r27_clock_wires`
+     - epd_slice
+     - the slice ECO's clock nets given release 1.1's wires
+       (``flow/epd_slice/eco_clock_wires.py``), three trials;
+       ``clock_compare`` read at release 1.1's pin
+     - slice repair stage, not to its end; flow and layouts stay r26's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 .. toctree::
    :hidden:
@@ -572,3 +584,4 @@ and holds the main figures of the last recorded run of each level.
    r24_reset
    r25_reset_order
    r26_eco_closure
+   r27_clock_wires

@@ -211,11 +211,13 @@ Closed in run r15:
 Open:
 
 - Release 1.2 (runs/r26_eco_closure.rst): `clock_report` (flops of both
-  levels 0.530 ns apart at the slow corner against the plan's 0.4 ns, since
-  the slice's ECO keeps release 1.1's clock tree without a rebalance after
-  its whole route) and `clock_compare`
-  (the slices' clock pins +0.07 ns against release 1.1, and the check's
-  tables name different pins for the two layouts). `signoff`'s own timing
+  levels 0.530 ns apart at the slow corner against the plan's 0.4 ns) and
+  `clock_compare` (the slices' clock pins +0.082 to +0.090 ns against release
+  1.1). The slice's ECO keeps release 1.1's clock cells but routes their
+  wires again, and its root net and three branches lost their TopMetal1
+  (runs/r27_clock_wires.rst); copying release 1.1's clock wires
+  (`flow/epd_slice/eco_clock_wires.py`, not in the flow) restored the slice's
+  clock until the repair stage's later routes moved them. `signoff`'s own timing
   of clear arcs stays off in the sign-off configurations (the reset path
   through the clears meets flat: setup +0.563 ns, run r26).
 - At the fast corner two banks of the slice alone lead by 0.042 and
@@ -227,7 +229,7 @@ Open:
   its cause was not found. The flow now stops such a step after 20
   minutes without output.
 
-runs/ records each run; runs/r26_eco_closure.rst the latest.
+runs/ records each run; runs/r27_clock_wires.rst the latest.
 
 ## Using the repository
 
